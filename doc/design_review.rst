@@ -1,0 +1,76 @@
+.. ===========================================================================
+.. design_review.rst : review findings of the plan and their coverage
+.. ===========================================================================
+
+===============================
+Droitwich-CMD design review
+===============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it. The table lists each fault found, its
+severity, the fix now in the plan and the specification, and the testbench
+run or flow run that covers it. Testbench runs are named by their
+``+test=`` argument.
+
+=====  ===================================================  ========  ==========================================  ======================
+ID     Failing case                                         Severity  Fix                                         Covered by
+=====  ===================================================  ========  ==========================================  ======================
+R1     A write in the first ``hclk`` cycle after            High      Both resets are synchronous inputs. The     ``rst_h``, ``rst_clk``
+       ``hresetn`` is acknowledged while a synchronized               register file takes ``hresetn`` directly,
+       reset still holds the register file, and is lost.              and the stream readies fall with the first
+       ``pix_tready`` stays high for cycles after                     stage of the ``rst_n`` tree and rise after
+       ``rst_n`` falls.                                               its last.
+R2     ``hresetn`` alone after an odd number of writes      High      Four-phase request and acknowledge, idle    ``rst_cdc``
+       returns a toggle request to 0. The ``clk`` half                at reset in each half, with unreset held
+       sees a new request and loads reset values, which               data.
+       disables every channel.
+R3     Dropping the oldest result while its first beat is   Medium    A presented packet always completes. A      ``stall``
+       presented changes TDATA without a handshake or                 newer packet overwrites the channel's
+       leaves a packet without its last beat.                         waiting one and sets the overwritten flag.
+R4     A channel disabled while its fit is queued has its   High      Configuration latched per channel at the    ``enable``
+       clock gated, the fit never ends, and its next                  field's first vector. Queued fits always
+       vector holds ``vec_tready`` low for all channels.              finish. Disabled channels' beats are
+                                                                      accepted and discarded.
+R5     1,020 vectors fill words 0 to 254, but a 256-word    Medium    A pass reads only the words written, and    ``fit``, four-state
+       pass feeds the unwritten word 255 to the lanes.                lane terms at and beyond n are zero.        run
+R6     At two lanes the fit time leaves out the pipeline    Medium    The schedule counts the drain, and the      ``workload``
+       drain: 21,760 cycles, 19.1 us, leave about 190                 accumulators keep a second set of
+       cycles before the 20 us bound.                                 resolved sums.
+R7     On a 64 x 32 raster a field is 16,384 cycles, while  Medium    The sustained raster is 64 x 64 per         ``workload``
+       full vector fields need 21,700 to 29,900, so the               channel, over 30,000 cycles per field.
+       workload measures back-pressure, not steady state.
+R8     One window pair draws 5 mW in a 50 um feed cell,     Medium    Feed points on the M9 straps under each     ``ir_floorplan`` flow
+       about 3.4% static drop before the logic nearby.                bump, a denser grid over the macro rows,    stage, ``signoff`` ir
+                                                                      and window pairs spread along the south
+                                                                      edge.
+=====  ===================================================  ========  ==========================================  ======================
+
+2 Second review
+===============
+
+A second review of the plan found the four cases below. Each held for the
+plan and is fixed in the specification.
+
+=====  ===================================================  ========  ==========================================  ======================
+ID     Failing case                                         Severity  Fix                                         Covered by
+=====  ===================================================  ========  ==========================================  ======================
+C1     After ``rst_n`` alone the ``clk`` copy of the        High      When ``rst_n`` ends the ``clk`` half        ``rst_clk``
+       configuration returns to defaults and no transfer              requests the configuration, and the
+       follows, so every channel stays disabled.                      register file sends its current values.
+C2     After a static field the threshold is 0, so a pan    High      The first pass of a field accepts every     ``fit``, model test
+       rejects every vector, the matrix is singular and               vector, the mean residual is over all
+       the fitter never recovers.                                     vectors, later thresholds have a floor,
+                                                                      and a singular matrix keeps the previous
+                                                                      parameters and flags the fit.
+C3     The two paths count fields on their own, so a reset  Medium    ``pix_tuser`` and ``vec_tuser`` carry the   ``smoke``, ``rst_clk``
+       between a field's first pixel and first vector                 source's field number, which the result
+       pairs motion of field k with cadence of field k+1.             beats report.
+C4     Region sums and window slots in SRAM survive reset,  Medium    The first line of each region row           ``rst_clk``, ``enable``,
+       so stale sums are added and the matcher can lock to           overwrites its entry, and a per-channel     ``cadence``
+       an old programme.                                              valid-field count, cleared by reset and
+                                                                      enable, withholds scoring until ten
+                                                                      fields are written.
+=====  ===================================================  ========  ==========================================  ======================

@@ -1,0 +1,294 @@
+.. ===========================================================================
+.. plan.rst : Droitwich-CMD implementation specification
+.. ===========================================================================
+
+======================================
+Droitwich-CMD implementation plan
+======================================
+
+1 Design
+========
+
+Droitwich-CMD detects film cadence and global motion for eight genlocked luma
+channels of 1080i or 1080p60 video. It is one flat hardened block in ASAP7,
+and the transcoder chip carries two, one per ingest half. The ports,
+registers and results are specified in the Droitwich-CMD interface document.
+This document gives the implementation: units, schedule, clocks, resets,
+memories, floorplan, power grid and sign-off.
+
+The base revision signs off at 1.14 GHz (877 ps). The routed base database is
+then raised to 1.188 GHz (841.7 ps) by timing ECO rounds alone, so every
+pipeline stage is designed for 841.7 ps from the first synthesis.
+
+2 Units
+=======
+
+The pixel path and the vector path are independent until the result unit.
+The units are listed below in data-flow order.
+
+=====================  =====================================================
+Module                 Function
+=====================  =====================================================
+``cmd_diff``           Pixel port register, per-channel position, metrics,
+                       segment counts
+``cmd_region_acc``     Region sums in one ``fakeregfile_128x64``, with
+                       same-entry forwarding
+``cmd_window``         Ten-field window, one ``fakeram_256x64`` per channel
+``cmd_cadence``        Phase scores and lock, globally and per region
+``cmd_vec_in``         Vector port register, packing, field control
+``cmd_vec_store``      One ``fakeram_256x128`` per channel
+``cmd_vec_read``       Two registered selection levels of the read word
+``cmd_fit_lane``       LANES copies: prediction, residual, outlier test,
+                       normal terms
+``cmd_fit_acc``        Thirteen 40-bit carry-save sums, resolved per pass
+``cmd_fit_solve``      Exact determinant solve and next threshold
+``cmd_fit_ctrl``       Fit queue and pass sequencing
+``cmd_result``         Packet slots, overwrite rule, result port
+``cmd_regs``           AHB-Lite slave and register file on ``hclk``
+``cmd_cdc``            Configuration and status transfers between the clocks
+=====================  =====================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``cmd_sram_256x128``, ``cmd_sram_256x64``, ``cmd_rf_128x64``,
+``cmd_clock_gate`` and ``cmd_sync``.
+
+3 Fitter schedule
+=================
+
+3.1 Pass pipeline
+-----------------
+
+A pass reads ceil(n / 4) words of the channel's vector store and feeds LANES
+vectors per cycle to the lanes. The pipeline from store read to accumulator
+update is given below for LANES = 4. At LANES = 2 the second pair of a word
+follows one cycle later and reaches the accumulators in cycle 8, which meets
+the bound of eight cycles.
+
+========  ================================================================
+Cycle     Stage
+========  ================================================================
+1         Macro read
+2         First selection, in the pin channel of each macro pair
+3         Second selection, at the middle of the vector row
+4         Block coordinates and prediction products
+5         Residual and outlier compare with the precomputed threshold
+6         Normal-equation products
+7         Carry-save accumulator update
+========  ================================================================
+
+3.2 Fit time
+------------
+
+A channel's fit takes four passes, each of ceil(n / LANES) read cycles, about
+8 cycles of drain and a solve of at most 160 cycles that also forms the next
+threshold. Fits run back to back, and the bound is counted from the last
+vector of the last channel. With n = 1,020 the table below applies.
+
+=======  ==============================  ==========  ==========  ===========
+LANES    Cycles per channel              8 channels  1.14 GHz    1.188 GHz
+=======  ==============================  ==========  ==========  ===========
+4        4 x (255 + 8 + 160) = 1,692     13,536      11.9 us     11.4 us
+2        4 x (510 + 8 + 160) = 2,712     21,696      19.0 us     18.3 us
+=======  ==============================  ==========  ==========  ===========
+
+At LANES = 2 the margin to the 20 us bound is 5%. The accumulators keep a
+second register set for the resolved sums, so the next channel's first pass
+can run during the previous channel's last solve.
+
+4 Clocks
+========
+
+The two clocks are asynchronous. The table gives their constraints in each
+mode.
+
+=========  ===========  ===========  =================  =================
+Clock      ``func``     ``shift``    Setup uncertainty  Hold uncertainty
+=========  ===========  ===========  =================  =================
+``clk``    877 ps       10 ns        25 ps              8 ps
+``hclk``   2.0 ns       10 ns        60 ps              8 ps
+=========  ===========  ===========  =================  =================
+
+After the ECO ``clk`` is 841.7 ps. Timing is signed off at SS, 0.63 V, 100 C
+for setup and at FF for hold, with 5% OCV on cells and nets, and 10% on the
+SRAM macros, whose views are typical only.
+
+Every crossing between the clocks is bounded to one ``clk`` period (877 ps)
+with ``set_max_delay -ignore_clock_latency`` and has its hold check removed
+with ``set_false_path -hold``. The crossings are the configuration and status
+transfers of ``cmd_cdc``, whose data is held stable while the request is
+high, so the bound only has to beat the two synchronizer stages.
+
+4.1 Port budgets
+----------------
+
+External delays count from the mean clock arrival at the registers. At the
+base revision they keep their share of the period, as the table shows.
+
+==========  ===========  ================  ===========  ===========
+Interface   Ports        Share of period   841.7 ps     877 ps
+==========  ===========  ================  ===========  ===========
+Pixel       ``pix_*``    39.8%             335 ps       349 ps
+Vector      ``vec_*``    49.9%             420 ps       438 ps
+Result      ``res_*``    45.2%             380 ps       396 ps
+AHB-Lite    AHB, irq     50% of 2.0 ns     1.0 ns       1.0 ns
+Other       all others   50%               421 ps       439 ps
+==========  ===========  ================  ===========  ===========
+
+In ``shift`` every port has 4.0 ns in and out. Ports are driven by
+``BUFx2_ASAP7_75t_R`` and outputs carry 10 fF. Every input is registered next
+to its pin, and every output comes from a register next to its pin, so each
+port path is one wire and one register inside the block. At 877 ps the pixel
+input leaves 877 - 349 - 25 = 503 ps for the pin-to-register path and the
+register's setup.
+
+5 Resets
+========
+
+Both resets are synchronous to their own clocks, and every register is reset
+synchronously, because ASAP7's scan flip-flops have no asynchronous reset.
+
+``rst_n`` is registered next to its pin and passes two further pipeline
+stages before each unit registers it once more. A leaf register is therefore
+in reset from the fourth edge after ``rst_n`` is sampled low. The minimum
+length of 8 ``clk`` cycles keeps every leaf in reset for at least four
+cycles, which clears the deepest handshake state (two synchronizer stages and
+the four-phase request and acknowledge) and leaves margin for a replicated
+leaf stage. ``pix_tready`` and ``vec_tready`` come from registers that follow
+the port stage, so they fall one cycle after ``rst_n`` is sampled low, three
+cycles before any leaf enters reset, and rise only after the last leaf has
+released.
+
+``hresetn`` reaches the register file and the AHB front end directly, so an
+access in the first cycle after reset is taken. Its minimum length is 2
+``hclk`` cycles. One cycle clears every ``hclk`` register, and the second
+covers the synchronizer stages of the ``hclk`` half of each handshake.
+
+A reset of one domain alone returns its half of each handshake to idle.
+Because the transfers are four-phase and the held data has no reset, the
+other half either completes the transfer in flight or sees it withdrawn, and
+never sees a new one. After ``rst_n`` alone the ``clk`` half requests the
+configuration, as the interface document specifies.
+
+6 Clock gating and idle power
+=============================
+
+Clock gating has two levels. One gate near the root of ``clk`` serves each
+unit's datapath, and Yosys adds register-level gates below it for registers
+that load under an enable. Each unit gate's enable comes directly from a
+register placed beside the gate and clocked from the ungated root branch, so
+it settles against the root's early clock with no logic in between.
+``cmd_clock_gate`` wraps an ASAP7 ICG cell with its test enable on
+``scan_en``.
+
+With all channels idle the datapath gates are closed, the macros have
+``ce_in`` low, and only the root trunk, the unit gates, the stream port
+registers and the control state toggle. The idle standard-cell power must
+stay at or below 15% of the sustained workload's, both at the typical corner
+on the final netlist.
+
+7 Memories
+==========
+
+The block holds 17 macros of the ASAP7 platform with 17,135 um2 of area and
+50 mW at full rate.
+
+=====================  ========================  =====  ============  ========
+Memory                 Macro                     Count  Size (um)     Power
+=====================  ========================  =====  ============  ========
+Vector store           ``fakeram_256x128``       8      16.72 x 84.0  3.5 mW
+Window                 ``fakeram_256x64``        8      16.72 x 42.0  2.5 mW
+Region accumulator     ``fakeregfile_128x64``    1      8.36 x 33.6   2.0 mW
+=====================  ========================  =====  ============  ========
+
+All macro pins lie on the left edge on M4, with read data at the bottom of the
+edge. M1 to M4 are blocked over the macros. The kit's behavioural models are
+not used, because the fakeram model ORs each write into the old word and
+reads X while ``ce_in`` is low, and the fakeregfile model has the wrong
+ports. The project's models are written from the Liberty pin lists.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a 1.6:1 rectangle, wider than tall, at 53% starting
+utilization. Utilization is the area of standard cells and macros over the
+core area, on the scan-inserted netlist before placement. With standard-cell
+area A and macro area 17,135 um2 the core area is (A + 17,135) / 0.53, its
+width is the square root of 1.6 times that, and its height is the width over
+1.6.
+
+8.2 Placement of units
+----------------------
+
+The vector store runs along the north edge as four mirrored pairs (MY and
+R0), whose pin edges face a shared channel. That channel holds the first
+selection level, so 1,024 bits become 512 within 20 um of the pins. The
+second level sits at the middle of the row, with the lanes and accumulators
+in the band below. The window macros run along the south edge as four pairs
+(R180 and MX), with their pins toward the band. The pixel ingest, difference
+unit and region accumulator sit at the west edge at mid-height, and the
+vector ingest at the north-west corner. The solver, cadence matcher and
+result unit sit at the east end, and the registers and crossings in the
+south-east corner.
+
+8.3 Pins
+--------
+
+The pins are placed by edge as the table shows. Signals route on M1 to M7.
+
+======  =====================================================================
+Edge    Pins
+======  =====================================================================
+West    ``pix_*`` (lower half), ``vec_*`` (upper half), ``clk``, ``rst_n``
+East    ``res_*``
+South   AHB ports, ``hclk``, ``hresetn``, ``irq``, scan ports, east of the
+        window macros
+======  =====================================================================
+
+9 Power grid
+============
+
+The grid uses M1 and M2 follow-pins, M5 and M6 straps that also reach the
+macros' M4 pins, and an M8 and M9 mesh that carries the block's power pins.
+Static IR drop is at most 3% per rail at the typical corner with each macro
+at its full-rate power. The feed points stand for the chip's bumps at a 50 um
+pitch per rail, each a landing on the M9 straps under its bump, which the
+chip must provide. The macro rows draw 2 to 3.6 W/mm2 over their own
+footprint against a block average of about 1.5 W/mm2, so the grid is denser
+over them, and the window pairs are spread along the south edge so that no
+50 um feed cell carries more than about 4 mW.
+
+10 Threshold voltage
+====================
+
+The base uses RVT and LVT cells, with SLVT only where repair needs it. SLVT
+stays at or below 35% of cells at both revisions, and the base aims at 25% to
+leave room for the raise.
+
+11 ECO
+======
+
+The raise to 1.188 GHz is taken by timing ECO rounds on the routed base
+database: resizing, Vt swaps within the cap, buffering and legalizing moves,
+with at most 3% of instances (about 1,440) added or moved. RTL, floorplan,
+macros, pins, power grid and clock tree stay frozen, and each round is proved
+equivalent to the frozen netlist.
+
+12 Verification and sign-off
+============================
+
+The Python reference model is bit-exact for the region sums, the cadence
+scores and lock, and the fitter's fixed point. It writes the stimulus and the
+expected results that the self-checking testbench reads. The testbench runs
+are listed in the design review document with the findings that they cover.
+The sustained workload runs a 64 x 64 raster per channel with full
+1,020-vector fields and prints the throughput and fit-time figures that the
+specification's goals read.
+
+Sign-off is the installed ``signoff`` command with the configuration in
+``signoff/cmd.toml``. The block is flat, so its timing at sign-off is its
+flat timing. The project's own scripts cover the scan shift through every
+chain, the four-state reset simulation, the SLVT share, the idle ratio, the
+starting utilization and, for the ECO, the disturbance.

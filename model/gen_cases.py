@@ -1,0 +1,520 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gen_cases.py : writes the test cases under tests/cases
+# ============================================================================
+#
+# Cases
+#   smoke         16 x 16, channels 0 and 5, three fields of moving edges and
+#                 n = 120 affine fields with 10% outliers; channel 3 sends
+#                 traffic while disabled, which must be discarded
+#   workload      64 x 64, eight channels round-robin, three fields, full
+#                 1,020-vector fields interleaved, a different motion per
+#                 channel (sustained throughput and fit time)
+#   cadence       16 x 16, eight channels in random interleave, 26 fields:
+#                 3:2 at two phases, 2:2 at both phases, video, 3:2 turning
+#                 to video (unlock), 3:2 with a bad edit, and film with a
+#                 video ticker and a still logo (region locks differ);
+#                 one fit pass keeps the run short
+#   fit           directed fits per channel: static then pan, zero
+#                 confidence, rank deficiency, heavy outliers, short fields
+#                 after full ones, overrun, saturation, stream edge cases
+#   fit_one_pass  FIT_CTRL with one pass, outliers kept in the fit
+#   fit_two_pass  FIT_CTRL with two passes and scale 1.5, floor 1
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from cmd_model import (CHANNELS, MAX_VECTORS, Config, DroitwichCmd, block_position,  # noqa: E402
+                       pixel_tdata, vector_tdata)
+
+GENERATOR = "model/gen_cases.py"
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+# ----------------------------------------------------------------------------
+# Luma scenes
+# ----------------------------------------------------------------------------
+
+
+class Scene:
+    """Texture moving horizontally; shift(field, line) gives its offset."""
+
+    def __init__(self, rng, width, height, shift, texture="walk", noise=3, gradient=3,
+                 still=None):
+        self.rng = rng
+        self.width = width
+        self.height = height
+        self.shift = shift
+        self.noise = noise
+        self.gradient = gradient
+        self.still = still
+        self.period = 97
+        if texture == "random":
+            self.texture = [rng.randint(300, 3700) for _ in range(self.period)]
+        elif texture == "walk":
+            self.texture = [2048]
+            while len(self.texture) < self.period:
+                step = rng.randint(-800, 800) if rng.random() < 0.1 else rng.randint(-30, 30)
+                self.texture.append(max(200, min(3900, self.texture[-1] + step)))
+        else:
+            self.texture = []
+            while len(self.texture) < self.period:
+                level = rng.choice((400, 1200, 2400, 3400))
+                self.texture += [level] * rng.randint(3, 7)
+            self.texture = self.texture[:self.period]
+        self.pictures = {}
+
+    def picture(self, number):
+        if number not in self.pictures:
+            parity = number % 2
+            rows = []
+            for line in range(self.height):
+                frame_line = 2 * line + parity
+                offset = self.shift(number, line)
+                row = []
+                for x in range(self.width):
+                    if self.still and self.still(line, x):
+                        base = self.texture[x % self.period]
+                    else:
+                        base = self.texture[(x + offset) % self.period]
+                    value = base + self.gradient * frame_line + self.rng.randint(-self.noise, self.noise)
+                    row.append(max(0, min(4095, value)))
+                rows.append(row)
+            self.pictures[number] = rows
+        return self.pictures[number]
+
+    def beats(self, number, lines=None, extra_samples=0):
+        """Beats of field `number` as (tdata, first, last)."""
+        current = self.picture(number)
+        previous = self.picture(number - 2)
+        opposite = self.picture(number - 1)
+        parity = number % 2
+        lines = self.height if lines is None else lines
+        result = []
+        for line in range(lines):
+            source = min(line, self.height - 1)
+            if parity == 0:
+                above_line, below_line = max(source - 1, 0), source
+            else:
+                above_line, below_line = source, min(source + 1, self.height - 1)
+            length = self.width + extra_samples
+            for x in range(length):
+                column = min(x, self.width - 1)
+                tdata = pixel_tdata(current[source][column], previous[source][column],
+                                    opposite[above_line][column], opposite[below_line][column])
+                result.append((tdata, line == 0 and x == 0, x == length - 1))
+        return result
+
+
+def film_frame(number, offset):
+    cycle, place = divmod(number + offset, 5)
+    return 2 * cycle + (0 if place < 3 else 1)
+
+
+def pulldown_shift(speed, offset):
+    return lambda number, line: speed * film_frame(number, offset)
+
+
+def pairs_shift(speed, offset):
+    return lambda number, line: speed * ((number + offset) // 2)
+
+
+def video_shift(speed):
+    return lambda number, line: speed * number
+
+# ----------------------------------------------------------------------------
+# Vector fields
+# ----------------------------------------------------------------------------
+
+
+def clamp12(value):
+    return max(-2048, min(2047, value))
+
+
+def motion_field(rng, count, motion, outliers=0.0, jitter=1, confidence=(16, 255),
+                 outlier_range=600):
+    """Vectors of an affine motion in quarter-pel per block, with outliers."""
+    a0, a1, a2, b0, b1, b2 = motion
+    vectors = []
+    for index in range(count):
+        x, y = block_position(index)
+        conf = rng.randint(*confidence)
+        if rng.random() < outliers:
+            vx = rng.randint(-outlier_range, outlier_range)
+            vy = rng.randint(-outlier_range, outlier_range)
+        else:
+            vx = round(a0 + a1 * x + a2 * y) + rng.randint(-jitter, jitter)
+            vy = round(b0 + b1 * x + b2 * y) + rng.randint(-jitter, jitter)
+        vectors.append((clamp12(vx), clamp12(vy), conf))
+    return vectors
+
+# ----------------------------------------------------------------------------
+# Case writer
+# ----------------------------------------------------------------------------
+
+
+class Case:
+    def __init__(self, name, config):
+        self.name = name
+        self.config = config
+        self.model = DroitwichCmd()
+        for address, data in config.register_writes():
+            self.model.write_register(address, data)
+        self.pixel_lines = []
+        self.vector_lines = []
+
+    def pixel(self, channel, tdata, first, field_number, last):
+        tuser = (field_number & 0xFF) << 1 | 1 if first else 0
+        self.pixel_lines.append(int(last) << 60 | tuser << 51 | channel << 48 | tdata)
+        self.model.pixel_beat(channel, tdata, tuser, last)
+
+    def vector(self, channel, vx, vy, conf, first, field_number, last):
+        tdata = vector_tdata(vx, vy, conf)
+        tuser = (field_number & 0xFF) << 1 | 1 if first else 0
+        self.vector_lines.append(int(last) << 44 | tuser << 35 | channel << 32 | tdata)
+        self.model.vector_beat(channel, tdata, tuser, last)
+
+    def pixels_round_robin(self, streams):
+        """streams: {channel: (field_number, beats)}, one sample per channel in turn."""
+        length = max(len(beats) for _, beats in streams.values())
+        for index in range(length):
+            for channel, (number, beats) in sorted(streams.items()):
+                if index < len(beats):
+                    tdata, first, last = beats[index]
+                    self.pixel(channel, tdata, first, number, last)
+
+    def pixels_random(self, rng, streams):
+        """Random interleave that keeps each channel's own order."""
+        cursors = {channel: 0 for channel in streams}
+        pending = [channel for channel in sorted(streams) for _ in streams[channel][1]]
+        rng.shuffle(pending)
+        for channel in pending:
+            number, beats = streams[channel]
+            tdata, first, last = beats[cursors[channel]]
+            cursors[channel] += 1
+            self.pixel(channel, tdata, first, number, last)
+
+    def vectors_round_robin(self, fields):
+        """fields: {channel: (field_number, vectors, last_flags or None)}."""
+        length = max(len(vectors) for _, vectors, _ in fields.values())
+        for index in range(length):
+            for channel, (number, vectors, ends) in sorted(fields.items()):
+                if index < len(vectors):
+                    vx, vy, conf = vectors[index]
+                    last = ends if ends is not None else len(vectors) - 1
+                    self.vector(channel, vx, vy, conf, index == 0, number, index == last)
+
+    def write(self, directory):
+        folder = os.path.join(directory, self.name)
+        os.makedirs(folder, exist_ok=True)
+        header = f"// generated by {GENERATOR}, case {self.name}"
+        fits = self.model.fits
+        states = self.model.cadence_states
+        files = {
+            "config.mem": [f"{address:02x}{data:08x}" for address, data in self.config.register_writes()],
+            "pix.mem":    [f"{line:016x}" for line in self.pixel_lines],
+            "vec.mem":    [f"{line:012x}" for line in self.vector_lines],
+            "fit.mem":    [f"{fit.channel << 176 | fit.beat1_low() << 128 | fit.beat0():045x}" for fit in fits],
+            "cad.mem":    [f"{channel << 80 | state.bits():021x}" for channel, state in states],
+            "meta.mem":   [f"{len(self.pixel_lines):08x}", f"{len(self.vector_lines):08x}",
+                           f"{len(fits):08x}", f"{len(states):08x}"],
+        }
+        for file_name, lines in files.items():
+            with open(os.path.join(folder, file_name), "w") as handle:
+                handle.write("\n".join([header] + lines) + "\n")
+
+    def summary(self):
+        model = self.model
+        print(f"case {self.name}: {len(self.pixel_lines)} pixel beats, {len(self.vector_lines)} vector beats, "
+              f"{len(model.fits)} packets, {len(model.cadence_states)} cadence states")
+        for fit in model.fits:
+            rejected = "/".join(str(fit.count - record.accepted) for record in fit.passes)
+            thresholds = "/".join(str(record.threshold) for record in fit.passes)
+            at_threshold = sum(record.at_threshold for record in fit.passes)
+            flags = "".join(flag for flag, on in (("V", fit.fit_valid), ("S", fit.singular), ("O", fit.overrun)) if on)
+            print(f"  ch{fit.channel} field {fit.field_number:3d} n {fit.count:4d} rejected {rejected:15s} "
+                  f"T {thresholds:20s} r=T {at_threshold:2d} flags {flags:3s} params {list(fit.parameters)}")
+        for channel in range(CHANNELS):
+            states = [state for ch, state in model.cadence_states if ch == channel]
+            if not states:
+                continue
+            text = " ".join(
+                (f"{state.phase}{'L' if state.locked else '-'}" if state.valid else ".") for state in states)
+            region_locks = sum(1 for state in states for locked, _ in state.regions if locked)
+            print(f"  ch{channel} cadence {text}  region-lock-fields {region_locks}")
+        for channel, number, locked in model.lock_changes:
+            print(f"  ch{channel} field {number}: global {'lock' if locked else 'unlock'}")
+
+# ----------------------------------------------------------------------------
+# smoke
+# ----------------------------------------------------------------------------
+
+
+def case_smoke():
+    rng = random.Random(0x5301)
+    config = Config(chan_en=0x21, width=16, height=16)
+    case = Case("smoke", config)
+    scenes = {
+        0: Scene(rng, 16, 16, video_shift(2), texture="edges", noise=4),
+        5: Scene(rng, 16, 16, video_shift(-3), texture="edges", noise=4),
+        3: Scene(rng, 16, 16, video_shift(1), texture="random"),
+    }
+    motions = {
+        0: (6.0, 0.25, -0.5, -3.0, 0.1, 0.2),
+        5: (-20.0, -0.1, 0.3, 14.0, 0.05, -0.4),
+        3: (1.0, 0.0, 0.0, 1.0, 0.0, 0.0),
+    }
+
+    for number in range(3):
+        field_number = 1 + number
+        for channel in (0, 5) if number else (0, 3, 5):
+            for tdata, first, last in scenes[channel].beats(number):
+                case.pixel(channel, tdata, first, field_number, last)
+        for channel in (0, 5) if number else (0, 3, 5):
+            motion = tuple(value * (1 + 0.1 * number) for value in motions[channel])
+            vectors = motion_field(rng, 120, motion, outliers=0.10)
+            for index, (vx, vy, conf) in enumerate(vectors):
+                case.vector(channel, vx, vy, conf, index == 0, field_number, index == len(vectors) - 1)
+    return case
+
+# ----------------------------------------------------------------------------
+# workload
+# ----------------------------------------------------------------------------
+
+
+def case_workload():
+    rng = random.Random(0x3017)
+    config = Config(chan_en=0xFF, width=64, height=64)
+    case = Case("workload", config)
+    scenes = {channel: Scene(rng, 64, 64, video_shift(channel - 3 or 5)) for channel in range(CHANNELS)}
+    motions = [
+        (8.0, 0.0, 0.0, 0.0, 0.0, 0.0),
+        (-36.0, 0.0, 0.0, 12.0, 0.0, 0.0),
+        (0.0, 0.5, 0.0, 0.0, 0.0, 0.5),
+        (4.0, -0.3, 0.0, -2.0, 0.0, -0.3),
+        (0.0, 0.0, -0.6, 0.0, 0.6, 0.0),
+        (120.0, 0.2, 0.1, -80.0, -0.1, 0.2),
+        (-3.0, 1.5, 0.25, 5.0, -0.25, 1.5),
+        (0.0, 0.0, 0.0, 0.0, 0.0, 0.0),
+    ]
+
+    for number in range(3):
+        field_number = 0x40 + number
+        case.pixels_round_robin({channel: (field_number, scenes[channel].beats(number))
+                                 for channel in range(CHANNELS)})
+        fields = {}
+        for channel in range(CHANNELS):
+            motion = tuple(value + rng.uniform(-0.2, 0.2) for value in motions[channel])
+            vectors = motion_field(rng, MAX_VECTORS, motion, outliers=0.04 + 0.02 * channel)
+            fields[channel] = (field_number, vectors, None)
+        case.vectors_round_robin(fields)
+    return case
+
+# ----------------------------------------------------------------------------
+# cadence
+# ----------------------------------------------------------------------------
+
+CADENCE_FIELDS = 26
+CADENCE_SWITCH = 16
+CADENCE_EDIT = 13
+
+
+def case_cadence():
+    rng = random.Random(0xCAD5)
+    config = Config(chan_en=0xFF, width=16, height=16,
+                    cad_enter=0x1200, cad_exit=0x0E00, lock_enter=3, lock_exit=2, passes=1)
+    case = Case("cadence", config)
+
+    def switched(number, line):
+        if number < CADENCE_SWITCH:
+            return 5 * film_frame(number, 1)
+        return 5 * film_frame(CADENCE_SWITCH, 1) + 3 * (number - CADENCE_SWITCH + 1)
+
+    def edited(number, line):
+        return 3 * film_frame(number, 2 if number < CADENCE_EDIT else 4)
+
+    def ticker(number, line):
+        return 5 * number if line >= 12 else 4 * film_frame(number, 0)
+
+    scenes = {
+        0: Scene(rng, 16, 16, pulldown_shift(5, 0)),
+        1: Scene(rng, 16, 16, pulldown_shift(7, 3)),
+        2: Scene(rng, 16, 16, pairs_shift(6, 0)),
+        3: Scene(rng, 16, 16, pairs_shift(4, 1)),
+        4: Scene(rng, 16, 16, video_shift(3)),
+        5: Scene(rng, 16, 16, switched),
+        6: Scene(rng, 16, 16, edited),
+        7: Scene(rng, 16, 16, ticker, still=lambda line, x: line < 4 and x < 4),
+    }
+
+    for number in range(CADENCE_FIELDS):
+        field_number = 0x10 + number
+        case.pixels_random(rng, {channel: (field_number, scene.beats(number))
+                                 for channel, scene in scenes.items()})
+        fields = {}
+        for channel in range(CHANNELS):
+            count = 60 if (number + channel) % 2 == 0 else 120
+            motion = (2.0 * channel - 6, 0.1, 0.0, 1.0, 0.0, 0.1)
+            fields[channel] = (field_number, motion_field(rng, count, motion, outliers=0.05), None)
+        case.vectors_round_robin(fields)
+    return case
+
+# ----------------------------------------------------------------------------
+# fit
+# ----------------------------------------------------------------------------
+
+
+def fit_stream(case, rng, rounds, scenes, plans, first_number, pixel_overrides=None):
+    """plans[channel][round] is a list of (vectors, last_index or None) fields."""
+    pixel_overrides = pixel_overrides or {}
+    for number in range(rounds):
+        field_number = first_number + number
+        streams = {}
+        for channel in range(CHANNELS):
+            beats = pixel_overrides.get((channel, number)) or scenes[channel].beats(number)
+            streams[channel] = (field_number, beats)
+        case.pixels_round_robin(streams)
+        depth = max(len(plans[channel][number]) for channel in range(CHANNELS))
+        for part in range(depth):
+            fields = {}
+            for channel in range(CHANNELS):
+                if part < len(plans[channel][number]):
+                    vectors, last = plans[channel][number][part]
+                    fields[channel] = (field_number, vectors, last)
+            case.vectors_round_robin(fields)
+
+
+def saturating_field(rng):
+    """Weight only on x = -1 and x = 0, with opposite extreme vx, so a1 overflows."""
+    vectors = []
+    for index in range(MAX_VECTORS):
+        x, y = block_position(index)
+        if x == -1 and -1 <= y <= 1:
+            vectors.append((-2048, 2047, 255))
+        elif x == 0 and -1 <= y <= 1:
+            vectors.append((2047, -2048, 255))
+        else:
+            vectors.append((rng.randint(-50, 50), rng.randint(-50, 50), 0))
+    return vectors
+
+
+def line_with_outliers(rng):
+    """Weight on one row and on a few outliers, so rejection leaves a singular matrix."""
+    vectors = []
+    for index in range(MAX_VECTORS):
+        x, y = block_position(index)
+        if y == 0:
+            vectors.append((4 + x // 8, -2, 200))
+        elif y == 5 and x % 3 == 0:
+            vectors.append((1500 if x % 2 else -1500, rng.randint(-40, 40), 50))
+        else:
+            vectors.append((4 + x // 8, -2, 0))
+    return vectors
+
+
+def boundary_field(rng):
+    """Small residuals around the floor so some sit exactly at the threshold."""
+    vectors = []
+    for index in range(240):
+        step = (0, 0, 0, 1, 2, 4, 4, 5, 6, -4)[index % 10]
+        vectors.append((step, 0, 100))
+    return vectors
+
+
+def case_fit():
+    rng = random.Random(0xF17)
+    config = Config(chan_en=0xFF, width=16, height=16)
+    case = Case("fit", config)
+    scenes = {channel: Scene(rng, 16, 16, video_shift(channel + 1)) for channel in range(CHANNELS)}
+    full = MAX_VECTORS
+    zero = (0.0,) * 6
+    pan = (8.0, 0.0, 0.0, 0.0, 0.0, 0.0)
+    affine = (10.0, 0.3, -0.2, -6.0, 0.1, 0.4)
+
+    def field(count, motion, **options):
+        return (motion_field(rng, count, motion, **options), None)
+
+    plans = {
+        0: [[field(full, zero, jitter=0)], [field(full, pan, jitter=0)],
+            [field(full, pan, outliers=0.05)], [field(full, (8.0, 0.0, 0.0, -12.0, 0.0, 0.0))]],
+        1: [[field(full, affine, outliers=0.05)], [field(full, affine, confidence=(0, 0))],
+            [field(full, affine, outliers=0.05)], [field(1, affine)]],
+        2: [[field(60, affine)], [field(full, affine, outliers=0.05)],
+            [field(60, (30.0, 0.5, 0.0, 4.0, 0.0, 0.0))], [(line_with_outliers(rng), None)]],
+        3: [[field(full, affine, outliers=0.40)], [field(full, affine, outliers=0.60)],
+            [field(full, (-40.0, 0.0, 0.0, 25.0, 0.0, 0.0), outliers=0.30, outlier_range=2048)],
+            [field(full, zero, outliers=0.50)]],
+        4: [[field(full, affine, outliers=0.05)], [field(37, (3.0, 0.0, 0.0, 1.0, 0.0, 0.0))],
+            [field(full, affine, outliers=0.05)], [field(121, (-5.0, 0.2, 0.3, 2.0, 0.0, 0.0))]],
+        5: [[field(1030, affine, outliers=0.05)], [field(full, affine, outliers=0.05)],
+            [field(1021, pan)], [field(full, zero)]],
+        6: [[field(full, (2047.0, 0.0, 0.0, -2048.0, 0.0, 0.0), jitter=0)], [(saturating_field(rng), None)],
+            [field(full, affine, outliers=0.05)], [field(full, (-2000.0, 40.0, -60.0, 1900.0, -30.0, 90.0))]],
+        7: [[field(full, affine), field(200, affine)],
+            [(boundary_field(rng), None)],
+            [field(1, (-2048.0, 0.0, 0.0, 2047.0, 0.0, 0.0))],
+            [field(full, affine, outliers=0.1)]],
+    }
+    # ch7 stream edges: abandoned vector field, early pixel field end, long lines
+    abandoned, _ = plans[7][0][0]
+    plans[7][0][0] = (abandoned[:500], -1)
+    overrides = {
+        (7, 1): scenes[7].beats(1)[:150],
+        (7, 2): scenes[7].beats(2, lines=18, extra_samples=4),
+    }
+    fit_stream(case, rng, 4, scenes, plans, 0x80, overrides)
+    return case
+
+# ----------------------------------------------------------------------------
+# fit_one_pass and fit_two_pass
+# ----------------------------------------------------------------------------
+
+
+def fit_control_case(name, seed, passes, scale, floor):
+    rng = random.Random(seed)
+    config = Config(chan_en=0xFF, width=16, height=16, passes=passes, scale=scale, floor=floor)
+    case = Case(name, config)
+    scenes = {channel: Scene(rng, 16, 16, video_shift(2)) for channel in range(CHANNELS)}
+    plans = {}
+    for channel in range(CHANNELS):
+        motion = (4.0 * channel - 10, 0.2, -0.1, 3.0, -0.05, 0.15)
+        share = 0.05 * channel
+        plans[channel] = [[(motion_field(rng, MAX_VECTORS, motion, outliers=share), None)],
+                          [(motion_field(rng, 600, motion, outliers=share, jitter=3), None)]]
+    plans[0][0] = [(motion_field(rng, MAX_VECTORS, (0.0,) * 6, jitter=0), None)]
+    plans[0][1] = [(motion_field(rng, MAX_VECTORS, (8.0, 0, 0, 0, 0, 0), jitter=0), None)]
+    fit_stream(case, rng, 2, scenes, plans, 0xC0)
+    return case
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+CASES = {
+    "smoke":        case_smoke,
+    "workload":     case_workload,
+    "cadence":      case_cadence,
+    "fit":          case_fit,
+    "fit_one_pass": lambda: fit_control_case("fit_one_pass", 0x0901, 1, 0x24, 0),
+    "fit_two_pass": lambda: fit_control_case("fit_two_pass", 0x0902, 2, 0x18, 1),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    parser.add_argument("--output", default=os.path.join(REPOSITORY, "tests", "cases"))
+    parser.add_argument("--quiet", action="store_true")
+    arguments = parser.parse_args()
+    for name in arguments.cases:
+        case = CASES[name]()
+        case.write(arguments.output)
+        if not arguments.quiet:
+            case.summary()
+
+
+if __name__ == "__main__":
+    main()
