@@ -27,8 +27,10 @@ towards minus infinity and towards zero.
 -------------
 
 The block has the ports below. Every input is registered next to its pin and
-every output is driven from a register next to its pin, except ``scan_out``
-before scan insertion.
+every output is driven from a register next to its pin, with two exceptions.
+The AHB-Lite address-phase inputs pass the address decode before their first
+register, so that a read needs no wait state, and ``scan_out`` is the last
+register of its chain.
 
 =================  =====  =====  ===========================================
 Port               Dir    Width  Function
@@ -220,7 +222,8 @@ the pattern: (s - P) mod 5 for a 3:2 phase P, and (s - (P - 5)) mod 2 for a
 frame (2:2), whose comb against the field before it is low. When v < 10 the phase reads 7 and the position 0.
 
 A change of a channel's global lock flag sets IRQ_STATUS.lock for the
-channel.
+channel. The clearing of a locked channel's states when it is enabled afresh
+is such a change.
 
 4 Vector path
 =============

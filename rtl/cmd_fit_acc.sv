@@ -1,0 +1,158 @@
+// ============================================================================
+// cmd_fit_acc.sv : row sums of the fitter lane terms
+// ============================================================================
+
+module cmd_fit_acc #(
+  parameter int LANES = 4
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+
+  // Lane terms
+  input  logic                        in_valid,
+  input  logic                        in_row_last,
+  input  logic [4:0]                  in_y,
+  input  logic [LANES-1:0]            in_accept,
+  input  logic [LANES-1:0][7:0]       term_w,
+  input  logic [LANES-1:0][13:0]      term_wx,
+  input  logic [LANES-1:0][17:0]      term_wxx,
+  input  logic [LANES-1:0][19:0]      term_wu,
+  input  logic [LANES-1:0][24:0]      term_wxu,
+  input  logic [LANES-1:0][19:0]      term_wv,
+  input  logic [LANES-1:0][24:0]      term_wxv,
+  input  logic [LANES-1:0][15:0]      term_r,
+
+  // Completed row, held until the next row ends
+  output logic                        row_valid,
+  output logic [4:0]                  row_y,
+  output logic [13:0]                 row_w,
+  output logic [17:0]                 row_wx,
+  output logic [22:0]                 row_wxx,
+  output logic [25:0]                 row_wu,
+  output logic [29:0]                 row_wxu,
+  output logic [25:0]                 row_wv,
+  output logic [29:0]                 row_wxv,
+  output logic [21:0]                 row_r,
+  output logic [5:0]                  row_accepted
+);
+
+  logic rst_q;
+
+  always_ff @(posedge clk) begin
+    rst_q <= ~rst_n;
+  end
+
+  // --------------------------------------------------------------------------
+  // Row boundaries
+  // --------------------------------------------------------------------------
+
+  logic restart;
+  logic flush;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      restart   <= 1'b1;
+      flush     <= 1'b0;
+      row_valid <= 1'b0;
+    end else begin
+      if (in_valid) begin
+        restart <= in_row_last;
+      end
+      flush     <= in_valid && in_row_last;
+      row_valid <= flush;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid && in_row_last) begin
+      row_y <= in_y;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Term alignment
+  // --------------------------------------------------------------------------
+
+  // Widths from |x| <= 30, |vx|, |vy| <= 2048, conf <= 255 and 60 vectors a row
+  logic [LANES-1:0][13:0] align_w;
+  logic [LANES-1:0][17:0] align_wx;
+  logic [LANES-1:0][22:0] align_wxx;
+  logic [LANES-1:0][25:0] align_wu;
+  logic [LANES-1:0][29:0] align_wxu;
+  logic [LANES-1:0][25:0] align_wv;
+  logic [LANES-1:0][29:0] align_wxv;
+  logic [LANES-1:0][21:0] align_r;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      align_w[lane]   = 14'(term_w[lane]);
+      align_wx[lane]  = 18'(signed'(term_wx[lane]));
+      align_wxx[lane] = 23'(term_wxx[lane]);
+      align_wu[lane]  = 26'(signed'(term_wu[lane]));
+      align_wxu[lane] = 30'(signed'(term_wxu[lane]));
+      align_wv[lane]  = 26'(signed'(term_wv[lane]));
+      align_wxv[lane] = 30'(signed'(term_wxv[lane]));
+      align_r[lane]   = 22'(term_r[lane]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Row sums
+  // --------------------------------------------------------------------------
+
+  cmd_fit_row_sum #(.LANES(LANES), .WIDTH(14)) u_sum_w (
+    .clk (clk), .in_valid (in_valid), .restart (restart), .term (align_w), .flush (flush), .row (row_w)
+  );
+
+  cmd_fit_row_sum #(.LANES(LANES), .WIDTH(18)) u_sum_wx (
+    .clk (clk), .in_valid (in_valid), .restart (restart), .term (align_wx), .flush (flush), .row (row_wx)
+  );
+
+  cmd_fit_row_sum #(.LANES(LANES), .WIDTH(23)) u_sum_wxx (
+    .clk (clk), .in_valid (in_valid), .restart (restart), .term (align_wxx), .flush (flush), .row (row_wxx)
+  );
+
+  cmd_fit_row_sum #(.LANES(LANES), .WIDTH(26)) u_sum_wu (
+    .clk (clk), .in_valid (in_valid), .restart (restart), .term (align_wu), .flush (flush), .row (row_wu)
+  );
+
+  cmd_fit_row_sum #(.LANES(LANES), .WIDTH(30)) u_sum_wxu (
+    .clk (clk), .in_valid (in_valid), .restart (restart), .term (align_wxu), .flush (flush), .row (row_wxu)
+  );
+
+  cmd_fit_row_sum #(.LANES(LANES), .WIDTH(26)) u_sum_wv (
+    .clk (clk), .in_valid (in_valid), .restart (restart), .term (align_wv), .flush (flush), .row (row_wv)
+  );
+
+  cmd_fit_row_sum #(.LANES(LANES), .WIDTH(30)) u_sum_wxv (
+    .clk (clk), .in_valid (in_valid), .restart (restart), .term (align_wxv), .flush (flush), .row (row_wxv)
+  );
+
+  cmd_fit_row_sum #(.LANES(LANES), .WIDTH(22)) u_sum_r (
+    .clk (clk), .in_valid (in_valid), .restart (restart), .term (align_r), .flush (flush), .row (row_r)
+  );
+
+  // --------------------------------------------------------------------------
+  // Accepted count
+  // --------------------------------------------------------------------------
+
+  logic [5:0] count;
+  logic [2:0] count_step;
+
+  always_comb begin
+    count_step = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      count_step = count_step + 3'(in_accept[lane]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      count <= (restart ? 6'd0 : count) + 6'(count_step);
+    end
+    if (flush) begin
+      row_accepted <= count;
+    end
+  end
+
+endmodule
