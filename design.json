@@ -7,7 +7,10 @@
     "rtl/cmd_diff.sv",
     "rtl/cmd_fit_acc.sv",
     "rtl/cmd_fit_ctrl.sv",
+    "rtl/cmd_fit_fold.sv",
     "rtl/cmd_fit_lane.sv",
+    "rtl/cmd_fit_predict.sv",
+    "rtl/cmd_fit_row_sum.sv",
     "rtl/cmd_fit_solve.sv",
     "rtl/cmd_region_acc.sv",
     "rtl/cmd_regs.sv",

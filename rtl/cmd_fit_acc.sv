@@ -22,7 +22,9 @@ module cmd_fit_acc #(
   input  logic [LANES-1:0][24:0]      term_wxv,
   input  logic [LANES-1:0][15:0]      term_r,
 
-  // Completed row, held until the next row ends
+  // Completed row, held until the fold has read it
+  input  logic                        fold_reading,
+  output logic                        row_pending,
   output logic                        row_valid,
   output logic [4:0]                  row_y,
   output logic [13:0]                 row_w,
@@ -49,23 +51,32 @@ module cmd_fit_acc #(
   logic restart;
   logic flush;
 
+  // A short last row can end while the fold still reads the previous row,
+  // so the hand-off waits for the fold
+  assign flush = row_pending && !fold_reading;
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      restart   <= 1'b1;
-      flush     <= 1'b0;
-      row_valid <= 1'b0;
+      restart     <= 1'b1;
+      row_pending <= 1'b0;
+      row_valid   <= 1'b0;
     end else begin
       if (in_valid) begin
         restart <= in_row_last;
       end
-      flush     <= in_valid && in_row_last;
-      row_valid <= flush;
+      row_pending <= (in_valid && in_row_last) || (row_pending && !flush);
+      row_valid   <= flush;
     end
   end
 
+  logic [4:0] current_y;
+
   always_ff @(posedge clk) begin
-    if (in_valid && in_row_last) begin
-      row_y <= in_y;
+    if (in_valid) begin
+      current_y <= in_y;
+    end
+    if (flush) begin
+      row_y <= current_y;
     end
   end
 
@@ -100,36 +111,100 @@ module cmd_fit_acc #(
   // Row sums
   // --------------------------------------------------------------------------
 
-  cmd_fit_row_sum #(.LANES(LANES), .WIDTH(14)) u_sum_w (
-    .clk (clk), .in_valid (in_valid), .restart (restart), .term (align_w), .flush (flush), .row (row_w)
+  cmd_fit_row_sum #(
+    .LANES (LANES),
+    .WIDTH (14)
+  ) u_sum_w (
+    .clk       (clk),
+    .in_valid  (in_valid),
+    .restart   (restart),
+    .term      (align_w),
+    .flush     (flush),
+    .row       (row_w)
   );
 
-  cmd_fit_row_sum #(.LANES(LANES), .WIDTH(18)) u_sum_wx (
-    .clk (clk), .in_valid (in_valid), .restart (restart), .term (align_wx), .flush (flush), .row (row_wx)
+  cmd_fit_row_sum #(
+    .LANES (LANES),
+    .WIDTH (18)
+  ) u_sum_wx (
+    .clk       (clk),
+    .in_valid  (in_valid),
+    .restart   (restart),
+    .term      (align_wx),
+    .flush     (flush),
+    .row       (row_wx)
   );
 
-  cmd_fit_row_sum #(.LANES(LANES), .WIDTH(23)) u_sum_wxx (
-    .clk (clk), .in_valid (in_valid), .restart (restart), .term (align_wxx), .flush (flush), .row (row_wxx)
+  cmd_fit_row_sum #(
+    .LANES (LANES),
+    .WIDTH (23)
+  ) u_sum_wxx (
+    .clk       (clk),
+    .in_valid  (in_valid),
+    .restart   (restart),
+    .term      (align_wxx),
+    .flush     (flush),
+    .row       (row_wxx)
   );
 
-  cmd_fit_row_sum #(.LANES(LANES), .WIDTH(26)) u_sum_wu (
-    .clk (clk), .in_valid (in_valid), .restart (restart), .term (align_wu), .flush (flush), .row (row_wu)
+  cmd_fit_row_sum #(
+    .LANES (LANES),
+    .WIDTH (26)
+  ) u_sum_wu (
+    .clk       (clk),
+    .in_valid  (in_valid),
+    .restart   (restart),
+    .term      (align_wu),
+    .flush     (flush),
+    .row       (row_wu)
   );
 
-  cmd_fit_row_sum #(.LANES(LANES), .WIDTH(30)) u_sum_wxu (
-    .clk (clk), .in_valid (in_valid), .restart (restart), .term (align_wxu), .flush (flush), .row (row_wxu)
+  cmd_fit_row_sum #(
+    .LANES (LANES),
+    .WIDTH (30)
+  ) u_sum_wxu (
+    .clk       (clk),
+    .in_valid  (in_valid),
+    .restart   (restart),
+    .term      (align_wxu),
+    .flush     (flush),
+    .row       (row_wxu)
   );
 
-  cmd_fit_row_sum #(.LANES(LANES), .WIDTH(26)) u_sum_wv (
-    .clk (clk), .in_valid (in_valid), .restart (restart), .term (align_wv), .flush (flush), .row (row_wv)
+  cmd_fit_row_sum #(
+    .LANES (LANES),
+    .WIDTH (26)
+  ) u_sum_wv (
+    .clk       (clk),
+    .in_valid  (in_valid),
+    .restart   (restart),
+    .term      (align_wv),
+    .flush     (flush),
+    .row       (row_wv)
   );
 
-  cmd_fit_row_sum #(.LANES(LANES), .WIDTH(30)) u_sum_wxv (
-    .clk (clk), .in_valid (in_valid), .restart (restart), .term (align_wxv), .flush (flush), .row (row_wxv)
+  cmd_fit_row_sum #(
+    .LANES (LANES),
+    .WIDTH (30)
+  ) u_sum_wxv (
+    .clk       (clk),
+    .in_valid  (in_valid),
+    .restart   (restart),
+    .term      (align_wxv),
+    .flush     (flush),
+    .row       (row_wxv)
   );
 
-  cmd_fit_row_sum #(.LANES(LANES), .WIDTH(22)) u_sum_r (
-    .clk (clk), .in_valid (in_valid), .restart (restart), .term (align_r), .flush (flush), .row (row_r)
+  cmd_fit_row_sum #(
+    .LANES (LANES),
+    .WIDTH (22)
+  ) u_sum_r (
+    .clk       (clk),
+    .in_valid  (in_valid),
+    .restart   (restart),
+    .term      (align_r),
+    .flush     (flush),
+    .row       (row_r)
   );
 
   // --------------------------------------------------------------------------
@@ -152,6 +227,17 @@ module cmd_fit_acc #(
     end
     if (flush) begin
       row_accepted <= count;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  // Terms of a new row must not overwrite a row that is still waiting
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      assert (!(in_valid && row_pending && !flush));
     end
   end
 

@@ -25,15 +25,25 @@ module cmd_fit_ctrl #(
   output logic [2:0]             read_channel,
   output logic [7:0]             read_address,
 
+  // Word position for the shared prediction
+  output logic                   word_valid,
+  output logic                   word_first,
+  output logic                   word_row_start,
+
   // Lane feed
   output logic                   feed_valid,
   output logic                   feed_half,
   output logic [LANES-1:0]       feed_active,
   output logic [LANES-1:0][5:0]  feed_x,
-  output logic [4:0]             feed_y,
+
+  // Row sums, aligned with the lane terms
+  output logic                   term_valid,
+  output logic                   term_row_last,
+  output logic [4:0]             term_y,
 
   // Accumulators
   output logic                   acc_resolve,
+  input  logic                   acc_busy,
   input  logic [9:0]             acc_accepted,
 
   // Solver
@@ -61,7 +71,8 @@ module cmd_fit_ctrl #(
   output logic [47:0]            fit_beat1_low
 );
 
-  // Cycles from the last read to the resolve, covering the lane and accumulator stages
+  // Cycles from the last issue until the last row is pending at the row sums,
+  // after which acc_busy holds the resolve until the fold is done
   localparam int DRAIN = 6;
   localparam int STEP  = 4 / LANES;
 
@@ -213,7 +224,7 @@ module cmd_fit_ctrl #(
         end
 
         RESOLVE_WAIT: begin
-          if (!solve_busy && !solve_start) begin
+          if (!solve_busy && !solve_start && !acc_busy) begin
             acc_resolve <= 1'b1;
             state <= last_pass ? IDLE : SOLVE_WAIT;
           end
@@ -283,18 +294,25 @@ module cmd_fit_ctrl #(
   logic signed [6:0] meta0_x;
   logic signed [4:0] meta0_y;
   logic [2:0]        meta0_active;
+  logic              meta0_first;
+  logic              meta0_end;
   logic              meta1_valid;
   logic signed [6:0] meta1_x;
   logic signed [4:0] meta1_y;
   logic [2:0]        meta1_active;
+  logic              meta1_first;
+  logic              meta1_end;
   logic              meta2_valid;
   logic signed [6:0] meta2_x;
   logic signed [4:0] meta2_y;
   logic [2:0]        meta2_active;
+  logic              meta2_first;
+  logic              meta2_end;
   logic              meta3_valid;
   logic [3:0][5:0]   meta3_x;
   logic [4:0]        meta3_y;
   logic [3:0]        meta3_active;
+  logic              meta3_end;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -317,34 +335,48 @@ module cmd_fit_ctrl #(
       meta0_x      <= 7'(column) - 7'sd30;
       meta0_y      <= 5'(row) - 5'sd8;
       meta0_active <= (remaining >= 11'd4) ? 3'd4 : 3'(remaining);
+      meta0_first  <= (word == 8'd0);
+      meta0_end    <= (column == 6'd56) || (remaining <= 11'd4);
     end
     if (meta0_valid) begin
       meta1_x      <= meta0_x;
       meta1_y      <= meta0_y;
       meta1_active <= meta0_active;
+      meta1_first  <= meta0_first;
+      meta1_end    <= meta0_end;
     end
     if (meta1_valid) begin
       meta2_x      <= meta1_x;
       meta2_y      <= meta1_y;
       meta2_active <= meta1_active;
+      meta2_first  <= meta1_first;
+      meta2_end    <= meta1_end;
     end
     if (meta2_valid) begin
       for (int k = 0; k < 4; k++) begin
         meta3_x[k]      <= 6'(meta2_x + 7'(k));
         meta3_active[k] <= (3'(k) < meta2_active);
       end
-      meta3_y <= meta2_y;
+      meta3_y   <= meta2_y;
+      meta3_end <= meta2_end;
     end
   end
 
+  assign word_valid     = meta2_valid;
+  assign word_first     = meta2_first;
+  assign word_row_start = (meta2_x == -7'sd30);
+
   assign read_valid = meta0_valid;
+
+  logic feed_row_last;
 
   generate
     if (LANES == 4) begin : g_feed_four
-      assign feed_valid  = meta3_valid;
-      assign feed_half   = 1'b0;
-      assign feed_active = meta3_active;
-      assign feed_x      = meta3_x;
+      assign feed_valid    = meta3_valid;
+      assign feed_half     = 1'b0;
+      assign feed_active   = meta3_active;
+      assign feed_x        = meta3_x;
+      assign feed_row_last = meta3_end;
     end else begin : g_feed_two
       logic second_q;
 
@@ -356,14 +388,40 @@ module cmd_fit_ctrl #(
         end
       end
 
-      assign feed_valid  = meta3_valid | second_q;
-      assign feed_half   = second_q;
-      assign feed_active = second_q ? meta3_active[3:2] : meta3_active[1:0];
-      assign feed_x      = second_q ? {meta3_x[3], meta3_x[2]} : {meta3_x[1], meta3_x[0]};
+      // A last word of two vectors or fewer ends its row in the first half
+      assign feed_valid    = meta3_valid | second_q;
+      assign feed_half     = second_q;
+      assign feed_active   = second_q ? meta3_active[3:2] : meta3_active[1:0];
+      assign feed_x        = second_q ? {meta3_x[3], meta3_x[2]} : {meta3_x[1], meta3_x[0]};
+      assign feed_row_last = meta3_end && (second_q || !meta3_active[2]);
     end
   endgenerate
 
-  assign feed_y = meta3_y;
+  // Two lane stages to the row sums
+  logic       lane_valid;
+  logic       lane_row_last;
+  logic [4:0] lane_y;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      lane_valid <= 1'b0;
+      term_valid <= 1'b0;
+    end else begin
+      lane_valid <= feed_valid;
+      term_valid <= lane_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (feed_valid) begin
+      lane_row_last <= feed_row_last;
+      lane_y        <= meta3_y;
+    end
+    if (lane_valid) begin
+      term_row_last <= lane_row_last;
+      term_y        <= lane_y;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Solve requests
@@ -461,6 +519,7 @@ module cmd_fit_ctrl #(
     if (!rst_q) begin
       assert (!(push_valid && queued[push_channel]));
       assert (!(push_valid && queue_fill == 4'd8 && !pop));
+      assert (!(acc_resolve && (feed_valid || lane_valid || term_valid)));
     end
   end
 

@@ -58,15 +58,15 @@ module cmd_fit_lane (
   // --------------------------------------------------------------------------
 
   logic signed [29:0] du_pos;
-  logic signed [29:0] du_neg;
+  logic [28:0]        du_neg;
   logic signed [29:0] dv_pos;
-  logic signed [29:0] dv_neg;
+  logic [28:0]        dv_neg;
 
   // Both signs are formed so the absolute value needs no second carry chain
   assign du_pos = 30'(in_u_scaled) - in_base_x - 30'(in_offset_x);
-  assign du_neg = in_base_x + 30'(in_offset_x) - 30'(in_u_scaled);
+  assign du_neg = 29'(in_base_x + 30'(in_offset_x) - 30'(in_u_scaled));
   assign dv_pos = 30'(in_v_scaled) - in_base_y - 30'(in_offset_y);
-  assign dv_neg = in_base_y + 30'(in_offset_y) - 30'(in_v_scaled);
+  assign dv_neg = 29'(in_base_y + 30'(in_offset_y) - 30'(in_v_scaled));
 
   logic               a_valid;
   logic               a_active;
@@ -91,8 +91,8 @@ module cmd_fit_lane (
       a_active <= in_active;
       a_x      <= in_x;
       a_conf   <= in_vector[31:24];
-      a_abs_u  <= du_pos[29] ? du_neg[28:0] : du_pos[28:0];
-      a_abs_v  <= dv_pos[29] ? dv_neg[28:0] : dv_pos[28:0];
+      a_abs_u  <= du_pos[29] ? du_neg : du_pos[28:0];
+      a_abs_v  <= dv_pos[29] ? dv_neg : dv_pos[28:0];
       a_cx     <= 14'(in_conf * in_x);
       a_cu     <= 20'(in_conf * in_vx);
       a_cv     <= 20'(in_conf * in_vy);

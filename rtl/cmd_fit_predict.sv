@@ -17,7 +17,7 @@ module cmd_fit_predict #(
   input  logic signed [23:0]            param_b1,
   input  logic signed [23:0]            param_b2,
 
-  // Word position, two cycles before the feed
+  // Word position, one cycle before the feed
   input  logic                          word_valid,
   input  logic                          word_first,
   input  logic                          word_row_start,
@@ -40,16 +40,15 @@ module cmd_fit_predict #(
   // Pass constants
   // --------------------------------------------------------------------------
 
-  // The parameters settle one cycle after pass_load and the first word needs
-  // its start value two cycles later, so the constants take two stages
-
-  logic [1:0] setup;
+  // The parameters settle one cycle after pass_load, two cycles before the
+  // first word needs the corner value
+  logic setup;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      setup <= '0;
+      setup <= 1'b0;
     end else begin
-      setup <= {setup[0], pass_load};
+      setup <= pass_load;
     end
   end
 
@@ -64,25 +63,20 @@ module cmd_fit_predict #(
   assign slope_y[0]       = param_a2;
   assign slope_y[1]       = param_b2;
 
-  logic signed [29:0] corner_part [2];
-  logic signed [29:0] slope_thirty [2];
-  logic signed [29:0] slope_fifty_six [2];
   logic signed [25:0] slope_triple [2];
   logic signed [29:0] corner [2];
   logic signed [29:0] row_step [2];
   logic signed [29:0] base [2];
 
+  // Corner at x = -30, y = -8, and the step from x = 26 back to x = -30 a row down
   always_ff @(posedge clk) begin
     for (int axis = 0; axis < 2; axis++) begin
-      if (setup[0]) begin
-        corner_part[axis]     <= 30'(constant_term[axis]) - (30'(slope_y[axis]) <<< 3);
-        slope_thirty[axis]    <= (30'(slope_x[axis]) <<< 5) - (30'(slope_x[axis]) <<< 1);
-        slope_fifty_six[axis] <= (30'(slope_x[axis]) <<< 6) - (30'(slope_x[axis]) <<< 3);
-        slope_triple[axis]    <= 26'(slope_x[axis]) + (26'(slope_x[axis]) <<< 1);
-      end
-      if (setup[1]) begin
-        corner[axis]   <= corner_part[axis] - slope_thirty[axis];
-        row_step[axis] <= 30'(slope_y[axis]) - slope_fifty_six[axis];
+      if (setup) begin
+        corner[axis]       <= 30'(constant_term[axis]) - (30'(slope_y[axis]) <<< 3)
+                            - (30'(slope_x[axis]) <<< 5) + (30'(slope_x[axis]) <<< 1);
+        row_step[axis]     <= 30'(slope_y[axis]) - (30'(slope_x[axis]) <<< 6)
+                            + (30'(slope_x[axis]) <<< 3);
+        slope_triple[axis] <= 26'(slope_x[axis]) + (26'(slope_x[axis]) <<< 1);
       end
     end
   end
@@ -91,8 +85,6 @@ module cmd_fit_predict #(
   // Word base, stepped along the raster
   // --------------------------------------------------------------------------
 
-  // Base is the prediction at the word's first column: the corner (x = -30,
-  // y = -8) for the first word, then +4 slopes per word and a row step back
   always_ff @(posedge clk) begin
     for (int axis = 0; axis < 2; axis++) begin
       if (word_valid) begin
@@ -135,7 +127,7 @@ module cmd_fit_predict #(
 
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      assert (!(word_valid && word_first && (setup != 2'd0 || pass_load)));
+      assert (!(word_valid && word_first && (setup || pass_load)));
     end
   end
 

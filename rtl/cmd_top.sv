@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cmd_top #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   // Video clock domain
   input  logic         clk,

@@ -100,13 +100,19 @@ module cmd_vec_path #(
   // Sequencer and read network
   // --------------------------------------------------------------------------
 
+  logic                   word_valid;
+  logic                   word_first;
+  logic                   word_row_start;
   logic                   feed_valid;
   logic                   feed_half;
   logic [LANES-1:0]       feed_active;
   logic [LANES-1:0][5:0]  feed_x;
-  logic [4:0]             feed_y;
+  logic                   term_valid;
+  logic                   term_row_last;
+  logic [4:0]             term_y;
   logic [LANES-1:0][31:0] lane_vector;
   logic                   acc_resolve;
+  logic                   acc_busy;
   logic [9:0]             acc_accepted;
   logic                   pass_load;
   logic [2:0]             pass_channel;
@@ -142,12 +148,18 @@ module cmd_vec_path #(
     .read_valid     (read_valid),
     .read_channel   (read_channel),
     .read_address   (read_address),
+    .word_valid     (word_valid),
+    .word_first     (word_first),
+    .word_row_start (word_row_start),
     .feed_valid     (feed_valid),
     .feed_half      (feed_half),
     .feed_active    (feed_active),
     .feed_x         (feed_x),
-    .feed_y         (feed_y),
+    .term_valid     (term_valid),
+    .term_row_last  (term_row_last),
+    .term_y         (term_y),
     .acc_resolve    (acc_resolve),
+    .acc_busy       (acc_busy),
     .acc_accepted   (acc_accepted),
     .pass_load      (pass_load),
     .pass_channel   (pass_channel),
@@ -185,7 +197,7 @@ module cmd_vec_path #(
   // Gated datapath
   // --------------------------------------------------------------------------
 
-  // Store read to accumulator update is 7 cycles, 8 for the second pair at two lanes
+  // Store read to row-sum update is 6 cycles, 7 for the second pair at two lanes
 
   cmd_clock_gate u_fit_gate (
     .clk     (clk),
@@ -201,83 +213,140 @@ module cmd_vec_path #(
   logic signed [23:0]     param_b1;
   logic signed [23:0]     param_b2;
   logic [15:0]            threshold;
-  logic [LANES-1:0]       lane_valid;
+  logic signed [29:0]     base_x;
+  logic signed [29:0]     base_y;
+  logic [LANES-1:0][25:0] offset_x;
+  logic [LANES-1:0][25:0] offset_y;
+
+  cmd_fit_predict #(
+    .LANES (LANES)
+  ) u_fit_predict (
+    .clk            (gclk),
+    .rst_n          (rst_n),
+    .pass_load      (pass_load),
+    .param_a0       (param_a0),
+    .param_a1       (param_a1),
+    .param_a2       (param_a2),
+    .param_b0       (param_b0),
+    .param_b1       (param_b1),
+    .param_b2       (param_b2),
+    .word_valid     (word_valid),
+    .word_first     (word_first),
+    .word_row_start (word_row_start),
+    .feed_half      (feed_half),
+    .base_x         (base_x),
+    .base_y         (base_y),
+    .offset_x       (offset_x),
+    .offset_y       (offset_y)
+  );
+
   logic [LANES-1:0]       lane_accept;
-  logic [LANES-1:0][8:0]  term_w;
+  logic [LANES-1:0][7:0]  term_w;
   logic [LANES-1:0][13:0] term_wx;
-  logic [LANES-1:0][11:0] term_wy;
-  logic [LANES-1:0][18:0] term_wxx;
-  logic [LANES-1:0][16:0] term_wxy;
-  logic [LANES-1:0][14:0] term_wyy;
+  logic [LANES-1:0][17:0] term_wxx;
   logic [LANES-1:0][19:0] term_wu;
   logic [LANES-1:0][24:0] term_wxu;
-  logic [LANES-1:0][22:0] term_wyu;
   logic [LANES-1:0][19:0] term_wv;
   logic [LANES-1:0][24:0] term_wxv;
-  logic [LANES-1:0][22:0] term_wyv;
-  logic [LANES-1:0][16:0] term_r;
-  logic [12:0][39:0]      sum;
+  logic [LANES-1:0][15:0] term_r;
 
   generate
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       cmd_fit_lane u_fit_lane (
-        .clk        (gclk),
-        .rst_n      (rst_n),
-        .in_valid   (feed_valid),
-        .in_active  (feed_active[lane]),
-        .in_vector  (lane_vector[lane]),
-        .in_x       (feed_x[lane]),
-        .in_y       (feed_y),
-        .param_a0   (param_a0),
-        .param_a1   (param_a1),
-        .param_a2   (param_a2),
-        .param_b0   (param_b0),
-        .param_b1   (param_b1),
-        .param_b2   (param_b2),
-        .threshold  (threshold),
-        .out_valid  (lane_valid[lane]),
-        .out_accept (lane_accept[lane]),
-        .term_w     (term_w[lane]),
-        .term_wx    (term_wx[lane]),
-        .term_wy    (term_wy[lane]),
-        .term_wxx   (term_wxx[lane]),
-        .term_wxy   (term_wxy[lane]),
-        .term_wyy   (term_wyy[lane]),
-        .term_wu    (term_wu[lane]),
-        .term_wxu   (term_wxu[lane]),
-        .term_wyu   (term_wyu[lane]),
-        .term_wv    (term_wv[lane]),
-        .term_wxv   (term_wxv[lane]),
-        .term_wyv   (term_wyv[lane]),
-        .term_r     (term_r[lane])
+        .clk         (gclk),
+        .rst_n       (rst_n),
+        .in_valid    (feed_valid),
+        .in_active   (feed_active[lane]),
+        .in_vector   (lane_vector[lane]),
+        .in_x        (feed_x[lane]),
+        .in_base_x   (base_x),
+        .in_base_y   (base_y),
+        .in_offset_x (offset_x[lane]),
+        .in_offset_y (offset_y[lane]),
+        .threshold   (threshold),
+        .out_accept  (lane_accept[lane]),
+        .term_w      (term_w[lane]),
+        .term_wx     (term_wx[lane]),
+        .term_wxx    (term_wxx[lane]),
+        .term_wu     (term_wu[lane]),
+        .term_wxu    (term_wxu[lane]),
+        .term_wv     (term_wv[lane]),
+        .term_wxv    (term_wxv[lane]),
+        .term_r      (term_r[lane])
       );
     end
   endgenerate
 
+  logic                   fold_reading;
+  logic                   fold_busy;
+  logic                   row_pending;
+  logic                   row_valid;
+  logic [4:0]             row_y;
+  logic [13:0]            row_w;
+  logic [17:0]            row_wx;
+  logic [22:0]            row_wxx;
+  logic [25:0]            row_wu;
+  logic [29:0]            row_wxu;
+  logic [25:0]            row_wv;
+  logic [29:0]            row_wxv;
+  logic [21:0]            row_r;
+  logic [5:0]             row_accepted;
+  logic [12:0][39:0]      sum;
+
   cmd_fit_acc #(
     .LANES (LANES)
   ) u_fit_acc (
-    .clk       (gclk),
-    .rst_n     (rst_n),
-    .in_valid  (|lane_valid),
-    .in_accept (lane_accept),
-    .term_w    (term_w),
-    .term_wx   (term_wx),
-    .term_wy   (term_wy),
-    .term_wxx  (term_wxx),
-    .term_wxy  (term_wxy),
-    .term_wyy  (term_wyy),
-    .term_wu   (term_wu),
-    .term_wxu  (term_wxu),
-    .term_wyu  (term_wyu),
-    .term_wv   (term_wv),
-    .term_wxv  (term_wxv),
-    .term_wyv  (term_wyv),
-    .term_r    (term_r),
-    .resolve   (acc_resolve),
-    .sum       (sum),
-    .accepted  (acc_accepted)
+    .clk          (gclk),
+    .rst_n        (rst_n),
+    .in_valid     (term_valid),
+    .in_row_last  (term_row_last),
+    .in_y         (term_y),
+    .in_accept    (lane_accept),
+    .term_w       (term_w),
+    .term_wx      (term_wx),
+    .term_wxx     (term_wxx),
+    .term_wu      (term_wu),
+    .term_wxu     (term_wxu),
+    .term_wv      (term_wv),
+    .term_wxv     (term_wxv),
+    .term_r       (term_r),
+    .fold_reading (fold_reading),
+    .row_pending  (row_pending),
+    .row_valid    (row_valid),
+    .row_y        (row_y),
+    .row_w        (row_w),
+    .row_wx       (row_wx),
+    .row_wxx      (row_wxx),
+    .row_wu       (row_wu),
+    .row_wxu      (row_wxu),
+    .row_wv       (row_wv),
+    .row_wxv      (row_wxv),
+    .row_r        (row_r),
+    .row_accepted (row_accepted)
   );
+
+  cmd_fit_fold u_fit_fold (
+    .clk          (gclk),
+    .rst_n        (rst_n),
+    .row_valid    (row_valid),
+    .row_y        (row_y),
+    .row_w        (row_w),
+    .row_wx       (row_wx),
+    .row_wxx      (row_wxx),
+    .row_wu       (row_wu),
+    .row_wxu      (row_wxu),
+    .row_wv       (row_wv),
+    .row_wxv      (row_wxv),
+    .row_r        (row_r),
+    .row_accepted (row_accepted),
+    .fold_reading (fold_reading),
+    .fold_busy    (fold_busy),
+    .resolve      (acc_resolve),
+    .sum          (sum),
+    .accepted     (acc_accepted)
+  );
+
+  assign acc_busy = row_pending | fold_busy;
 
   cmd_fit_solve u_fit_solve (
     .clk            (gclk),
