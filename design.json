@@ -63,7 +63,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=smoke"
+      "+test=smoke",
+      "+test=workload",
+      "+test=idle",
+      "+test=stall",
+      "+test=rst_clk",
+      "+test=rst_h",
+      "+test=rst_cdc",
+      "+test=enable",
+      "+test=cadence",
+      "+test=fit",
+      "+test=ahb"
     ]
   },
   "spec": "doc/interface.rst",
@@ -75,7 +85,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings.tcl",
+    "config": "flow/settings/design.tcl",
     "sdc": [
       "constraints/cmd_func.sdc"
     ]

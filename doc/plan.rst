@@ -59,10 +59,20 @@ SRAMs, clock gates and synchronizers sit behind the wrappers
 -----------------
 
 A pass reads ceil(n / 4) words of the channel's vector store and feeds LANES
-vectors per cycle to the lanes. The pipeline from store read to accumulator
-update is given below for LANES = 4. At LANES = 2 the second pair of a word
-follows one cycle later and reaches the accumulators in cycle 8, which meets
-the bound of eight cycles.
+vectors per cycle to the lanes. The LANES vectors of one cycle always lie in
+one block row, because a row holds 60 vectors. The prediction is therefore
+formed once per word by ``cmd_fit_predict``, which steps a base value by
+4 * a1 per word and by a row step at each new row, and lane k adds k * a1.
+
+The lanes feed eight row sums (w, w*x, w*x*x, w*vx, w*x*vx, w*vy, w*x*vy and
+r), each only as wide as a 60-vector row needs. At each row end
+``cmd_fit_fold`` folds them into the thirteen exact totals, forming the
+y terms with one small multiplier over six cycles. A row lasts 30 cycles at
+LANES = 2, so the fold always finishes before the next row ends. Because the
+sums are exact integers, the regrouping leaves every result unchanged. The
+pipeline from store read to row-sum update is given below. At LANES = 2 the
+second pair of a word follows one cycle later and updates the row sums in
+cycle 7, within the bound of eight cycles.
 
 ========  ================================================================
 Cycle     Stage
@@ -70,30 +80,32 @@ Cycle     Stage
 1         Macro read
 2         First selection, in the pin channel of each macro pair
 3         Second selection, at the middle of the vector row
-4         Block coordinates and prediction products
-5         Residual and outlier compare with the precomputed threshold
-6         Normal-equation products
-7         Carry-save accumulator update
+4         Absolute prediction errors and the confidence products
+5         Residual, outlier compare with the precomputed threshold, and
+          the masked normal terms
+6         Carry-save row-sum update
 ========  ================================================================
 
 3.2 Fit time
 ------------
 
-A channel's fit takes four passes, each of ceil(n / LANES) read cycles, about
-8 cycles of drain and a solve of at most 160 cycles that also forms the next
-threshold. Fits run back to back, and the bound is counted from the last
-vector of the last channel. With n = 1,020 the table below applies.
+A channel's fit takes four passes, each of ceil(n / LANES) read cycles, the
+drain of the pipeline and of the last fold, and a solve of 127 cycles that
+also forms the next threshold. Fits run back to back, and the bound is
+counted from the last vector of the last channel. With n = 1,020 and a drain
+of at most 14 cycles the table below applies.
 
 =======  ==============================  ==========  ==========  ===========
 LANES    Cycles per channel              8 channels  1.14 GHz    1.188 GHz
 =======  ==============================  ==========  ==========  ===========
-4        4 x (255 + 8 + 160) = 1,692     13,536      11.9 us     11.4 us
-2        4 x (510 + 8 + 160) = 2,712     21,696      19.0 us     18.3 us
+4        4 x (255 + 14 + 127) = 1,584    12,672      11.1 us     10.7 us
+2        4 x (510 + 14 + 127) = 2,604    20,832      18.3 us     17.5 us
 =======  ==============================  ==========  ==========  ===========
 
-At LANES = 2 the margin to the 20 us bound is 5%. The accumulators keep a
-second register set for the resolved sums, so the next channel's first pass
-can run during the previous channel's last solve.
+The block ships with LANES = 2, which brings it nearest the size estimate
+(section 13). Its margin to the 20 us bound is 9% at 1.14 GHz. The
+sustained workload measures the figure with all eight channels ending
+together.
 
 4 Clocks
 ========

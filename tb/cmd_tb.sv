@@ -1,0 +1,2143 @@
+// ============================================================================
+// cmd_tb.sv : Droitwich-CMD self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module cmd_tb;
+
+  // ==========================================================================
+  // Limits and constants
+  // ==========================================================================
+
+  localparam int PIX_MAX   = 1 << 20;
+  localparam int VEC_MAX   = 1 << 18;
+  localparam int FIT_MAX   = 1 << 13;
+  localparam int CAD_MAX   = 1 << 13;
+  localparam int CFG_MAX   = 256;
+  localparam int GROUP_MAX = 1024;
+  localparam int OWN_MAX   = 4096;
+  localparam int OP_MAX    = 64;
+
+  localparam logic [79:0] CAD_EMPTY = 80'h7777777777777777_0700;
+
+  localparam logic [7:0] A_ID         = 8'h00;
+  localparam logic [7:0] A_CHAN_EN    = 8'h04;
+  localparam logic [7:0] A_RASTER     = 8'h08;
+  localparam logic [7:0] A_TH_SP      = 8'h0C;
+  localparam logic [7:0] A_TH_COMB    = 8'h10;
+  localparam logic [7:0] A_CAD_ENTER  = 8'h14;
+  localparam logic [7:0] A_CAD_EXIT   = 8'h18;
+  localparam logic [7:0] A_LOCK_CTRL  = 8'h1C;
+  localparam logic [7:0] A_FIT_CTRL   = 8'h20;
+  localparam logic [7:0] A_FIT_FLOOR  = 8'h24;
+  localparam logic [7:0] A_STATUS     = 8'h28;
+  localparam logic [7:0] A_IRQ_STATUS = 8'h2C;
+  localparam logic [7:0] A_IRQ_ENABLE = 8'h30;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+  // hclk starts 0.313 ns late so that its edges walk across the clk edges.
+
+  real  clk_period;
+  real  clk_high;
+  logic clk  = 1'b0;
+  logic hclk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 0.877;
+    clk_high = $floor(clk_period * 500.0) / 1000.0;
+    forever begin
+      #(clk_period - clk_high) clk = 1'b1;
+      #(clk_high) clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #0.313;
+    forever #1.0 hclk = ~hclk;
+  end
+
+  longint cycle  = 0;
+  longint hcycle = 0;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  always @(posedge hclk)
+    hcycle <= hcycle + 1;
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic         rst_n = 1'b0;
+  logic         pix_tvalid = 1'b0;
+  logic         pix_tready;
+  logic [47:0]  pix_tdata = '0;
+  logic [2:0]   pix_tid = '0;
+  logic [8:0]   pix_tuser = '0;
+  logic         pix_tlast = 1'b0;
+  logic         vec_tvalid = 1'b0;
+  logic         vec_tready;
+  logic [31:0]  vec_tdata = '0;
+  logic [2:0]   vec_tid = '0;
+  logic [8:0]   vec_tuser = '0;
+  logic         vec_tlast = 1'b0;
+  logic         res_tvalid;
+  logic         res_tready = 1'b0;
+  logic [127:0] res_tdata;
+  logic [2:0]   res_tid;
+  logic         res_tuser;
+  logic         res_tlast;
+  logic         hresetn = 1'b0;
+  logic         hsel = 1'b0;
+  logic [7:0]   haddr = '0;
+  logic [1:0]   htrans = '0;
+  logic         hwrite = 1'b0;
+  logic [2:0]   hsize = 3'd2;
+  logic [31:0]  hwdata = '0;
+  logic         hready;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+  logic         irq;
+  logic [7:0]   scan_out;
+
+  cmd_top dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .pix_tvalid (pix_tvalid),
+    .pix_tready (pix_tready),
+    .pix_tdata  (pix_tdata),
+    .pix_tid    (pix_tid),
+    .pix_tuser  (pix_tuser),
+    .pix_tlast  (pix_tlast),
+    .vec_tvalid (vec_tvalid),
+    .vec_tready (vec_tready),
+    .vec_tdata  (vec_tdata),
+    .vec_tid    (vec_tid),
+    .vec_tuser  (vec_tuser),
+    .vec_tlast  (vec_tlast),
+    .res_tvalid (res_tvalid),
+    .res_tready (res_tready),
+    .res_tdata  (res_tdata),
+    .res_tid    (res_tid),
+    .res_tuser  (res_tuser),
+    .res_tlast  (res_tlast),
+    .hclk       (hclk),
+    .hresetn    (hresetn),
+    .hsel       (hsel),
+    .haddr      (haddr),
+    .htrans     (htrans),
+    .hwrite     (hwrite),
+    .hsize      (hsize),
+    .hwdata     (hwdata),
+    .hready     (hready),
+    .hreadyout  (hreadyout),
+    .hresp      (hresp),
+    .hrdata     (hrdata),
+    .irq        (irq),
+    .scan_en    (1'b0),
+    .scan_in    (8'h00),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Error reporting
+  // ==========================================================================
+
+  int protocol_errors;
+  int errors = 0;
+
+  cmd_tb_protocol protocol (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .hclk        (hclk),
+    .hresetn     (hresetn),
+    .pix_tvalid  (pix_tvalid),
+    .pix_tready  (pix_tready),
+    .pix_payload ({3'b000, pix_tlast, pix_tuser, pix_tid, pix_tdata}),
+    .vec_tvalid  (vec_tvalid),
+    .vec_tready  (vec_tready),
+    .vec_payload ({vec_tlast, vec_tuser, vec_tid, vec_tdata}),
+    .res_tvalid  (res_tvalid),
+    .res_tready  (res_tready),
+    .res_payload ({res_tid, res_tuser, res_tlast, res_tdata}),
+    .hsel        (hsel),
+    .htrans      (htrans),
+    .haddr       (haddr),
+    .hsize       (hsize),
+    .hready      (hready),
+    .hreadyout   (hreadyout),
+    .hresp       (hresp),
+    .irq         (irq),
+    .errors      (protocol_errors)
+  );
+
+  task automatic fail(input string text);
+    errors = errors + 1;
+    if (errors <= 30)
+      $display("%t BENCH FAIL %s", $realtime, text);
+    if (errors == 30) begin
+      finish_run();
+    end
+  endtask
+
+  task automatic note(input string text);
+    $display("%t %s", $realtime, text);
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+  // Each reset is driven from a register on its own clock. A test sets the
+  // hold count between edges, and the reset falls on the next rising edge.
+
+  int rst_hold  = 16;
+  int hrst_hold = 4;
+
+  always @(posedge clk) begin
+    if (rst_hold > 0) begin
+      rst_n    <= 1'b0;
+      rst_hold <= rst_hold - 1;
+    end else begin
+      rst_n <= 1'b1;
+    end
+  end
+
+  // reset edges as sampled by the block
+  longint rst_fall_cycle = -1;
+  longint rst_rise_cycle = -1;
+  bit     rst_active     = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0 && !rst_active) begin
+      rst_active     = 1'b1;
+      rst_fall_cycle = cycle;
+    end else if (rst_n === 1'b1 && rst_active) begin
+      rst_active     = 1'b0;
+      rst_rise_cycle = cycle;
+    end
+
+    if (rst_active && cycle >= rst_fall_cycle + 3 && rst_fall_cycle >= 0) begin
+      if (pix_tready !== 1'b0 || vec_tready !== 1'b0)
+        fail($sformatf("ready high %0d cycles after rst_n was sampled low", cycle - rst_fall_cycle));
+    end
+    if (rst_active && cycle >= rst_fall_cycle + 8 && rst_fall_cycle >= 0) begin
+      if (res_tvalid !== 1'b0)
+        fail("res_tvalid high in reset");
+    end
+    if (!rst_active && rst_rise_cycle >= 0 && cycle >= rst_rise_cycle + 9) begin
+      if (pix_tready !== 1'b1)
+        fail($sformatf("pix_tready low %0d cycles after rst_n was released", cycle - rst_rise_cycle));
+    end
+    if (!rst_active && rst_rise_cycle >= 0 && cycle == rst_rise_cycle + 9) begin
+      if (vec_tready !== 1'b1)
+        fail("vec_tready still low 9 cycles after rst_n was released");
+    end
+  end
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+  // A list of transfers runs back to back. The master starts the first
+  // address phase on the edge that releases hresetn when both are requested
+  // together, so that a transfer lands in the first cycle after the reset.
+
+  bit          op_write [OP_MAX];
+  logic [7:0]  op_addr  [OP_MAX];
+  logic [2:0]  op_size  [OP_MAX];
+  logic [1:0]  op_trans [OP_MAX];
+  bit          op_sel   [OP_MAX];
+  logic [31:0] op_wdata [OP_MAX];
+  logic [31:0] op_rdata [OP_MAX];
+  logic        op_resp  [OP_MAX];
+  int          op_count = 0;
+
+  bit   ahb_go      = 1'b0;
+  bit   ahb_busy    = 1'b0;
+  bit   ahb_done    = 1'b0;
+  int   ahb_address = -1;
+  int   ahb_data    = -1;
+  logic data_select = 1'b0;
+  bit   hready_low  = 1'b0;
+
+  assign hready = hready_low ? 1'b0 : (data_select ? hreadyout : 1'b1);
+
+  task automatic drive_address(input int index);
+    if (index >= 0) begin
+      hsel   <= op_sel[index];
+      haddr  <= op_addr[index];
+      htrans <= op_trans[index];
+      hwrite <= op_write[index];
+      hsize  <= op_size[index];
+    end else begin
+      hsel   <= 1'b0;
+      htrans <= 2'b00;
+      hwrite <= 1'b0;
+    end
+  endtask
+
+  always @(posedge hclk) begin
+    if (hrst_hold > 0) begin
+      hresetn   <= 1'b0;
+      hrst_hold <= hrst_hold - 1;
+    end else begin
+      hresetn <= 1'b1;
+    end
+
+    if (hresetn !== 1'b1) begin
+      data_select <= 1'b0;
+    end else if (hready) begin
+      data_select <= hsel;
+    end
+
+    if (ahb_go && !ahb_busy && hrst_hold == 0) begin
+      ahb_busy    = 1'b1;
+      ahb_address = 0;
+      ahb_data    = -1;
+      drive_address(0);
+    end else if (ahb_busy && hready) begin
+      if (ahb_data >= 0) begin
+        op_rdata[ahb_data] = hrdata;
+        op_resp[ahb_data]  = hresp;
+      end
+      ahb_data    = ahb_address;
+      ahb_address = (ahb_address >= 0 && ahb_address + 1 < op_count) ? ahb_address + 1 : -1;
+      drive_address(ahb_address);
+      if (ahb_data >= 0)
+        hwdata <= op_write[ahb_data] ? op_wdata[ahb_data] : $urandom;
+      if (ahb_data < 0) begin
+        ahb_busy = 1'b0;
+        ahb_go   = 1'b0;
+        ahb_done = 1'b1;
+      end
+    end
+  end
+
+  task automatic op_clear();
+    op_count = 0;
+  endtask
+
+  task automatic op_add(input bit write, input logic [7:0] addr, input logic [31:0] data,
+                        input logic [2:0] size = 3'd2, input logic [1:0] trans = 2'b10);
+    op_write[op_count] = write;
+    op_addr[op_count]  = addr;
+    op_wdata[op_count] = data;
+    op_size[op_count]  = size;
+    op_trans[op_count] = trans;
+    op_sel[op_count]   = 1'b1;
+    op_rdata[op_count] = 'x;
+    op_resp[op_count]  = 1'bx;
+    op_count++;
+  endtask
+
+  task automatic op_run();
+    @(negedge hclk);
+    ahb_done = 1'b0;
+    ahb_go   = 1'b1;
+    do
+      @(negedge hclk);
+    while (!ahb_done);
+  endtask
+
+  task automatic ahb_write(input logic [7:0] addr, input logic [31:0] data);
+    op_clear();
+    op_add(1'b1, addr, data);
+    op_run();
+    if (op_resp[0] !== 1'b0)
+      fail($sformatf("write of %h to 0x%h got ERROR", data, addr));
+  endtask
+
+  task automatic ahb_read(input logic [7:0] addr, output logic [31:0] data);
+    op_clear();
+    op_add(1'b0, addr, 32'h0);
+    op_run();
+    data = op_rdata[0];
+    if (op_resp[0] !== 1'b0)
+      fail($sformatf("read of 0x%h got ERROR", addr));
+  endtask
+
+  task automatic ahb_expect(input logic [7:0] addr, input logic [31:0] expected,
+                            input string what, input logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] value;
+    ahb_read(addr, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%h reads %h, expected %h (mask %h)", what, addr, value, expected, mask));
+  endtask
+
+  // ==========================================================================
+  // Register model
+  // ==========================================================================
+
+  logic [31:0] reg_reset [0:12] = '{32'h434D4401, 32'h0, 32'h021C0780, 32'h10, 32'h100, 32'h1000,
+                                    32'h400, 32'h25, 32'h3003, 32'h4, 32'h0, 32'h0, 32'h0};
+  logic [31:0] reg_mask  [0:12] = '{32'hFFFF_FFFF, 32'hFF, 32'h0FFC_0FFC, 32'hFFF, 32'hFF_FFFF, 32'hFFFF_FFFF,
+                                    32'hFFFF_FFFF, 32'hFF, 32'hFF03, 32'hFFFF, 32'h1FF, 32'hFFFF, 32'hFFFF};
+  logic [31:0] reg_shadow [0:12];
+
+  task automatic shadow_reset();
+    for (int r = 0; r < 13; r++)
+      reg_shadow[r] = reg_reset[r];
+  endtask
+
+  // STATUS and IRQ_STATUS are left out because the block sets them.
+  task automatic check_registers(input string what);
+    for (int r = 0; r < 13; r++) begin
+      if (r == 10 || r == 11)
+        continue;
+      ahb_expect(8'(r * 4), reg_shadow[r], what);
+    end
+  endtask
+
+  task automatic write_register(input logic [7:0] addr, input logic [31:0] data);
+    ahb_write(addr, data);
+    if (addr <= A_IRQ_ENABLE && addr != A_ID && addr != A_STATUS && addr != A_IRQ_STATUS)
+      reg_shadow[addr / 4] = data & reg_mask[addr / 4];
+  endtask
+
+  // wait for STATUS[8] to clear
+  task automatic wait_config(input string what, input int limit = 2000);
+    logic [31:0] value;
+    int          polls;
+    polls = 0;
+    do begin
+      ahb_read(A_STATUS, value);
+      polls++;
+      if (polls > limit) begin
+        fail($sformatf("%s: STATUS[8] still set after %0d reads", what, polls));
+        return;
+      end
+    end while (value[8] !== 1'b0);
+  endtask
+
+  // ==========================================================================
+  // Test case data
+  // ==========================================================================
+
+  logic [63:0]  pix_mem [PIX_MAX];
+  logic [47:0]  vec_mem [VEC_MAX];
+  logic [179:0] fit_mem [FIT_MAX];
+  logic [83:0]  cad_mem [CAD_MAX];
+  logic [39:0]  cfg_mem [CFG_MAX];
+  logic [31:0]  meta_mem [4];
+
+  int pix_count;
+  int vec_count;
+  int fit_count;
+  int cad_count;
+  int cfg_count;
+
+  int pix_groups;
+  int vec_groups;
+  int pix_group_end [GROUP_MAX];
+  int vec_group_end [GROUP_MAX];
+  int fit_group_end [GROUP_MAX];
+
+  logic [7:0] case_chan_en;
+
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string dir;
+    int    seen;
+    int    ends;
+    dir = {"tests/cases/", name, "/"};
+    foreach (meta_mem[i])
+      meta_mem[i] = '1;
+    if (!file_exists({dir, "meta.mem"})) begin
+      fail($sformatf("case %s: %smeta.mem not found", name, dir));
+      finish_run();
+    end
+    $readmemh({dir, "meta.mem"}, meta_mem);
+    pix_count = meta_mem[0];
+    vec_count = meta_mem[1];
+    fit_count = meta_mem[2];
+    cad_count = meta_mem[3];
+    if (pix_count > PIX_MAX || vec_count > VEC_MAX || fit_count > FIT_MAX || cad_count > CAD_MAX
+        || pix_count < 0 || vec_count < 0 || fit_count < 0 || cad_count < 0) begin
+      fail($sformatf("case %s: counts %0d %0d %0d %0d outside the bench's arrays", name,
+                     pix_count, vec_count, fit_count, cad_count));
+      finish_run();
+    end
+
+    load_pix(dir);
+    load_vec(dir);
+    load_fit(dir);
+    load_cad(dir);
+    load_cfg(dir);
+
+    // field groups
+    pix_groups = 0;
+    seen       = 0;
+    for (int i = 0; i < pix_count; i++) begin
+      if (pix_mem[i][51]) begin
+        if (seen[pix_mem[i][50:48]]) begin
+          pix_group_end[pix_groups++] = i;
+          seen = 0;
+        end
+        seen[pix_mem[i][50:48]] = 1'b1;
+      end
+    end
+    if (pix_count > 0)
+      pix_group_end[pix_groups++] = pix_count;
+
+    vec_groups = 0;
+    seen       = 0;
+    ends       = 0;
+    // an abandoned field does not start a new group
+    for (int i = 0; i < vec_count; i++) begin
+      if (vec_mem[i][35] && seen[vec_mem[i][34:32]]) begin
+        fit_group_end[vec_groups]   = ends;
+        vec_group_end[vec_groups++] = i;
+        seen = 0;
+      end
+      if (vec_mem[i][44]) begin
+        ends++;
+        seen[vec_mem[i][34:32]] = 1'b1;
+      end
+    end
+    if (vec_count > 0) begin
+      fit_group_end[vec_groups]   = ends;
+      vec_group_end[vec_groups++] = vec_count;
+    end
+
+    case_chan_en = 8'h00;
+    for (int i = 0; i < cfg_count; i++)
+      if (cfg_mem[i][39:32] == A_CHAN_EN)
+        case_chan_en = cfg_mem[i][7:0];
+
+    note($sformatf("case %s: %0d pixel beats in %0d groups, %0d vectors in %0d groups, %0d fits, %0d cadence states, %0d writes",
+                   name, pix_count, pix_groups, vec_count, vec_groups, fit_count, cad_count, cfg_count));
+  endtask
+
+  // Each file is checked to hold exactly the count of meta.mem: the entry
+  // after the last is preset to a value that no line can hold.
+  task automatic load_pix(input string dir);
+    if (pix_count == 0)
+      return;
+    pix_mem[pix_count - 1] = '1;
+    if (pix_count < PIX_MAX)
+      pix_mem[pix_count] = '1;
+    $readmemh({dir, "pix.mem"}, pix_mem);
+    if (pix_mem[pix_count - 1][63:61] !== 3'b000 || (pix_count < PIX_MAX && pix_mem[pix_count] !== '1))
+      fail("pix.mem does not hold the count of meta.mem");
+  endtask
+
+  task automatic load_vec(input string dir);
+    if (vec_count == 0)
+      return;
+    vec_mem[vec_count - 1] = '1;
+    if (vec_count < VEC_MAX)
+      vec_mem[vec_count] = '1;
+    $readmemh({dir, "vec.mem"}, vec_mem);
+    if (vec_mem[vec_count - 1][47:45] !== 3'b000 || (vec_count < VEC_MAX && vec_mem[vec_count] !== '1))
+      fail("vec.mem does not hold the count of meta.mem");
+  endtask
+
+  task automatic load_fit(input string dir);
+    if (fit_count == 0)
+      return;
+    fit_mem[fit_count - 1] = '1;
+    if (fit_count < FIT_MAX)
+      fit_mem[fit_count] = '1;
+    $readmemh({dir, "fit.mem"}, fit_mem);
+    if (fit_mem[fit_count - 1][179] !== 1'b0 || (fit_count < FIT_MAX && fit_mem[fit_count] !== '1))
+      fail("fit.mem does not hold the count of meta.mem");
+  endtask
+
+  task automatic load_cad(input string dir);
+    if (cad_count == 0)
+      return;
+    cad_mem[cad_count - 1] = '1;
+    if (cad_count < CAD_MAX)
+      cad_mem[cad_count] = '1;
+    $readmemh({dir, "cad.mem"}, cad_mem);
+    if (cad_mem[cad_count - 1][83] !== 1'b0 || (cad_count < CAD_MAX && cad_mem[cad_count] !== '1))
+      fail("cad.mem does not hold the count of meta.mem");
+  endtask
+
+  task automatic load_cfg(input string dir);
+    foreach (cfg_mem[i])
+      cfg_mem[i] = '1;
+    if (!file_exists({dir, "config.mem"})) begin
+      fail({dir, "config.mem not found"});
+      cfg_count = 0;
+      return;
+    end
+    $readmemh({dir, "config.mem"}, cfg_mem);
+    cfg_count = 0;
+    while (cfg_count < CFG_MAX && cfg_mem[cfg_count] !== '1)
+      cfg_count++;
+  endtask
+
+  // ==========================================================================
+  // Expected packets
+  // ==========================================================================
+  // Modes per channel:
+  //   EXACT    next fit.mem entry of the channel, overwritten bit 0
+  //   SKIP     a later fit.mem entry, overwritten bit set exactly when one was skipped
+  //   SENT     field number and count of a field that the bench sent while enabled
+  //   NONE     no packet expected
+
+  typedef enum int {EXACT, SKIP, SENT, NONE} mode_t;
+
+  mode_t mode [8];
+  int    fit_list [8][$];
+  int    cad_list [8][$];
+  int    fit_pointer [8];
+  int    cad_pointer [8];
+  bit    skipped [8];
+  int    packets [8];
+  int    packets_total = 0;
+  int    packets_since_reset = 0;
+  int    cad_loose [8];
+  int    fresh_base [8];
+  int    exact_limit [8];
+  logic  last_lock [8];
+
+  typedef struct packed {
+    logic [7:0] number;
+    logic [9:0] count;
+    logic       overrun;
+    logic       enabled;
+  } field_t;
+
+  field_t sent_fields [8][$];
+  bit     sent_skip   [8];
+
+  task automatic expect_case();
+    for (int c = 0; c < 8; c++) begin
+      fit_list[c].delete();
+      cad_list[c].delete();
+      fit_pointer[c] = 0;
+      cad_pointer[c] = -1;
+      skipped[c]     = 1'b0;
+      packets[c]     = 0;
+      mode[c]        = EXACT;
+      cad_loose[c]   = 0;
+      exact_limit[c] = 1 << 30;
+      last_lock[c]   = 1'b0;
+      sent_fields[c].delete();
+      sent_skip[c]   = 1'b0;
+    end
+    for (int i = 0; i < fit_count; i++) begin
+      if (fit_mem[i][179:176] > 7)
+        fail($sformatf("fit.mem entry %0d names channel %0d", i, fit_mem[i][179:176]));
+      else
+        fit_list[fit_mem[i][178:176]].push_back(i);
+      if (fit_mem[i][175] !== 1'b0)
+        fail($sformatf("fit.mem entry %0d has the overwritten bit set", i));
+    end
+    for (int i = 0; i < cad_count; i++) begin
+      if (cad_mem[i][83:80] > 7)
+        fail($sformatf("cad.mem entry %0d names channel %0d", i, cad_mem[i][83:80]));
+      else
+        cad_list[cad_mem[i][82:80]].push_back(i);
+    end
+  endtask
+
+  // packets of the bench's own vector fields
+  task automatic expect_own();
+    for (int c = 0; c < 8; c++) begin
+      fit_pointer[c] = 0;
+      cad_pointer[c] = -1;
+      cad_loose[c]   = 1;
+      skipped[c]     = 1'b0;
+      sent_fields[c].delete();
+    end
+  endtask
+
+  // restart the expectation after rst_n
+  task automatic expect_restart();
+    for (int c = 0; c < 8; c++) begin
+      fit_pointer[c] = 0;
+      cad_pointer[c] = -1;
+      skipped[c]     = 1'b0;
+      packets[c]     = 0;
+      last_lock[c]   = 1'b0;
+      sent_fields[c].delete();
+    end
+  endtask
+
+  function automatic bit motion_equal(input int index, input logic [127:0] beat0, input logic [127:0] beat1);
+    return beat0 === fit_mem[index][127:0] && beat1[46:0] === fit_mem[index][174:128];
+  endfunction
+
+  function automatic bit empty_cadence(input logic [79:0] cadence);
+    return cadence[79:16] === 64'h7777777777777777 && cadence[15:8] === 8'h07;
+  endfunction
+
+  task automatic check_cadence(input int c, input logic [79:0] cadence, input string where);
+    int found;
+    if (cad_loose[c] == 2 && pix_starts[c] - fresh_base[c] >= 9)
+      return;
+    if (cad_loose[c] != 0 && empty_cadence(cadence))
+      return;
+    if (cad_pointer[c] < 0 && cadence === CAD_EMPTY)
+      return;
+    found = -1;
+    for (int j = (cad_pointer[c] < 0 ? 0 : cad_pointer[c]); j < cad_list[c].size(); j++) begin
+      if (cad_mem[cad_list[c][j]][79:0] === cadence) begin
+        found = j;
+        break;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("%s: cadence %h matches no cadence state of channel %0d from entry %0d on (next expected %h)",
+                     where, cadence, c, cad_pointer[c] < 0 ? 0 : cad_pointer[c],
+                     cad_list[c].size() > (cad_pointer[c] < 0 ? 0 : cad_pointer[c])
+                       ? cad_mem[cad_list[c][cad_pointer[c] < 0 ? 0 : cad_pointer[c]]][79:0] : 80'h0));
+      return;
+    end
+    cad_pointer[c] = found;
+  endtask
+
+  task automatic check_packet(input int c, input logic [127:0] beat0, input logic [127:0] beat1);
+    string where;
+    int    found;
+    where = $sformatf("packet %0d of channel %0d", packets[c], c);
+    packets[c]++;
+    packets_total++;
+    last_lock[c] = beat1[62];
+
+    // hand over to the field check, dropping the fields already matched
+    if ((mode[c] == EXACT || mode[c] == SKIP) && fit_pointer[c] >= exact_limit[c]) begin
+      int matched;
+      matched = 0;
+      while (sent_fields[c].size() > 0 && matched < exact_limit[c]) begin
+        if (sent_fields[c][0].enabled)
+          matched++;
+        void'(sent_fields[c].pop_front());
+      end
+      mode[c] = SENT;
+    end
+
+    case (mode[c])
+      NONE: begin
+        fail($sformatf("%s: no packet expected (beat0 %h beat1 %h)", where, beat0, beat1));
+      end
+
+      EXACT, SKIP: begin
+        found = -1;
+        for (int j = fit_pointer[c]; j < fit_list[c].size(); j++) begin
+          if (motion_equal(fit_list[c][j], beat0, beat1)) begin
+            found = j;
+            break;
+          end
+          if (mode[c] == EXACT)
+            break;
+        end
+        if (found < 0) begin
+          if (fit_pointer[c] < fit_list[c].size())
+            fail($sformatf("%s: motion mismatch\n    got      beat0 %h beat1[47:0] %h\n    expected beat0 %h beat1[47:0] %h (fit.mem entry %0d)",
+                           where, beat0, beat1[47:0], fit_mem[fit_list[c][fit_pointer[c]]][127:0],
+                           fit_mem[fit_list[c][fit_pointer[c]]][175:128], fit_list[c][fit_pointer[c]]));
+          else
+            fail($sformatf("%s: more packets than fit.mem holds (beat0 %h beat1 %h)", where, beat0, beat1));
+          return;
+        end
+        if (beat1[47] !== (found > fit_pointer[c]))
+          fail($sformatf("%s: overwritten bit %b, but %0d earlier packets were lost", where, beat1[47], found - fit_pointer[c]));
+        if (found > fit_pointer[c])
+          skipped[c] = 1'b1;
+        fit_pointer[c] = found + 1;
+        check_cadence(c, beat1[127:48], where);
+      end
+
+      SENT: begin
+        field_t field;
+        int     lost;
+        lost = 0;
+        forever begin
+          if (sent_fields[c].size() == 0) begin
+            fail($sformatf("%s: no field of the channel is waiting for a result (beat0 %h beat1 %h)", where, beat0, beat1));
+            return;
+          end
+          field = sent_fields[c].pop_front();
+          if (!field.enabled)
+            continue;
+          if (beat0[127:120] === field.number && beat1[43:34] === field.count && beat1[46] === field.overrun)
+            break;
+          if (!sent_skip[c]) begin
+            fail($sformatf("%s: field %0d, count %0d, overrun %b; expected field %0d, count %0d, overrun %b",
+                           where, beat0[127:120], beat1[43:34], beat1[46], field.number, field.count, field.overrun));
+            return;
+          end
+          lost++;
+        end
+        if (beat1[33:24] > beat1[43:34])
+          fail($sformatf("%s: accepted count %0d above vector count %0d", where, beat1[33:24], beat1[43:34]));
+        if (beat1[47] !== (lost > 0))
+          fail($sformatf("%s: overwritten bit %b, but %0d earlier packets were lost", where, beat1[47], lost));
+        if (lost > 0)
+          skipped[c] = 1'b1;
+        check_cadence(c, beat1[127:48], where);
+      end
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Result monitor
+  // ==========================================================================
+
+  bit           packet_open = 1'b0;
+  bit           verbose = 1'b0;
+  logic [127:0] packet_beat0;
+  logic [2:0]   packet_channel;
+  bit           result_ready_on = 1'b1;
+  int           result_ready_pct = 100;
+  bit           presented = 1'b0;
+  realtime      last_present_time;
+
+  always @(posedge clk) begin
+    res_tready <= result_ready_on && ($urandom_range(99) < result_ready_pct);
+  end
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      packet_open         = 1'b0;
+      presented           = 1'b0;
+      packets_since_reset = 0;
+    end else begin
+      if (res_tvalid === 1'b1 && res_tuser === 1'b1 && !packet_open && !presented) begin
+        presented         = 1'b1;
+        last_present_time = $realtime;
+      end
+      if (res_tvalid === 1'b1 && res_tready === 1'b1) begin
+        if (!packet_open) begin
+          if (res_tuser !== 1'b1 || res_tlast !== 1'b0)
+            fail($sformatf("result beat 0 with tuser %b tlast %b", res_tuser, res_tlast));
+          packet_open    = 1'b1;
+          packet_beat0   = res_tdata;
+          packet_channel = res_tid;
+          presented      = 1'b0;
+        end else begin
+          packet_open = 1'b0;
+          if (res_tuser !== 1'b0 || res_tlast !== 1'b1 || res_tid !== packet_channel)
+            fail($sformatf("result beat 1 with tuser %b tlast %b tid %0d after beat 0 of channel %0d",
+                           res_tuser, res_tlast, res_tid, packet_channel));
+          else begin
+            if (verbose)
+              note($sformatf("packet channel %0d beat0 %h beat1 %h", packet_channel, packet_beat0, res_tdata));
+            check_packet(packet_channel, packet_beat0, res_tdata);
+          end
+          packets_since_reset++;
+          record_packet_time();
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stream drivers
+  // ==========================================================================
+  // Beats leave in file order, with random field numbers on the beats that
+  // do not start a field, because the block must not read them there. With
+  // gating on, vector group k waits for the whole of pixel group k, and pixel
+  // group k + 2 waits for vector group k, so that the vectors of a field
+  // overlap the pixels of the next one.
+
+  int  pix_next     = 0;
+  int  pix_taken    = 0;
+  int  pix_limit    = 0;
+  int  pix_gap      = 0;
+  int  pix_group    = 0;
+  int  pix_done     = 0;
+  int  vec_next     = 0;
+  int  vec_taken    = 0;
+  int  vec_limit    = 0;
+  int  vec_gap      = 0;
+  int  vec_group    = 0;
+  int  vec_done     = 0;
+  bit  drive_hold   = 1'b0;
+  bit  junk_on      = 1'b0;
+  int  junk_pix     = 0;
+  int  junk_vec     = 0;
+  bit  vec_own      = 1'b0;
+  int  own_count    = 0;
+  logic [47:0] own_mem [OWN_MAX];
+  logic [47:0] vec_beat;
+
+  longint pix_first_cycle = -1;
+  longint pix_last_cycle  = -1;
+  int     pix_stream_beats = 0;
+  realtime vec_group_time [GROUP_MAX];
+  int     pix_starts [8];
+
+  bit   chan_on [8];
+  bit   vf_open [8];
+  logic [7:0] vf_number [8];
+  int   vf_count [8];
+  bit   vf_overrun [8];
+  bit   vf_enabled [8];
+
+  function automatic bit pix_gate();
+    return pix_group <= vec_done + 1 || vec_done >= vec_groups;
+  endfunction
+
+  function automatic bit vec_gate();
+    if (vec_own)
+      return 1'b1;
+    return vec_group < pix_done || vec_group >= pix_groups;
+  endfunction
+
+  always @(posedge clk) begin
+    if (pix_tvalid && pix_tready === 1'b1) begin
+      if (junk_on) begin
+        junk_pix++;
+      end else begin
+        pix_taken++;
+        if (pix_first_cycle < 0)
+          pix_first_cycle = cycle;
+        pix_last_cycle = cycle;
+        pix_stream_beats++;
+        if (pix_tuser[0])
+          pix_starts[pix_tid]++;
+        while (pix_done < pix_groups && pix_taken >= pix_group_end[pix_done])
+          pix_done++;
+      end
+    end
+
+    if (drive_hold) begin
+      pix_tvalid <= 1'b0;
+    end else if (junk_on) begin
+      pix_tvalid <= 1'b1;
+      pix_tdata  <= {$urandom, $urandom};
+      pix_tid    <= 3'($urandom);
+      pix_tuser  <= {8'($urandom), 1'b0};
+      pix_tlast  <= 1'($urandom);
+    end else if (!(pix_tvalid && pix_tready !== 1'b1)) begin
+      while (pix_group < pix_groups && pix_next >= pix_group_end[pix_group])
+        pix_group++;
+      if (pix_next < pix_limit && pix_gate() && $urandom_range(99) >= pix_gap) begin
+        pix_tvalid <= 1'b1;
+        pix_tdata  <= pix_mem[pix_next][47:0];
+        pix_tid    <= pix_mem[pix_next][50:48];
+        pix_tuser  <= pix_mem[pix_next][51] ? pix_mem[pix_next][59:51] : {8'($urandom), 1'b0};
+        pix_tlast  <= pix_mem[pix_next][60];
+        pix_next++;
+      end else begin
+        pix_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (vec_tvalid && vec_tready === 1'b1) begin
+      if (junk_on) begin
+        junk_vec++;
+      end else begin
+        vec_taken++;
+        track_vector(vec_beat);
+        if (!vec_own) begin
+          while (vec_done < vec_groups && vec_taken >= vec_group_end[vec_done]) begin
+            vec_group_time[vec_done] = $realtime;
+            vec_done++;
+          end
+        end
+      end
+    end
+
+    if (drive_hold) begin
+      vec_tvalid <= 1'b0;
+    end else if (junk_on) begin
+      vec_tvalid <= 1'b1;
+      vec_tdata  <= $urandom;
+      vec_tid    <= 3'($urandom);
+      vec_tuser  <= {8'($urandom), 1'b0};
+      vec_tlast  <= 1'($urandom);
+    end else if (!(vec_tvalid && vec_tready !== 1'b1)) begin
+      while (vec_group < vec_groups && vec_next >= vec_group_end[vec_group])
+        vec_group++;
+      if (vec_next < vec_limit && vec_gate() && $urandom_range(99) >= vec_gap) begin
+        vec_beat = vec_own ? own_mem[vec_next] : vec_mem[vec_next];
+        vec_tvalid <= 1'b1;
+        vec_tdata  <= vec_beat[31:0];
+        vec_tid    <= vec_beat[34:32];
+        vec_tuser  <= vec_beat[35] ? vec_beat[43:35] : {8'($urandom), 1'b0};
+        vec_tlast  <= vec_beat[44];
+        vec_next++;
+      end else begin
+        vec_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  // vec_tready may only fall for a hold-off, which needs a fit in flight
+  int  fields_ended = 0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1 || rst_active) begin
+      fields_ended = 0;
+    end else if (rst_rise_cycle >= 0 && cycle >= rst_rise_cycle + 9
+                 && vec_tready !== 1'b1 && fields_ended <= packets_since_reset) begin
+      fail("vec_tready low with no fit in flight");
+    end
+  end
+
+  // fields as the block must see them
+  task automatic track_vector(input logic [47:0] beat);
+    int c;
+    c = beat[34:32];
+    if (beat[35]) begin
+      vf_open[c]    = 1'b1;
+      vf_number[c]  = beat[43:36];
+      vf_count[c]   = 0;
+      vf_overrun[c] = 1'b0;
+      vf_enabled[c] = chan_on[c];
+    end
+    if (!vf_open[c])
+      return;
+    if (vf_count[c] < 1020)
+      vf_count[c]++;
+    else
+      vf_overrun[c] = 1'b1;
+    if (beat[44]) begin
+      field_t field;
+      fields_ended++;
+      field.number  = vf_number[c];
+      field.count   = 10'(vf_count[c]);
+      field.overrun = vf_overrun[c];
+      field.enabled = vf_enabled[c];
+      sent_fields[c].push_back(field);
+      vf_open[c] = 1'b0;
+    end
+  endtask
+
+  task automatic streams_restart();
+    pix_next  = 0;
+    pix_taken = 0;
+    pix_group = 0;
+    pix_done  = 0;
+    vec_next  = 0;
+    vec_taken = 0;
+    vec_group = 0;
+    vec_done  = 0;
+    for (int c = 0; c < 8; c++) begin
+      vf_open[c]    = 1'b0;
+      pix_starts[c] = 0;
+    end
+  endtask
+
+  task automatic streams_start(input int pgap, input int vgap);
+    @(negedge clk);
+    streams_restart();
+    pix_gap   = pgap;
+    vec_gap   = vgap;
+    pix_limit = pix_count;
+    vec_limit = vec_count;
+  endtask
+
+  task automatic wait_streams(input string what, input longint limit);
+    longint start;
+    start = cycle;
+    while (pix_taken < pix_count || vec_taken < (vec_own ? own_count : vec_count)) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: streams stuck at pixel %0d of %0d, vector %0d of %0d (vec_tready %b)",
+                       what, pix_taken, pix_count, vec_taken, vec_own ? own_count : vec_count, vec_tready));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit packets_complete();
+    for (int c = 0; c < 8; c++)
+      if ((mode[c] == EXACT || mode[c] == SKIP) && fit_pointer[c] < fit_list[c].size())
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_packets(input string what, input longint limit);
+    longint start;
+    start = cycle;
+    while (!packets_complete()) begin
+      @(negedge clk);
+      if (cycle - start > limit) begin
+        for (int c = 0; c < 8; c++)
+          if ((mode[c] == EXACT || mode[c] == SKIP) && fit_pointer[c] < fit_list[c].size())
+            fail($sformatf("%s: channel %0d delivered %0d of %0d packets (next expected fit.mem entry %0d)",
+                           what, c, fit_pointer[c], fit_list[c].size(), fit_list[c][fit_pointer[c]]));
+        return;
+      end
+    end
+  endtask
+
+  // configuration from the case, then wait until clk holds it
+  task automatic apply_case_config();
+    for (int i = 0; i < cfg_count; i++)
+      write_register(cfg_mem[i][39:32], cfg_mem[i][31:0]);
+    wait_config("case configuration");
+    for (int c = 0; c < 8; c++)
+      chan_on[c] = reg_shadow[1][c];
+  endtask
+
+  // quiet spell after the last packet
+  task automatic settle(input int cycles);
+    repeat (cycles) @(negedge clk);
+  endtask
+
+  // ==========================================================================
+  // Fit time of the workload
+  // ==========================================================================
+
+  bit      fit_timing_on = 1'b0;
+  int      fit_timing_group = 0;
+  real     fit_ns_max = 0.0;
+
+  task automatic record_packet_time();
+    if (!fit_timing_on)
+      return;
+    while (fit_timing_group < vec_groups && packets_total >= fit_group_end[fit_timing_group]) begin
+      real delay;
+      delay = last_present_time - vec_group_time[fit_timing_group];
+      if (delay > fit_ns_max)
+        fit_ns_max = delay;
+      fit_timing_group++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Watchdog and end of run
+  // ==========================================================================
+
+  longint watchdog_cycles = 400000;
+
+  initial begin
+    @(posedge clk);
+    wait (cycle > watchdog_cycles);
+    fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+    finish_run();
+  end
+
+  task automatic watchdog_arm(input longint cycles);
+    watchdog_cycles = cycle + cycles;
+  endtask
+
+  task automatic finish_run();
+    int total;
+    total = errors + protocol_errors;
+    if (total == 0) begin
+      $display("%t run %s done after %0d clk cycles", $realtime, test_name, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("%t run %s: %0d errors (%0d from protocol checks)", $realtime, test_name, total, protocol_errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+    #1;
+  endtask
+
+  // ==========================================================================
+  // Shared steps
+  // ==========================================================================
+
+  string test_name;
+
+  task automatic bring_up();
+    shadow_reset();
+    for (int c = 0; c < 8; c++)
+      chan_on[c] = 1'b0;
+    wait (rst_n === 1'b1 && hresetn === 1'b1);
+    repeat (12) @(negedge clk);
+  endtask
+
+  // a case sent once, every packet compared
+  task automatic run_case_once(input string what, input int pgap, input int vgap, input int ready_pct);
+    result_ready_pct = ready_pct;
+    streams_start(pgap, vgap);
+    wait_streams(what, 64 * (pix_count + vec_count) + 100000);
+    wait_packets(what, 60000);
+    settle(2000);
+    check_cadence_progress(what);
+  endtask
+
+  // The packets of the last field are formed a whole pixel field after the
+  // field before it completed, so their cadence can be at most one state old.
+  task automatic check_cadence_progress(input string what);
+    for (int c = 0; c < 8; c++)
+      if (mode[c] == EXACT && cad_list[c].size() >= 2 && fit_list[c].size() > 0
+          && cad_pointer[c] < cad_list[c].size() - 2)
+        fail($sformatf("%s: channel %0d reported cadence state %0d of %0d at most", what, c,
+                       cad_pointer[c] + 1, cad_list[c].size()));
+  endtask
+
+  task automatic check_irq_overwritten(input string what);
+    logic [31:0] value;
+    logic [7:0]  expected;
+    expected = 0;
+    for (int c = 0; c < 8; c++)
+      expected[c] = skipped[c];
+    repeat (40) @(negedge hclk);
+    ahb_read(A_IRQ_STATUS, value);
+    if (value[15:8] !== expected)
+      fail($sformatf("%s: IRQ_STATUS.overwritten %h, but packets were lost on channels %h", what, value[15:8], expected));
+  endtask
+
+  // global lock flags and lock-change events against the packets
+  task automatic check_lock_status(input string what);
+    logic [31:0] value;
+    logic [7:0]  locks;
+    logic [7:0]  changes;
+    changes = 0;
+    for (int c = 0; c < 8; c++) begin
+      logic previous;
+      previous = 1'b0;
+      locks[c] = last_lock[c];
+      for (int j = 0; j < cad_list[c].size(); j++) begin
+        if (cad_mem[cad_list[c][j]][14] !== previous)
+          changes[c] = 1'b1;
+        previous = cad_mem[cad_list[c][j]][14];
+      end
+      if (cad_list[c].size() > 0 && cad_mem[cad_list[c][cad_list[c].size() - 1]][14] !== last_lock[c])
+        note($sformatf("%s: channel %0d last packet shows lock %b, the newest cadence state %b",
+                       what, c, last_lock[c], cad_mem[cad_list[c][cad_list[c].size() - 1]][14]));
+      if (cad_list[c].size() > 0)
+        locks[c] = cad_mem[cad_list[c][cad_list[c].size() - 1]][14];
+    end
+    repeat (40) @(negedge hclk);
+    ahb_read(A_STATUS, value);
+    if (value[7:0] !== locks)
+      fail($sformatf("%s: STATUS lock flags %h, the newest cadence states give %h", what, value[7:0], locks));
+    ahb_read(A_IRQ_STATUS, value);
+    if (value[7:0] !== changes)
+      fail($sformatf("%s: IRQ_STATUS.lock %h, the cadence states change lock on channels %h", what, value[7:0], changes));
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  initial begin
+    string case_override;
+    int    seed;
+
+    $timeformat(-9, 3, " ns", 12);
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "smoke";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    case_override = "";
+    void'($value$plusargs("case=%s", case_override));
+    verbose = $test$plusargs("verbose");
+    note($sformatf("run %s, clk period %0.3f ns, seed %0d", test_name, clk_period, seed));
+
+    bring_up();
+
+    case (test_name)
+      "smoke":    run_smoke(case_override == "" ? "smoke" : case_override);
+      "workload": run_workload(case_override == "" ? "workload" : case_override);
+      "idle":     run_idle(case_override == "" ? "workload" : case_override);
+      "stall":    run_stall(case_override == "" ? "cadence" : case_override);
+      "rst_clk":  run_rst_clk(case_override == "" ? "cadence" : case_override);
+      "rst_h":    run_rst_h(case_override == "" ? "cadence" : case_override);
+      "rst_cdc":  run_rst_cdc();
+      "enable":   run_enable(case_override == "" ? "cadence" : case_override);
+      "cadence":  run_smoke(case_override == "" ? "cadence" : case_override);
+      "fit":      run_fit(case_override);
+      "ahb":      run_ahb();
+      default:    fail({"unknown test ", test_name});
+    endcase
+
+    finish_run();
+  end
+
+  // --------------------------------------------------------------------------
+  // Own vector fields
+  // --------------------------------------------------------------------------
+
+  int own_number = 0;
+
+  task automatic own_clear();
+    own_count = 0;
+  endtask
+
+  task automatic own_field(input int c, input int count);
+    own_number = (own_number + 1) % 256;
+    for (int i = 0; i < count; i++) begin
+      own_mem[own_count] = {3'b000, i == count - 1, 8'(own_number), i == 0, 3'(c),
+                            8'($urandom_range(1, 255)), 12'($urandom_range(0, 63)), 12'($urandom_range(0, 63))};
+      own_count++;
+    end
+  endtask
+
+  task automatic own_send(input string what);
+    longint start;
+    @(negedge clk);
+    vec_own   = 1'b1;
+    vec_next  = 0;
+    vec_taken = 0;
+    vec_gap   = 0;
+    vec_limit = own_count;
+    start     = cycle;
+    while (vec_taken < own_count) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("%s: vector %0d of %0d not taken (vec_tready %b)", what, vec_taken, own_count, vec_tready));
+        break;
+      end
+    end
+    vec_limit = 0;
+  endtask
+
+  // every enabled field sent has given its packet
+  task automatic check_fields_done(input string what);
+    for (int c = 0; c < 8; c++)
+      foreach (sent_fields[c][i])
+        if (sent_fields[c][i].enabled && mode[c] == SENT)
+          fail($sformatf("%s: no packet for field %0d of channel %0d", what, sent_fields[c][i].number, c));
+  endtask
+
+  function automatic int find_vector(input int group, input int c, input bit last);
+    int from;
+    int result;
+    from   = group == 0 ? 0 : vec_group_end[group - 1];
+    result = -1;
+    for (int i = from; i < vec_group_end[group]; i++)
+      if (vec_mem[i][34:32] == c && (last ? vec_mem[i][44] : vec_mem[i][35])) begin
+        result = i;
+        if (!last)
+          break;
+      end
+    return result;
+  endfunction
+
+  task automatic wait_vectors(input int index, input string what);
+    longint start;
+    start = cycle;
+    while (vec_taken < index) begin
+      @(negedge clk);
+      if (cycle - start > 400000) begin
+        fail($sformatf("%s: vector stream stuck at %0d", what, vec_taken));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_pixels(input int index, input string what);
+    longint start;
+    start = cycle;
+    while (pix_taken < index) begin
+      @(negedge clk);
+      if (cycle - start > 400000) begin
+        fail($sformatf("%s: pixel stream stuck at %0d", what, pix_taken));
+        return;
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // smoke, cadence, fit
+  // ==========================================================================
+
+  task automatic run_smoke(input string name);
+    load_case(name);
+    watchdog_arm(8 * longint'(pix_count + vec_count) + 200000);
+    expect_case();
+    apply_case_config();
+    run_case_once(name, 8, 8, 85);
+    check_irq_overwritten(name);
+    check_lock_status(name);
+    ahb_expect(A_STATUS, 32'h0, "STATUS[8] after the case", 32'h100);
+  endtask
+
+  // Each case after the first starts from both resets, so that every
+  // register holds its reset value before the case's own writes.
+  task automatic run_fit(input string name);
+    string names [$];
+    if (name == "")
+      names = '{"fit", "fit_one_pass", "fit_two_pass"};
+    else
+      names = '{name};
+    foreach (names[i]) begin
+      if (i > 0) begin
+        @(negedge clk);
+        rst_hold = 8;
+        @(negedge hclk);
+        hrst_hold = 2;
+        repeat (100) @(negedge clk);
+        shadow_reset();
+        for (int c = 0; c < 8; c++)
+          chan_on[c] = 1'b0;
+      end
+      run_smoke(names[i]);
+    end
+    if (name == "")
+      fit_time_check();
+  endtask
+
+  // A lone full field must be presented within the bound of the fit time at
+  // two lanes, the smallest count that the specification allows.
+  task automatic fit_time_check();
+    longint start;
+    longint bound;
+    int     c;
+    c = $urandom_range(0, 7);
+    expect_own();
+    write_register(A_CHAN_EN, 32'h1 << c);
+    write_register(A_FIT_CTRL, 32'h0000_3003);
+    wait_config("fit time");
+    for (int k = 0; k < 8; k++) begin
+      chan_on[k]   = k == c;
+      mode[k]      = k == c ? SENT : NONE;
+      sent_skip[k] = 1'b0;
+      sent_fields[k].delete();
+    end
+    result_ready_on  = 1'b1;
+    result_ready_pct = 100;
+    own_clear();
+    own_field(c, 1020);
+    own_send("fit time");
+    start = cycle;
+    bound = 8 + 4 * (510 + 8 + 160);
+    while (!(res_tvalid === 1'b1 && res_tuser === 1'b1) && cycle - start < 3 * bound)
+      @(negedge clk);
+    note($sformatf("fit time: lone 1020-vector field of channel %0d presented after %0d cycles", c, cycle - start));
+    if (cycle - start > bound)
+      fail($sformatf("fit time: %0d cycles, above the bound of %0d", cycle - start, bound));
+    repeat (100) @(negedge clk);
+    check_fields_done("fit time");
+  endtask
+
+  // ==========================================================================
+  // workload
+  // ==========================================================================
+
+  task automatic run_workload(input string name);
+    real samples;
+    load_case(name);
+    watchdog_arm(8 * longint'(pix_count + vec_count) + 200000);
+    expect_case();
+    apply_case_config();
+    fit_timing_on = 1'b1;
+    run_case_once(name, 0, 0, 100);
+
+    if (pix_last_cycle <= pix_first_cycle) begin
+      fail("workload: no pixel stream measured");
+    end else begin
+      samples = 1000.0 * pix_stream_beats / real'(pix_last_cycle - pix_first_cycle + 1);
+      $display("FIGURE samples_per_kcycle %0d", $rtoi($floor(samples)));
+    end
+    if (fit_group_end[vec_groups - 1] != fit_count || fit_timing_group != vec_groups) begin
+      fail($sformatf("workload: fit time not measured (%0d field ends for %0d fits, %0d of %0d groups timed)",
+                     fit_group_end[vec_groups - 1], fit_count, fit_timing_group, vec_groups));
+    end else begin
+      $display("FIGURE fit_ns %0d", $rtoi($ceil(fit_ns_max)));
+      if (fit_ns_max > 20000.0)
+        fail($sformatf("workload: last fit of a field presented %0.1f ns after its last vector", fit_ns_max));
+    end
+    $display("FIGURE cycles %0d", cycle);
+    check_irq_overwritten(name);
+  endtask
+
+  // ==========================================================================
+  // idle
+  // ==========================================================================
+
+  task automatic run_idle(input string name);
+    logic [135:0] outputs;
+    logic [31:0]  data;
+    load_case(name);
+    expect_case();
+    apply_case_config();
+    repeat (200) @(negedge clk);
+    outputs = {res_tvalid, res_tdata, res_tid, res_tuser, res_tlast, pix_tready, vec_tready};
+    data    = hrdata;
+    $display("FIGURE idle_start_ns %0d", $rtoi($realtime));
+    repeat (8000) begin
+      @(negedge clk);
+      if ({res_tvalid, res_tdata, res_tid, res_tuser, res_tlast, pix_tready, vec_tready} !== outputs
+          || hrdata !== data || irq !== 1'b0 || hreadyout !== 1'b1 || hresp !== 1'b0) begin
+        fail("idle: output activity with no traffic");
+        break;
+      end
+    end
+    $display("FIGURE idle_end_ns %0d", $rtoi($realtime));
+    if (res_tvalid !== 1'b0 || pix_tready !== 1'b1 || vec_tready !== 1'b1)
+      fail("idle: res_tvalid high or a ready low");
+    ahb_expect(A_IRQ_STATUS, 32'h0, "idle");
+  endtask
+
+  // ==========================================================================
+  // stall
+  // ==========================================================================
+
+  task automatic run_stall(input string name);
+    int     target;
+    logic [31:0] value;
+    bit     any;
+    load_case(name);
+    watchdog_arm(8 * longint'(pix_count + vec_count) + 200000);
+    expect_case();
+    for (int c = 0; c < 8; c++)
+      mode[c] = SKIP;
+    apply_case_config();
+    write_register(A_IRQ_ENABLE, 32'hFF00);
+    result_ready_pct = 50;
+    streams_start(25, 25);
+
+    // hold res_tready low over two vector groups and the fits after them
+    wait (vec_done >= 1 || vec_groups <= 1);
+    @(negedge clk);
+    result_ready_on = 1'b0;
+    target = vec_done + 2 < vec_groups ? vec_done + 2 : vec_groups;
+    note($sformatf("stall: res_tready low from vector group %0d to %0d", vec_done, target));
+    while (vec_done < target)
+      @(negedge clk);
+    repeat (25000) @(negedge clk);
+    if (res_tvalid !== 1'b1)
+      fail("stall: no result presented during the stall");
+    if (irq !== 1'b1)
+      fail("stall: irq low after results were overwritten");
+    result_ready_on = 1'b1;
+
+    wait_streams(name, 64 * (pix_count + vec_count) + 100000);
+    wait_packets(name, 60000);
+    settle(2000);
+    any = 1'b0;
+    for (int c = 0; c < 8; c++)
+      any |= skipped[c];
+    if (!any)
+      fail("stall: no packet was lost, so the overwrite was not exercised");
+    check_irq_overwritten(name);
+
+    // W1C
+    ahb_write(A_IRQ_STATUS, 32'h0000_0000);
+    ahb_read(A_IRQ_STATUS, value);
+    if (value[15:8] === 8'h00 && any)
+      fail("stall: a write of 0 cleared IRQ_STATUS");
+    ahb_write(A_IRQ_STATUS, 32'h0000_FF00);
+    ahb_expect(A_IRQ_STATUS, 32'h0, "stall: after W1C", 32'hFF00);
+    repeat (3) @(negedge hclk);
+    if (irq !== 1'b0)
+      fail("stall: irq high after IRQ_STATUS was cleared");
+  endtask
+
+  // ==========================================================================
+  // rst_clk
+  // ==========================================================================
+
+  task automatic run_rst_clk(input string name);
+    int          target;
+    bit          seen_set;
+    load_case(name);
+    watchdog_arm(16 * longint'(pix_count + vec_count) + 200000);
+    expect_case();
+    apply_case_config();
+    result_ready_pct = 80;
+    streams_start(10, 10);
+
+    target = fit_count / 3 > 0 ? fit_count / 3 : 1;
+    while (packets_total < target && !(pix_taken >= pix_count && vec_taken >= vec_count))
+      @(negedge clk);
+    repeat ($urandom_range(0, 60)) @(negedge clk);
+    note($sformatf("rst_clk: rst_n asserted after %0d packets, pixel %0d, vector %0d", packets_total, pix_taken, vec_taken));
+
+    // beats stay offered through the assertion
+    rst_hold = 8;
+    repeat (4) @(negedge clk);
+    drive_hold = 1'b1;
+    for (int c = 0; c < 8; c++)
+      mode[c] = NONE;
+
+    // junk beats from the first cycle after release
+    repeat (4) @(negedge clk);
+    drive_hold = 1'b0;
+    junk_on    = 1'b1;
+    junk_pix   = 0;
+    junk_vec   = 0;
+
+    // back-to-back STATUS reads catch the request of the clk domain
+    op_clear();
+    for (int i = 0; i < 48; i++)
+      op_add(1'b0, A_STATUS, 32'h0);
+    op_run();
+    seen_set = 1'b0;
+    for (int i = 0; i < 48; i++)
+      seen_set |= op_rdata[i][8];
+    if (!seen_set)
+      fail("rst_clk: STATUS[8] never read 1 after rst_n");
+    junk_on    = 1'b0;
+    drive_hold = 1'b1;
+    if (junk_pix == 0 || junk_vec == 0)
+      fail($sformatf("rst_clk: %0d pixel and %0d vector beats taken after the reset", junk_pix, junk_vec));
+    wait_config("rst_clk: configuration request");
+    check_registers("rst_clk: registers after rst_n");
+    ahb_expect(A_IRQ_STATUS, 32'h0, "rst_clk", 32'hFF00);
+
+    // fresh run
+    note("rst_clk: case sent again");
+    expect_restart();
+    for (int c = 0; c < 8; c++)
+      mode[c] = EXACT;
+    @(negedge clk);
+    drive_hold = 1'b0;
+    run_case_once(name, 10, 10, 80);
+    check_irq_overwritten(name);
+  endtask
+
+  // ==========================================================================
+  // rst_h
+  // ==========================================================================
+
+  task automatic run_rst_h(input string name);
+    load_case(name);
+    watchdog_arm(8 * longint'(pix_count + vec_count) + 200000);
+    expect_case();
+    apply_case_config();
+    result_ready_pct = 80;
+    streams_start(10, 10);
+    wait (pix_taken >= pix_count / 3);
+
+    // write and read in the first cycle after release
+    @(negedge hclk);
+    op_clear();
+    op_add(1'b1, A_IRQ_ENABLE, 32'h0000_A5C3);
+    op_add(1'b0, A_IRQ_ENABLE, 32'h0);
+    op_add(1'b0, A_CHAN_EN, 32'h0);
+    op_add(1'b0, A_RASTER, 32'h0);
+    hrst_hold = 2;
+    ahb_done  = 1'b0;
+    ahb_go    = 1'b1;
+    do
+      @(negedge hclk);
+    while (!ahb_done);
+    if (op_resp[0] !== 1'b0 || op_resp[1] !== 1'b0)
+      fail("rst_h: transfer after hresetn got ERROR");
+    if (op_rdata[1] !== 32'h0000_A5C3)
+      fail($sformatf("rst_h: IRQ_ENABLE written in the first cycle after hresetn reads %h", op_rdata[1]));
+    if (op_rdata[2] !== reg_reset[1] || op_rdata[3] !== reg_reset[2])
+      fail($sformatf("rst_h: CHAN_EN %h and RASTER %h after hresetn", op_rdata[2], op_rdata[3]));
+    shadow_reset();
+    reg_shadow[12] = 32'h0000_A5C3;
+    check_registers("rst_h: registers after hresetn");
+
+    // read in the first cycle after release
+    wait (vec_taken >= vec_count / 2);
+    @(negedge hclk);
+    op_clear();
+    op_add(1'b0, A_ID, 32'h0);
+    op_add(1'b0, A_IRQ_ENABLE, 32'h0);
+    hrst_hold = 2;
+    ahb_done  = 1'b0;
+    ahb_go    = 1'b1;
+    do
+      @(negedge hclk);
+    while (!ahb_done);
+    if (op_rdata[0] !== reg_reset[0] || op_resp[0] !== 1'b0)
+      fail($sformatf("rst_h: ID read in the first cycle after hresetn gives %h, response %b", op_rdata[0], op_resp[0]));
+    if (op_rdata[1] !== 32'h0)
+      fail($sformatf("rst_h: IRQ_ENABLE %h after the second hresetn", op_rdata[1]));
+    shadow_reset();
+
+    // the clk domain keeps its copy
+    wait_streams(name, 64 * (pix_count + vec_count) + 100000);
+    wait_packets(name, 60000);
+    settle(2000);
+    check_registers("rst_h: registers at the end");
+  endtask
+
+  // ==========================================================================
+  // enable
+  // ==========================================================================
+
+  task automatic run_enable(input string name);
+    int          ch;
+    int          index;
+    logic [31:0] enables;
+    load_case(name);
+    watchdog_arm(8 * longint'(pix_count + vec_count) + 200000);
+    expect_case();
+    apply_case_config();
+    ch = -1;
+    for (int c = 0; c < 8; c++)
+      if (case_chan_en[c] && (ch != 5))
+        ch = c;
+    if (ch < 0 || vec_groups < 6 || pix_groups < 6) begin
+      fail($sformatf("enable: case %s needs an enabled channel and six fields (%0d, %0d)", name, vec_groups, pix_groups));
+      return;
+    end
+    enables = reg_shadow[1];
+    note($sformatf("enable: channel %0d", ch));
+
+    // exact until the field that is open when the channel is disabled
+    exact_limit[ch] = 0;
+    for (int i = 0; i < vec_group_end[1]; i++)
+      if (vec_mem[i][34:32] == ch && vec_mem[i][44])
+        exact_limit[ch]++;
+    result_ready_pct = 90;
+    streams_start(5, 5);
+
+    // disable in the middle of the channel's vectors of group 1
+    index = (find_vector(1, ch, 0) + find_vector(1, ch, 1)) / 2;
+    @(negedge clk);
+    vec_limit = index;
+    wait_vectors(index, "enable");
+    write_register(A_CHAN_EN, enables & ~(32'h1 << ch));
+    wait_config("enable: disable in a vector field");
+    chan_on[ch]   = 1'b0;
+    cad_loose[ch] = 1;
+    vec_limit     = vec_count;
+
+    // enable in the middle of the pixels of group 2
+    index = (pix_group_end[1] + pix_group_end[2]) / 2;
+    @(negedge clk);
+    pix_limit = index;
+    wait_pixels(index, "enable");
+    write_register(A_CHAN_EN, enables);
+    wait_config("enable: enable in a pixel field");
+    chan_on[ch]    = 1'b1;
+    cad_loose[ch]  = 2;
+    fresh_base[ch] = pix_starts[ch];
+    pix_limit   = pix_count;
+
+    // disable while the fit of group 3 is queued
+    index = find_vector(3, ch, 1) + 1;
+    @(negedge clk);
+    vec_limit = index;
+    wait_vectors(index, "enable");
+    write_register(A_CHAN_EN, enables & ~(32'h1 << ch));
+    wait_config("enable: disable with a fit queued");
+    chan_on[ch] = 1'b0;
+    vec_limit   = vec_count;
+
+    // enable between fields
+    index = vec_group_end[4];
+    @(negedge clk);
+    vec_limit = index;
+    wait_vectors(index, "enable");
+    write_register(A_CHAN_EN, enables);
+    wait_config("enable: enable between fields");
+    chan_on[ch]    = 1'b1;
+    fresh_base[ch] = pix_starts[ch];
+    vec_limit   = vec_count;
+
+    wait_streams(name, 64 * (pix_count + vec_count) + 100000);
+    wait_packets(name, 60000);
+    settle(20000);
+    if (mode[ch] != SENT)
+      fail($sformatf("enable: channel %0d never passed its last expected packet", ch));
+    check_fields_done("enable");
+  endtask
+
+  // ==========================================================================
+  // ahb
+  // ==========================================================================
+
+  task automatic run_ahb();
+    logic [31:0] expected [OP_MAX];
+    logic [31:0] model [0:12];
+    int          count;
+
+    // reset values
+    wait_config("ahb: request after reset");
+    for (int r = 0; r < 13; r++)
+      ahb_expect(8'(r * 4), reg_reset[r], "ahb: reset value");
+    for (int a = 8'h34; a <= 8'hFC; a += 4)
+      ahb_expect(8'(a), 32'h0, "ahb: unused address");
+
+    // writable bits
+    for (int r = 1; r < 13; r++) begin
+      if (r == 10 || r == 11)
+        continue;
+      write_register(8'(r * 4), 32'hFFFF_FFFF);
+      ahb_expect(8'(r * 4), reg_mask[r], "ahb: all ones");
+      write_register(8'(r * 4), 32'h0);
+      ahb_expect(8'(r * 4), 32'h0, "ahb: all zeros");
+    end
+    ahb_write(A_ID, 32'h0);
+    ahb_write(A_STATUS, 32'hFFFF_FFFF);
+    for (int a = 8'h34; a <= 8'hFC; a += 4)
+      ahb_write(8'(a), 32'hFFFF_FFFF);
+    ahb_expect(A_ID, reg_reset[0], "ahb: ID after a write");
+    for (int a = 8'h34; a <= 8'hFC; a += 4)
+      ahb_expect(8'(a), 32'h0, "ahb: unused address after a write");
+    wait_config("ahb: after the mask writes");
+    ahb_expect(A_STATUS, 32'h0, "ahb: STATUS after a write");
+    for (int r = 1; r < 13; r++)
+      if (r != 10 && r != 11)
+        ahb_expect(8'(r * 4), 32'h0, "ahb: unchanged after writes elsewhere");
+
+    // back-to-back transfers, with SEQ, IDLE and BUSY
+    for (int round = 0; round < 20; round++) begin
+      for (int r = 0; r < 13; r++)
+        model[r] = reg_shadow[r];
+      op_clear();
+      count = $urandom_range(4, 24);
+      for (int i = 0; i < count; i++) begin
+        int          r;
+        bit          write;
+        logic [1:0]  trans;
+        logic [31:0] data;
+        r     = $urandom_range(2, 12);
+        r     = (r == 10 || r == 11) ? 9 : r;
+        write = $urandom_range(0, 1);
+        trans = $urandom_range(0, 9) == 0 ? 2'b00 : ($urandom_range(0, 9) == 0 ? 2'b01 :
+                ($urandom_range(0, 1) ? 2'b11 : 2'b10));
+        data  = $urandom;
+        if (i > 0 && $urandom_range(0, 2) == 0) begin
+          r     = op_addr[i - 1] / 4;
+          write = !op_write[i - 1];
+        end
+        op_add(write, 8'(r * 4), data, 3'd2, trans);
+        op_sel[i]   = $urandom_range(0, 11) != 0;
+        expected[i] = model[r];
+        if (write && trans[1] && op_sel[i])
+          model[r] = data & reg_mask[r];
+      end
+      op_run();
+      for (int i = 0; i < count; i++) begin
+        if (op_resp[i] !== 1'b0)
+          fail($sformatf("ahb: transfer %0d of round %0d (htrans %b) got ERROR", i, round, op_trans[i]));
+        if (op_trans[i][1] && op_sel[i] && !op_write[i] && op_rdata[i] !== expected[i])
+          fail($sformatf("ahb: round %0d read %0d of 0x%h gives %h, expected %h", round, i, op_addr[i], op_rdata[i], expected[i]));
+      end
+      for (int r = 0; r < 13; r++)
+        reg_shadow[r] = model[r];
+      check_registers("ahb: after back-to-back transfers");
+    end
+    wait_config("ahb: after back-to-back transfers");
+
+    // error responses
+    op_clear();
+    op_add(1'b1, A_TH_SP, 32'h0000_0ABC, 3'd0);
+    op_add(1'b1, A_TH_SP, 32'h0000_0ABC, 3'd1);
+    op_add(1'b1, A_TH_SP, 32'h0000_0ABC, 3'd3);
+    op_add(1'b1, A_TH_SP | 8'h1, 32'h0000_0ABC);
+    op_add(1'b1, A_TH_SP | 8'h2, 32'h0000_0ABC);
+    op_add(1'b0, A_TH_SP, 32'h0, 3'd0);
+    op_add(1'b0, A_TH_SP | 8'h3, 32'h0);
+    op_add(1'b0, A_TH_SP, 32'h0);
+    op_run();
+    for (int i = 0; i < 7; i++)
+      if (op_resp[i] !== 1'b1)
+        fail($sformatf("ahb: bad transfer %0d (size %0d, address 0x%h) got OKAY", i, op_size[i], op_addr[i]));
+    if (op_resp[7] !== 1'b0 || op_rdata[7] !== reg_shadow[3])
+      fail($sformatf("ahb: TH_SP after bad transfers reads %h, response %b", op_rdata[7], op_resp[7]));
+
+    // no transfer is taken while hready is low
+    op_clear();
+    op_add(1'b0, A_FIT_FLOOR, 32'h0);
+    op_add(1'b1, A_TH_SP, 32'h0000_0321);
+    @(negedge hclk);
+    ahb_done   = 1'b0;
+    ahb_go     = 1'b1;
+    repeat (2) @(negedge hclk);
+    hready_low = 1'b1;
+    repeat (3) @(negedge hclk);
+    hready_low = 1'b0;
+    while (!ahb_done)
+      @(negedge hclk);
+    reg_shadow[3] = 32'h321;
+    if (op_rdata[0] !== reg_shadow[9] || op_resp[0] !== 1'b0 || op_resp[1] !== 1'b0)
+      fail($sformatf("ahb: FIT_FLOOR read across hready low gives %h", op_rdata[0]));
+    op_clear();
+    op_add(1'b0, A_FIT_FLOOR, 32'h0);
+    op_add(1'b1, A_TH_SP, 32'h0000_0777, 3'd1);
+    @(negedge hclk);
+    ahb_done   = 1'b0;
+    ahb_go     = 1'b1;
+    repeat (2) @(negedge hclk);
+    hready_low = 1'b1;
+    repeat (3) @(negedge hclk);
+    hready_low = 1'b0;
+    while (!ahb_done)
+      @(negedge hclk);
+    if (op_resp[0] !== 1'b0 || op_resp[1] !== 1'b1)
+      fail($sformatf("ahb: responses %b %b to a read and a bad write across hready low", op_resp[0], op_resp[1]));
+    ahb_expect(A_TH_SP, 32'h321, "ahb: write held by hready low");
+
+    // STATUS[8] from a write until the copy is taken
+    op_clear();
+    op_add(1'b1, A_TH_COMB, 32'h0000_0123);
+    op_add(1'b0, A_STATUS, 32'h0);
+    op_add(1'b0, A_STATUS, 32'h0);
+    op_run();
+    reg_shadow[4] = 32'h123;
+    if (op_rdata[2][8] !== 1'b1)
+      fail($sformatf("ahb: STATUS reads %h one cycle after a configuration write", op_rdata[2]));
+    wait_config("ahb: TH_COMB write");
+
+    // overwrite events on two channels
+    expect_own();
+    write_register(A_IRQ_ENABLE, 32'h0);
+    write_register(A_CHAN_EN, 32'h44);
+    write_register(A_FIT_CTRL, 32'h3000);
+    wait_config("ahb: event setup");
+    chan_on[2] = 1'b1;
+    chan_on[6] = 1'b1;
+    for (int c = 0; c < 8; c++) begin
+      mode[c]      = (c == 2 || c == 6) ? SENT : NONE;
+      sent_skip[c] = 1'b1;
+    end
+    @(negedge clk);
+    result_ready_on = 1'b0;
+    own_clear();
+    for (int k = 0; k < 3; k++) begin
+      own_field(2, 1);
+      own_field(6, $urandom_range(1, 3));
+    end
+    own_send("ahb: events");
+    repeat (3000) @(negedge clk);
+    if (irq !== 1'b0)
+      fail("ahb: irq high with IRQ_ENABLE clear");
+    ahb_expect(A_IRQ_STATUS, 32'h0000_4400, "ahb: overwrite events");
+    write_register(A_IRQ_ENABLE, 32'h0000_0400);
+    repeat (2) @(negedge hclk);
+    if (irq !== 1'b1)
+      fail("ahb: irq low with an enabled event set");
+    ahb_write(A_IRQ_STATUS, 32'h0000_0000);
+    ahb_expect(A_IRQ_STATUS, 32'h0000_4400, "ahb: W1C write of 0");
+    ahb_write(A_IRQ_STATUS, 32'hFFFF_00FF);
+    ahb_expect(A_IRQ_STATUS, 32'h0000_4400, "ahb: W1C write to other bits");
+    ahb_write(A_IRQ_STATUS, 32'h0000_0400);
+    ahb_expect(A_IRQ_STATUS, 32'h0000_4000, "ahb: W1C of one bit");
+    repeat (2) @(negedge hclk);
+    if (irq !== 1'b0)
+      fail("ahb: irq high after its event was cleared");
+    write_register(A_IRQ_ENABLE, 32'h0000_4000);
+    repeat (2) @(negedge hclk);
+    if (irq !== 1'b1)
+      fail("ahb: irq low after enabling a set event");
+    ahb_write(A_IRQ_STATUS, 32'h0000_4000);
+    repeat (2) @(negedge hclk);
+    if (irq !== 1'b0)
+      fail("ahb: irq high after W1C");
+    ahb_expect(A_IRQ_STATUS, 32'h0, "ahb: all events cleared");
+
+    // drain and check the lost-packet flags
+    @(negedge clk);
+    result_ready_on = 1'b1;
+    repeat (500) @(negedge clk);
+    check_fields_done("ahb");
+    ahb_expect(A_IRQ_STATUS, 32'h0, "ahb: no event from the drain");
+  endtask
+
+  // ==========================================================================
+  // rst_cdc
+  // ==========================================================================
+  // Resets of each domain alone and of both are swept over every cycle of a
+  // configuration transfer and of a status transfer. The clk copy is probed
+  // with one-vector fields on two channels, which give packets exactly when
+  // the channels are enabled in the copy.
+
+  logic [31:0] cdc_config [0:12];
+
+  task automatic cdc_write_all();
+    for (int r = 1; r <= 9; r++)
+      write_register(8'(r * 4), cdc_config[r]);
+  endtask
+
+  task automatic cdc_probe(input string what, input bit enabled);
+    for (int c = 0; c < 8; c++) begin
+      chan_on[c]   = enabled;
+      mode[c]      = SENT;
+      sent_skip[c] = 1'b0;
+      sent_fields[c].delete();
+    end
+    own_clear();
+    own_field($urandom_range(0, 3), 1);
+    own_field($urandom_range(4, 7), 1);
+    own_send(what);
+    repeat (600) @(negedge clk);
+    check_fields_done(what);
+  endtask
+
+  // reset at an offset after the last write of a configuration transfer
+  task automatic cdc_config_case(input int domain, input int writes, input int offset);
+    string what;
+    what = $sformatf("rst_cdc: config, domain %0d, %0d writes, offset %0d", domain, writes, offset);
+    for (int i = 0; i < writes - 1; i++)
+      write_register(A_FIT_FLOOR, cdc_config[9]);
+    if (writes > 1)
+      wait_config(what);
+    write_register(A_FIT_FLOOR, cdc_config[9]);
+    if (domain == 1) begin
+      repeat (offset) @(negedge clk);
+      rst_hold = 8;
+    end else begin
+      repeat (offset) @(negedge hclk);
+      if (domain == 2)
+        rst_hold = 8;
+      hrst_hold = 2;
+    end
+    repeat (100) @(negedge clk);
+    if (domain != 1)
+      shadow_reset();
+    if (domain != 0)
+      expect_restart();
+    wait_config(what);
+    check_registers(what);
+    ahb_expect(A_IRQ_STATUS, 32'h0, what);
+    cdc_probe(what, domain != 2);
+    if (domain != 1) begin
+      cdc_write_all();
+      wait_config(what);
+    end
+  endtask
+
+  // reset at an offset after the vector that leads to an overwrite event
+  task automatic cdc_status_case(input int domain, input int offset, input int delivery);
+    string       what;
+    logic [31:0] value;
+    int          c;
+    longint      start;
+    bit          seen;
+    what = $sformatf("rst_cdc: status, domain %0d, offset %0d of %0d", domain, offset, delivery);
+    c    = $urandom_range(0, 7);
+    for (int k = 0; k < 8; k++) begin
+      mode[k]      = SENT;
+      sent_skip[k] = 1'b1;
+      chan_on[k]   = 1'b1;
+      sent_fields[k].delete();
+    end
+    ahb_expect(A_IRQ_STATUS, 32'h0, {what, ": before the events"});
+    @(negedge clk);
+    result_ready_on = 1'b0;
+    own_clear();
+    for (int k = 0; k < 3; k++)
+      own_field(c, 1);
+    own_send(what);
+
+    // IRQ_STATUS is watched up to the reset, so that the check knows whether
+    // the event had arrived; the transfer time is not fixed by the interface
+    start = cycle;
+    seen  = 1'b0;
+    fork
+      while (cycle - start + 12 < offset) begin
+        ahb_read(A_IRQ_STATUS, value);
+        seen |= value[8 + c];
+      end
+      while (cycle - start < offset)
+        @(negedge clk);
+    join
+    if (domain != 0)
+      rst_hold = 8;
+    if (domain != 1) begin
+      @(negedge hclk);
+      hrst_hold = 2;
+    end
+    repeat (100) @(negedge clk);
+    if (domain != 0)
+      expect_restart();
+    if (domain != 1)
+      shadow_reset();
+    @(negedge clk);
+    result_ready_on = 1'b1;
+    repeat (1500) @(negedge clk);
+    wait_config(what);
+    ahb_read(A_IRQ_STATUS, value);
+    if ((value & ~(32'h100 << c)) !== 32'h0)
+      fail($sformatf("%s: IRQ_STATUS %h, only bit %0d may be set", what, value, 8 + c));
+    if (domain == 1 && seen && value[8 + c] !== 1'b1)
+      fail($sformatf("%s: event delivered before rst_n was lost", what));
+    if (domain != 1 && seen && value[8 + c] !== 1'b0)
+      fail($sformatf("%s: event delivered before hresetn survived it", what));
+    if (domain == 0 && !seen && offset + 60 < delivery && value[8 + c] !== 1'b1)
+      fail($sformatf("%s: event pending at hresetn was lost", what));
+    ahb_expect(A_STATUS, 32'h0, what, 32'h1FF);
+    ahb_write(A_IRQ_STATUS, 32'hFFFF);
+    check_fields_done(what);
+    if (domain != 1) begin
+      cdc_write_all();
+      wait_config(what);
+    end
+  endtask
+
+  task automatic run_rst_cdc();
+    logic [31:0] value;
+    int          span;
+    int          delivery;
+    longint      start;
+    watchdog_arm(3000000);
+
+    // random start state
+    expect_own();
+    for (int r = 1; r <= 9; r++)
+      write_register(8'(r * 4), $urandom);
+    write_register(A_IRQ_ENABLE, $urandom);
+    wait_config("rst_cdc: random start");
+    cdc_config[1] = 32'hFF;
+    cdc_config[2] = reg_reset[2];
+    cdc_config[3] = $urandom & reg_mask[3];
+    cdc_config[4] = $urandom & reg_mask[4];
+    cdc_config[5] = $urandom;
+    cdc_config[6] = $urandom;
+    cdc_config[7] = $urandom & reg_mask[7];
+    cdc_config[8] = 32'h3000;
+    cdc_config[9] = $urandom_range(0, 65535);
+    cdc_write_all();
+    wait_config("rst_cdc: configuration");
+
+    // length of a configuration transfer in hclk cycles
+    op_clear();
+    op_add(1'b1, A_FIT_FLOOR, cdc_config[9]);
+    for (int i = 0; i < 40; i++)
+      op_add(1'b0, A_STATUS, 32'h0);
+    op_run();
+    span = 0;
+    for (int i = 1; i < 41; i++)
+      if (op_rdata[i][8])
+        span = i;
+    note($sformatf("rst_cdc: configuration transfer seen for %0d hclk cycles", span));
+    if (span == 0 || span >= 40)
+      fail("rst_cdc: configuration transfer length not measured");
+    if (span >= 40)
+      span = 39;
+
+    for (int domain = 0; domain < 3; domain++)
+      for (int writes = 1; writes <= 2; writes++) begin
+        int limit;
+        limit = domain == 1 ? (span * 5) / 2 + 6 : span + 4;
+        for (int offset = 0; offset <= limit; offset++)
+          cdc_config_case(domain, writes, offset);
+      end
+
+    // delivery time of an overwrite event in clk cycles after the last vector
+    for (int k = 0; k < 8; k++) begin
+      mode[k]      = SENT;
+      sent_skip[k] = 1'b1;
+      chan_on[k]   = 1'b1;
+    end
+    @(negedge clk);
+    result_ready_on = 1'b0;
+    own_clear();
+    for (int k = 0; k < 3; k++)
+      own_field(3, 1);
+    own_send("rst_cdc: event timing");
+    start    = cycle;
+    delivery = -1;
+    while (cycle - start < 20000) begin
+      ahb_read(A_IRQ_STATUS, value);
+      if (value[11]) begin
+        delivery = int'(cycle - start);
+        break;
+      end
+    end
+    result_ready_on = 1'b1;
+    if (delivery < 0) begin
+      fail("rst_cdc: overwrite event never delivered");
+      return;
+    end
+    note($sformatf("rst_cdc: overwrite event seen %0d clk cycles after the last vector", delivery));
+    ahb_write(A_IRQ_STATUS, 32'hFFFF);
+    repeat (500) @(negedge clk);
+
+    for (int domain = 0; domain < 3; domain++)
+      for (int offset = (delivery > 100 ? delivery - 100 : 0); offset <= delivery + 30; offset++)
+        cdc_status_case(domain, offset, delivery);
+  endtask
+
+endmodule
