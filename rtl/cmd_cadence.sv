@@ -490,11 +490,11 @@ module cmd_cadence (
   // --------------------------------------------------------------------------
   // Cadence state output
   // --------------------------------------------------------------------------
-  logic [63:0] region_bits_q;
+  logic [15:0][3:0] region_bits_q;
 
   always_ff @(posedge unit_clk) begin
     if (stage8_entry & (post_entry[6] != 5'd16)) begin
-      region_bits_q[4*post_entry[6][3:0] +: 4] <= {new_lock, report_phase};
+      region_bits_q[post_entry[6][3:0]] <= {new_lock, report_phase};
     end
   end
 

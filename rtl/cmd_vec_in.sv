@@ -176,15 +176,21 @@ module cmd_vec_in (
     end
   end
 
+  // Word lanes are written as array elements, because a variable part-select
+  // write does not survive Yosys's Verilog output as Verilator reads it.
+  logic [3:0][31:0] word_lanes;
+
   always_comb begin
-    word_now = '0;
+    word_lanes = '0;
     for (int j = 0; j < 3; j++) begin
       if (2'(j) < slot) begin
-        word_now[32 * j +: 32] = pack[beat_channel][j];
+        word_lanes[j] = pack[beat_channel][j];
       end
     end
-    word_now[32 * slot +: 32] = beat_vector;
+    word_lanes[slot] = beat_vector;
   end
+
+  assign word_now = word_lanes;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
