@@ -159,15 +159,17 @@ register's setup.
 Both resets are synchronous to their own clocks, and every register is reset
 synchronously, because ASAP7's scan flip-flops have no asynchronous reset.
 
-``rst_n`` is registered next to its pin and passes two further pipeline
-stages before each unit registers it once more. A leaf register is therefore
-in reset from the fourth edge after ``rst_n`` is sampled low. The minimum
-length of 8 ``clk`` cycles keeps every leaf in reset for at least four
-cycles, which clears the deepest handshake state (two synchronizer stages and
-the four-phase request and acknowledge) and leaves margin for a replicated
-leaf stage. ``pix_tready`` and ``vec_tready`` come from registers that follow
-the port stage, so they fall one cycle after ``rst_n`` is sampled low, three
-cycles before any leaf enters reset, and rise only after the last leaf has
+``rst_n`` is registered next to its pin and passes a second stage and a
+third stage, one copy for each unit, before each unit registers it once
+more. A unit register is therefore in reset from the fourth edge after the
+edge that first samples ``rst_n`` low. The minimum length of 8 ``clk``
+cycles keeps every unit register in reset for at least five cycles, which
+clears the deepest handshake state (two synchronizer stages and the
+four-phase request and acknowledge). ``pix_tready`` falls one cycle after
+``rst_n`` is first sampled low, and ``vec_tready``, which is registered in
+the vector ingest, one cycle later, so both are low at least two cycles
+before any register behind them enters reset. They rise four and five cycles
+after ``rst_n`` is first sampled high, once the last unit register has
 released.
 
 ``hresetn`` reaches the register file and the AHB front end directly, so an
