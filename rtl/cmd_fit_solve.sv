@@ -424,11 +424,22 @@ module cmd_fit_solve (
   logic [89:0] numerator;
   logic [2:0]  numerator_index;
 
+  logic determinant_loaded;
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      numerator_valid <= 1'b0;
+      numerator_valid    <= 1'b0;
+      determinant_loaded <= 1'b0;
     end else begin
-      numerator_valid <= resolve_valid && (resolve_dest >= 4'd7);
+      numerator_valid    <= resolve_valid && (resolve_dest >= 4'd7);
+      determinant_loaded <= resolve_valid && (resolve_dest == 4'd6);
+    end
+  end
+
+  // Zero test from the register, long before the first divider finishes
+  always_ff @(posedge clk) begin
+    if (determinant_loaded) begin
+      determinant_zero <= (determinant == 72'd0);
     end
   end
 
@@ -438,8 +449,7 @@ module cmd_fit_solve (
         cofactor[resolve_dest[2:0]] <= resolved[53:0];
       end
       if (resolve_dest == 4'd6) begin
-        determinant      <= resolved[71:0];
-        determinant_zero <= (resolved[71:0] == 72'd0);
+        determinant <= resolved[71:0];
       end
       if (resolve_dest >= 4'd7) begin
         numerator       <= resolved;
@@ -584,32 +594,82 @@ module cmd_fit_solve (
   // --------------------------------------------------------------------------
 
   // floor(R * K / (16 * n)) as floor((R * K >> 4) / n), 65535 on overflow
-  logic [29:0] scaled_residual;
-  logic [9:0]  threshold_remainder;
-  logic [13:0] threshold_top;
-  logic [15:0] threshold_bits;
-  logic [15:0] threshold_quotient;
-  logic        threshold_saturate;
-  logic [10:0] threshold_trial;
-  logic [15:0] threshold_limited;
+  logic [7:0][33:0] residual_row;
+  logic [33:0]      residual_sum;
+  logic [33:0]      residual_carry;
+  logic [33:0]      scaled_residual;
+  logic [33:0]      residual_sum_next;
+  logic [33:0]      residual_carry_next;
+  logic             residual_carry_low;
+  logic             residual_carry_mid;
+  logic [9:0]       threshold_remainder;
+  logic [13:0]      threshold_top;
+  logic [15:0]      threshold_bits;
+  logic [15:0]      threshold_quotient;
+  logic             threshold_saturate;
+  logic [10:0]      threshold_trial;
+  logic [15:0]      threshold_limited;
+
+  // Product rows reduced to carry-save form by a four-level adder tree
+  always_comb begin
+    logic [33:0] level1_sum [2];
+    logic [33:0] level1_carry [2];
+    logic [33:0] level2_sum [2];
+    logic [33:0] level2_carry [2];
+    logic [33:0] level3_sum;
+    logic [33:0] level3_carry;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      residual_row[bit_index] = scale[bit_index] ? (34'(sum[12][25:0]) << bit_index) : '0;
+    end
+    for (int group = 0; group < 2; group++) begin
+      level1_sum[group]   = residual_row[3 * group] ^ residual_row[3 * group + 1] ^ residual_row[3 * group + 2];
+      level1_carry[group] = {(residual_row[3 * group][32:0] & residual_row[3 * group + 1][32:0])
+                           | (residual_row[3 * group][32:0] & residual_row[3 * group + 2][32:0])
+                           | (residual_row[3 * group + 1][32:0] & residual_row[3 * group + 2][32:0]), 1'b0};
+    end
+    level2_sum[0]   = level1_sum[0] ^ level1_carry[0] ^ level1_sum[1];
+    level2_carry[0] = {(level1_sum[0][32:0] & level1_carry[0][32:0]) | (level1_sum[0][32:0] & level1_sum[1][32:0])
+                     | (level1_carry[0][32:0] & level1_sum[1][32:0]), 1'b0};
+    level2_sum[1]   = level1_carry[1] ^ residual_row[6] ^ residual_row[7];
+    level2_carry[1] = {(level1_carry[1][32:0] & residual_row[6][32:0]) | (level1_carry[1][32:0] & residual_row[7][32:0])
+                     | (residual_row[6][32:0] & residual_row[7][32:0]), 1'b0};
+    level3_sum      = level2_sum[0] ^ level2_carry[0] ^ level2_sum[1];
+    level3_carry    = {(level2_sum[0][32:0] & level2_carry[0][32:0]) | (level2_sum[0][32:0] & level2_sum[1][32:0])
+                     | (level2_carry[0][32:0] & level2_sum[1][32:0]), 1'b0};
+    residual_sum_next   = level3_sum ^ level3_carry ^ level2_carry[1];
+    residual_carry_next = {(level3_sum[32:0] & level3_carry[32:0]) | (level3_sum[32:0] & level2_carry[1][32:0])
+                         | (level3_carry[32:0] & level2_carry[1][32:0]), 1'b0};
+  end
 
   assign threshold_trial   = {threshold_remainder, threshold_bits[15]} - {1'b0, count};
   assign threshold_limited = threshold_saturate ? 16'hffff : threshold_quotient;
 
+  // Carry-propagate add in three 12-bit steps
   always_ff @(posedge clk) begin
     if (running) begin
       if (step == 8'd0) begin
-        scaled_residual <= 30'((34'(sum[12][25:0]) * 34'(scale)) >> 4);
+        residual_sum   <= residual_sum_next;
+        residual_carry <= residual_carry_next;
       end
       if (step == 8'd1) begin
-        threshold_top  <= scaled_residual[29:16];
-        threshold_bits <= scaled_residual[15:0];
+        {residual_carry_low, scaled_residual[11:0]} <= 13'(residual_sum[11:0]) + 13'(residual_carry[11:0]);
       end
       if (step == 8'd2) begin
+        {residual_carry_mid, scaled_residual[23:12]} <= 13'(residual_sum[23:12]) + 13'(residual_carry[23:12])
+                                                      + 13'(residual_carry_low);
+      end
+      if (step == 8'd3) begin
+        scaled_residual[33:24] <= residual_sum[33:24] + residual_carry[33:24] + 10'(residual_carry_mid);
+      end
+      if (step == 8'd4) begin
+        threshold_top  <= scaled_residual[33:20];
+        threshold_bits <= scaled_residual[19:4];
+      end
+      if (step == 8'd5) begin
         threshold_saturate  <= (threshold_top >= 14'(count));
         threshold_remainder <= threshold_top[9:0];
       end
-      if (step >= 8'd3 && step <= 8'd18) begin
+      if (step >= 8'd6 && step <= 8'd21) begin
         threshold_bits     <= {threshold_bits[14:0], 1'b0};
         threshold_quotient <= {threshold_quotient[14:0], ~threshold_trial[10]};
         if (!threshold_trial[10]) begin
@@ -618,7 +678,7 @@ module cmd_fit_solve (
           threshold_remainder <= {threshold_remainder[8:0], threshold_bits[15]};
         end
       end
-      if (step == 8'd19) begin
+      if (step == 8'd22) begin
         threshold_next <= (threshold_limited < floor_value) ? floor_value : threshold_limited;
       end
     end
