@@ -403,6 +403,10 @@ field, the vector path at a channel's first vector of a field, and the
 cadence thresholds and counts at each scoring. A change in mid-field
 therefore applies from each channel's next field.
 
+When no transfer has been in flight for the 8 ``hclk`` cycles before a
+write, its transfer completes and STATUS[8] reads 0 within 7 ``hclk`` cycles
+of the end of the write's data phase, with ``clk`` at its ``func`` period.
+
 A channel that was disabled at its previous field start and is enabled at its
 next one starts afresh: its window, lock states and fit parameters are
 cleared.

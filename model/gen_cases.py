@@ -15,6 +15,10 @@
 #                 to video (unlock), 3:2 with a bad edit, and film with a
 #                 video ticker and a still logo (region locks differ);
 #                 one fit pass keeps the run short
+#   cadence_all   16 x 16, eight channels, 14 fields: 3:2 at each of the
+#                 five phases, 2:2 at both phases and a 3:2 scene with a
+#                 still logo, so that every channel reaches global lock;
+#                 short vector fields and one fit pass
 #   fit           directed fits per channel: static then pan, zero
 #                 confidence, rank deficiency, heavy outliers, short fields
 #                 after full ones, overrun, saturation, stream edge cases
@@ -363,6 +367,43 @@ def case_cadence():
     return case
 
 # ----------------------------------------------------------------------------
+# cadence_all
+# ----------------------------------------------------------------------------
+
+CADENCE_ALL_FIELDS = 14
+
+
+def case_cadence_all():
+    rng = random.Random(0xCA11)
+    config = Config(chan_en=0xFF, width=16, height=16,
+                    cad_enter=0x1200, cad_exit=0x0E00, lock_enter=3, lock_exit=2, passes=1)
+    case = Case("cadence_all", config)
+
+    # pulldown offset o gives 3:2 phase (2 - o) mod 5, pair offset o gives 2:2 phase 6 - o
+    scenes = {
+        0: Scene(rng, 16, 16, pairs_shift(5, 0)),
+        1: Scene(rng, 16, 16, pulldown_shift(6, 2)),
+        2: Scene(rng, 16, 16, pulldown_shift(5, 1)),
+        3: Scene(rng, 16, 16, pairs_shift(7, 1)),
+        4: Scene(rng, 16, 16, pulldown_shift(4, 0)),
+        5: Scene(rng, 16, 16, pulldown_shift(7, 4)),
+        6: Scene(rng, 16, 16, pulldown_shift(5, 3)),
+        7: Scene(rng, 16, 16, pulldown_shift(6, 1), still=lambda line, x: line >= 12 and x >= 12),
+    }
+
+    for number in range(CADENCE_ALL_FIELDS):
+        field_number = 0x60 + number
+        case.pixels_random(rng, {channel: (field_number, scene.beats(number))
+                                 for channel, scene in scenes.items()})
+        fields = {}
+        for channel in range(CHANNELS):
+            count = 64 if (number + channel) % 2 == 0 else 96
+            motion = (3.0 - channel, 0.0, 0.1, 0.5 * channel, -0.1, 0.0)
+            fields[channel] = (field_number, motion_field(rng, count, motion, outliers=0.05), None)
+        case.vectors_round_robin(fields)
+    return case
+
+# ----------------------------------------------------------------------------
 # fit
 # ----------------------------------------------------------------------------
 
@@ -497,6 +538,7 @@ CASES = {
     "smoke":        case_smoke,
     "workload":     case_workload,
     "cadence":      case_cadence,
+    "cadence_all":  case_cadence_all,
     "fit":          case_fit,
     "fit_one_pass": lambda: fit_control_case("fit_one_pass", 0x0901, 1, 0x24, 0),
     "fit_two_pass": lambda: fit_control_case("fit_two_pass", 0x0902, 2, 0x18, 1),

@@ -406,5 +406,13 @@ def test_case_replays(name):
     assert fits and states
 
 
+def test_cadence_all_locks_every_channel():
+    states = read_mem(os.path.join(CASES_DIRECTORY, "cadence_all"), "cad.mem")
+    for channel in range(8):
+        newest = [line for line in states if line >> 80 == channel][-1]
+        assert newest >> 14 & 3 == 3
+    assert {line >> 8 & 7 for line in states if line >> 14 & 1} == set(range(7))
+
+
 if __name__ == "__main__":
     sys.exit(pytest.main([__file__, "-q"]))

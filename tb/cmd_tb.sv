@@ -19,6 +19,9 @@ module cmd_tb;
   localparam int OWN_MAX   = 4096;
   localparam int OP_MAX    = 64;
 
+  // hclk cycles from a lone write to STATUS[8] clear
+  localparam int CONFIG_LATENCY = 7;
+
   localparam logic [79:0] CAD_EMPTY = 80'h7777777777777777_0700;
 
   localparam logic [7:0] A_ID         = 8'h00;
@@ -605,6 +608,8 @@ module cmd_tb;
   int    fresh_base [8];
   int    exact_limit [8];
   logic  last_lock [8];
+  int    valid_from [8];
+  int    lock_from [8];
 
   typedef struct packed {
     logic [7:0] number;
@@ -628,6 +633,8 @@ module cmd_tb;
       cad_loose[c]   = 0;
       exact_limit[c] = 1 << 30;
       last_lock[c]   = 1'b0;
+      valid_from[c]  = -1;
+      lock_from[c]   = -1;
       sent_fields[c].delete();
       sent_skip[c]   = 1'b0;
     end
@@ -704,12 +711,23 @@ module cmd_tb;
   endtask
 
   task automatic check_packet(input int c, input logic [127:0] beat0, input logic [127:0] beat1);
-    string where;
-    int    found;
+    string       where;
+    int          found;
+    logic [15:0] region_locks;
     where = $sformatf("packet %0d of channel %0d", packets[c], c);
     packets[c]++;
     packets_total++;
     last_lock[c] = beat1[62];
+
+    // cadence valid and locks no sooner than the window and LOCK_CTRL allow
+    for (int r = 0; r < 16; r++)
+      region_locks[r] = beat1[67 + 4 * r];
+    if (valid_from[c] >= 0 && beat1[63] && int'(beat1[55:48]) < valid_from[c])
+      fail($sformatf("%s: cadence valid at field %0d, before the window of the channel refilled at field %0d",
+                     where, beat1[55:48], valid_from[c]));
+    if (lock_from[c] >= 0 && (beat1[62] || region_locks != 16'h0) && int'(beat1[55:48]) < lock_from[c])
+      fail($sformatf("%s: global lock %b, region locks %h at field %0d, before LOCK_CTRL.enter scorings allow a lock at field %0d",
+                     where, beat1[62], region_locks, beat1[55:48], lock_from[c]));
 
     // hand over to the field check, dropping the fields already matched
     if ((mode[c] == EXACT || mode[c] == SKIP) && fit_pointer[c] >= exact_limit[c]) begin
@@ -843,10 +861,10 @@ module cmd_tb;
   // Stream drivers
   // ==========================================================================
   // Beats leave in file order, with random field numbers on the beats that
-  // do not start a field, because the block must not read them there. With
-  // gating on, vector group k waits for the whole of pixel group k, and pixel
-  // group k + 2 waits for vector group k, so that the vectors of a field
-  // overlap the pixels of the next one.
+  // do not start a field, because the block must not read them there, and
+  // tail_on clears every start flag. With gating on, vector group k waits
+  // for the whole of pixel group k, and pixel group k + 2 waits for vector
+  // group k, so that the vectors of a field overlap the pixels of the next one.
 
   int  pix_next     = 0;
   int  pix_taken    = 0;
@@ -862,6 +880,7 @@ module cmd_tb;
   int  vec_done     = 0;
   bit  drive_hold   = 1'b0;
   bit  junk_on      = 1'b0;
+  bit  tail_on      = 1'b0;
   int  junk_pix     = 0;
   int  junk_vec     = 0;
   bit  vec_own      = 1'b0;
@@ -924,7 +943,7 @@ module cmd_tb;
         pix_tvalid <= 1'b1;
         pix_tdata  <= pix_mem[pix_next][47:0];
         pix_tid    <= pix_mem[pix_next][50:48];
-        pix_tuser  <= pix_mem[pix_next][51] ? pix_mem[pix_next][59:51] : {8'($urandom), 1'b0};
+        pix_tuser  <= (pix_mem[pix_next][51] && !tail_on) ? pix_mem[pix_next][59:51] : {8'($urandom), 1'b0};
         pix_tlast  <= pix_mem[pix_next][60];
         pix_next++;
       end else begin
@@ -1244,8 +1263,8 @@ module cmd_tb;
       "rst_clk":  run_rst_clk(case_override == "" ? "cadence" : case_override);
       "rst_h":    run_rst_h(case_override == "" ? "cadence" : case_override);
       "rst_cdc":  run_rst_cdc();
-      "enable":   run_enable(case_override == "" ? "cadence" : case_override);
-      "cadence":  run_smoke(case_override == "" ? "cadence" : case_override);
+      "enable":   run_enable_all(case_override);
+      "cadence":  run_cadence(case_override);
       "fit":      run_fit(case_override);
       "ahb":      run_ahb();
       default:    fail({"unknown test ", test_name});
@@ -1353,8 +1372,19 @@ module cmd_tb;
     ahb_expect(A_STATUS, 32'h0, "STATUS[8] after the case", 32'h100);
   endtask
 
-  // Each case after the first starts from both resets, so that every
-  // register holds its reset value before the case's own writes.
+  // both resets, so that every register holds its reset value again
+  task automatic reset_both();
+    @(negedge clk);
+    rst_hold = 8;
+    @(negedge hclk);
+    hrst_hold = 2;
+    repeat (100) @(negedge clk);
+    shadow_reset();
+    for (int c = 0; c < 8; c++)
+      chan_on[c] = 1'b0;
+  endtask
+
+  // Each case after the first starts from both resets.
   task automatic run_fit(input string name);
     string names [$];
     if (name == "")
@@ -1362,20 +1392,90 @@ module cmd_tb;
     else
       names = '{name};
     foreach (names[i]) begin
-      if (i > 0) begin
-        @(negedge clk);
-        rst_hold = 8;
-        @(negedge hclk);
-        hrst_hold = 2;
-        repeat (100) @(negedge clk);
-        shadow_reset();
-        for (int c = 0; c < 8; c++)
-          chan_on[c] = 1'b0;
-      end
+      if (i > 0)
+        reset_both();
       run_smoke(names[i]);
     end
     if (name == "")
       fit_time_check();
+  endtask
+
+  // cadence, then cadence_all with threshold and raster writes in mid-field
+  task automatic run_cadence(input string name);
+    if (name != "") begin
+      run_smoke(name);
+      return;
+    end
+    run_smoke("cadence");
+    reset_both();
+    run_midfield("cadence_all");
+  endtask
+
+  task automatic run_midfield(input string name);
+    load_case(name);
+    watchdog_arm(8 * longint'(pix_count + vec_count) + 200000);
+    expect_case();
+    apply_case_config();
+    result_ready_pct = 85;
+    streams_start(8, 8);
+
+    // two fields that the last scorings of the case still hold
+    for (int group = 8; group <= 10 && group < pix_groups; group += 2)
+      midfield_writes(group);
+
+    wait_streams(name, 64 * (pix_count + vec_count) + 100000);
+    wait_packets(name, 60000);
+    settle(2000);
+    check_cadence_progress(name);
+    check_irq_overwritten(name);
+    check_lock_status(name);
+    ahb_expect(A_STATUS, 32'h0, "STATUS[8] after the case", 32'h100);
+  endtask
+
+  // The pixel stream waits after the last field start of the group while
+  // RASTER, TH_SP and TH_COMB change, and again before the next field start
+  // while they return, so no channel may see the change.
+  task automatic midfield_writes(input int group);
+    string       what;
+    int          from;
+    int          last;
+    int          next;
+    logic [31:0] saved [2:4];
+    what = $sformatf("mid-field writes in pixel group %0d", group);
+    from = group == 0 ? 0 : pix_group_end[group - 1];
+    last = -1;
+    next = pix_count;
+    for (int i = from; i < pix_count; i++) begin
+      if (pix_mem[i][51] && i < pix_group_end[group]) begin
+        last = i;
+      end else if (pix_mem[i][51]) begin
+        next = i;
+        break;
+      end
+    end
+    if (last < 0) begin
+      fail({what, ": no field start in the group"});
+      return;
+    end
+
+    @(negedge clk);
+    pix_limit = last + 1;
+    wait_pixels(last + 1, what);
+    for (int r = 2; r <= 4; r++)
+      saved[r] = reg_shadow[r];
+    write_register(A_RASTER, 32'h0020_0020);
+    write_register(A_TH_SP, 32'h0000_0FFF);
+    write_register(A_TH_COMB, 32'h00FF_FFFF);
+    wait_config(what);
+
+    @(negedge clk);
+    pix_limit = next;
+    wait_pixels(next, what);
+    for (int r = 2; r <= 4; r++)
+      write_register(8'(r * 4), saved[r]);
+    wait_config(what);
+    @(negedge clk);
+    pix_limit = pix_count;
   endtask
 
   // A lone full field must be presented within the bound of the fit time at
@@ -1577,6 +1677,19 @@ module cmd_tb;
     check_registers("rst_clk: registers after rst_n");
     ahb_expect(A_IRQ_STATUS, 32'h0, "rst_clk", 32'hFF00);
 
+    // field tails without a start flag, which every channel must discard
+    @(negedge clk);
+    streams_restart();
+    tail_on    = 1'b1;
+    pix_gap    = 0;
+    pix_limit  = pix_group_end[0];
+    vec_limit  = 0;
+    drive_hold = 1'b0;
+    wait_pixels(pix_group_end[0], "rst_clk: field tails");
+    @(negedge clk);
+    drive_hold = 1'b1;
+    tail_on    = 1'b0;
+
     // fresh run
     note("rst_clk: case sent again");
     expect_restart();
@@ -1732,6 +1845,110 @@ module cmd_tb;
     check_fields_done("enable");
   endtask
 
+  task automatic run_enable_all(input string name);
+    if (name != "") begin
+      run_enable(name);
+      return;
+    end
+    run_enable("cadence");
+    reset_both();
+    run_relock("cadence_all");
+  endtask
+
+  // first field numbers at which a channel may report a valid cadence and a
+  // lock, global or of a region, counted from its first field in the case
+  task automatic set_lock_limits();
+    int fields [8];
+    int enter;
+    int c;
+    enter = reg_shadow[7][3:0] == 4'd0 ? 1 : int'(reg_shadow[7][3:0]);
+    for (int k = 0; k < 8; k++) begin
+      fields[k]     = 0;
+      valid_from[k] = 256;
+      lock_from[k]  = 256;
+    end
+    for (int i = 0; i < pix_count; i++) begin
+      if (pix_mem[i][51]) begin
+        c = pix_mem[i][50:48];
+        fields[c]++;
+        if (fields[c] == 10)
+          valid_from[c] = pix_mem[i][59:52];
+        if (fields[c] == 9 + enter)
+          lock_from[c] = pix_mem[i][59:52];
+      end
+    end
+  endtask
+
+  // The case is sent twice. Its last pixel fields start while every channel
+  // is disabled, and the vectors of those fields find the channels enabled
+  // again, so their packets carry the cadence of the field before. Before
+  // the second pass every channel, locked by then, sees one disabled vector
+  // field, so both paths start afresh and must repeat every expected result.
+  task automatic run_relock(input string name);
+    int last;
+    int starts;
+    load_case(name);
+    watchdog_arm(20 * longint'(pix_count + vec_count) + 200000);
+    expect_case();
+    apply_case_config();
+    if (pix_groups < 11 || vec_groups != pix_groups) begin
+      fail($sformatf("relock: case %s needs eleven fields of each stream (%0d, %0d)", name, pix_groups, vec_groups));
+      return;
+    end
+    set_lock_limits();
+    result_ready_pct = 90;
+    streams_start(5, 5);
+
+    // last pixel field starts with the channels disabled
+    last = pix_groups - 1;
+    @(negedge clk);
+    pix_limit = pix_group_end[last - 1];
+    wait_pixels(pix_group_end[last - 1], "relock");
+    wait_vectors(vec_group_end[last - 1], "relock");
+    write_register(A_CHAN_EN, 32'h0);
+    wait_config("relock: disable before the last field");
+    for (int c = 0; c < 8; c++)
+      chan_on[c] = 1'b0;
+    starts = -1;
+    for (int i = pix_group_end[last - 1]; i < pix_count; i++)
+      if (pix_mem[i][51])
+        starts = i;
+    @(negedge clk);
+    pix_limit = starts + 1;
+    wait_pixels(starts + 1, "relock");
+    write_register(A_CHAN_EN, 32'(case_chan_en));
+    wait_config("relock: enable after the last field starts");
+    for (int c = 0; c < 8; c++)
+      chan_on[c] = case_chan_en[c];
+    @(negedge clk);
+    pix_limit = pix_count;
+    wait_streams(name, 64 * (pix_count + vec_count) + 100000);
+    wait_packets(name, 60000);
+    settle(2000);
+    check_cadence_progress(name);
+    check_lock_status(name);
+
+    // one disabled vector field per channel
+    ahb_write(A_IRQ_STATUS, 32'h0000_FFFF);
+    write_register(A_CHAN_EN, 32'h0);
+    wait_config("relock: disable between the passes");
+    for (int c = 0; c < 8; c++)
+      chan_on[c] = 1'b0;
+    own_clear();
+    for (int c = 0; c < 8; c++)
+      own_field(c, 1 + 7 * c);
+    own_send("relock: disabled vector fields");
+    vec_own = 1'b0;
+    settle(2000);
+    apply_case_config();
+
+    // second pass
+    note("relock: case sent again");
+    expect_restart();
+    run_case_once(name, 5, 5, 90);
+    check_lock_status(name);
+  endtask
+
   // ==========================================================================
   // ahb
   // ==========================================================================
@@ -1869,6 +2086,7 @@ module cmd_tb;
     if (op_rdata[2][8] !== 1'b1)
       fail($sformatf("ahb: STATUS reads %h one cycle after a configuration write", op_rdata[2]));
     wait_config("ahb: TH_COMB write");
+    config_latency_check();
 
     // overwrite events on two channels
     expect_own();
@@ -1923,6 +2141,47 @@ module cmd_tb;
     repeat (500) @(negedge clk);
     check_fields_done("ahb");
     ahb_expect(A_IRQ_STATUS, 32'h0, "ahb: no event from the drain");
+  endtask
+
+  // Latency of a lone write's configuration transfer: hclk cycles from the
+  // end of its data phase to the end of the address phase of the first
+  // STATUS read that shows bit 8 clear. Random waits in clk cycles move the
+  // write across the phases of the two clocks.
+  task automatic config_latency_check();
+    int latency;
+    int lowest;
+    int highest;
+    lowest  = 1 << 30;
+    highest = -1;
+    for (int i = 0; i < 200; i++) begin
+      repeat ($urandom_range(0, 12)) @(negedge clk);
+      repeat ($urandom_range(12, 20)) @(negedge hclk);
+      op_clear();
+      op_add(1'b1, A_FIT_FLOOR, reg_shadow[9]);
+      for (int k = 0; k < 32; k++)
+        op_add(1'b0, A_STATUS, 32'h0);
+      op_run();
+      latency = -1;
+      for (int k = 2; k <= 32; k++) begin
+        if (op_rdata[k][8] === 1'b0) begin
+          latency = k - 1;
+          break;
+        end
+      end
+      if (op_rdata[2][8] !== 1'b1 || latency < 0) begin
+        fail($sformatf("ahb: STATUS[8] after a lone write reads %b one cycle later, clear after %0d cycles",
+                       op_rdata[2][8], latency));
+        continue;
+      end
+      if (latency < lowest)
+        lowest = latency;
+      if (latency > highest)
+        highest = latency;
+      if (latency > CONFIG_LATENCY)
+        fail($sformatf("ahb: configuration transfer of a lone write took %0d hclk cycles, bound %0d",
+                       latency, CONFIG_LATENCY));
+    end
+    note($sformatf("ahb: configuration latency %0d to %0d hclk cycles over 200 lone writes", lowest, highest));
   endtask
 
   // ==========================================================================
