@@ -13,14 +13,14 @@ module cmd_fit_acc #(
   input  logic                        in_row_last,
   input  logic [4:0]                  in_y,
   input  logic [LANES-1:0]            in_accept,
-  input  logic [LANES-1:0][7:0]       term_w,
-  input  logic [LANES-1:0][13:0]      term_wx,
-  input  logic [LANES-1:0][17:0]      term_wxx,
-  input  logic [LANES-1:0][19:0]      term_wu,
-  input  logic [LANES-1:0][24:0]      term_wxu,
-  input  logic [LANES-1:0][19:0]      term_wv,
-  input  logic [LANES-1:0][24:0]      term_wxv,
-  input  logic [LANES-1:0][15:0]      term_r,
+  input  logic [LANES-1:0][13:0]      term_w,
+  input  logic [LANES-1:0][1:0][17:0] term_wx,
+  input  logic [LANES-1:0][1:0][22:0] term_wxx,
+  input  logic [LANES-1:0][1:0][25:0] term_wu,
+  input  logic [LANES-1:0][1:0][29:0] term_wxu,
+  input  logic [LANES-1:0][1:0][25:0] term_wv,
+  input  logic [LANES-1:0][1:0][29:0] term_wxv,
+  input  logic [LANES-1:0][21:0]      term_r,
 
   // Completed row, held until the fold has read it
   input  logic                        fold_reading,
@@ -81,29 +81,32 @@ module cmd_fit_acc #(
   end
 
   // --------------------------------------------------------------------------
-  // Term alignment
+  // Accept mask
   // --------------------------------------------------------------------------
 
-  // Widths from |x| <= 30, |vx|, |vy| <= 2048, conf <= 255 and 60 vectors a row
+  // Products arrive as carry-save pairs at the row width, so each lane gives
+  // two terms, and the residual is already masked by the active flag
+  localparam int PAIRS = 2 * LANES;
+
   logic [LANES-1:0][13:0] align_w;
-  logic [LANES-1:0][17:0] align_wx;
-  logic [LANES-1:0][22:0] align_wxx;
-  logic [LANES-1:0][25:0] align_wu;
-  logic [LANES-1:0][29:0] align_wxu;
-  logic [LANES-1:0][25:0] align_wv;
-  logic [LANES-1:0][29:0] align_wxv;
-  logic [LANES-1:0][21:0] align_r;
+  logic [PAIRS-1:0][17:0] align_wx;
+  logic [PAIRS-1:0][22:0] align_wxx;
+  logic [PAIRS-1:0][25:0] align_wu;
+  logic [PAIRS-1:0][29:0] align_wxu;
+  logic [PAIRS-1:0][25:0] align_wv;
+  logic [PAIRS-1:0][29:0] align_wxv;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      align_w[lane]   = 14'(term_w[lane]);
-      align_wx[lane]  = 18'(signed'(term_wx[lane]));
-      align_wxx[lane] = 23'(term_wxx[lane]);
-      align_wu[lane]  = 26'(signed'(term_wu[lane]));
-      align_wxu[lane] = 30'(signed'(term_wxu[lane]));
-      align_wv[lane]  = 26'(signed'(term_wv[lane]));
-      align_wxv[lane] = 30'(signed'(term_wxv[lane]));
-      align_r[lane]   = 22'(term_r[lane]);
+      align_w[lane] = in_accept[lane] ? term_w[lane] : '0;
+      for (int k = 0; k < 2; k++) begin
+        align_wx[2 * lane + k]  = in_accept[lane] ? term_wx[lane][k] : '0;
+        align_wxx[2 * lane + k] = in_accept[lane] ? term_wxx[lane][k] : '0;
+        align_wu[2 * lane + k]  = in_accept[lane] ? term_wu[lane][k] : '0;
+        align_wxu[2 * lane + k] = in_accept[lane] ? term_wxu[lane][k] : '0;
+        align_wv[2 * lane + k]  = in_accept[lane] ? term_wv[lane][k] : '0;
+        align_wxv[2 * lane + k] = in_accept[lane] ? term_wxv[lane][k] : '0;
+      end
     end
   end
 
@@ -124,7 +127,7 @@ module cmd_fit_acc #(
   );
 
   cmd_fit_row_sum #(
-    .LANES (LANES),
+    .LANES (PAIRS),
     .WIDTH (18)
   ) u_sum_wx (
     .clk       (clk),
@@ -136,7 +139,7 @@ module cmd_fit_acc #(
   );
 
   cmd_fit_row_sum #(
-    .LANES (LANES),
+    .LANES (PAIRS),
     .WIDTH (23)
   ) u_sum_wxx (
     .clk       (clk),
@@ -148,7 +151,7 @@ module cmd_fit_acc #(
   );
 
   cmd_fit_row_sum #(
-    .LANES (LANES),
+    .LANES (PAIRS),
     .WIDTH (26)
   ) u_sum_wu (
     .clk       (clk),
@@ -160,7 +163,7 @@ module cmd_fit_acc #(
   );
 
   cmd_fit_row_sum #(
-    .LANES (LANES),
+    .LANES (PAIRS),
     .WIDTH (30)
   ) u_sum_wxu (
     .clk       (clk),
@@ -172,7 +175,7 @@ module cmd_fit_acc #(
   );
 
   cmd_fit_row_sum #(
-    .LANES (LANES),
+    .LANES (PAIRS),
     .WIDTH (26)
   ) u_sum_wv (
     .clk       (clk),
@@ -184,7 +187,7 @@ module cmd_fit_acc #(
   );
 
   cmd_fit_row_sum #(
-    .LANES (LANES),
+    .LANES (PAIRS),
     .WIDTH (30)
   ) u_sum_wxv (
     .clk       (clk),
@@ -202,7 +205,7 @@ module cmd_fit_acc #(
     .clk       (clk),
     .in_valid  (in_valid),
     .restart   (restart),
-    .term      (align_r),
+    .term      (term_r),
     .flush     (flush),
     .row       (row_r)
   );

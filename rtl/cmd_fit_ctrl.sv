@@ -25,14 +25,13 @@ module cmd_fit_ctrl #(
   output logic [2:0]             read_channel,
   output logic [7:0]             read_address,
 
-  // Word position for the shared prediction
-  output logic                   word_valid,
+  // Word position for the shared prediction, at the issue
+  output logic                   word_issue,
   output logic                   word_first,
   output logic                   word_row_start,
 
   // Lane feed
   output logic                   feed_valid,
-  output logic                   feed_half,
   output logic [LANES-1:0]       feed_active,
   output logic [LANES-1:0][5:0]  feed_x,
 
@@ -73,7 +72,7 @@ module cmd_fit_ctrl #(
 
   // Cycles from the last issue until the last row is pending at the row sums,
   // after which acc_busy holds the resolve until the fold is done
-  localparam int DRAIN = 6;
+  localparam int DRAIN = 7;
   localparam int STEP  = 4 / LANES;
 
   logic rst_q;
@@ -168,6 +167,7 @@ module cmd_fit_ctrl #(
   logic [5:0]  column;
   logic [4:0]  row;
   logic [1:0]  pace;
+  logic [1:0]  start;
   logic [3:0]  drain;
   logic        issue;
   logic        last_pass;
@@ -182,7 +182,7 @@ module cmd_fit_ctrl #(
   logic [9:0]  final_accepted;
 
   assign last_pass = (fit_pass == fit_passes);
-  assign issue     = (state == READ) && (pace == 2'd0);
+  assign issue     = (state == READ) && (pace == 2'd0) && (start == 2'd0);
   assign pop       = (state == IDLE) && (queue_fill != 4'd0)
                   && !(final_pending && final_channel == head_channel);
 
@@ -193,6 +193,7 @@ module cmd_fit_ctrl #(
       acc_resolve <= 1'b0;
       solve_start <= 1'b0;
       pace        <= '0;
+      start       <= '0;
       drain       <= '0;
     end else begin
       pass_load   <= 1'b0;
@@ -205,11 +206,16 @@ module cmd_fit_ctrl #(
             state <= READ;
             pass_load <= 1'b1;
             pace <= '0;
+            start <= 2'd3;
           end
         end
 
         READ: begin
-          pace <= (pace == 2'(STEP - 1)) ? 2'd0 : pace + 2'd1;
+          if (start != 2'd0) begin
+            start <= start - 2'd1;
+          end else begin
+            pace <= (pace == 2'(STEP - 1)) ? 2'd0 : pace + 2'd1;
+          end
           if (issue && remaining <= 11'd4) begin
             state <= DRAIN_WAIT;
             drain <= 4'(DRAIN);
@@ -235,6 +241,7 @@ module cmd_fit_ctrl #(
             state <= READ;
             pass_load <= 1'b1;
             pace <= '0;
+            start <= 2'd3;
           end
         end
 
@@ -294,19 +301,16 @@ module cmd_fit_ctrl #(
   logic signed [6:0] meta0_x;
   logic signed [4:0] meta0_y;
   logic [2:0]        meta0_active;
-  logic              meta0_first;
   logic              meta0_end;
   logic              meta1_valid;
   logic signed [6:0] meta1_x;
   logic signed [4:0] meta1_y;
   logic [2:0]        meta1_active;
-  logic              meta1_first;
   logic              meta1_end;
   logic              meta2_valid;
   logic signed [6:0] meta2_x;
   logic signed [4:0] meta2_y;
   logic [2:0]        meta2_active;
-  logic              meta2_first;
   logic              meta2_end;
   logic              meta3_valid;
   logic [3:0][5:0]   meta3_x;
@@ -335,21 +339,18 @@ module cmd_fit_ctrl #(
       meta0_x      <= 7'(column) - 7'sd30;
       meta0_y      <= 5'(row) - 5'sd8;
       meta0_active <= (remaining >= 11'd4) ? 3'd4 : 3'(remaining);
-      meta0_first  <= (word == 8'd0);
       meta0_end    <= (column == 6'd56) || (remaining <= 11'd4);
     end
     if (meta0_valid) begin
       meta1_x      <= meta0_x;
       meta1_y      <= meta0_y;
       meta1_active <= meta0_active;
-      meta1_first  <= meta0_first;
       meta1_end    <= meta0_end;
     end
     if (meta1_valid) begin
       meta2_x      <= meta1_x;
       meta2_y      <= meta1_y;
       meta2_active <= meta1_active;
-      meta2_first  <= meta1_first;
       meta2_end    <= meta1_end;
     end
     if (meta2_valid) begin
@@ -362,9 +363,11 @@ module cmd_fit_ctrl #(
     end
   end
 
-  assign word_valid     = meta2_valid;
-  assign word_first     = meta2_first;
-  assign word_row_start = (meta2_x == -7'sd30);
+  // The prediction's pass constants take three cycles after the pass load,
+  // so a pass issues its first word three cycles late
+  assign word_issue     = issue;
+  assign word_first     = (word == 8'd0);
+  assign word_row_start = (column == 6'd0);
 
   assign read_valid = meta0_valid;
 
@@ -373,7 +376,6 @@ module cmd_fit_ctrl #(
   generate
     if (LANES == 4) begin : g_feed_four
       assign feed_valid    = meta3_valid;
-      assign feed_half     = 1'b0;
       assign feed_active   = meta3_active;
       assign feed_x        = meta3_x;
       assign feed_row_last = meta3_end;
@@ -390,36 +392,39 @@ module cmd_fit_ctrl #(
 
       // A last word of two vectors or fewer ends its row in the first half
       assign feed_valid    = meta3_valid | second_q;
-      assign feed_half     = second_q;
       assign feed_active   = second_q ? meta3_active[3:2] : meta3_active[1:0];
       assign feed_x        = second_q ? {meta3_x[3], meta3_x[2]} : {meta3_x[1], meta3_x[0]};
       assign feed_row_last = meta3_end && (second_q || !meta3_active[2]);
     end
   endgenerate
 
-  // Two lane stages to the row sums
-  logic       lane_valid;
-  logic       lane_row_last;
-  logic [4:0] lane_y;
+  // Three lane stages to the row sums
+  logic [1:0]      lane_valid;
+  logic [1:0]      lane_row_last;
+  logic [1:0][4:0] lane_y;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      lane_valid <= 1'b0;
+      lane_valid <= '0;
       term_valid <= 1'b0;
     end else begin
-      lane_valid <= feed_valid;
-      term_valid <= lane_valid;
+      lane_valid <= {lane_valid[0], feed_valid};
+      term_valid <= lane_valid[1];
     end
   end
 
   always_ff @(posedge clk) begin
     if (feed_valid) begin
-      lane_row_last <= feed_row_last;
-      lane_y        <= meta3_y;
+      lane_row_last[0] <= feed_row_last;
+      lane_y[0]        <= meta3_y;
     end
-    if (lane_valid) begin
-      term_row_last <= lane_row_last;
-      term_y        <= lane_y;
+    if (lane_valid[0]) begin
+      lane_row_last[1] <= lane_row_last[0];
+      lane_y[1]        <= lane_y[0];
+    end
+    if (lane_valid[1]) begin
+      term_row_last <= lane_row_last[1];
+      term_y        <= lane_y[1];
     end
   end
 
@@ -505,7 +510,7 @@ module cmd_fit_ctrl #(
 
   assign fit_hold = queued | reading | pushing;
 
-  // Enable rises with the push, three cycles before the first lane stage loads
+  // Enable rises with the push, ahead of the first prediction stage
   always_ff @(posedge clk) begin
     gate_enable <= rst_q || push_valid || (queue_fill != 4'd0) || (state != IDLE)
                 || acc_resolve || solve_start || final_pending || solve_busy || fit_valid;
@@ -519,7 +524,7 @@ module cmd_fit_ctrl #(
     if (!rst_q) begin
       assert (!(push_valid && queued[push_channel]));
       assert (!(push_valid && queue_fill == 4'd8 && !pop));
-      assert (!(acc_resolve && (feed_valid || lane_valid || term_valid)));
+      assert (!(acc_resolve && (feed_valid || (|lane_valid) || term_valid)));
     end
   end
 

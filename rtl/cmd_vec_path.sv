@@ -100,11 +100,10 @@ module cmd_vec_path #(
   // Sequencer and read network
   // --------------------------------------------------------------------------
 
-  logic                   word_valid;
+  logic                   word_issue;
   logic                   word_first;
   logic                   word_row_start;
   logic                   feed_valid;
-  logic                   feed_half;
   logic [LANES-1:0]       feed_active;
   logic [LANES-1:0][5:0]  feed_x;
   logic                   term_valid;
@@ -148,11 +147,10 @@ module cmd_vec_path #(
     .read_valid     (read_valid),
     .read_channel   (read_channel),
     .read_address   (read_address),
-    .word_valid     (word_valid),
+    .word_issue     (word_issue),
     .word_first     (word_first),
     .word_row_start (word_row_start),
     .feed_valid     (feed_valid),
-    .feed_half      (feed_half),
     .feed_active    (feed_active),
     .feed_x         (feed_x),
     .term_valid     (term_valid),
@@ -189,7 +187,6 @@ module cmd_vec_path #(
     .read_valid   (read_valid),
     .read_channel (read_channel),
     .read_data    (read_data),
-    .feed_half    (feed_half),
     .lane_vector  (lane_vector)
   );
 
@@ -197,7 +194,7 @@ module cmd_vec_path #(
   // Gated datapath
   // --------------------------------------------------------------------------
 
-  // Store read to row-sum update is 6 cycles, 7 for the second pair at two lanes
+  // Store read to row-sum update is 7 cycles, 8 for the second pair at two lanes
 
   cmd_clock_gate u_fit_gate (
     .clk     (clk),
@@ -213,10 +210,10 @@ module cmd_vec_path #(
   logic signed [23:0]     param_b1;
   logic signed [23:0]     param_b2;
   logic [15:0]            threshold;
-  logic signed [29:0]     base_x;
-  logic signed [29:0]     base_y;
-  logic [LANES-1:0][25:0] offset_x;
-  logic [LANES-1:0][25:0] offset_y;
+  logic [LANES-1:0][17:0] pred_sum;
+  logic [LANES-1:0]       pred_sum_frac;
+  logic [LANES-1:0][17:0] pred_diff;
+  logic [LANES-1:0]       pred_diff_frac;
 
   cmd_fit_predict #(
     .LANES (LANES)
@@ -230,49 +227,48 @@ module cmd_vec_path #(
     .param_b0       (param_b0),
     .param_b1       (param_b1),
     .param_b2       (param_b2),
-    .word_valid     (word_valid),
+    .word_issue     (word_issue),
     .word_first     (word_first),
     .word_row_start (word_row_start),
-    .feed_half      (feed_half),
-    .base_x         (base_x),
-    .base_y         (base_y),
-    .offset_x       (offset_x),
-    .offset_y       (offset_y)
+    .pred_sum       (pred_sum),
+    .pred_sum_frac  (pred_sum_frac),
+    .pred_diff      (pred_diff),
+    .pred_diff_frac (pred_diff_frac)
   );
 
   logic [LANES-1:0]       lane_accept;
-  logic [LANES-1:0][7:0]  term_w;
-  logic [LANES-1:0][13:0] term_wx;
-  logic [LANES-1:0][17:0] term_wxx;
-  logic [LANES-1:0][19:0] term_wu;
-  logic [LANES-1:0][24:0] term_wxu;
-  logic [LANES-1:0][19:0] term_wv;
-  logic [LANES-1:0][24:0] term_wxv;
-  logic [LANES-1:0][15:0] term_r;
+  logic [LANES-1:0][13:0]      term_w;
+  logic [LANES-1:0][1:0][17:0] term_wx;
+  logic [LANES-1:0][1:0][22:0] term_wxx;
+  logic [LANES-1:0][1:0][25:0] term_wu;
+  logic [LANES-1:0][1:0][29:0] term_wxu;
+  logic [LANES-1:0][1:0][25:0] term_wv;
+  logic [LANES-1:0][1:0][29:0] term_wxv;
+  logic [LANES-1:0][21:0]      term_r;
 
   generate
     for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
       cmd_fit_lane u_fit_lane (
-        .clk         (gclk),
-        .rst_n       (rst_n),
-        .in_valid    (feed_valid),
-        .in_active   (feed_active[lane]),
-        .in_vector   (lane_vector[lane]),
-        .in_x        (feed_x[lane]),
-        .in_base_x   (base_x),
-        .in_base_y   (base_y),
-        .in_offset_x (offset_x[lane]),
-        .in_offset_y (offset_y[lane]),
-        .threshold   (threshold),
-        .out_accept  (lane_accept[lane]),
-        .term_w      (term_w[lane]),
-        .term_wx     (term_wx[lane]),
-        .term_wxx    (term_wxx[lane]),
-        .term_wu     (term_wu[lane]),
-        .term_wxu    (term_wxu[lane]),
-        .term_wv     (term_wv[lane]),
-        .term_wxv    (term_wxv[lane]),
-        .term_r      (term_r[lane])
+        .clk          (gclk),
+        .rst_n        (rst_n),
+        .in_valid     (feed_valid),
+        .in_active    (feed_active[lane]),
+        .in_vector    (lane_vector[lane]),
+        .in_x         (feed_x[lane]),
+        .in_sum       (pred_sum[lane]),
+        .in_sum_frac  (pred_sum_frac[lane]),
+        .in_diff      (pred_diff[lane]),
+        .in_diff_frac (pred_diff_frac[lane]),
+        .threshold    (threshold),
+        .out_accept   (lane_accept[lane]),
+        .term_w       (term_w[lane]),
+        .term_wx      (term_wx[lane]),
+        .term_wxx     (term_wxx[lane]),
+        .term_wu      (term_wu[lane]),
+        .term_wxu     (term_wxu[lane]),
+        .term_wv      (term_wv[lane]),
+        .term_wxv     (term_wxv[lane]),
+        .term_r       (term_r[lane])
       );
     end
   endgenerate

@@ -14,7 +14,6 @@ module cmd_vec_read #(
   input  logic [7:0][127:0]       read_data,
 
   // Lane feed
-  input  logic                    feed_half,
   output logic [LANES-1:0][31:0]  lane_vector
 );
 
@@ -70,22 +69,43 @@ module cmd_vec_read #(
   // Level two, at the middle of the row
   // --------------------------------------------------------------------------
 
-  logic [127:0] word;
+  // At two lanes the upper pair is held and fed one cycle after the lower
+  // pair, so the lanes see a register and no select
+  generate
+    if (LANES == 2) begin : g_two
+      logic        upper_next;
+      logic [63:0] upper;
+      logic [63:0] feed;
 
-  always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      word <= pair_word[pair_select];
-    end
-  end
-
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (LANES == 2 && feed_half) begin
-        lane_vector[lane] = word[32 * (lane + 2) +: 32];
-      end else begin
-        lane_vector[lane] = word[32 * lane +: 32];
+      always_ff @(posedge clk) begin
+        if (rst_q) begin
+          upper_next <= 1'b0;
+        end else begin
+          upper_next <= pair_valid;
+        end
       end
+
+      always_ff @(posedge clk) begin
+        if (pair_valid) begin
+          upper <= pair_word[pair_select][127:64];
+        end
+        if (pair_valid || upper_next) begin
+          feed <= pair_valid ? pair_word[pair_select][63:0] : upper;
+        end
+      end
+
+      assign lane_vector = feed;
+    end else begin : g_four
+      logic [127:0] word;
+
+      always_ff @(posedge clk) begin
+        if (pair_valid) begin
+          word <= pair_word[pair_select];
+        end
+      end
+
+      assign lane_vector = word;
     end
-  end
+  endgenerate
 
 endmodule
