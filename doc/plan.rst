@@ -61,18 +61,22 @@ SRAMs, clock gates and synchronizers sit behind the wrappers
 A pass reads ceil(n / 4) words of the channel's vector store and feeds LANES
 vectors per cycle to the lanes. The LANES vectors of one cycle always lie in
 one block row, because a row holds 60 vectors. The prediction is therefore
-formed once per word by ``cmd_fit_predict``, which steps a base value by
-4 * a1 per word and by a row step at each new row, and lane k adds k * a1.
+formed once per word by ``cmd_fit_predict``, which steps the sum and the
+difference of the two predictions (s = px + py and d = px - py) by a
+per-word and a per-row step, and lane k adds its own offset. The residual
+floor(e / 4096) equals the largest of the four distances between vx + vy,
+vx - vy and s, d, so each lane needs only 14-bit and 7-bit adds for it, and
+a saturated s or d still gives the exact capped residual.
 
 The lanes feed eight row sums (w, w*x, w*x*x, w*vx, w*x*vx, w*vy, w*x*vy and
-r), each only as wide as a 60-vector row needs. At each row end
-``cmd_fit_fold`` folds them into the thirteen exact totals, forming the
-y terms with one small multiplier over six cycles. A row lasts 30 cycles at
-LANES = 2, so the fold always finishes before the next row ends. Because the
-sums are exact integers, the regrouping leaves every result unchanged. The
-pipeline from store read to row-sum update is given below. At LANES = 2 the
-second pair of a word follows one cycle later and updates the row sums in
-cycle 7, within the bound of eight cycles.
+r), each only as wide as a 60-vector row needs, with the products kept in
+carry-save form. At each row end ``cmd_fit_fold`` folds them into the
+thirteen exact totals, forming the y terms with one small multiplier. A row
+lasts 30 cycles at LANES = 2, so the fold always finishes before the next
+row ends. Because the sums are exact integers, the regrouping leaves every
+result unchanged. The pipeline from store read to row-sum update is given
+below. At LANES = 2 the second pair of a word follows one cycle later and
+updates the row sums in cycle 8, which meets the bound of eight cycles.
 
 ========  ================================================================
 Cycle     Stage
@@ -80,10 +84,11 @@ Cycle     Stage
 1         Macro read
 2         First selection, in the pin channel of each macro pair
 3         Second selection, at the middle of the vector row
-4         Absolute prediction errors and the confidence products
-5         Residual, outlier compare with the precomputed threshold, and
-          the masked normal terms
-6         Carry-save row-sum update
+4         Low parts of the four distances
+5         High parts and saturation of the residual, carry-save
+          confidence products
+6         Outlier compare with the precomputed threshold, x products
+7         Carry-save row-sum update under the accept mask
 ========  ================================================================
 
 3.2 Fit time
