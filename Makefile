@@ -1,0 +1,140 @@
+# ============================================================================
+# Makefile : Droitwich-CMD implementation flow
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+THREADS     ?= 8
+CORES       := $(shell t=$(THREADS); [ $$t -gt 8 ] && t=8; echo $$t)
+CPUS        := 0-$(shell echo $$(($(CORES) - 1)))
+
+BUILD       := build/cmd
+STAMPS      := $(BUILD)/stamps
+LOGS        := $(BUILD)/logs
+FLOW_ENV    := BUILD_DIR=$(abspath $(BUILD)) THREADS=$(CORES) TMPDIR=/tmp
+OPENROAD    := $(FLOW_ENV) taskset -c $(CPUS) openroad -no_init -no_splash -exit
+YOSYS       := $(FLOW_ENV) taskset -c $(CPUS) yosys -c
+
+RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL)),)
+RTL         := $(sort $(wildcard rtl/*.sv))
+endif
+COMMON      := flow/common.tcl flow/settings/design.tcl
+SDC         := constraints/cmd_func.sdc constraints/cmd_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+.PHONY: all synth floorplan place outline macros pins pdn ir_floorplan taps global_place scan resize congestion clean FORCE
+
+all: place
+
+synth:        $(BUILD)/1_synth.v
+outline:      $(BUILD)/2_1_floorplan.odb
+macros:       $(BUILD)/2_2_macros.odb
+pins:         $(BUILD)/2_3_pins.odb
+pdn:          $(BUILD)/2_4_pdn.odb
+ir_floorplan: $(BUILD)/reports/2_5_ir_floorplan.txt
+floorplan:    pdn ir_floorplan
+taps:         $(BUILD)/3_1_taps.odb
+global_place: $(BUILD)/3_2_place_gp.odb
+scan:         $(BUILD)/3_3_scan.odb
+resize:       $(BUILD)/3_4_resize.odb
+place:        $(BUILD)/3_place.odb ir_floorplan
+congestion:   $(BUILD)/reports/3_5_congestion.txt
+
+clean:
+	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hash of a stage's inputs and of the stamp before it. It is rewritten only
+# when that hash changes, so a stage reruns on a change of content and never on a new date.
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(basename $(@F)) changed"; fi
+endef
+
+# Runs a stage with its log and its time, and shows the log's end when it fails.
+define run
+	@mkdir -p $(LOGS)
+	@echo "=== $(1)"
+	@start=$$(date +%s); status=0; $(2) > $(LOGS)/$(1).log 2>&1 || status=$$?; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(LOGS)/times.txt; \
+	  if [ $$status -ne 0 ]; then tail -30 $(LOGS)/$(1).log; exit $$status; fi
+endef
+
+$(STAMPS)/synth.sha: $(RTL) flow/synth.tcl flow/settings/design.tcl flow/settings/synth.tcl FORCE
+	$(stamp)
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha flow/floorplan.tcl flow/settings/floorplan.tcl $(COMMON) $(SDC) FORCE
+	$(stamp)
+$(STAMPS)/macros.sha: $(STAMPS)/floorplan.sha flow/macros.tcl flow/settings/macros.tcl $(COMMON) FORCE
+	$(stamp)
+$(STAMPS)/pins.sha: $(STAMPS)/macros.sha flow/pins.tcl flow/settings/pins.tcl $(COMMON) FORCE
+	$(stamp)
+$(STAMPS)/pdn.sha: $(STAMPS)/pins.sha flow/pdn.tcl flow/settings/pdn.tcl $(COMMON) FORCE
+	$(stamp)
+$(STAMPS)/ir_floorplan.sha: $(STAMPS)/pdn.sha flow/ir_floorplan.tcl flow/settings/pdn.tcl $(COMMON) FORCE
+	$(stamp)
+$(STAMPS)/taps.sha: $(STAMPS)/pdn.sha flow/taps.tcl flow/settings/place.tcl flow/settings/macros.tcl $(COMMON) FORCE
+	$(stamp)
+$(STAMPS)/place.sha: $(STAMPS)/taps.sha flow/place.tcl flow/settings/place.tcl $(COMMON) FORCE
+	$(stamp)
+$(STAMPS)/scan.sha: $(STAMPS)/place.sha flow/scan.tcl flow/settings/scan.tcl $(COMMON) FORCE
+	$(stamp)
+$(STAMPS)/resize.sha: $(STAMPS)/scan.sha flow/resize.tcl flow/image.tcl flow/image.py flow/settings/resize.tcl $(COMMON) FORCE
+	$(stamp)
+$(STAMPS)/congestion.sha: $(STAMPS)/resize.sha flow/congestion.tcl $(COMMON) FORCE
+	$(stamp)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
+	$(call run,1_synth,RTL_FILES="$(abspath $(RTL))" $(YOSYS) flow/synth.tcl)
+
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/floorplan.sha | $(BUILD)/1_synth.v
+	$(call run,2_1_floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/2_2_macros.odb: $(STAMPS)/macros.sha | $(BUILD)/2_1_floorplan.odb
+	$(call run,2_2_macros,$(OPENROAD) flow/macros.tcl)
+
+$(BUILD)/2_3_pins.odb: $(STAMPS)/pins.sha | $(BUILD)/2_2_macros.odb
+	$(call run,2_3_pins,$(OPENROAD) flow/pins.tcl)
+
+$(BUILD)/2_4_pdn.odb: $(STAMPS)/pdn.sha | $(BUILD)/2_3_pins.odb
+	$(call run,2_4_pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD)/reports/2_5_ir_floorplan.txt: $(STAMPS)/ir_floorplan.sha | $(BUILD)/2_4_pdn.odb
+	$(call run,2_5_ir_floorplan,$(OPENROAD) flow/ir_floorplan.tcl)
+
+$(BUILD)/3_1_taps.odb: $(STAMPS)/taps.sha | $(BUILD)/2_4_pdn.odb
+	$(call run,3_1_taps,$(OPENROAD) flow/taps.tcl)
+
+$(BUILD)/3_2_place_gp.odb: $(STAMPS)/place.sha | $(BUILD)/3_1_taps.odb
+	$(call run,3_2_place_gp,$(OPENROAD) flow/place.tcl)
+
+$(BUILD)/3_3_scan.odb: $(STAMPS)/scan.sha | $(BUILD)/3_2_place_gp.odb
+	$(call run,3_3_scan,$(OPENROAD) flow/scan.tcl)
+
+$(BUILD)/3_4_resize.odb: $(STAMPS)/resize.sha | $(BUILD)/3_3_scan.odb
+	$(call run,3_4_resize,$(OPENROAD) flow/resize.tcl)
+	$(call run,3_4_image,($(OPENROAD) flow/image.tcl && $(FLOW_ENV) $(PYTHON_EXE) flow/image.py))
+
+$(BUILD)/3_place.odb: $(BUILD)/3_4_resize.odb
+	cp $< $@
+
+$(BUILD)/reports/3_5_congestion.txt: $(STAMPS)/congestion.sha | $(BUILD)/3_4_resize.odb
+	$(call run,3_5_congestion,$(OPENROAD) flow/congestion.tcl)
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+include flow/checks.mk

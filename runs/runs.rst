@@ -1,0 +1,35 @@
+====
+Runs
+====
+
+1 Table of runs
+===============
+
+Each row is one run of the flow that decided something. Setup is at the slow corner with 5% OCV and
+the clocks' uncertainty, hold at the fast corner, both with ideal clocks until a tree is built. Area is
+the standard cell area without the macros. Overflow is from global routing of the placed block. No run has reached detailed routing, so DRC is empty.
+
+=====  ========================  =================  ===========  ===========  =========  ========  ===  ==========
+Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Hold (ps)  Overflow  DRC  Area (um2)
+=====  ========================  =================  ===========  ===========  =========  ========  ===  ==========
+01     full RTL                  synthesis          ..           ..           ..         ..        ..   13,405
+02     full RTL                  IR of floorplan    ..           ..           ..         ..        ..   ..
+03     scratch stand-in top      placement          ..           ..           ..         ..        ..   18,210
+04     scratch and full RTL      scan stitching     ..           ..           ..         ..        ..   ..
+05     full RTL, LANES = 2       placement repair   -401.8       -437.5       -5.1       0         ..   14,888
+06     scratch copy of run 05    floorplan check    ..           ..           ..         ..        ..   ..
+=====  ========================  =================  ===========  ===========  =========  ========  ===  ==========
+
+2 Records
+=========
+
+The records hold the report lines, the cause and the fix of each run:
+
+- Run 01: first synthesis of cmd_top
+- Run 02: static IR drop on the grid
+- Run 03: pin channel blockages and the rows
+- Run 04: scan outputs and the scan enable
+- Run 05: placement of the full RTL at 877 ps
+- Run 06: the floorplan check failing
+
+Figures that rest on the SRAM macros' views are estimates, since those views are typical only.
