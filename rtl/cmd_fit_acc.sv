@@ -48,24 +48,30 @@ module cmd_fit_acc #(
   // Row boundaries
   // --------------------------------------------------------------------------
 
-  logic restart;
-  logic flush;
+  logic       restart;
+  logic       pending;
+  logic       flush;
+  logic [1:0] finish;
 
   // A short last row can end while the fold still reads the previous row,
-  // so the hand-off waits for the fold
-  assign flush = row_pending && !fold_reading;
+  // so the hand-off waits for the fold. The row is resolved over three
+  // cycles, and the fold starts when it is complete.
+  assign flush       = pending && !fold_reading && !(|finish);
+  assign row_pending = pending || (|finish);
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      restart     <= 1'b1;
-      row_pending <= 1'b0;
-      row_valid   <= 1'b0;
+      restart   <= 1'b1;
+      pending   <= 1'b0;
+      finish    <= '0;
+      row_valid <= 1'b0;
     end else begin
       if (in_valid) begin
         restart <= in_row_last;
       end
-      row_pending <= (in_valid && in_row_last) || (row_pending && !flush);
-      row_valid   <= flush;
+      pending   <= (in_valid && in_row_last) || (pending && !flush);
+      finish    <= {finish[0], flush};
+      row_valid <= finish[1];
     end
   end
 
@@ -85,28 +91,15 @@ module cmd_fit_acc #(
   // --------------------------------------------------------------------------
 
   // Products arrive as carry-save pairs at the row width, so each lane gives
-  // two terms, and the residual is already masked by the active flag
+  // two terms, which the row sums keep or drop by the accept. The weight is
+  // masked here, and the residual is already masked by the active flag.
   localparam int PAIRS = 2 * LANES;
 
   logic [LANES-1:0][13:0] align_w;
-  logic [PAIRS-1:0][17:0] align_wx;
-  logic [PAIRS-1:0][22:0] align_wxx;
-  logic [PAIRS-1:0][25:0] align_wu;
-  logic [PAIRS-1:0][29:0] align_wxu;
-  logic [PAIRS-1:0][25:0] align_wv;
-  logic [PAIRS-1:0][29:0] align_wxv;
 
   always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
       align_w[lane] = in_accept[lane] ? term_w[lane] : '0;
-      for (int k = 0; k < 2; k++) begin
-        align_wx[2 * lane + k]  = in_accept[lane] ? term_wx[lane][k] : '0;
-        align_wxx[2 * lane + k] = in_accept[lane] ? term_wxx[lane][k] : '0;
-        align_wu[2 * lane + k]  = in_accept[lane] ? term_wu[lane][k] : '0;
-        align_wxu[2 * lane + k] = in_accept[lane] ? term_wxu[lane][k] : '0;
-        align_wv[2 * lane + k]  = in_accept[lane] ? term_wv[lane][k] : '0;
-        align_wxv[2 * lane + k] = in_accept[lane] ? term_wxv[lane][k] : '0;
-      end
     end
   end
 
@@ -122,7 +115,9 @@ module cmd_fit_acc #(
     .in_valid  (in_valid),
     .restart   (restart),
     .term      (align_w),
+    .keep      ('1),
     .flush     (flush),
+    .finish    (finish),
     .row       (row_w)
   );
 
@@ -133,8 +128,10 @@ module cmd_fit_acc #(
     .clk       (clk),
     .in_valid  (in_valid),
     .restart   (restart),
-    .term      (align_wx),
+    .term      (term_wx),
+    .keep      (in_accept),
     .flush     (flush),
+    .finish    (finish),
     .row       (row_wx)
   );
 
@@ -145,8 +142,10 @@ module cmd_fit_acc #(
     .clk       (clk),
     .in_valid  (in_valid),
     .restart   (restart),
-    .term      (align_wxx),
+    .term      (term_wxx),
+    .keep      (in_accept),
     .flush     (flush),
+    .finish    (finish),
     .row       (row_wxx)
   );
 
@@ -157,8 +156,10 @@ module cmd_fit_acc #(
     .clk       (clk),
     .in_valid  (in_valid),
     .restart   (restart),
-    .term      (align_wu),
+    .term      (term_wu),
+    .keep      (in_accept),
     .flush     (flush),
+    .finish    (finish),
     .row       (row_wu)
   );
 
@@ -169,8 +170,10 @@ module cmd_fit_acc #(
     .clk       (clk),
     .in_valid  (in_valid),
     .restart   (restart),
-    .term      (align_wxu),
+    .term      (term_wxu),
+    .keep      (in_accept),
     .flush     (flush),
+    .finish    (finish),
     .row       (row_wxu)
   );
 
@@ -181,8 +184,10 @@ module cmd_fit_acc #(
     .clk       (clk),
     .in_valid  (in_valid),
     .restart   (restart),
-    .term      (align_wv),
+    .term      (term_wv),
+    .keep      (in_accept),
     .flush     (flush),
+    .finish    (finish),
     .row       (row_wv)
   );
 
@@ -193,8 +198,10 @@ module cmd_fit_acc #(
     .clk       (clk),
     .in_valid  (in_valid),
     .restart   (restart),
-    .term      (align_wxv),
+    .term      (term_wxv),
+    .keep      (in_accept),
     .flush     (flush),
+    .finish    (finish),
     .row       (row_wxv)
   );
 
@@ -206,7 +213,9 @@ module cmd_fit_acc #(
     .in_valid  (in_valid),
     .restart   (restart),
     .term      (term_r),
+    .keep      ('1),
     .flush     (flush),
+    .finish    (finish),
     .row       (row_r)
   );
 
@@ -240,7 +249,7 @@ module cmd_fit_acc #(
   // Terms of a new row must not overwrite a row that is still waiting
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      assert (!(in_valid && row_pending && !flush));
+      assert (!(in_valid && pending && !flush));
     end
   end
 

@@ -167,7 +167,7 @@ module cmd_fit_ctrl #(
   logic [5:0]  column;
   logic [4:0]  row;
   logic [1:0]  pace;
-  logic [1:0]  start;
+  logic [2:0]  start;
   logic [3:0]  drain;
   logic        issue;
   logic        last_pass;
@@ -182,7 +182,7 @@ module cmd_fit_ctrl #(
   logic [9:0]  final_accepted;
 
   assign last_pass = (fit_pass == fit_passes);
-  assign issue     = (state == READ) && (pace == 2'd0) && (start == 2'd0);
+  assign issue     = (state == READ) && (pace == 2'd0) && (start == 3'd0);
   assign pop       = (state == IDLE) && (queue_fill != 4'd0)
                   && !(final_pending && final_channel == head_channel);
 
@@ -206,13 +206,13 @@ module cmd_fit_ctrl #(
             state <= READ;
             pass_load <= 1'b1;
             pace <= '0;
-            start <= 2'd3;
+            start <= 3'd4;
           end
         end
 
         READ: begin
-          if (start != 2'd0) begin
-            start <= start - 2'd1;
+          if (start != 3'd0) begin
+            start <= start - 3'd1;
           end else begin
             pace <= (pace == 2'(STEP - 1)) ? 2'd0 : pace + 2'd1;
           end
@@ -241,7 +241,7 @@ module cmd_fit_ctrl #(
             state <= READ;
             pass_load <= 1'b1;
             pace <= '0;
-            start <= 2'd3;
+            start <= 3'd4;
           end
         end
 
@@ -363,8 +363,8 @@ module cmd_fit_ctrl #(
     end
   end
 
-  // The prediction's pass constants take three cycles after the pass load,
-  // so a pass issues its first word three cycles late
+  // The prediction's pass constants take four cycles after the pass load,
+  // so a pass issues its first word four cycles late
   assign word_issue     = issue;
   assign word_first     = (word == 8'd0);
   assign word_row_start = (column == 6'd0);

@@ -41,187 +41,241 @@ module cmd_fit_fold (
   // Fold sequence
   // --------------------------------------------------------------------------
 
-  // Four lane terms feed eight row sums every cycle, folded into the thirteen
-  // 40-bit totals once per row over six cycles with one y multiplier
-  logic [5:0] phase;
+  // The row is read in phases 0 to 4 and folded into the thirteen totals by
+  // phase 7, each total in 12-bit pieces one phase apart. The next row can
+  // arrive from phase 5 on, while the upper pieces are still being added.
+  localparam int PIECE = 12;
+  localparam int LAST  = 7;
+
+  logic [LAST:0] phase;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      phase[5:1] <= '0;
+      phase[LAST:1] <= '0;
     end else begin
-      phase[5:1] <= phase[4:0];
+      phase[LAST:1] <= phase[LAST-1:0];
     end
   end
 
-  assign phase[0]      = row_valid;
+  assign phase[0]     = row_valid;
   assign fold_reading = |phase[3:0];
-  assign fold_busy    = |phase[4:0];
+  assign fold_busy    = |phase;
 
   // --------------------------------------------------------------------------
   // Row multiplier
   // --------------------------------------------------------------------------
 
-  // Products in order y*w, y*(y*w), y*wx, y*wu, y*wv, each added one phase later
-  logic signed [25:0] operand;
-  logic signed [28:0] product;
+  // Products in order y*wu, y*wv, y*w, y*y*w, y*wx, one a phase, each
+  // leaving as a carry-save pair two phases after its operand is chosen
+  localparam int PRODUCT = 33;
 
-  always_comb begin
-    case (1'b1)
-      phase[0]: operand = 26'(signed'({1'b0, row_w}));
-      phase[1]: operand = 26'(product);
-      phase[2]: operand = 26'(row_wx);
-      phase[3]: operand = row_wu;
-      default:  operand = row_wv;
+  function automatic logic [1:0][PRODUCT-1:0] compress(input logic [PRODUCT-1:0] a,
+                                                       input logic [PRODUCT-1:0] b,
+                                                       input logic [PRODUCT-1:0] c);
+    compress[0] = a ^ b ^ c;
+    compress[1] = ((a & b) | (a & c) | (b & c)) << 1;
+  endfunction
+
+  function automatic logic [PRODUCT-1:0] booth_row(input logic [2:0] bits,
+                                                   input logic [PRODUCT-1:0] value);
+    logic [PRODUCT-1:0] magnitude;
+    case (bits)
+      3'b001, 3'b010, 3'b101, 3'b110: magnitude = value;
+      3'b011, 3'b100:                 magnitude = value << 1;
+      default:                        magnitude = '0;
     endcase
-  end
+    return bits[2] ? ~magnitude : magnitude;
+  endfunction
+
+  // Radix-4 recoded, four rows and the negation bits to a carry-save pair
+  function automatic logic [1:0][PRODUCT-1:0] times(input logic [7:0] multiplier,
+                                                    input logic signed [25:0] operand);
+    logic [PRODUCT-1:0]      value;
+    logic [3:0][2:0]         digit;
+    logic [3:0][PRODUCT-1:0] rows;
+    logic [PRODUCT-1:0]      correction;
+    logic [1:0][PRODUCT-1:0] p0, p1, p2;
+    value      = PRODUCT'(operand);
+    digit[0]   = {multiplier[1:0], 1'b0};
+    digit[1]   = multiplier[3:1];
+    digit[2]   = multiplier[5:3];
+    digit[3]   = multiplier[7:5];
+    correction = '0;
+    for (int j = 0; j < 4; j++) begin
+      rows[j]           = booth_row(digit[j], value) << (2 * j);
+      correction[2 * j] = digit[j][2];
+    end
+    p0 = compress(rows[0], rows[1], rows[2]);
+    p1 = compress(rows[3], correction, p0[0]);
+    p2 = compress(p0[1], p1[0], p1[1]);
+    return p2;
+  endfunction
+
+  logic [7:0]                   square;
+  logic [7:0]                   multiplier;
+  logic signed [25:0]           operand;
+  logic [2:0][1:0][PRODUCT-1:0] product;
 
   always_ff @(posedge clk) begin
-    if (|phase[4:0]) begin
-      product <= 29'(row_y * operand);
+    if (phase[0]) begin
+      square <= 8'(row_y * row_y);
     end
+    if (|phase[4:0]) begin
+      multiplier <= phase[3] ? square : 8'(row_y);
+      case (1'b1)
+        phase[0]:           operand <= row_wu;
+        phase[1]:           operand <= row_wv;
+        phase[2], phase[3]: operand <= 26'(signed'({1'b0, row_w}));
+        default:            operand <= 26'(row_wx);
+      endcase
+    end
+  end
+
+  // The pair is kept for two more phases, for the upper pieces of its total
+  always_ff @(posedge clk) begin
+    product[0] <= times(multiplier, operand);
+    product[1] <= product[0];
+    product[2] <= product[1];
   end
 
   // --------------------------------------------------------------------------
   // Totals
   // --------------------------------------------------------------------------
 
-  // Widths from |x| <= 30, |y| <= 8, |vx|, |vy| <= 2048, conf <= 255 and n <= 1020
-  logic [17:0]        total_w;
-  logic signed [21:0] total_wx;
-  logic signed [20:0] total_wy;
-  logic [26:0]        total_wxx;
-  logic signed [23:0] total_wxy;
-  logic [22:0]        total_wyy;
-  logic signed [29:0] total_wu;
-  logic signed [33:0] total_wxu;
-  logic signed [32:0] total_wyu;
-  logic signed [29:0] total_wv;
-  logic signed [33:0] total_wxv;
-  logic signed [32:0] total_wyv;
-  logic [25:0]        total_r;
-  logic [9:0]         total_accepted;
+  // Widths from |x| <= 30, |y| <= 8, |vx|, |vy| <= 2048, conf <= 255 and
+  // n <= 1020, in the order of the sums. A total takes its row sum from phase
+  // 0, or its product from phase FIRST, one 12-bit piece a phase with two
+  // carries held between pieces.
+  localparam int TOTALS = 13;
+  localparam int WIDTH  [TOTALS] = '{18, 22, 21, 27, 24, 23, 30, 34, 33, 30, 34, 33, 26};
+  localparam bit SIGNED [TOTALS] = '{0, 1, 1, 0, 1, 0, 1, 1, 1, 1, 1, 1, 0};
+  localparam int FIRST  [TOTALS] = '{0, 0, 4, 0, 6, 5, 0, 0, 2, 0, 0, 3, 0};
+
+  logic [TOTALS-1:0][33:0] row_term;
+
+  assign row_term[0]  = 34'(row_w);
+  assign row_term[1]  = 34'(row_wx);
+  assign row_term[2]  = '0;
+  assign row_term[3]  = 34'(row_wxx);
+  assign row_term[4]  = '0;
+  assign row_term[5]  = '0;
+  assign row_term[6]  = 34'(row_wu);
+  assign row_term[7]  = 34'(row_wxu);
+  assign row_term[8]  = '0;
+  assign row_term[9]  = 34'(row_wv);
+  assign row_term[10] = 34'(row_wxv);
+  assign row_term[11] = '0;
+  assign row_term[12] = 34'(row_r);
+
+  generate
+    for (genvar t = 0; t < TOTALS; t++) begin : g_total
+      localparam int W      = WIDTH[t];
+      localparam int PIECES = (W + PIECE - 1) / PIECE;
+      localparam bit ROW    = (FIRST[t] == 0);
+
+      logic [W-1:0]    total;
+      logic [PIECES:0] carry_sum;
+      logic [PIECES:0] carry_save;
+
+      assign carry_sum[0]  = 1'b0;
+      assign carry_save[0] = 1'b0;
+
+      for (genvar j = 0; j < PIECES; j++) begin : g_piece
+        localparam int BASE = j * PIECE;
+        localparam int SIZE = (W - BASE < PIECE) ? W - BASE : PIECE;
+
+        logic [SIZE-1:0] value;
+        logic [SIZE-1:0] term_a;
+        logic [SIZE-1:0] term_b;
+        logic [SIZE-1:0] partial;
+        logic [SIZE-1:0] majority;
+        logic [SIZE:0]   next;
+        logic            next_sum;
+        logic            next_save;
+
+        if (ROW) begin : g_row
+          assign term_a = row_term[t][BASE +: SIZE];
+          assign term_b = '0;
+        end else begin : g_product
+          assign term_a = product[j][0][BASE +: SIZE];
+          assign term_b = product[j][1][BASE +: SIZE];
+        end
+
+        assign partial  = value ^ term_a ^ term_b;
+        assign majority = (value & term_a) | (value & term_b) | (term_a & term_b);
+        assign next     = {1'b0, partial} + {1'b0, majority[SIZE-2:0], carry_save[j]}
+                        + (SIZE + 1)'(carry_sum[j]);
+
+        always_ff @(posedge clk) begin
+          if (rst_q || resolve) begin
+            value <= '0;
+          end else if (phase[FIRST[t] + j]) begin
+            value <= next[SIZE-1:0];
+          end
+        end
+
+        always_ff @(posedge clk) begin
+          if (phase[FIRST[t] + j]) begin
+            next_sum  <= next[SIZE];
+            next_save <= majority[SIZE-1];
+          end
+        end
+
+        assign carry_sum[j + 1]  = next_sum;
+        assign carry_save[j + 1] = next_save;
+        assign total[BASE +: SIZE] = value;
+      end
+
+      // Resolved set
+      logic [W-1:0] resolved;
+
+      always_ff @(posedge clk) begin
+        if (rst_q) begin
+          resolved <= '0;
+        end else if (resolve) begin
+          resolved <= total;
+        end
+      end
+
+      if (SIGNED[t]) begin : g_signed
+        assign sum[t] = 40'(signed'(resolved));
+      end else begin : g_unsigned
+        assign sum[t] = 40'(resolved);
+      end
+    end
+  endgenerate
+
+  // Accepted count
+  logic [9:0] total_accepted;
 
   always_ff @(posedge clk) begin
     if (rst_q || resolve) begin
-      total_w        <= '0;
-      total_wx       <= '0;
-      total_wy       <= '0;
-      total_wxx      <= '0;
-      total_wxy      <= '0;
-      total_wyy      <= '0;
-      total_wu       <= '0;
-      total_wxu      <= '0;
-      total_wyu      <= '0;
-      total_wv       <= '0;
-      total_wxv      <= '0;
-      total_wyv      <= '0;
-      total_r        <= '0;
       total_accepted <= '0;
-    end else begin
-      if (phase[0]) begin
-        total_w        <= total_w + 18'(row_w);
-        total_wx       <= total_wx + 22'(row_wx);
-        total_wxx      <= total_wxx + 27'(row_wxx);
-        total_wu       <= total_wu + 30'(row_wu);
-        total_wxu      <= total_wxu + 34'(row_wxu);
-        total_wv       <= total_wv + 30'(row_wv);
-        total_wxv      <= total_wxv + 34'(row_wxv);
-        total_r        <= total_r + 26'(row_r);
-        total_accepted <= total_accepted + 10'(row_accepted);
-      end
-      if (phase[1]) begin
-        total_wy <= total_wy + 21'(product);
-      end
-      if (phase[2]) begin
-        total_wyy <= total_wyy + 23'(product);
-      end
-      if (phase[3]) begin
-        total_wxy <= total_wxy + 24'(product);
-      end
-      if (phase[4]) begin
-        total_wyu <= total_wyu + 33'(product);
-      end
-      if (phase[5]) begin
-        total_wyv <= total_wyv + 33'(product);
-      end
+    end else if (phase[0]) begin
+      total_accepted <= total_accepted + 10'(row_accepted);
     end
   end
-
-  // --------------------------------------------------------------------------
-  // Resolved set
-  // --------------------------------------------------------------------------
-
-  logic [17:0]        held_w;
-  logic signed [21:0] held_wx;
-  logic signed [20:0] held_wy;
-  logic [26:0]        held_wxx;
-  logic signed [23:0] held_wxy;
-  logic [22:0]        held_wyy;
-  logic signed [29:0] held_wu;
-  logic signed [33:0] held_wxu;
-  logic signed [32:0] held_wyu;
-  logic signed [29:0] held_wv;
-  logic signed [33:0] held_wxv;
-  logic signed [32:0] held_wyv;
-  logic [25:0]        held_r;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
-      held_w   <= '0;
-      held_wx  <= '0;
-      held_wy  <= '0;
-      held_wxx <= '0;
-      held_wxy <= '0;
-      held_wyy <= '0;
-      held_wu  <= '0;
-      held_wxu <= '0;
-      held_wyu <= '0;
-      held_wv  <= '0;
-      held_wxv <= '0;
-      held_wyv <= '0;
-      held_r   <= '0;
       accepted <= '0;
     end else if (resolve) begin
-      held_w   <= total_w;
-      held_wx  <= total_wx;
-      held_wy  <= total_wy;
-      held_wxx <= total_wxx;
-      held_wxy <= total_wxy;
-      held_wyy <= total_wyy;
-      held_wu  <= total_wu;
-      held_wxu <= total_wxu;
-      held_wyu <= total_wyu;
-      held_wv  <= total_wv;
-      held_wxv <= total_wxv;
-      held_wyv <= total_wyv;
-      held_r   <= total_r;
       accepted <= total_accepted;
     end
   end
-
-  assign sum[0]  = 40'(held_w);
-  assign sum[1]  = 40'(held_wx);
-  assign sum[2]  = 40'(held_wy);
-  assign sum[3]  = 40'(held_wxx);
-  assign sum[4]  = 40'(held_wxy);
-  assign sum[5]  = 40'(held_wyy);
-  assign sum[6]  = 40'(held_wu);
-  assign sum[7]  = 40'(held_wxu);
-  assign sum[8]  = 40'(held_wyu);
-  assign sum[9]  = 40'(held_wv);
-  assign sum[10] = 40'(held_wxv);
-  assign sum[11] = 40'(held_wyv);
-  assign sum[12] = 40'(held_r);
 
   // --------------------------------------------------------------------------
   // Checks
   // --------------------------------------------------------------------------
 
-  // A row arriving mid-fold or a resolve before the last fold would lose terms
+  // A row arriving before the multiplier has taken the previous row's last
+  // operand or a resolve before the last fold would lose terms, and the
+  // multiplier holds y * y only for |y| <= 11
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       assert (!(row_valid && (|phase[4:1])));
       assert (!(resolve && (|phase)));
+      assert (!(row_valid && (row_y > 5'sd8 || row_y < -5'sd8)));
     end
   end
 

@@ -94,6 +94,14 @@ module cmd_vec_in (
   end
 
   // Ready leaves room for the port register's beat and one more taken before it falls
+  logic [3:0] skid_demand;
+  logic       ready_after_pop;
+  logic       ready_without_pop;
+
+  assign skid_demand       = 4'(skid_fill) + 4'(port_valid) + 4'(ready_q);
+  assign ready_after_pop   = accept_enable && (skid_demand <= 4'(DEPTH));
+  assign ready_without_pop = accept_enable && (skid_demand <= 4'(DEPTH - 1));
+
   always_ff @(posedge clk) begin
     if (rst_q) begin
       skid_write <= '0;
@@ -108,7 +116,7 @@ module cmd_vec_in (
         skid_read <= skid_read + 2'd1;
       end
       skid_fill <= skid_fill_next;
-      ready_q   <= accept_enable && (skid_fill_next + 3'(ready_q) <= 3'(DEPTH - 1));
+      ready_q   <= pop ? ready_after_pop : ready_without_pop;
     end
   end
 
@@ -116,20 +124,43 @@ module cmd_vec_in (
   // Head beat
   // --------------------------------------------------------------------------
 
+  logic        head_valid;
   logic [31:0] beat_vector;
   logic [2:0]  beat_channel;
   logic [8:0]  beat_user;
   logic        beat_last;
   logic        beat_first;
-  logic        beat_held;
+  logic [2:0]  skid_channel;
+  logic        skid_first;
+  logic        skid_held;
+  logic        end_field;
 
-  assign {beat_last, beat_user, beat_channel, beat_vector} = skid[skid_read];
+  assign skid_channel = skid[skid_read][34:32];
+  assign skid_first   = skid[skid_read][35];
+
+  // A new field waits while its channel's previous fit may still read the
+  // store. The beat in the head register can still end that channel's field,
+  // so its end counts as a push.
+  assign skid_held = skid_first
+                  && (fit_hold[skid_channel] || (push_valid && push_channel == skid_channel)
+                      || (end_field && beat_channel == skid_channel));
+  assign pop       = (skid_fill != 3'd0) && !skid_held;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      head_valid <= 1'b0;
+    end else begin
+      head_valid <= pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      {beat_last, beat_user, beat_channel, beat_vector} <= skid[skid_read];
+    end
+  end
+
   assign beat_first = beat_user[0];
-
-  // A new field waits while its channel's previous fit may still read the store
-  assign beat_held = beat_first
-                  && (fit_hold[beat_channel] || (push_valid && push_channel == beat_channel));
-  assign pop       = (skid_fill != 3'd0) && !beat_held;
 
   // --------------------------------------------------------------------------
   // Channel state
@@ -152,7 +183,6 @@ module cmd_vec_in (
   logic [9:0]  count_now;
   logic        room;
   logic        store_beat;
-  logic        end_field;
   logic [1:0]  slot;
   logic [127:0] word_now;
 
@@ -165,7 +195,7 @@ module cmd_vec_in (
   always_comb begin
     store_beat = 1'b0;
     end_field  = 1'b0;
-    if (pop) begin
+    if (head_valid) begin
       if (beat_first) begin
         store_beat = enable_now;
         end_field  = enable_now && beat_last;
@@ -198,7 +228,7 @@ module cmd_vec_in (
       field_enable  <= '0;
       last_enable   <= '0;
       fresh_pending <= '0;
-    end else if (pop) begin
+    end else if (head_valid) begin
       if (beat_first) begin
         in_field[beat_channel]      <= !beat_last;
         field_enable[beat_channel]  <= enable_now;
@@ -215,7 +245,7 @@ module cmd_vec_in (
   end
 
   always_ff @(posedge clk) begin
-    if (pop && beat_first) begin
+    if (head_valid && beat_first) begin
       field_number[beat_channel] <= beat_user[8:1];
       passes[beat_channel]       <= cfg_fit_passes;
       scale[beat_channel]        <= cfg_fit_scale;
@@ -227,14 +257,17 @@ module cmd_vec_in (
     if (rst_q) begin
       count   <= '0;
       overrun <= '0;
-    end else if (pop && (beat_first || (in_field[beat_channel] && field_enable[beat_channel]))) begin
+    end else if (head_valid && (beat_first || (in_field[beat_channel] && field_enable[beat_channel]))) begin
       count[beat_channel]   <= room ? count_now + 10'd1 : count_now;
       overrun[beat_channel] <= !beat_first && (overrun[beat_channel] || !room);
     end
   end
 
+  // A dropped beat may still overwrite its slot. Beats are dropped only by a
+  // disabled, ended or full field, and a word's lower slots always come from
+  // its own field.
   always_ff @(posedge clk) begin
-    if (store_beat && slot != 2'd3) begin
+    if (head_valid && slot != 2'd3) begin
       pack[beat_channel][slot] <= beat_vector;
     end
   end
@@ -254,7 +287,7 @@ module cmd_vec_in (
   end
 
   always_ff @(posedge clk) begin
-    if (store_beat && (slot == 2'd3 || beat_last)) begin
+    if (head_valid) begin
       write_channel <= beat_channel;
       write_address <= count_now[9:2];
       write_data    <= word_now;
