@@ -156,6 +156,7 @@ foreach flop $flops {
 }
 
 # Serpentine through bands of 20 rows, so neighbours in a chain are neighbours on the die.
+# Bands run from the north edge down, so each chain ends near its scan_out pin on the south edge.
 proc serpentine {registers} {
   global dbu
   set band [expr {20 * 0.27 * $dbu}]
@@ -165,7 +166,7 @@ proc serpentine {registers} {
     set row [expr {int($y / $band)}]
     lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $flop]
   }
-  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
+  return [lmap item [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $keyed]] { lindex $item 2 }]
 }
 
 set clk_registers [lsort -integer -index 1 [dict get $by_clock clk]]

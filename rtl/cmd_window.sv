@@ -109,11 +109,23 @@ module cmd_window (
     end
   end
 
+  // The channel's running global sum is selected a stage early. Finals of one
+  // channel are at least W/4 >= 4 cycles apart, so the sum read here is never
+  // one that stage 2 is still updating.
+  logic [63:0] w1_base;
+
   always_ff @(posedge clk) begin
     if (final_valid) begin
       w1_channel <= final_channel;
       w1_region  <= final_region;
       w1_entry   <= {final_comb, final_sp};
+      w1_base    <= restart_q[final_channel] ? 64'd0 : global_q[final_channel];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window_rst_n_q) begin
+      assert (!(final_valid && w1_valid && final_channel == w1_channel));
     end
   end
 
@@ -126,7 +138,7 @@ module cmd_window (
   logic [31:0] global_sp;
   logic [31:0] global_comb;
 
-  assign global_base = restart_q[w1_channel] ? 64'd0 : global_q[w1_channel];
+  assign global_base = w1_base;
   assign global_sp   = global_base[31:0]  + w1_entry[31:0];
   assign global_comb = global_base[63:32] + w1_entry[63:32];
 
