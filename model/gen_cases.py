@@ -24,6 +24,12 @@
 #                 after full ones, overrun, saturation, stream edge cases
 #   fit_one_pass  FIT_CTRL with one pass, outliers kept in the fit
 #   fit_two_pass  FIT_CTRL with two passes and scale 1.5, floor 1
+#   fit_spread    scale 1.1875, second fields moved and spread so that the
+#                 residual sums reach 2^19 to 2^21 with many residuals next
+#                 to the following threshold
+#   fit_saturate  scale 0.125, weight on three blocks drives every parameter
+#                 to its limit, so the far corners saturate the predicted
+#                 sum or difference; two channels then recover
 
 import argparse
 import os
@@ -531,6 +537,82 @@ def fit_control_case(name, seed, passes, scale, floor):
     return case
 
 # ----------------------------------------------------------------------------
+# fit_spread
+# ----------------------------------------------------------------------------
+
+# (offset of the second field, noise amplitude), both in quarter-pel
+SPREADS = [(0, 800), (0, 1900), (400, 700), (600, 700), (400, 1800), (200, 1000), (800, 900), (600, 1900)]
+
+
+def spread_field(rng, motion, spread):
+    """Affine motion with uniform noise of up to spread on each component."""
+    a0, a1, a2, b0, b1, b2 = motion
+    vectors = []
+    for index in range(MAX_VECTORS):
+        x, y = block_position(index)
+        vx = round(a0 + a1 * x + a2 * y) + rng.randint(-spread, spread)
+        vy = round(b0 + b1 * x + b2 * y) + rng.randint(-spread, spread)
+        vectors.append((clamp12(vx), clamp12(vy), rng.randint(1, 255)))
+    return vectors
+
+
+def case_fit_spread():
+    rng = random.Random(0x5B2E)
+    config = Config(chan_en=0xFF, width=16, height=16, scale=0x13)
+    case = Case("fit_spread", config)
+    scenes = {channel: Scene(rng, 16, 16, video_shift(channel + 1)) for channel in range(CHANNELS)}
+    plans = {}
+    for channel, (offset, spread) in enumerate(SPREADS):
+        motion = (-100.0 + 30 * channel, 2.0, -1.0, 50.0 - 10 * channel, -1.5, 3.0)
+        moved = (motion[0] + offset, motion[1], motion[2], motion[3] - offset // 2, motion[4], motion[5])
+        plans[channel] = [[(motion_field(rng, MAX_VECTORS, motion, jitter=2), None)],
+                          [(spread_field(rng, moved, spread), None)]]
+    fit_stream(case, rng, 2, scenes, plans, 0x50)
+    return case
+
+# ----------------------------------------------------------------------------
+# fit_saturate
+# ----------------------------------------------------------------------------
+
+# signs of the vx and vy parameters per channel
+SATURATION_SIGNS = [(1, -1), (1, -1), (-1, 1), (-1, 1), (1, 1), (-1, -1), (1, -1), (-1, 1)]
+
+
+def corner_saturating_field(rng, signs):
+    """Weight on (-1, -1), (-2, -1) and (-1, -2) only, with extreme vectors that
+    give slopes of 4095 and an intercept beyond 2047, so that all three
+    parameters of each component saturate with the given sign."""
+    extremes = [(2047, -2048) if sign > 0 else (-2048, 2047) for sign in signs]
+    vectors = []
+    for index in range(MAX_VECTORS):
+        x, y = block_position(index)
+        if (x, y) == (-1, -1):
+            vectors.append((extremes[0][0], extremes[1][0], 255))
+        elif (x, y) in ((-2, -1), (-1, -2)):
+            vectors.append((extremes[0][1], extremes[1][1], 255))
+        else:
+            vectors.append((rng.randint(-2048, 2047), rng.randint(-2048, 2047), 0))
+    return vectors
+
+
+def case_fit_saturate():
+    rng = random.Random(0x5A7)
+    config = Config(chan_en=0xFF, width=16, height=16, scale=0x02)
+    case = Case("fit_saturate", config)
+    scenes = {channel: Scene(rng, 16, 16, video_shift(channel + 1)) for channel in range(CHANNELS)}
+    plans = {}
+    for channel, signs in enumerate(SATURATION_SIGNS):
+        first = (corner_saturating_field(rng, signs), None)
+        if channel < 6:
+            second = (corner_saturating_field(rng, signs), None)
+        else:
+            motion = (20.0, 1.5, -2.0, -35.0, 0.5, 1.0)
+            second = (motion_field(rng, MAX_VECTORS, motion, outliers=0.05), None)
+        plans[channel] = [[first], [second]]
+    fit_stream(case, rng, 2, scenes, plans, 0x30)
+    return case
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -542,6 +624,8 @@ CASES = {
     "fit":          case_fit,
     "fit_one_pass": lambda: fit_control_case("fit_one_pass", 0x0901, 1, 0x24, 0),
     "fit_two_pass": lambda: fit_control_case("fit_two_pass", 0x0902, 2, 0x18, 1),
+    "fit_spread":   case_fit_spread,
+    "fit_saturate": case_fit_saturate,
 }
 
 

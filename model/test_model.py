@@ -12,10 +12,10 @@ import pytest
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cmd_model import (GLOBAL_ENTRY, MAX_VECTORS, ONE, PARAMETER_MAX, PARAMETER_MIN,  # noqa: E402
-                       REG_CHAN_EN, REG_FIT_CTRL, REG_LOCK_CTRL, REG_RASTER, CadenceState,
-                       Config, DroitwichCmd, FitResult, LockState, best_phase, fit_field,
-                       fit_pass, next_threshold, pattern_position, phase_scores, pixel_tdata,
-                       solve, vector_tdata)
+                       REG_CHAN_EN, REG_FIT_CTRL, REG_LOCK_CTRL, REG_RASTER, RESIDUAL_LIMIT,
+                       CadenceState, Config, DroitwichCmd, FitResult, LockState, best_phase,
+                       block_position, fit_field, fit_pass, next_threshold, pattern_position,
+                       phase_scores, pixel_tdata, signed, solve, vector_tdata)
 
 # ----------------------------------------------------------------------------
 # Stream helpers
@@ -412,6 +412,87 @@ def test_cadence_all_locks_every_channel():
         newest = [line for line in states if line >> 80 == channel][-1]
         assert newest >> 14 & 3 == 3
     assert {line >> 8 & 7 for line in states if line >> 14 & 1} == set(range(7))
+
+
+
+def replay_case(name):
+    folder = os.path.join(CASES_DIRECTORY, name)
+    block = DroitwichCmd()
+    for line in read_mem(folder, "config.mem"):
+        block.write_register(line >> 32, line & 0xFFFFFFFF)
+    fields = {channel: [] for channel in range(8)}
+    for line in read_mem(folder, "vec.mem"):
+        channel, tdata, tuser, last = line >> 32 & 7, line & 0xFFFFFFFF, line >> 35 & 0x1FF, bool(line >> 44 & 1)
+        if tuser & 1:
+            fields[channel].append([])
+        fields[channel][-1].append((signed(tdata, 12), signed(tdata >> 12, 12), tdata >> 24 & 0xFF))
+        block.vector_beat(channel, tdata, tuser, last)
+    return block, fields
+
+
+def residuals(parameters, vectors):
+    a0, a1, a2, b0, b1, b2 = parameters
+    result = []
+    for index, (vx, vy, _) in enumerate(vectors):
+        x, y = block_position(index)
+        error = abs(vx * ONE - (a0 + a1 * x + a2 * y)) + abs(vy * ONE - (b0 + b1 * x + b2 * y))
+        result.append(min(RESIDUAL_LIMIT, error >> 12))
+    return result
+
+
+def test_fit_spread_thresholds():
+    block, fields = replay_case("fit_spread")
+    scale = block.config.scale
+    assert scale & 0x7 == 0x3
+    sensitive = set()
+    for channel in range(8):
+        first, second = [fit for fit in block.fits if fit.channel == channel]
+        count = second.count
+        sums = [record.residual_sum for record in second.passes]
+        assert len(second.passes) == 4 and count == MAX_VECTORS
+        assert sums[0] > 1 << 19
+
+        # bits 19 and 18 of R set, and residuals of the next pass in the
+        # 2^20 * K / (16 n) just below its threshold
+        for index, record in enumerate(second.passes[:-1]):
+            parameters = record.parameters
+            if record.residual_sum >> 18 & 3 != 3:
+                continue
+            high = second.passes[index + 1].threshold
+            low = max(block.config.floor, (record.residual_sum * scale - (1 << 20)) // (16 * count))
+            if any(low < residual <= high for residual in residuals(parameters, fields[channel][1])):
+                sensitive.add(channel)
+    assert sum(fit.passes[0].residual_sum > 1 << 20 for fit in block.fits[8:]) >= 3
+    assert len(sensitive) >= 6
+
+
+def test_fit_saturate_corners():
+    block, fields = replay_case("fit_saturate")
+    limit = 1 << 17
+    signs = [(1, -1), (1, -1), (-1, 1), (-1, 1), (1, 1), (-1, -1), (1, -1), (-1, 1)]
+    for channel, (sign_a, sign_b) in enumerate(signs):
+        first, second = [fit for fit in block.fits if fit.channel == channel]
+        bound = [PARAMETER_MAX if sign > 0 else PARAMETER_MIN for sign in (sign_a, sign_b)]
+        assert first.parameters == (bound[0],) * 3 + (bound[1],) * 3
+        assert first.singular and first.passes[-1].threshold < RESIDUAL_LIMIT
+
+        # whole part of px - py (px + py at equal signs) beyond 18 bits at both far corners
+        a0, a1, a2, b0, b1, b2 = first.parameters
+        for index in (1, MAX_VECTORS - 1):
+            x, y = block_position(index)
+            px, py = a0 + a1 * x + a2 * y, b0 + b1 * x + b2 * y
+            combined = px + py if sign_a == sign_b else px - py
+            assert not -limit <= combined >> 12 < limit
+        corner = residuals(first.parameters, fields[channel][0])
+        assert corner[1] == corner[MAX_VECTORS - 1] == RESIDUAL_LIMIT
+        assert first.accepted < first.count
+
+        if channel < 6:
+            assert second.parameters == first.parameters and second.accepted < second.count
+        else:
+            assert second.passes[0].residual_sum > 1 << 25
+            assert second.fit_valid and not second.singular
+            assert all(PARAMETER_MIN < value < PARAMETER_MAX for value in second.parameters)
 
 
 if __name__ == "__main__":

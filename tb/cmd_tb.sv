@@ -1256,18 +1256,19 @@ module cmd_tb;
     bring_up();
 
     case (test_name)
-      "smoke":    run_smoke(case_override == "" ? "smoke" : case_override);
-      "workload": run_workload(case_override == "" ? "workload" : case_override);
-      "idle":     run_idle(case_override == "" ? "workload" : case_override);
-      "stall":    run_stall(case_override == "" ? "cadence" : case_override);
-      "rst_clk":  run_rst_clk(case_override == "" ? "cadence" : case_override);
-      "rst_h":    run_rst_h(case_override == "" ? "cadence" : case_override);
-      "rst_cdc":  run_rst_cdc();
-      "enable":   run_enable_all(case_override);
-      "cadence":  run_cadence(case_override);
-      "fit":      run_fit(case_override);
-      "ahb":      run_ahb();
-      default:    fail({"unknown test ", test_name});
+      "smoke":       run_smoke(case_override == "" ? "smoke" : case_override);
+      "workload":    run_workload(case_override == "" ? "workload" : case_override);
+      "idle":        run_idle(case_override == "" ? "workload" : case_override);
+      "stall":       run_stall(case_override == "" ? "cadence" : case_override);
+      "rst_clk":     run_rst_clk(case_override == "" ? "cadence" : case_override);
+      "rst_h":       run_rst_h(case_override == "" ? "cadence" : case_override);
+      "rst_cdc":     run_rst_cdc();
+      "enable":      run_enable_all(case_override);
+      "cadence":     run_cadence(case_override);
+      "fit":         run_fit(case_override);
+      "fit_holdoff": run_fit_midfield(case_override == "" ? "fit" : case_override, 1'b0);
+      "ahb":         run_ahb();
+      default:       fail({"unknown test ", test_name});
     endcase
 
     finish_run();
@@ -1387,17 +1388,140 @@ module cmd_tb;
   // Each case after the first starts from both resets.
   task automatic run_fit(input string name);
     string names [$];
-    if (name == "")
-      names = '{"fit", "fit_one_pass", "fit_two_pass"};
-    else
-      names = '{name};
+    if (name != "") begin
+      run_smoke(name);
+      return;
+    end
+    names = '{"fit", "fit_one_pass", "fit_two_pass", "fit_spread", "fit_saturate"};
     foreach (names[i]) begin
       if (i > 0)
         reset_both();
-      run_smoke(names[i]);
+      case (names[i])
+        "fit":        run_fit_midfield(names[i], 1'b1);
+        "fit_spread": run_reset_in_pass(names[i]);
+        default:      run_smoke(names[i]);
+      endcase
     end
-    if (name == "")
-      fit_time_check();
+    fit_time_check();
+  endtask
+
+  // One pass, another scale and a high floor while the fields of two groups
+  // end. With after_fits clear the writes follow the group's first vectors at
+  // once, while those may still wait in hold-off behind the fits before them.
+  task automatic run_fit_midfield(input string name, input bit after_fits);
+    load_case(name);
+    watchdog_arm(8 * longint'(pix_count + vec_count) + 200000);
+    expect_case();
+    apply_case_config();
+    result_ready_pct = 85;
+    streams_start(8, 8);
+    for (int group = 1; group <= 2 && group < vec_groups; group++)
+      midfield_fit_writes(group, 32'h0000_2400, 32'h0000_0100, after_fits);
+    wait_streams(name, 64 * (pix_count + vec_count) + 100000);
+    wait_packets(name, 60000);
+    settle(2000);
+    check_cadence_progress(name);
+    check_irq_overwritten(name);
+    ahb_expect(A_STATUS, 32'h0, "STATUS[8] after the case", 32'h100);
+  endtask
+
+  // The vector stream waits after the last field start of the group while
+  // FIT_CTRL and FIT_FLOOR change, and again at the group's end while they
+  // return. Every field of the group latched the settings at its first
+  // vector, so no packet may show the change.
+  task automatic midfield_fit_writes(input int group, input logic [31:0] fit_ctrl, input logic [31:0] fit_floor,
+                                     input bit after_fits);
+    string       what;
+    int          from;
+    int          last;
+    int          presented;
+    longint      start;
+    logic [31:0] saved_ctrl;
+    logic [31:0] saved_floor;
+    what = $sformatf("mid-field FIT writes in vector group %0d", group);
+    from = group == 0 ? 0 : vec_group_end[group - 1];
+    last = -1;
+    for (int i = from; i < vec_group_end[group]; i++)
+      if (vec_mem[i][35])
+        last = i;
+    if (last < 0 || last + 1 >= vec_group_end[group]) begin
+      fail({what, ": no vector after the last field start of the group"});
+      return;
+    end
+
+    @(negedge clk);
+    vec_limit = last + 1;
+    wait_vectors(last + 1, what);
+
+    // packets of the groups before
+    start = cycle;
+    while (after_fits && group > 0) begin
+      presented = 0;
+      for (int c = 0; c < 8; c++)
+        presented += fit_pointer[c];
+      if (presented >= fit_group_end[group - 1])
+        break;
+      if (cycle - start > 200000) begin
+        fail($sformatf("%s: %0d of %0d packets of the groups before", what, presented, fit_group_end[group - 1]));
+        break;
+      end
+      @(negedge clk);
+    end
+    saved_ctrl  = reg_shadow[8];
+    saved_floor = reg_shadow[9];
+    write_register(A_FIT_CTRL, fit_ctrl);
+    write_register(A_FIT_FLOOR, fit_floor);
+    wait_config(what);
+
+    @(negedge clk);
+    vec_limit = vec_group_end[group];
+    wait_vectors(vec_group_end[group], what);
+    write_register(A_FIT_CTRL, saved_ctrl);
+    write_register(A_FIT_FLOOR, saved_floor);
+    wait_config(what);
+    @(negedge clk);
+    vec_limit = vec_count;
+  endtask
+
+  // rst_n of the minimum length lands in the passes of the first fits, at
+  // offsets from the last vector of the first group, and after each the
+  // case must give every packet exactly.
+  task automatic run_reset_in_pass(input string name);
+    int offsets [4] = '{140, 370, 590, 1460};
+    load_case(name);
+    watchdog_arm(40 * longint'(pix_count + vec_count) + 400000);
+    expect_case();
+    apply_case_config();
+    foreach (offsets[k]) begin
+      string what;
+      int    offset;
+      offset = offsets[k] + $urandom_range(0, 15);
+      what   = $sformatf("reset in a pass, offset %0d", offset);
+      expect_restart();
+      result_ready_pct = 90;
+      streams_start(5, 5);
+      wait_vectors(vec_group_end[0], what);
+      repeat (offset) @(negedge clk);
+      if (fields_ended <= packets_since_reset)
+        fail($sformatf("%s: no fit in flight at the reset (%0d fields ended, %0d packets)",
+                       what, fields_ended, packets_since_reset));
+      note($sformatf("%s: rst_n asserted with %0d fields ended and %0d packets", what, fields_ended, packets_since_reset));
+      rst_hold = 8;
+      repeat (4) @(negedge clk);
+      drive_hold = 1'b1;
+      for (int c = 0; c < 8; c++)
+        mode[c] = NONE;
+      repeat (100) @(negedge clk);
+      wait_config({what, ": configuration request"});
+      expect_restart();
+      for (int c = 0; c < 8; c++)
+        mode[c] = EXACT;
+      @(negedge clk);
+      drive_hold = 1'b0;
+      run_case_once({name, " after ", what}, 5, 5, 90);
+    end
+    check_irq_overwritten(name);
+    ahb_expect(A_STATUS, 32'h0, "STATUS[8] after the case", 32'h100);
   endtask
 
   // cadence, then cadence_all with threshold and raster writes in mid-field
@@ -1418,6 +1542,10 @@ module cmd_tb;
     apply_case_config();
     result_ready_pct = 85;
     streams_start(8, 8);
+
+    // four passes with a low scale and no floor while two vector groups end
+    for (int group = 3; group <= 5 && group < vec_groups; group += 2)
+      midfield_fit_writes(group, 32'h0000_0103, 32'h0000_0000, 1'b1);
 
     // two fields that the last scorings of the case still hold
     for (int group = 8; group <= 10 && group < pix_groups; group += 2)
