@@ -73,7 +73,8 @@
       "+test=enable",
       "+test=cadence",
       "+test=fit",
-      "+test=ahb"
+      "+test=ahb",
+      "+test=fit_holdoff"
     ]
   },
   "spec": "doc/interface.rst",

@@ -57,6 +57,7 @@ module cmd_vec_in (
   logic        ready_q;
   logic        port_valid;
   logic [44:0] port_beat;
+  logic [33:0] port_config;
 
   assign vec_tready = ready_q;
 
@@ -74,11 +75,20 @@ module cmd_vec_in (
     end
   end
 
+  // The settings travel with each beat, so a first vector that waits out a
+  // hold-off still takes the settings of the cycle in which it was transferred.
+  always_ff @(posedge clk) begin
+    if (vec_tvalid && ready_q) begin
+      port_config <= {cfg_chan_en, cfg_fit_passes, cfg_fit_scale, cfg_fit_floor};
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Skid buffer
   // --------------------------------------------------------------------------
 
   logic [DEPTH-1:0][44:0] skid;
+  logic [DEPTH-1:0][33:0] skid_config;
   logic [1:0]             skid_write;
   logic [1:0]             skid_read;
   logic [2:0]             skid_fill;
@@ -89,7 +99,8 @@ module cmd_vec_in (
 
   always_ff @(posedge clk) begin
     if (port_valid) begin
-      skid[skid_write] <= port_beat;
+      skid[skid_write]        <= port_beat;
+      skid_config[skid_write] <= port_config;
     end
   end
 
@@ -128,6 +139,10 @@ module cmd_vec_in (
   logic [31:0] beat_vector;
   logic [2:0]  beat_channel;
   logic [8:0]  beat_user;
+  logic [7:0]  beat_chan_en;
+  logic [1:0]  beat_passes;
+  logic [7:0]  beat_scale;
+  logic [15:0] beat_floor;
   logic        beat_last;
   logic        beat_first;
   logic [2:0]  skid_channel;
@@ -157,6 +172,7 @@ module cmd_vec_in (
   always_ff @(posedge clk) begin
     if (pop) begin
       {beat_last, beat_user, beat_channel, beat_vector} <= skid[skid_read];
+      {beat_chan_en, beat_passes, beat_scale, beat_floor} <= skid_config[skid_read];
     end
   end
 
@@ -186,7 +202,7 @@ module cmd_vec_in (
   logic [1:0]  slot;
   logic [127:0] word_now;
 
-  assign enable_now = cfg_chan_en[beat_channel];
+  assign enable_now = beat_chan_en[beat_channel];
   assign fresh_now  = enable_now && !last_enable[beat_channel];
   assign count_now  = beat_first ? 10'd0 : count[beat_channel];
   assign room       = (count_now != 10'd1020);
@@ -247,9 +263,9 @@ module cmd_vec_in (
   always_ff @(posedge clk) begin
     if (head_valid && beat_first) begin
       field_number[beat_channel] <= beat_user[8:1];
-      passes[beat_channel]       <= cfg_fit_passes;
-      scale[beat_channel]        <= cfg_fit_scale;
-      floor_value[beat_channel]  <= cfg_fit_floor;
+      passes[beat_channel]       <= beat_passes;
+      scale[beat_channel]        <= beat_scale;
+      floor_value[beat_channel]  <= beat_floor;
     end
   end
 
@@ -300,9 +316,9 @@ module cmd_vec_in (
       push_count   <= room ? count_now + 10'd1 : count_now;
       push_overrun <= !beat_first && (overrun[beat_channel] || !room);
       push_field   <= beat_first ? beat_user[8:1] : field_number[beat_channel];
-      push_passes  <= beat_first ? cfg_fit_passes : passes[beat_channel];
-      push_scale   <= beat_first ? cfg_fit_scale : scale[beat_channel];
-      push_floor   <= beat_first ? cfg_fit_floor : floor_value[beat_channel];
+      push_passes  <= beat_first ? beat_passes : passes[beat_channel];
+      push_scale   <= beat_first ? beat_scale : scale[beat_channel];
+      push_floor   <= beat_first ? beat_floor : floor_value[beat_channel];
       push_fresh   <= fresh_pending[beat_channel] || (beat_first && fresh_now);
     end
   end
