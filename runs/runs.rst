@@ -19,6 +19,7 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 05     full RTL, LANES = 2       placement repair   -401.8       -437.5       -5.1       0         ..   14,888
 06     scratch copy of run 05    floorplan check    ..           ..           ..         ..        ..   ..
 07     RTL of 9a8defb            placement repair   -64.8        -1.09        -5.0       ..        ..   16,037
+08     RTL of c9bbcb1            placement repair   -7.9         -0.16        -4.2       0         ..   16,046
 =====  ========================  =================  ===========  ===========  =========  ========  ===  ==========
 
 2 Records
@@ -33,5 +34,6 @@ The records hold the report lines, the cause and the fix of each run:
 - Run 05: placement of the full RTL at 877 ps
 - Run 06: the floorplan check failing
 - Run 07: placement after the fitter re-pipelining
+- Run 08: placement within the trial timing target
 
 Figures that rest on the SRAM macros' views are estimates, since those views are typical only.
