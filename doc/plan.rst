@@ -238,6 +238,20 @@ area A and macro area 17,135 um2 the core area is (A + 17,135) / 0.53, its
 width is the square root of 1.6 times that, and its height is the width over
 1.6.
 
+The table gives the outline of run 08 (commit c9bbcb1), whose scan-inserted
+netlist holds 15,568 um2 of standard cells. The die adds a 4.32 um margin on
+each side for the power ring and pins. The outline is fixed at RTL freeze
+from the netlist of that commit.
+
+=======================  ========================  ===========
+Quantity                 Value                     Rule
+=======================  ========================  ===========
+Core area                (15,568 + 17,135) / 0.53  61,703 um2
+Core                     314.2 x 196.6 um          1.6:1
+Die                      322.9 x 205.2 um
+Starting utilization     52.95%                    53%
+=======================  ========================  ===========
+
 8.2 Placement of units
 ----------------------
 
@@ -311,3 +325,39 @@ Sign-off is the installed ``signoff`` command with the configuration in
 flat timing. The project's own scripts cover the scan shift through every
 chain, the four-state reset simulation, the SLVT share, the idle ratio, the
 starting utilization and, for the ECO, the disturbance.
+
+13 Size
+=======
+
+The plan's estimate was 48,000 instances. The first synthesis of the full
+RTL gave 126,799 cells at LANES = 4. Forming the prediction once per word
+and folding the y terms once per block row brought the fitter from 84,036
+to 53,619 cells at LANES = 2, which ships because it comes nearest the
+estimate and still meets the 20 us bound (section 3.2). The re-pipelining
+for 841.7 ps then added carry-save and piecewise adders. The table gives the
+synthesized netlist of run 08 (commit c9bbcb1, 97,806 cells) by unit,
+without the macros.
+
+===========================  ========  ===========
+Unit                         Cells     Area (um2)
+===========================  ========  ===========
+Difference unit                 4,704        736.6
+Region accumulator              1,105        165.4
+Window                          5,766        776.1
+Cadence matcher                13,259      1,966.5
+Vector ingest                   3,785        697.3
+Read network                    3,001        400.3
+Prediction and fit control      6,719      1,074.9
+Fitter lanes (2)                9,950      1,273.9
+Row sums and fold              11,999      1,627.9
+Solver                         28,306      3,705.9
+Result                          6,304      1,225.8
+Registers and crossings         2,848        378.8
+===========================  ========  ===========
+
+The design is about twice the estimate. The exact solve accounts for 29% of
+the cells, because every determinant, cofactor and quotient is kept to the
+last bit, and the cadence matcher keeps 17 lock states per channel. Placement
+adds repair buffers (98,428 placed cells), against the specification's
+ceiling of 96,000.
+
