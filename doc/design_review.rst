@@ -13,7 +13,10 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. The table lists each fault found, its
 severity, the fix now in the plan and the specification, and the testbench
 run or flow run that covers it. Testbench runs are named by their
-``+test=`` argument.
+``+test=`` argument. Every testbench run named here passes at commit
+cfe3126. The ``ir_floorplan`` stage passes in run 08 with the macros alone;
+the sign-off IR check and the four-state run on the routed netlist have not
+run yet (the four-state run passes on the placed netlist of run 08).
 
 =====  ===================================================  ========  ==========================================  ======================
 ID     Failing case                                         Severity  Fix                                         Covered by
@@ -74,3 +77,25 @@ C4     Region sums and window slots in SRAM survive reset,  Medium    The first 
                                                                       enable, withholds scoring until ten
                                                                       fields are written.
 =====  ===================================================  ========  ==========================================  ======================
+
+3 Faults found later
+====================
+
+The faults below were found during implementation, each by a test or a
+check that failed. Each is fixed.
+
+=====  ===================================================  ========  ==========================================  ======================
+ID     Failing case                                         Severity  Fix                                         Covered by
+=====  ===================================================  ========  ==========================================  ======================
+F1     During a hold-off the first vector waits in the      Medium    The settings travel with each beat from     ``fit_holdoff``
+       input buffer and took the fit settings when it left            the port register.
+       it, so a write made after its transfer still
+       applied to its field.
+F2     Placement buffering left all eight ``scan_out``      High      The stitching script gives each chain its   ``check-scan``
+       ports on the RTL's one tie net, so chains 0 to 6               own output net and removes the tie.
+       could not be observed.
+F3     Timing-driven placement upsized 177 flip-flops       High      The scan swap maps every drive strength to  floorplan check
+       before the scan swap, which took only the x1                   the scan flip-flop of the same strength.
+       strength, so they were on no chain.
+=====  ===================================================  ========  ==========================================  ======================
+

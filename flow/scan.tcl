@@ -23,12 +23,42 @@ proc port_net {name} {
   return $net
 }
 
+# A net with no port and no load goes, with the cells that drive only it, back to the tie.
+proc remove_dead_net {net} {
+  if {[llength [$net getBTerms]] != 0} return
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} return
+  }
+  set drivers [lmap iterm [$net getITerms] { $iterm getInst }]
+  odb::dbNet_destroy $net
+  foreach inst $drivers {
+    set inputs [lmap iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { $iterm getNet } else continue
+    }]
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+      remove_dead_net $input
+    }
+  }
+}
+
 # Each scan output gets a net and a port buffer of its own, since the RTL tied all of them low,
 # which can leave them on one shared net.
 proc port_buffer {port index} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $port]
-  set net [odb::dbNet_create $block scan_out_$index]
+
+  # The tie, and any port buffer, that held the port low in the RTL lose their last load here.
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    remove_dead_net $old
+  }
+
+  set net [odb::dbNet_create $block scan_chain_out_$index]
+  if {$net eq "NULL"} {
+    error "net scan_chain_out_$index exists already"
+  }
   $bterm connect $net
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$index]
   [$buffer findITerm Y] connect $net

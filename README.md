@@ -2,21 +2,76 @@
 
 Droitwich-CMD is the global-motion and cadence detector of a sixteen-channel
 broadcast transcoder. One block serves eight genlocked 1080i or 1080p60 luma
-channels: it counts field differences over a 4 x 4 region grid, scores a
+channels. It counts field differences over a 4 x 4 region grid, scores a
 ten-field window against the 3:2 and 2:2 cadences with lock hysteresis, and
 fits a six-parameter affine motion model to each field's 1,020 block vectors
-with up to four outlier-rejecting passes. It is a flat ASAP7 block with 17
-SRAM macros, signed off at 1.14 GHz and raised to 1.188 GHz by timing ECO.
+in up to four outlier-rejecting passes. It is a flat ASAP7 block with 17 SRAM
+macros, to be signed off at 1.14 GHz and raised to 1.188 GHz by timing ECO.
 
-STATUS_PICTURE
+![Placed block, run 08](runs/img/r08_place.png)
+
+The picture shows the placed block of run 08: vector store macros along the
+north edge, window macros along the south edge, registers coloured by unit
+(solver red, fold orange, lanes olive, cadence blue, result light blue,
+difference unit green) and combinational cells light grey.
+
+**The block is not signed off.** It has been placed, not yet routed, and
+`signoff` has run only its function checks and its early checks.
 
 ## Targets and results
 
-STATUS_TABLE
+The table compares the specification's targets with the latest figures.
+Placement figures come from run 08 (commit c9bbcb1, runs/r08_placement_closed.rst),
+simulation figures from `signoff run signoff/cmd.toml --only lock,design,bench,mutants`
+at commit cfe3126.
+
+| Target | Specification | Result | Source |
+|---|---|---|---|
+| Clock, base revision | 877 ps at SS, 5% OCV | placed WNS -7.9 ps, TNS -0.16 ns, ideal clocks | run 08, not routed |
+| Clock, ECO revision | 841.7 ps | not started | |
+| Hold | >= 0 at FF | -4.2 ps with ideal clocks, not yet repaired | run 08 |
+| Throughput | 1,000 samples per 1,000 cycles | 1,000 | bench, workload run |
+| Fit time, eight channels | <= 20 us | 17.6 us at 877 ps | bench, workload run |
+| Starting utilization | 53% | 52.95% | run 08 |
+| Outline | 1.6:1 | core 314.2 x 196.6 um (1.598) | run 08 |
+| Routing layers | M1 to M7 | global route 0 overflow on M2 to M7 | run 08 |
+| Static IR drop | <= 3% per rail | 1.42% VDD, 2.00% VSS, macros only (estimate) | floorplan, run 02 |
+| SLVT share | <= 35% | 0.84% of placed cells | run 08 |
+| Idle power | <= 15% of full load | not measured | |
+| Size | 48,000 (estimate), 96,000 (ceiling) | 97,806 synthesized, 98,428 placed | run 08 |
+| Mutants | 26 of 30, 14 of 20 | passed, survivors listed below | signoff mutants |
+| Coverage | 90% lines and branches | not run (from RTL freeze on) | |
+| Sign-off | SIGNOFF PASS | not run beyond function and early checks | |
 
 ## Status
 
-STATUS_TEXT
+Closed:
+
+- Specification (doc/interface.rst), plan with its derivations (doc/plan.rst)
+  and the review table (doc/design_review.rst).
+- Bit-exact Python reference model and its test cases (model/, tests/cases/).
+- Full RTL of every unit with LANES = 2, all 17 macros behind wrappers.
+- Self-checking testbench of twelve runs, from the specification; every
+  finding of the design review and of the second review has its run, and
+  all runs pass.
+- Constraints for `func` and `shift`, and the flow to placement with scan
+  stitching, which meets the trial target of WNS no worse than -44 ps.
+
+Open:
+
+- Clock tree, routing, GDS and a full `signoff` run in every mode.
+- The own checks of the routed netlist: scan shift, four-state reset, SLVT,
+  idle ratio. The scan shift check failed on run 08, whose scan outputs kept
+  the RTL's tie on one net; the stitching script now replaces it.
+- The size is about twice the estimate and slightly above the ceiling after
+  placement (plan section 13).
+- Mutant survivors with no legal test: the fitter's clock-gate enable stuck
+  open (no output changes), bit 30 of a window sum (unreachable below 2^24
+  beats per field), and the accumulator's flush bits without reset (they
+  drain within three cycles of a legal reset).
+- CI takes about 40 minutes, against an aim of 20, because it synthesizes
+  and places the full block.
+- RTL freeze, coverage, the ECO to 1.188 GHz and the hand-off views.
 
 ## Layout of the repository
 
@@ -27,7 +82,7 @@ STATUS_TEXT
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `tests/cases/` | Stimulus and expected results written by the model |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | Yosys and OpenROAD scripts, one per stage |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
 | `doc/` | Plan, interface specification and design review |
@@ -36,15 +91,20 @@ STATUS_TEXT
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off,
-and Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, Python 3
-with pytest, and the ASAP7 platform under `$FLOW_HOME/platforms/asap7`.
+and Yosys (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout's
+Python module (`$PYTHON_EXE`), Python 3 with pytest, and the ASAP7 platform
+under `$FLOW_HOME/platforms/asap7`.
 
 ## Use
 
+The test command of the project is `bash .ci/run`. The table lists the other
+commands.
+
 | Command | Result |
 |---|---|
-| `bash .ci/run` | The landing checks, which are the test command of the project |
-| `make place` | Synthesis, floorplan, power grid and placement into `build/cmd/` |
+| `bash .ci/run` | Model tests, bench and mutants, flow to placement, early sign-off, floorplan check |
+| `make place THREADS=8` | Synthesis, floorplan, power grid, IR check and placement into `build/cmd/` |
+| `make congestion` | Global routing of the placed block |
+| `make check-scan`, `check-xreset`, `check-vt` | The project's own netlist checks |
 | `python3 -m pytest model` | Reference model tests |
 | `python3 model/gen_cases.py` | Writes `tests/cases/` again |
-| `signoff run signoff/cmd.toml --only lock,design,bench` | Testbench on the RTL |
