@@ -20,6 +20,7 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 06     scratch copy of run 05    floorplan check    ..           ..           ..         ..        ..   ..
 07     RTL of 9a8defb            placement repair   -64.8        -1.09        -5.0       ..        ..   16,037
 08     RTL of c9bbcb1            placement repair   -7.9         -0.16        -4.2       0         ..   16,046
+09     RTL of cfe3126            placement repair   -10.3        -0.33        -2.8       ..        ..   16,135
 =====  ========================  =================  ===========  ===========  =========  ========  ===  ==========
 
 2 Records
@@ -35,5 +36,9 @@ The records hold the report lines, the cause and the fix of each run:
 - Run 06: the floorplan check failing
 - Run 07: placement after the fitter re-pipelining
 - Run 08: placement within the trial timing target
+
+Run 09 repeats run 08 on the final RTL of this stage (fit settings carried with each vector beat) and
+the scan stitching that gives each chain its own output net. It decided nothing new and has no record of
+its own; its picture is runs/img/r09_place.png.
 
 Figures that rest on the SRAM macros' views are estimates, since those views are typical only.
