@@ -52,6 +52,11 @@ proc port_buffer {port index} {
   set old [$bterm getNet]
   if {$old ne "NULL"} {
     $bterm disconnect
+    # A net that keeps other loads must not keep the port's name either, or
+    # the written netlist joins it to the port again.
+    if {[$old getName] eq $port} {
+      $old rename "scan_out_tie_$index"
+    }
     remove_dead_net $old
   }
 
