@@ -73,8 +73,6 @@ Open:
   open (no output changes), bit 30 of a window sum (unreachable below 2^24
   beats per field), and the accumulator's flush bits without reset (they
   drain within three cycles of a legal reset).
-- CI takes about 40 minutes, against an aim of 20, because it synthesizes
-  and places the full block.
 - RTL freeze, coverage, the ECO to 1.188 GHz and the hand-off views.
 
 ## Layout of the repository
@@ -106,7 +104,7 @@ commands.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | Model tests, bench and mutants, flow to placement, early sign-off, floorplan check |
+| `bash .ci/run` | Model tests, bench and mutants, flow to placement, early sign-off, floorplan check (about 18 minutes on 15 cores) |
 | `make place THREADS=8` | Synthesis, floorplan, power grid, IR check and placement into `build/cmd/` |
 | `make congestion` | Global routing of the placed block |
 | `make check-scan`, `check-xreset`, `check-vt` | The project's own netlist checks |
