@@ -14,13 +14,14 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 =====  ========================  =================  ===========  ===========  =========  ========  ===  ==========
 01     full RTL                  synthesis          ..           ..           ..         ..        ..   13,405
 02     full RTL                  IR of floorplan    ..           ..           ..         ..        ..   ..
-03     scratch stand-in top      placement          ..           ..           ..         ..        ..   18,210
+03     scratch build             placement          ..           ..           ..         ..        ..   18,210
 04     scratch and full RTL      scan stitching     ..           ..           ..         ..        ..   ..
 05     full RTL, LANES = 2       placement repair   -401.8       -437.5       -5.1       0         ..   14,888
 06     scratch copy of run 05    floorplan check    ..           ..           ..         ..        ..   ..
 07     RTL of 9a8defb            placement repair   -64.8        -1.09        -5.0       ..        ..   16,037
 08     RTL of c9bbcb1            placement repair   -7.9         -0.16        -4.2       0         ..   16,046
 09     RTL of cfe3126            placement repair   -10.3        -0.33        -2.8       ..        ..   16,135
+10     flow of 157e228           placement repair   -10.3        -0.33        -2.8       0         ..   16,135
 =====  ========================  =================  ===========  ===========  =========  ========  ===  ==========
 
 2 Records
@@ -38,7 +39,10 @@ The records hold the report lines, the cause and the fix of each run:
 - Run 08: placement within the trial timing target
 
 Run 09 repeats run 08 on the final RTL of this stage (fit settings carried with each vector beat) and
-the scan stitching that gives each chain its own output net. It decided nothing new and has no record of
-its own; its picture is runs/img/r09_place.png.
+the scan stitching that gives each chain its own output net. Its scan shift check failed, because the
+design's tie net kept the name of scan_out[0] (commit 157e228 renames it). Run 10 reruns the scan stage
+and placement repair with that fix; its timing is the same as run 09's, global routing has no overflow
+(821 mm of wire), and the scan shift, four-state reset, SLVT and floorplan checks pass on it. Neither
+run has a record of its own; the picture of run 10 is runs/img/r10_place.png.
 
 Figures that rest on the SRAM macros' views are estimates, since those views are typical only.

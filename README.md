@@ -8,9 +8,9 @@ fits a six-parameter affine motion model to each field's 1,020 block vectors
 in up to four outlier-rejecting passes. It is a flat ASAP7 block with 17 SRAM
 macros, to be signed off at 1.14 GHz and raised to 1.188 GHz by timing ECO.
 
-![Placed block, run 09](runs/img/r09_place.png)
+![Placed block, run 10](runs/img/r10_place.png)
 
-The picture shows the placed block of run 09: vector store macros along the
+The picture shows the placed block of run 10: vector store macros along the
 north edge, window macros along the south edge, registers coloured by unit
 (solver red, fold orange, lanes olive, cadence blue, result light blue,
 difference unit green) and combinational cells light grey.
@@ -21,26 +21,26 @@ difference unit green) and combinational cells light grey.
 ## Targets and results
 
 The table compares the specification's targets with the latest figures.
-Placement figures come from run 09 (the RTL of commit cfe3126, flow of commit
-c8c7033, runs/runs.rst) unless marked run 08; simulation figures come from
+Placement figures come from run 10 (the RTL of commit cfe3126 and the flow of
+commit 157e228, runs/runs.rst); simulation figures come from
 `signoff run signoff/cmd.toml --only lock,design,bench,mutants` at commit cfe3126.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Clock, base revision | 877 ps at SS, 5% OCV | placed WNS -10.3 ps, TNS -0.33 ns, ideal clocks | run 09, not routed |
+| Clock, base revision | 877 ps at SS, 5% OCV | placed WNS -10.3 ps, TNS -0.33 ns, ideal clocks | run 10, not routed |
 | Clock, ECO revision | 841.7 ps | not started | |
-| Hold | >= 0 at FF | -2.8 ps with ideal clocks, not yet repaired | run 09 |
+| Hold | >= 0 at FF | -2.8 ps with ideal clocks, not yet repaired | run 10 |
 | Throughput | 1,000 samples per 1,000 cycles | 1,000 | bench, workload run |
 | Fit time, eight channels | <= 20 us | 17.6 us at 877 ps | bench, workload run |
-| Starting utilization | 53% | 53.02% | run 09 |
-| Outline | 1.6:1 | core 314.7 x 196.6 um (1.601) | run 09 |
-| Routing layers | M1 to M7 | global route 0 overflow on M2 to M7 | run 08 |
+| Starting utilization | 53% | 53.02% | run 10 |
+| Outline | 1.6:1 | core 314.7 x 196.6 um (1.601) | run 10 |
+| Routing layers | M1 to M7 | global route 0 overflow on M2 to M7, 821 mm | run 10 |
 | Static IR drop | <= 3% per rail | 1.42% VDD, 2.00% VSS, macros only (estimate) | floorplan, run 02 |
-| SLVT share | <= 35% | 0.93% of placed cells | run 09, `make check-vt` |
+| SLVT share | <= 35% | 0.93% of placed cells | run 10, `make check-vt` |
 | Idle power | <= 15% of full load | not measured | |
-| Size | 48,000 (estimate), 96,000 (ceiling) | 98,237 synthesized, 98,864 placed | run 09 |
-| Scan | 8 chains, 7 on `clk`, 1 on `hclk` | 21,215 registers on 8 chains, shift simulation passes | run 09, `make check-scan` after commit 157e228 |
-| Reset, four-state | no unknown control output | passes on the placed netlist | run 09, `make check-xreset` |
+| Size | 48,000 (estimate), 96,000 (ceiling) | 98,237 synthesized, 98,864 placed | run 10 |
+| Scan | 8 chains, 7 on `clk`, 1 on `hclk` | 21,215 registers on 8 chains, shift simulation passes | run 10, `make check-scan` |
+| Reset, four-state | no unknown control output | passes on the placed netlist | run 10, `make check-xreset` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30 and 19 of 20 caught, survivors listed below | signoff mutants |
 | Coverage | 90% lines and branches | not run (from RTL freeze on) | |
 | Sign-off | SIGNOFF PASS | not run beyond function and early checks | |
@@ -63,10 +63,8 @@ Open:
 
 - Clock tree, routing, GDS and a full `signoff` run in every mode.
 - The own checks on the routed netlist (scan shift, four-state reset, SLVT,
-  idle ratio). On the placed netlist of run 09 the four-state and SLVT checks
-  pass; the scan shift check failed there, because the tie net kept the
-  name of `scan_out[0]`, and passes on the scan stage rerun with the fix of
-  commit 157e228.
+  idle ratio). The first three pass on the placed netlist of run 10; the idle
+  ratio needs the final netlist with its parasitics.
 - The size is about twice the estimate and slightly above the ceiling after
   placement (plan section 13).
 - Mutant survivors with no legal test: the fitter's clock-gate enable stuck
