@@ -49,7 +49,15 @@ was 47,000.
 Earlier revisions of the RTL synthesized to 126,799 cells (four lanes, first fitter) and 98,582 cells
 (four lanes, revised fitter). The cell count is an RTL matter and is not changed by the flow.
 
-4 Not checked
+4 Choice of LANES
+=================
+
+The first fitter at four lanes synthesized to 126,799 cells. After the prediction was shared per word and
+the y terms were folded once per block row, the vector path alone mapped to 62,018 cells at four lanes
+and 53,619 at two. Two lanes bring the block nearest the 48,000-instance estimate and still meet the
+20 us fit time (bench_fit_ns 17,450 at that commit), so ``LANES`` = 2 ships and the flow synthesizes it.
+
+5 Not checked
 =============
 
 Cell area per unit is Yosys's figure from the Liberty areas, before scan insertion. The area of a unit
