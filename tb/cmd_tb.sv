@@ -685,8 +685,27 @@ module cmd_tb;
     return cadence[79:16] === 64'h7777777777777777 && cadence[15:8] === 8'h07;
   endfunction
 
+  // cadence fields kept from one pass and repeated by the next
+  typedef enum int {CAD_CASE, CAD_KEEP, CAD_REPEAT} cad_source_t;
+
+  cad_source_t cad_source = CAD_CASE;
+  logic [79:0] cad_kept [8][$];
+  int          cad_repeated [8];
+
   task automatic check_cadence(input int c, input logic [79:0] cadence, input string where);
     int found;
+    if (cad_source == CAD_KEEP) begin
+      cad_kept[c].push_back(cadence);
+      return;
+    end
+    if (cad_source == CAD_REPEAT) begin
+      if (cad_repeated[c] >= cad_kept[c].size())
+        fail($sformatf("%s: cadence %h, but the first pass gave only %0d packets", where, cadence, cad_kept[c].size()));
+      else if (cadence !== cad_kept[c][cad_repeated[c]])
+        fail($sformatf("%s: cadence %h, the first pass gave %h", where, cadence, cad_kept[c][cad_repeated[c]]));
+      cad_repeated[c]++;
+      return;
+    end
     if (cad_loose[c] == 2 && pix_starts[c] - fresh_base[c] >= 9)
       return;
     if (cad_loose[c] != 0 && empty_cadence(cadence))
@@ -1268,6 +1287,7 @@ module cmd_tb;
       "fit":         run_fit(case_override);
       "fit_holdoff": run_fit_midfield(case_override == "" ? "fit" : case_override, 1'b0);
       "ahb":         run_ahb();
+      "lock_zero":   run_lock_zero(case_override == "" ? "cadence" : case_override);
       default:       fail({"unknown test ", test_name});
     endcase
 
@@ -1533,6 +1553,8 @@ module cmd_tb;
     run_smoke("cadence");
     reset_both();
     run_midfield("cadence_all");
+    reset_both();
+    run_lock_zero("cadence");
   endtask
 
   task automatic run_midfield(input string name);
@@ -2075,6 +2097,76 @@ module cmd_tb;
     expect_restart();
     run_case_once(name, 5, 5, 90);
     check_lock_status(name);
+  endtask
+
+  // ==========================================================================
+  // lock_zero
+  // ==========================================================================
+
+  // The case runs with both LOCK_CTRL counts at 1, then after both resets
+  // with both at 0, which must act as 1. The streams have no gaps and
+  // res_tready stays high, so both passes present the same beats in the same
+  // clk cycles and every packet must repeat its cadence fields.
+  task automatic run_lock_zero(input string name);
+    logic [31:0] status [2];
+    logic [31:0] irq_status [2];
+    int          changed;
+    int          locks;
+    load_case(name);
+    watchdog_arm(8 * longint'(pix_count + vec_count) + 300000);
+    for (int pass = 0; pass < 2; pass++) begin
+      string what;
+      what = $sformatf("%s with LOCK_CTRL %s", name, pass == 0 ? "0x11" : "0x00");
+      if (pass > 0)
+        reset_both();
+      expect_case();
+      apply_case_config();
+      write_register(A_LOCK_CTRL, pass == 0 ? 32'h11 : 32'h00);
+      wait_config(what);
+      set_lock_limits();
+      for (int c = 0; c < 8; c++)
+        cad_repeated[c] = 0;
+      cad_source       = pass == 0 ? CAD_KEEP : CAD_REPEAT;
+      result_ready_pct = 100;
+      streams_start(0, 0);
+      wait_streams(what, 64 * (pix_count + vec_count) + 100000);
+      wait_packets(what, 60000);
+      settle(2000);
+      repeat (40) @(negedge hclk);
+      ahb_read(A_STATUS, status[pass]);
+      ahb_read(A_IRQ_STATUS, irq_status[pass]);
+    end
+    cad_source = CAD_CASE;
+
+    // same packets, flags and events in both passes
+    for (int c = 0; c < 8; c++)
+      if (cad_repeated[c] != cad_kept[c].size())
+        fail($sformatf("lock_zero: channel %0d gave %0d packets with LOCK_CTRL 0x00, %0d with 0x11",
+                       c, cad_repeated[c], cad_kept[c].size()));
+    if (status[1][7:0] !== status[0][7:0])
+      fail($sformatf("lock_zero: STATUS lock flags %h with LOCK_CTRL 0x00, %h with 0x11", status[1][7:0], status[0][7:0]));
+    if (irq_status[1][7:0] !== irq_status[0][7:0])
+      fail($sformatf("lock_zero: IRQ_STATUS.lock %h with LOCK_CTRL 0x00, %h with 0x11",
+                     irq_status[1][7:0], irq_status[0][7:0]));
+
+    // The counts of 1 must lock, and must give states that the case's own
+    // counts do not, or the comparison could not tell the counts apart.
+    changed = 0;
+    locks   = 0;
+    for (int c = 0; c < 8; c++) begin
+      foreach (cad_kept[c][i]) begin
+        bit known;
+        known = 1'b0;
+        foreach (cad_list[c][j])
+          if (cad_mem[cad_list[c][j]][79:0] === cad_kept[c][i])
+            known = 1'b1;
+        changed += !known;
+        locks   += cad_kept[c][i][14];
+      end
+    end
+    note($sformatf("lock_zero: %0d packets with global lock, %0d cadence states not in the case", locks, changed));
+    if (locks == 0 || changed == 0)
+      fail("lock_zero: LOCK_CTRL 0x11 gave no lock or no cadence state apart from the case's counts");
   endtask
 
   // ==========================================================================
