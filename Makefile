@@ -27,7 +27,7 @@ SDC         := constraints/cmd_func.sdc constraints/cmd_shift.sdc
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: all synth floorplan place outline macros pins pdn ir_floorplan taps global_place scan resize congestion clean FORCE
+.PHONY: all synth floorplan place outline macros pins pdn ir_floorplan taps global_place scan resize congestion tree cts grt route final gds signoff clean FORCE
 
 all: place
 
@@ -44,6 +44,12 @@ scan:         $(BUILD)/3_3_scan.odb
 resize:       $(BUILD)/3_4_resize.odb
 place:        $(BUILD)/3_place.odb ir_floorplan
 congestion:   $(BUILD)/reports/3_5_congestion.txt
+tree:         $(BUILD)/4_1_tree.odb
+cts:          $(BUILD)/4_cts.odb
+grt:          $(BUILD)/5_1_grt.odb
+route:        $(BUILD)/5_2_route.odb
+final:        $(BUILD)/6_final.odb
+gds:          $(BUILD)/6_final.gds
 
 clean:
 	rm -rf $(BUILD)
@@ -91,6 +97,20 @@ $(STAMPS)/resize.sha: $(STAMPS)/scan.sha flow/resize.tcl flow/image.tcl flow/ima
 	$(stamp)
 $(STAMPS)/congestion.sha: $(STAMPS)/resize.sha flow/congestion.tcl $(COMMON) FORCE
 	$(stamp)
+$(STAMPS)/tree.sha: $(STAMPS)/resize.sha flow/cts.tcl flow/settings/cts.tcl $(COMMON) FORCE
+	$(stamp)
+$(STAMPS)/cts.sha: $(STAMPS)/tree.sha flow/cts_repair.tcl flow/settings/cts.tcl $(COMMON) $(SDC) FORCE
+	$(stamp)
+$(STAMPS)/grt_repair.sha: $(STAMPS)/cts.sha flow/grt.tcl flow/settings/route.tcl $(COMMON) FORCE
+	$(stamp)
+$(STAMPS)/grt.sha: $(STAMPS)/grt_repair.sha flow/grt_final.tcl flow/settings/route.tcl $(COMMON) FORCE
+	$(stamp)
+$(STAMPS)/route.sha: $(STAMPS)/grt.sha flow/route.tcl $(COMMON) FORCE
+	$(stamp)
+$(STAMPS)/final.sha: $(STAMPS)/route.sha flow/fill.tcl $(COMMON) FORCE
+	$(stamp)
+$(STAMPS)/gds.sha: $(STAMPS)/final.sha flow/gds.py FORCE
+	$(stamp)
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -133,8 +153,41 @@ $(BUILD)/3_place.odb: $(BUILD)/3_4_resize.odb
 $(BUILD)/reports/3_5_congestion.txt: $(STAMPS)/congestion.sha | $(BUILD)/3_4_resize.odb
 	$(call run,3_5_congestion,$(OPENROAD) flow/congestion.tcl)
 
+$(BUILD)/4_1_tree.odb: $(STAMPS)/tree.sha | $(BUILD)/3_place.odb
+	$(call run,4_1_tree,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts.sha | $(BUILD)/4_1_tree.odb
+	$(call run,4_cts,$(OPENROAD) flow/cts_repair.tcl)
+
+$(BUILD)/5_1_repair.odb: $(STAMPS)/grt_repair.sha | $(BUILD)/4_cts.odb
+	$(call run,5_1_repair,$(OPENROAD) flow/grt.tcl)
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/grt.sha | $(BUILD)/5_1_repair.odb
+	$(call run,5_1_grt,$(OPENROAD) flow/grt_final.tcl)
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/route.sha | $(BUILD)/5_1_grt.odb
+	$(call run,5_2_route,$(OPENROAD) flow/route.tcl)
+
+$(BUILD)/6_final.odb: $(STAMPS)/final.sha | $(BUILD)/5_2_route.odb
+	$(call run,6_final,$(OPENROAD) flow/fill.tcl)
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds.sha | $(BUILD)/6_final.odb
+	$(call run,6_gds,$(FLOW_ENV) $(PYTHON_EXE) flow/gds.py)
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every check runs, so that one failure does not hide the next.
+signoff: $(BUILD)/6_final.gds
+	@status=0; \
+	signoff run signoff/cmd.toml -j $(CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 
 include flow/checks.mk
+include tb/coverage.mk

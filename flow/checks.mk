@@ -23,3 +23,27 @@ check-xreset:
 
 check-vt:
 	$(PYTHON) scripts/vt_share.py $(VT_DESIGN)
+
+# ----------------------------------------------------------------------------
+# Own checks on the final layout
+# ----------------------------------------------------------------------------
+
+FINAL_DESIGN  ?= $(BUILD)/6_final.odb
+FINAL_SPEF    ?= $(BUILD)/6_final.spef
+OWN_CHECKS    := check-scan check-xreset check-vt check-idle check-floorplan
+
+.PHONY: own-checks check-idle check-floorplan
+
+own-checks: $(FINAL_DESIGN)
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check SCAN_DESIGN=$(FINAL_DESIGN) XRESET_DESIGN=$(FINAL_DESIGN) \
+	    VT_DESIGN=$(FINAL_DESIGN) IDLE_DESIGN=$(FINAL_DESIGN) IDLE_SPEF=$(FINAL_SPEF) || failed="$$failed $$check"; \
+	done; \
+	echo "clock-pin slew: the SDC sets no set_max_transition -clock_path, so sign-off's clocks check alone judges it"; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: $(words $(OWN_CHECKS)) of $(words $(OWN_CHECKS)) pass"
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py $(BUILD)

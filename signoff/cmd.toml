@@ -6,9 +6,13 @@ include = "signoff/cmd.limits.toml"
 design  = "design.json"
 patience = 4
 
+# stage: another database of the flow, for early runs of the logic checks (-D stage=4_cts)
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/cmd/1_synth.v"
-odb   = "build/cmd/6_final.odb"
+odb   = "build/cmd/$stage.odb"
 gds   = "build/cmd/6_final.gds"
 
 # ------------------------------------------------------------------
@@ -57,3 +61,23 @@ reason = "scan flip-flops are swapped in and stitched by placement after global 
 what   = "unread_input"
 names  = ["htrans[0]"]
 reason = "SEQ and NONSEQ transfers are decoded alike and BUSY acts as IDLE, so only htrans[1] is read"
+
+# ------------------------------------------------------------------
+# Crossings between clk and hclk
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.config_ack_q", "u_cdc.config_request_q", "u_cdc.config_want_q", "u_cdc.status_ack_q", "u_cdc.status_request_q"]
+reason = "four-phase request and acknowledge of the configuration and status transfers, two stages each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.config_hold_q"]
+reason = "configuration bundle held in hclk from the request until the acknowledge, taken in clk on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.status_hold_q"]
+to     = ["u_cdc.lock_change_event", "u_cdc.overwritten_event", "u_cdc.status_lock"]
+reason = "status held in clk from the request until the acknowledge, taken in hclk on the synchronized request"

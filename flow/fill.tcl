@@ -1,0 +1,43 @@
+# ============================================================================
+# fill.tcl : filler cells, extraction and final views
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_checkpoint 5_2_route 1
+
+set report_dir $build_dir/reports
+
+# Every row is filled, decap first where it fits.
+filler_placement $route_fill_cells
+connect_supplies
+check_supplies
+check_placement -verbose
+
+# The database and DEF are written before extraction, which drops the router's patches.
+save_checkpoint 6_final
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+
+read_spef $build_dir/6_final.spef
+proc final_timing {} {
+  report_clock_skew -setup
+  report_clock_skew -hold
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  report_checks -scenes slow -path_delay max -group_path_count 20 -format end
+  report_checks -scenes slow -path_delay max -fields {slew capacitance fanout} -format full_clock_expanded
+  report_checks -scenes fast -path_delay min -group_path_count 20 -format end
+  report_checks -scenes fast -path_delay min -format full_clock_expanded
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+tee -file $report_dir/6_final_timing.txt -quiet final_timing
+puts [exec head -30 $report_dir/6_final_timing.txt]

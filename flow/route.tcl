@@ -1,0 +1,23 @@
+# ============================================================================
+# route.tcl : detailed routing
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set ::clock_tree_built 1
+load_checkpoint 5_1_grt 1
+
+set report_dir $build_dir/reports
+
+detailed_route \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -droute_end_iter $route_end_iteration \
+  -output_drc $report_dir/5_2_route_drc.rpt \
+  -drc_report_iter_step 10 \
+  -verbose 1
+
+set violations [detailed_route_num_drvs]
+puts "router violations: $violations"
+
+save_checkpoint 5_2_route
