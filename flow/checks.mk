@@ -47,3 +47,10 @@ own-checks: $(FINAL_DESIGN)
 
 check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)
+
+IDLE_DESIGN   ?= $(BUILD)/3_place.odb
+IDLE_SPEF     ?=
+
+check-idle:
+	CHECK_CPUS=$(CHECK_CPUS) $(PYTHON) scripts/idle_power.py $(IDLE_DESIGN) $(if $(IDLE_SPEF),--spef $(IDLE_SPEF)) \
+	  --work $(CHECK_WORK)/idle_power
