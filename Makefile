@@ -15,6 +15,8 @@ LOGS        := $(BUILD)/logs
 FLOW_ENV    := BUILD_DIR=$(abspath $(BUILD)) THREADS=$(CORES) TMPDIR=/tmp
 OPENROAD    := $(FLOW_ENV) taskset -c $(CPUS) openroad -no_init -no_splash -exit
 YOSYS       := $(FLOW_ENV) taskset -c $(CPUS) yosys -c
+ROUTE_CPUS  ?= 0-8,12-14
+ROUTER      := $(FLOW_ENV) taskset -c $(ROUTE_CPUS) openroad -no_init -no_splash -exit
 
 RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL)),)
@@ -166,7 +168,7 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/grt.sha | $(BUILD)/5_1_repair.odb
 	$(call run,5_1_grt,$(OPENROAD) flow/grt_final.tcl)
 
 $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha | $(BUILD)/5_1_grt.odb
-	$(call run,5_2_route,$(OPENROAD) flow/route.tcl)
+	$(call run,5_2_route,$(ROUTER) flow/route.tcl)
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.sha | $(BUILD)/5_2_route.odb
 	$(call run,6_final,$(OPENROAD) flow/fill.tcl)

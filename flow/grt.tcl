@@ -37,14 +37,11 @@ tee -file $report_dir/5_1_before_repair.txt routed_summary
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-# Incremental routing inside the repair stopped with GRT-0229 (an edge usage of 65534), so the repair
-# works on this route's parasitics and the repaired block is routed again in a session of its own.
+# Only slew and capacitance are repaired here. Hold repair on these parasitics ran for over 50 minutes
+# without finishing a pass (run 12), so setup and hold are left to the tree stage and the routed ECO.
+# The repaired block is routed again in a session of its own, because incremental routing inside the
+# repair stopped with GRT-0229 (an edge usage of 65534).
 repair_design
-
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $route_hold_margin -allow_setup_violations
 
 detailed_placement
 check_placement -verbose

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 load_checkpoint 5_1_grt 1
 
 set report_dir $build_dir/reports
+set_thread_count $route_threads
 
 detailed_route \
   -bottom_routing_layer M2 \
