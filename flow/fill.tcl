@@ -9,7 +9,6 @@ load_checkpoint 5_2_route 1
 
 set report_dir $build_dir/reports
 
-# Every row is filled, decap first where it fits.
 filler_placement $route_fill_cells
 connect_supplies
 check_supplies

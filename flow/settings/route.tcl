@@ -9,5 +9,6 @@ set route_end_iteration 64
 
 # Detailed routing takes twelve cores, pinned by the Makefile, so its result repeats.
 set route_threads       12
-set route_fill_cells    {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                         DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Decap cells after routing can break spacing to the wires, so rows are filled with plain fillers.
+set route_fill_cells    {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+                         FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
