@@ -194,10 +194,19 @@ configuration, as the interface document specifies.
 Clock gating has two levels. One gate near the root of ``clk`` serves each
 unit's datapath, and Yosys adds register-level gates below it for registers
 that load under an enable. Each unit gate's enable comes directly from a
-register placed beside the gate and clocked from the ungated root branch, so
-it settles against the root's early clock with no logic in between.
+register placed beside the gate, with no logic in between.
 ``cmd_clock_gate`` wraps an ASAP7 ICG cell with its test enable on
 ``scan_en``.
+
+The tree places the 13 unit and channel gates at the centroid of the ``clk``
+registers, on one short root net beside the buffer that starts the ungated
+branch, so every gated branch starts where the ungated one starts. The enable
+registers stand beside their gates but are clocked at the registers' latency.
+On the early branch their inputs, which are OR terms of the unit's pipeline
+valids, would lose the whole branch below the gate (about 600 ps), while at
+the registers' latency the gate's enable keeps that branch as margin. The
+macros' clock pins are taken off before the tree and hung on buffers of their
+own beside the nearest leaf of the ungated branch.
 
 With all channels idle the datapath gates are closed, the macros have
 ``ce_in`` low, and only the root trunk, the unit gates, the stream port

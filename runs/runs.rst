@@ -6,8 +6,9 @@ Runs
 ===============
 
 Each row is one run of the flow that decided something. Setup is at the slow corner with 5% OCV and
-the clocks' uncertainty, hold at the fast corner, both with ideal clocks until a tree is built. Area is
-the standard cell area without the macros. Overflow is from global routing of the placed block. No run has reached detailed routing, so DRC is empty.
+the clocks' uncertainty, hold at the fast corner, both with ideal clocks until a tree is built and with
+propagated clocks after it. Setup figures are for the functional mode (``scan_en`` held low). Area is
+the standard cell area without the macros. Overflow is from global routing.
 
 =====  ========================  =================  ===========  ===========  =========  ========  ===  ==========
 Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Hold (ps)  Overflow  DRC  Area (um2)
@@ -22,6 +23,8 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 08     RTL of c9bbcb1            placement repair   -7.9         -0.16        -4.2       0         ..   16,046
 09     RTL of cfe3126            placement repair   -10.3        -0.33        -2.8       ..        ..   16,135
 10     flow of 157e228           placement repair   -10.3        -0.33        -2.8       0         ..   16,135
+11     enable registers early    clock tree         -554.9       -96.0        ..         ..        ..   ..
+12     gates at the root         global route       -310.2       -169.5       -120.7     0         ..   ..
 =====  ========================  =================  ===========  ===========  =========  ========  ===  ==========
 
 2 Records
@@ -37,6 +40,7 @@ The records hold the report lines, the cause and the fix of each run:
 - Run 06: the floorplan check failing
 - Run 07: placement after the fitter re-pipelining
 - Run 08: placement within the trial timing target
+- Runs 11 and 12: clock tree with gates at the root
 
 Run 09 repeats run 08 on the final RTL of this stage (fit settings carried with each vector beat) and
 the scan stitching that gives each chain its own output net. Its scan shift check failed, because the
