@@ -15,7 +15,7 @@ LOGS        := $(BUILD)/logs
 FLOW_ENV    := BUILD_DIR=$(abspath $(BUILD)) THREADS=$(CORES) TMPDIR=/tmp
 OPENROAD    := $(FLOW_ENV) taskset -c $(CPUS) openroad -no_init -no_splash -exit
 YOSYS       := $(FLOW_ENV) taskset -c $(CPUS) yosys -c
-ROUTE_CPUS  ?= 0-8,12-14
+ROUTE_CPUS  ?= 0-7
 ROUTER      := $(FLOW_ENV) taskset -c $(ROUTE_CPUS) openroad -no_init -no_splash -exit
 
 RTL         := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)

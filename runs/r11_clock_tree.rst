@@ -69,13 +69,35 @@ are stitched by location, cross branches at almost every step. The hold misses l
 are scan inputs (``u_window.r1_entry[1]/SI``, -134.1 ps) and the ``rst_n`` port register
 (``rst_port_q/D``, -91.5 ps), which the tree clocks about 130 ps after the mean arrival.
 
+The worst hold miss shows the largest single cause. The buffer that feeds a window macro's clock pin
+taps the net above a leaf of the free branch, and its 50 to 75 um of wire made ``repair_clock_nets`` put
+two buffers on that net, which delay every leaf below it by about 73 ps at the fast corner::
+
+      16.94  442.15 ^ wire17975/Y (BUFx16f_ASAP7_75t_SL)
+      56.45  498.60 ^ max_length17977/Y (BUFx16f_ASAP7_75t_SL)
+      86.70  585.30 ^ clkbuf_leaf_36_clk_free_regs/Y (BUFx8_ASAP7_75t_L)
+       1.51  586.81 ^ u_window.r1_entry[1]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
+    -134.13   slack (VIOLATED)
+
+The macro clock pins themselves come out late (median 875 ps against 745 ps at the registers), so each
+macro input needs its 50 ps of hold plus about 130 ps more. Those hold buffers then sit on the setup
+paths into the window macros, which lead the setup misses at global route (run 12,
+build/cmd/reports/5_1_timing.txt)::
+
+    u_window.g_macro[7].u_slots.u_mem/addr_in[5] (fakeram_256x64) 1534.13 1844.32 -310.19 (VIOLATED)
+
+A scratch copy of the tree stage with the root buffer at the ``clk`` port, ``repair_clock_nets
+-max_wire_length 60`` and BUFx12f macro buffers brought the latest clock pin from 912 to 811 ps and the
+hold miss after repair from -134.1 to -120.9 ps; it changes no cause above.
+
 3 What follows
 ==============
 
-Run 12 goes on to routing, so that the first full pass reaches sign-off with these misses. The next tree
-is to shorten the unshared latency: root buffer at the ``clk`` port, chains stitched within one gated
-branch where the floorplan allows, port registers hung on leaves at the mean arrival, and a balancing
-target that does not delay the free branch by 220 ps.
+Run 12 goes on to routing. The next tree gives the macros a branch of their own from the root of the
+free branch, with buffers near the macro rows sized to land at the registers' mean latency, and taps
+no register net. It also puts the root buffer at the ``clk`` port, stitches the chains within one gated
+branch where the floorplan allows, hangs the port registers on leaves at the mean arrival, and sets a
+balancing target that does not delay the free branch by 220 ps.
 
 4 Not checked
 =============

@@ -8,24 +8,26 @@ Runs
 Each row is one run of the flow that decided something. Setup is at the slow corner with 5% OCV and
 the clocks' uncertainty, hold at the fast corner, both with ideal clocks until a tree is built and with
 propagated clocks after it. Setup figures are for the functional mode (``scan_en`` held low). Area is
-the standard cell area without the macros. Overflow is from global routing.
+the standard cell area without the macros. Overflow is from global routing, DRC is the detailed router's
+count at the last iteration reached.
 
-=====  ========================  =================  ===========  ===========  =========  ========  ===  ==========
-Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Hold (ps)  Overflow  DRC  Area (um2)
-=====  ========================  =================  ===========  ===========  =========  ========  ===  ==========
-01     full RTL                  synthesis          ..           ..           ..         ..        ..   13,405
-02     full RTL                  IR of floorplan    ..           ..           ..         ..        ..   ..
-03     scratch build             placement          ..           ..           ..         ..        ..   18,210
-04     scratch and full RTL      scan stitching     ..           ..           ..         ..        ..   ..
-05     full RTL, LANES = 2       placement repair   -401.8       -437.5       -5.1       0         ..   14,888
-06     scratch copy of run 05    floorplan check    ..           ..           ..         ..        ..   ..
-07     RTL of 9a8defb            placement repair   -64.8        -1.09        -5.0       ..        ..   16,037
-08     RTL of c9bbcb1            placement repair   -7.9         -0.16        -4.2       0         ..   16,046
-09     RTL of cfe3126            placement repair   -10.3        -0.33        -2.8       ..        ..   16,135
-10     flow of 157e228           placement repair   -10.3        -0.33        -2.8       0         ..   16,135
-11     enable registers early    clock tree         -554.9       -96.0        ..         ..        ..   ..
-12     gates at the root         global route       -310.2       -169.5       -120.7     0         ..   ..
-=====  ========================  =================  ===========  ===========  =========  ========  ===  ==========
+=====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
+Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Hold (ps)  Overflow  DRC     Area (um2)
+=====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
+01     full RTL                  synthesis          ..           ..           ..         ..        ..      13,405
+02     full RTL                  IR of floorplan    ..           ..           ..         ..        ..      ..
+03     scratch build             placement          ..           ..           ..         ..        ..      18,210
+04     scratch and full RTL      scan stitching     ..           ..           ..         ..        ..      ..
+05     full RTL, LANES = 2       placement repair   -401.8       -437.5       -5.1       0         ..      14,888
+06     scratch copy of run 05    floorplan check    ..           ..           ..         ..        ..      ..
+07     RTL of 9a8defb            placement repair   -64.8        -1.09        -5.0       ..        ..      16,037
+08     RTL of c9bbcb1            placement repair   -7.9         -0.16        -4.2       0         ..      16,046
+09     RTL of cfe3126            placement repair   -10.3        -0.33        -2.8       ..        ..      16,135
+10     flow of 157e228           placement repair   -10.3        -0.33        -2.8       0         ..      16,135
+11     enable registers early    clock tree         -554.9       -96.0        ..         ..        ..      ..
+12     gates at the root         global route       -310.2       -169.5       -120.7     0         ..      18,232
+13     run 12, 12 threads        detailed route     ..           ..           ..         0         11,284  18,232
+=====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records
 =========
