@@ -53,7 +53,27 @@ hierarchy -check -top $design_top
 # Generic synthesis, hierarchy kept
 # ----------------------------------------------------------------------------
 
-synth -top $design_top -booth -run :fine
+# Coarse steps of synth, with arrays only collected. The memory pass of synth
+# packs elements into wide words and drops constant bit lanes, which renumbers
+# the register bits against the RTL.
+yosys proc
+check
+opt_expr
+opt_clean
+check
+opt -nodffe -nosdff
+fsm
+opt
+wreduce
+peepopt
+opt_clean
+booth
+alumacc
+share
+opt
+memory_collect
+opt_clean
+
 synth -top $design_top -noabc -extra-map +/choices/kogge-stone.v -run fine:check
 opt -purge
 
