@@ -14,9 +14,10 @@ working concrete cases through it. The table lists each fault found, its
 severity, the fix now in the plan and the specification, and the testbench
 run or flow run that covers it. Testbench runs are named by their
 ``+test=`` argument. Every testbench run named here passes at commit
-cfe3126. The ``ir_floorplan`` stage passes in run 08 with the macros alone;
-the sign-off IR check and the four-state run on the routed netlist have not
-run yet (the four-state run passes on the placed netlist of run 08).
+bfb7d48. The ``ir_floorplan`` stage passes in run 10 with the macros alone.
+The sign-off IR check (R8) and the four-state run on the routed netlist (R5)
+have not run, because the first full pass stopped in detailed routing (run
+13); the four-state run passes on the placed netlist of run 10.
 
 =====  ===================================================  ========  ==========================================  ======================
 ID     Failing case                                         Severity  Fix                                         Covered by

@@ -39,13 +39,20 @@ beside it::
 
 No routed database was written, so the first full pass did not reach fill, GDS or a full sign-off run.
 
+A second attempt with eight threads on eight cores (build/cmd/logs/5_2_route_t8.log) used about as much
+memory at the same point of the first iteration, and was stopped at 80% of it to free the machine::
+
+    Completing 80% with 21374 violations.
+    elapsed time = 00:29:04, memory = 36796.25 (MB).
+
 3 Cause and fix
 ===============
 
-The router's memory grows with its thread count, and twelve threads on about 120,000 cells leave no room
-on this machine's 47 GB. The route stage now runs eight threads on eight pinned cores, and nothing else
-heavy may run beside it. At about 30 minutes per iteration in the first two iterations, routing takes
-two to three hours, so it has to start early in a session.
+The router's memory follows the design more than the thread count: 38.4 GB at 80% of the first
+iteration with twelve threads, 36.8 GB with eight. With a peak above 44 GB on this machine's 47 GB, the
+router must run alone, and the route stage now runs eight threads on eight pinned cores. At about 30
+minutes per iteration in the first two iterations, routing takes two to three hours, so it has to start
+early in a session.
 
 The M2 and M3 violations follow the density after hold repair. Fewer hold buffers (run 12's record gives
 the clock tree causes) and a larger global-route adjustment on M2 and M3 are the next changes, to be
