@@ -27,6 +27,7 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 11     enable registers early    clock tree         -554.9       -96.0        ..         ..        ..      ..
 12     gates at the root         global route       -310.2       -169.5       -120.7     0         ..      18,232
 13     run 12, 12 threads        detailed route     ..           ..           ..         0         11,284  18,232
+14     commit 1eca9a2, CI        placement repair   -24.6        -0.18        -3.2       ..        ..      16,223
 =====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records
@@ -50,5 +51,9 @@ design's tie net kept the name of scan_out[0] (commit 157e228 renames it). Run 1
 and placement repair with that fix; its timing is the same as run 09's, global routing has no overflow
 (821 mm of wire), and the scan shift, four-state reset, SLVT and floorplan checks pass on it. Neither
 run has a record of its own; the picture of run 10 is runs/img/r10_place.png.
+
+Run 14 is the clean-clone CI run of commit 1eca9a2, the window RTL of bfb7d48 with the synthesis of
+58a51ed: 99,161 synthesized cells (31,011 um2 with the macros), 21,311 flip-flops, core 315.2 x 197.1 um at
+52.98%, and placed timing with ideal clocks as in the table. CI passed all six steps.
 
 Figures that rest on the SRAM macros' views are estimates, since those views are typical only.

@@ -22,25 +22,26 @@ there is no GDS and no complete `signoff` run yet.
 ## Targets and results
 
 The table compares the specification's targets with the latest figures.
-Placement figures come from run 10 (the RTL of commit cfe3126 and the flow of
-commit 157e228); clock tree and global route figures come from run 12 (the
-same RTL, the flow of commit 28f50a5); simulation and coverage figures come
-from commit bfb7d48. Runs are listed in runs/runs.rst.
+Clock tree and global route figures come from run 12 (the RTL of commit
+cfe3126, the flow of commit 28f50a5); placement figures of the current RTL
+come from run 14, the clean-clone CI run of commit 1eca9a2; simulation and
+coverage figures come from commit bfb7d48. Runs are listed in
+runs/runs.rst.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Clock, base revision | 877 ps at SS, 5% OCV | WNS -310.2 ps, TNS -169.5 ns at global route, propagated clocks | run 12, not detailed-routed |
+| Clock, base revision | 877 ps at SS, 5% OCV | WNS -310.2 ps, TNS -169.5 ns at global route, propagated clocks (run 12); placed WNS -24.6 ps with ideal clocks (run 14) | runs 12 and 14 |
 | Clock, ECO revision | 841.7 ps | not started | |
 | Hold | >= 0 at FF | -120.7 ps, TNS -30.0 ns after 16,488 hold buffers | run 12 |
 | Throughput | 1,000 samples per 1,000 cycles | 1,000 | bench, workload run |
 | Fit time, eight channels | <= 20 us | 17.6 us at 877 ps | bench, workload run |
-| Starting utilization | 53% | 53.02% | run 10 |
-| Outline | 1.6:1 | core 314.7 x 196.6 um (1.601), die 323.3 x 205.2 um | run 10 |
+| Starting utilization | 53% | 52.98% | run 14 |
+| Outline | 1.6:1 | core 315.2 x 197.1 um (1.599), die 323.8 x 205.7 um | run 14 |
 | Routing layers | M1 to M7 | global route 0 overflow on M2 to M7, 969 mm; detailed route not finished | runs 12 and 13 |
 | Static IR drop | <= 3% per rail | 1.42% VDD, 2.00% VSS, macros only (estimate) | floorplan, run 02 |
 | SLVT share | <= 35% | 2.36% of cells after the tree | run 12 |
 | Idle power | <= 15% of full load | 13.9% at placement with ideal clocks (18.8% counting the clock ports); final netlist not measured | run 10, `make check-idle` |
-| Size | 48,000 (estimate), 96,000 (ceiling) | 98,237 synthesized, 119,698 after the tree and hold repair | runs 10 and 12 |
+| Size | 48,000 (estimate), 96,000 (ceiling) | 99,161 synthesized, 99,263 placed (run 14); 119,698 after the tree and hold repair (run 12) | runs 12 and 14 |
 | Scan | 8 chains, 7 on `clk`, 1 on `hclk` | 21,215 registers on 8 chains, shift simulation passes on the placed netlist | run 10, `make check-scan` |
 | Reset, four-state | no unknown control output | passes on the placed netlist | run 10, `make check-xreset` |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 caught, survivors listed below | signoff mutants |
@@ -86,7 +87,7 @@ Open:
 - The own checks on the routed netlist (scan shift, four-state reset, SLVT,
   idle ratio, floorplan) and the clock-pin slew, which the SDC does not
   constrain, so only sign-off's clocks check judges it.
-- The size is about twice the estimate; 98,237 synthesized cells are within
+- The size is about twice the estimate; 99,161 synthesized cells are within
   the size check's 1.5 times the 96,000 ceiling.
 - Mutant survivors with no legal test: the fitter's clock-gate enable stuck
   open (no output changes), a window macro's write-data bit 30 stuck at 0
@@ -105,7 +106,7 @@ Open:
   the port budget or changed.
 - RTL freeze is not declared. The first pass has not reached detailed
   routing or sign-off, whose reports may still call for RTL changes, so the
-  outline stays that of run 10.
+  outline of run 14 is not yet fixed.
 - The ECO to 1.188 GHz and the hand-off views.
 
 ## Layout of the repository
@@ -137,7 +138,7 @@ commands.
 
 | Command | Result |
 |---|---|
-| `bash .ci/run` | Model tests, bench and mutants, coverage, flow to placement, early sign-off, floorplan check (about 20 minutes on 15 cores) |
+| `bash .ci/run` | Model tests, bench and mutants, coverage, flow to placement, early sign-off, floorplan check (1,205 s on 15 cores before the coverage step, which runs beside placement) |
 | `make place THREADS=8` | Synthesis, floorplan, power grid, IR check and placement into `build/cmd/` |
 | `make cts`, `make grt` | Clock tree with setup and hold repair, global routing |
 | `make route`, `make final`, `make gds` | Detailed routing on cores 0 to 7, fill and extraction, GDS |
