@@ -73,8 +73,8 @@ C3     The two paths count fields on their own, so a reset  Medium    ``pix_tuse
        between a field's first pixel and first vector                 source's field number, which the result
        pairs motion of field k with cadence of field k+1.             beats report.
 C4     Region sums and window slots in SRAM survive reset,  Medium    The first line of each region row           ``rst_clk``, ``enable``,
-       so stale sums are added and the matcher can lock to           overwrites its entry, and a per-channel     ``cadence``
-       an old programme.                                              valid-field count, cleared by reset and
+       so stale sums are added and the matcher can                    overwrites its entry, and a per-channel     ``cadence``
+       lock to an old programme.                                      valid-field count, cleared by reset and
                                                                       enable, withholds scoring until ten
                                                                       fields are written.
 =====  ===================================================  ========  ==========================================  ======================
