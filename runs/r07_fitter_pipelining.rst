@@ -1,6 +1,6 @@
-=============================================
+================================================
 Run 07: placement after the fitter re-pipelining
-=============================================
+================================================
 
 1 Run
 =====
