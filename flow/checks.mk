@@ -8,7 +8,7 @@ CHECK_CPUS    ?= 0-2
 CHECK_WORK    ?= $(BUILD)/checks
 
 SCAN_DESIGN   ?= $(BUILD)/3_place.odb
-SCAN_CHAINS   ?= $(BUILD)/reports/3_3_scan_chains.txt
+SCAN_CHAINS   ?= $(BUILD)/reports/4_1_scan_chains.txt
 XRESET_DESIGN ?= $(BUILD)/3_place.odb
 VT_DESIGN     ?= $(BUILD)/3_place.odb
 

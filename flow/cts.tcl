@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl : clock tree, timing and hold repair
+# cts.tcl : clock tree, macro branches and scan order
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
@@ -182,6 +182,37 @@ proc leaf_nets {net} {
   return $leaves
 }
 
+# Latency measured on the built tree, slow corner, placement estimates
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc arrival {inst pin} {
+  set value [get_property [get_pins [$inst getName]/$pin] arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} {
+    error "no clock arrival at [$inst getName]/$pin"
+  }
+  return $value
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+set register_arrivals {}
+foreach pin [get_pins */CLK] {
+  if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend register_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set register_median [median $register_arrivals]
+set macro_target [expr {$register_median - $cts_macro_lead}]
+puts [format "clk register latency median %.1f ps, macro target %.1f ps" $register_median $macro_target]
+
+# Each macro clock pin gets a buffer of its own on the ancestor net of its nearest leaf whose
+# arrival, plus the buffer and its wire, comes closest to the target. The buffer stands beside that
+# net's load on the way to the leaf, so no register net carries the macro's wire.
+set macro_buffer_master [[ord::get_db] findMaster $cts_macro_buffer]
 foreach {iterm name} $macro_pins {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -204,25 +235,227 @@ foreach {iterm name} $macro_pins {
   if {$best eq "NULL"} {
     error "no leaf below $name for [[$iterm getInst] getName]"
   }
-  # A leaf buffer of its own, fed beside the nearest leaf, keeps the long wire off that leaf's registers.
-  set leaf_driver [[net_driver $best] getInst]
-  set name [string map {/ _ . _ [ _ ] _ \\ {}} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cts_macro_buffer] clkbuf_macro_$name]
-  set net [odb::dbNet_create $block clknet_macro_$name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_driver findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  move_inst $buffer $px $py
-  puts [format "%s/%s fed beside %s, leaf driver %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [$best getName] [expr {$best_distance / double($dbu)}]]
+
+  # Ancestors of the leaf, each with the load on the way down
+  set child [[net_driver $best] getInst]
+  set choice NULL
+  set choice_error 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input [$child findITerm A]
+    if {$input eq "NULL"} break
+    set up [$input getNet]
+    set cbox [$child getBBox]
+    set wire [expr {(abs([$cbox xMin] - $px) + abs([$cbox yMin] - $py)) / double($dbu)}]
+    set estimate [expr {[arrival $child A] + $cts_macro_buffer_delay + $cts_macro_wire_delay * $wire}]
+    set error_ps [expr {abs($estimate - $macro_target)}]
+    if {$choice eq "NULL" || $error_ps < $choice_error} {
+      set choice [list $up $child $estimate $wire]
+      set choice_error $error_ps
+    }
+    if {[$up getName] eq $name} break
+    set driver [net_driver $up]
+    if {$driver eq "NULL"} break
+    set child [$driver getInst]
+    if {![regexp {^(BUF|INV|CLKBUF)} [[$child getMaster] getName]]} break
+  }
+  if {$choice eq "NULL"} {
+    error "no tap for [[$iterm getInst] getName]"
+  }
+  lassign $choice up child estimate wire
+
+  set label [string map {/ _ . _ [ _ ] _ \\ {}} [[$iterm getInst] getName]]_[[$iterm getMTerm] getName]
+  set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$label]
+  set macro_net [odb::dbNet_create $block clknet_macro_$label]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm A] connect $up
+  [$buffer findITerm Y] connect $macro_net
+  $iterm connect $macro_net
+  lassign [$child getLocation] cx cy
+  move_inst $buffer $cx $cy
+  puts [format "%s/%s on %s beside %s, %.1f um of wire, estimate %.1f ps" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$up getName] [$child getName] $wire $estimate]
 }
 connect_supplies
 detailed_placement
 check_placement
 
+estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 check_placement
+
+# Latency after the macro branches, for the stage log
+estimate_parasitics -placement
+set register_arrivals {}
+foreach pin [get_pins */CLK] {
+  if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend register_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+puts [format "clk register latency median %.1f ps after the macro branches" [median $register_arrivals]]
+foreach {iterm name} $macro_pins {
+  set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+  puts [format "macro clock %s %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains in leaf order
+# ----------------------------------------------------------------------------
+
+# Chains are stitched by location before the tree. Each is stitched again here so that its registers
+# follow one another leaf by leaf: a shift step then shares its clock path up to the leaf buffer, and
+# only the steps between leaves are left to hold repair. Members and lengths stay as planned.
+proc scan_load {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+    if {[string match scan_out_buffer_* [$inst getName]]} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set found [scan_load [[$inst findITerm Y] getNet]]
+      if {$found ne "NULL"} {
+        return $found
+      }
+    }
+  }
+  return NULL
+}
+
+proc chain_members {index} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm scan_in\[$index\]] getNet]
+  set members {}
+  while {1} {
+    set load [scan_load $net]
+    if {$load eq "NULL"} {
+      error "chain $index breaks after [llength $members] registers at net [$net getName]"
+    }
+    set inst [$load getInst]
+    if {[string match scan_out_buffer_* [$inst getName]]} break
+    lappend members $inst
+    if {[llength $members] > 100000} {
+      error "chain $index does not end"
+    }
+    set net [[$inst findITerm QN] getNet]
+  }
+  # The chain keeps the net of its first scan input, behind any port buffer.
+  set start [[[lindex $members 0] findITerm SI] getNet]
+  return [list $start $members [$block findInst scan_out_buffer_$index]]
+}
+
+# Leaves follow the mean place of their registers in the chain planned by location, so the chain still
+# starts next to its scan input and ends next to its scan output.
+proc leaf_order {members} {
+  set groups [dict create]
+  set position [dict create]
+  set index 0
+  foreach flop $members {
+    dict lappend groups [[[$flop findITerm CLK] getNet] getName] $flop
+    dict set position $flop $index
+    incr index
+  }
+  set first [lindex $members 0]
+  set last [lindex $members end]
+  set keyed {}
+  dict for {leaf flops} $groups {
+    set sum 0
+    foreach flop $flops {
+      incr sum [dict get $position $flop]
+    }
+    set key [expr {double($sum) / [llength $flops]}]
+    if {$last in $flops} {
+      set key [llength $members]
+    }
+    if {$first in $flops} {
+      set key -1
+    }
+    lappend keyed [list $key $flops]
+  }
+  set order {}
+  foreach item [lsort -real -index 0 $keyed] {
+    lappend order {*}[lindex $item 1]
+  }
+  return $order
+}
+
+proc end_off_synchronizer {chain} {
+  set last [expr {[llength $chain] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![string match *stage1_q* [[lindex $chain $index] getName]]} break
+  }
+  if {$index < 0} {
+    error "a chain holds only synchronizer first stages"
+  }
+  set keep [lindex $chain $index]
+  return [linsert [lreplace $chain $index $index] end $keep]
+}
+
+proc leaf_steps {chain} {
+  set steps 0
+  set previous ""
+  foreach flop $chain {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {$previous ne "" && $leaf ne $previous} {
+      incr steps
+    }
+    set previous $leaf
+  }
+  return $steps
+}
+
+set chain_report [open $build_dir/reports/4_1_scan_chains.txt w]
+puts $chain_report [format "%-5s %-5s %7s  %-60s %s" chain clock length first last]
+set chain_count [expr {$scan_chains_clk + 1}]
+set old_scan_nets {}
+for {set index 0} {$index < $chain_count} {incr index} {
+  lassign [chain_members $index] start members out_buffer
+  set order [end_off_synchronizer [leaf_order $members]]
+  puts [format "chain %d: %d registers, leaf changes %d before and %d after" $index [llength $members] \
+        [leaf_steps $members] [leaf_steps $order]]
+
+  foreach flop $members {
+    lappend old_scan_nets [[[$flop findITerm SI] getNet] getName]
+    [$flop findITerm SI] disconnect
+  }
+  [$out_buffer findITerm A] disconnect
+  set previous $start
+  foreach flop $order {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+  }
+  [$out_buffer findITerm A] connect $previous
+
+  set clock [expr {$index == $scan_chain_hclk ? "hclk" : "clk"}]
+  puts $chain_report [format "%-5d %-5s %7d  %-60s %s" $index $clock [llength $order] [[lindex $order 0] getName] \
+                      [[lindex $order end] getName]]
+}
+close $chain_report
+
+# Buffers that fed only a scan input before, and their inputs in turn
+set removed 0
+while {[llength $old_scan_nets]} {
+  set net [$block findNet [lindex $old_scan_nets 0]]
+  set old_scan_nets [lrange $old_scan_nets 1 end]
+  if {$net eq "NULL"} continue
+  if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} continue
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  lappend old_scan_nets [$input getName]
+  incr removed
+}
+puts "buffers left without a load by the new stitching: $removed"
+
 save_checkpoint 4_1_tree
 

@@ -590,7 +590,7 @@ def testbench(netlist, work, chains, cycles, period_ns, pattern_file, out_file):
 def main():
     parser = argparse.ArgumentParser(description="Flushes a random pattern through every scan chain of a netlist.")
     parser.add_argument("design", help="netlist (.v) or database (.odb) with stitched chains")
-    parser.add_argument("--chains", default=str(ROOT / "build/cmd/reports/3_3_scan_chains.txt"),
+    parser.add_argument("--chains", default=str(ROOT / "build/cmd/reports/4_1_scan_chains.txt"),
                         help="chain table written by the scan stage")
     parser.add_argument("--work", default=str(ROOT / "build/cmd/checks/scan_shift"))
     parser.add_argument("--period-ns", type=float, default=10.0, help="shift clock period")
