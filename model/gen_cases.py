@@ -19,6 +19,11 @@
 #                 five phases, 2:2 at both phases and a 3:2 scene with a
 #                 still logo, so that every channel reaches global lock;
 #                 short vector fields and one fit pass
+#   global_sums   256 x 256, channels 0 and 2, 16 fields whose lines between
+#                 the first and last of each region row are one sample long;
+#                 channel 0's comb sums change from field to field with both
+#                 2:2 phases scoring zero, and channel 2 has one field with
+#                 every sample counted, so its global sums pass 2^16
 #   fit           directed fits per channel: static then pan, zero
 #                 confidence, rank deficiency, heavy outliers, short fields
 #                 after full ones, overrun, saturation, stream edge cases
@@ -410,6 +415,116 @@ def case_cadence_all():
     return case
 
 # ----------------------------------------------------------------------------
+# global_sums
+# ----------------------------------------------------------------------------
+
+GLOBAL_SIZE   = 256
+GLOBAL_FIELDS = 16
+GLOBAL_LARGE  = 5
+COMB_TOTALS   = (900, 1100, 1500, 1900, 2100)
+
+
+def counted_sample(rng, sp_hit, comb_hit):
+    """tdata of one sample whose flags at TH_SP 0x010 and TH_COMB 0x100 are as given."""
+    cur = rng.randint(600, 3400)
+    step = rng.randint(17, 400) if sp_hit else rng.randint(0, 16)
+    prev = cur + rng.choice((-step, step))
+    if comb_hit:
+        sign = rng.choice((-1, 1))
+        above = cur + sign * rng.randint(17, 300)
+        below = cur + sign * rng.randint(17, 300)
+    else:
+        offset = rng.randint(-300, 300)
+        above = cur + offset
+        below = cur - rng.randint(0, 300) if offset > 0 else cur + rng.randint(0, 300)
+    return pixel_tdata(cur, prev, above, below)
+
+
+def short_line_lengths(width, height, short):
+    """Full first and last lines in each region row, one-sample lines between."""
+    row_height = height // 4
+    return [width if not short or y % row_height in (0, row_height - 1) else 1 for y in range(height)]
+
+
+def region_capacity(width, height, short):
+    column_width = width // 4
+    places = [0] * 16
+    for y, length in enumerate(short_line_lengths(width, height, short)):
+        for x in range(length):
+            places[4 * (y // (height // 4)) + x // column_width] += 1
+    return places
+
+
+def counted_field(rng, width, height, counts, short=True):
+    """Beats of a field whose region r holds counts[r] = (sp hits, comb hits)."""
+    column_width = width // 4
+    row_height = height // 4
+    lengths = short_line_lengths(width, height, short)
+    places = [[] for _ in range(16)]
+    for y, length in enumerate(lengths):
+        for x in range(length):
+            places[4 * (y // row_height) + x // column_width].append((x, y))
+
+    flags = {}
+    for region, (sp, comb) in enumerate(counts):
+        spots = places[region]
+        sp_spots = set(rng.sample(range(len(spots)), sp))
+        comb_spots = set(rng.sample(range(len(spots)), comb))
+        for index, spot in enumerate(spots):
+            flags[spot] = (index in sp_spots, index in comb_spots)
+
+    beats = []
+    for y, length in enumerate(lengths):
+        for x in range(length):
+            tdata = counted_sample(rng, *flags[(x, y)])
+            beats.append((tdata, x == 0 and y == 0, x == length - 1))
+    return beats
+
+
+def spread_counts(rng, total, capacity):
+    """total hits spread at random over the regions, each within its capacity."""
+    counts = [0] * len(capacity)
+    while sum(counts) < total:
+        region = rng.randrange(len(capacity))
+        if counts[region] < capacity[region]:
+            counts[region] += 1
+    return counts
+
+
+def case_global_sums():
+    rng = random.Random(0x6105)
+    size = GLOBAL_SIZE
+    config = Config(chan_en=0x05, width=size, height=size,
+                    cad_enter=0x1200, cad_exit=0x0E00, lock_enter=3, lock_exit=2, passes=1)
+    case = Case("global_sums", config)
+    capacity = region_capacity(size, size, True)
+    region_samples = size * size // 16
+
+    for number in range(GLOBAL_FIELDS):
+        field_number = 0xA0 + number
+
+        # Channel 0 keeps its same-parity sum and repeats each comb total in
+        # two fields, so every phase scores zero while the running comb sums
+        # cross 1,024 and 2,048 at a different region in each field.
+        comb = spread_counts(rng, COMB_TOTALS[number // 2 % 5], capacity)
+        streams = {0: (field_number, counted_field(rng, size, size, [(64, k) for k in comb]))}
+
+        # channel 2: a repeat every fifth field, one field fully counted
+        if number == GLOBAL_LARGE:
+            beats = counted_field(rng, size, size, [(region_samples, 20)] * 16, short=False)
+        else:
+            beats = counted_field(rng, size, size, [(8 if number % 5 == 0 else 40, 20)] * 16)
+        streams[2] = (field_number, beats)
+        case.pixels_random(rng, streams)
+
+        fields = {}
+        for channel in (0, 2):
+            motion = (4.0 - channel, 0.1, 0.0, -2.0, 0.0, 0.1)
+            fields[channel] = (field_number, motion_field(rng, 60, motion, outliers=0.05), None)
+        case.vectors_round_robin(fields)
+    return case
+
+# ----------------------------------------------------------------------------
 # fit
 # ----------------------------------------------------------------------------
 
@@ -621,6 +736,7 @@ CASES = {
     "workload":     case_workload,
     "cadence":      case_cadence,
     "cadence_all":  case_cadence_all,
+    "global_sums":  case_global_sums,
     "fit":          case_fit,
     "fit_one_pass": lambda: fit_control_case("fit_one_pass", 0x0901, 1, 0x24, 0),
     "fit_two_pass": lambda: fit_control_case("fit_two_pass", 0x0902, 2, 0x18, 1),

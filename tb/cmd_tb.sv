@@ -1544,7 +1544,8 @@ module cmd_tb;
     ahb_expect(A_STATUS, 32'h0, "STATUS[8] after the case", 32'h100);
   endtask
 
-  // cadence, then cadence_all with threshold and raster writes in mid-field
+  // cadence, cadence_all with threshold and raster writes in mid-field, then
+  // global_sums on a large raster with lines of one sample
   task automatic run_cadence(input string name);
     if (name != "") begin
       run_smoke(name);
@@ -1555,6 +1556,8 @@ module cmd_tb;
     run_midfield("cadence_all");
     reset_both();
     run_lock_zero("cadence");
+    reset_both();
+    run_smoke("global_sums");
   endtask
 
   task automatic run_midfield(input string name);
