@@ -86,8 +86,10 @@ module cmd_result (
   logic [7:0]   fit_slot;
   logic [7:0]   overwrite;
 
-  // a slot moves to the bus as its last beat leaves
-  assign bus_free  = !res_tvalid || (res_tlast && res_tready);
+  // A slot moves only onto an empty bus, so res_tready reaches nothing but the
+  // output registers and a packet leaves its slot only as it is presented.
+  // The cost is one idle cycle between packets.
+  assign bus_free  = !res_tvalid;
   assign move      = bus_free && (grant_q != 8'h00);
   assign move_slot = move ? grant_q : 8'h00;
   assign fit_slot  = fit_valid ? (8'h01 << fit_channel) : 8'h00;
@@ -172,18 +174,18 @@ module cmd_result (
   end
 
   // beat 0 then beat 1, held while stalled
+  logic bus_load;
+
+  assign bus_load = move || (res_tvalid && res_tready);
+
   always_ff @(posedge clk) begin
     if (!result_rst_n_q) begin
       res_tvalid <= 1'b0;
       res_tuser  <= 1'b0;
       res_tlast  <= 1'b0;
-    end else if (move) begin
-      res_tvalid <= 1'b1;
-      res_tuser  <= 1'b1;
-      res_tlast  <= 1'b0;
-    end else if (res_tvalid && res_tready) begin
-      res_tvalid <= res_tuser;
-      res_tuser  <= 1'b0;
+    end else if (bus_load) begin
+      res_tvalid <= move || res_tuser;
+      res_tuser  <= move;
       res_tlast  <= res_tuser;
     end
   end
@@ -196,23 +198,26 @@ module cmd_result (
     end
   end
 
+  // res_tuser is high only with res_tvalid
   always_ff @(posedge clk) begin
     if (move) begin
       res_tdata <= granted_beat0;
       beat1_q   <= granted_beat1;
-    end else if (res_tvalid && res_tready && res_tuser) begin
+    end else if (res_tready && res_tuser) begin
       res_tdata <= beat1_q;
     end
   end
 
   // ==========================================================================
-  // Grant assertions
+  // Grant and bus assertions
   // ==========================================================================
 
   always_ff @(posedge clk) begin
     if (result_rst_n_q) begin
       assert ((grant_q & (grant_q - 8'd1)) == 8'h00);
       assert ((grant_q & ~slot_valid_q) == 8'h00);
+      assert (res_tvalid || !(res_tuser || res_tlast));
+      assert (!(res_tuser && res_tlast));
     end
   end
 
