@@ -204,9 +204,28 @@ branch, so every gated branch starts where the ungated one starts. The enable
 registers stand beside their gates but are clocked at the registers' latency.
 On the early branch their inputs, which are OR terms of the unit's pipeline
 valids, would lose the whole branch below the gate (about 600 ps), while at
-the registers' latency the gate's enable keeps that branch as margin. The
-macros' clock pins are taken off before the tree and hung on buffers of their
-own beside the nearest leaf of the ungated branch.
+the registers' latency the gate's enable keeps that branch as margin.
+
+The macros' clock pins are taken off before the tree. Once it is built, each
+pin gets a BUFx12f of its own on the ancestor net of its nearest leaf whose
+measured arrival brings the pin closest to 50 ps before the registers'
+median latency, so that the SRAM inputs, which come from registers, have
+their hold time without buffers. The buffer stands beside a load of that
+net, and no register net carries a macro's wire.
+
+Port budgets count from the mean clock arrival at the registers, so every
+register on a port path must be clocked near that mean. After the macro
+taps, each such register that is more than 15 ps away moves to a leaf
+within 60 um, behind the same clock gates, whose registers are clocked
+closer to the mean. Registers that are still late (those of the ungated
+branch, which the builder delays to match the gated ones) get a BUFx4 for
+each leaf on the ancestor net whose arrival brings them closest to the mean.
+
+The scan chains are planned by location before the tree and stitched again
+after it, with the registers of each chain grouped by the leaf that clocks
+them. A shift step inside one leaf shares its whole clock path and meets hold
+without a buffer, so hold repair is left with the steps between leaves. Each
+chain keeps its members and its first and last register.
 
 With all channels idle the datapath gates are closed, the macros have
 ``ce_in`` low, and only the root trunk, the unit gates, the stream port

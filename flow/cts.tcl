@@ -275,6 +275,221 @@ foreach {iterm name} $macro_pins {
   puts [format "%s/%s on %s beside %s, %.1f um of wire, estimate %.1f ps" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$up getName] [$child getName] $wire $estimate]
 }
+
+# ----------------------------------------------------------------------------
+# Port registers at the mean arrival
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the registers. Each register on a port path moves to
+# the leaf, within reach and behind the same clock gates, whose registers are clocked closest to that mean.
+proc gate_signature {net} {
+  global gate_signature_of
+  set name [$net getName]
+  if {[info exists gate_signature_of($name)]} {
+    return $gate_signature_of($name)
+  }
+  set signature {}
+  set driver [net_driver $net]
+  if {$driver ne "NULL"} {
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set signature [linsert [gate_signature [[$inst findITerm CLK] getNet]] end [$inst getName]]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set signature [gate_signature [[$inst findITerm A] getNet]]
+    } else {
+      error "clock net $name is driven by $master"
+    }
+  }
+  set gate_signature_of($name) $signature
+  return $signature
+}
+
+proc walk_to_register {net depth} {
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || $depth > 8} {
+    return NULL
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    return $inst
+  }
+  if {[regexp {^(BUF|INV)} $master]} {
+    return [walk_to_register [[$inst findITerm A] getNet] [expr {$depth + 1}]]
+  }
+  return NULL
+}
+
+# Arrivals at every register, by clock and by leaf
+set leaf_arrivals [dict create]
+set register_clock [dict create]
+set register_arrival [dict create]
+set clock_mean [dict create]
+foreach clock {clk hclk} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins -edge_triggered] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set arrival [get_property $pin arrival_max_rise]
+    dict lappend leaf_arrivals [[$iterm getNet] getName] $arrival
+    dict set register_clock $inst $clock
+    dict set register_arrival $inst $arrival
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  dict set clock_mean $clock [expr {$sum / $count}]
+  puts [format "%s: %d registers, mean latency %.1f ps" $clock $count [dict get $clock_mean $clock]]
+}
+set leaves {}
+dict for {leaf values} $leaf_arrivals {
+  set net [$block findNet $leaf]
+  lassign [[[net_driver $net] getInst] getLocation] x y
+  lappend leaves [list $net [median $values] $x $y [gate_signature $net]]
+}
+
+# Registers on port paths: behind each input other than the clocks and the scan enable, through any
+# logic, and ahead of each output through port buffers
+set port_registers [dict create]
+set clock_ports {clk hclk scan_en}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports || [$bterm getNet] eq "NULL"} continue
+  set visited [dict create]
+  set front [list [$bterm getNet]]
+  for {set depth 0} {$depth < 24 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $visited $net]} continue
+      dict set visited $net 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[dict exists $register_clock $inst]} {
+          dict set port_registers $inst 1
+          continue
+        }
+        if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} continue
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} continue
+  set inst [walk_to_register [$bterm getNet] 0]
+  if {$inst ne "NULL" && [dict exists $register_clock $inst]} {
+    dict set port_registers $inst 1
+  }
+}
+
+set reach [expr {$cts_port_reach * $dbu}]
+set leaf_offset [dict create]
+set moved 0
+set port_count 0
+foreach inst [dict keys $port_registers] {
+  incr port_count
+  set clock [dict get $register_clock $inst]
+  set mean [dict get $clock_mean $clock]
+  set here [dict get $register_arrival $inst]
+  if {abs($here - $mean) <= $cts_port_tolerance} continue
+  set clock_iterm [$inst findITerm CLK]
+  set signature [gate_signature [$clock_iterm getNet]]
+  lassign [$inst getLocation] x y
+  set best NULL
+  set best_error [expr {abs($here - $mean)}]
+  foreach leaf $leaves {
+    lassign $leaf net median dx dy leaf_signature
+    set error_ps [expr {abs($median - $mean)}]
+    if {$error_ps >= $best_error} continue
+    if {abs($dx - $x) + abs($dy - $y) > $reach} continue
+    if {$leaf_signature ne $signature} continue
+    set best $net
+    set best_median $median
+    set best_error $error_ps
+  }
+  if {$best ne "NULL"} {
+    $clock_iterm connect $best
+    dict set leaf_offset [$best getName] [expr {$best_median - $mean}]
+    incr moved
+  }
+}
+puts "port registers: $port_count, moved to another leaf: $moved"
+
+# Registers still late get a buffer of their own for each leaf, on the ancestor net of that leaf whose
+# arrival, with the buffer and its wire, comes closest to the mean. It stands beside that net's load.
+set late [dict create]
+foreach inst [dict keys $port_registers] {
+  set clock [dict get $register_clock $inst]
+  set offset [expr {[dict get $register_arrival $inst] - [dict get $clock_mean $clock]}]
+  set leaf [[$inst findITerm CLK] getNet]
+  if {[dict exists $leaf_offset [$leaf getName]]} {
+    set offset [dict get $leaf_offset [$leaf getName]]
+  }
+  if {$offset > $cts_port_tolerance} {
+    dict lappend late [$leaf getName] $inst
+  }
+}
+set port_buffer_master [[ord::get_db] findMaster $cts_port_buffer]
+set tapped 0
+dict for {leaf_name registers} $late {
+  set leaf [$block findNet $leaf_name]
+  set mean [dict get $clock_mean [dict get $register_clock [lindex $registers 0]]]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set gx [expr {$sum_x / [llength $registers]}]
+  set gy [expr {$sum_y / [llength $registers]}]
+  set driver [net_driver $leaf]
+  if {$driver eq "NULL"} continue
+  set child [$driver getInst]
+  set choice NULL
+  set choice_error 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {![regexp {^(BUF|INV)} [[$child getMaster] getName]]} break
+    set up [[$child findITerm A] getNet]
+    lassign [$child getLocation] cx cy
+    set wire [expr {(abs($cx - $gx) + abs($cy - $gy)) / double($dbu)}]
+    set estimate [expr {[arrival $child A] + $cts_port_buffer_delay + $cts_macro_wire_delay * $wire}]
+    set error_ps [expr {abs($estimate - $mean)}]
+    if {$choice eq "NULL" || $error_ps < $choice_error} {
+      set choice [list $up $child $estimate $wire]
+      set choice_error $error_ps
+    }
+    set up_driver [net_driver $up]
+    if {$up_driver eq "NULL"} break
+    set child [$up_driver getInst]
+  }
+  if {$choice eq "NULL"} continue
+  lassign $choice up child estimate wire
+  set label [string map {/ _ . _ [ _ ] _ \\ {}} $leaf_name]
+  set buffer [odb::dbInst_create $block $port_buffer_master clkbuf_port_$label]
+  set port_net [odb::dbNet_create $block clknet_port_$label]
+  $port_net setSigType CLOCK
+  [$buffer findITerm A] connect $up
+  [$buffer findITerm Y] connect $port_net
+  foreach inst $registers {
+    [$inst findITerm CLK] connect $port_net
+  }
+  lassign [$child getLocation] cx cy
+  move_inst $buffer $cx $cy
+  incr tapped [llength $registers]
+  puts [format "%d port registers of %s on %s beside %s, %.1f um of wire, estimate %.1f ps" [llength $registers] \
+        $leaf_name [$up getName] [$child getName] $wire $estimate]
+}
+puts "port registers on buffers of their own: $tapped"
+
 connect_supplies
 detailed_placement
 check_placement
@@ -296,6 +511,35 @@ puts [format "clk register latency median %.1f ps after the macro branches" [med
 foreach {iterm name} $macro_pins {
   set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
   puts [format "macro clock %s %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+}
+set clock_period(clk)  [get_property [get_clocks clk] period]
+set clock_period(hclk) [get_property [get_clocks hclk] period]
+foreach clock {clk hclk} {
+  set mean [dict get $clock_mean $clock]
+  set within 0
+  set budget 0
+  set count 0
+  set worst 0.0
+  foreach inst [dict keys $port_registers] {
+    if {[dict get $register_clock $inst] ne $clock} continue
+    set pin [get_pins [string map {\\ {}} [$inst getName]]/CLK]
+    set offset [expr {[get_property $pin arrival_max_rise] - $mean}]
+    incr count
+    if {abs($offset) <= $cts_port_tolerance} {
+      incr within
+    }
+    if {abs($offset) <= 0.05 * $clock_period($clock)} {
+      incr budget
+    } else {
+      puts [format "port register %s %+.1f ps from the mean, on %s" [$inst getName] $offset \
+            [[[$inst findITerm CLK] getNet] getName]]
+    }
+    if {abs($offset) > abs($worst)} {
+      set worst $offset
+    }
+  }
+  puts [format "%s port registers: %d of %d within %.0f ps of the mean, %d within 5%% of the period, worst %+.1f ps" \
+        $clock $within $count $cts_port_tolerance $budget $worst]
 }
 
 # ----------------------------------------------------------------------------

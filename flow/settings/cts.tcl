@@ -18,5 +18,12 @@ set cts_macro_lead           50.0
 set cts_macro_buffer_delay   45.0
 set cts_macro_wire_delay     0.55
 
+# Registers on port paths move to a leaf of their own branch within the reach whose registers are clocked
+# within the tolerance of the mean arrival, from which the port budgets count.
+set cts_port_reach           60
+set cts_port_tolerance       15.0
+set cts_port_buffer          BUFx4_ASAP7_75t_L
+set cts_port_buffer_delay    25.0
+
 set cts_setup_margin         0.0
 set cts_hold_margin          15.0
