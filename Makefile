@@ -172,6 +172,7 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha | $(BUILD)/5_1_grt.odb
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.sha | $(BUILD)/5_2_route.odb
 	$(call run,6_final,$(OPENROAD) flow/fill.tcl)
+	$(call run,6_image,$(FLOW_ENV) $(PYTHON_EXE) flow/image.py 6_final.def 6_final.png)
 
 $(BUILD)/6_final.gds: $(STAMPS)/gds.sha | $(BUILD)/6_final.odb
 	$(call run,6_gds,$(FLOW_ENV) $(PYTHON_EXE) flow/gds.py)

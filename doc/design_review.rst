@@ -14,10 +14,10 @@ working concrete cases through it. The table lists each fault found, its
 severity, the fix now in the plan and the specification, and the testbench
 run or flow run that covers it. Testbench runs are named by their
 ``+test=`` argument. Every testbench run named here passes at commit
-bfb7d48. The ``ir_floorplan`` stage passes in run 10 with the macros alone.
-The sign-off IR check (R8) and the four-state run on the routed netlist (R5)
-have not run, because the first full pass stopped in detailed routing (run
-13); the four-state run passes on the placed netlist of run 10.
+8163a96, on the RTL and, in sign-off's gate simulation, on the synthesized
+and final netlists of run 15. In run 15 the sign-off IR check (R8) passes
+with 1.23% drop on VDD and 1.03% on VSS, and the four-state run on the
+routed netlist (R5) passes.
 
 =====  ===================================================  ========  ==========================================  ======================
 ID     Failing case                                         Severity  Fix                                         Covered by
@@ -98,5 +98,9 @@ F2     Placement buffering left all eight ``scan_out``      High      The stitch
 F3     Timing-driven placement upsized 177 flip-flops       High      The scan swap maps every drive strength to  floorplan check
        before the scan swap, which took only the x1                   the scan flip-flop of the same strength.
        strength, so they were on no chain.
+F4     ``res_tready`` reached the result arbiter, its       Medium    A slot moves only onto an empty bus, so     ``stall``; timing not
+       grant and the beat registers' clock gates through              ``res_tready`` drives only the output       yet routed
+       four levels of logic, against the port rule, and               registers beside the pins (commit
+       missed setup by 247 ps at the slow corner (run 15).            9c2b131).
 =====  ===================================================  ========  ==========================================  ======================
 

@@ -28,6 +28,7 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 12     gates at the root         global route       -310.2       -169.5       -120.7     0         ..      18,232
 13     run 12, 12 threads        detailed route     ..           ..           ..         0         11,284  18,232
 14     commit 1eca9a2, CI        placement repair   -24.6        -0.18        -3.2       ..        ..      16,223
+15     first full pass           GDS, sign-off      -247.4       -131.7       -22.7      0         0       18,129
 =====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records
@@ -44,6 +45,8 @@ The records hold the report lines, the cause and the fix of each run:
 - Run 07: placement after the fitter re-pipelining
 - Run 08: placement within the trial timing target
 - Runs 11 and 12: clock tree with gates at the root
+- Run 13: first detailed routing attempt
+- Run 15: first full pass, clock tree to GDS
 
 Run 09 repeats run 08 on the final RTL of this stage (fit settings carried with each vector beat) and
 the scan stitching that gives each chain its own output net. Its scan shift check failed, because the

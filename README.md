@@ -8,50 +8,49 @@ fits a six-parameter affine motion model to each field's 1,020 block vectors
 in up to four outlier-rejecting passes. It is a flat ASAP7 block with 17 SRAM
 macros, to be signed off at 1.14 GHz and raised to 1.188 GHz by timing ECO.
 
-![Placed block, run 10](runs/img/r10_place.png)
+![Routed block, run 15](runs/img/r15_final.png)
 
-The picture shows the placed block of run 10: vector store macros along the
+The picture shows the routed block of run 15: vector store macros along the
 north edge, window macros along the south edge, registers coloured by unit
 (solver red, fold orange, lanes olive, cadence blue, result light blue,
 difference unit green) and combinational cells light grey.
 
-**The block is not signed off.** The first full pass has a clock tree and a
-global route without overflow; detailed routing did not finish (run 13), so
-there is no GDS and no complete `signoff` run yet.
+**The block is not signed off.** The first full pass (run 15) is routed
+with no router violation, streamed to GDS and run through `signoff` in
+`func` and `shift`. The verdict is SIGNOFF FAIL: 25 checks pass, and
+slack, clocks and electrical fail. The RTL is not frozen yet.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest figures.
-Clock tree and global route figures come from run 12 (the RTL of commit
-cfe3126, the flow of commit 28f50a5); placement figures of the current RTL
-come from run 14, the clean-clone CI run of commit 1eca9a2; simulation and
-coverage figures come from commit bfb7d48. Runs are listed in
-runs/runs.rst.
+Layout and sign-off figures come from run 15: the RTL of commit bfb7d48, the
+synthesis of 58a51ed and the clock tree of 4475a3a, built and signed off at
+commit 8163a96. The RTL change of commit 9c2b131 (the result port) and the
+tree change of 33e5dff (port registers) came after it and are not in run
+15. The block is flat, so its sign-off timing is its flat timing. Runs are
+listed in runs/runs.rst.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Clock, base revision | 877 ps at SS, 5% OCV | WNS -310.2 ps, TNS -169.5 ns at global route, propagated clocks (run 12); placed WNS -24.6 ps with ideal clocks (run 14) | runs 12 and 14 |
+| Clock, base revision | 877 ps at SS, 5% OCV | setup WNS -247.4 ps, TNS -131.7 ns, 1,519 endpoints at SS; -27.8 ps, 40 endpoints at TT; met at FF and in `shift` | run 15, signoff slack |
 | Clock, ECO revision | 841.7 ps | not started | |
-| Hold | >= 0 at FF | -120.7 ps, TNS -30.0 ns after 16,488 hold buffers | run 12 |
+| Hold | >= 0 at every corner | -22.7 ps at FF (80 endpoints, -0.55 ns), -19.2 ps at SS (4), -9.8 ps at TT (7), alike in both modes | run 15, signoff slack |
 | Throughput | 1,000 samples per 1,000 cycles | 1,000 | bench, workload run |
 | Fit time, eight channels | <= 20 us | 17.6 us at 877 ps | bench, workload run |
-| Starting utilization | 53% | 52.98% | run 14 |
-| Outline | 1.6:1 | core 315.2 x 197.1 um (1.599), die 323.8 x 205.7 um | run 14 |
-| Routing layers | M1 to M7 | global route 0 overflow on M2 to M7, 969 mm; detailed route not finished | runs 12 and 13 |
-| Static IR drop | <= 3% per rail | 1.42% VDD, 2.00% VSS, macros only (estimate) | floorplan, run 02 |
-| SLVT share | <= 35% | 2.36% of cells after the tree | run 12 |
-| Idle power | <= 15% of full load | 13.9% at placement with ideal clocks (18.8% counting the clock ports); final netlist not measured | run 10, `make check-idle` |
-| Size | 48,000 (estimate), 96,000 (ceiling) | 99,161 synthesized, 99,263 placed (run 14); 119,698 after the tree and hold repair (run 12) | runs 12 and 14 |
-| Scan | 8 chains, 7 on `clk`, 1 on `hclk` | 21,215 registers on 8 chains, shift simulation passes on the placed netlist | run 10, `make check-scan` |
-| Reset, four-state | no unknown control output | passes on the placed netlist | run 10, `make check-xreset` |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 and 18 of 20 caught, survivors listed below | signoff mutants |
-| Coverage | 90% lines and branches | 99.8% of lines, 99.6% of branches, 8 lines waived with reasons | `make coverage` |
-| Sign-off | SIGNOFF PASS | not run on a routed block; see below | |
-
-`signoff` has run these checks on the clock tree database of run 12 (`-D
-stage=4_cts`): size, structure, equiv and crossings pass, gatesim passes (24
-of 24 items), and rtl failed on register names that synthesis gave to packed
-arrays, which the synthesis script of commit 58a51ed fixes.
+| Starting utilization | 53% | 52.98%; 54.23% placed with taps and repair | run 15, `make check-floorplan` |
+| Outline | 1.6:1 | core 315.2 x 197.1 um (1.599), die 323.8 x 205.7 um | run 15 |
+| Routing layers | M1 to M7 | routed on M2 to M7, 0 overflow, 0 router violations, 771 mm, 1,244,931 vias | run 15 |
+| Static IR drop | <= 3% per rail | 1.23% VDD, 1.03% VSS, static, at 125 mW | run 15, signoff ir |
+| Power | macros 3.5, 2.5 and 2.0 mW each at full rate | 125.0 mW on the workload at TT: standard cells 17.6 mW, macros 57.4 mW by their typical Liberty plus the specification's 50 mW | run 15, signoff power |
+| SLVT share | <= 35% | 2.62% of 117,392 cells | run 15, `make check-vt` |
+| Idle power | <= 15% of full load | 25.9% (idle 5.55 mW, workload 21.40 mW, TT, final netlist and SPEF): miss | run 15, `make check-idle` |
+| Size | 48,000 (estimate), 96,000 (ceiling) | 99,144 synthesized, 117,392 final standard cells (13,635 hold buffers) | run 15, signoff size |
+| Scan | 8 chains, 7 on `clk`, 1 on `hclk` | 21,311 registers on 8 chains, shift simulation passes on the final netlist | run 15, `make check-scan` |
+| Reset, four-state | no unknown control output | 8 of 8 control outputs known after both resets, final netlist | run 15, `make check-xreset` |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 caught | run 15, signoff mutants |
+| Coverage | 90% lines and branches | 100.0% of lines, 99.8% of branches, 8 lines waived with reasons | commit 8163a96, `make coverage` |
+| DRC, LVS | kit deck clean, beyond stock classes | pass; pass (metal and vias traced to the pins, the kit has no LVS deck) | run 15, signoff drc and lvs |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; failed: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record | run 15, `signoff run --record` |
 
 ## Status
 
@@ -63,50 +62,51 @@ Closed:
 - Full RTL of every unit with LANES = 2, all 17 macros behind wrappers.
 - Self-checking testbench of twelve runs, from the specification; every
   finding of the design review and of the second review has its run, and
-  all runs pass.
-- Line and branch coverage in CI, above 90%.
-- Constraints for `func` and `shift`, and the flow through placement, clock
-  tree and global routing, with stages for detailed routing, fill,
-  extraction, GDS and `make signoff`.
+  all runs pass, on the RTL and on the synthesized and final netlists.
+- Line and branch coverage in CI, above 90%; mutants in CI.
+- Constraints for `func` and `shift`, and the flow from synthesis to GDS with
+  a designed clock tree, driven by make. Run 15 passes 25 of signoff's
+  checks, among them bench, gatesim, equiv, rtl, crossings, routing, drc,
+  lvs, grid, ir, power, sdc, constrained and exceptions.
+- The own checks on the final netlist: scan shift, four-state reset, SLVT
+  share and floorplan pass.
 
 Open:
 
-- Detailed routing, fill, GDS and a complete `signoff` run in `func` and
-  `shift` (issue of the first full pass). The router needs two to three hours
-  on eight threads and more than 44 GB at twelve (run 13).
-- The clock tree: the macro clock buffers tap a register net and delay its
-  leaves, the macros are clocked about 130 ps after the registers, and hold
-  repair needs 16,488 buffers and still leaves -120.7 ps on scan inputs (run
-  12's record lists the fixes).
-- Setup at global route, -310.2 ps on the window macros' inputs, behind the
-  hold buffers and the address logic (the RTL of commit bfb7d48 registers the
-  macro inputs).
-- Hold repair on global-route parasitics did not finish a pass in 50
-  minutes, so the route stages repair only slew and capacitance; the routed
-  ECO stage is not written yet.
-- The own checks on the routed netlist (scan shift, four-state reset, SLVT,
-  idle ratio, floorplan) and the clock-pin slew, which the SDC does not
-  constrain, so only sign-off's clocks check judges it.
-- The size is about twice the estimate; 99,161 synthesized cells are within
-  the size check's 1.5 times the 96,000 ceiling.
+- Setup at 877 ps: -247.4 ps at SS on 1,519 endpoints (run 15). The
+  `res_tready` cone (175 endpoints) is registered beside its pin by commit
+  9c2b131, not yet routed. The join of the cadence state in the result unit
+  (-182.9 ps, 745 endpoints) needs a register at the unit's boundary; the
+  register file (-186.4 ps) and the window macros (-99.5 ps) lose the 50 ps
+  by which the tree clocks them early; the rest are smaller groups listed in
+  run 15's record.
+- Hold: -22.7 ps at FF on 80 endpoints after routing. The routed ECO stage
+  is not written.
+- Slew: two tie nets (one TIELOx1 with 280 loads) break the 320 ps limit at
+  485 pins; the flow must split tie cells before placement repair.
+- Clocks: 215 of 307 port registers lie more than 43.85 ps from the mean
+  arrival at SS (commit 33e5dff moves them; tried to the tree stage only),
+  and 63 clock pins exceed the 60 ps slew limit at TT.
+- Idle power: 25.9% of the workload's standard-cell power, against 15%. The
+  ungated part of the tree (root, free branch and its balancing delay
+  chains) carries most of it; not yet broken down by cell.
+- RTL freeze is not declared. Run 15 calls for the cadence join register and
+  gate enables from port registers; the freeze and the fixed outline follow
+  those changes. With the RTL of 9c2b131 the outline is unchanged: 99,140
+  cells, core 315.3 x 197.1 um at 52.98%.
+- The audit of the port rule found three more inputs that reach logic before
+  a register: `pix_tvalid` and `pix_tid` into the gate enables of the
+  difference unit, `hwdata` into `hrdata` (required by the zero-wait read
+  of the interface's register access rules) and `hresetn`, which the plan
+  takes unregistered so that the first access after reset is taken.
 - Mutant survivors with no legal test: the fitter's clock-gate enable stuck
   open (no output changes), a window macro's write-data bit 30 stuck at 0
   (unreachable below 2^24 beats per field), and the accumulator's flush bits
   without reset (they drain within three cycles of a legal reset).
-- Coverage: the region accumulator's same-entry forwarding
-  (`cmd_region_acc.sv`, lines 149 to 152) is never exercised; no case sends
-  lines shorter than one region column back to back.
-- Mutant survivors 28 and 91, in the window's split global-sum adder (bit
-  10 of a channel's low comb sum inverted, channel 2's high half never
-  loaded), need a case whose global sums carry past bit 16 and whose comb
-  sums vary between fields. Survivor 19 (the fitter gate's enable stuck
-  open) is as before.
-- `res_tready` reaches the result arbiter before any register, while the
-  specification registers every input beside its pin; to be checked against
-  the port budget or changed.
-- RTL freeze is not declared. The first pass has not reached detailed
-  routing or sign-off, whose reports may still call for RTL changes, so the
-  outline of run 14 is not yet fixed.
+- One branch is not covered and has no waiver: the window's held word taken
+  from a same-address write (`cmd_window.sv`, line 548).
+- signoff/pending was written after run 15, so that run's verdict counts
+  every miss as a failure; the next run is needed to read it.
 - The ECO to 1.188 GHz and the hand-off views.
 
 ## Layout of the repository
@@ -141,7 +141,7 @@ commands.
 | `bash .ci/run` | Model tests, bench and mutants, coverage, flow to placement, early sign-off, floorplan check (1,205 s on 15 cores before the coverage step, which runs beside placement) |
 | `make place THREADS=8` | Synthesis, floorplan, power grid, IR check and placement into `build/cmd/` |
 | `make cts`, `make grt` | Clock tree with setup and hold repair, global routing |
-| `make route`, `make final`, `make gds` | Detailed routing on cores 0 to 7, fill and extraction, GDS |
+| `make route`, `make final`, `make gds` | Detailed routing on cores 0 to 7 (about 3 h 20 min and 42 GB in run 15, so it runs alone), fill, extraction and the layout picture, GDS |
 | `make signoff` | Everything to GDS, then `signoff` and the own checks |
 | `make own-checks` | Scan shift, four-state reset, SLVT share, idle ratio and floorplan on the final database |
 | `make coverage` | Line and branch coverage of the RTL by the bench |
