@@ -43,6 +43,46 @@ module cmd_result (
   end
 
   // --------------------------------------------------------------------------
+  // Input registers
+  // --------------------------------------------------------------------------
+
+  // Register the fit and cadence inputs before the join, because the cadence
+  // unit is placed far from this one. Both take the same extra cycle, so a
+  // fit still meets the state that arrived with it.
+  logic         fit_valid_q;
+  logic [2:0]   fit_channel_q;
+  logic [127:0] fit_beat0_q;
+  logic [47:0]  fit_beat1_low_q;
+  logic         cad_valid_q;
+  logic [2:0]   cad_channel_q;
+  logic [79:0]  cad_bits_q;
+
+  always_ff @(posedge clk) begin
+    if (!result_rst_n_q) begin
+      fit_valid_q <= 1'b0;
+      cad_valid_q <= 1'b0;
+    end else begin
+      fit_valid_q <= fit_valid;
+      cad_valid_q <= cad_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fit_valid) begin
+      fit_channel_q   <= fit_channel;
+      fit_beat0_q     <= fit_beat0;
+      fit_beat1_low_q <= fit_beat1_low;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (cad_valid) begin
+      cad_channel_q <= cad_channel;
+      cad_bits_q    <= cad_bits;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Newest cadence state per channel
   // --------------------------------------------------------------------------
 
@@ -52,8 +92,8 @@ module cmd_result (
     for (int channel = 0; channel < 8; channel++) begin
       if (!result_rst_n_q) begin
         cadence_q[channel] <= CadenceNone;
-      end else if (cad_valid && cad_channel == 3'(channel)) begin
-        cadence_q[channel] <= cad_bits;
+      end else if (cad_valid_q && cad_channel_q == 3'(channel)) begin
+        cadence_q[channel] <= cad_bits_q;
       end
     end
   end
@@ -62,10 +102,10 @@ module cmd_result (
   logic [79:0] fit_cadence;
 
   always_comb begin
-    if (cad_valid && cad_channel == fit_channel) begin
-      fit_cadence = cad_bits;
+    if (cad_valid_q && cad_channel_q == fit_channel_q) begin
+      fit_cadence = cad_bits_q;
     end else begin
-      fit_cadence = cadence_q[fit_channel];
+      fit_cadence = cadence_q[fit_channel_q];
     end
   end
 
@@ -92,7 +132,7 @@ module cmd_result (
   assign bus_free  = !res_tvalid;
   assign move      = bus_free && (grant_q != 8'h00);
   assign move_slot = move ? grant_q : 8'h00;
-  assign fit_slot  = fit_valid ? (8'h01 << fit_channel) : 8'h00;
+  assign fit_slot  = fit_valid_q ? (8'h01 << fit_channel_q) : 8'h00;
   assign overwrite = fit_slot & slot_valid_q & ~move_slot;
 
   // --------------------------------------------------------------------------
@@ -110,8 +150,8 @@ module cmd_result (
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < 8; channel++) begin
       if (fit_slot[channel]) begin
-        slot_beat0_q[channel] <= fit_beat0;
-        slot_beat1_q[channel] <= {fit_cadence, fit_beat1_low[47] | overwrite[channel], fit_beat1_low[46:0]};
+        slot_beat0_q[channel] <= fit_beat0_q;
+        slot_beat1_q[channel] <= {fit_cadence, fit_beat1_low_q[47] | overwrite[channel], fit_beat1_low_q[46:0]};
       end
     end
   end
