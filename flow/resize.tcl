@@ -5,6 +5,12 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_checkpoint 3_3_scan 1
+
+# Synthesis leaves one tie cell for each constant, and repair never buffers a constant net, so each
+# load gets a tie cell of its own.
+repair_tie_fanout TIELOx1_ASAP7_75t_R/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_R/H
+
 estimate_parasitics -placement
 
 set report_dir $build_dir/reports
