@@ -214,6 +214,10 @@ smaller macro lead for the register file, a clock slew bound in the tree, delay 
 or fewer levels on the free branch for idle power, and a routed ECO stage for hold. The RTL freeze and
 the fixed outline wait for those RTL changes.
 
+Commit 86d05d8 registers the fit and cadence inputs of the result unit, and commit 2d07e08 gives each
+tie load a cell of its own (0 slew violations after placement repair in a scratch build). Neither has
+been routed.
+
 9 Not checked
 =============
 

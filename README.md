@@ -25,9 +25,10 @@ slack, clocks and electrical fail. The RTL is not frozen yet.
 The table compares the specification's targets with the latest figures.
 Layout and sign-off figures come from run 15: the RTL of commit bfb7d48, the
 synthesis of 58a51ed and the clock tree of 4475a3a, built and signed off at
-commit 8163a96. The RTL change of commit 9c2b131 (the result port) and the
-tree change of 33e5dff (port registers) came after it and are not in run
-15. The block is flat, so its sign-off timing is its flat timing. Runs are
+commit 8163a96. Later commits answer its report and are not in run 15:
+the result port (9c2b131) and the registered cadence join (86d05d8) in the
+RTL, the port registers at the mean arrival in the tree (33e5dff), and a tie
+cell for each constant load in placement repair (2d07e08). The block is flat, so its sign-off timing is its flat timing. Runs are
 listed in runs/runs.rst.
 
 | Target | Specification | Result | Source |
@@ -74,26 +75,27 @@ Closed:
 Open:
 
 - Setup at 877 ps: -247.4 ps at SS on 1,519 endpoints (run 15). The
-  `res_tready` cone (175 endpoints) is registered beside its pin by commit
-  9c2b131, not yet routed. The join of the cadence state in the result unit
-  (-182.9 ps, 745 endpoints) needs a register at the unit's boundary; the
-  register file (-186.4 ps) and the window macros (-99.5 ps) lose the 50 ps
-  by which the tree clocks them early; the rest are smaller groups listed in
-  run 15's record.
+  `res_tready` cone (175 endpoints) and the join of the cadence state in the
+  result unit (-182.9 ps, 745 endpoints) are registered by commits 9c2b131
+  and 86d05d8, not yet routed. The register file (-186.4 ps) and the window
+  macros (-99.5 ps) lose the 50 ps by which the tree clocks them early; the
+  rest are smaller groups listed in run 15's record.
 - Hold: -22.7 ps at FF on 80 endpoints after routing. The routed ECO stage
   is not written.
 - Slew: two tie nets (one TIELOx1 with 280 loads) break the 320 ps limit at
-  485 pins; the flow must split tie cells before placement repair.
+  485 pins in run 15. Placement repair gives each load a tie cell of its own
+  since commit 2d07e08 (0 slew violations at placement), not yet routed.
 - Clocks: 215 of 307 port registers lie more than 43.85 ps from the mean
   arrival at SS (commit 33e5dff moves them; tried to the tree stage only),
   and 63 clock pins exceed the 60 ps slew limit at TT.
 - Idle power: 25.9% of the workload's standard-cell power, against 15%. The
   ungated part of the tree (root, free branch and its balancing delay
   chains) carries most of it; not yet broken down by cell.
-- RTL freeze is not declared. Run 15 calls for the cadence join register and
-  gate enables from port registers; the freeze and the fixed outline follow
-  those changes. With the RTL of 9c2b131 the outline is unchanged: 99,140
-  cells, core 315.3 x 197.1 um at 52.98%.
+- RTL freeze is not declared. Run 15 also calls for gate enables of the
+  difference unit taken from port registers (-82.9 ps from `pix_tid`), and
+  the RTL of 86d05d8 has not been through the flow; the freeze and the fixed
+  outline follow the next pass. With the RTL of 9c2b131 the outline is
+  unchanged: 99,140 cells, core 315.3 x 197.1 um at 52.98%.
 - The audit of the port rule found three more inputs that reach logic before
   a register: `pix_tvalid` and `pix_tid` into the gate enables of the
   difference unit, `hwdata` into `hrdata` (required by the zero-wait read
