@@ -54,9 +54,18 @@ module cmd_diff (
   end
 
   // --------------------------------------------------------------------------
-  // Port register
+  // Port register and beat stage
   // --------------------------------------------------------------------------
+  // The port register takes the pins with no logic but the accept. The beat
+  // stage behind it holds the beat that the channel state reads, so that the
+  // gate enables below come from the port register and not from the pins.
   logic        beat_accept;
+  logic        port_valid;
+  logic [47:0] port_data;
+  logic [2:0]  port_channel;
+  logic [8:0]  port_user;
+  logic        port_last;
+
   logic        in_valid;
   logic [11:0] in_cur;
   logic [11:0] in_prev;
@@ -71,22 +80,33 @@ module cmd_diff (
 
   always_ff @(posedge clk) begin
     if (!diff_rst_n_q) begin
-      in_valid <= 1'b0;
+      port_valid <= 1'b0;
+      in_valid   <= 1'b0;
     end else begin
-      in_valid <= beat_accept;
+      port_valid <= beat_accept;
+      in_valid   <= port_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (beat_accept) begin
-      in_cur     <= pix_tdata[11:0];
-      in_prev    <= pix_tdata[23:12];
-      in_above   <= pix_tdata[35:24];
-      in_below   <= pix_tdata[47:36];
-      in_channel <= pix_tid;
-      in_first   <= pix_tuser[0];
-      in_number  <= pix_tuser[8:1];
-      in_last    <= pix_tlast;
+      port_data    <= pix_tdata;
+      port_channel <= pix_tid;
+      port_user    <= pix_tuser;
+      port_last    <= pix_tlast;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_valid) begin
+      in_cur     <= port_data[11:0];
+      in_prev    <= port_data[23:12];
+      in_above   <= port_data[35:24];
+      in_below   <= port_data[47:36];
+      in_channel <= port_channel;
+      in_first   <= port_user[0];
+      in_number  <= port_user[8:1];
+      in_last    <= port_last;
     end
   end
 
@@ -108,7 +128,7 @@ module cmd_diff (
     if (!diff_rst_n_q) begin
       unit_gate_en_q <= 1'b1;
     end else begin
-      unit_gate_en_q <= beat_accept | in_valid | p1_valid | p2_valid | (|start_valid_q);
+      unit_gate_en_q <= port_valid | in_valid | p1_valid | p2_valid | (|start_valid_q);
     end
   end
 
@@ -119,14 +139,14 @@ module cmd_diff (
     .gclk    (unit_clk)
   );
 
-  // Position registers load with the port register's beat, segment counters
-  // two stages later.
+  // Position registers load with the beat stage, segment counters two
+  // stages later. The enables come from the port register, a cycle ahead.
   for (genvar c = 0; c < 8; c++) begin : g_channel_gate
     always_ff @(posedge clk) begin
       if (!diff_rst_n_q) begin
         channel_gate_en_q[c] <= 1'b1;
       end else begin
-        channel_gate_en_q[c] <= (beat_accept & (pix_tid == 3'(c))) | (p2_valid & (p2_channel == 3'(c)));
+        channel_gate_en_q[c] <= (port_valid & (port_channel == 3'(c))) | (p2_valid & (p2_channel == 3'(c)));
       end
     end
 
