@@ -56,6 +56,13 @@ set core_width  [expr {$core_area / $core_height}]
 # Rows come in pairs so the outline keeps VSS at both core edges
 set core_height [expr {2 * $row_height * round($core_height / (2 * $row_height))}]
 set core_width  [expr {$site_width * round($core_width / $site_width)}]
+
+# From RTL freeze the outline is fixed, and the rule above is only reported beside it.
+set rule_width  $core_width
+set rule_height $core_height
+if {[llength $floor_fixed_core]} {
+  lassign $floor_fixed_core core_width core_height
+}
 set die_width   [expr {$core_width  + 2 * $floor_margin}]
 set die_height  [expr {$core_height + 2 * $floor_margin}]
 
@@ -72,6 +79,8 @@ puts $report [format "%-28s %10d" "flip-flops" $flops]
 puts $report [format "%-28s %10.3f x %.3f um" "core" $core_width $core_height]
 puts $report [format "%-28s %10.3f x %.3f um" "die" $die_width $die_height]
 puts $report [format "%-28s %10.2f %%" "starting utilization" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts $report [format "%-28s %10s" "outline" [expr {[llength $floor_fixed_core] ? "fixed at RTL freeze" : "from the rule"}]]
+puts $report [format "%-28s %10.3f x %.3f um" "core by the rule" $rule_width $rule_height]
 close $report
 puts [exec cat $build_dir/reports/2_1_floorplan.txt]
 

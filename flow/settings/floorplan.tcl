@@ -6,3 +6,8 @@ set floor_utilization  0.53
 set floor_aspect       1.6
 set floor_margin       4.32
 set floor_scan_flop    SDFHx1_ASAP7_75t_R
+
+# Core width and height in um, fixed at RTL freeze (commit 2a4656c) from the 53% rule on that
+# netlist: 99,760 cells, 15,916.4 um2 of standard cells counted as scan flip-flops, 17,134.7 um2 of
+# macros, 52.94% (build/cmd/reports/2_1_floorplan.txt). Empty sizes the outline from the rule.
+set floor_fixed_core   {315.900 197.640}
