@@ -29,7 +29,7 @@ SDC         := constraints/cmd_func.sdc constraints/cmd_shift.sdc
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: all synth floorplan place outline macros pins pdn ir_floorplan taps global_place scan resize congestion tree cts grt route final gds signoff clean FORCE
+.PHONY: all synth floorplan place outline macros pins pdn ir_floorplan taps global_place scan resize congestion tree cts grt route eco final gds signoff clean FORCE
 
 all: place
 
@@ -50,6 +50,7 @@ tree:         $(BUILD)/4_1_tree.odb
 cts:          $(BUILD)/4_cts.odb
 grt:          $(BUILD)/5_1_grt.odb
 route:        $(BUILD)/5_2_route.odb
+eco:          $(BUILD)/5_3_eco.odb
 final:        $(BUILD)/6_final.odb
 gds:          $(BUILD)/6_final.gds
 
@@ -109,7 +110,9 @@ $(STAMPS)/grt.sha: $(STAMPS)/grt_repair.sha flow/grt_final.tcl flow/settings/rou
 	$(stamp)
 $(STAMPS)/route.sha: $(STAMPS)/grt.sha flow/route.tcl $(COMMON) FORCE
 	$(stamp)
-$(STAMPS)/final.sha: $(STAMPS)/route.sha flow/fill.tcl $(COMMON) FORCE
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha flow/eco.tcl flow/settings/route.tcl $(COMMON) $(SDC) FORCE
+	$(stamp)
+$(STAMPS)/final.sha: $(STAMPS)/eco.sha flow/fill.tcl $(COMMON) FORCE
 	$(stamp)
 $(STAMPS)/gds.sha: $(STAMPS)/final.sha flow/gds.py FORCE
 	$(stamp)
@@ -170,7 +173,10 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/grt.sha | $(BUILD)/5_1_repair.odb
 $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha | $(BUILD)/5_1_grt.odb
 	$(call run,5_2_route,$(ROUTER) flow/route.tcl)
 
-$(BUILD)/6_final.odb: $(STAMPS)/final.sha | $(BUILD)/5_2_route.odb
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha | $(BUILD)/5_2_route.odb
+	$(call run,5_3_eco,$(ROUTER) flow/eco.tcl)
+
+$(BUILD)/6_final.odb: $(STAMPS)/final.sha | $(BUILD)/5_3_eco.odb
 	$(call run,6_final,$(OPENROAD) flow/fill.tcl)
 	$(call run,6_image,$(FLOW_ENV) $(PYTHON_EXE) flow/image.py 6_final.def 6_final.png)
 

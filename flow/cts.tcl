@@ -150,7 +150,7 @@ clock_tree_synthesis \
   -sink_clustering_enable \
   -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
-  -balance_levels \
+  -delay_buffer_derate $cts_delay_buffer_derate \
   -repair_clock_nets
 
 # ----------------------------------------------------------------------------
@@ -206,8 +206,176 @@ foreach pin [get_pins */CLK] {
   }
 }
 set register_median [median $register_arrivals]
-set macro_target [expr {$register_median - $cts_macro_lead}]
-puts [format "clk register latency median %.1f ps, macro target %.1f ps" $register_median $macro_target]
+puts [format "clk register latency median %.1f ps" $register_median]
+
+# ----------------------------------------------------------------------------
+# Delay chains trimmed to the median
+# ----------------------------------------------------------------------------
+
+# The builder balances each gated subtree against the deepest one with chains of delay buffers.
+# In run 15 that left the free registers 60 ps later than the gated ones (median 788 against 721
+# and 749 ps in a trial tree) and the chains drew 1.8 mW of the 5.55 mW of idle power. Walking
+# down from the root, a delay buffer goes when every register below it stays within the tolerance
+# of the median without it.
+proc clock_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc earliest_below {net} {
+  global earliest_of
+  set name [$net getName]
+  if {[info exists earliest_of($name)]} {
+    return $earliest_of($name)
+  }
+  set earliest 1e9
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      set value [get_property [get_pins [string map {\\ {}} [$inst getName]]/CLK] arrival_max_rise]
+    } elseif {[regexp {^(BUF|INV|ICG)} $master]} {
+      set out [expr {[string match ICG* $master] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+      if {[$out getNet] eq "NULL"} continue
+      set value [earliest_below [$out getNet]]
+    } else {
+      continue
+    }
+    if {$value < $earliest} {
+      set earliest $value
+    }
+  }
+  set earliest_of($name) $earliest
+  return $earliest
+}
+
+set trim_floor [expr {$register_median - ($cts_trim_tolerance eq "" ? 0 : $cts_trim_tolerance)}]
+set trim_removed 0
+set trim_delay 0.0
+proc trim_below {net removed} {
+  global trim_floor trim_removed trim_delay delay_of
+  foreach iterm [clock_loads $net] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|ICG)} $master]} continue
+    set out [expr {[string match ICG* $master] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+    set out_net [$out getNet]
+    if {$out_net eq "NULL"} continue
+    if {[string match delaybuf* [$inst getName]]} {
+      set delay [dict get $delay_of [$inst getName]]
+      if {[earliest_below $out_net] - $removed - $delay >= $trim_floor} {
+        # The buffer's loads move to its input net, and the buffer and its net go.
+        set loads [clock_loads $out_net]
+        foreach load $loads {
+          $load connect $net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        incr trim_removed
+        set trim_delay [expr {$trim_delay + $delay}]
+        trim_loads $net $loads [expr {$removed + $delay}]
+        continue
+      }
+    }
+    trim_below $out_net $removed
+  }
+}
+
+# Loads that moved up to a net are walked with the delay removed above them.
+proc trim_loads {net loads removed} {
+  global trim_floor trim_removed trim_delay delay_of
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|ICG)} $master]} continue
+    set out [expr {[string match ICG* $master] ? [$inst findITerm GCLK] : [$inst findITerm Y]}]
+    if {[$out getNet] eq "NULL"} continue
+    if {[string match delaybuf* [$inst getName]]} {
+      set delay [dict get $delay_of [$inst getName]]
+      set out_net [$out getNet]
+      if {[earliest_below $out_net] - $removed - $delay >= $trim_floor} {
+        set moved [clock_loads $out_net]
+        foreach load $moved {
+          $load connect $net
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out_net
+        incr trim_removed
+        set trim_delay [expr {$trim_delay + $delay}]
+        trim_loads $net $moved [expr {$removed + $delay}]
+        continue
+      }
+    }
+    trim_below [$out getNet] $removed
+  }
+}
+
+if {$cts_delay_cell ne "" && $cts_trim_tolerance ne ""} {
+  # Inside a chain, where a delay buffer drives only the next one, it becomes the smaller delay cell,
+  # which gives more delay for less power; the chain's last buffer keeps driving its subtree.
+  set delay_master [[ord::get_db] findMaster $cts_delay_cell]
+  set swapped 0
+  foreach inst [$block getInsts] {
+    if {![string match delaybuf*_clk [$inst getName]]} continue
+    set loads [clock_loads [[$inst findITerm Y] getNet]]
+    if {[llength $loads] == 1 && [string match delaybuf* [[[lindex $loads 0] getInst] getName]]} {
+      $inst swapMaster $delay_master
+      incr swapped
+    }
+  }
+  puts "delay buffers inside chains swapped to $cts_delay_cell: $swapped"
+  estimate_parasitics -placement
+  set register_arrivals {}
+  foreach pin [get_pins */CLK] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend register_arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  puts [format "clk register latency median %.1f ps with the smaller delay cells" [median $register_arrivals]]
+}
+
+if {$cts_trim_tolerance ne ""} {
+  # Arrivals and delays are all read before the first change.
+  set delay_of [dict create]
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf* [$inst getName]]} {
+      set name [string map {\\ {}} [$inst getName]]
+      dict set delay_of [$inst getName] [expr {[get_property [get_pins $name/Y] arrival_max_rise] - \
+                                               [get_property [get_pins $name/A] arrival_max_rise]}]
+    }
+  }
+  set delay_count [dict size $delay_of]
+  earliest_below [[$block findBTerm clk] getNet]
+  trim_below [[$block findBTerm clk] getNet] 0.0
+  puts [format "delay buffers: %d from the builder, %d removed (%.1f ps in all), floor %.1f ps" \
+        $delay_count $trim_removed $trim_delay $trim_floor]
+
+  estimate_parasitics -placement
+  set register_arrivals {}
+  foreach pin [get_pins */CLK] {
+    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      lappend register_arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  set register_median [median $register_arrivals]
+  puts [format "clk register latency median %.1f ps after trimming" $register_median]
+}
+
+# Lead of a macro: the first pattern of the settings that matches its instance name
+proc macro_lead {name} {
+  global cts_macro_leads
+  foreach {pattern lead} $cts_macro_leads {
+    if {[string match $pattern $name]} {
+      return $lead
+    }
+  }
+  error "no macro lead matches $name"
+}
 
 # Each macro clock pin gets a buffer of its own on the ancestor net of its nearest leaf whose
 # arrival, plus the buffer and its wire, comes closest to the target. The buffer stands beside that
@@ -218,6 +386,7 @@ foreach {iterm name} $macro_pins {
   if {$net eq "NULL"} {
     error "macro clock net $name is gone after the tree"
   }
+  set macro_target [expr {$register_median - [macro_lead [string map {\\ {}} [[$iterm getInst] getName]]]}]
   set box [$iterm getBBox]
   set px [expr {([$box xMin] + [$box xMax]) / 2}]
   set py [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -272,8 +441,8 @@ foreach {iterm name} $macro_pins {
   $iterm connect $macro_net
   lassign [$child getLocation] cx cy
   move_inst $buffer $cx $cy
-  puts [format "%s/%s on %s beside %s, %.1f um of wire, estimate %.1f ps" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$up getName] [$child getName] $wire $estimate]
+  puts [format "%s/%s on %s beside %s, %.1f um of wire, estimate %.1f ps, target %.1f ps" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$up getName] [$child getName] $wire $estimate $macro_target]
 }
 
 # ----------------------------------------------------------------------------
@@ -490,6 +659,84 @@ dict for {leaf_name registers} $late {
 }
 puts "port registers on buffers of their own: $tapped"
 
+# ----------------------------------------------------------------------------
+# Register clock pins within reach of their driver
+# ----------------------------------------------------------------------------
+
+# A leaf whose registers lie far from its driver slews past the limit at the far pins: in run 15, a
+# synthesis gate's leaf reached registers 123 um away, at 122 ps at the typical corner. Registers
+# beyond the reach move, in groups around the farthest one, to a buffer of their own at the group's
+# centre, fed from the same net. Port registers keep the arrival chosen above.
+set split_master [[ord::get_db] findMaster $cts_split_buffer]
+set split_reach  [expr {$cts_split_reach * $dbu}]
+set split_group  [expr {$cts_split_group * $dbu}]
+set split_nets 0
+set split_buffers 0
+set split_registers 0
+set split_worst 0
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![string match clknet_port_* [$net getName]]} {
+    lappend clock_nets $net
+  }
+}
+foreach net $clock_nets {
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} continue
+  lassign [[$driver getInst] getLocation] dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match SDFH* [[$inst getMaster] getName]] || [dict exists $port_registers $inst]} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$distance > $split_worst} {
+      set split_worst $distance
+    }
+    if {$distance > $split_reach} {
+      lappend far [list $distance $iterm $x $y]
+    }
+  }
+  if {![llength $far]} continue
+  incr split_nets
+  set far [lsort -real -decreasing -index 0 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] distance iterm fx fy
+    set group {}
+    set rest {}
+    foreach item $far {
+      lassign $item distance iterm x y
+      if {abs($x - $fx) + abs($y - $fy) <= $split_group} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    set far $rest
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $group {
+      set sum_x [expr {$sum_x + [lindex $item 2]}]
+      set sum_y [expr {$sum_y + [lindex $item 3]}]
+    }
+    set label [string map {/ _ . _ [ _ ] _ \\ {}} [$net getName]]_$split_buffers
+    set buffer [odb::dbInst_create $block $split_master clkbuf_reach_$label]
+    set reach_net [odb::dbNet_create $block clknet_reach_$label]
+    $reach_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $reach_net
+    foreach item $group {
+      [lindex $item 1] connect $reach_net
+    }
+    move_inst $buffer [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    incr split_buffers
+    incr split_registers [llength $group]
+  }
+}
+puts [format "register clock pins beyond %.0f um of their driver: %d on %d nets, now on %d buffers of their own (farthest was %.1f um)" \
+      $cts_split_reach $split_registers $split_nets $split_buffers [expr {$split_worst / double($dbu)}]]
+
 connect_supplies
 detailed_placement
 check_placement
@@ -508,6 +755,37 @@ foreach pin [get_pins */CLK] {
   }
 }
 puts [format "clk register latency median %.1f ps after the macro branches" [median $register_arrivals]]
+
+# Latency by the number of clock gates above a register, for the stage log
+proc gates_above {net} {
+  set count 0
+  for {set depth 0} {$depth < 200} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      incr count
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return $count
+}
+set by_gates [dict create]
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![string match SDFH* [[[$iterm getInst] getMaster] getName]]} continue
+  dict lappend by_gates [gates_above [$iterm getNet]] [get_property $pin arrival_max_rise]
+}
+foreach gates [lsort -integer [dict keys $by_gates]] {
+  set values [lsort -real [dict get $by_gates $gates]]
+  puts [format "clk registers behind %d gates: %d, latency min %.1f, median %.1f, max %.1f ps" $gates [llength $values] \
+        [lindex $values 0] [median $values] [lindex $values end]]
+}
 foreach {iterm name} $macro_pins {
   set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
   puts [format "macro clock %s %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]

@@ -5,7 +5,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set ::clock_tree_built 1
-load_checkpoint 5_2_route 1
+load_checkpoint 5_3_eco 1
 
 set report_dir $build_dir/reports
 
@@ -24,7 +24,8 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build_dir/6_final.spef
 
-read_spef $build_dir/6_final.spef
+read_spef -corner slow $build_dir/6_final.spef
+read_spef -corner fast $build_dir/6_final.spef
 proc final_timing {} {
   report_clock_skew -setup
   report_clock_skew -hold

@@ -13,3 +13,9 @@ set route_threads       8
 # Decap cells after routing can break spacing to the wires, so rows are filled with plain fillers.
 set route_fill_cells    {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
                          FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# Timing ECO on the routed block (eco.tcl): setup by the moves that keep nets whole, then hold with
+# the margin that sign-off needs (flow and sign-off hold agreed within a few ps in run 15's reports).
+set eco_setup_margin    0.0
+set eco_setup_sequence  "vt_swap,sizeup,swap"
+set eco_hold_margin     10.0
