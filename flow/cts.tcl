@@ -606,9 +606,33 @@ foreach inst [dict keys $port_registers] {
     dict lappend late [$leaf getName] $inst
   }
 }
+# A leaf's late registers are taken in groups of at most cts_port_group, by place along x, so that
+# no buffer drives a whole bank (run 16's first tree put 128 result registers on one BUFx4, +140 ps).
+set port_groups [dict create]
+dict for {leaf_name registers} $late {
+  set keyed {}
+  foreach inst $registers {
+    lassign [$inst getLocation] x y
+    lappend keyed [list $x $y $inst]
+  }
+  set keyed [lsort -integer -index 0 $keyed]
+  set count [llength $keyed]
+  set groups [expr {($count + $cts_port_group - 1) / $cts_port_group}]
+  set size [expr {($count + $groups - 1) / $groups}]
+  for {set first 0} {$first < $count} {incr first $size} {
+    set group {}
+    foreach item [lrange $keyed $first [expr {$first + $size - 1}]] {
+      lappend group [lindex $item 2]
+    }
+    dict lappend port_groups $leaf_name $group
+  }
+}
+
 set port_buffer_master [[ord::get_db] findMaster $cts_port_buffer]
 set tapped 0
-dict for {leaf_name registers} $late {
+set port_buffer_index 0
+dict for {leaf_name group_list} $port_groups {
+ foreach registers $group_list {
   set leaf [$block findNet $leaf_name]
   set mean [dict get $clock_mean [dict get $register_clock [lindex $registers 0]]]
   set sum_x 0.0
@@ -642,7 +666,8 @@ dict for {leaf_name registers} $late {
   }
   if {$choice eq "NULL"} continue
   lassign $choice up child estimate wire
-  set label [string map {/ _ . _ [ _ ] _ \\ {}} $leaf_name]
+  set label [string map {/ _ . _ [ _ ] _ \\ {}} $leaf_name]_$port_buffer_index
+  incr port_buffer_index
   set buffer [odb::dbInst_create $block $port_buffer_master clkbuf_port_$label]
   set port_net [odb::dbNet_create $block clknet_port_$label]
   $port_net setSigType CLOCK
@@ -656,6 +681,7 @@ dict for {leaf_name registers} $late {
   incr tapped [llength $registers]
   puts [format "%d port registers of %s on %s beside %s, %.1f um of wire, estimate %.1f ps" [llength $registers] \
         $leaf_name [$up getName] [$child getName] $wire $estimate]
+ }
 }
 puts "port registers on buffers of their own: $tapped"
 

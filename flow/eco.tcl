@@ -72,9 +72,12 @@ set cells_before [llength [$block getInsts]]
 
 # Setup in the functional mode by sizing and swapping only, so that no net is split; then hold in
 # both modes, at both corners, with the margin that sign-off needs, without losing setup.
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_sequence -repair_tns 100 -verbose
-unset_case_analysis [get_ports scan_en]
+if {$eco_setup_sequence ne ""} {
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_sequence \
+    -repair_tns $eco_setup_tns -max_passes $eco_setup_passes -verbose
+  unset_case_analysis [get_ports scan_en]
+}
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 detailed_placement
 check_placement

@@ -38,6 +38,7 @@ set cts_port_reach           60
 set cts_port_tolerance       15.0
 set cts_port_buffer          BUFx4_ASAP7_75t_L
 set cts_port_buffer_delay    25.0
+set cts_port_group           12
 
 # Register clock pins farther than the reach from their driver go to a buffer of their own, in groups
 # of the given span, to bound clock-pin slew (60 ps at the typical corner in the specification's limits).
