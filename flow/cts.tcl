@@ -685,6 +685,67 @@ dict for {leaf_name group_list} $port_groups {
 }
 puts "port registers on buffers of their own: $tapped"
 
+# The estimate misses where a buffer drives a spread group (run 16's first trees: +45 to +54 ps on the
+# result port). Measured once the buffers stand, each group late or early by more than the tolerance
+# moves its buffer to the ancestor net whose arrival comes closest to its own less the offset.
+estimate_parasitics -placement
+set retapped 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_port_* [$inst getName]]} continue
+  set port_net [[$inst findITerm Y] getNet]
+  set sum 0.0
+  set count 0
+  set clock ""
+  foreach iterm [clock_loads $port_net] {
+    set register [$iterm getInst]
+    if {![dict exists $register_clock $register]} continue
+    set clock [dict get $register_clock $register]
+    set sum [expr {$sum + [get_property [get_pins [string map {\\ {}} [$register getName]]/CLK] arrival_max_rise]}]
+    incr count
+  }
+  if {!$count} continue
+  set offset [expr {$sum / $count - [dict get $clock_mean $clock]}]
+  if {abs($offset) <= $cts_port_tolerance} continue
+  set tap [[$inst findITerm A] getNet]
+  set tap_arrival [arrival $inst A]
+  set want [expr {$tap_arrival - $offset}]
+  # Candidates: the tap net's ancestors, and the nets that the tap net's buffers drive
+  set candidates {}
+  set net $tap
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set up_inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$up_inst getMaster] getName]]} break
+    set net [[$up_inst findITerm A] getNet]
+    lappend candidates [list $net [arrival $up_inst A]]
+  }
+  foreach iterm [clock_loads $tap] {
+    set down [$iterm getInst]
+    if {$down eq $inst || ![regexp {^(BUF|INV)} [[$down getMaster] getName]]} continue
+    set out [[$down findITerm Y] getNet]
+    if {$out eq "NULL"} continue
+    set name [string map {\\ {}} [$down getName]]
+    lappend candidates [list $out [get_property [get_pins $name/Y] arrival_max_rise]]
+  }
+  set best $tap
+  set best_error [expr {abs($offset)}]
+  foreach candidate $candidates {
+    lassign $candidate net net_arrival
+    set error_ps [expr {abs($net_arrival - $want)}]
+    if {$error_ps < $best_error} {
+      set best $net
+      set best_error $error_ps
+    }
+  }
+  if {$best ne $tap} {
+    [$inst findITerm A] connect $best
+    incr retapped
+    puts [format "%s: %+.1f ps from the mean on %s, moved to %s" [$inst getName] $offset [$tap getName] [$best getName]]
+  }
+}
+puts "port buffers moved after measurement: $retapped"
+
 # ----------------------------------------------------------------------------
 # Register clock pins within reach of their driver
 # ----------------------------------------------------------------------------
