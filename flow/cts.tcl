@@ -685,6 +685,88 @@ dict for {leaf_name group_list} $port_groups {
 }
 puts "port registers on buffers of their own: $tapped"
 
+# A synthesis gate that clocks only port registers, such as the result port's output bank, moves its
+# clock pin to the ancestor net that brings its registers' mean to the clock's mean: below the gate
+# no tap is early enough (run 16's first trees: the 128 result registers +45 to +66 ps).
+proc registers_below {net} {
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      lappend registers $inst
+    } elseif {[regexp {^(BUF|INV)} $master]} {
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} {
+        lappend registers {*}[registers_below $out]
+      }
+    }
+  }
+  return $registers
+}
+
+proc mean_offset {registers} {
+  global register_clock clock_mean
+  set sum 0.0
+  set count 0
+  foreach register $registers {
+    if {![dict exists $register_clock $register]} continue
+    set clock [dict get $register_clock $register]
+    set sum [expr {$sum + [get_property [get_pins [string map {\\ {}} [$register getName]]/CLK] arrival_max_rise]}]
+    incr count
+  }
+  if {!$count} {
+    return ""
+  }
+  return [expr {$sum / $count - [dict get $clock_mean $clock]}]
+}
+
+estimate_parasitics -placement
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match $synth_clock_gate [[$inst getMaster] getName]]} continue
+  set out [[$inst findITerm GCLK] getNet]
+  if {$out eq "NULL"} continue
+  set registers [registers_below $out]
+  if {![llength $registers]} continue
+  set all_port 1
+  foreach register $registers {
+    if {![dict exists $port_registers $register]} {
+      set all_port 0
+      break
+    }
+  }
+  if {!$all_port} continue
+  set offset [mean_offset $registers]
+  if {$offset eq "" || abs($offset) <= $cts_port_tolerance} continue
+  set clock_input [$inst findITerm CLK]
+  set tap [$clock_input getNet]
+  set want [expr {[arrival $inst CLK] - $offset}]
+  set best $tap
+  set best_error [expr {abs($offset)}]
+  set net $tap
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} break
+    set up_inst [$driver getInst]
+    if {![regexp {^(BUF|INV)} [[$up_inst getMaster] getName]]} break
+    set net [[$up_inst findITerm A] getNet]
+    set error_ps [expr {abs([arrival $up_inst A] - $want)}]
+    if {$error_ps < $best_error} {
+      set best $net
+      set best_error $error_ps
+    }
+  }
+  if {$best ne $tap} {
+    $clock_input connect $best
+    incr gates_moved
+    puts [format "gate %s of %d port registers: %+.1f ps from the mean on %s, moved to %s" [$inst getName] \
+          [llength $registers] $offset [$tap getName] [$best getName]]
+  }
+}
+puts "gates of port registers moved: $gates_moved"
+
 # The estimate misses where a buffer drives a spread group (run 16's first trees: +45 to +54 ps on the
 # result port). Measured once the buffers stand, each group late or early by more than the tolerance
 # moves its buffer to the ancestor net whose arrival comes closest to its own less the offset.
