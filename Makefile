@@ -110,7 +110,14 @@ $(STAMPS)/grt.sha: $(STAMPS)/grt_repair.sha flow/grt_final.tcl flow/settings/rou
 	$(stamp)
 $(STAMPS)/route.sha: $(STAMPS)/grt.sha flow/route.tcl $(COMMON) FORCE
 	$(stamp)
-$(STAMPS)/eco.sha: $(STAMPS)/route.sha flow/eco.tcl flow/settings/route.tcl $(COMMON) $(SDC) FORCE
+# ECO=0 passes the routed database through the ECO stage unchanged. The choice is a stamp input, so
+# changing it reruns the stage.
+ECO         ?= 1
+$(STAMPS)/eco_mode: FORCE
+	@mkdir -p $(STAMPS)
+	@echo "ECO=$(ECO)" > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha $(STAMPS)/eco_mode flow/eco.tcl flow/settings/route.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(STAMPS)/final.sha: $(STAMPS)/eco.sha flow/fill.tcl $(COMMON) FORCE
 	$(stamp)
@@ -174,7 +181,12 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha | $(BUILD)/5_1_grt.odb
 	$(call run,5_2_route,$(ROUTER) flow/route.tcl)
 
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha | $(BUILD)/5_2_route.odb
+ifeq ($(ECO),0)
+	@echo "=== 5_3_eco passed through (ECO=0)"
+	cp $(BUILD)/5_2_route.odb $@
+else
 	$(call run,5_3_eco,$(ROUTER) flow/eco.tcl)
+endif
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.sha | $(BUILD)/5_3_eco.odb
 	$(call run,6_final,$(OPENROAD) flow/fill.tcl)

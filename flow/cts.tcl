@@ -828,6 +828,59 @@ foreach inst [$block getInsts] {
 }
 puts "port buffers moved after measurement: $retapped"
 
+# The macro taps' estimate misses on long wires (run 16: the register file's write clock at 774.7 ps
+# against a target of 738.9, vector store channels 0 and 1 at 608 against 689). Measured now, each
+# macro buffer off its target by more than the tolerance moves to the ancestor or child net of its
+# tap whose arrival is closest to the tap's less the offset.
+estimate_parasitics -placement
+set macros_moved 0
+foreach {iterm name} $macro_pins {
+  set macro_name [string map {\\ {}} [[$iterm getInst] getName]]
+  set pin [get_pins $macro_name/[[$iterm getMTerm] getName]]
+  set target [expr {$register_median - [macro_lead $macro_name]}]
+  set offset [expr {[get_property $pin arrival_max_rise] - $target}]
+  if {abs($offset) <= $cts_macro_tolerance} continue
+  set driver [net_driver [$iterm getNet]]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  if {![string match clkbuf_macro_* [$buffer getName]]} continue
+  set tap [[$buffer findITerm A] getNet]
+  set want [expr {[arrival $buffer A] - $offset}]
+  set best $tap
+  set best_error [expr {abs($offset)}]
+  set net $tap
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set up_driver [net_driver $net]
+    if {$up_driver eq "NULL"} break
+    set up_inst [$up_driver getInst]
+    if {![regexp {^(BUF|INV)} [[$up_inst getMaster] getName]]} break
+    set net [[$up_inst findITerm A] getNet]
+    set error_ps [expr {abs([arrival $up_inst A] - $want)}]
+    if {$error_ps < $best_error} {
+      set best $net
+      set best_error $error_ps
+    }
+  }
+  foreach load [clock_loads $tap] {
+    set down [$load getInst]
+    if {$down eq $buffer || ![regexp {^(BUF|INV)} [[$down getMaster] getName]]} continue
+    set out [[$down findITerm Y] getNet]
+    if {$out eq "NULL"} continue
+    set error_ps [expr {abs([get_property [get_pins [string map {\\ {}} [$down getName]]/Y] arrival_max_rise] - $want)}]
+    if {$error_ps < $best_error} {
+      set best $out
+      set best_error $error_ps
+    }
+  }
+  if {$best ne $tap} {
+    [$buffer findITerm A] connect $best
+    incr macros_moved
+    puts [format "%s/%s: %+.1f ps from its target on %s, moved to %s" $macro_name [[$iterm getMTerm] getName] \
+          $offset [$tap getName] [$best getName]]
+  }
+}
+puts "macro buffers moved after measurement: $macros_moved"
+
 # ----------------------------------------------------------------------------
 # Register clock pins within reach of their driver
 # ----------------------------------------------------------------------------

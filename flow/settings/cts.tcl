@@ -27,10 +27,15 @@ set cts_gate_spacing         1.08
 # Macro clock pins land ahead of the registers by the lead, for the SRAM's input hold. The buffer and
 # wire delays estimate a tap's arrival at the pin, fitted on a trial tree of the run 12 placement.
 set cts_macro_buffer         BUFx12f_ASAP7_75t_L
-# Lead by instance pattern, first match: the register file's write data comes from logic, so it takes none.
-set cts_macro_leads          {u_region_acc.* 0.0 u_window.* 25.0 * 50.0}
+# Lead by instance pattern, first match. The register file and the window macros take their write data
+# from logic, so they lead by less than the vector store. Run 16's first tree, with no lead for the
+# register file, clocked it 33 ps late against an estimate on time, and hold repair then put chains of up
+# to 25 buffers into its write data (-844.2 ps of setup at global route).
+set cts_macro_leads          {u_region_acc.* 25.0 u_window.* 25.0 * 50.0}
 set cts_macro_buffer_delay   45.0
 set cts_macro_wire_delay     0.55
+# A macro clock pin further than this from its target after the first estimate is moved once measured.
+set cts_macro_tolerance      10.0
 
 # Registers on port paths move to a leaf of their own branch within the reach whose registers are clocked
 # within the tolerance of the mean arrival, from which the port budgets count.
