@@ -54,9 +54,13 @@ proc read_timing {} {
 }
 
 proc set_parasitic_estimates {} {
-  global platform route_signal_layers route_clock_layers
+  global platform route_signal_layers route_clock_layers cts_wire_layer
   source $platform/setRC.tcl
   set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+  # Clock wires route on M4 to M7. The platform estimates them at 51.4 ohm/um, against 19.3 on M5,
+  # which made the long macro clock wires of run 16 (placement estimates) 166 ps slow at the fast
+  # corner and called for 180 ps of hold buffers on the register file's write data.
+  set_wire_rc -clock -layer $cts_wire_layer
   # M8 and M9 carry only the grid. The platform leaves them without resistance.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
