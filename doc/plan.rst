@@ -266,19 +266,26 @@ area A and macro area 17,135 um2 the core area is (A + 17,135) / 0.53, its
 width is the square root of 1.6 times that, and its height is the width over
 1.6.
 
-The table gives the outline of run 08 (commit c9bbcb1), whose scan-inserted
-netlist holds 15,568 um2 of standard cells. The die adds a 4.32 um margin on
-each side for the power ring and pins. The outline is fixed at RTL freeze
-from the netlist of that commit.
+The outline is fixed at RTL freeze, declared at commit 2a4656c, from the
+synthesis of that commit (build/cmd/reports/2_1_floorplan.txt, written by
+``make outline`` on commit 2a4656c): 99,760 cells, whose scan-inserted
+netlist holds 15,916.4 um2 of standard cells. The die adds a 4.32 um margin
+on each side for the power ring and pins. The floorplan takes the fixed
+core from flow/settings/floorplan.tcl and reports the rule's outline beside
+it; the floorplan check holds the starting utilization within one point of
+53%. After the freeze, an RTL change needs a reason from a report, a review
+or a failing test.
 
 =======================  ========================  ===========
 Quantity                 Value                     Rule
 =======================  ========================  ===========
-Core area                (15,568 + 17,135) / 0.53  61,703 um2
-Core                     314.2 x 196.6 um          1.6:1
-Die                      322.9 x 205.2 um
-Starting utilization     52.95%                    53%
+Core area                (15,916 + 17,135) / 0.53  62,361 um2
+Core                     315.9 x 197.6 um          1.6:1, rows and sites
+Die                      324.5 x 206.3 um
+Starting utilization     52.94%                    53%
 =======================  ========================  ===========
+
+Rounded to pairs of rows and to the site width, the core holds 62,434 um2.
 
 8.2 Placement of units
 ----------------------

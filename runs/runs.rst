@@ -29,6 +29,8 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 13     run 12, 12 threads        detailed route     ..           ..           ..         0         11,284  18,232
 14     commit 1eca9a2, CI        placement repair   -24.6        -0.18        -3.2       ..        ..      16,223
 15     first full pass           GDS, sign-off      -247.4       -131.7       -22.7      0         0       18,129
+16     RTL freeze, flow fc69143  global route       -844.2       -108.0       -35.0      0         ..      18,393
+17     run 16, flow 7ac63b5      global route       -162.4       -52.9        -11.7      0         ..      18,024
 =====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records
@@ -47,6 +49,7 @@ The records hold the report lines, the cause and the fix of each run:
 - Runs 11 and 12: clock tree with gates at the root
 - Run 13: first detailed routing attempt
 - Run 15: first full pass, clock tree to GDS
+- Runs 16 and 17: the frozen RTL through the flow
 
 Run 09 repeats run 08 on the final RTL of this stage (fit settings carried with each vector beat) and
 the scan stitching that gives each chain its own output net. Its scan shift check failed, because the

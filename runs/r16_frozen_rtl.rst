@@ -1,0 +1,111 @@
+===============================================
+Runs 16 and 17: the frozen RTL through the flow
+===============================================
+
+1 Run
+=====
+
+Run 16 takes the RTL at its freeze (commit 2a4656c) through the flow of commit fc69143, built in a
+worktree with ``make place``, ``make grt`` and ``make route`` on eight threads pinned to cores 0 to 7
+(build/cmd/logs/times.txt). Its detailed routing was stopped in the first iteration (60%, 19,125
+violations), once run 17 had shown a better tree at global route. The outline is fixed from this netlist (commit ddd91b9): 99,760 cells,
+core 315.900 x 197.640 um, die 324.540 x 206.280 um, 52.94% starting utilization
+(build/cmd/reports/2_1_floorplan.txt).
+
+Against run 15 it carries three RTL changes, each from a line of run 15's reports: the result port
+registered beside its pins (9c2b131, -247.4 ps from ``res_tready``), the cadence join registered in
+the result unit (86d05d8, -182.9 ps on 745 endpoints) and the gate enables of the difference unit
+taken from its port register (2a4656c, -82.9 ps from ``pix_tvalid`` and ``pix_tid``). The flow
+changes are: a tie cell for each constant load (2d07e08), port registers at the mean arrival
+(33e5dff), in groups of at most twelve a buffer, with buffers and gates that clock only port
+registers moved once measured (86d1b8b, 0dd70a2, fc69143), a reach of 45 um for register clock
+pins, a lead for each macro, and the ECO stage (2d31409).
+
+2 Clock tree
+============
+
+The tree stage's log (build/cmd/logs/4_1_tree.log, placement estimates, slow corner)::
+
+    [INFO CTS-0037] Total number of delay buffers: 448
+    clk register latency median 738.9 ps
+    port registers: 535, moved to another leaf: 185
+    port registers on buffers of their own: 146
+    gate _111415_ of 128 port registers: +46.9 ps from the mean on delaynet_62_clk, moved to delaynet_63_clk
+    register clock pins beyond 45 um of their driver: 198 on 53 nets, now on 54 buffers of their own (farthest was 138.5 um)
+    clk registers behind 0 gates: 845, latency min 712.4, median 800.5, max 821.9 ps
+    clk registers behind 1 gates: 10335, latency min 693.8, median 737.8, max 794.5 ps
+    clk registers behind 2 gates: 10020, latency min 670.9, median 746.5, max 831.8 ps
+    clk port registers: 120 of 259 within 15 ps of the mean, 253 within 5% of the period, worst +54.1 ps
+    hclk port registers: 276 of 276 within 15 ps of the mean, 276 within 5% of the period, worst -9.9 ps
+
+The first two trees of this run put the result port's 128 output registers, which one synthesis gate
+clocks, on a single BUFx4 (+140.4 ps from the mean), and then in groups of twelve still +45 to
++54 ps late (129 of 259 within 5% of the period). The third moves that gate up the tree.
+
+The repair after the tree found 5,748 endpoints with hold misses (7,919 in run 15) and inserted
+13,759 hold buffers (13,635), for 119,476 cells (build/cmd/logs/4_cts.log).
+
+3 Global route
+==============
+
+Global routing ended with no overflow (build/cmd/logs/5_1_grt.log). On global-route parasitics the
+flow reads (build/cmd/reports/5_1_timing.txt)::
+
+    worst slack max -844.24
+    tns max -108010.81
+    worst slack min -35.03
+    tns min -1184.81
+
+Run 15 read -272.3 ps and -196.4 ns at the same point. The worst 20 endpoints are all write-data
+pins of the register file (-644 to -844 ps). The path from ``u_region_acc.r2_forward_second`` carries
+25 hold buffers of about 30 ps each, and the register file's write clock arrives at 1568.3 ps
+(691.3 ps after the edge) through a BUFx12f that drives 48.5 fF, with 185 ps of slew at the pin.
+At the tree stage the register file's write clock landed at 774.7 ps against a target of 738.9 ps
+(no lead), so its 50 ps hold time, late, called for those chains. The tap estimate of the tree
+stage undercounts long wires: the vector store's channels 0 and 1 landed at 608 ps against 689.
+
+Commit 43caa96 measures the macro taps after the first estimate and moves each buffer that misses
+by more than 10 ps, and gives the register file a lead of 25 ps again. It was not in this run.
+
+4 Run 17: clock wires estimated on their layer
+==============================================
+
+Run 17 starts from run 16's placement. Its tree is built by the flow of commit 43caa96, which moves
+the macro taps once measured (17 of 18 moved), and its repair and global routing by commit 7ac63b5,
+in which every stage estimates clock wires on M5 (19.3 ohm/um) as the tree stage does, where the
+platform's estimate is 51.4 ohm/um. The stages ran by the flow's scripts on four threads pinned to
+cores 10 to 13 (tree, repair, global route), beside run 16's detailed routing, and detailed routing
+on eight threads on cores 0 to 7; ``make grt THREADS=4`` and ``make route`` rebuild them.
+
+The reason is in run 16's tree, read with placement estimates at the fast corner
+(``report_checks -path_delay min`` through ``u_region_acc.u_entries.u_mem/wdata_in[0]``)::
+
+      43.3   11.4   53.9  463.5 ^ clkbuf_macro_u_region_acc_u_entries_u_mem_wclk/Y (BUFx12f_ASAP7_75t_L)
+            375.6  165.8  629.2 ^ u_region_acc.u_entries.u_mem/wclk (fakeregfile_128x64)
+                   50.0  670.7   library hold time
+                         -179.6   slack (VIOLATED)
+
+The 166 ps of wire come from the platform's clock-wire resistance; the repair after the tree
+answered with chains of hold buffers.
+
+=====================================  ===========  ===========  ===========
+Figure                                 Run 15       Run 16       Run 17
+=====================================  ===========  ===========  ===========
+Hold endpoints before repair           7,919        5,748        4,669
+Hold buffers                           13,635       13,759       8,747
+Cells after global route               117,392      119,484      114,439
+Setup WNS at global route (ps)         -272.3       -844.2       -162.4
+Setup TNS at global route (ns)         -196.4       -108.0       -52.9
+Hold WNS at global route (ps)          -40.4        -35.0        -11.7
+Hold TNS at global route (ns)          -0.73        -1.18        -0.05
+Global route overflow                  0            0            0
+clk port registers within 5%           not logged   253 of 259   250 of 259
+=====================================  ===========  ===========  ===========
+
+Standard-cell area after global route, without macros, taps and fillers: 18,129.0, 18,392.6 and
+18,023.9 um2.
+
+The setup and hold figures at global route are the flow's, on global-route parasitics
+(build/cmd/reports/5_1_timing.txt), not sign-off's. Run 17's worst
+endpoints at global route are the register file's write data (-162.4 ps), the cadence unit's
+``sum_m_q`` and ``comb_parity_q`` (-150.8 and -147.4 ps) and one synthesis gate's enable (-143.3 ps).

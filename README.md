@@ -18,18 +18,22 @@ difference unit green) and combinational cells light grey.
 **The block is not signed off.** The first full pass (run 15) is routed
 with no router violation, streamed to GDS and run through `signoff` in
 `func` and `shift`. The verdict is SIGNOFF FAIL: 25 checks pass, and
-slack, clocks and electrical fail. The RTL is not frozen yet.
+slack, clocks and electrical fail. The RTL froze at commit 2a4656c with the
+changes that run 15 called for, and the outline is fixed from its netlist.
+Run 17 takes the frozen RTL through the flow of commit 7ac63b5: at global
+route it reads -162.4 ps of setup and -11.7 ps of hold (flow estimates),
+against -272.3 ps and -40.4 ps for run 15 at the same stage.
 
 ## Targets and results
 
 The table compares the specification's targets with the latest figures.
-Layout and sign-off figures come from run 15: the RTL of commit bfb7d48, the
-synthesis of 58a51ed and the clock tree of 4475a3a, built and signed off at
-commit 8163a96. Later commits answer its report and are not in run 15:
-the result port (9c2b131) and the registered cadence join (86d05d8) in the
-RTL, the port registers at the mean arrival in the tree (33e5dff), and a tie
-cell for each constant load in placement repair (2d07e08). The block is flat, so its sign-off timing is its flat timing. Runs are
-listed in runs/runs.rst.
+Layout and sign-off figures come from run 15, the last run signed off: the
+RTL of commit bfb7d48, the synthesis of 58a51ed and the clock tree of
+4475a3a, built and signed off at commit 8163a96. Later commits answer its
+report and are not in run 15: the RTL changes up to the freeze at 2a4656c,
+and the flow changes listed in the run record of runs 16 and 17
+(runs/r16_frozen_rtl.rst). The block is flat, so its sign-off timing is its
+flat timing. Runs are listed in runs/runs.rst.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
@@ -38,8 +42,8 @@ listed in runs/runs.rst.
 | Hold | >= 0 at every corner | -22.7 ps at FF (80 endpoints, -0.55 ns), -19.2 ps at SS (4), -9.8 ps at TT (7), alike in both modes | run 15, signoff slack |
 | Throughput | 1,000 samples per 1,000 cycles | 1,000 | bench, workload run |
 | Fit time, eight channels | <= 20 us | 17.6 us at 877 ps | bench, workload run |
-| Starting utilization | 53% | 52.98%; 54.23% placed with taps and repair | run 15, `make check-floorplan` |
-| Outline | 1.6:1 | core 315.2 x 197.1 um (1.599), die 323.8 x 205.7 um | run 15 |
+| Starting utilization | 53% | 52.94% on the netlist at RTL freeze | commit 2a4656c, `make outline`; run 15: 52.98% |
+| Outline | 1.6:1 | fixed at RTL freeze: core 315.9 x 197.6 um (1.598), die 324.5 x 206.3 um | commit ddd91b9 |
 | Routing layers | M1 to M7 | routed on M2 to M7, 0 overflow, 0 router violations, 771 mm, 1,244,931 vias | run 15 |
 | Static IR drop | <= 3% per rail | 1.23% VDD, 1.03% VSS, static, at 125 mW | run 15, signoff ir |
 | Power | macros 3.5, 2.5 and 2.0 mW each at full rate | 125.0 mW on the workload at TT: standard cells 17.6 mW, macros 57.4 mW by their typical Liberty plus the specification's 50 mW | run 15, signoff power |
@@ -71,36 +75,49 @@ Closed:
   lvs, grid, ir, power, sdc, constrained and exceptions.
 - The own checks on the final netlist: scan shift, four-state reset, SLVT
   share and floorplan pass.
+- RTL freeze at commit 2a4656c, after the last changes that run 15 called
+  for: the result port (9c2b131), the registered cadence join (86d05d8) and
+  the gate enables of the difference unit from its port register (2a4656c).
+  The outline is fixed from the netlist of that commit: 99,760 cells, core
+  315.9 x 197.6 um, die 324.5 x 206.3 um, 52.94% starting utilization
+  (doc/plan.rst, section 8.1). From here an RTL change needs a reason from a
+  report, a review or a failing test.
 
 Open:
 
-- Setup at 877 ps: -247.4 ps at SS on 1,519 endpoints (run 15). The
-  `res_tready` cone (175 endpoints) and the join of the cadence state in the
-  result unit (-182.9 ps, 745 endpoints) are registered by commits 9c2b131
-  and 86d05d8, not yet routed. The register file (-186.4 ps) and the window
-  macros (-99.5 ps) lose the 50 ps by which the tree clocks them early; the
-  rest are smaller groups listed in run 15's record.
-- Hold: -22.7 ps at FF on 80 endpoints after routing. The routed ECO stage
-  is not written.
-- Slew: two tie nets (one TIELOx1 with 280 loads) break the 320 ps limit at
-  485 pins in run 15. Placement repair gives each load a tie cell of its own
-  since commit 2d07e08 (0 slew violations at placement), not yet routed.
-- Clocks: 215 of 307 port registers lie more than 43.85 ps from the mean
-  arrival at SS (commit 33e5dff moves them; tried to the tree stage only),
-  and 63 clock pins exceed the 60 ps slew limit at TT.
-- Idle power: 25.9% of the workload's standard-cell power, against 15%. The
-  ungated part of the tree (root, free branch and its balancing delay
-  chains) carries most of it; not yet broken down by cell.
-- RTL freeze is not declared. Run 15 also calls for gate enables of the
-  difference unit taken from port registers (-82.9 ps from `pix_tid`), and
-  the RTL of 86d05d8 has not been through the flow; the freeze and the fixed
-  outline follow the next pass. With the RTL of 9c2b131 the outline is
-  unchanged: 99,140 cells, core 315.3 x 197.1 um at 52.98%.
-- The audit of the port rule found three more inputs that reach logic before
-  a register: `pix_tvalid` and `pix_tid` into the gate enables of the
-  difference unit, `hwdata` into `hrdata` (required by the zero-wait read
-  of the interface's register access rules) and `hresetn`, which the plan
-  takes unregistered so that the first access after reset is taken.
+- Setup at 877 ps: -247.4 ps at SS on 1,519 endpoints in run 15, the last
+  run signed off. Run 17 (frozen RTL) reads -162.4 ps and -52.9 ns at
+  global route on the flow's estimates; its worst groups are the register
+  file's write data, the cadence unit's `sum_m_q` and `comb_parity_q`, and
+  one synthesis gate's enable. Run 17's detailed routing is in progress at
+  the time of this commit and is not signed off.
+- Hold: -22.7 ps at FF on 80 endpoints in run 15. The routed ECO stage
+  (`make eco`) is written. On run 15's routed layout it read -22.75 ps on
+  345 endpoints, inserted 199 hold buffers and marked 1,920 nets for
+  rerouting; its detailed routing was stopped unfinished, so the stage has
+  not yet run to its end.
+- Slew: the tie nets of run 15 (485 pins over 320 ps) are split since
+  2d07e08. Run 17 shows one pin 3.6 ps over the limit at global route.
+- Clocks: run 15 had 215 of 307 port registers more than 43.85 ps from the
+  mean at SS and 63 clock pins over the 60 ps slew limit at TT. In run 17's
+  tree 250 of 259 clk port registers lie within 5% of the period (placement
+  estimates), and 198 register clock pins farther than 45 um from their
+  driver have buffers of their own. Neither is yet measured by sign-off.
+- Clock tree latency: the builder balances the gated subtrees with chains of
+  delay buffers (448 in run 16) to a median latency of about 740 ps at SS,
+  and leaves the ungated registers about 55 to 90 ps later than the gated
+  ones (medians, placement estimates, runs 16 and 17). Trimming the chains was tried and is off (flow/settings/cts.tcl).
+- Idle power: 25.9% of the workload's standard-cell power in run 15,
+  against 15%. Of the 5.55 mW idle, the ungated branch's 206 delay buffers
+  draw 1.8 mW and its 166 tree buffers 2.2 mW (`report_power -instances`
+  on run 15's final netlist and SPEF with the idle check's activity, a
+  probe that is not part of the flow). Not yet reduced.
+- The audit of the port rule found two inputs that still reach logic before
+  a register, both by design: `hwdata` into `hrdata` (required by the
+  zero-wait read of the interface's register access rules) and `hresetn`,
+  which the plan takes unregistered so that the first access after reset is
+  taken. `pix_tvalid` and `pix_tid` reach only the port register since
+  2a4656c.
 - Mutant survivors with no legal test: the fitter's clock-gate enable stuck
   open (no output changes), a window macro's write-data bit 30 stuck at 0
   (unreachable below 2^24 beats per field), and the accumulator's flush bits
@@ -108,7 +125,7 @@ Open:
 - One branch is not covered and has no waiver: the window's held word taken
   from a same-address write (`cmd_window.sv`, line 548).
 - signoff/pending was written after run 15, so that run's verdict counts
-  every miss as a failure; the next run is needed to read it.
+  every miss as a failure; the next sign-off run is needed to read it.
 - The ECO to 1.188 GHz and the hand-off views.
 
 ## Layout of the repository
@@ -143,7 +160,7 @@ commands.
 | `bash .ci/run` | Model tests, bench and mutants, coverage, flow to placement, early sign-off, floorplan check (1,205 s on 15 cores before the coverage step, which runs beside placement) |
 | `make place THREADS=8` | Synthesis, floorplan, power grid, IR check and placement into `build/cmd/` |
 | `make cts`, `make grt` | Clock tree with setup and hold repair, global routing |
-| `make route`, `make final`, `make gds` | Detailed routing on cores 0 to 7 (about 3 h 20 min and 42 GB in run 15, so it runs alone), fill, extraction and the layout picture, GDS |
+| `make route`, `make eco`, `make final`, `make gds` | Detailed routing on cores 0 to 7 (about 3 h 20 min and 42 GB in run 15, so it runs alone), the timing ECO on the routed wires (setup by sizing, hold repair, the changed nets routed again), fill, extraction and the layout picture, GDS |
 | `make signoff` | Everything to GDS, then `signoff` and the own checks |
 | `make own-checks` | Scan shift, four-state reset, SLVT share, idle ratio and floorplan on the final database |
 | `make coverage` | Line and branch coverage of the RTL by the bench |
