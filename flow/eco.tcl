@@ -75,7 +75,7 @@ set cells_before [llength [$block getInsts]]
 if {$eco_setup_sequence ne ""} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_sequence \
-    -repair_tns $eco_setup_tns -max_passes $eco_setup_passes -verbose
+    -repair_tns $eco_setup_tns -max_passes $eco_setup_passes -max_iterations $eco_setup_iterations -verbose
   unset_case_analysis [get_ports scan_en]
 }
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
