@@ -280,8 +280,9 @@ or a failing test.
 Quantity                 Value                     Rule
 =======================  ========================  ===========
 Core area                (15,916 + 17,135) / 0.53  62,361 um2
-Core                     315.9 x 197.6 um          1.6:1, rows and sites
-Die                      324.5 x 206.3 um
+Core                     315.900 x 197.640 um      1.6:1, rows and sites
+Die                      324.540 x 206.280 um      4.32 um margin
+Die area                 66,946 um2
 Starting utilization     52.94%                    53%
 =======================  ========================  ===========
 

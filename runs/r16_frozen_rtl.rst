@@ -109,3 +109,81 @@ The setup and hold figures at global route are the flow's, on global-route paras
 (build/cmd/reports/5_1_timing.txt), not sign-off's. Run 17's worst
 endpoints at global route are the register file's write data (-162.4 ps), the cadence unit's
 ``sum_m_q`` and ``comb_parity_q`` (-150.8 and -147.4 ps) and one synthesis gate's enable (-143.3 ps).
+
+Run 17's detailed routing ran alone on eight threads (cores 0 to 7) and took 3 h 11 min (11,454 s)
+with a peak of 42.6 GB. It reached no violation in its seventh iteration
+(build/cmd/logs/5_2_route.log)::
+
+    [INFO DRT-0199]   Number of violations = 40436.
+    [INFO DRT-0199]   Number of violations = 6124.
+    [INFO DRT-0199]   Number of violations = 4326.
+    [INFO DRT-0199]   Number of violations = 74.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 10.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 793595 um.
+    Total number of vias = 1234973.
+    router violations: 0
+
+The ECO stage was passed through (the routed database copied, as ``make final ECO=0`` does), and
+fill, extraction, the picture and GDS followed with the flow's scripts (build/cmd/logs/6_final.log,
+6_gds.log). The final database holds 114,439 standard cells without taps and fillers (18,023.9 um2),
+56.9% of the core with taps and macros. The flow's own final report, with the SPEF read for each
+corner, reads -13.3 ps of hold (-0.04 ns) (build/cmd/reports/6_final_timing.txt).
+
+.. image:: img/r17_final.png
+
+The picture shows run 17's final layout, with registers coloured by unit as in the README.
+
+5 Trials of the tree that are off
+=================================
+
+On the placement of the RTL of 9c2b131 (a scratch build), two changes to the builder's delay chains
+were tried at the tree stage and left off (flow/settings/cts.tcl):
+
+- Trimming: walking down from the root, a delay buffer goes when every register below it stays
+  within 10 ps of the median latency without it. It removed 50 of 402 delay buffers (1,035 ps in
+  all), but the clk port registers within 5% of the period fell from 252 to 206 of 268.
+- The same after the buffers inside a chain became BUFx2 (more delay per cell, less power): 161
+  removed, 202 of 268 port registers within 5%, hclk's within 15 ps of their mean from 276 to 3,
+  and the ungated registers at a median of 803 ps against 737 and 746 behind gates.
+
+The builder balances every gated subtree against the deepest one; the trim cannot bring the ungated
+registers forward while a gated subtree below the same chain is early. A tree that balances its
+branches itself is the way to both the latency and the idle power (section 7).
+
+6 The ECO stage on run 15's layout
+==================================
+
+The ECO stage (flow/eco.tcl) was tried on run 15's routed database with three threads, setup repair
+left out. Its log::
+
+    worst slack min -22.75
+    tns min -545.78
+    [INFO RSZ-0046] Found 345 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 199 hold buffers.
+    ECO: 345 cells added, 1920 nets to route again
+
+With the SPEF read for each corner, the flow's fast-corner hold (-22.75 ps) matches sign-off's
+(-22.7 ps). Its detailed routing reached 10% of the first iteration with no violation and was
+stopped, since it held 34 GB and run 16's routing needed the memory. The stage has not run to its
+end on any layout.
+
+7 What follows
+==============
+
+- Route run 17 to the end, pass it through the ECO stage, and sign it off in both modes.
+- Timing groups left at global route in run 17: the register file's write data (-162.4 ps; the
+  forwarding select feeds a 32-bit add before the macro's 50 ps setup), the cadence unit's
+  ``sum_m_q`` and ``comb_parity_q`` (-150.8 and -147.4 ps), and the enables of synthesis gates
+  (-143.3 ps), whose clock pins sit above their registers.
+- The tree: balance the branches without the builder's chains (the 5% derates act on the unshared
+  part of clock paths whose median is near 740 ps at SS), bring the ungated registers to the
+  median, and with that cut the idle power.
+
+8 Not checked
+=============
+
+Runs 16 and 17 have no sign-off run. Their timing figures are the flow's, on placement or
+global-route parasitics. Run 17's tree, repair and global route ran with four threads and its
+detailed routing with eight; ``make`` at its default of eight threads may not repeat them exactly.

@@ -22,7 +22,8 @@ slack, clocks and electrical fail. The RTL froze at commit 2a4656c with the
 changes that run 15 called for, and the outline is fixed from its netlist.
 Run 17 takes the frozen RTL through the flow of commit 7ac63b5: at global
 route it reads -162.4 ps of setup and -11.7 ps of hold (flow estimates),
-against -272.3 ps and -40.4 ps for run 15 at the same stage.
+against -272.3 ps and -40.4 ps for run 15 at the same stage. It is routed
+with no router violation and streamed to GDS, without the ECO stage.
 
 ## Targets and results
 
@@ -79,8 +80,8 @@ Closed:
   for: the result port (9c2b131), the registered cadence join (86d05d8) and
   the gate enables of the difference unit from its port register (2a4656c).
   The outline is fixed from the netlist of that commit: 99,760 cells, core
-  315.9 x 197.6 um, die 324.5 x 206.3 um, 52.94% starting utilization
-  (doc/plan.rst, section 8.1). From here an RTL change needs a reason from a
+  315.900 x 197.640 um (62,434 um2), die 324.540 x 206.280 um (66,946 um2),
+  52.94% starting utilization (doc/plan.rst, section 8.1). From here an RTL change needs a reason from a
   report, a review or a failing test.
 
 Open:
@@ -89,8 +90,8 @@ Open:
   run signed off. Run 17 (frozen RTL) reads -162.4 ps and -52.9 ns at
   global route on the flow's estimates; its worst groups are the register
   file's write data, the cadence unit's `sum_m_q` and `comb_parity_q`, and
-  one synthesis gate's enable. Run 17's detailed routing is in progress at
-  the time of this commit and is not signed off.
+  one synthesis gate's enable. Run 17 is routed (0 router violations,
+  794 mm, 1,234,973 vias) and streamed to GDS without the ECO stage.
 - Hold: -22.7 ps at FF on 80 endpoints in run 15. The routed ECO stage
   (`make eco`) is written. On run 15's routed layout it read -22.75 ps on
   345 endpoints, inserted 199 hold buffers and marked 1,920 nets for
