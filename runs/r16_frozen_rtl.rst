@@ -135,6 +135,47 @@ corner, reads -13.3 ps of hold (-0.04 ns) (build/cmd/reports/6_final_timing.txt)
 
 The picture shows run 17's final layout, with registers coloured by unit as in the README.
 
+Sign-off of run 17
+------------------
+
+``signoff run signoff/cmd.toml -j 12 --record`` ran on run 17's final database from the worktree of
+commit 7ac63b5 (build/signoff/cmd). At the time of this record the checks below had ended; clocks,
+ir, routing and the verdict had not, so runs/signoff.csv is not updated. Its lines::
+
+    PASS  size, structure, design, bench, coverage, equiv, placement, crossings, power, grid,
+          gatesim, lvs, mutants, drc, parasitics, corners
+    FAIL  electrical   10 of 13 items passed, 1937 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[7]
+            fail slew/func/SS: 3 pins over; worst place16336/A 0.3369 ns (at most 0.32)
+    FAIL  slack        33 of 37 items passed, 1944 s
+            fail setup/func/SS: -0.14918 ns (at least 0), u_cadence.age_q[2]$_SDFFE_PN0P_/QN to
+                 u_cadence.sum_m_q[35]$_DFFE_PP_/D; 989 of 45348 endpoints miss, by 27.5 ns in all
+            fail hold/func/FF: -0.013302 ns (at least 0), u_vec_path.g_lane[0].u_fit_lane.b_cv[13]$_DFFE_PP_/QN
+                 to u_vec_path.u_vec_read.pair_word[281]$_DFFE_PP_/SI; 25 of 45348 endpoints miss,
+                 by 0.05392 ns in all
+            fail pending/setup/func/TT: nothing fails under the pending row cmd:slack:setup/func/TT
+    FAIL  rtl          5 of 6 items passed, 2127 s
+            fail registers: 2 of 22112 registers' next states differ from the RTL:
+                 u_cadence.s5_phase[0][1], u_cadence.s6_best[2]
+            note: 7 registers of the RTL have no partner: u_cadence.s4_phase[1][1],
+                 u_vec_path.u_fit_solve.residual_sum[3], ... and 2 more
+
+Setup meets at TT and FF and in ``shift``; hold misses at FF in both modes and meets at SS and TT.
+Against run 15: setup at SS from -247.4 ps (1,519 endpoints, -131.7 ns) to -149.2 ps (989, -27.5 ns),
+hold at FF from -22.7 ps (80 endpoints) to -13.3 ps (25), and 485 pins over the slew limit to 3.
+The rtl check is new: synthesis of the frozen RTL merged or removed seven registers that the check
+pairs by name. The own checks on the final netlist (``make check-scan check-xreset check-vt
+check-floorplan check-idle`` with the final database and SPEF)::
+
+    SCAN SHIFT PASS: 8 chains, 21637 flops, 256 random bits flushed through each (6_final.v)
+    RESET XCHECK PASS: 8 control outputs known after both resets (6_final.v)
+    VT SHARE PASS: SLVT 2.29% of 114439 standard cells, limit 35.0% (6_final.odb)
+    PASS: 0 of the floorplan and scan checks failed
+    FAIL  idle standard-cell power is 26.3 % of the workload's, above the limit of 15 %
+    idle ratio: 26.3 % (idle 5.84 mW, workload 22.21 mW, standard cells, typical corner)
+
+signoff/pending now holds run 17's misses, a row each.
+
 5 Trials of the tree that are off
 =================================
 
@@ -172,7 +213,9 @@ end on any layout.
 7 What follows
 ==============
 
-- Route run 17 to the end, pass it through the ECO stage, and sign it off in both modes.
+- Pass run 17 through the ECO stage (hold at FF, the three slew pins) and sign it off again.
+- The rtl check: keep the names of the registers that synthesis merges, or list them as retimed.
+- ``scan_in[7]`` meets logic with no port buffer.
 - Timing groups left at global route in run 17: the register file's write data (-162.4 ps; the
   forwarding select feeds a 32-bit add before the macro's 50 ps setup), the cadence unit's
   ``sum_m_q`` and ``comb_parity_q`` (-150.8 and -147.4 ps), and the enables of synthesis gates
@@ -184,6 +227,7 @@ end on any layout.
 8 Not checked
 =============
 
-Runs 16 and 17 have no sign-off run. Their timing figures are the flow's, on placement or
-global-route parasitics. Run 17's tree, repair and global route ran with four threads and its
+Run 16 has no sign-off run, and run 17's sign-off had not ended when this record was written
+(clocks, ir and routing were still running). Figures at the tree and global route are the flow's,
+on placement or global-route parasitics. Run 17's tree, repair and global route ran with four threads and its
 detailed routing with eight; ``make`` at its default of eight threads may not repeat them exactly.

@@ -30,7 +30,7 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 14     commit 1eca9a2, CI        placement repair   -24.6        -0.18        -3.2       ..        ..      16,223
 15     first full pass           GDS, sign-off      -247.4       -131.7       -22.7      0         0       18,129
 16     RTL freeze, flow fc69143  global route       -844.2       -108.0       -35.0      0         ..      18,393
-17     run 16, flow 7ac63b5      global route       -162.4       -52.9        -11.7      0         ..      18,024
+17     run 16, flow 7ac63b5      GDS, sign-off      -149.2       -27.5        -13.3      0         0       18,024
 =====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records
