@@ -269,20 +269,23 @@ width is the square root of 1.6 times that, and its height is the width over
 The outline is fixed at RTL freeze, declared at commit 2a4656c, from the
 synthesis of that commit (build/cmd/reports/2_1_floorplan.txt, written by
 ``make outline`` on commit 2a4656c): 99,760 cells, whose scan-inserted
-netlist holds 15,916.4 um2 of standard cells. The die adds a 4.32 um margin
-on each side for the power ring and pins. The floorplan takes the fixed
+netlist holds 15,916.4 um2 of standard cells. The die is the 1.6:1
+rectangle that chip integration places. It adds 4.32 um on the west and east
+sides, where the pins stand, and 2.599 um on the south and north sides, so
+that its width over its height is 1.6. The block has no power ring, because its
+grid takes power from the chip's bumps on M9. The floorplan takes the fixed
 core from flow/settings/floorplan.tcl and reports the rule's outline beside
-it; the floorplan check holds the starting utilization within one point of
-53%. After the freeze, an RTL change needs a reason from a report, a review
-or a failing test.
+it. The floorplan check holds the starting utilization within one point of
+53% and the die's aspect within 0.2% of 1.6. After the freeze, an RTL change
+needs a reason from a report, a review or a failing test.
 
 =======================  ========================  ===========
 Quantity                 Value                     Rule
 =======================  ========================  ===========
 Core area                (15,916 + 17,135) / 0.53  62,361 um2
 Core                     315.900 x 197.640 um      1.6:1, rows and sites
-Die                      324.540 x 206.280 um      4.32 um margin
-Die area                 66,946 um2
+Die                      324.540 x 202.838 um      1.6:1
+Die area                 65,829 um2                at most 66,947 um2
 Starting utilization     52.94%                    53%
 =======================  ========================  ===========
 

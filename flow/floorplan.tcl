@@ -63,12 +63,15 @@ set rule_height $core_height
 if {[llength $floor_fixed_core]} {
   lassign $floor_fixed_core core_width core_height
 }
-set die_width   [expr {$core_width  + 2 * $floor_margin}]
-set die_height  [expr {$core_height + 2 * $floor_margin}]
+# The die, which chip integration places, is the 1.6:1 rectangle around the core
+set grid        [expr {[[ord::get_db_tech] getManufacturingGrid] / double($dbu)}]
+set die_width   [expr {$core_width + 2 * $floor_margin}]
+set margin_y    [expr {$grid * round(($die_width / $floor_aspect - $core_height) / (2 * $grid))}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
-  -core_area [list $floor_margin $floor_margin [expr {$floor_margin + $core_width}] [expr {$floor_margin + $core_height}]]
+  -core_area [list $floor_margin $margin_y [expr {$floor_margin + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 set_parasitic_estimates
 
@@ -78,6 +81,8 @@ puts $report [format "%-28s %10.1f um2" "macros" $macro_area]
 puts $report [format "%-28s %10d" "flip-flops" $flops]
 puts $report [format "%-28s %10.3f x %.3f um" "core" $core_width $core_height]
 puts $report [format "%-28s %10.3f x %.3f um" "die" $die_width $die_height]
+puts $report [format "%-28s %10.1f um2" "die area" [expr {$die_width * $die_height}]]
+puts $report [format "%-28s %10.4f %.4f" "aspect, core and die" [expr {$core_width / $core_height}] [expr {$die_width / $die_height}]]
 puts $report [format "%-28s %10.2f %%" "starting utilization" [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "%-28s %10s" "outline" [expr {[llength $floor_fixed_core] ? "fixed at RTL freeze" : "from the rule"}]]
 puts $report [format "%-28s %10.3f x %.3f um" "core by the rule" $rule_width $rule_height]

@@ -74,6 +74,13 @@ def check_outline(netlist_block, placed_block, plan):
     width, height = core[2] - core[0], core[3] - core[1]
     aspect = float(plan["floor_aspect"])
     check(abs(width / height - aspect) < 0.02 * aspect, f"core {width:.2f} x {height:.2f} um, aspect {width / height:.3f} (plan {aspect})")
+    die = box_um(placed_block, placed_block.getDieArea())
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    check(abs(die_width / die_height - aspect) < 0.002 * aspect,
+          f"die {die_width:.3f} x {die_height:.3f} um, aspect {die_width / die_height:.4f} (plan {aspect})")
+    margins = (core[0] - die[0], core[1] - die[1], die[2] - core[2], die[3] - core[3])
+    check(min(margins) > 0 and abs(margins[0] - margins[2]) < 0.01 and abs(margins[1] - margins[3]) < 0.01,
+          "core centred in the die (margins W %.3f S %.3f E %.3f N %.3f um)" % margins)
 
     # Every flip-flop of the synthesized netlist counts at the size of its scan flip-flop
     area = 0.0

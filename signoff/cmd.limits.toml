@@ -108,3 +108,11 @@ min    = 1000
 [[goal]]
 figure = "bench_fit_ns"
 max    = 20000
+
+# ------------------------------------------------------------------
+# Outline fixed at RTL freeze: 53% starting utilization at 1.6:1
+# ------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 66947

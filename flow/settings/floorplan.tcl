@@ -4,6 +4,7 @@
 
 set floor_utilization  0.53
 set floor_aspect       1.6
+# East and west margins hold the pins. The north and south margins follow from the die's 1.6:1.
 set floor_margin       4.32
 set floor_scan_flop    SDFHx1_ASAP7_75t_R
 
