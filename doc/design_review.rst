@@ -104,3 +104,55 @@ F4     ``res_tready`` reached the result arbiter, its       Medium    A slot mov
        missed setup by 247 ps at the slow corner (run 15).            9c2b131).
 =====  ===================================================  ========  ==========================================  ======================
 
+
+4 Clock tree review
+===================
+
+The clock tree of the plan's section 6.2 was reviewed from the requirements
+and the plan alone before it was built, by working the cases below through
+its levels with the wire and cell delays of the ASAP7 views at SS and FF.
+The table gives each finding, the change made to the design and the run or
+report that covers it. The tree stage writes reports/4_1_tree.txt, with the
+latency by level, branch and gate count, the port registers by interface,
+each macro's lead, the clock-pin slew and the worst enable path of each
+gate level.
+
+=====  ===================================================  ========  ==========================================  ======================
+ID     Failing case                                         Severity  Fix                                         Covered by
+=====  ===================================================  ========  ==========================================  ======================
+T1     OCV at SS. Two registers in different branches       High      Every branch starts at the root buffer,     tree stage report;
+       share the clock path only to the point where their             and the levels below it are equal in cell   ``signoff`` slack
+       branches part. With the builder's tree that point              and wire, so about 310 ps is unshared and
+       lay about 700 ps above the registers, and 5%                   costs about 30 ps. Registers of one
+       late against 5% early on that path cost 70 ps of               region share down to the region driver.
+       every cross-branch setup path.
+T2     Enable of a unit gate at the root. Its register is   Medium    The enable register stays on the ungated    tree stage report
+       placed by its logic, up to 160 um from the gate,               branch at the registers' latency, and
+       and its path is timed against the gate's early                 repair buffers its wire. The trial tree
+       clock (about 140 ps), so it loses the whole tree               left +106 ps before repair.
+       below the gate.
+T3     Enable of a synthesis gate at the gate level. The    Medium    The gate level sits two stages above the    tree stage report;
+       registers behind its logic are clocked a region                leaves, not at the root, so the loss is     ``signoff`` slack
+       stage and a leaf stage later than the gate.                    about 140 ps. The trial tree's worst
+                                                                      enable path missed by 80 ps before repair.
+T4     A macro clocked with the registers needs hold        High      Each macro pin has a leaf buffer of its     tree stage report;
+       buffers on all its inputs (fakeram hold about                  own, one gate-level stage early, for a      ``signoff`` slack
+       50 ps). A lead pays again as setup on the register             lead of 30 to 55 ps. The level is set for
+       file's write data, one of run 17's failing groups.             each macro in the settings.
+T5     Port-register skew at 841.7 ps. The budgets count    High      Each interface's port registers are         tree stage report;
+       from the mean arrival, and the specification                   clustered into leaves of their own at the   ``signoff`` clocks
+       allows 42 ps about it at every corner. Registers               common depth. Open: in the trial tree the
+       on light branches arrive early.                                pixel registers arrived 51 ps before the
+                                                                      mean at SS.
+T6     Clock-pin slew at SS. A leaf that spreads its        Medium    At most 16 registers within 30 um a leaf,   tree stage report;
+       registers over 60 um or more slewed past 60 ps in              and larger leaves of a big synthesis gate   ``signoff`` clocks
+       run 15.                                                        get a larger buffer. The trial tree's
+                                                                      worst was 47.5 ps at SS.
+T7     Idle power. With the gates below the root, every     High      The gates stand at the root, so the whole   ``check-idle``
+       channel's branch ran at idle, and the builder's                gated tree stops at idle. The ungated
+       delay chains on the ungated branch cost 1.8 mW of              branch has no delay cells. Idle power must
+       run 15's 5.55 mW.                                              fall to about 2.9 mW (section 6.4).
+T8     Balance. Branches that are pruned to the regions     Medium    Every branch builds its whole H-tree, with  tree stage report
+       they use drive lighter nodes and arrive early (up              a region driver in every region.
+       to 40 ps on the trial tree).
+=====  ===================================================  ========  ==========================================  ======================

@@ -188,50 +188,113 @@ other half either completes the transfer in flight or sees it withdrawn, and
 never sees a new one. After ``rst_n`` alone the ``clk`` half requests the
 configuration, as the interface document specifies.
 
-6 Clock gating and idle power
-=============================
+6 Clocking and idle power
+=========================
 
-Clock gating has two levels. One gate near the root of ``clk`` serves each
-unit's datapath, and Yosys adds register-level gates below it for registers
-that load under an enable. Each unit gate's enable comes directly from a
-register placed beside the gate, with no logic in between.
-``cmd_clock_gate`` wraps an ASAP7 ICG cell with its test enable on
-``scan_en``.
+6.1 Clock gating
+----------------
 
-The tree places the 13 unit and channel gates at the centroid of the ``clk``
-registers, on one short root net beside the buffer that starts the ungated
-branch, so every gated branch starts where the ungated one starts. The enable
-registers stand beside their gates but are clocked at the registers' latency.
-On the early branch their inputs, which are OR terms of the unit's pipeline
-valids, would lose the whole branch below the gate (about 600 ps), while at
-the registers' latency the gate's enable keeps that branch as margin.
+Clock gating has two levels. Thirteen designed gates (``cmd_clock_gate``,
+an ASAP7 ICG cell with its test enable on ``scan_en``) each serve a unit's
+datapath or one difference channel, and each takes its enable from a
+register with only an inverter between. Yosys adds 287 synthesis gates on
+``clk`` and one on ``hclk`` for registers that load under an enable. The
+table gives the ``clk`` registers by what clocks them, counted on the
+netlist of the frozen RTL.
 
-The macros' clock pins are taken off before the tree. Once it is built, each
-pin gets a BUFx12f of its own on the ancestor net of its nearest leaf whose
-measured arrival brings the pin closest to 50 ps before the registers'
-median latency, so that the SRAM inputs, which come from registers, have
-their hold time without buffers. The buffer stands beside a load of that
-net, and no register net carries a macro's wire.
+========================================  =====  =========  =================
+Branch                                    Gates  Registers  Synthesis gates
+========================================  =====  =========  =================
+Ungated (runs while every channel idles)  0      845        104 (6,863 regs)
+Fitter (``u_fit_gate``)                   1      3,085      93 (5,051 regs)
+Cadence matcher                           1      3          47 (3,252 regs)
+Difference unit                           1      0          13 (317 regs)
+Difference channels 0 to 7                8      48 each    1 (56 regs) each
+Region accumulator                        1      0          4 (303 regs)
+Window                                    1      0          18 (649 regs)
+========================================  =====  =========  =================
 
-Port budgets count from the mean clock arrival at the registers, so every
-register on a port path must be clocked near that mean. After the macro
-taps, each such register that is more than 15 ps away moves to a leaf
-within 60 um, behind the same clock gates, whose registers are clocked
-closer to the mean. Registers that are still late (those of the ungated
-branch, which the builder delays to match the gated ones) get a BUFx4 for
-each leaf on the ancestor net whose arrival brings them closest to the mean.
+6.2 Tree
+--------
+
+Every ``clk`` register is reached through the same eight levels, so that
+the branches balance by construction and no delay cells are needed. The
+levels are listed below from the pin. Wire is estimated on M5
+(19.3 ohm/um), and the delays are the tree stage's figures at SS on the
+first placement of the frozen RTL.
+
+1. A BUFx16f port buffer beside the ``clk`` pin on the west edge, a
+   repeater halfway and a BUFx16f root buffer at the core's centre, about
+   160 um of wire in all (140 ps to the root's output).
+2. At the centre, side by side on the short root net, the 13 designed gates
+   (ICGx4) and one BUFx8 that starts the ungated branch. Each drives only a
+   BUFx16f branch buffer beside it, so the gate sees one light load and its
+   delay stays near the buffer's (gates 35 ps, free driver 38 ps, branch
+   buffers 28 ps).
+3. From each branch buffer an H-tree over a grid of four columns and two
+   rows of regions (79 x 99 um), whose nodes split the columns, then the
+   rows, then the columns. Each node is a BUFx16f at the centre of the
+   regions below it, so every region driver lies 168 um of wire from the
+   centre. Every branch builds the whole H-tree, with a region driver in each
+   region, also where the branch has no registers, so each node drives the
+   same two loads and the same wire in every branch (H-tree 85 to 95 ps,
+   region drivers 25 to 50 ps).
+4. In each region, a BUFx16f region driver for at most 12 cells of the gate
+   level.
+5. The gate level: a synthesis gate (ICGx5), or for registers without one a
+   BUFx12f, each for at most eight leaf buffers within 60 um.
+6. Leaf buffers, each for at most 16 registers within 30 um (BUFx6f). A
+   synthesis gate with more than 128 registers gives each leaf more of
+   them, with a BUFx12f or BUFx16f, so that it still drives at most eight.
+
+The unit and channel gates stand at the root, so with every channel idle
+all of the tree below them stops. Their enables come from registers of the
+ungated branch, which are clocked at the registers' latency and launch
+about 300 ps after the gate's own early clock edge. The enable path keeps
+the rest of the period, about 500 ps at SS before repair. A synthesis gate's
+enable comes from registers clocked two levels below it, so it loses the
+region and leaf stages (about 140 ps) against a full period.
+
+``hclk`` has one corner of registers (437) and takes the gate level and the
+leaves straight from its port buffer on the south edge.
+
+6.3 Macros, port registers and scan order
+-----------------------------------------
+
+The macros' clock pins each get a leaf buffer of their own beside the pin.
+That buffer hangs on the region driver, one gate-level stage ahead of the
+registers, which gives each macro a lead of 30 to 55 ps at SS, so that the
+SRAM inputs, which come from registers, meet the macro's hold time without
+buffers. The register file's write data pays the lead again as setup, so
+the lead is set for each macro from its own setup slack at SS at 841.7 ps
+and its hold at FF (flow/settings/cts.tcl).
+
+Port budgets count from the mean clock arrival at the registers. The
+registers on each interface's port paths are clustered into leaves of their
+own, so each interface has its own leaf group at the common depth. At
+841.7 ps they must lie within 5% of the period (42 ps) of the mean at every
+corner.
 
 The scan chains are planned by location before the tree and stitched again
-after it, with the registers of each chain grouped by the leaf that clocks
-them. A shift step inside one leaf shares its whole clock path and meets hold
-without a buffer, so hold repair is left with the steps between leaves. Each
-chain keeps its members and its first and last register.
+after it, leaf by leaf. A shift step inside one leaf shares its whole clock
+path and meets hold without a buffer. Each chain keeps its members and its
+first and last register.
 
-With all channels idle the datapath gates are closed, the macros have
-``ce_in`` low, and only the root trunk, the unit gates, the stream port
-registers and the control state toggle. The idle standard-cell power must
-stay at or below 15% of the sustained workload's, both at the typical corner
-on the final netlist.
+6.4 Idle power
+--------------
+
+With all channels idle the unit and channel gates are closed, the macros
+have ``ce_in`` low, and only the trunk, the ungated branch and its gate
+level, the enable registers and the control state toggle. The idle
+standard-cell power must stay at or below 15% of the sustained workload's,
+both at the typical corner on the final netlist. In run 17 the ratio was
+26.3% (5.84 mW against 22.21 mW). Of run 15's 5.55 mW at idle, 1.8 mW was
+the delay chains that the tree builder put into the ungated branch and
+2.2 mW the ungated tree itself. The tree above has no delay chains, and its
+ungated branch is one H-tree, its region drivers and 104 synthesis gates'
+clock pins, so about 3 mW of idle power is expected to go. Removing it also
+lowers the workload figure by the same amount, so the ratio needs idle
+power at or below (22.21 - 3) x 0.15 = 2.9 mW.
 
 7 Memories
 ==========
