@@ -4,13 +4,14 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-set ::clock_tree_built 1
-load_checkpoint 5_1_grt 1
+# The router needs no timing views. Left out, they leave more memory to the router's threads (run 17
+# peaked at 42.6 GB with them loaded).
+read_db $build_dir/5_1_grt.odb
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 
 set report_dir $build_dir/reports
 set_thread_count $route_threads
 
-# Layers come from set_routing_layers (M2 to M7 for signals, M4 to M7 for clocks).
 detailed_route \
   -droute_end_iter $route_end_iteration \
   -output_drc $report_dir/5_2_route_drc.rpt \
