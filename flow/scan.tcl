@@ -76,6 +76,24 @@ proc port_buffer {port index} {
   return [$buffer findITerm A]
 }
 
+# A scan input that drives no buffer gets one beside its pin. Placement repair buffers only the inputs
+# whose first register lies far from the pin, which left scan_in[7] without one in run 17.
+proc input_buffer {port index} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_in_buffer_$index]
+  set net [odb::dbNet_create $block scan_chain_in_$index]
+  [$buffer findITerm A] connect [$bterm getNet]
+  [$buffer findITerm Y] connect $net
+  set pin [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - 1000)}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+
 # A scan input may already drive a port buffer; the chain starts behind it.
 proc past_buffers {net} {
   while {1} {
@@ -237,6 +255,9 @@ set index 0
 foreach chain $chains {
   set chain [end_off_synchronizer $chain]
   set previous [past_buffers [port_net scan_in\[$index\]]]
+  if {[$previous getName] eq "scan_in\[$index\]"} {
+    set previous [input_buffer scan_in\[$index\] $index]
+  }
   foreach flop $chain {
     [$flop findITerm SI] connect $previous
     set previous [output_net $flop QN]
