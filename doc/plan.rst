@@ -407,9 +407,11 @@ leave room for the raise.
 
 The raise to 1.188 GHz is taken by timing ECO rounds on the routed base
 database: resizing, Vt swaps within the cap, buffering and legalizing moves,
-with at most 3% of instances (about 1,440) added or moved. RTL, floorplan,
-macros, pins, power grid and clock tree stay frozen, and each round is proved
-equivalent to the frozen netlist.
+with at most 3% of the base database's instances added or moved over all
+rounds (about 3,400 of run 17's 114,439 cells). Resizes and Vt swaps of the
+same footprint move nothing. RTL, floorplan, macros, pins, power grid and
+clock tree stay frozen, and each round is proved equivalent to the frozen
+netlist.
 
 12 Verification and sign-off
 ============================
@@ -431,35 +433,48 @@ starting utilization and, for the ECO, the disturbance.
 13 Size
 =======
 
-The plan's estimate was 48,000 instances. The first synthesis of the full
-RTL gave 126,799 cells at LANES = 4. Forming the prediction once per word
-and folding the y terms once per block row brought the fitter from 84,036
-to 53,619 cells at LANES = 2, which ships because it comes nearest the
+The plan's estimate was about 48,000 instances. The first synthesis of the
+full RTL gave 126,799 cells at LANES = 4. Forming the prediction once per
+word and folding the y terms once per block row brought the fitter from
+84,036 to 53,619 cells at LANES = 2, which ships because it comes nearest the
 estimate and still meets the 20 us bound (section 3.2). The re-pipelining
-for 841.7 ps then added carry-save and piecewise adders. The table gives the
-synthesized netlist of run 08 (commit c9bbcb1, 97,806 cells) by unit,
-without the macros.
+for 841.7 ps then added carry-save and piecewise adders. The planned size is
+therefore about 100,000 cells at LANES = 2, and the netlist of the frozen RTL
+holds 99,760. The table compares the plan's estimate of each unit with the
+synthesized netlist of run 08 (commit c9bbcb1, 97,806 cells), without the
+macros.
 
-===========================  ========  ===========
-Unit                         Cells     Area (um2)
-===========================  ========  ===========
-Difference unit                 4,704        736.6
-Region accumulator              1,105        165.4
-Window                          5,766        776.1
-Cadence matcher                13,259      1,966.5
-Vector ingest                   3,785        697.3
-Read network                    3,001        400.3
-Prediction and fit control      6,719      1,074.9
-Fitter lanes (2)                9,950      1,273.9
-Row sums and fold              11,999      1,627.9
-Solver                         28,306      3,705.9
-Result                          6,304      1,225.8
-Registers and crossings         2,848        378.8
-===========================  ========  ===========
+===========================  ========  ========  ===========
+Unit                         Estimate  Cells     Area (um2)
+===========================  ========  ========  ===========
+Difference unit              4,000        4,704        736.6
+Region accumulator           1,500        1,105        165.4
+Window and cadence matcher   8,000       19,025      2,742.6
+Vector ingest                3,000        3,785        697.3
+Read network                 3,000        3,001        400.3
+Prediction and fit control   (lanes)      6,719      1,074.9
+Fitter lanes (2)             12,000       9,950      1,273.9
+Row sums and fold            5,000       11,999      1,627.9
+Solver                       6,000       28,306      3,705.9
+Result                       2,000        6,304      1,225.8
+Registers and crossings      2,500        2,848        378.8
+===========================  ========  ========  ===========
 
-The design is about twice the estimate. The exact solve accounts for 29% of
-the cells, because every determinant, cofactor and quotient is kept to the
-last bit, and the cadence matcher keeps 17 lock states per channel. Placement
-adds repair buffers (98,428 placed cells), against the specification's
-ceiling of 96,000.
+The units that exceed their estimate most do so for the reasons below.
 
+- The solver keeps every determinant, cofactor and quotient of the exact
+  solve to the last bit. It holds 29% of the cells.
+- The cadence matcher keeps 17 lock states and their scores for each of the
+  eight channels.
+- The row sums and fold are carry-save and piecewise for 841.7 ps, and the
+  accumulators keep a second set of resolved sums for the drain (design
+  review R6).
+- The result unit holds a waiting packet for each channel beside the one
+  presented (design review R3).
+- Two lanes in place of four halve the lanes' own count. The prediction and
+  fit control is shared by the lanes and is listed apart.
+
+Placement adds repair buffers (98,428 placed cells in run 08), and the
+tree, hold repair and routing bring the base database to about 114,000
+(run 17). The specification's size check takes the planned size of 96,000
+cells and lets the synthesized netlist hold 1.5 times that.
