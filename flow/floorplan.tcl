@@ -64,9 +64,12 @@ if {[llength $floor_fixed_core]} {
   lassign $floor_fixed_core core_width core_height
 }
 # The die, which chip integration places, is the 1.6:1 rectangle around the core
-set grid        [expr {[[ord::get_db_tech] getManufacturingGrid] / double($dbu)}]
+lassign $floor_align align_x align_y
+if {abs($floor_margin / $align_x - round($floor_margin / $align_x)) > 1e-6} {
+  error "margin $floor_margin um is off the $align_x um grid"
+}
 set die_width   [expr {$core_width + 2 * $floor_margin}]
-set margin_y    [expr {$grid * round(($die_width / $floor_aspect - $core_height) / (2 * $grid))}]
+set margin_y    [expr {$align_y * max(1, round(($die_width / $floor_aspect - $core_height) / (2 * $align_y)))}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
 initialize_floorplan -site asap7sc7p5t \
