@@ -333,10 +333,12 @@ The outline is fixed at RTL freeze, declared at commit 2a4656c, from the
 synthesis of that commit (build/cmd/reports/2_1_floorplan.txt, written by
 ``make outline`` on commit 2a4656c): 99,760 cells, whose scan-inserted
 netlist holds 15,916.4 um2 of standard cells. The die is the 1.6:1
-rectangle that chip integration places. It adds 4.32 um on the west and east
-sides, where the pins stand, and 2.599 um on the south and north sides, so
-that its width over its height is 1.6. The block has no power ring, because its
-grid takes power from the chip's bumps on M9. The floorplan takes the fixed
+rectangle that chip integration places. It adds 3.456 um on the west and
+east sides, where the pins stand, and 2.16 um on the south and north sides.
+The tracks start at the die's corner, so both margins are whole steps of the
+grid on which rows, sites and the M1 to M4 tracks repeat (0.432 um across,
+2.16 um up), and the die takes the core's own aspect, 1.5984. The block has
+no power ring, because its grid takes power from the chip's bumps on M9. The floorplan takes the fixed
 core from flow/settings/floorplan.tcl and reports the rule's outline beside
 it. The floorplan check holds the starting utilization within one point of
 53% and the die's aspect within 0.2% of 1.6. After the freeze, an RTL change
@@ -347,8 +349,8 @@ Quantity                 Value                     Rule
 =======================  ========================  ===========
 Core area                (15,916 + 17,135) / 0.53  62,361 um2
 Core                     315.900 x 197.640 um      1.6:1, rows and sites
-Die                      324.540 x 202.838 um      1.6:1
-Die area                 65,829 um2                at most 66,947 um2
+Die                      322.812 x 201.960 um      1.6:1, track grid
+Die area                 65,195 um2                at most 66,947 um2
 Starting utilization     52.94%                    53%
 =======================  ========================  ===========
 
