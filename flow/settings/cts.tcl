@@ -40,5 +40,8 @@ set tree_macro_clearance     2.0
 # macros came 34 ps late with region; with leaf every macro led by 3 to 32 ps but two window macros.
 set tree_macro_level         {* leaf}
 
-set cts_setup_margin         0.0
+# Setup repaired on placement estimates came back as -136.6 ps on global-route parasitics in run 18
+# (+0.1 ps after the tree stage's repair), so the tree stage repairs with a margin. Sign-off reads
+# the committed SDC without it.
+set cts_setup_margin         50.0
 set cts_hold_margin          15.0
