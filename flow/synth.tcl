@@ -49,6 +49,17 @@ read_slang -D SYNTHESIS --ignore-assertions --keep-hierarchy --top $design_top \
 setattr -unset init
 hierarchy -check -top $design_top
 
+# Unused register bits, kept by name
+foreach {instance register bits} $synth_unused_registers {
+  set wire "*\$$design_top.$instance/w:$register"
+  select -assert-count 1 $wire
+  splitnets $wire
+  foreach bit $bits {
+    select -assert-count 1 "$wire\\\[$bit\\\]"
+    setattr -set keep 1 "$wire\\\[$bit\\\]"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Generic synthesis, hierarchy kept
 # ----------------------------------------------------------------------------
@@ -74,6 +85,21 @@ opt
 memory_collect
 opt_clean
 
+# Arrays become flip-flops ahead of the fine step, so that their words can be named
+opt -fast -full
+memory_map
+
+# Constant register bits, kept by name. opt_dff folds a flip-flop that only loads a constant
+# whatever its keep attribute, but not one whose start value differs, so each bit gets the
+# other value until mapping.
+foreach {instance word bit value} $synth_constant_registers {
+  set wire "*\$$design_top.$instance/w:[string map {[ \\[ ] \\]} $word]"
+  select -assert-count 1 $wire
+  splitnets $wire
+  select -assert-count 1 "$wire\\\[$bit\\\]"
+  setattr -set init "1'b[expr {!$value}]" "$wire\\\[$bit\\\]"
+}
+
 synth -top $design_top -noabc -extra-map +/choices/kogge-stone.v -run fine:check
 opt -purge
 
@@ -96,6 +122,7 @@ foreach pattern {DFFHQNx2* DFFHQNx3* DFFHQx4* DFFL* DHL* DLL* SDF* ICG* *ASRH*} 
   lappend flop_dont_use -dont_use $pattern
 }
 dfflibmap -liberty $seq_lib {*}$flop_dont_use
+setattr -unset init
 opt
 
 set constraints $out_dir/abc.constr

@@ -8,3 +8,19 @@ set synth_vt           {LVT RVT}
 set synth_clock_gate   ICGx1_ASAP7_75t_R
 set synth_gate_min     4
 set synth_dont_use     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL* *ASRH*}
+
+# ----------------------------------------------------------------------------
+# Registers kept for the rtl check
+# ----------------------------------------------------------------------------
+
+# Phase bits that only ever load 1 (instance, word, bit, constant)
+set synth_constant_registers {
+  u_cadence  s4_phase[1]  1  1
+  u_cadence  s4_phase[2]  2  1
+  u_cadence  s5_phase[1]  2  1
+}
+
+# Low sum bits, unread once the carry bits below them fold to 0 (instance, register, bits)
+set synth_unused_registers {
+  u_vec_path.u_fit_solve  residual_sum  {0 1 2 3}
+}
