@@ -18,11 +18,11 @@ specification, and units, clocks and floorplan in the implementation plan.
 Neither revision is signed off at this commit. The last sign-off run of the
 base revision (run 17) misses setup at SS by 149.2 ps and hold at FF by
 13.3 ps, and the ECO revision has not been started. Run 17 was routed on an
-earlier die around the same core (324.540 x 206.280 um), before commit
-06b91e7 made the die 1.6:1. The current layout, run 18 (commit 2636a2b), has
-reached the clock tree stage on placement estimates. Each measured figure
-below names the run that made it, and the routed figures of each revision
-will replace the estimates.
+earlier die around the same core (324.540 x 206.280 um). The current
+layout, run 19 (commit c4b0d88), is on the outline of section 3, and its
+figures below come from its floorplan, placement and clock tree stages. Each
+measured figure names the run that made it, and the routed figures of each
+revision will replace the tree-stage estimates.
 
 2 Revisions
 ===========
@@ -54,22 +54,26 @@ to 841.7 in the environment. The LEF abstract is the same for both revisions.
 3 Outline
 =========
 
-The die is the outline that the chip places. It is a 1.6:1 rectangle around
-the core, which was fixed at RTL freeze from the 53% starting utilization
-rule (implementation plan, section 8.1). The east and west margins hold the
-pins, and the north and south margins follow from the aspect. The block has
-no power ring. The table gives the outline of commit 06b91e7, as run 18's
-floorplan report shows it.
+The die is the outline that the chip places. It is a rectangle around the
+core, which was fixed at RTL freeze from the 53% starting utilization rule
+(implementation plan, section 8.1), and it keeps the core's own aspect,
+0.10% from 1.6:1. The east and west margins hold the pins, and the north and
+south margins bring the die as near to 1.6:1 as the grid allows. Both
+margins are whole steps of the grid on which rows, sites and the M1 to M4
+tracks repeat from the die's corner (0.432 um across, 2.16 um up), so that
+the rows and macros stand on the routing tracks. The block has no power
+ring. The table gives the outline of commit 75bf672, as run 19's floorplan
+report shows it.
 
 =========================  ==================================================
 Quantity                   Value
 =========================  ==================================================
-Die                        324.540 x 202.838 um (65,829 um2)
-Die aspect                 1.600
+Die                        322.812 x 201.960 um (65,195 um2)
+Die aspect                 1.598
 Core                       315.900 x 197.640 um (62,434 um2)
-Core origin in the die     (4.320, 2.599) um
-East and west margins      4.320 um
-North and south margins    2.599 um
+Core origin in the die     (3.456, 2.160) um
+East and west margins      3.456 um
+North and south margins    2.160 um
 Die area allowed           at most 66,947 um2
 =========================  ==================================================
 
@@ -85,21 +89,21 @@ the south-west corner of the die. They mirror with a mirrored instance.
 Pins are placed by interface on three edges, and the north edge has none.
 Pins on the west and east edges are on M4 and pins on the south edge on M5.
 Each interface is held to a window of its edge, as the table shows. The
-windows follow from the macro placement, given here as run 18 placed the
+windows follow from the macro placement, given here as run 19 placed the
 macros. The pixel window ends 2 um below the region accumulator, which
-stands against the west core edge from y = 82.620 to 116.220 um, and the
+stands against the west core edge from y = 82.080 to 115.680 um, and the
 vector window starts 2 um above it. The south window starts 2 um east of the
-easternmost window macro, which ends at x = 284.344 um. The last column
-gives the span that the pins took in run 18.
+easternmost window macro, which ends at x = 283.480 um. The last column
+gives the span that the pins took in run 19.
 
 =====  =====  ======================  ==============================  ==================
-Edge   Layer  Window (um)             Pins                            Run 18 span (um)
+Edge   Layer  Window (um)             Pins                            Run 19 span (um)
 =====  =====  ======================  ==============================  ==================
-West   M4     y 2.000 to 80.620       ``pix_*``                       y 71.292 to 80.220
-West   M4     y 72.620 to 80.620      ``clk``, ``rst_n``              y 80.364 to 80.508
-West   M4     y 118.220 to 200.838    ``vec_*``                       y 118.236 to 124.860
-East   M4     y 2.000 to 200.838      ``res_*``                       y 91.740 to 111.036
-South  M5     x 286.344 to 322.540    AHB-Lite ports, ``irq``,        x 286.428 to 300.972
+West   M4     y 2.000 to 80.080       ``pix_*``                       y 70.860 to 79.788
+West   M4     y 72.080 to 80.080      ``clk``, ``rst_n``              y 79.932 to 80.076
+West   M4     y 117.680 to 199.960    ``vec_*``                       y 117.804 to 124.428
+East   M4     y 2.000 to 199.960      ``res_*``                       y 91.308 to 110.604
+South  M5     x 285.480 to 320.812    AHB-Lite ports, ``irq``,        x 285.564 to 300.108
                                       ``hclk``, ``hresetn``,
                                       ``scan_en``, ``scan_in``,
                                       ``scan_out``
@@ -129,14 +133,15 @@ M8     horizontal  1.600       12.0
 M9     vertical    1.600       12.0
 =====  ==========  ==========  =================================
 
-The M9 straps of run 18's placed database are listed below. Each runs the
-height of the core, from y = 2.691 to 200.700 um.
+The M9 straps of run 19's placed database are listed below. Each runs the
+height of the core, from y = 2.151 um to 200.160 um on VDD and to 199.809 um
+on VSS.
 
 =====  ==========================  ======
 Rail   Strap centres (x, um)       Straps
 =====  ==========================  ======
-VDD    9.520 + 12 k, k = 0 to 25   26
-VSS    6.320 + 12 k, k = 0 to 26   27
+VDD    8.656 + 12 k, k = 0 to 25   26
+VSS    5.456 + 12 k, k = 0 to 26   27
 =====  ==========================  ======
 
 The block takes its supply from the chip's bumps through these straps. The
@@ -179,7 +184,7 @@ obstructed over the whole die and the M8 and M9 straps as drawn.
 
 The two clocks enter on different edges. The table gives their periods in
 each mode, the ECO revision's in parentheses, and the sinks of each tree in
-run 18. Their uncertainties are given in the implementation plan, section 4.
+run 19. Their uncertainties are given in the implementation plan, section 4.
 
 ========  ======  ===================  =========  ======================================
 Clock     Edge    ``func``             ``shift``  Sinks
@@ -195,23 +200,23 @@ The port budgets of section 7 count from the mean clock arrival at the
 registers. To balance, the chip's tree must reach the block's clock
 pin earlier than the chip's registers at the interface by the block's mean
 latency at each corner. The table gives the latency from the tree stage of
-run 18 (commit 2636a2b). Latency counts from an ideal edge at the driving
-cell that the SDC puts on the pin, which adds 12.7 ps at SS in run 18's path
+run 19 (commit c4b0d88). Latency counts from an ideal edge at the driving
+cell that the SDC puts on the pin, which adds 12.2 ps at SS in run 19's path
 reports.
 
 ========  ======  ===========  =========  =========  =========
 Clock     Corner  Median (ps)  Mean (ps)  Min (ps)   Max (ps)
 ========  ======  ===========  =========  =========  =========
-``clk``   SS      446.3        444.8      385.4      534.3
-``clk``   FF      246.4        244.6      213.3      301.8
-``hclk``  SS      152.0        162.5      84.5       190.1
-``hclk``  FF      86.4         91.6       40.7       106.3
+``clk``   SS      447.7        447.9      387.7      568.6
+``clk``   FF      248.7        247.7      214.4      328.3
+``hclk``  SS      152.3        162.1      83.9       189.6
+``hclk``  FF      86.6         91.6       40.5       106.0
 ========  ======  ===========  =========  =========  =========
 
 These are tree-stage estimates on placement parasitics, with clock wires
 estimated on M5, before repair and routing. The routed figures of each
-revision will replace them. No run has measured the latency at TT, so it is
-left out here.
+revision will replace these tree-stage estimates. No run has measured the
+latency at TT, so it is left out here.
 
 The registers on each interface's port paths sit on leaves of their own. The
 table gives their spread about the clock's mean in the same run. The
@@ -221,14 +226,14 @@ implementation plan (section 6.3) holds the ``clk`` port registers within
 ===============================  =====  =================  =================
 Port registers                   Count  SS from mean (ps)  FF from mean (ps)
 ===============================  =====  =================  =================
-``pix_*``                        63     -39.1 to +2.6      -18.6 to +4.2
-``vec_*``                        47     -19.4 to -6.2      -16.8 to +5.6
-``res_*``                        134    -5.2 to +29.2      +2.2 to +17.4
-``rst_n``                        1      -24.7              -7.9
-``scan_*`` on ``clk``            13     -32.2 to +33.9     -12.9 to +14.6
-AHB-Lite and ``irq``             230    -76.7 to -9.9      -50.0 to -4.9
-``hresetn``                      44     -18.8 to -16.1     -9.3 to -7.8
-``scan_*`` on ``hclk``           2      -78.0 to +22.0     -50.9 to +11.4
+``pix_*``                        63     -18.4 to +3.9      -8.4 to +2.1
+``vec_*``                        47     -22.5 to -4.7      -17.4 to +6.0
+``res_*``                        134    -6.6 to +28.5      +0.6 to +16.2
+``rst_n``                        1      -25.4              -10.9
+``scan_*`` on ``clk``            14     -34.1 to +41.5     -14.6 to +20.2
+AHB-Lite and ``irq``             230    -76.4 to -9.2      -49.9 to -4.5
+``hresetn``                      44     -18.0 to -17.3     -8.8 to -8.5
+``scan_*`` on ``hclk``           2      -78.2 to +25.5     -51.1 to +13.3
 ===============================  =====  =================  =================
 
 The crossings between ``clk`` and ``hclk`` lie inside the block and need
@@ -317,7 +322,7 @@ section 7.
 The block has full scan in eight chains. Chains 0 to 6 hold ``clk``
 registers and chain 7 holds ``hclk`` registers, so no chain changes clock
 and no lockup latch is needed. ``scan_in[k]`` feeds chain k and
-``scan_out[k]`` is its last register. The table gives the chains of run 18,
+``scan_out[k]`` is its last register. The table gives the chains of run 19,
 stitched by location after placement and again leaf by leaf after the tree,
 with their members unchanged.
 
@@ -369,9 +374,12 @@ All macros                17     ..              50.0 mW
 ========================  =====  ==============  ========
 
 The table gives the latest analysis of the floorplan and the latest at
-sign-off. The floorplan analysis of run 18 takes the outline of section 3
-and the macros alone. The sign-off analysis of run 15 took the routed block
-on its outline before the freeze, with the standard cells included.
+sign-off. The floorplan analysis of run 18 took the macros alone on that
+run's die (324.540 x 202.838 um), with the grid pitches and feed pattern of
+section 4.2. No floorplan analysis has been made on the outline of section
+3, because run 19 did not include that stage. The sign-off analysis of
+run 15 took the routed block on its outline before the freeze, with the
+standard cells included.
 
 =====================================  ======================  ==============
 Analysis                               VDD                     VSS
@@ -394,7 +402,7 @@ Block at sign-off (estimate)            125.0 mW     run 15, sign-off power
 
 Run 15's 125.0 mW is the standard cells' 17.6 mW and the macros' 57.4 mW by
 their typical Liberty, with the macros' 50 mW at full rate added. Both
-standard-cell figures were taken on run 17's tree, which the tree of run 18
+standard-cell figures were taken on run 17's tree, which the tree of run 19
 replaces, and they are to be measured again on the routed block.
 
 11 Hand-off views
