@@ -231,3 +231,86 @@ Run 16 has no sign-off run, and run 17's sign-off had not ended when this record
 (clocks, ir and routing were still running). Figures at the tree and global route are the flow's,
 on placement or global-route parasitics. Run 17's tree, repair and global route ran with four threads and its
 detailed routing with eight; ``make`` at its default of eight threads may not repeat them exactly.
+
+9 Idle power by group
+=====================
+
+The own idle check (``scripts/idle_power.py``) also sums OpenSTA's per-instance power by group. It fails
+where an instance can't be grouped, where a line of the per-instance report can't be parsed, or where the
+groups miss the report's standard-cell total by more than 0.5%. Clock tree cells are the buffers and
+inverters that a trace from the clk and hclk ports reaches, and they count as gated below a clock gate. The
+designed gates are the 13 instances of the gate wrapper (unit, channel and fit gates), and the synthesis gates
+are the 288 that synthesis inferred. Hold and repair buffers are told apart by the names the resizer gives
+them. The check ran again on run 17's final database and SPEF, pinned to cores 13 and 14, and reads the same
+ratio. Its log::
+
+    clock trace from the ports (free: no gate above, gated: below a gate)
+      port   clock            buffers   designed gates  synthesis gates        registers           macros
+      clk    free                 407               13              104              845               17
+      clk    gated               3794                0              183            20355                0
+      hclk   free                  31                0                1              275                0
+      hclk   gated                 31                0                0              162                0
+    ...
+      clock tree cells by name
+        free, delay buffers        0.5396     1.4826     0.0009     2.0232     230
+        free, dummy loads          0.0000     0.0575     0.0001     0.0576      29
+        free, macro taps           0.3194     0.1198     0.0001     0.4393      18
+        free, other buffers        0.9778     0.7329     0.0009     1.7115     130
+    ...
+    FAIL  idle standard-cell power is 26.3 % of the workload's, above the limit of 15 %
+    IDLE POWER FAIL: limit 15 %, 1248 s
+    idle ratio: 26.3 % (idle 5.84 mW, workload 22.21 mW, standard cells, typical corner)
+
+The table below gives run 17's standard-cell power by group in the idle and the workload windows, in mW at
+the typical corner. The groups add up to 5.842 and 22.214 mW, against 5.842 and 22.213 mW in the report.
+
+==========================  ======  ========  =======  ======  ======  ========  =======  ======
+\                           Idle                               Workload
+--------------------------  ---------------------------------  ---------------------------------
+Group                       Switch  Internal  Leakage  Total   Switch  Internal  Leakage  Total
+==========================  ======  ========  =======  ======  ======  ========  =======  ======
+Clock tree, free clk        1.837   2.393     0.002    4.232   1.837   2.393     0.002    4.232
+Clock tree, gated clk       0.000   0.000     0.025    0.026   2.444   2.656     0.022    5.123
+Clock tree, hclk            0.067   0.062     0.000    0.130   0.067   0.062     0.000    0.130
+Unit and channel gates      0.000   0.005     0.000    0.005   0.025   0.013     0.000    0.037
+Synthesis gates             0.000   0.041     0.000    0.041   0.065   0.094     0.000    0.160
+Registers, free clk         0.002   1.169     0.000    1.171   0.016   1.167     0.000    1.183
+Registers, gated clk        0.000   0.001     0.006    0.007   0.470   5.305     0.006    5.780
+Registers, hclk             0.000   0.167     0.000    0.167   0.000   0.167     0.000    0.167
+Hold buffers                0.000   0.000     0.001    0.001   0.205   0.262     0.001    0.468
+Repair buffers              0.000   0.000     0.021    0.021   1.014   0.415     0.019    1.447
+Combinational logic         0.001   0.002     0.038    0.041   1.593   1.862     0.031    3.486
+Standard cells              1.908   3.841     0.094    5.842   7.736   14.396    0.082    22.214
+Macros, not in the ratio    0.000   55.211    2.191    57.402  0.000   55.223    2.191    57.414
+==========================  ======  ========  =======  ======  ======  ========  =======  ======
+
+The free branch of clk with its registers and the whole of hclk draw nearly the same power in both windows
+(5.70 and 5.71 mW), which is 97.6% of the idle figure. Everything below a gate falls to leakage when every
+channel is idle, the gated tree from 5.123 to 0.026 mW and the gated registers from 5.780 to 0.007 mW.
+
+The always-running part follows from the tree stage's structure. It hangs the 13 designed gates and the 13
+registers that drive their enables on a root net of their own, and every other clk sink with no gate above it
+on the free net behind that. These are 832 registers, the clock pins of 104 synthesis gates and the 17 SRAMs
+(18 taps, since the register file has a read and a write clock). Their clock pins toggle every cycle, so the
+845 free registers draw 1.17 mW of clock-pin internal power with no data moving. Of the free branch's 407
+cells, 230 are the builder's delay buffers (2.023 mW). The builder delays every sink of the root nets to the
+latency of the deep gated subtrees (3,794 buffers below the gates), so its chains sit above every gate and
+run whatever the enables. Traced in the final netlist outside the check, 35 of them delay the 13 enable
+registers, 58 lie in front of the designed gates, 17 above the free registers and the SRAM taps, and 120 in
+front of the synthesis gates on the free net. The other 177 cells are the builder's buffers with the repair
+buffers on the clock nets (1.712 mW), the SRAM taps (0.439 mW) and dummy loads (0.058 mW). hclk has no
+designed gate, so its tree and its 437 registers draw 0.297 mW throughout.
+
+For the 15% limit, power common to both windows must fall by about 2.95 mW, since (5.84 - 2.95) / (22.21 -
+2.95) is 15.0%. The delay chains of the free branch alone give 18.9% (3.82 against 20.19 mW). After them,
+either 0.79 mW of idle power must move behind gates that the workload opens (the SRAM taps and part of the
+free registers), or 0.93 mW more of the free branch must go from both windows.
+
+The first attempt through ``make check-idle`` stopped when the simulator build passed the script's limit of
+3,600 s on the shared cores. The script then ran directly with ``--timeout 7200``, and since it keeps the date
+of an unchanged netlist, Verilator reused the finished build. On a per-instance report cut short after
+8,000,000 bytes and read with ``--reuse-vcd --reuse-power``, the check fails::
+
+    IDLE POWER FAIL: workload: unparsed power report
+        /var/cache/droitwich-cmd/idle_breakdown/checks/idle_power/workload_instances.json:
+        Unterminated string starting at: line 438661 column 3 (char 8029658)
