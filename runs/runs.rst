@@ -31,6 +31,8 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 15     first full pass           GDS, sign-off      -247.4       -131.7       -22.7      0         0       18,129
 16     RTL freeze, flow fc69143  global route       -844.2       -108.0       -35.0      0         ..      18,393
 17     run 16, flow 7ac63b5      GDS, sign-off      -149.2       -27.5        -13.3      0         0       18,024
+18     new tree, die 06b91e7     global route       -136.6       -31.1        -32.9      0         ..      17,234
+19     die on track grid         global route       -37.7        -1.34        -1.0       0         ..      17,268
 =====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records
@@ -50,6 +52,8 @@ The records hold the report lines, the cause and the fix of each run:
 - Run 13: first detailed routing attempt
 - Run 15: first full pass, clock tree to GDS
 - Runs 16 and 17: the frozen RTL through the flow
+- Run 18: the 1.6:1 die and the new tree
+- Run 19: the die on the track grid, tree with a margin
 
 Run 09 repeats run 08 on the final RTL of this stage (fit settings carried with each vector beat) and
 the scan stitching that gives each chain its own output net. Its scan shift check failed, because the

@@ -1,0 +1,83 @@
+=====================================================
+Run 19: the die on the track grid, tree with a margin
+=====================================================
+
+1 Run
+=====
+
+Run 19 repeats run 18 on the die of commit 75bf672, whose margins are whole steps of the track grid,
+with the flow of commit c4b0d88: the tree of equal levels, setup repaired at the tree stage with a
+50 ps margin, and a router that loads no timing views. It was built from an empty build folder in a
+worktree with one ``make route THREADS=8 CPUS=0-7 ROUTE_CPUS=0-7``. The synthesis is that of run 17
+(the frozen RTL of 2a4656c, without 4612f0b). The floorplan report (build/cmd/reports/2_1_floorplan.txt)::
+
+    core                            315.900 x 197.640 um
+    die                             322.812 x 201.960 um
+    die area                        65195.1 um2
+    aspect, core and die             1.5984 1.5984
+    starting utilization              52.94 %
+
+2 Clock tree
+============
+
+The tree stage's report (build/cmd/reports/4_1_tree.txt, placement estimates)::
+
+    delay buffers: 0
+    clk SS: 21200 registers, latency min 387.7, median 447.7, mean 447.9, max 568.6 ps, 19257 within 40 ps of the median
+    clk FF: 21200 registers, latency min 214.4, median 248.7, mean 247.7, max 328.3 ps, 21163 within 40 ps of the median
+      clk SS port registers pix      63, mean 449.7 ps, from the clock's mean -18.4 to +3.9 ps
+      clk SS port registers res     134, mean 471.6 ps, from the clock's mean -6.6 to +28.5 ps
+      clk SS port registers vec      47, mean 433.6 ps, from the clock's mean -22.5 to -4.7 ps
+    clock-pin slew at the slow corner, worst 47.5 ps
+    worst enable path of the unit and channel gates (13 gates):
+             113.09   slack (MET)
+    worst enable path of the synthesis gates (288 gates):
+             -29.64   slack (VIOLATED)
+
+The macros lead the registers' median by 6.0 to 33.9 ps at SS: the register file by 20.6 ps, the
+window macros by 15.6 to 22.7 ps and the vector store by 6.0 to 33.9 ps. The leads follow from the
+load of each region driver, not from the settings' wish of 25 and 50 ps, and are not yet set from
+each macro's own slack.
+
+3 Repair and global route
+=========================
+
+With the 50 ps margin the tree stage's repair found 4,106 endpoints with setup misses (2,037 in run
+18 without it), resized 3,167 cells (2,816 of them to another Vt), inserted 517 buffers and left 297
+endpoints inside the margin. It inserted 4,548 hold buffers for 3,053 endpoints, and took 1,035 s
+(695 s in run 18). Global routing ended with no overflow (985 mm). The flow reads
+(build/cmd/reports/5_1_before_repair.txt and 5_1_timing.txt)::
+
+    before repair              after repair
+    worst slack max -57.80     worst slack max -37.74
+    tns max -4172.85           tns max -1340.86
+    worst slack min -5.13      worst slack min -0.95
+    tns min -27.32             tns min -0.95
+
+The table compares the three runs at global route.
+
+===========================  ==============  ==============  ==============
+Figure (global route)        Run 17          Run 18          Run 19
+===========================  ==============  ==============  ==============
+Setup WNS at SS              -162.4 ps       -136.6 ps       -37.7 ps
+Setup TNS at SS              -52.9 ns        -31.1 ns        -1.3 ns
+Hold WNS at FF               -11.7 ps        -32.9 ps        -1.0 ps
+Hold buffers                 8,747           4,629           4,548
+Standard cells (no taps)     about 114,000   108,232         108,540
+SLVT share                   2.29% (final)   1.49%           3.31%
+Overflow                     0               0               0
+===========================  ==============  ==============  ==============
+
+The worst endpoints are the window unit's scores (``u_window.score_comb``, -37.7 ps), the register
+file's write data (``u_region_acc.u_entries.u_mem/wdata_in``, -37.0 ps, which pays the macro's lead
+as setup), the fitter lanes' ``a_diff_over`` (-30.5 ps) and the solver's ``divisor`` (-29.8 ps).
+
+Stage times on eight threads (build/cmd/logs/times.txt): synthesis 110 s, floorplan to power grid
+184 s, taps 18 s, global placement 437 s, scan 22 s, placement repair 261 s, tree 57 s, tree repair
+1,035 s, global-route repair 389 s, global route 392 s: 46 min from the RTL to global route.
+
+4 Detailed route
+================
+
+Detailed routing started on eight threads once global routing ended, and had not ended when this
+section was first written.
