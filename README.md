@@ -8,134 +8,101 @@ fits a six-parameter affine motion model to each field's 1,020 block vectors
 in up to four outlier-rejecting passes. It is a flat ASAP7 block with 17 SRAM
 macros, to be signed off at 1.14 GHz and raised to 1.188 GHz by timing ECO.
 
-![Routed block, run 17](runs/img/r17_final.png)
+![Placed block, run 19](runs/img/r19_place.png)
 
-The picture shows the routed block of run 17: vector store macros along the
-north edge, window macros along the south edge, registers coloured by unit
-(solver red, fold orange, lanes olive, cadence blue, result light blue,
-difference unit green) and combinational cells light grey.
+The picture shows the placed block of run 19 on the die of the track grid: vector store macros
+along the north edge, window macros along the south edge, registers coloured by unit (solver red,
+fold orange, lanes olive, cadence blue, result light blue, difference unit green) and
+combinational cells light grey. Run 17's routed block is runs/img/r17_final.png.
 
-**The block is not signed off.** The first full pass (run 15) is routed
-with no router violation, streamed to GDS and run through `signoff` in
-`func` and `shift`. The verdict is SIGNOFF FAIL: 25 checks pass, and
-slack, clocks and electrical fail. The RTL froze at commit 2a4656c with the
-changes that run 15 called for, and the outline is fixed from its netlist.
-Run 17 takes the frozen RTL through the flow of commit 7ac63b5: at global
-route it reads -162.4 ps of setup and -11.7 ps of hold (flow estimates),
-against -272.3 ps and -40.4 ps for run 15 at the same stage. It is routed
-with no router violation and streamed to GDS, without the ECO stage. Its
-sign-off had not ended at this commit; of the checks ended, slack (-149.2 ps
-of setup at SS, -13.3 ps of hold at FF), electrical (3 pins over the slew
-limit, `scan_in[7]` without a port buffer) and rtl (two registers through
-seven that synthesis merged) fail.
+**The block is not signed off.** The last sign-off run is run 17 (the frozen RTL of 2a4656c,
+flow of 7ac63b5): slack (-149.2 ps of setup at SS, -13.3 ps of hold at FF), electrical (3 pins
+over the slew limit, `scan_in[7]` without a port buffer) and rtl fail, 16 checks pass, and its
+clocks, ir and routing checks had not ended. Since then the die is the 1.6:1 rectangle on the
+track grid (75bf672), the clock tree is rebuilt from the floorplan with equal levels and no delay
+cells (2636a2b), the tree stage repairs setup with a 50 ps margin (c4b0d88), every scan input has
+a port buffer (5b64d0f) and synthesis keeps the register bits that the rtl check pairs (4612f0b).
+Run 19 takes the frozen RTL through the flow of c4b0d88 to global route at -37.7 ps of setup and
+-1.0 ps of hold (flow estimates), against -162.4 ps and -11.7 ps for run 17 at the same point,
+with 4,548 hold buffers against 8,747. Its detailed routing had not ended at this commit.
 
 ## Targets and results
 
-The table compares the specification's targets with the latest figures.
-Layout and sign-off figures come from run 17: the RTL at its freeze
-(2a4656c), placed by the flow of fc69143, the tree of 43caa96 and the
-repair, routing and GDS of 7ac63b5, without the ECO stage. Its sign-off run
-had not ended at this commit: the IR drop, power figure, clocks and routing
-checks and the verdict are still those of run 15 (RTL of bfb7d48, signed off at 8163a96).
-The block is flat, so its sign-off timing is its flat timing. Runs are
-listed in runs/runs.rst, and the record of runs 16 and 17 is
-runs/r16_frozen_rtl.rst.
+The table compares the specification's targets with the latest figures. Sign-off figures come from
+run 17 and run 15, layout figures from run 19 where it has reached the stage. The block is flat, so
+its sign-off timing is its flat timing. Runs are listed in runs/runs.rst; the records of runs 18 and
+19 are runs/r18_tree.rst and runs/r19_track_grid.rst.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Clock, base revision | 877 ps at SS, 5% OCV | setup WNS -149.2 ps, TNS -27.5 ns, 989 endpoints at SS; met at TT and FF and in `shift` (run 15: -247.4 ps, 1,519 endpoints) | run 17, signoff slack |
-| Clock, ECO revision | 841.7 ps | not started | |
-| Hold | >= 0 at every corner | -13.3 ps at FF (25 endpoints, -0.054 ns), both modes; met at SS and TT (run 15: -22.7 ps, 80 endpoints) | run 17, signoff slack |
+| Clock, base revision | 877 ps at SS, 5% OCV | sign-off: setup WNS -149.2 ps, TNS -27.5 ns, 989 endpoints at SS; met at TT and FF and in `shift`. Flow at global route: -37.7 ps, -1.34 ns | run 17, signoff slack; run 19, global route |
+| Clock, ECO revision | 841.7 ps | not started; sign-off configuration and ECO rounds in preparation | |
+| Hold | >= 0 at every corner | sign-off: -13.3 ps at FF (25 endpoints), both modes. Flow at global route: -0.95 ps, one endpoint | run 17, signoff slack; run 19, global route |
+| Clock tree latency | median at SS at most 450 ps (aim 350) | 447.7 ps median at SS, 248.7 ps at FF; no delay cells (run 17: 740.9 ps, 448 delay buffers); tree-stage estimate | run 19, tree stage |
+| Clock tree balance | `clk` registers within 40 ps of the median | 19,257 of 21,200 at SS, 21,163 at FF; tree-stage estimate | run 19, tree stage |
+| Port registers | within 42 ps of their mean at 841.7 ps, every corner | clk port registers -22.5 to +28.5 ps of the clock's mean at SS, -17.4 to +16.2 ps at FF; tree-stage estimate, not yet read by sign-off | run 19, tree stage |
+| Clock-pin slew | <= 60 ps at TT | 47.5 ps worst at SS; tree-stage estimate | run 19, tree stage |
 | Throughput | 1,000 samples per 1,000 cycles | 1,000 | bench, workload run |
 | Fit time, eight channels | <= 20 us | 17.6 us at 877 ps | bench, workload run |
-| Starting utilization | 53% | 52.94% on the netlist at RTL freeze | commit 2a4656c, `make outline`; run 15: 52.98% |
-| Outline | 1.6:1 | fixed at RTL freeze: core 315.9 x 197.6 um (1.598), die 324.5 x 206.3 um | commit ddd91b9 |
-| Routing layers | M1 to M7 | routed on M2 to M7, 0 overflow, 0 router violations, 794 mm, 1,234,973 vias | run 17 |
+| Starting utilization | 53% | 52.94% on the netlist at RTL freeze | commit 2a4656c, `make outline` |
+| Outline | 1.6:1, die at most 66,947 um2 | die 322.812 x 201.960 um (65,195 um2, aspect 1.5984, 0.10% from 1.6), core 315.900 x 197.640 um | run 19, floorplan |
+| Routing layers | M1 to M7 | run 17: routed on M2 to M7, 0 overflow, 0 router violations, 794 mm. Run 19: global route 0 overflow, 985 mm | runs 17 and 19 |
 | Static IR drop | <= 3% per rail | 1.23% VDD, 1.03% VSS, static, at 125 mW | run 15, signoff ir |
 | Power | macros 3.5, 2.5 and 2.0 mW each at full rate | 125.0 mW on the workload at TT: standard cells 17.6 mW, macros 57.4 mW by their typical Liberty plus the specification's 50 mW | run 15, signoff power |
-| SLVT share | <= 35% | 2.29% of 114,439 cells | run 17, `make check-vt` |
-| Idle power | <= 15% of full load | 26.3% (idle 5.84 mW, workload 22.21 mW, TT, final netlist and SPEF): miss | run 17, `make check-idle` |
-| Size | 48,000 (estimate), 96,000 (ceiling) | 99,760 synthesized at RTL freeze, 114,439 final standard cells (8,747 hold buffers) | run 17 |
+| SLVT share | <= 35% | 3.31% of 108,540 cells at global route (run 17 final: 2.29%) | run 19, global route |
+| Idle power | <= 15% of full load | 26.3% (idle 5.84 mW, workload 22.21 mW): miss. Of the idle power 4.23 mW is run 17's ungated clock tree, 2.02 mW of it delay buffers | run 17, `make check-idle` |
+| Size | 96,000 planned (ceiling 1.5 times) | 99,760 synthesized at RTL freeze; 108,540 standard cells at global route (4,548 hold buffers) | run 19 |
 | Scan | 8 chains, 7 on `clk`, 1 on `hclk` | 21,637 registers on 8 chains, shift simulation passes on the final netlist | run 17, `make check-scan` |
 | Reset, four-state | no unknown control output | 8 of 8 control outputs known after both resets, final netlist | run 17, `make check-xreset` |
 | Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 caught | run 15, signoff mutants |
 | Coverage | 90% lines and branches | 100.0% of lines, 99.8% of branches, 8 lines waived with reasons | commit 8163a96, `make coverage` |
 | DRC, LVS | kit deck clean, beyond stock classes | pass; pass (metal and vias traced to the pins, the kit has no LVS deck) | run 17, signoff drc and lvs |
-| Sign-off | SIGNOFF PASS | not ended at this commit; of the checks ended, slack, electrical and rtl fail and 16 pass (run 15: SIGNOFF FAIL, 25 passed; failed: slack, clocks, electrical) | run 17, `signoff run --record` |
+| Sign-off | SIGNOFF PASS | not reached. Run 17: slack, electrical and rtl fail, 16 pass, clocks, ir and routing not ended (run 15: SIGNOFF FAIL, 25 passed) | run 17, `signoff run --record` |
 
 ## Status
 
 Closed:
 
-- Specification (doc/interface.rst), plan with its derivations (doc/plan.rst)
-  and the review table (doc/design_review.rst).
+- Specification (doc/interface.rst), plan with its derivations (doc/plan.rst), integration notes
+  (doc/integration.rst) and the review tables (doc/design_review.rst), with the clock tree's review.
 - Bit-exact Python reference model and its test cases (model/, tests/cases/).
-- Full RTL of every unit with LANES = 2, all 17 macros behind wrappers.
-- Self-checking testbench of twelve runs, from the specification; every
-  finding of the design review and of the second review has its run, and
-  all runs pass, on the RTL and on the synthesized and final netlists.
-- Line and branch coverage in CI, above 90%; mutants in CI.
-- Constraints for `func` and `shift`, and the flow from synthesis to GDS with
-  a designed clock tree, driven by make. Run 15 passes 25 of signoff's
-  checks, among them bench, gatesim, equiv, rtl, crossings, routing, drc,
-  lvs, grid, ir, power, sdc, constrained and exceptions.
-- The own checks on the final netlist: scan shift, four-state reset, SLVT
-  share and floorplan pass.
-- RTL freeze at commit 2a4656c, after the last changes that run 15 called
-  for: the result port (9c2b131), the registered cadence join (86d05d8) and
-  the gate enables of the difference unit from its port register (2a4656c).
-  The outline is fixed from the netlist of that commit: 99,760 cells, core
-  315.900 x 197.640 um (62,434 um2), die 324.540 x 206.280 um (66,946 um2),
-  52.94% starting utilization (doc/plan.rst, section 8.1). From here an RTL change needs a reason from a
-  report, a review or a failing test.
+- Full RTL of every unit with LANES = 2, all 17 macros behind wrappers, frozen at commit 2a4656c.
+- Self-checking testbench from the specification; every finding of the reviews has its run.
+- Line and branch coverage and mutants in CI.
+- Constraints for `func` and `shift`, and the flow from synthesis to GDS driven by make.
+- The outline: core fixed at RTL freeze (315.900 x 197.640 um, 52.94%), die 1.6:1 on the track grid
+  (75bf672). The floorplan check holds the die's aspect and centring as well as the core's.
+- A clock tree designed from the floorplan (doc/plan.rst, section 6): the 13 unit and channel gates
+  at the root, an H-tree for every branch, region drivers, gate level and leaves, with no delay
+  cells; the tree stage takes about a minute and reports latency, balance, port registers, macro
+  leads, slew and the enable paths of both gate levels (reports/4_1_tree.txt).
 
 Open:
 
-- Setup at 877 ps: -149.2 ps at SS on 989 endpoints, -27.5 ns (run 17;
-  run 15: -247.4 ps, 1,519 endpoints). The worst groups are the cadence
-  unit's `sum_m_q` and `comb_parity_q` from `age_q`, the register file's
-  write data and the enables of synthesis gates.
-- Hold: -13.3 ps at FF on 25 endpoints in both modes (run 17). The routed
-  ECO stage (`make eco`) is written but was passed through in run 17. On
-  run 15's routed layout it read -22.75 ps on 345 endpoints, inserted 199
-  hold buffers and marked 1,920 nets for rerouting; its detailed routing was
-  stopped unfinished, so the stage has not yet run to its end.
-- Electrical: 3 pins over the 320 ps slew limit at SS (run 15: 485, from
-  the tie nets now split) and `scan_in[7]`, which meets logic with no port
-  buffer; neither is diagnosed yet.
-- The rtl check fails on two registers whose next states pass through seven
-  RTL registers that synthesis of the frozen RTL merged or removed
-  (`u_cadence.s4_phase[1][1]`, `u_vec_path.u_fit_solve.residual_sum[3:0]`
-  and two more). Their names are to be kept or listed as retimed.
-- Clocks: run 15 had 215 of 307 port registers more than 43.85 ps from the
-  mean at SS and 63 clock pins over the 60 ps slew limit at TT. In run 17's
-  tree 250 of 259 clk port registers lie within 5% of the period (placement
-  estimates), and 198 register clock pins farther than 45 um from their
-  driver have buffers of their own. Neither is yet measured by sign-off.
-- Clock tree latency: the builder balances the gated subtrees with chains of
-  delay buffers (448 in run 16) to a median latency of about 740 ps at SS,
-  and leaves the ungated registers about 55 to 90 ps later than the gated
-  ones (medians, placement estimates, runs 16 and 17). Trimming the chains was tried and is off (flow/settings/cts.tcl).
-- Idle power: 26.3% of the workload's standard-cell power in run 17 (25.9%
-  in run 15), against 15%. Of the 5.55 mW idle, the ungated branch's 206 delay buffers
-  draw 1.8 mW and its 166 tree buffers 2.2 mW (`report_power -instances`
-  on run 15's final netlist and SPEF with the idle check's activity, a
-  probe that is not part of the flow). Not yet reduced.
-- The audit of the port rule found two inputs that still reach logic before
-  a register, both by design: `hwdata` into `hrdata` (required by the
-  zero-wait read of the interface's register access rules) and `hresetn`,
-  which the plan takes unregistered so that the first access after reset is
-  taken. `pix_tvalid` and `pix_tid` reach only the port register since
-  2a4656c.
-- Mutant survivors with no legal test: the fitter's clock-gate enable stuck
-  open (no output changes), a window macro's write-data bit 30 stuck at 0
-  (unreachable below 2^24 beats per field), and the accumulator's flush bits
-  without reset (they drain within three cycles of a legal reset).
-- One branch is not covered and has no waiver: the window's held word taken
-  from a same-address write (`cmd_window.sv`, line 548).
-- signoff/pending holds run 17's misses; run 17's sign-off read the rows
-  written after run 15, one of which (setup at TT) no longer fails.
-- The ECO to 1.188 GHz and the hand-off views.
+- Setup at 877 ps: run 19 reads -37.7 ps at global route (window scores, the register file's write
+  data, fitter lanes, solver divisor); sign-off has not yet read a run of the new tree.
+- Hold at FF: to be closed by the routed ECO stage (`make eco`), which has not yet run to its end.
+  On run 17 its detailed routing was stopped by the kernel for memory (35 GB at 8 threads beside
+  other jobs), so it must run alone.
+- Clock tree: the ungated branch and the fitter arrive up to 50 ps later than the difference
+  channels, and the latest registers (569 ps) lie behind large synthesis gates whose H-tree node
+  carries nine loads; sizing the cells to the level's median was tried and gave little (run 18
+  record). The macros' leads (6 to 34 ps) follow from the region drivers' loads and are not yet set
+  from each macro's own slack.
+- Idle power: 26.3% in run 17. The breakdown by group (runs/r16_frozen_rtl.rst, section 9) puts
+  4.23 mW of the 5.84 mW idle power in the ungated clock tree, which the new tree replaces; the idle
+  ratio of the new tree is still to be measured.
+- Electrical: run 17's 3 slew pins are not yet diagnosed; `scan_in[7]` has a port buffer from
+  5b64d0f, which run 19 does not yet include.
+- The rtl check: synthesis keeps the seven register bits from 4612f0b (the rtl check passes on its
+  synthesized netlist); no placed run includes it yet.
+- Clocks (port-register skew, clock-pin slew), IR and power of the new tree are not yet read by
+  sign-off.
+- Mutant survivors with no legal test and the uncovered branch at `cmd_window.sv` line 548 (work in
+  progress).
+- The port-rule audit found two inputs that reach logic before a register, both by design: `hwdata`
+  into `hrdata` and `hresetn`.
+- The ECO to 1.188 GHz, its sign-off configuration and the hand-off views.
 
 ## Layout of the repository
 
