@@ -28,6 +28,7 @@ BENCH_FILES = ["tb/cmd_power_tb.sv", "tb/cmd_tb_protocol.sv", "tb/cmd_tb.sv"]
 BENCH_SCOPE = ["cmd_power_tb", "bench", "dut"]
 GROUPS = ["Sequential", "Combinational", "Clock", "Macro", "Pad"]
 CLOCK_PORTS = ["clk", "hclk"]
+CHECK = "IDLE POWER"
 
 
 class CheckError(Exception):
@@ -469,6 +470,14 @@ def window_activity(binary, work, name, part, start, cycles, period_ps, timeout,
     return window, activity
 
 
+# The bench steps in 1 ps, so 841.7 ps runs as 842 ps.
+def bench_period(name, window, cycles, period_ps):
+    period = (window["end_ps"] - window["start_ps"]) / cycles
+    if abs(period - period_ps) >= 1.0:
+        fail(f"{name}: the bench ran clk at {period:g} ps, {period_ps:g} ps asked")
+    return period
+
+
 def split_window(start, cycles, parts):
     size = -(-cycles // parts)
     return [(first, min(size, start + cycles - first)) for first in range(start, start + cycles, size)]
@@ -667,8 +676,10 @@ def supply_voltage():
     return float(match.group(1))
 
 
-def power_script(work, name, design, spef, saif, clock_tree):
+def power_script(work, name, design, spef, saif, clock_tree, estimate):
     lines = []
+    if estimate:
+        lines.append(f"source {ROOT / 'flow' / 'common.tcl'}")
     for path in liberty_files(["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]):
         lines.append(f"read_liberty {path}")
     for macro in MACROS:
@@ -699,6 +710,13 @@ def power_script(work, name, design, spef, saif, clock_tree):
     if spef:
         lines.append(f"read_spef {Path(spef).resolve()}")
         lines.append("puts \"PARASITICS spef\"")
+    elif estimate:
+        lines += [
+            "set_parasitic_estimates",
+            "estimate_parasitics -placement",
+            "puts \"PARASITICS estimate\"",
+            "puts \"ESTIMATE CLOCK LAYER $cts_wire_layer\"",
+        ]
     else:
         lines += [
             f"source {PLATFORM / 'setRC.tcl'}",
@@ -725,18 +743,20 @@ def power_script(work, name, design, spef, saif, clock_tree):
     return script
 
 
-def measure_power(work, name, design, spef, saif, clock_tree, period_ps, timeout, reuse=False):
+def measure_power(work, name, design, spef, saif, clock_tree, estimate, period_ps, timeout, reuse=False):
     if reuse:
         log = work / f"{name}_power.log"
         if not log.is_file():
             fail(f"{name}: no power log {log} to reuse")
         log = log.read_text(errors="replace")
     else:
-        script = power_script(work, name, design, spef, saif, clock_tree)
+        script = power_script(work, name, design, spef, saif, clock_tree, estimate)
         for suffix in ("annotation.txt", "power.json", "power.txt", "macros.json", "instances.json",
                        *[f"{port}_net.txt" for port in CLOCK_PORTS]):
             (work / f"{name}_{suffix}").unlink(missing_ok=True)
         environment = dict(os.environ, CLK_PERIOD=f"{period_ps:g}")
+        if estimate:
+            environment.update(FLOW_HOME=str(FLOW_HOME), BUILD_DIR=str(work), THREADS="1")
         log = run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", str(script)],
                   work / f"{name}_power.log", timeout, environment=environment)
     result = {}
@@ -748,6 +768,14 @@ def measure_power(work, name, design, spef, saif, clock_tree, period_ps, timeout
     if not match:
         fail(f"{name}: no parasitics line in {work / f'{name}_power.log'}")
     result["parasitics"] = match.group(1)
+    expected = "spef" if spef else "estimate" if estimate else "placement"
+    if result["parasitics"] != expected:
+        fail(f"{name}: parasitics '{result['parasitics']}' in {work / f'{name}_power.log'}, '{expected}' asked")
+    if estimate:
+        match = re.search(r"^ESTIMATE CLOCK LAYER (\w+)$", log, flags=re.M)
+        if not match:
+            fail(f"{name}: no clock wire layer of the flow's estimates in {work / f'{name}_power.log'}")
+        result["clock_layer"] = match.group(1)
     match = re.search(r"^Annotated (\d+) pin activities\.$", log, flags=re.M)
     if not match:
         fail(f"{name}: read_saif gave no annotation count")
@@ -1061,6 +1089,8 @@ def main():
     parser = argparse.ArgumentParser(description="Standard-cell power of the idle run against the workload run.")
     parser.add_argument("design", help="database (.odb) or netlist (.v) of the block")
     parser.add_argument("--spef", help="parasitics of the routed design")
+    parser.add_argument("--estimate", action="store_true",
+                        help="no SPEF, parasitics estimated from placement as the flow's stages estimate them")
     parser.add_argument("--work", default=str(ROOT / "build/cmd/checks/idle_power"))
     parser.add_argument("--limit", type=float, default=15.0, help="highest idle share of workload power, percent")
     # The idle run is quiet from about cycle 350 to 8350. The workload case repeats every 32768 cycles (one field
@@ -1083,6 +1113,9 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool run")
     arguments = parser.parse_args()
 
+    global CHECK
+    if arguments.estimate:
+        CHECK = "IDLE POWER ESTIMATE"
     started = time.time()
     cpus = cpu_count(CPUS)
     if hasattr(os, "sched_setaffinity"):
@@ -1097,6 +1130,8 @@ def main():
         fail(f"no SPEF {arguments.spef}")
     if design.suffix != ".odb" and not arguments.spef:
         fail("a Verilog netlist has no placement to estimate parasitics from, so it needs --spef")
+    if arguments.estimate and arguments.spef:
+        fail("--estimate and --spef exclude each other")
     windows = {}
     for name, text in (("idle", arguments.idle_window), ("workload", arguments.workload_window)):
         match = re.match(r"^(\d+),(\d+)$", text)
@@ -1141,6 +1176,8 @@ def main():
                 fail(f"{name}: the dumped parts do not match the verdict run's window")
 
     # Windows in the intended state
+    for name, entry in runs.items():
+        entry["bench_period"] = bench_period(name, entry["window"], windows[name][1], arguments.period_ps)
     idle = runs["idle"]
     if "idle_start_ns" not in idle["figures"] or "idle_end_ns" not in idle["figures"]:
         fail("idle: the bench reported no quiet spell")
@@ -1163,7 +1200,7 @@ def main():
                                                         duration)
     with ThreadPoolExecutor(max_workers=2) as pool:
         futures = {name: pool.submit(measure_power, work, name, design, arguments.spef, work / f"{name}.saif",
-                                     arguments.clock_tree, arguments.period_ps, arguments.timeout,
+                                     arguments.clock_tree, arguments.estimate, arguments.period_ps, arguments.timeout,
                                      arguments.reuse_power)
                    for name in runs}
         for name, future in futures.items():
@@ -1215,7 +1252,9 @@ def main():
 
     # Report
     parasitics = "estimated from placement" if sources == {"placement"} else \
-        f"from {Path(arguments.spef).resolve()}" if sources == {"spef"} else "mixed"
+        f"from {Path(arguments.spef).resolve()}" if sources == {"spef"} else \
+        f"ESTIMATE before routing, no SPEF, placement estimates with the flow's wire RC (clock wires on " \
+        f"{runs['idle']['power']['clock_layer']})" if sources == {"estimate"} else "mixed"
     first = runs["idle"]["power"]
     lines = [
         f"design:        {design.resolve()}",
@@ -1225,7 +1264,8 @@ def main():
         f"parasitics:    {parasitics}",
         f"clock tree:    {'built, propagated clocks' if first['clock_tree'] else 'not built, ideal clocks'} "
         f"(clk port drives {first['clk_loads']} pins)",
-        f"clocks:        clk {arguments.period_ps:g} ps, hclk 2000 ps",
+        f"clocks:        clk {arguments.period_ps:g} ps (bench {runs['idle']['bench_period']:g} and "
+        f"{runs['workload']['bench_period']:g} ps), hclk 2000 ps",
         f"simulation:    Verilator, zero delay, two-state, simulator {build}",
         "",
         "clock trace from the ports (free: no gate above, gated: below a gate)",
@@ -1264,9 +1304,10 @@ def main():
                  f"Counted as standard-cell power at {volts:g} V, they would give a ratio of {ratio_with_ports:.1f} %.")
     for problem in problems:
         lines.append(f"FAIL  {problem}")
-    verdict = "IDLE POWER FAIL" if problems else "IDLE POWER PASS"
+    verdict = f"{CHECK} FAIL" if problems else f"{CHECK} PASS"
     lines.append(f"{verdict}: limit {arguments.limit:g} %, {time.time() - started:.0f} s")
-    lines.append(f"idle ratio: {ratio:.1f} % (idle {milliwatts(runs['idle']['standard']):.2f} mW, workload "
+    label = "idle ratio, estimate before routing" if arguments.estimate else "idle ratio"
+    lines.append(f"{label}: {ratio:.1f} % (idle {milliwatts(runs['idle']['standard']):.2f} mW, workload "
                  f"{milliwatts(runs['workload']['standard']):.2f} mW, standard cells, typical corner)")
     (work / "report.txt").write_text("Generated by scripts/idle_power.py\n\n" + "\n".join(lines) + "\n")
     print("\n".join(lines))
@@ -1277,5 +1318,5 @@ if __name__ == "__main__":
     try:
         sys.exit(main())
     except CheckError as error:
-        print(f"IDLE POWER FAIL: {error}")
+        print(f"{CHECK} FAIL: {error}")
         sys.exit(1)
