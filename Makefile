@@ -204,6 +204,7 @@ signoff: $(BUILD)/6_final.gds
 	@status=0; \
 	signoff run signoff/cmd.toml -j $(CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory views-reports || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -211,4 +212,5 @@ signoff: $(BUILD)/6_final.gds
 # ----------------------------------------------------------------------------
 
 include flow/checks.mk
+include flow/views.mk
 include tb/coverage.mk
