@@ -79,6 +79,7 @@ class Netlist:
         self.top = None
         self.ports = {}
         self.widths = {}
+        self.declared = set()
         self.wires = []
         self.instances = []
         self.aliases = {}
@@ -153,6 +154,7 @@ class Netlist:
             bits = (msb, lsb)
         while True:
             name = self.name(self.take())
+            self.declared.add(name)
             if bits:
                 self.widths[name] = bits
             if kind in ("input", "output", "inout"):
@@ -245,17 +247,52 @@ class Netlist:
         return bit
 
 
+# The tree stage names a buffer after the net it drives, and Verilator rejects an instance
+# with the name of a net. Only the net takes a new name, since the SAIF names instances and pins.
+def rename_shared_names(path, target):
+    netlist = Netlist(path)
+    instances = {name for _, name, _ in netlist.instances}
+    shared = instances & netlist.declared
+    if not shared:
+        return 0
+    if shared & set(netlist.ports):
+        fail(f"{path.name}: port {sorted(shared & set(netlist.ports))[0]} has the name of an instance")
+    renames = {name: f"{name}_net" for name in shared}
+    taken = sorted(set(renames.values()) & (instances | netlist.declared))
+    if taken:
+        fail(f"{path.name}: no new name for net {taken[0][:-4]}, {taken[0]} is taken")
+    text = path.read_text(errors="replace")
+
+    def replace(match):
+        token = match.group(0)
+        if token not in renames:
+            return token
+        before = text[max(0, match.start() - 200):match.start()].rstrip()[-1:]
+        after = text[match.end():match.end() + 200].lstrip()[:1]
+        if before == "." or after == "(":
+            return token
+        return renames[token]
+
+    target.write_text(re.sub(r"\\\S+|\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|[A-Za-z_][A-Za-z0-9_$]*", replace, text))
+    return len(shared)
+
+
 def netlist_from(path, work):
     path = Path(path)
     if not path.is_file():
         fail(f"no netlist or database {path}")
-    if path.suffix != ".odb":
-        return path
-    lef = PLATFORM / "lef"
-    script = work / "write_netlist.tcl"
     netlist = work / (path.stem + ".v")
     written = work / (path.stem + ".new.v")
     written.unlink(missing_ok=True)
+    if path.suffix != ".odb":
+        renamed = rename_shared_names(path, written)
+        if not renamed:
+            return path, 0
+        if path.resolve() == netlist.resolve():
+            fail(f"the netlist {path} lies in the work folder, where its renamed copy would go")
+        return keep_unchanged(netlist, written, renamed)
+    lef = PLATFORM / "lef"
+    script = work / "write_netlist.tcl"
     script.write_text("\n".join([
         f"read_lef {lef}/asap7_tech_1x_201209.lef",
         *[f"read_lef {lef}/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in VT_FLAVOURS],
@@ -266,13 +303,16 @@ def netlist_from(path, work):
     run(["openroad", "-no_init", "-no_splash", "-exit", str(script)], work / "write_netlist.log", 600)
     if not written.is_file():
         fail(f"openroad wrote no netlist from {path}")
+    return keep_unchanged(netlist, written, rename_shared_names(written, written))
 
-    # An unchanged netlist keeps its date, so Verilator skips it and the simulator build is reused.
+
+# An unchanged netlist keeps its date, so Verilator skips it and the simulator build is reused.
+def keep_unchanged(netlist, written, renamed):
     if netlist.is_file() and filecmp.cmp(netlist, written, shallow=False):
         written.unlink()
     else:
         written.replace(netlist)
-    return netlist
+    return netlist, renamed
 
 
 # ----------------------------------------------------------------------------
@@ -1140,7 +1180,7 @@ def main():
         windows[name] = (int(match.group(1)), int(match.group(2)))
 
     # Netlist and simulator
-    netlist_path = netlist_from(design, work)
+    netlist_path, renamed = netlist_from(design, work)
     netlist = Netlist(netlist_path)
     if netlist.top != "cmd_top":
         fail(f"{netlist_path.name}: top module {netlist.top}, cmd_top expected")
@@ -1259,7 +1299,7 @@ def main():
     lines = [
         f"design:        {design.resolve()}",
         f"netlist:       {netlist_path} ({len(netlist.instances)} instances, {physical} of them taps and fillers, "
-        f"{len(used)} cell types)",
+        f"{len(used)} cell types{f', {renamed} nets renamed with _net for their instances' if renamed else ''})",
         "corner:        typical (ASAP7 TT Liberty of every Vt, the macros' own Liberty)",
         f"parasitics:    {parasitics}",
         f"clock tree:    {'built, propagated clocks' if first['clock_tree'] else 'not built, ideal clocks'} "
