@@ -79,5 +79,19 @@ Stage times on eight threads (build/cmd/logs/times.txt): synthesis 110 s, floorp
 4 Detailed route
 ================
 
-Detailed routing started on eight threads once global routing ended, and had not ended when this
-section was first written.
+Detailed routing on eight threads ended with no violation after seven iterations (23,655, 3,769,
+2,664, 43, 8, 8, 0) in 2,846 s, with a peak of 19.4 GB (build/cmd/logs/5_2_route.log)::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 04:37:35, elapsed time = 00:39:10, memory = 17265.34 (MB), peak = 19410.14 (MB)
+    Total wire length = 779498 um.
+    Total number of vias = 1183656.
+
+Run 17 took 3 h 11 min and peaked at 42.6 GB, with timing views loaded, on 795 mm and 1,234,973
+vias. The router now loads no timing views, and the tree, the hold buffers and the wires are fewer.
+From the RTL to the routed database run 19 took 1 h 36 min on this machine.
+
+The tree stage's settings changed (c4b0d88, the 50 ps margin) two minutes after ``make route`` had
+started and 15 minutes before the tree stage ran, so the stages from the tree on were built from the
+files of c4b0d88, while their stamps held the hashes of 75bf672. The stamps were taken again from
+c4b0d88 and the databases from the tree on marked newer, so that ``make eco`` reran only the ECO stage.
