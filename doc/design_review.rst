@@ -155,4 +155,14 @@ T7     Idle power. With the gates below the root, every     High      The gates 
 T8     Balance. Branches that are pruned to the regions     Medium    Every branch builds its whole H-tree, with  tree stage report
        they use drive lighter nodes and arrive early (up              a region driver in every region.
        to 40 ps on the trial tree).
+T9     Outline. Chip integration places the die, which     Medium    The die is the 1.6:1 rectangle around the   floorplan check (CI);
+       was 324.54 x 206.28 um (1.573:1) around a core of              core, to 0.2%, with the die area at most    run 19 floorplan
+       1.598:1.                                                       66,947 um2 (plan, section 8.1).
+T10    Track grid. The tracks start at the die's corner,    High      Both margins are whole steps of the grid    run 19 detailed route
+       so a margin of 2.599 um put rows and macros off the            of rows, sites and M1 to M4 tracks          (no violation)
+       M2 and M4 tracks, and routing stopped with no                  (0.432 um across, 2.16 um up).
+       access to the vector store's pins (run 18).
+T11    ECO count. The plan counted the ECO's 3% on the      Low       3% of the base database's instances         plan, section 11
+       first estimate (about 1,440 instances), a third of             (about 3,400 of run 17's 114,439).
+       what the base database allows.
 =====  ===================================================  ========  ==========================================  ======================
