@@ -155,7 +155,7 @@ T7     Idle power. With the gates below the root, every     High      The gates 
 T8     Balance. Branches that are pruned to the regions     Medium    Every branch builds its whole H-tree, with  tree stage report
        they use drive lighter nodes and arrive early (up              a region driver in every region.
        to 40 ps on the trial tree).
-T9     Outline. Chip integration places the die, which     Medium    The die is the 1.6:1 rectangle around the   floorplan check (CI);
+T9     Outline. Chip integration places the die, which      Medium    The die is the 1.6:1 rectangle around the   floorplan check (CI);
        was 324.54 x 206.28 um (1.573:1) around a core of              core, to 0.2%, with the die area at most    run 19 floorplan
        1.598:1.                                                       66,947 um2 (plan, section 8.1).
 T10    Track grid. The tracks start at the die's corner,    High      Both margins are whole steps of the grid    run 19 detailed route
