@@ -70,8 +70,11 @@ set cells_before [llength [$block getInsts]]
 # Repair
 # ----------------------------------------------------------------------------
 
-# Setup in the functional mode by sizing and swapping only, so that no net is split; then hold in
-# both modes, at both corners, with the margin that sign-off needs, without losing setup.
+# Slew and capacitance first: on run 19's routed wires 14 pins were over the 320 ps slew limit at SS,
+# which the stages before routing had met on their estimates. Then setup in the functional mode by
+# sizing and swapping only, so that no net is split; then hold in both modes, at both corners, with
+# the margin that sign-off needs, without losing setup.
+repair_design
 if {$eco_setup_sequence ne ""} {
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_sequence \
