@@ -136,10 +136,10 @@ set_output_delay {*}[at_mean_arrival hclk] -min 0          [get_ports scan_out[7
 # ----------------------------------------------------------------------------
 
 # clk to hclk goes only through two-stage synchronizers and held handshake data, so it is bounded to one clk period.
-set_max_delay 877 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 
 # hclk to clk goes only through two-stage synchronizers and held configuration data, so it is bounded to one clk period.
-set_max_delay 877 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 
 # The clocks are asynchronous, so a hold check from clk to hclk has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
