@@ -1,0 +1,112 @@
+# ============================================================================
+# eco.mk : timing ECO rounds of the raised clock on the routed base
+# ============================================================================
+
+# Each round restarts from the database of the round before it. Round 1 starts from a copy of the
+# routed base, which is never rebuilt from here: a changed base only reruns the rounds.
+ECO_BUILD    = build/cmd_eco
+ECO_STAMPS   = $(ECO_BUILD)/stamps
+ECO_LOGS     = $(ECO_BUILD)/logs
+ECO_BASE     = $(BUILD)/6_final.odb
+ECO_ENV      = BUILD_DIR=$(abspath $(ECO_BUILD)) THREADS=$(CORES) TMPDIR=/tmp
+ECO_OPENROAD = $(ECO_ENV) taskset -c $(CPUS) openroad -no_init -no_splash -exit
+ECO_ROUTER   = $(ECO_ENV) taskset -c $(ROUTE_CPUS) openroad -no_init -no_splash -exit
+ECO_INPUTS   = flow/eco.mk flow/eco_common.tcl flow/settings/eco.tcl flow/settings/route.tcl $(COMMON) $(SDC)
+ECO_SCRIPTS  = flow/eco_round.tcl flow/eco_route.tcl flow/eco_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Rounds and their moves
+# ----------------------------------------------------------------------------
+
+ECO_MOVES_1  = vt
+ECO_MOVES_2  = size
+ECO_MOVES_3  = buffer
+ECO_MOVES_4  = hold
+ECO_LAST     = 4
+
+.PHONY: eco_base eco_round_1 eco_round_2 eco_round_3 eco_round_4 eco_final eco_gds eco_signoff eco_own_checks
+
+eco_base:    $(ECO_BUILD)/eco_0.odb
+eco_round_1: $(ECO_BUILD)/eco_1.odb
+eco_round_2: $(ECO_BUILD)/eco_2.odb
+eco_round_3: $(ECO_BUILD)/eco_3.odb
+eco_round_4: $(ECO_BUILD)/eco_4.odb
+eco_final:   $(ECO_BUILD)/6_final.odb
+eco_gds:     $(ECO_BUILD)/6_final.gds
+
+# Runs a step with its log and its time in the ECO folder.
+define eco_run
+	@mkdir -p $(ECO_LOGS)
+	@echo "=== $(1)"
+	@start=$$(date +%s); status=0; $(2) > $(ECO_LOGS)/$(1).log 2>&1 || status=$$?; \
+	  echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" | tee -a $(ECO_LOGS)/times.txt; \
+	  if [ $$status -ne 0 ]; then tail -30 $(ECO_LOGS)/$(1).log; exit $$status; fi
+endef
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+$(ECO_STAMPS)/base.sha: FORCE
+	@test -f $(ECO_BASE) || { echo "no routed base $(ECO_BASE): make gds first"; exit 1; }
+	@mkdir -p $(@D)
+	@sha256sum $(ECO_BASE) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "routed base changed"; fi
+$(ECO_STAMPS)/round_1.sha: $(ECO_STAMPS)/base.sha $(ECO_SCRIPTS) $(ECO_INPUTS) FORCE
+	$(stamp)
+$(ECO_STAMPS)/round_2.sha: $(ECO_STAMPS)/round_1.sha $(ECO_SCRIPTS) $(ECO_INPUTS) FORCE
+	$(stamp)
+$(ECO_STAMPS)/round_3.sha: $(ECO_STAMPS)/round_2.sha $(ECO_SCRIPTS) $(ECO_INPUTS) FORCE
+	$(stamp)
+$(ECO_STAMPS)/round_4.sha: $(ECO_STAMPS)/round_3.sha $(ECO_SCRIPTS) $(ECO_INPUTS) FORCE
+	$(stamp)
+$(ECO_STAMPS)/final.sha: $(ECO_STAMPS)/round_$(ECO_LAST).sha flow/eco_final.tcl $(ECO_INPUTS) FORCE
+	$(stamp)
+$(ECO_STAMPS)/gds.sha: $(ECO_STAMPS)/final.sha flow/gds.py FORCE
+	$(stamp)
+
+# ----------------------------------------------------------------------------
+# Rounds
+# ----------------------------------------------------------------------------
+
+$(ECO_BUILD)/eco_0.odb: $(ECO_STAMPS)/base.sha
+	cp $(ECO_BASE) $@
+
+# A round makes its moves and routes them globally with timing views loaded, routes in detail
+# without them, then times the routed result.
+define eco_round
+$(call eco_run,eco_$(1)_moves,ECO_ROUND=$(1) ECO_MOVES="$(ECO_MOVES_$(1))" $(ECO_OPENROAD) flow/eco_round.tcl)
+$(call eco_run,eco_$(1)_route,ECO_ROUND=$(1) $(ECO_ROUTER) flow/eco_route.tcl)
+$(call eco_run,eco_$(1)_timing,ECO_ROUND=$(1) $(ECO_OPENROAD) flow/eco_timing.tcl)
+endef
+
+$(ECO_BUILD)/eco_1.odb: $(ECO_STAMPS)/round_1.sha | $(ECO_BUILD)/eco_0.odb
+	$(call eco_round,1)
+
+$(ECO_BUILD)/eco_2.odb: $(ECO_STAMPS)/round_2.sha | $(ECO_BUILD)/eco_1.odb
+	$(call eco_round,2)
+
+$(ECO_BUILD)/eco_3.odb: $(ECO_STAMPS)/round_3.sha | $(ECO_BUILD)/eco_2.odb
+	$(call eco_round,3)
+
+$(ECO_BUILD)/eco_4.odb: $(ECO_STAMPS)/round_4.sha | $(ECO_BUILD)/eco_3.odb
+	$(call eco_round,4)
+
+# ----------------------------------------------------------------------------
+# Final views, GDS and sign-off
+# ----------------------------------------------------------------------------
+
+$(ECO_BUILD)/6_final.odb: $(ECO_STAMPS)/final.sha | $(ECO_BUILD)/eco_$(ECO_LAST).odb
+	$(call eco_run,eco_final,ECO_LAST=$(ECO_LAST) $(ECO_OPENROAD) flow/eco_final.tcl)
+	$(call eco_run,eco_image,$(ECO_ENV) $(PYTHON_EXE) flow/image.py 6_final.def 6_final.png)
+
+$(ECO_BUILD)/6_final.gds: $(ECO_STAMPS)/gds.sha | $(ECO_BUILD)/6_final.odb
+	$(call eco_run,eco_gds,$(ECO_ENV) $(PYTHON_EXE) flow/gds.py)
+
+eco_signoff: $(ECO_BUILD)/6_final.gds
+	signoff run signoff/cmd_eco.toml -j $(CORES)
+
+# A recipe line that names $(MAKE) runs even under make -n, so sign-off and the own checks are
+# separate targets: a dry run of either starts no sign-off.
+eco_own_checks: $(ECO_BUILD)/6_final.odb
+	$(MAKE) --no-print-directory own-checks FINAL_DESIGN=$(ECO_BUILD)/6_final.odb FINAL_SPEF=$(ECO_BUILD)/6_final.spef

@@ -1,0 +1,36 @@
+# ============================================================================
+# eco_route.tcl : detailed routing and fill of an ECO round
+# ============================================================================
+
+source [file join [file dirname [info script]] common.tcl]
+
+set round $::env(ECO_ROUND)
+
+# The router needs no timing views, as in route.tcl, which leaves their memory to its threads.
+read_db $build_dir/eco_${round}_grt.odb
+set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
+
+set report_dir $build_dir/reports
+set_thread_count $route_threads
+
+# Nets whose wires the round destroyed are routed again on their new guides, and the rest keep theirs.
+detailed_route \
+  -droute_end_iter $route_end_iteration \
+  -output_drc $report_dir/eco_${round}_drc.rpt \
+  -verbose 1
+set violations [detailed_route_num_drvs]
+
+filler_placement $route_fill_cells
+connect_supplies
+check_supplies
+check_placement
+
+set summary [open $report_dir/eco_${round}.txt a]
+puts $summary [format "%-28s %10d" "router violations" $violations]
+close $summary
+
+if {$violations} {
+  save_checkpoint eco_${round}_unclean
+  error "$violations router violations after round $round, kept in eco_${round}_unclean.odb"
+}
+save_checkpoint eco_$round
