@@ -14,6 +14,22 @@ connect_supplies
 check_supplies
 check_placement -verbose
 
+# Verilog names nets and instances in one space, so a net that shares its name with an instance, as
+# each tree buffer's output net does, is renamed before the netlist is written (Yosys stops on it).
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] eq "NULL"} continue
+  set new ${name}_net
+  if {[$block findNet $new] ne "NULL"} {
+    error "net $new exists already"
+  }
+  $net rename $new
+  incr renamed
+}
+puts "nets renamed apart from instances: $renamed"
+
 # The database and DEF are written before extraction, which drops the router's patches.
 save_checkpoint 6_final
 write_def $build_dir/6_final.def
