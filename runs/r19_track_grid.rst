@@ -94,4 +94,34 @@ From the RTL to the routed database run 19 took 1 h 36 min on this machine.
 The tree stage's settings changed (c4b0d88, the 50 ps margin) two minutes after ``make route`` had
 started and 15 minutes before the tree stage ran, so the stages from the tree on were built from the
 files of c4b0d88, while their stamps held the hashes of 75bf672. The stamps were taken again from
-c4b0d88 and the databases from the tree on marked newer, so that ``make eco`` reran only the ECO stage.
+c4b0d88 and the databases from the tree on marked newer, so that ``make eco`` ran only the ECO stage.
+
+5 ECO stage
+===========
+
+``make eco`` (flow/eco.tcl of c4b0d88) extracted the routed wires and read, in the functional mode
+for setup and both modes for hold (build/cmd/reports/5_3_eco_before.txt)::
+
+    worst slack max -22.28
+    tns max -41.11
+    worst slack min -6.45
+    tns min -8.81
+
+with 14 pins over the 320 ps slew limit at SS, the worst 359.2 ps at ``_164540_/A``. Setup repair
+swapped the Vt of 18 cells on the three failing endpoints, hold repair inserted 4 buffers for 63
+endpoints, and 200 nets were marked to be routed again (67 cells added). The stage repairs no slew.
+Its detailed routing then went wrong: the router's count rose from 0 at 20% of the first iteration
+to 1,372,626 at 30% and 3,501,819 at 100%, with 14,749 nets reported as broken
+(``Error: checkConnectivity break, net pix_tdata[25]``), and it ended with a segmentation fault
+(make: Error 139) after 31 min, with a peak of 33 GB. The cause is not yet found: the nets named are
+not among those marked. The stage is passed through (``ECO=0``) for this run's final database, so
+run 19 carries its routed hold and slew misses into sign-off. Commit 7fe0610 adds slew repair
+(``repair_design``) to the stage, not yet run.
+
+6 Final database
+================
+
+The final stage of run 19 renamed 2,350 nets that shared their name with a tree buffer (commit
+7246e2b, taken into the worktree on top of c4b0d88 as 9fa4517), because sign-off's Yosys stopped on
+the first netlist with ``Cannot add cell `\clk_b0_branch' because a signal with the same name was
+already created``. Fill, extraction and GDS then took 7 min.
