@@ -35,6 +35,12 @@
 #   fit_saturate  scale 0.125, weight on three blocks drives every parameter
 #                 to its limit, so the far corners saturate the predicted
 #                 sum or difference; two channels then recover
+#   window_restart
+#                 16 x 16 with one-sample lines, channel 6 alone: twelve tries
+#                 of ten complete fields and a field that starts while the
+#                 channel is disabled, then ten more fields; writes.mem puts
+#                 the CHAN_EN writes around each disabled start, so the field
+#                 after it starts afresh while the tenth is still scored
 
 import argparse
 import os
@@ -43,7 +49,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cmd_model import (CHANNELS, MAX_VECTORS, Config, DroitwichCmd, block_position,  # noqa: E402
+from cmd_model import (CHANNELS, MAX_VECTORS, REG_CHAN_EN, Config, DroitwichCmd, block_position,  # noqa: E402
                        pixel_tdata, vector_tdata)
 
 GENERATOR = "model/gen_cases.py"
@@ -180,6 +186,12 @@ class Case:
             self.model.write_register(address, data)
         self.pixel_lines = []
         self.vector_lines = []
+        self.writes = []
+
+    def register_write(self, address, data):
+        """A write that the testbench applies before the next pixel beat, once clk holds it."""
+        self.writes.append((len(self.pixel_lines), address, data))
+        self.model.write_register(address, data)
 
     def pixel(self, channel, tdata, first, field_number, last):
         tuser = (field_number & 0xFF) << 1 | 1 if first else 0
@@ -237,6 +249,8 @@ class Case:
             "meta.mem":   [f"{len(self.pixel_lines):08x}", f"{len(self.vector_lines):08x}",
                            f"{len(fits):08x}", f"{len(states):08x}"],
         }
+        if self.writes:
+            files["writes.mem"] = [f"{index:08x}{address:02x}{data:08x}" for index, address, data in self.writes]
         for file_name, lines in files.items():
             with open(os.path.join(folder, file_name), "w") as handle:
                 handle.write("\n".join([header] + lines) + "\n")
@@ -728,6 +742,42 @@ def case_fit_saturate():
     return case
 
 # ----------------------------------------------------------------------------
+# window_restart
+# ----------------------------------------------------------------------------
+
+RESTART_CHANNEL = 6
+RESTART_TRIES   = 12
+
+
+def case_window_restart():
+    rng = random.Random(0x5E57)
+    channel = RESTART_CHANNEL
+    config = Config(chan_en=1 << channel, width=16, height=16)
+    case = Case("window_restart", config)
+    capacity = region_capacity(16, 16, True)
+    numbers = iter(range(0x200))
+
+    def complete_field(disable=False):
+        number = next(numbers) & 0xFF
+        counts = [(rng.randint(0, places), rng.randint(0, places)) for places in capacity]
+        beats = counted_field(rng, 16, 16, counts)
+        for index, (tdata, first, last) in enumerate(beats):
+            if disable and index == len(beats) - 1:
+                case.register_write(REG_CHAN_EN, 0)
+            case.pixel(channel, tdata, first, number, last)
+
+    # CHAN_EN falls before the last beat of the tenth field, which still
+    # completes, and rises after the start beat of the disabled field
+    for _ in range(RESTART_TRIES):
+        for field in range(10):
+            complete_field(disable=field == 9)
+        case.pixel(channel, rng.getrandbits(48), True, next(numbers) & 0xFF, True)
+        case.register_write(REG_CHAN_EN, 1 << channel)
+    for _ in range(10):
+        complete_field()
+    return case
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -742,6 +792,7 @@ CASES = {
     "fit_two_pass": lambda: fit_control_case("fit_two_pass", 0x0902, 2, 0x18, 1),
     "fit_spread":   case_fit_spread,
     "fit_saturate": case_fit_saturate,
+    "window_restart": case_window_restart,
 }
 
 

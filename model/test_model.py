@@ -394,7 +394,11 @@ def test_case_replays(name):
         block.write_register(line >> 32, line & 0xFFFFFFFF)
     pixels = read_mem(folder, "pix.mem")
     vectors = read_mem(folder, "vec.mem")
-    for line in pixels:
+    writes = read_mem(folder, "writes.mem") if os.path.exists(os.path.join(folder, "writes.mem")) else []
+    for index, line in enumerate(pixels):
+        for write in writes:
+            if write >> 40 == index:
+                block.write_register(write >> 32 & 0xFF, write & 0xFFFFFFFF)
         block.pixel_beat(line >> 48 & 7, line & (1 << 48) - 1, line >> 51 & 0x1FF, bool(line >> 60 & 1))
     for line in vectors:
         block.vector_beat(line >> 32 & 7, line & 0xFFFFFFFF, line >> 35 & 0x1FF, bool(line >> 44 & 1))
@@ -403,7 +407,8 @@ def test_case_replays(name):
     assert fits == read_mem(folder, "fit.mem")
     assert states == read_mem(folder, "cad.mem")
     assert read_mem(folder, "meta.mem") == [len(pixels), len(vectors), len(fits), len(states)]
-    assert fits and states
+    assert states and (fits or not vectors)
+    assert all(write >> 40 < len(pixels) for write in writes)
 
 
 def test_cadence_all_locks_every_channel():

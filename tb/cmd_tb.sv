@@ -24,6 +24,11 @@ module cmd_tb;
 
   localparam logic [79:0] CAD_EMPTY = 80'h7777777777777777_0700;
 
+  // clk cycles from a disabled field start to the fresh one in the first
+  // window restart try, longer than the CHAN_EN write and its transfer,
+  // which take at most 36
+  localparam int RESTART_DELAY = 37;
+
   localparam logic [7:0] A_ID         = 8'h00;
   localparam logic [7:0] A_CHAN_EN    = 8'h04;
   localparam logic [7:0] A_RASTER     = 8'h08;
@@ -479,6 +484,7 @@ module cmd_tb;
     load_fit(dir);
     load_cad(dir);
     load_cfg(dir);
+    load_writes(dir);
 
     // field groups
     pix_groups = 0;
@@ -582,6 +588,21 @@ module cmd_tb;
     cfg_count = 0;
     while (cfg_count < CFG_MAX && cfg_mem[cfg_count] !== '1)
       cfg_count++;
+  endtask
+
+  // Register writes inside the streams, each {pixel index, address, data}
+  logic [71:0] wr_mem [CFG_MAX];
+  int          wr_count;
+
+  task automatic load_writes(input string dir);
+    foreach (wr_mem[i])
+      wr_mem[i] = '1;
+    wr_count = 0;
+    if (!file_exists({dir, "writes.mem"}))
+      return;
+    $readmemh({dir, "writes.mem"}, wr_mem);
+    while (wr_count < CFG_MAX && wr_mem[wr_count] !== '1)
+      wr_count++;
   endtask
 
   // ==========================================================================
@@ -1417,9 +1438,10 @@ module cmd_tb;
       if (i > 0)
         reset_both();
       case (names[i])
-        "fit":        run_fit_midfield(names[i], 1'b1);
-        "fit_spread": run_reset_in_pass(names[i]);
-        default:      run_smoke(names[i]);
+        "fit":          run_fit_midfield(names[i], 1'b1);
+        "fit_one_pass": run_reset_in_pass(names[i], 1);
+        "fit_spread":   run_reset_in_pass(names[i], 4);
+        default:        run_smoke(names[i]);
       endcase
     end
     fit_time_check();
@@ -1505,14 +1527,16 @@ module cmd_tb;
 
   // rst_n of the minimum length lands in the passes of the first fits, at
   // offsets from the last vector of the first group, and after each the
-  // case must give every packet exactly.
-  task automatic run_reset_in_pass(input string name);
+  // case must give every packet exactly. With one pass the first fit after
+  // the reset is solved from its first pass, so a row sum that kept a part
+  // of the row cut by the reset shows in its packet.
+  task automatic run_reset_in_pass(input string name, input int resets);
     int offsets [4] = '{140, 370, 590, 1460};
     load_case(name);
     watchdog_arm(40 * longint'(pix_count + vec_count) + 400000);
     expect_case();
     apply_case_config();
-    foreach (offsets[k]) begin
+    for (int k = 0; k < resets && k < 4; k++) begin
       string what;
       int    offset;
       offset = offsets[k] + $urandom_range(0, 15);
@@ -2006,6 +2030,89 @@ module cmd_tb;
     run_enable("cadence");
     reset_both();
     run_relock("cadence_all");
+    reset_both();
+    run_window_restart("window_restart");
+  endtask
+
+  // The case gives one channel tries of ten complete fields and one disabled
+  // field start. CHAN_EN falls before the tenth field ends and rises after
+  // the disabled start, so the next field starts afresh while the tenth is
+  // scored and rewrites the slots that the scoring still reads. The fresh
+  // start follows the disabled one by RESTART_DELAY cycles, one more in each
+  // try, so that in some try a final lands on the address that the scoring
+  // waits to read.
+  task automatic run_window_restart(input string name);
+    int     c;
+    int     tries;
+    longint taken;
+    load_case(name);
+    watchdog_arm(8 * longint'(pix_count) + 200000);
+    expect_case();
+    apply_case_config();
+    c = -1;
+    for (int k = 0; k < 8; k++)
+      if (case_chan_en == 8'(1 << k))
+        c = k;
+    if (c < 0 || vec_count != 0 || wr_count == 0) begin
+      fail($sformatf("window restart: case %s needs one channel, no vectors and writes.mem (%0d writes)",
+                     name, wr_count));
+      return;
+    end
+    result_ready_pct = 100;
+    streams_start(0, 0);
+
+    // each write before its pixel beat, once clk holds it
+    tries = 0;
+    for (int i = 0; i < wr_count; i++) begin
+      string       what;
+      int          index;
+      logic [7:0]  addr;
+      logic [31:0] data;
+      index = int'(wr_mem[i][71:40]);
+      addr  = wr_mem[i][39:32];
+      data  = wr_mem[i][31:0];
+      what  = $sformatf("window restart: write %0d of 0x%h to 0x%h before pixel %0d", i, data, addr, index);
+      @(negedge clk);
+      pix_limit = index;
+      wait_pixels(index, what);
+      taken = cycle;
+      write_register(addr, data);
+      wait_config(what);
+      for (int k = 0; k < 8; k++)
+        chan_on[k] = reg_shadow[1][k];
+      if (addr == A_CHAN_EN && data != 32'h0) begin
+        if (cycle - taken > RESTART_DELAY + tries)
+          note($sformatf("%s: enable took %0d cycles, past the fresh start of the try", what, cycle - taken));
+        while (cycle - taken < RESTART_DELAY + tries)
+          @(negedge clk);
+        tries++;
+      end
+    end
+    @(negedge clk);
+    pix_limit = pix_count;
+    wait_streams(name, 64 * pix_count + 100000);
+    settle(2000);
+
+    // a packet of the channel carries the last window's scoring
+    mode[c]        = SENT;
+    cad_loose[c]   = 0;
+    cad_pointer[c] = cad_list[c].size() - 1;
+    sent_skip[c]   = 1'b0;
+    sent_fields[c].delete();
+    own_clear();
+    own_field(c, 60);
+    own_send({name, ": vector field after the case"});
+    vec_own = 1'b0;
+    repeat (20000) begin
+      if (packets[c] > 0)
+        break;
+      @(negedge clk);
+    end
+    settle(2000);
+    check_fields_done(name);
+    if (packets[c] != 1)
+      fail($sformatf("window restart: %0d packets of channel %0d, expected one", packets[c], c));
+    check_lock_status(name);
   endtask
 
   // first field numbers at which a channel may report a valid cadence and a
