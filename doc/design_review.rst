@@ -165,4 +165,12 @@ T10    Track grid. The tracks start at the die's corner,    High      Both margi
 T11    ECO count. The plan counted the ECO's 3% on the      Low       3% of the base database's instances         plan, section 11
        first estimate (about 1,440 instances), a third of             (about 3,400 of run 17's 114,439).
        what the base database allows.
+T12    Mutant 19 holds the fitter's clock-gate enable       Medium    Open. With the gate held open, all twelve   ``check-idle`` only;
+       high, so the gated fitter clock runs in every                  bench runs give the same port values in     mutant survives
+       cycle. No port shows it, and the bench may not look            every cycle, so only idle power shows it.
+       inside the block.
+T13    The window's same-address forwarding                 Low       The ``enable`` run ends with case           ``enable``
+       (``cmd_window.sv`` line 548) is taken only when a              ``window_restart``: twelve fresh starts 37
+       channel starts afresh while its tenth field is                 to 48 cycles after a disabled start, two
+       still being scored. It was never reached.                      of which take the branch.
 =====  ===================================================  ========  ==========================================  ======================
