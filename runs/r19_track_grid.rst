@@ -125,3 +125,37 @@ The final stage of run 19 renamed 2,350 nets that shared their name with a tree 
 7246e2b, taken into the worktree on top of c4b0d88 as 9fa4517), because sign-off's Yosys stopped on
 the first netlist with ``Cannot add cell `\clk_b0_branch' because a signal with the same name was
 already created``. Fill, extraction and GDS then took 7 min.
+
+7 Idle ratio before routing
+===========================
+
+The idle check was run on run 19's global-route database with the flow's placement estimates
+(``scripts/idle_power.py --estimate``, commit e509916), at both clocks. The table gives the
+standard-cell power by group in mW, idle and workload, at the typical corner, against run 17's final
+SPEF figures (runs/r16_frozen_rtl.rst, section 9). At 841.7 ps the bench ran ``clk`` at 842 ps, its
+1 ps step.
+
+=========================  ================  ================  ================
+Group (idle / workload)    Run 19, 877 ps    Run 19, 841.7 ps  Run 17, 877 ps
+=========================  ================  ================  ================
+Clock tree, ungated clk    2.178 / 2.178     2.270 / 2.270     4.232 / 4.232
+Clock tree, gated clk      0.011 / 4.015     0.011 / 4.181     0.026 / 5.123
+Clock tree, hclk           0.128 / 0.128     0.128 / 0.128     0.130 / 0.130
+Unit and channel gates     0.006 / 0.022     0.007 / 0.023     0.005 / 0.037
+Synthesis gates            0.082 / 0.351     0.085 / 0.366     0.041 / 0.160
+Registers, ungated clk     1.179 / 1.191     1.229 / 1.240     1.171 / 1.183
+Registers, gated clk       0.007 / 5.779     0.007 / 6.019     0.007 / 5.780
+Registers, hclk            0.168 / 0.168     0.168 / 0.168     0.167 / 0.167
+Hold buffers               0.001 / 0.247     0.001 / 0.258     0.001 / 0.468
+Repair buffers             0.032 / 1.612     0.032 / 1.678     0.021 / 1.447
+Combinational logic        0.056 / 3.550     0.056 / 3.696     0.041 / 3.486
+Standard cells             3.847 / 19.241    3.991 / 20.026    5.842 / 22.214
+Idle ratio                 20.0%             19.9%             26.3%
+=========================  ================  ================  ================
+
+The ungated branch's tree fell from 4.23 to 2.18 mW with the delay chains gone, but the ratio still
+misses 15% at both clocks. The ungated tree, its 845 registers and hclk make 3.65 of the 3.85 mW
+idle at 877 ps. About 1.1 mW of power common to both windows must still go, or as much idle power
+move behind gates that the workload opens: the ungated registers that hold their state while every
+channel is idle, and the ungated branch's H-tree, which runs whole over the core for 845 registers
+and 104 synthesis gates.
