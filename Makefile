@@ -212,5 +212,6 @@ signoff: $(BUILD)/6_final.gds
 # ----------------------------------------------------------------------------
 
 include flow/checks.mk
+include flow/eco.mk
 include flow/views.mk
 include tb/coverage.mk
