@@ -159,3 +159,41 @@ idle at 877 ps. About 1.1 mW of power common to both windows must still go, or a
 move behind gates that the workload opens: the ungated registers that hold their state while every
 channel is idle, and the ungated branch's H-tree, which runs whole over the core for 845 registers
 and 104 synthesis gates.
+
+8 Sign-off
+==========
+
+``signoff run signoff/cmd.toml -j 12 --record`` ran on run 19's final database in 64 min, with the
+pending rows of 1ffdbd6. Its verdict::
+
+    SIGNOFF FAIL cmd (not signed off): 25 passed; failed: electrical; open: rtl, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail setup/func/SS: -0.03975 ns (at least 0), u_region_acc.r2_forward_second$_DFFE_PP_/QN to u_region_acc.u_entries.u_mem/wdata_in[31]; 35 of 45348 endpoints miss, by 0.3519 ns in all
+    fail hold/func/FF: -0.00813 ns (at least 0), u_cdc.cfg_cad_exit[27]$_SDFFE_PN0P_/QN to u_cadence.exit_th_q[27]$_DFFE_PP_/D; 5 of 45348 endpoints miss, by 0.01571 ns in all
+    fail slew/func/SS: 14 pins over; worst _164540_/A 0.3592 ns (at most 0.32)
+    fail pending/port_buffers: nothing fails under the pending row cmd:electrical:port_buffers: remove the row
+
+The electrical check failed only on the stale pending row for ``scan_in[7]``, whose chain input has a
+buffer in this placement; the row is removed, and the other misses are listed in signoff/pending
+with run 19's figures. The table compares the two sign-off runs.
+
+=============================  ======================  ======================
+Figure                         Run 17                  Run 19
+=============================  ======================  ======================
+Setup at SS, func              -149.2 ps, 989 ep.      -39.8 ps, 35 ep.
+Setup TNS at SS                -27.5 ns                -0.352 ns
+Setup at TT, FF                met                     +141.7 ps, +185.0 ps
+Hold at FF, both modes         -13.3 ps, 25 ep.        -8.1 ps, 5 ep.
+Hold at SS, TT                 met                     +12.6 ps, +3.2 ps
+Clocks check                   not ended               pass, 16 of 16
+Clock-pin slew at TT           not ended               37.7 ps
+Slew over 320 ps at SS         3 pins                  14 pins
+IR drop VDD, VSS               (run 15) 1.23%, 1.03%   1.23%, 1.10%
+Power on the workload, TT      (run 15) 125.0 mW       122.9 mW
+DRC, LVS                       pass, pass              pass, pass
+Checks passed                  16, not ended           25
+=============================  ======================  ======================
+
+The own checks on the final database (``make own-checks ECO=0`` with the scripts of 3dcdad2): scan
+shift PASS (8 chains, 21,637 flops), four-state reset PASS, SLVT 3.31% PASS, floorplan PASS, and the
+idle ratio FAIL at 19.7% (idle 3.79 mW, workload 19.21 mW; the ungated tree 2.12 mW and the ungated
+registers 1.19 mW).

@@ -32,7 +32,7 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 16     RTL freeze, flow fc69143  global route       -844.2       -108.0       -35.0      0         ..      18,393
 17     run 16, flow 7ac63b5      GDS, sign-off      -149.2       -27.5        -13.3      0         0       18,024
 18     new tree, die 06b91e7     global route       -136.6       -31.1        -32.9      0         ..      17,234
-19     die on track grid         detailed route     -37.7        -1.34        -1.0       0         0       17,268
+19     die on track grid         GDS, sign-off      -39.8        -0.35        -8.1       0         0       17,268
 =====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records

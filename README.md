@@ -8,56 +8,51 @@ fits a six-parameter affine motion model to each field's 1,020 block vectors
 in up to four outlier-rejecting passes. It is a flat ASAP7 block with 17 SRAM
 macros, to be signed off at 1.14 GHz and raised to 1.188 GHz by timing ECO.
 
-![Placed block, run 19](runs/img/r19_place.png)
+![Routed block, run 19](runs/img/r19_final.png)
 
-The picture shows the placed block of run 19 on the die of the track grid: vector store macros
+The picture shows the routed block of run 19 on the die of the track grid: vector store macros
 along the north edge, window macros along the south edge, registers coloured by unit (solver red,
 fold orange, lanes olive, cadence blue, result light blue, difference unit green) and
-combinational cells light grey. Run 17's routed block is runs/img/r17_final.png.
+combinational cells light grey.
 
-**The block is not signed off.** The last sign-off run is run 17 (the frozen RTL of 2a4656c,
-flow of 7ac63b5): slack (-149.2 ps of setup at SS, -13.3 ps of hold at FF), electrical (3 pins
-over the slew limit, `scan_in[7]` without a port buffer) and rtl fail, 16 checks pass, and its
-clocks, ir and routing checks had not ended. Since then the die is the 1.6:1 rectangle on the
-track grid (75bf672), the clock tree is rebuilt from the floorplan with equal levels and no delay
-cells (2636a2b), the tree stage repairs setup with a 50 ps margin (c4b0d88), every scan input has
-a port buffer (5b64d0f) and synthesis keeps the register bits that the rtl check pairs (4612f0b).
-Run 19 takes the frozen RTL through the flow of c4b0d88 to global route at -37.7 ps of setup and
--1.0 ps of hold (flow estimates), against -162.4 ps and -11.7 ps for run 17 at the same point,
-with 4,548 hold buffers against 8,747. Its detailed routing had not ended at this commit.
+**The block is not signed off.** Run 19 takes the frozen RTL (2a4656c) through the flow of
+c4b0d88, with the final stage of 7246e2b, on the 1.6:1 die on the track grid (75bf672) and the
+clock tree of equal levels with no delay cells (2636a2b). Its `signoff run --record` reads
+SIGNOFF FAIL with 25 checks passed, electrical failed and rtl and slack open on their pending rows; the one failing item was a pending row for `scan_in[7]` that no longer fails, and is removed. Against run 17, the last sign-off before it, setup at SS went from -149.2 ps on 989
+endpoints to -39.8 ps on 35, hold at FF from -13.3 ps to -8.1 ps, the clocks check passes, and
+detailed routing took 47 min at 19.4 GB instead of 3 h 11 min at 42.6 GB. The routed ECO stage
+failed in its detailed routing and was passed through, and the idle ratio is 19.7% against 15%.
 
 ## Targets and results
 
-The table compares the specification's targets with the latest figures. Sign-off figures come from
-run 17 and run 15, layout figures from run 19 where it has reached the stage. The block is flat, so
-its sign-off timing is its flat timing. Runs are listed in runs/runs.rst; the records of runs 18 and
-19 are runs/r18_tree.rst and runs/r19_track_grid.rst.
+The table compares the specification's targets with the latest figures, from run 19 unless named.
+The block is flat, so its sign-off timing is its flat timing. Runs are listed in runs/runs.rst; the
+record of run 19 is runs/r19_track_grid.rst, and runs/signoff.csv holds the sign-off figures.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Clock, base revision | 877 ps at SS, 5% OCV | sign-off: setup WNS -149.2 ps, TNS -27.5 ns, 989 endpoints at SS; met at TT and FF and in `shift`. Flow at global route: -37.7 ps, -1.34 ns | run 17, signoff slack; run 19, global route |
-| Clock, ECO revision | 841.7 ps | not started; sign-off configuration and ECO rounds in preparation | |
-| Hold | >= 0 at every corner | sign-off: -13.3 ps at FF (25 endpoints), both modes. Flow at global route: -0.95 ps, one endpoint | run 17, signoff slack; run 19, global route |
-| Clock tree latency | median at SS at most 450 ps (aim 350) | 447.7 ps median at SS, 248.7 ps at FF; no delay cells (run 17: 740.9 ps, 448 delay buffers); tree-stage estimate | run 19, tree stage |
-| Clock tree balance | `clk` registers within 40 ps of the median | 19,257 of 21,200 at SS, 21,163 at FF; tree-stage estimate | run 19, tree stage |
-| Port registers | within 42 ps of their mean at 841.7 ps, every corner | clk port registers -22.5 to +28.5 ps of the clock's mean at SS, -17.4 to +16.2 ps at FF; tree-stage estimate, not yet read by sign-off | run 19, tree stage |
-| Clock-pin slew | <= 60 ps at TT | 47.5 ps worst at SS; tree-stage estimate | run 19, tree stage |
+| Clock, base revision | 877 ps at SS, 5% OCV | setup WNS -39.8 ps, TNS -0.352 ns, 35 of 45,348 endpoints at SS (worst: the register file's write data from the forwarding select); met at TT and FF and in `shift` | signoff slack |
+| Clock, ECO revision | 841.7 ps | not started; signoff/cmd_eco.toml and the rounds of flow/eco.mk are written, and no round has run on a routed base | |
+| Hold | >= 0 at every corner | -8.1 ps at FF, 5 endpoints, -0.016 ns, both modes; met at SS and TT | signoff slack |
+| Clock tree latency | median at SS at most 450 ps (aim 350) | 447.7 ps at SS, 248.7 ps at FF at the tree stage; no delay cells (run 17: 740.9 ps, 448 delay buffers) | tree stage report |
+| Clock tree balance | `clk` registers within 40 ps of the median | 19,257 of 21,200 at SS, 21,163 at FF, at the tree stage | tree stage report |
+| Port registers and clock-pin slew | within 5% of the period of the mean; 60 ps at TT | clocks check passes (16 of 16 items) at 877 ps | signoff clocks |
 | Throughput | 1,000 samples per 1,000 cycles | 1,000 | bench, workload run |
 | Fit time, eight channels | <= 20 us | 17.6 us at 877 ps | bench, workload run |
 | Starting utilization | 53% | 52.94% on the netlist at RTL freeze | commit 2a4656c, `make outline` |
-| Outline | 1.6:1, die at most 66,947 um2 | die 322.812 x 201.960 um (65,195 um2, aspect 1.5984, 0.10% from 1.6), core 315.900 x 197.640 um | run 19, floorplan |
-| Routing layers | M1 to M7 | run 17: routed on M2 to M7, 0 overflow, 0 router violations, 794 mm. Run 19: global route 0 overflow, 985 mm | runs 17 and 19 |
-| Static IR drop | <= 3% per rail | 1.23% VDD, 1.03% VSS, static, at 125 mW | run 15, signoff ir |
-| Power | macros 3.5, 2.5 and 2.0 mW each at full rate | 125.0 mW on the workload at TT: standard cells 17.6 mW, macros 57.4 mW by their typical Liberty plus the specification's 50 mW | run 15, signoff power |
-| SLVT share | <= 35% | 3.31% of 108,540 cells at global route (run 17 final: 2.29%) | run 19, global route |
-| Idle power | <= 15% of full load | 26.3% (idle 5.84 mW, workload 22.21 mW): miss. Of the idle power 4.23 mW is run 17's ungated clock tree, 2.02 mW of it delay buffers | run 17, `make check-idle` |
-| Size | 96,000 planned (ceiling 1.5 times) | 99,760 synthesized at RTL freeze; 108,540 standard cells at global route (4,548 hold buffers) | run 19 |
-| Scan | 8 chains, 7 on `clk`, 1 on `hclk` | 21,637 registers on 8 chains, shift simulation passes on the final netlist | run 17, `make check-scan` |
-| Reset, four-state | no unknown control output | 8 of 8 control outputs known after both resets, final netlist | run 17, `make check-xreset` |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 caught | run 15, signoff mutants |
-| Coverage | 90% lines and branches | 100.0% of lines, 99.8% of branches, 8 lines waived with reasons | commit 8163a96, `make coverage` |
-| DRC, LVS | kit deck clean, beyond stock classes | pass; pass (metal and vias traced to the pins, the kit has no LVS deck) | run 17, signoff drc and lvs |
-| Sign-off | SIGNOFF PASS | not reached. Run 17: slack, electrical and rtl fail, 16 pass, clocks, ir and routing not ended (run 15: SIGNOFF FAIL, 25 passed) | run 17, `signoff run --record` |
+| Outline | 1.6:1, die at most 66,947 um2 | die 322.812 x 201.960 um (65,195 um2, aspect 1.5984, 0.10% from 1.6), core 315.900 x 197.640 um | floorplan report, floorplan check |
+| Routing layers | M1 to M7 | routed on M2 to M7, 0 overflow, 0 router violations after 7 iterations, 779 mm, 1,183,656 vias | detailed route |
+| Static IR drop | <= 3% per rail | 1.23% VDD (8.6 mV), 1.10% VSS, static, over the M9 pin shapes as ideal sources, at 122.9 mW | signoff ir |
+| Power | macros 3.5, 2.5 and 2.0 mW each at full rate | 122.9 mW on the workload at TT: standard cells 15.5 mW (clock 5.6, sequential 5.7, combinational 4.1), macros 107.4 mW by their typical Liberty and the specification's full-rate figures; estimates, the macros' views being typical only | signoff power |
+| SLVT share | <= 35% | 3.31% of 108,540 standard cells | `make check-vt` |
+| Idle power | <= 15% of full load | 19.7% (idle 3.79 mW, workload 19.21 mW, TT, final netlist and SPEF): miss. Estimated before routing: 20.0% at 877 ps, 19.9% at 841.7 ps (run 17: 26.3%) | `make check-idle` |
+| Size | 96,000 planned (ceiling 1.5 times) | 99,760 synthesized; 108,540 final standard cells, 4,548 hold buffers (run 17: 114,439 and 8,747) | final database |
+| Scan | 8 chains, 7 on `clk`, 1 on `hclk` | 21,637 registers on 8 chains, 256 random bits flushed through each on the final netlist | `make check-scan` |
+| Reset, four-state | no unknown control output | 8 of 8 control outputs known after both resets, final netlist | `make check-xreset` |
+| Mutants | 26 of 30 and 14 of 20 caught | pass; survivors 19 (the fitter's clock-gate enable stuck open), 21 and 95 have no legal test | signoff mutants |
+| Coverage | 90% lines and branches | passes; 957 of 958 branches with the window restart case (0cd395c), 8 lines waived with reasons | signoff coverage |
+| DRC, LVS | kit deck clean, beyond stock classes | pass (95,215 markers in 17 rules that stock blocks break too; the deck ran on 139 of 693 windows); LVS pass | signoff drc and lvs |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 25 passed; failed: electrical; open: rtl, slack. Clock latency 416.7 ps, clock-pin slew 37.7 ps, port skew 73.7 ps (sign-off figures) | `signoff run --record` |
 
 ## Status
 
@@ -67,42 +62,42 @@ Closed:
   (doc/integration.rst) and the review tables (doc/design_review.rst), with the clock tree's review.
 - Bit-exact Python reference model and its test cases (model/, tests/cases/).
 - Full RTL of every unit with LANES = 2, all 17 macros behind wrappers, frozen at commit 2a4656c.
-- Self-checking testbench from the specification; every finding of the reviews has its run.
-- Line and branch coverage and mutants in CI.
-- Constraints for `func` and `shift`, and the flow from synthesis to GDS driven by make.
-- The outline: core fixed at RTL freeze (315.900 x 197.640 um, 52.94%), die 1.6:1 on the track grid
-  (75bf672). The floorplan check holds the die's aspect and centring as well as the core's.
-- A clock tree designed from the floorplan (doc/plan.rst, section 6): the 13 unit and channel gates
-  at the root, an H-tree for every branch, region drivers, gate level and leaves, with no delay
-  cells; the tree stage takes about a minute and reports latency, balance, port registers, macro
-  leads, slew and the enable paths of both gate levels (reports/4_1_tree.txt).
+- Self-checking testbench from the specification; every finding of the reviews has its run, and
+  the window's same-address forwarding is now reached (case `window_restart`).
+- Constraints for `func` and `shift`, whose crossing bounds follow the `clk` period (5e3c8b6).
+- The flow from synthesis to GDS driven by make, from an empty build to the routed database in
+  1 h 36 min on this machine (run 19).
+- The outline: core fixed at RTL freeze, die 1.6:1 on the track grid. The floorplan check holds the
+  die's aspect and centring as well as the core's.
+- A clock tree designed from the floorplan (doc/plan.rst, section 6) with no delay cells, whose
+  clocks check passes at 877 ps.
+- `make views` (LEF abstract, a Liberty model per corner in a session of its own, GDS, netlist,
+  SPEF, SDC); the abstract and the TT model were written from run 17's final database, and no view
+  of run 19 is built yet.
 
 Open:
 
-- Setup at 877 ps: run 19 reads -37.7 ps at global route (window scores, the register file's write
-  data, fitter lanes, solver divisor); sign-off has not yet read a run of the new tree.
-- Hold at FF: to be closed by the routed ECO stage (`make eco`), which has not yet run to its end.
-  On run 17 its detailed routing was stopped by the kernel for memory (35 GB at 8 threads beside
-  other jobs), so it must run alone.
-- Clock tree: the ungated branch and the fitter arrive up to 50 ps later than the difference
-  channels, and the latest registers (569 ps) lie behind large synthesis gates whose H-tree node
-  carries nine loads; sizing the cells to the level's median was tried and gave little (run 18
-  record). The macros' leads (6 to 34 ps) follow from the region drivers' loads and are not yet set
-  from each macro's own slack.
-- Idle power: 26.3% in run 17. The breakdown by group (runs/r16_frozen_rtl.rst, section 9) puts
-  4.23 mW of the 5.84 mW idle power in the ungated clock tree, which the new tree replaces; the idle
-  ratio of the new tree is still to be measured.
-- Electrical: run 17's 3 slew pins are not yet diagnosed; `scan_in[7]` has a port buffer from
-  5b64d0f, which run 19 does not yet include.
-- The rtl check: synthesis keeps the seven register bits from 4612f0b (the rtl check passes on its
-  synthesized netlist); no placed run includes it yet.
-- Clocks (port-register skew, clock-pin slew), IR and power of the new tree are not yet read by
-  sign-off.
-- Mutant survivors with no legal test and the uncovered branch at `cmd_window.sv` line 548 (work in
-  progress).
+- Setup at 877 ps: -39.8 ps on 35 endpoints (run 19). The worst is the register file's write data
+  behind the forwarding select, which also pays the macro's lead; the window's scores and the
+  fitter lanes follow.
+- Hold at FF: -8.1 ps on 5 endpoints. The routed ECO stage (`make eco`) failed in its detailed
+  routing on run 19 (3.5 million violations, a segmentation fault) and was passed through; its
+  cause is not found (run 19 record, section 5). Slew repair is added to it (7fe0610), not yet run.
+- Electrical: 14 pins over the 320 ps slew limit at SS on the routed wires (worst 359.2 ps), which the stages before routing meet on their estimates; the ECO stage's slew repair (7fe0610) has not run.
+- The rtl check: run 19 carries run 17's synthesis, so it still fails on the seven removed register
+  bits; synthesis keeps them from 4612f0b, on whose netlist the check pairs every register.
+- Idle power: 19.7% against 15%. The ungated branch's tree (2.12 mW), its 845 registers (1.19 mW)
+  and hclk make most of the 3.79 mW idle; registers that hold their state while every channel idles
+  are to be gated and the ungated branch's tree cut down.
+- Clock tree: the ungated branch and the fitter arrive up to 50 ps after the difference channels,
+  and the macros' leads (6 to 34 ps) follow the region drivers' loads, not each macro's slack.
+- Mutant 19 (the fitter's clock-gate enable stuck open) changes no port value in any bench run, and
+  the bench may not look inside the block, so it survives with no legal test; mutants 21 and 95
+  likewise (doc/design_review.rst, findings T12 and the mutant notes).
 - The port-rule audit found two inputs that reach logic before a register, both by design: `hwdata`
   into `hrdata` and `hresetn`.
-- The ECO to 1.188 GHz, its sign-off configuration and the hand-off views.
+- The ECO to 1.188 GHz: configuration and rounds written, not run; the views of both revisions and
+  the release.
 
 ## Layout of the repository
 
@@ -136,8 +131,10 @@ commands.
 | `bash .ci/run` | Model tests, bench and mutants, coverage, flow to placement, early sign-off, floorplan check (1,205 s on 15 cores before the coverage step, which runs beside placement) |
 | `make place THREADS=8` | Synthesis, floorplan, power grid, IR check and placement into `build/cmd/` |
 | `make cts`, `make grt` | Clock tree with setup and hold repair, global routing |
-| `make route`, `make eco`, `make final`, `make gds` | Detailed routing on cores 0 to 7 (about 3 h 20 min and 42 GB in run 15, so it runs alone), the timing ECO on the routed wires (setup by sizing, hold repair, the changed nets routed again), fill, extraction and the layout picture, GDS |
-| `make signoff` | Everything to GDS, then `signoff` and the own checks |
+| `make route`, `make eco`, `make final`, `make gds` | Detailed routing on cores 0 to 7 (47 min and 19.4 GB in run 19), the timing ECO on the routed wires (setup by sizing, hold repair, the changed nets routed again), fill, extraction and the layout picture, GDS |
+| `make signoff` | Everything to GDS, then `signoff`, the own checks and the sign-off reports into the views |
+| `make views` | LEF abstract, Liberty at SS, TT and FF (one session each), GDS, netlist, SPEF and SDC in `build/cmd/views/` |
+| `make eco_round_1` to `eco_round_4`, `eco_gds`, `eco_signoff` | The ECO revision's rounds on a copy of the routed base in `build/cmd_eco/`, its GDS and its sign-off with `signoff/cmd_eco.toml` |
 | `make own-checks` | Scan shift, four-state reset, SLVT share, idle ratio and floorplan on the final database |
 | `make coverage` | Line and branch coverage of the RTL by the bench |
 | `make check-scan`, `check-xreset`, `check-vt`, `check-idle` | The own checks on the placed database |
