@@ -15,13 +15,15 @@ along the north edge, window macros along the south edge, registers coloured by 
 fold orange, lanes olive, cadence blue, result light blue, difference unit green) and
 combinational cells light grey.
 
-**The block is not signed off.** Run 19 takes the frozen RTL (2a4656c) through the flow of
-c4b0d88, with the final stage of 7246e2b, on the 1.6:1 die on the track grid (75bf672) and the
-clock tree of equal levels with no delay cells (2636a2b). Its `signoff run --record` reads
-SIGNOFF FAIL with 25 checks passed, electrical failed and rtl and slack open on their pending rows; the one failing item was a pending row for `scan_in[7]` that no longer fails, and is removed. Against run 17, the last sign-off before it, setup at SS went from -149.2 ps on 989
-endpoints to -39.8 ps on 35, hold at FF from -13.3 ps to -8.1 ps, the clocks check passes, and
-detailed routing took 47 min at 19.4 GB instead of 3 h 11 min at 42.6 GB. The routed ECO stage
-failed in its detailed routing and was passed through, and the idle ratio is 19.7% against 15%.
+**The block is not signed off.** Run 19 takes the frozen RTL (2a4656c) through the flow of c4b0d88,
+with the final stage of 7246e2b, on the 1.6:1 die on the track grid (75bf672) and the clock tree of
+equal levels with no delay cells (2636a2b). Its `signoff run --record` reads SIGNOFF FAIL with 25
+checks passed, electrical failed and rtl and slack open on their pending rows; the one failing item
+was a pending row for `scan_in[7]` that no longer fails, and is removed. Against run 17, the last
+sign-off before it, setup at SS went from -149.2 ps on 989 endpoints to -39.8 ps on 35, hold at FF
+from -13.3 ps to -8.1 ps, the clocks check passes, and detailed routing took 47 min at 19.4 GB
+instead of 3 h 11 min at 42.6 GB. The routed ECO stage failed in its detailed routing and was passed
+through, and the idle ratio is 19.7% against 15%.
 
 ## Targets and results
 
