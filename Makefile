@@ -117,9 +117,9 @@ $(STAMPS)/eco_mode: FORCE
 	@mkdir -p $(STAMPS)
 	@echo "ECO=$(ECO)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(STAMPS)/eco.sha: $(STAMPS)/route.sha $(STAMPS)/eco_mode flow/eco.tcl flow/settings/route.tcl $(COMMON) $(SDC) FORCE
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha $(STAMPS)/eco_mode flow/eco.tcl flow/eco_dr.tcl flow/netnames.tcl flow/settings/eco.tcl flow/settings/route.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
-$(STAMPS)/final.sha: $(STAMPS)/eco.sha flow/fill.tcl $(COMMON) FORCE
+$(STAMPS)/final.sha: $(STAMPS)/eco.sha flow/fill.tcl flow/netnames.tcl $(COMMON) FORCE
 	$(stamp)
 $(STAMPS)/gds.sha: $(STAMPS)/final.sha flow/gds.py FORCE
 	$(stamp)
@@ -186,6 +186,7 @@ ifeq ($(ECO),0)
 	cp $(BUILD)/5_2_route.odb $@
 else
 	$(call run,5_3_eco,$(ROUTER) flow/eco.tcl)
+	$(call run,5_3_eco_dr,$(ROUTER) flow/eco_dr.tcl)
 endif
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.sha | $(BUILD)/5_3_eco.odb

@@ -1,11 +1,14 @@
 # ============================================================================
-# eco.tcl : timing ECO on the routed block
+# eco.tcl : timing ECO on the routed block, moves and global routing
 # ============================================================================
 
-# Hold, and setup where sizing serves, repaired on the parasitics of the routed wires. Cells that
-# repair adds are legalized around the routed ones, and only the nets that changed are routed again.
+# Slew, setup where sizing serves, and hold are repaired on the parasitics of the routed wires. Cells
+# that repair adds or resizes are legalized around the others, which are locked, and the nets whose
+# pins changed or moved are routed again: globally here, in detail by eco_dr.tcl in a session of its
+# own without timing views.
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] netnames.tcl]
 
 set ::clock_tree_built 1
 load_checkpoint 5_2_route 1
@@ -13,6 +16,9 @@ load_checkpoint 5_2_route 1
 set report_dir $build_dir/reports
 set block [ord::get_db_block]
 set_thread_count $route_threads
+
+# Tree nets that share an instance's name lost their SPEF nodes (STA-1652) in run 19's ECO stage.
+puts "nets renamed apart from instances: [rename_nets_apart]"
 
 # ----------------------------------------------------------------------------
 # Parasitics of the routed wires
@@ -34,24 +40,40 @@ proc eco_summary {} {
   set_case_analysis 0 [get_ports scan_en]
   report_worst_slack -max
   report_tns -max
+  foreach corner {slow fast} {
+    puts [format "setup %-5s worst %8.2f tns %10.2f" $corner \
+      [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max]]
+  }
   unset_case_analysis [get_ports scan_en]
   report_worst_slack -min
   report_tns -min
+  foreach corner {slow fast} {
+    puts [format "hold  %-5s worst %8.2f tns %10.2f" $corner \
+      [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+  }
   report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 tee -file $report_dir/5_3_eco_before.txt -quiet eco_summary
 puts [exec cat $report_dir/5_3_eco_before.txt]
 
 # ----------------------------------------------------------------------------
-# Net signatures before repair
+# Cells and net signatures before repair
 # ----------------------------------------------------------------------------
 
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
+
+# Pins with their cell's footprint and place: a resized cell has new pin shapes, so its nets route
+# again, while a Vt swap keeps them.
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     lassign [$inst getLocation] x y
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[$inst getOrient]"
+    set base [footprint [[$inst getMaster] getName]]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[$inst getOrient],$base"
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -64,7 +86,10 @@ foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   dict set signature [$net getName] [net_signature $net]
 }
-set cells_before [llength [$block getInsts]]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -73,52 +98,78 @@ set cells_before [llength [$block getInsts]]
 # Slew and capacitance first: on run 19's routed wires 14 pins were over the 320 ps slew limit at SS,
 # which the stages before routing had met on their estimates. Then setup in the functional mode by
 # sizing and swapping only, so that no net is split; then hold in both modes, at both corners, with
-# the margin that sign-off needs, without losing setup.
-repair_design
+# the margin that sign-off needs, without losing setup. Setup repair is bounded by endpoints and
+# passes, not by -max_iterations, whose limit can abort this OpenROAD when it falls just after an
+# endpoint's last improving pass.
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 if {$eco_setup_sequence ne ""} {
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_sequence \
-    -repair_tns $eco_setup_tns -max_passes $eco_setup_passes -max_iterations $eco_setup_iterations -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -sequence $eco_setup_sequence -phases LEGACY \
+    -repair_tns $eco_setup_tns -max_passes $eco_setup_passes -verbose
   unset_case_analysis [get_ports scan_en]
 }
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# Every cell that keeps its footprint is LOCKED, so that the placer moves only new and resized ones.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+  if {[footprint [[$inst getMaster] getName]] ne [footprint [dict get $masters $name]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
 detailed_placement
-check_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Nets to route again
 # ----------------------------------------------------------------------------
 
+set counts [dict create added 0 resized 0 swapped 0 removed 0]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    dict incr counts added
+    continue
+  }
+  set before [dict get $masters $name]
+  set after [[$inst getMaster] getName]
+  if {$before eq $after} continue
+  dict incr counts [expr {[footprint $before] eq [footprint $after] ? "swapped" : "resized"}]
+}
+dict for {name master} $masters {
+  if {[$block findInst $name] eq "NULL"} {
+    dict incr counts removed
+  }
+}
+
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $signature $name] && [dict get $signature $name] eq [net_signature $net]} continue
+  set same [expr {[dict exists $signature $name] && [dict get $signature $name] eq [net_signature $net]}]
+  if {$same && !$eco_reroute_all} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr changed
+  if {!$same} {
+    incr changed
+  }
 }
-puts [format "ECO: %d cells added, %d nets to route again" [expr {[llength [$block getInsts]] - $cells_before}] $changed]
+
+set summary [open $report_dir/5_3_eco_moves.txt w]
+dict for {item count} $counts {
+  puts $summary [format "%-24s %8d" "cells $item" $count]
+}
+puts $summary [format "%-24s %8d" "nets changed" $changed]
+puts $summary [format "%-24s %8s" "nets routed again" [expr {$eco_reroute_all ? "all" : $changed}]]
+close $summary
+puts [exec cat $report_dir/5_3_eco_moves.txt]
 
 global_route -end_incremental -congestion_report_file $report_dir/5_3_eco_congestion.rpt
-detailed_route \
-  -droute_end_iter $route_end_iteration \
-  -output_drc $report_dir/5_3_eco_drc.rpt \
-  -verbose 1
-set violations [detailed_route_num_drvs]
-puts "router violations after the ECO: $violations"
-
-# ----------------------------------------------------------------------------
-# Timing after the ECO, on the wires as routed
-# ----------------------------------------------------------------------------
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/5_3_eco.spef
-read_spef -corner slow $build_dir/5_3_eco.spef
-read_spef -corner fast $build_dir/5_3_eco.spef
-tee -file $report_dir/5_3_eco_after.txt -quiet eco_summary
-puts [exec cat $report_dir/5_3_eco_after.txt]
-
-save_checkpoint 5_3_eco
+save_checkpoint 5_3_eco_grt

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] netnames.tcl]
 
 set ::clock_tree_built 1
 load_checkpoint 5_3_eco 1
@@ -14,21 +15,7 @@ connect_supplies
 check_supplies
 check_placement -verbose
 
-# Verilog names nets and instances in one space, so a net that shares its name with an instance, as
-# each tree buffer's output net does, is renamed before the netlist is written (Yosys stops on it).
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} continue
-  set new ${name}_net
-  if {[$block findNet $new] ne "NULL"} {
-    error "net $new exists already"
-  }
-  $net rename $new
-  incr renamed
-}
-puts "nets renamed apart from instances: $renamed"
+puts "nets renamed apart from instances: [rename_nets_apart]"
 
 # The database and DEF are written before extraction, which drops the router's patches.
 save_checkpoint 6_final

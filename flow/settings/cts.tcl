@@ -38,7 +38,13 @@ set tree_macro_clearance     2.0
 # a leaf buffer on the H-tree, two stages early. On the first placement of the frozen RTL the H-tree
 # nodes above the vector store were loaded by synthesis gates of the region level, and two of its
 # macros came 34 ps late with region; with leaf every macro led by 3 to 32 ps but two window macros.
-set tree_macro_level         {* leaf}
+# Each macro's level follows its own slack on run 19's routed database (SS setup, hold at the fast
+# corner; lead with leaf, SS): the register file's inputs missed by 39.7 ps with a 20.6 ps lead while
+# its outputs had 547.1 ps, and vector store 1's inputs missed by 5.2 ps with its outputs at 426.5 ps
+# (every vector store's outputs at 373.6 ps or more, inputs' hold 5.6 ps or more): both kinds take no
+# lead (gate). The window macros' outputs had 45.8 to 240.0 ps, less the 35.3 ps that the raised clock
+# takes, and keep theirs (leaf).
+set tree_macro_level         {*u_region_acc.u_entries* gate *u_vec_store* gate * leaf}
 
 # Setup repaired on placement estimates came back as -136.6 ps on global-route parasitics in run 18
 # (+0.1 ps after the tree stage's repair), so the tree stage repairs with a margin. Sign-off reads

@@ -1,6 +1,23 @@
 # ============================================================================
-# eco.tcl : timing ECO rounds of the raised clock
+# eco.tcl : timing ECO of the base and rounds of the raised clock
 # ============================================================================
+
+# ECO stage of the base on the routed block (flow/eco.tcl). Slew and capacitance first, then setup by
+# the moves that keep nets whole (on run 15's layout, repair of every violating endpoint had sized
+# 1,217 cells for 0.5% of the TNS when stopped), then hold in both modes. Sign-off read run 19's
+# worst setup path 17.5 ps worse than the flow's extraction (-39.8 against -22.3 ps) and its worst
+# hold 1.7 ps worse (-8.1 against -6.45 ps), hence the margins. An empty sequence skips setup.
+set eco_setup_margin    20.0
+set eco_setup_sequence  "vt_swap,sizeup,swap"
+set eco_setup_tns       100
+set eco_setup_passes    4
+set eco_hold_margin     10.0
+set eco_slew_margin     10
+set eco_cap_margin      10
+# 1 destroys every signal wire after the moves, so that the router routes the whole block again on
+# the new guides (the sign-off tool's help on closing, ASAP7 section), and 0
+# only the nets whose pins changed or moved.
+set eco_reroute_all     0
 
 # clk period of the raised revision, ps, given to the SDC as CLK_PERIOD
 set raise_period           841.7
