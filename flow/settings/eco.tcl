@@ -4,9 +4,10 @@
 
 # ECO stage of the base on the routed block (flow/eco.tcl). Slew and capacitance first, then setup by
 # the moves that keep nets whole (on run 15's layout, repair of every violating endpoint had sized
-# 1,217 cells for 0.5% of the TNS when stopped), then hold in both modes. Sign-off read run 19's
-# worst setup path 17.5 ps worse than the flow's extraction (-39.8 against -22.3 ps) and its worst
-# hold 1.7 ps worse (-8.1 against -6.45 ps), hence the margins. An empty sequence skips setup.
+# 1,217 cells for 0.5% of the TNS when stopped), then hold in both modes. With the tree nets renamed
+# apart before extraction, the flow read run 19's routed database as sign-off did (setup -39.75 ps,
+# TNS -351.95 ps, hold -8.13 ps, against -39.8 ps, -0.352 ns and -8.1 ps); before, it had read -22.3
+# and -6.45 ps. The margins cover the wires that the ECO routes again. An empty sequence skips setup.
 set eco_setup_margin    20.0
 set eco_setup_sequence  "vt_swap,sizeup,swap"
 set eco_setup_tns       100
