@@ -200,12 +200,21 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sha | $(BUILD)/6_final.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Every check runs, so that one failure does not hide the next.
+# Both revisions: the base to GDS and its sign-off, own checks and views, then the ECO revision's
+# rounds on the routed base, its GDS, sign-off, own checks and views. Every check runs, so that one
+# failure does not hide the next; a failed ECO round stops only the ECO revision's part.
 signoff: $(BUILD)/6_final.gds
-	@status=0; \
+	@status=0; start=$$(date +%s); \
 	signoff run signoff/cmd.toml -j $(CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views-reports || status=1; \
+	echo "base sign-off, checks and views $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt; \
+	if $(MAKE) --no-print-directory eco_gds; then \
+	  signoff run signoff/cmd_eco.toml -j $(CORES) || status=1; \
+	  $(MAKE) --no-print-directory eco_own_checks || status=1; \
+	  $(MAKE) --no-print-directory eco_views_reports || status=1; \
+	else status=1; fi; \
+	echo "make signoff after GDS $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

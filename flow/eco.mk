@@ -110,3 +110,61 @@ eco_signoff: $(ECO_BUILD)/6_final.gds
 # separate targets: a dry run of either starts no sign-off.
 eco_own_checks: $(ECO_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory own-checks FINAL_DESIGN=$(ECO_BUILD)/6_final.odb FINAL_SPEF=$(ECO_BUILD)/6_final.spef
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the ECO revision
+# ----------------------------------------------------------------------------
+
+# The same views as the base's (flow/views.mk), written from the ECO revision's final database with
+# clk at the raised period.
+ECO_VIEWS       := $(ECO_BUILD)/views
+ECO_SIGNOFF_OUT ?= build/signoff/cmd_eco
+ECO_VIEW_ENV     = $(ECO_ENV) CLK_PERIOD=$(shell sed -n 's/^set raise_period *//p' flow/settings/eco.tcl)
+
+.PHONY: eco_views eco_views_reports
+
+eco_views: $(ECO_VIEWS)/cmd_top.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_VIEWS)/cmd_top_$(corner).lib) \
+           $(ECO_VIEWS)/cmd_top.gds $(ECO_VIEWS)/cmd_top.v $(ECO_VIEWS)/cmd_top.spef \
+           $(ECO_VIEWS)/cmd_func.sdc $(ECO_VIEWS)/cmd_shift.sdc $(ECO_VIEWS)/cmd_top_timing.txt
+
+$(ECO_STAMPS)/views.sha: $(ECO_STAMPS)/gds.sha flow/views.tcl $(ECO_INPUTS) FORCE
+	$(stamp)
+
+$(ECO_VIEWS)/cmd_top.lef: $(ECO_STAMPS)/views.sha | $(ECO_BUILD)/6_final.gds
+	$(call eco_run,eco_views_lef,VIEW=lef $(ECO_VIEW_ENV) taskset -c $(CPUS) openroad -no_init -no_splash -exit flow/views.tcl)
+
+$(ECO_VIEWS)/cmd_top_%.lib: $(ECO_STAMPS)/views.sha | $(ECO_BUILD)/6_final.gds
+	$(call eco_run,eco_views_$*,VIEW=$* $(ECO_VIEW_ENV) taskset -c $(CPUS) openroad -no_init -no_splash -exit flow/views.tcl)
+
+$(ECO_VIEWS)/cmd_top.gds: $(ECO_STAMPS)/views.sha | $(ECO_BUILD)/6_final.gds
+	@mkdir -p $(ECO_VIEWS)
+	cp $(ECO_BUILD)/6_final.gds $@
+
+$(ECO_VIEWS)/cmd_top.v: $(ECO_STAMPS)/views.sha | $(ECO_BUILD)/6_final.gds
+	@mkdir -p $(ECO_VIEWS)
+	cp $(ECO_BUILD)/6_final.v $@
+
+$(ECO_VIEWS)/cmd_top.spef: $(ECO_STAMPS)/views.sha | $(ECO_BUILD)/6_final.gds
+	@mkdir -p $(ECO_VIEWS)
+	cp $(ECO_BUILD)/6_final.spef $@
+
+# The functional SDC reads clk's period from CLK_PERIOD, so the revision's copy sets it first.
+$(ECO_VIEWS)/cmd_func.sdc: constraints/cmd_func.sdc $(ECO_STAMPS)/views.sha
+	@mkdir -p $(ECO_VIEWS)
+	{ echo "# Written by flow/eco.mk: constraints/cmd_func.sdc with clk at the ECO revision's period"; \
+	  echo "set ::env(CLK_PERIOD) $(shell sed -n 's/^set raise_period *//p' flow/settings/eco.tcl)"; \
+	  cat $<; } > $@
+
+$(ECO_VIEWS)/cmd_shift.sdc: constraints/cmd_shift.sdc $(ECO_STAMPS)/views.sha
+	@mkdir -p $(ECO_VIEWS)
+	cp $< $@
+
+$(ECO_VIEWS)/cmd_top_timing.txt: $(ECO_STAMPS)/views.sha | $(ECO_BUILD)/6_final.gds
+	@mkdir -p $(ECO_VIEWS)
+	cp $(ECO_BUILD)/reports/6_final_timing.txt $@
+
+eco_views_reports: eco_views
+	@for part in timing ir power; do \
+	  test -d $(ECO_SIGNOFF_OUT)/$$part || { echo "no sign-off $$part reports in $(ECO_SIGNOFF_OUT)"; exit 1; }; \
+	  rm -rf $(ECO_VIEWS)/reports/$$part; mkdir -p $(ECO_VIEWS)/reports; cp -r $(ECO_SIGNOFF_OUT)/$$part $(ECO_VIEWS)/reports/; \
+	done
