@@ -343,13 +343,13 @@ proc build_branch {tag net} {
     if {$choice eq "region"} {
       lappend upper [list [$inst findITerm A] $px $py]
     } elseif {$choice eq "gate"} {
-      set upper [odb::dbInst_create $block [$db findMaster $tree_gate_buffer] ${tag}_g[incr index]]
+      set driver [odb::dbInst_create $block [$db findMaster $tree_gate_buffer] ${tag}_g[incr index]]
       set gate [odb::dbNet_create $block ${tag}_g$index]
       $gate setSigType CLOCK
-      [$upper findITerm Y] connect $gate
+      [$driver findITerm Y] connect $gate
       [$inst findITerm A] connect $gate
-      place_at $upper [expr {$px - 6.0}] $py
-      lappend level [list [$upper findITerm A] $px $py]
+      place_at $driver [expr {$px - 6.0}] $py
+      lappend level [list [$driver findITerm A] $px $py]
       dict incr counts gate
     } else {
       lappend level [list [$inst findITerm A] $px $py]
