@@ -3,25 +3,13 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] netnames.tcl]
 
 load_checkpoint eco_$::env(ECO_LAST) 1
 
-# As in fill.tcl: a net that shares its name with an instance is renamed, since Verilog names both in
-# one space and Yosys stops on the netlist otherwise. The base's nets are renamed already, so only
-# nets of the rounds can show here.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} continue
-  set new ${name}_net
-  if {[$block findNet $new] ne "NULL"} {
-    error "net $new exists already"
-  }
-  $net rename $new
-  incr renamed
-}
-puts "nets renamed apart from instances: $renamed"
+# As in fill.tcl (flow/netnames.tcl). The base's nets are renamed already, so only nets of the rounds
+# can show here.
+puts "nets renamed apart from instances: [rename_nets_apart]"
 
 save_checkpoint 6_final
 write_def $build_dir/6_final.def

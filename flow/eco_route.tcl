@@ -14,11 +14,25 @@ set report_dir $build_dir/reports
 set_thread_count $route_threads
 
 # Nets whose wires the round destroyed are routed again on their new guides, and the rest keep theirs.
-detailed_route \
-  -droute_end_iter $route_end_iteration \
-  -output_drc $report_dir/eco_${round}_drc.rpt \
-  -verbose 1
-set violations [detailed_route_num_drvs]
+# A round of Vt swaps alone leaves every wire, and the router, whose pin access alone took 9 minutes
+# on run 19, is not started.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts "nets without wires: $unrouted"
+if {$unrouted} {
+  detailed_route \
+    -droute_end_iter $route_end_iteration \
+    -output_drc $report_dir/eco_${round}_drc.rpt \
+    -verbose 1
+  set violations [detailed_route_num_drvs]
+} else {
+  set violations 0
+}
 
 filler_placement $route_fill_cells
 connect_supplies
