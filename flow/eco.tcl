@@ -8,17 +8,15 @@
 # own without timing views.
 
 source [file join [file dirname [info script]] common.tcl]
-source [file join [file dirname [info script]] netnames.tcl]
 
 set ::clock_tree_built 1
-load_checkpoint 5_2_route 1
+# extract.tcl saved the routed database with its nets renamed apart as 5_3_eco_named and wrote its
+# SPEF in a session of its own, since extraction changes the wires that are routed again below.
+load_checkpoint 5_3_eco_named 1
 
 set report_dir $build_dir/reports
 set block [ord::get_db_block]
 set_thread_count $route_threads
-
-# Tree nets that share an instance's name lost their SPEF nodes (STA-1652) in run 19's ECO stage.
-puts "nets renamed apart from instances: [rename_nets_apart]"
 
 # ----------------------------------------------------------------------------
 # Parasitics of the routed wires
@@ -29,9 +27,6 @@ set_global_routing_layer_adjustment M4-M7 $route_adjust_high
 global_route -start_incremental
 # Nets that repair makes or changes are estimated from placement until they are routed again.
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/5_3_routed.spef
 # Read for each corner: read once, the fast corner's hold came out a few ps off sign-off's.
 read_spef -corner slow $build_dir/5_3_routed.spef
 read_spef -corner fast $build_dir/5_3_routed.spef

@@ -13,12 +13,21 @@ set report_dir $build_dir/reports
 # Parasitics of the routed wires, for each corner
 # ----------------------------------------------------------------------------
 
-proc read_extracted {name} {
-  global platform build_dir
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build_dir/$name.spef
+# A database that is routed again is never extracted in its session (extract.tcl), so the rounds
+# read the SPEF that extract.tcl wrote beforehand.
+proc read_routed {name} {
+  global build_dir
   read_spef -corner slow $build_dir/$name.spef
   read_spef -corner fast $build_dir/$name.spef
+}
+
+# After the last change to the wires, extraction in the session is safe.
+proc read_extracted {name} {
+  global platform build_dir
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/$name.spef
+  read_routed $name
 }
 
 # ----------------------------------------------------------------------------

@@ -16,7 +16,6 @@ write_def $build_dir/6_final.def
 write_verilog $build_dir/6_final.v
 write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 
-define_process_corner -ext_model_index 0 X
 read_extracted 6_final
 
 proc final_timing {} {

@@ -45,8 +45,7 @@ set_global_routing_layer_adjustment M4-M7 $route_adjust_high
 global_route -start_incremental
 # Nets that the moves make or change are estimated from placement until they are routed again.
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-read_extracted eco_${round}_before
+read_routed eco_${round}_before
 set slacks_before [corner_slacks]
 
 set cells_before [cell_snapshot]

@@ -7,7 +7,6 @@ source [file join [file dirname [info script]] eco_common.tcl]
 set round $::env(ECO_ROUND)
 load_checkpoint eco_$round 1
 
-define_process_corner -ext_model_index 0 X
 read_extracted eco_${round}_after
 set slacks_after [corner_slacks]
 
