@@ -37,11 +37,21 @@ tee -file $report_dir/5_1_before_repair.txt routed_summary
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
 
-# Only slew and capacitance are repaired here. Hold repair on these parasitics ran for over 50 minutes
-# without finishing a pass (run 12), so setup and hold are left to the tree stage and the routed ECO.
+# Slew and capacitance, then setup in the functional mode. Hold repair on these parasitics ran for over
+# 50 minutes without finishing a pass (run 12), so hold is left to the tree stage and the routed ECO.
 # The repaired block is routed again in a session of its own, because incremental routing inside the
 # repair stopped with GRT-0229 (an edge usage of 65534).
+#
+# Run 20's tree-stage repair, on placement estimates, stopped its first phase after 1,400 iterations
+# and left 2,377 endpoints inside its margin; global routing then read -243.9 ps before this repair
+# and -159.3 ps, TNS -66.05 ns, after it (run 19: -57.8 and -37.7 ps). Setup repair on these
+# parasitics took run 20's global-route database from -159.3 ps to -14.3 ps and TNS -0.10 ns in
+# 13 minutes, with the margin below.
 repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $grt_setup_margin -repair_tns 100 -sequence $grt_setup_sequence
+unset_case_analysis [get_ports scan_en]
+report_worst_slack -max
 
 detailed_placement
 check_placement -verbose

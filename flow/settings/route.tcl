@@ -13,3 +13,8 @@ set route_threads       8
 # Decap cells after routing can break spacing to the wires, so rows are filled with plain fillers.
 set route_fill_cells    {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
                          FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+
+# Setup repair on global-route parasitics (grt.tcl): every move, with a margin for the detailed
+# router's wires
+set grt_setup_margin    20.0
+set grt_setup_sequence  "unbuffer,vt_swap,sizeup,swap,buffer"
