@@ -82,8 +82,10 @@ foreach net [$block getNets] {
   dict set signature [$net getName] [net_signature $net]
 }
 set masters [dict create]
+set places [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
 }
 
 # ----------------------------------------------------------------------------
@@ -142,18 +144,54 @@ dict for {name master} $masters {
   }
 }
 
+# The router's pin access of a cell depends on the cells beside it. On run 19's ECO, routing stopped
+# with DRT-1231 (u_region_acc.final_sp[2]'s D without an access point) on a register beside new cells,
+# so the signal nets of every cell within reach of an added, resized or moved cell route again too.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {round($eco_neighbour_reach * [$block getDbUnitsPerMicron])}]
+set neighbour_nets [dict create]
+set neighbours 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $places $name] eq [$inst getLocation]
+      && [footprint [dict get $masters $name]] eq [footprint [[$inst getMaster] getName]]} continue
+  set box [$inst getBBox]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
+    if {![dict exists $rows $y]} continue
+    foreach item [dict get $rows $y] {
+      lassign $item x0 x1 other
+      if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
+      incr neighbours
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+            || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+        dict set neighbour_nets [$net getName] 1
+      }
+    }
+  }
+}
+
 set changed 0
+set beside 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  set same [expr {[dict exists $signature $name] && [dict get $signature $name] eq [net_signature $net]}]
-  if {$same && !$eco_reroute_all} continue
+  if {![dict exists $signature $name] || [dict get $signature $name] ne [net_signature $net]} {
+    incr changed
+  } elseif {[dict exists $neighbour_nets $name]} {
+    incr beside
+  } elseif {!$eco_reroute_all} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-  }
-  if {!$same} {
-    incr changed
   }
 }
 
@@ -162,7 +200,9 @@ dict for {item count} $counts {
   puts $summary [format "%-24s %8d" "cells $item" $count]
 }
 puts $summary [format "%-24s %8d" "nets changed" $changed]
-puts $summary [format "%-24s %8s" "nets routed again" [expr {$eco_reroute_all ? "all" : $changed}]]
+puts $summary [format "%-24s %8d" "nets beside them" $beside]
+puts $summary [format "%-24s %8d" "cells beside them" $neighbours]
+puts $summary [format "%-24s %8s" "nets routed again" [expr {$eco_reroute_all ? "all" : $changed + $beside}]]
 close $summary
 puts [exec cat $report_dir/5_3_eco_moves.txt]
 

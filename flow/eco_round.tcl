@@ -124,11 +124,48 @@ set since_base  [cell_changes $base_cells $cells_after]
 set disturbance [expr {100.0 * ([dict get $since_base added] + [dict get $since_base moved]) / [dict size $base_cells]}]
 set slvt_pct    [slvt_share]
 
+# The router's pin access of a cell depends on the cells beside it (DRT-1231 on run 19's ECO stage,
+# flow/eco.tcl), so the signal nets of the cells within reach of an added, resized or moved cell route
+# again too. Clock nets keep their wires.
+set rows [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {round($eco_neighbour_reach * [$block getDbUnitsPerMicron])}]
+set neighbour_nets [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]} {
+    lassign [dict get $cells_before $name] master x y orient
+    if {[list $x $y] eq [$inst getLocation]
+        && [footprint $master] eq [footprint [[$inst getMaster] getName]]} continue
+  } elseif {![counted_master [[$inst getMaster] getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  foreach y [list [expr {[$box yMin] - $height}] [$box yMin] [expr {[$box yMin] + $height}]] {
+    if {![dict exists $rows $y]} continue
+    foreach item [dict get $rows $y] {
+      lassign $item x0 x1 other
+      if {$x1 < [$box xMin] - $reach || $x0 > [$box xMax] + $reach} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+            || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+        dict set neighbour_nets [$net getName] 1
+      }
+    }
+  }
+}
+
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]} continue
+  if {[dict exists $signatures $name] && [dict get $signatures $name] eq [net_signature $net]
+      && ![dict exists $neighbour_nets $name]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

@@ -19,6 +19,9 @@ set eco_cap_margin      10
 # the new guides (the sign-off tool's help on closing, ASAP7 section), and 0
 # only the nets whose pins changed or moved.
 set eco_reroute_all     0
+# Cells within this reach (um, in their row and the rows above and below) of an added, resized or
+# moved cell have their signal nets routed again too, for the router's pin access.
+set eco_neighbour_reach 1.0
 
 # clk period of the raised revision, ps, given to the SDC as CLK_PERIOD
 set raise_period           841.7
