@@ -173,4 +173,21 @@ T13    The window's same-address forwarding                 Low       The ``enab
        (``cmd_window.sv`` line 548) is taken only when a              ``window_restart``: twelve fresh starts 37
        channel starts afresh while its tenth field is                 to 48 cycles after a disabled start, two
        still being scored. It was never reached.                      of which take the branch.
+T14    Extraction changes the wires of the database that    High      Each ECO stage and round extracts in a      run 20 ECO stage
+       it reads. Run 19's ECO stage extracted and then                session of its own on a database saved
+       routed again: 3.5 million violations and a                     before, and routes a database that was
+       segmentation fault, and again in a new session.                never extracted.
+T15    The router's pin access of a cell depends on its     Medium    The signal nets of the cells within 1 um    run 20 ECO stage
+       neighbours. On run 19's database the ECO's routing             of an added, resized or moved cell are
+       stopped with DRT-1231 on a register beside new                 routed again too.
+       cells.
+T16    Each tree buffer's output net shares the buffer's    High      Nets are renamed apart from instances       run 20 ECO stage
+       name, so the SPEF's nodes of the tree nets were                before extraction in every stage. The flow  report (before
+       read as pins of the buffers and dropped (STA-1652).            then read run 19's routed slack as          figures)
+       The flow read run 19's routed setup as -22.3 ps                sign-off did: -39.75 ps, hold -8.13 ps.
+       where sign-off read -39.8 ps.
+T17    The tree-stage repair on placement estimates can     Medium    Setup is repaired again on global-route     run 20 global route
+       stop early (run 20: 1,400 iterations, 2,377                    parasitics (grt.tcl), with a 20 ps margin.
+       endpoints left in its margin), and global routing
+       then read -243.9 ps.
 =====  ===================================================  ========  ==========================================  ======================

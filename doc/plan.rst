@@ -415,6 +415,18 @@ same footprint move nothing. RTL, floorplan, macros, pins, power grid and
 clock tree stay frozen, and each round is proved equivalent to the frozen
 netlist.
 
+The base's own ECO stage (``make eco``) and each round of the raise work
+the same way. The routed database is extracted in a session of its own,
+since extraction changes the wires of the database that it reads and a
+database routed again after it failed (run 19). Repair then runs on that
+SPEF: slew and capacitance, setup by moves that keep nets whole, and hold.
+Every cell that keeps its footprint is locked while the new and resized
+cells are legalized. The nets whose pins changed or moved, and the signal
+nets of the cells beside them (the router's pin access of a cell depends on
+its neighbours), are routed again, globally in that session and in detail in
+a session without timing views. A round of Vt swaps alone keeps every wire
+and starts no router.
+
 12 Verification and sign-off
 ============================
 
