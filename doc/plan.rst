@@ -424,8 +424,8 @@ Every cell that keeps its footprint is locked while the new and resized
 cells are legalized. The nets whose pins changed or moved, and the signal
 nets of the cells beside them (the router's pin access of a cell depends on
 its neighbours), are routed again, globally in that session and in detail in
-a session without timing views. A round of Vt swaps alone keeps every wire
-and starts no router.
+a session without timing views, with the nets of the cells that repair
+swapped or resized, whose wires repair removes.
 
 12 Verification and sign-off
 ============================

@@ -202,7 +202,16 @@ dict for {item count} $counts {
 puts $summary [format "%-24s %8d" "nets changed" $changed]
 puts $summary [format "%-24s %8d" "nets beside them" $beside]
 puts $summary [format "%-24s %8d" "cells beside them" $neighbours]
-puts $summary [format "%-24s %8s" "nets routed again" [expr {$eco_reroute_all ? "all" : $changed + $beside}]]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts $summary [format "%-24s %8s" "nets destroyed" [expr {$eco_reroute_all ? "all" : $changed + $beside}]]
+# with the nets of swapped and resized cells, whose wires repair removes
+puts $summary [format "%-24s %8d" "nets to route" $unrouted]
 close $summary
 puts [exec cat $report_dir/5_3_eco_moves.txt]
 

@@ -178,7 +178,15 @@ puts $summary "ECO round $round ($moves) at $raise_period ps"
 foreach item {swapped resized added removed moved} {
   puts $summary [format "%-28s %10d %10d" "cells $item (round, all)" [dict get $changes $item] [dict get $since_base $item]]
 }
-puts $summary [format "%-28s %10d" "nets rerouted" $rerouted]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+puts $summary [format "%-28s %10d" "nets rerouted (changed pins)" $rerouted]
+puts $summary [format "%-28s %10d" "nets to route (no wires)" $unrouted]
 puts $summary [format "%-28s %10.2f %%" "SLVT share" $slvt_pct]
 puts $summary [format "%-28s %10.2f %% of %d base cells" "added and moved" $disturbance [dict size $base_cells]]
 close $summary

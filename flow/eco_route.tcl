@@ -13,9 +13,10 @@ set_routing_layers -signal $route_signal_layers -clock $route_clock_layers
 set report_dir $build_dir/reports
 set_thread_count $route_threads
 
-# Nets whose wires the round destroyed are routed again on their new guides, and the rest keep theirs.
-# A round of Vt swaps alone leaves every wire, and the router, whose pin access alone took 9 minutes
-# on run 19, is not started.
+# Nets without wires are routed on their new guides, and the rest keep theirs: those that the round
+# destroyed, and those of every cell that repair swapped or resized, whose wires repair removes (931
+# nets after 318 Vt swaps in a trial round on run 19's database). The router, whose pin access alone
+# took 9 minutes on run 19, starts only if there is such a net.
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
   if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
