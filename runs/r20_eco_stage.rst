@@ -1,0 +1,125 @@
+=========================================================
+Run 20: synthesis with every register, the routed ECO
+=========================================================
+
+1 Run
+=====
+
+Run 20 is the first run of the frozen RTL (2a4656c) with the synthesis of 4612f0b, which keeps the
+seven register bits that the rtl check pairs, and with the scan inputs' port buffers of 5b64d0f. It
+was built from an empty build folder in a worktree: ``make place THREADS=8`` at f3ee673, then
+``make route THREADS=8`` at the commits named below. The placement stages' inputs did not change
+between those commits, so placement was not rerun. The tree stage stopped once on a fault of cts.tcl
+(section 2) and ran again at f8a8409; global routing ran again with the setup repair of 3aaf08d
+(section 3). The floorplan is that of run 19 (die 322.812 x 201.960 um). Synthesis gives 99,756
+cells and 31,126.8 um2 (run 19: 99,760 and 31,125.5 um2).
+
+2 Clock tree
+============
+
+Each macro's level now follows its own slack on run 19's routed database, read at SS for setup and
+at the fast corner for hold (settings of f1aec16). Run 19 put every macro one stage early (``leaf``):
+
+============================================  ==========  ===========  ==========  =========
+Macro (run 19, routed)                        Inputs, SS  Outputs, SS  Inputs, FF  Lead, SS
+                                              setup (ps)  setup (ps)   hold (ps)   (ps)
+============================================  ==========  ===========  ==========  =========
+register file                                 -39.7       547.1        8.9         20.6
+vector store 0 to 7                           -5.2 to     373.6 to     5.6 to      6.0 to
+                                              136.8       542.5        58.8        33.9
+window slots 0 to 7                           120.4 to    45.8 to      4.5 to      15.6 to
+                                              237.5       240.0        33.2        22.7
+============================================  ==========  ===========  ==========  =========
+
+The register file's inputs missed while its outputs had half a period to spare, and the vector
+stores' outputs have 373 ps or more, so both take the registers' own level (``gate``): a gate-level
+buffer and a leaf buffer of their own. The window macros' outputs have as little as 45.8 ps, less
+the 35.3 ps that the raised clock takes, and keep their lead. The ``gate`` level had never been
+chosen before, and its branch of cts.tcl overwrote the list of region-level pins with the new gate
+buffer; the tree stage stopped (``can't use empty string as operand``) until f8a8409 fixed it.
+
+The tree stage's report (build/cmd/reports/4_1_tree.txt, placement estimates)::
+
+    delay buffers: 0
+    clk SS: 21207 registers, latency min 381.8, median 443.8, mean 443.8, max 520.2 ps, 19406 within 40 ps of the median
+    clk FF: 21207 registers, latency min 211.2, median 244.9, mean 244.5, max 289.6 ps, 21204 within 40 ps of the median
+      clk SS port registers pix      63, mean 451.4 ps, from the clock's mean -21.0 to +11.4 ps
+      clk SS port registers res     134, mean 471.5 ps, from the clock's mean -7.5 to +32.8 ps
+      clk SS port registers vec      47, mean 432.9 ps, from the clock's mean -19.6 to +1.9 ps
+    clock-pin slew at the slow corner, worst 47.2 ps
+      macro u_region_acc.u_entries.u_mem/wclk SS latency 449.7 ps, lead -5.9 ps on the median
+      macro u_vec_path.u_vec_store.g_channel\[0\].u_sram.u_mem/clk SS latency 465.5 ps, lead -21.7 ps on the median
+      macro u_vec_path.u_vec_store.g_channel\[7\].u_sram.u_mem/clk SS latency 430.2 ps, lead 13.7 ps on the median
+      macro u_window.g_macro\[3\].u_slots.u_mem/clk SS latency 425.1 ps, lead 18.7 ps on the median
+    worst enable path of the unit and channel gates (13 gates):
+             130.77   slack (MET)
+    worst enable path of the synthesis gates (288 gates):
+             -53.93   slack (VIOLATED)
+
+The register file now lags the median by 5.9 to 6.5 ps (run 19: leads of 20.6 ps), and the vector
+stores lag by up to 22.6 ps or lead by up to 13.7 ps, by their region drivers' loads. The window
+macros lead by -7.3 to 22.7 ps.
+
+3 Repair and global route
+=========================
+
+The tree stage's repair (flow/cts_repair.tcl, 50 ps margin, placement estimates) found 4,505
+endpoints with setup misses, stopped its first phase after 1,400 iterations (run 19: 4,500) and
+ended with 2,377 endpoints inside its margin and the worst on a synthesis gate's enable
+(``_161763_/ENA``). It resized 2,489 cells and inserted 54 buffers and 4,124 hold buffers (run 19:
+4,548). Global routing with slew repair alone, as in run 19, then read::
+
+    before repair              after repair (second global route)
+    worst slack max -243.85    worst slack max -159.32
+    tns max -71943.59          tns max -66052.45
+    worst slack min -9.17      worst slack min -28.15
+
+The misses were spread over 2,298 endpoints: the window's channel sums and scores, the fitter's
+solver and accumulators, the register file's write data and the cadence scores. The worst path
+launched from a register behind a synthesis gate on the ungated branch's loaded H-tree node (clock
+arrival 487.7 ps) and was captured behind the window's unit gate and a synthesis gate on a region
+driver (372.3 ps), 115 ps of skew against it.
+
+The route was stopped. Setup repair on global-route parasitics was tried on that database
+(``repair_timing -setup`` with a 20 ps margin and every move): -159.3 ps became -14.3 ps and TNS
+-0.10 ns in 13 minutes. It was added to grt.tcl (3aaf08d) and global routing ran again from the
+tree stage's database. The repair resized 1,467 cells (1,306 of them to another Vt), inserted 394
+buffers and took 1,294 s. The flow then read (build/cmd/reports/5_1_timing.txt)::
+
+    worst slack max -53.33
+    tns max -253.89
+    worst slack min -44.76
+    tns min -335.07
+
+The worst setup endpoint is one window score bit (-53.3 ps); the next is at -17.4 ps. The hold
+misses are on scan inputs of the window's entries, for the ECO stage.
+
+4 The ECO stage, tried on run 19's routed database
+==================================================
+
+Run 19's ECO stage had failed in detailed routing. It was tried again on run 19's routed database
+with six threads while run 20 routed:
+
+- In a new session without timing views after the repair session (f1aec16): the router again read
+  no violation at 20% of its first pass and 1.35 million at 30%. The repair session had extracted
+  the routed database before it repaired, and fill.tcl already noted that extraction drops the
+  router's patches. Extraction now runs in a session of its own on a database saved before it, and
+  no database that is routed again is extracted (5f18e81).
+- With that, the router fell from 1,680 violations to 48 in three passes and then stopped with
+  DRT-1231: ``Pin u_region_acc.final_sp\[2\]$_DFFE_PP_/D does not have access point``, a register
+  beside new cells. The signal nets of the cells within 1 um of an added, resized or moved cell are
+  now routed again too (2bf3495).
+- Then the stage ran to its end: 198 cells added, 14 resized, 172 swapped; 483 nets with changed
+  pins and 4,070 beside them routed again; the router went from 9,298 violations to 318, 8 and 0
+  in about 35 minutes with six threads, 20 GB.
+
+With the tree nets renamed apart from instances before extraction (f1aec16), the flow read run 19's
+routed database as sign-off did; before, the SPEF's nodes of the 2,350 tree nets that share a
+buffer's name were dropped (STA-1652) and the flow read -22.3 ps::
+
+    setup slow  worst   -39.75 tns    -351.95      (sign-off: -39.8 ps, -0.352 ns)
+    hold  fast  worst    -8.13 tns     -15.71      (sign-off: -8.1 ps, -0.016 ns)
+
+After the stage and the final stage (fill, extraction), on the final SPEF at 877 ps: setup at SS
+-2.7 ps, TNS -9.3 ps; setup at FF +174.5 ps; hold at FF +2.7 ps, at SS +19.0 ps; no slew or
+capacitance violator. The trial's databases are not part of any record run.
