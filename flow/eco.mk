@@ -18,19 +18,18 @@ ECO_SCRIPTS  = flow/eco_round.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/ex
 # Rounds and their moves
 # ----------------------------------------------------------------------------
 
-ECO_MOVES_1  = vt
-ECO_MOVES_2  = size
-ECO_MOVES_3  = buffer
-ECO_MOVES_4  = hold
-ECO_LAST     = 4
+# Two rounds, since each round's routing is most of its time: on run 19's database a round of
+# 318 Vt swaps alone took 60 minutes with six threads, 39 of them in the router for the 931 nets of
+# the swapped cells. Moves that keep nets whole come first, then buffers and hold.
+ECO_MOVES_1  = vt size
+ECO_MOVES_2  = buffer hold
+ECO_LAST     = 2
 
-.PHONY: eco_base eco_round_1 eco_round_2 eco_round_3 eco_round_4 eco_final eco_gds eco_signoff eco_own_checks
+.PHONY: eco_base eco_round_1 eco_round_2 eco_final eco_gds eco_signoff eco_own_checks
 
 eco_base:    $(ECO_BUILD)/eco_0.odb
 eco_round_1: $(ECO_BUILD)/eco_1.odb
 eco_round_2: $(ECO_BUILD)/eco_2.odb
-eco_round_3: $(ECO_BUILD)/eco_3.odb
-eco_round_4: $(ECO_BUILD)/eco_4.odb
 eco_final:   $(ECO_BUILD)/6_final.odb
 eco_gds:     $(ECO_BUILD)/6_final.gds
 
@@ -55,10 +54,6 @@ $(ECO_STAMPS)/base.sha: FORCE
 $(ECO_STAMPS)/round_1.sha: $(ECO_STAMPS)/base.sha $(ECO_SCRIPTS) $(ECO_INPUTS) FORCE
 	$(stamp)
 $(ECO_STAMPS)/round_2.sha: $(ECO_STAMPS)/round_1.sha $(ECO_SCRIPTS) $(ECO_INPUTS) FORCE
-	$(stamp)
-$(ECO_STAMPS)/round_3.sha: $(ECO_STAMPS)/round_2.sha $(ECO_SCRIPTS) $(ECO_INPUTS) FORCE
-	$(stamp)
-$(ECO_STAMPS)/round_4.sha: $(ECO_STAMPS)/round_3.sha $(ECO_SCRIPTS) $(ECO_INPUTS) FORCE
 	$(stamp)
 $(ECO_STAMPS)/final.sha: $(ECO_STAMPS)/round_$(ECO_LAST).sha flow/eco_final.tcl $(ECO_INPUTS) FORCE
 	$(stamp)
@@ -87,12 +82,6 @@ $(ECO_BUILD)/eco_1.odb: $(ECO_STAMPS)/round_1.sha | $(ECO_BUILD)/eco_0.odb
 
 $(ECO_BUILD)/eco_2.odb: $(ECO_STAMPS)/round_2.sha | $(ECO_BUILD)/eco_1.odb
 	$(call eco_round,2)
-
-$(ECO_BUILD)/eco_3.odb: $(ECO_STAMPS)/round_3.sha | $(ECO_BUILD)/eco_2.odb
-	$(call eco_round,3)
-
-$(ECO_BUILD)/eco_4.odb: $(ECO_STAMPS)/round_4.sha | $(ECO_BUILD)/eco_3.odb
-	$(call eco_round,4)
 
 # ----------------------------------------------------------------------------
 # Final views, GDS and sign-off

@@ -136,7 +136,7 @@ commands.
 | `make route`, `make eco`, `make final`, `make gds` | Detailed routing on cores 0 to 7 (47 min and 19.4 GB in run 19), the timing ECO on the routed wires (setup by sizing, hold repair, the changed nets routed again), fill, extraction and the layout picture, GDS |
 | `make signoff` | Everything to GDS, then `signoff`, the own checks and the sign-off reports into the views |
 | `make views` | LEF abstract, Liberty at SS, TT and FF (one session each), GDS, netlist, SPEF and SDC in `build/cmd/views/` |
-| `make eco_round_1` to `eco_round_4`, `eco_gds`, `eco_signoff` | The ECO revision's rounds on a copy of the routed base in `build/cmd_eco/`, its GDS and its sign-off with `signoff/cmd_eco.toml` |
+| `make eco_round_1`, `eco_round_2`, `eco_gds`, `eco_signoff` | The ECO revision's rounds on a copy of the routed base in `build/cmd_eco/`, its GDS and its sign-off with `signoff/cmd_eco.toml` |
 | `make own-checks` | Scan shift, four-state reset, SLVT share, idle ratio and floorplan on the final database |
 | `make coverage` | Line and branch coverage of the RTL by the bench |
 | `make check-scan`, `check-xreset`, `check-vt`, `check-idle` | The own checks on the placed database |
