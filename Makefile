@@ -117,7 +117,7 @@ $(STAMPS)/eco_mode: FORCE
 	@mkdir -p $(STAMPS)
 	@echo "ECO=$(ECO)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(STAMPS)/eco.sha: $(STAMPS)/route.sha $(STAMPS)/eco_mode flow/eco.tcl flow/eco_dr.tcl flow/extract.tcl flow/netnames.tcl flow/settings/eco.tcl flow/settings/route.tcl $(COMMON) $(SDC) FORCE
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha $(STAMPS)/eco_mode flow/eco.tcl flow/eco_dr.tcl flow/eco_dr.sh flow/extract.tcl flow/netnames.tcl flow/settings/eco.tcl flow/settings/route.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(STAMPS)/final.sha: $(STAMPS)/eco.sha flow/fill.tcl flow/netnames.tcl $(COMMON) FORCE
 	$(stamp)
@@ -187,7 +187,7 @@ ifeq ($(ECO),0)
 else
 	$(call run,5_3_eco_spef,EXTRACT_FROM=5_2_route EXTRACT_SAVE=5_3_eco_named EXTRACT_SPEF=5_3_routed $(ROUTER) flow/extract.tcl)
 	$(call run,5_3_eco,$(ROUTER) flow/eco.tcl)
-	$(call run,5_3_eco_dr,$(ROUTER) flow/eco_dr.tcl)
+	$(call run,5_3_eco_dr,flow/eco_dr.sh $(LOGS)/5_3_eco_dr_attempt env $(ROUTER) flow/eco_dr.tcl)
 endif
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.sha | $(BUILD)/5_3_eco.odb
