@@ -18,7 +18,8 @@ set_thread_count $route_threads
 # 20 that was u_cadence.s3_score[3][35]'s D pin, on a net that the stage had not changed: the router's
 # incremental pin access had left it out. Every signal net of those pins' cells is routed again, on
 # guides of an incremental global route, so that the router computes their access.
-set pins [expr {[info exists ::env(ECO_DR_PINS)] ? $::env(ECO_DR_PINS) : ""}]
+# Split on white space, not as a Tcl list, which would drop the names' backslashes.
+set pins [expr {[info exists ::env(ECO_DR_PINS)] ? [regexp -all -inline {\S+} $::env(ECO_DR_PINS)] : {}}]
 if {[llength $pins]} {
   set block [ord::get_db_block]
   set_global_routing_layer_adjustment M2-M3 $route_adjust_low
