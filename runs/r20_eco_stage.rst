@@ -123,3 +123,83 @@ buffer's name were dropped (STA-1652) and the flow read -22.3 ps::
 After the stage and the final stage (fill, extraction), on the final SPEF at 877 ps: setup at SS
 -2.7 ps, TNS -9.3 ps; setup at FF +174.5 ps; hold at FF +2.7 ps, at SS +19.0 ps; no slew or
 capacitance violator. The trial's databases are not part of any record run.
+
+5 Detailed route
+================
+
+The router (8 threads, without timing views) ran from the repaired global route in 3,466 s with a
+peak of 19.1 GB: 34,864 violations after the first pass, then 4,643, 3,021, 47, 4, 4 and 0. The
+routed block has 771 mm of wire and 1,176,978 vias (run 19: 779 mm, 1,183,656).
+
+6 ECO stage
+===========
+
+``make gds`` ran the ECO stage of the commits named below on the routed database. Extraction in a
+session of its own (72 s) gave the flow's figures before the stage (build/cmd/reports/5_3_eco_before.txt)::
+
+    setup slow  worst   -57.84 tns    -726.99
+    setup fast  worst   190.06 tns       0.00
+    hold  slow  worst   -40.81 tns     -50.57
+    hold  fast  worst   -64.46 tns   -2214.46
+
+with four pins over the 320 ps slew limit at SS (worst ``_164138_/A``, 398.1 ps). The moves (626 s)
+were: slew repair, 32 buffers on 29 nets; setup repair on 147 endpoints, 54 cells resized (48 to
+another Vt), 31 pin swaps, 11 endpoints left inside the 20 ps margin; hold repair on 714 endpoints,
+453 insertions that added 1,087 hold buffers (the stage's count of new cells, 1,119, is 1,087 hold
+buffers, 24 wire buffers and 8 slew buffers by name). 2,253 nets with changed pins and 11,031 nets
+of 14,169 neighbouring cells lost their wires, 13,284 nets in all.
+
+The first detailed route (2bf3495, 1,969 s) fell from 16,708 violations to 1,167 and stopped with
+DRT-1231 on ``u_cadence.s3_score\[3\]\[35\]$_DFFE_PP_/D``, a pin on a net that the stage had not
+changed. flow/eco_dr.sh (b389fff, 56d0db0) now gives such pins to a second attempt, which reroutes
+their cells' signal nets on an incremental global route. The second attempt was started by hand
+with that pin, as the script's second attempt does, so that the moves were not run again; the stamp
+of the ECO stage was then rewritten by ``make build/cmd/stamps/eco.sha``.
+
+7 ECO rounds of the raised clock, tried on run 19's database
+============================================================
+
+The rounds of flow/eco.mk (then four: Vt, size, buffer, hold) were tried at 841.7 ps on the final
+database of the section 4 trial, with six threads, to test the scripts while run 20 routed. Round 1
+(Vt swaps, report build/cmd_eco/reports/eco_1.txt of that trial)::
+
+    cells swapped (round, all)          318        318
+    SLVT share                         3.76 %
+    added and moved                    0.00 % of 108755 base cells
+    router violations                     0
+    ps                 WNS before   TNS before    WNS after    TNS after
+    setup_slow              -38.0      -2798.6        -38.0       -589.3
+    hold_fast                 2.7          0.0          2.7          0.0
+
+Repair removed the wires of the 931 nets of the swapped cells, so the round's router ran: 2,357 s,
+most of it pin access, then 2,819 violations falling to 0. The round took 60 minutes in all. Round
+2 (sizing) resized 8 cells and moved 3, and was stopped in its router to free the cores for the CI
+run. With a round's routing costing most of its time, the revision now has two rounds: Vt swaps
+and sizing, then buffers and hold (8e8360d). The worst path at 841.7 ps did not move with Vt swaps
+alone; buffering is left to round 2. No round has run on run 20.
+
+8 Stage times
+=============
+
+Eight threads on cores 0 to 7 (the router and ECO stage included), from ``logs/times.txt``:
+
+==============================  =========  ==============================================
+Stage                           Seconds    Note
+==============================  =========  ==============================================
+synthesis to placement          1,223      synthesis 92, grid 157, IR check 262,
+                                           global placement 348, repair 268
+tree                            68
+tree-stage repair               770        first phase stopped at 1,400 iterations
+global-route repair             1,294      with setup repair (3aaf08d)
+global route                    545
+detailed route                  3,466      peak 19.1 GB
+ECO extraction and moves        698
+ECO detailed route, attempt 1   1,969      stopped on DRT-1231
+ECO detailed route, attempt 2   2,108      started by hand with the pin; 0 violations
+final stage and picture         529
+GDS                             27
+==============================  =========  ==============================================
+
+From an empty build folder to GDS, with the routing attempt that the script now repeats, that is
+12,697 s (3 h 32 min); the tree stage's first failed start (15 s) and the global route without
+setup repair (965 s) and its stopped detailed route are left out.
