@@ -203,3 +203,25 @@ GDS                             27
 From an empty build folder to GDS, with the routing attempt that the script now repeats, that is
 12,697 s (3 h 32 min); the tree stage's first failed start (15 s) and the global route without
 setup repair (965 s) and its stopped detailed route are left out.
+
+9 Sign-off
+==========
+
+``signoff run signoff/cmd.toml -j 12 --record`` ran on run 20's final database in 64 min, with the
+pending row of ccdc915 (setup only; the rows for hold, slew and rtl were removed before the run,
+since the flow's final report met them). Its verdict::
+
+    SIGNOFF OPEN cmd (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    fail setup/func/SS: -0.021615 ns (at least 0), u_window.w1_base_select[3]$_DFFE_PP_/QN to u_window.g_channel[0].sum_low[12]$_DFFE_PP_/D; 15 of 45362 endpoints miss, by 0.1082 ns in all
+
+Hold passes at every corner in both modes (worst +2.9 ps), electrical (13 of 13), rtl (7 of 7),
+clocks (16 of 16), DRC, LVS, routing, grid, gatesim, mutants, bench and coverage pass. IR drop:
+VDD 1.23% (8.6 mV), VSS 1.20%; power on the workload at TT 122.8 mW (estimates, the macros' views
+being typical only). runs/signoff.csv holds the recorded figures.
+
+The own checks on the final database (``make own-checks``): scan shift PASS (8 chains, 21,644
+flops), four-state reset PASS, SLVT 4.05% of 108,808 cells PASS, floorplan PASS, idle ratio FAIL at
+20.6% (idle 3.92 mW, workload 19.01 mW; the ungated branch's tree 2.24 mW for 192 buffers, the
+ungated branch holding 845 registers and 104 synthesis gates). ``make views`` built the base's LEF,
+Liberty at SS, TT and FF, GDS, netlist, SPEF and SDC, and ``make views-reports`` added sign-off's
+timing, IR and power reports.
