@@ -16,7 +16,7 @@ orange, lanes olive, cadence blue, result light blue, difference unit green) and
 cells light grey.
 
 **The block is not signed off, and release 1.0 is not made.** Run 20 takes the frozen RTL
-(2a4656c) with the synthesis that keeps every register (4612f0b) through the flow of 56d0db0 from an
+(2a4656c) with the synthesis that keeps every register (4612f0b) through the flow of 56d0db0 (each stage at the commit that its record names) from an
 empty build folder, now with setup repair on global-route parasitics and a routed ECO stage that
 runs to its end. Its `signoff run --record` reads SIGNOFF OPEN with 27 checks passed and only slack open, on its pending row: setup at SS misses by 21.6 ps. Against run 19, setup at SS went from -39.8 ps on 35 endpoints to -21.6 ps on 15 (TNS -0.352 to -0.108 ns), hold at FF from -8.1 ps to met, the 14 slew pins and the rtl check's seven register bits are closed, and the routed ECO stage runs to its end. The idle ratio is 20.6% against 15%. The ECO revision at 841.7 ps has its rounds,
 views and sign-off configuration written and tried on run 19's database, and has not run on a
