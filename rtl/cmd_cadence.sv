@@ -8,6 +8,7 @@ module cmd_cadence (
   input  logic        scan_en,
 
   // Window stream
+  input  logic        score_next,
   input  logic        score_valid,
   input  logic [2:0]  score_channel,
   input  logic [4:0]  score_entry,
@@ -28,6 +29,7 @@ module cmd_cadence (
   input  logic [3:0]  cfg_lock_exit,
 
   // Cadence state
+  output logic        cad_next,
   output logic        cad_valid,
   output logic [2:0]  cad_channel,
   output logic [79:0] cad_bits,
@@ -62,11 +64,13 @@ module cmd_cadence (
   logic       gate_en_q;
   logic       unit_clk;
 
+  // The window announces each word a cycle ahead, so the input register runs
+  // on unit_clk too.
   always_ff @(posedge clk) begin
     if (!cadence_rst_n_q) begin
       gate_en_q <= 1'b1;
     end else begin
-      gate_en_q <= score_valid | c1_valid | t0_valid | (|post_valid[5:0]);
+      gate_en_q <= score_next | score_valid | c1_valid | t0_valid | (|post_valid);
     end
   end
 
@@ -92,7 +96,7 @@ module cmd_cadence (
   logic        c1_full;
   logic        c1_clear;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!cadence_rst_n_q) begin
       c1_valid <= 1'b0;
     end else begin
@@ -100,7 +104,7 @@ module cmd_cadence (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (score_valid) begin
       c1_channel     <= score_channel;
       c1_entry       <= score_entry;
@@ -137,7 +141,7 @@ module cmd_cadence (
   assign entry_done = word & (age == 4'd9);
 
   // Word position within the entry
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!cadence_rst_n_q) begin
       age_q <= 4'd0;
     end else if (word) begin
@@ -176,7 +180,7 @@ module cmd_cadence (
   assign token      = entry_done | (c1_valid & ~c1_full);
   assign token_kind = c1_full ? KIND_ENTRY : (c1_clear ? KIND_CLEAR : KIND_SHORT);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!cadence_rst_n_q) begin
       t0_valid <= 1'b0;
     end else begin
@@ -206,7 +210,7 @@ module cmd_cadence (
   logic [3:0] post_newest  [7];
   logic [7:0] post_number  [7];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!cadence_rst_n_q) begin
       post_valid <= '0;
     end else begin
@@ -498,11 +502,13 @@ module cmd_cadence (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign cad_next = post_valid[6] & post_last[6];
+
+  always_ff @(posedge unit_clk) begin
     if (!cadence_rst_n_q) begin
       cad_valid <= 1'b0;
     end else begin
-      cad_valid <= post_valid[6] & post_last[6];
+      cad_valid <= cad_next;
     end
   end
 
@@ -527,7 +533,7 @@ module cmd_cadence (
     assign update = post_valid[6] & post_last[6] & (post_channel[6] == 3'(c)) & (post_kind[6] != KIND_SHORT);
     assign level  = (post_kind[6] == KIND_ENTRY) & new_lock;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (!cadence_rst_n_q) begin
         lock_global[c]       <= 1'b0;
         lock_change_pulse[c] <= 1'b0;
@@ -537,6 +543,16 @@ module cmd_cadence (
           lock_global[c] <= level;
         end
       end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Gate check
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (cadence_rst_n_q) begin
+      assert (gate_en_q || !(score_valid || c1_valid || t0_valid || (|post_valid) || cad_valid
+                             || (|lock_change_pulse)));
     end
   end
 

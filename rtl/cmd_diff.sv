@@ -23,6 +23,7 @@ module cmd_diff (
   input  logic [23:0] cfg_th_comb,
 
   // Segment updates
+  output logic        seg_next,
   output logic        seg_valid,
   output logic [2:0]  seg_channel,
   output logic [3:0]  seg_region,
@@ -32,6 +33,7 @@ module cmd_diff (
   output logic [10:0] seg_comb_count,
 
   // Field starts
+  output logic        field_start_next,
   output logic        field_start_valid,
   output logic [2:0]  field_start_channel,
   output logic [7:0]  field_start_number,
@@ -128,7 +130,7 @@ module cmd_diff (
     if (!diff_rst_n_q) begin
       unit_gate_en_q <= 1'b1;
     end else begin
-      unit_gate_en_q <= port_valid | in_valid | p1_valid | p2_valid | (|start_valid_q);
+      unit_gate_en_q <= port_valid | in_valid | p1_valid | p2_valid | p3_valid | (|start_valid_q);
     end
   end
 
@@ -296,7 +298,7 @@ module cmd_diff (
 
     assign channel_beat = in_valid & (in_channel == 3'(c));
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (!diff_rst_n_q) begin
         in_field_q[c]    <= 1'b0;
         enable_prev_q[c] <= 1'b0;
@@ -361,7 +363,7 @@ module cmd_diff (
   logic [11:0]        p1_th_sp;
   logic [23:0]        p1_th_comb;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!diff_rst_n_q) begin
       p1_valid <= 1'b0;
     end else begin
@@ -415,7 +417,7 @@ module cmd_diff (
   logic signed [18:0] p2_product_high;
   logic [23:0]        p2_th_comb;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!diff_rst_n_q) begin
       p2_valid <= 1'b0;
     end else begin
@@ -461,7 +463,7 @@ module cmd_diff (
   logic       p3_sp_hit;
   logic       p3_comb_hit;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!diff_rst_n_q) begin
       p3_valid <= 1'b0;
     end else begin
@@ -499,6 +501,7 @@ module cmd_diff (
   assign sum_sp       = base_sp + 11'(p3_sp_hit);
   assign sum_comb     = base_comb + 11'(p3_comb_hit);
   assign segment_done = p3_valid & p3_inside & p3_segment_end;
+  assign seg_next     = segment_done;
 
   for (genvar c = 0; c < 8; c++) begin : g_segment_count
     logic [10:0] sp_count;
@@ -527,7 +530,7 @@ module cmd_diff (
   end
 
   // Segment output
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!diff_rst_n_q) begin
       seg_valid <= 1'b0;
     end else begin
@@ -556,7 +559,7 @@ module cmd_diff (
 
   assign start_detect = in_valid & in_first & cfg_chan_en[in_channel];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!diff_rst_n_q) begin
       start_valid_q <= '0;
     end else begin
@@ -582,9 +585,20 @@ module cmd_diff (
     end
   end
 
+  assign field_start_next    = start_valid_q[START_STAGES-2];
   assign field_start_valid   = start_valid_q[START_STAGES-1];
   assign field_start_channel = start_channel_q[START_STAGES-1];
   assign field_start_number  = start_number_q[START_STAGES-1];
   assign field_start_fresh   = start_fresh_q[START_STAGES-1];
+
+  // --------------------------------------------------------------------------
+  // Gate check
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (diff_rst_n_q) begin
+      assert (unit_gate_en_q || !(in_valid || p1_valid || p2_valid || p3_valid || seg_valid
+                                  || (|start_valid_q)));
+    end
+  end
 
 endmodule

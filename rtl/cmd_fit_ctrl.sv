@@ -64,6 +64,7 @@ module cmd_fit_ctrl #(
   output logic                   gate_enable,
 
   // Fit result
+  output logic                   fit_next,
   output logic                   fit_valid,
   output logic [2:0]             fit_channel,
   output logic [127:0]           fit_beat0,
@@ -471,6 +472,7 @@ module cmd_fit_ctrl #(
   logic result_now;
 
   assign result_now = solve_done && final_pending;
+  assign fit_next   = result_now;
 
   always_ff @(posedge clk) begin
     if (rst_q) begin
@@ -525,6 +527,7 @@ module cmd_fit_ctrl #(
       assert (!(push_valid && queued[push_channel]));
       assert (!(push_valid && queue_fill == 4'd8 && !pop));
       assert (!(acc_resolve && (feed_valid || (|lane_valid) || term_valid)));
+      assert (gate_enable || !(meta0_valid || meta1_valid || meta2_valid || meta3_valid));
     end
   end
 

@@ -8,6 +8,7 @@ module cmd_region_acc (
   input  logic        scan_en,
 
   // Segment updates
+  input  logic        seg_next,
   input  logic        seg_valid,
   input  logic [2:0]  seg_channel,
   input  logic [3:0]  seg_region,
@@ -17,6 +18,7 @@ module cmd_region_acc (
   input  logic [10:0] seg_comb_count,
 
   // Final entries
+  output logic        final_next,
   output logic        final_valid,
   output logic [2:0]  final_channel,
   output logic [3:0]  final_region,
@@ -41,11 +43,13 @@ module cmd_region_acc (
   logic gate_en_q;
   logic unit_clk;
 
+  // The difference unit announces each segment a cycle ahead, so the read
+  // stage runs on unit_clk too.
   always_ff @(posedge clk) begin
     if (!acc_rst_n_q) begin
       gate_en_q <= 1'b1;
     end else begin
-      gate_en_q <= seg_valid | r1_valid | r2_valid;
+      gate_en_q <= seg_next | seg_valid | r1_valid | r2_valid;
     end
   end
 
@@ -80,7 +84,7 @@ module cmd_region_acc (
     .wdata (write_data)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!acc_rst_n_q) begin
       r1_valid <= 1'b0;
     end else begin
@@ -88,7 +92,7 @@ module cmd_region_acc (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (seg_valid) begin
       r1_address    <= {seg_channel, seg_region};
       r1_first      <= seg_first;
@@ -115,7 +119,7 @@ module cmd_region_acc (
   logic        r2_forward_last;
   logic        r2_forward_second;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!acc_rst_n_q) begin
       r2_valid <= 1'b0;
       w1_valid <= 1'b0;
@@ -177,11 +181,13 @@ module cmd_region_acc (
   // --------------------------------------------------------------------------
   // Final entries
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
+  assign final_next = r2_valid & r2_final;
+
+  always_ff @(posedge unit_clk) begin
     if (!acc_rst_n_q) begin
       final_valid <= 1'b0;
     end else begin
-      final_valid <= r2_valid & r2_final;
+      final_valid <= final_next;
     end
   end
 
@@ -191,6 +197,15 @@ module cmd_region_acc (
       final_region  <= r2_address[3:0];
       final_sp      <= new_sp;
       final_comb    <= new_comb;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Gate check
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (acc_rst_n_q) begin
+      assert (gate_en_q || !(seg_valid || r1_valid || r2_valid || w1_valid || final_valid));
     end
   end
 

@@ -5,14 +5,17 @@
 module cmd_result (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Fit results
+  input  logic         fit_next,
   input  logic         fit_valid,
   input  logic [2:0]   fit_channel,
   input  logic [127:0] fit_beat0,
   input  logic [47:0]  fit_beat1_low,
 
   // Cadence states
+  input  logic         cad_next,
   input  logic         cad_valid,
   input  logic [2:0]   cad_channel,
   input  logic [79:0]  cad_bits,
@@ -43,13 +46,39 @@ module cmd_result (
   end
 
   // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+
+  // The fitter and the cadence matcher announce their results a cycle ahead,
+  // so the input registers run on unit_clk too.
+  logic         fit_valid_q;
+  logic [7:0]   slot_valid_q;
+  logic [7:0]   grant_q;
+  logic         gate_en_q;
+  logic         unit_clk;
+
+  always_ff @(posedge clk) begin
+    if (!result_rst_n_q) begin
+      gate_en_q <= 1'b1;
+    end else begin
+      gate_en_q <= fit_next | cad_next | fit_valid | cad_valid | fit_valid_q | (|slot_valid_q) | res_tvalid;
+    end
+  end
+
+  cmd_clock_gate u_unit_gate (
+    .clk     (clk),
+    .en      (gate_en_q),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Input registers
   // --------------------------------------------------------------------------
 
   // Register the fit and cadence inputs before the join, because the cadence
   // unit is placed far from this one. Both take the same extra cycle, so a
   // fit still meets the state that arrived with it.
-  logic         fit_valid_q;
   logic [2:0]   fit_channel_q;
   logic [127:0] fit_beat0_q;
   logic [47:0]  fit_beat1_low_q;
@@ -57,7 +86,7 @@ module cmd_result (
   logic [2:0]   cad_channel_q;
   logic [79:0]  cad_bits_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!result_rst_n_q) begin
       fit_valid_q <= 1'b0;
       cad_valid_q <= 1'b0;
@@ -67,7 +96,7 @@ module cmd_result (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (fit_valid) begin
       fit_channel_q   <= fit_channel;
       fit_beat0_q     <= fit_beat0;
@@ -75,7 +104,7 @@ module cmd_result (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (cad_valid) begin
       cad_channel_q <= cad_channel;
       cad_bits_q    <= cad_bits;
@@ -88,7 +117,7 @@ module cmd_result (
 
   logic [79:0] cadence_q [8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int channel = 0; channel < 8; channel++) begin
       if (!result_rst_n_q) begin
         cadence_q[channel] <= CadenceNone;
@@ -113,10 +142,8 @@ module cmd_result (
   // Output stage control
   // --------------------------------------------------------------------------
 
-  logic [7:0]   slot_valid_q;
   logic [127:0] slot_beat0_q [8];
   logic [127:0] slot_beat1_q [8];
-  logic [7:0]   grant_q;
   logic [7:0]   above_q;
   logic [127:0] beat1_q;
 
@@ -139,7 +166,7 @@ module cmd_result (
   // Waiting slots
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!result_rst_n_q) begin
       slot_valid_q <= '0;
     end else begin
@@ -147,7 +174,7 @@ module cmd_result (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     for (int channel = 0; channel < 8; channel++) begin
       if (fit_slot[channel]) begin
         slot_beat0_q[channel] <= fit_beat0_q;
@@ -156,7 +183,7 @@ module cmd_result (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!result_rst_n_q) begin
       overwritten_pulse <= '0;
     end else begin
@@ -180,7 +207,7 @@ module cmd_result (
   assign pick          = waiting & (~waiting + 8'd1);
   assign pick_above    = waiting_above & (~waiting_above + 8'd1);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!result_rst_n_q) begin
       grant_q <= '0;
       above_q <= '0;
@@ -218,7 +245,7 @@ module cmd_result (
 
   assign bus_load = move || (res_tvalid && res_tready);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!result_rst_n_q) begin
       res_tvalid <= 1'b0;
       res_tuser  <= 1'b0;
@@ -230,7 +257,7 @@ module cmd_result (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!result_rst_n_q) begin
       res_tid <= '0;
     end else if (move) begin
@@ -239,7 +266,7 @@ module cmd_result (
   end
 
   // res_tuser is high only with res_tvalid
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (move) begin
       res_tdata <= granted_beat0;
       beat1_q   <= granted_beat1;
@@ -258,6 +285,8 @@ module cmd_result (
       assert ((grant_q & ~slot_valid_q) == 8'h00);
       assert (res_tvalid || !(res_tuser || res_tlast));
       assert (!(res_tuser && res_tlast));
+      assert (gate_en_q || !(fit_valid || cad_valid || fit_valid_q || cad_valid_q || (|slot_valid_q) || (|grant_q)
+                             || res_tvalid || (|overwritten_pulse)));
     end
   end
 

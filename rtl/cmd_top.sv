@@ -145,6 +145,7 @@ module cmd_top #(
   // Pixel path
   // ==========================================================================
 
+  logic        seg_next;
   logic        seg_valid;
   logic [2:0]  seg_channel;
   logic [3:0]  seg_region;
@@ -153,17 +154,20 @@ module cmd_top #(
   logic [10:0] seg_sp_count;
   logic [10:0] seg_comb_count;
 
+  logic        field_start_next;
   logic        field_start_valid;
   logic [2:0]  field_start_channel;
   logic [7:0]  field_start_number;
   logic        field_start_fresh;
 
+  logic        final_next;
   logic        final_valid;
   logic [2:0]  final_channel;
   logic [3:0]  final_region;
   logic [31:0] final_sp;
   logic [31:0] final_comb;
 
+  logic        score_next;
   logic        score_valid;
   logic [2:0]  score_channel;
   logic [4:0]  score_entry;
@@ -177,6 +181,7 @@ module cmd_top #(
   logic        score_window_full;
   logic        score_clear;
 
+  logic        cad_next;
   logic        cad_valid;
   logic [2:0]  cad_channel;
   logic [79:0] cad_bits;
@@ -196,6 +201,7 @@ module cmd_top #(
     .cfg_height4         (cfg_height4),
     .cfg_th_sp           (cfg_th_sp),
     .cfg_th_comb         (cfg_th_comb),
+    .seg_next            (seg_next),
     .seg_valid           (seg_valid),
     .seg_channel         (seg_channel),
     .seg_region          (seg_region),
@@ -203,6 +209,7 @@ module cmd_top #(
     .seg_final           (seg_final),
     .seg_sp_count        (seg_sp_count),
     .seg_comb_count      (seg_comb_count),
+    .field_start_next    (field_start_next),
     .field_start_valid   (field_start_valid),
     .field_start_channel (field_start_channel),
     .field_start_number  (field_start_number),
@@ -213,6 +220,7 @@ module cmd_top #(
     .clk            (clk),
     .rst_n          (rst_region_q),
     .scan_en        (scan_en),
+    .seg_next       (seg_next),
     .seg_valid      (seg_valid),
     .seg_channel    (seg_channel),
     .seg_region     (seg_region),
@@ -220,6 +228,7 @@ module cmd_top #(
     .seg_final      (seg_final),
     .seg_sp_count   (seg_sp_count),
     .seg_comb_count (seg_comb_count),
+    .final_next     (final_next),
     .final_valid    (final_valid),
     .final_channel  (final_channel),
     .final_region   (final_region),
@@ -231,15 +240,18 @@ module cmd_top #(
     .clk                 (clk),
     .rst_n               (rst_window_q),
     .scan_en             (scan_en),
+    .final_next          (final_next),
     .final_valid         (final_valid),
     .final_channel       (final_channel),
     .final_region        (final_region),
     .final_sp            (final_sp),
     .final_comb          (final_comb),
+    .field_start_next    (field_start_next),
     .field_start_valid   (field_start_valid),
     .field_start_channel (field_start_channel),
     .field_start_number  (field_start_number),
     .field_start_fresh   (field_start_fresh),
+    .score_next          (score_next),
     .score_valid         (score_valid),
     .score_channel       (score_channel),
     .score_entry         (score_entry),
@@ -258,6 +270,7 @@ module cmd_top #(
     .clk                (clk),
     .rst_n              (rst_cadence_q),
     .scan_en            (scan_en),
+    .score_next         (score_next),
     .score_valid        (score_valid),
     .score_channel      (score_channel),
     .score_entry        (score_entry),
@@ -274,6 +287,7 @@ module cmd_top #(
     .cfg_cad_exit       (cfg_cad_exit),
     .cfg_lock_enter     (cfg_lock_enter),
     .cfg_lock_exit      (cfg_lock_exit),
+    .cad_next           (cad_next),
     .cad_valid          (cad_valid),
     .cad_channel        (cad_channel),
     .cad_bits           (cad_bits),
@@ -285,6 +299,7 @@ module cmd_top #(
   // Vector path and fitter
   // ==========================================================================
 
+  logic         fit_next;
   logic         fit_valid;
   logic [2:0]   fit_channel;
   logic [127:0] fit_beat0;
@@ -307,6 +322,7 @@ module cmd_top #(
     .cfg_fit_passes (cfg_fit_passes),
     .cfg_fit_scale  (cfg_fit_scale),
     .cfg_fit_floor  (cfg_fit_floor),
+    .fit_next       (fit_next),
     .fit_valid      (fit_valid),
     .fit_channel    (fit_channel),
     .fit_beat0      (fit_beat0),
@@ -320,10 +336,13 @@ module cmd_top #(
   cmd_result u_result (
     .clk               (clk),
     .rst_n             (rst_result_q),
+    .scan_en           (scan_en),
+    .fit_next          (fit_next),
     .fit_valid         (fit_valid),
     .fit_channel       (fit_channel),
     .fit_beat0         (fit_beat0),
     .fit_beat1_low     (fit_beat1_low),
+    .cad_next          (cad_next),
     .cad_valid         (cad_valid),
     .cad_channel       (cad_channel),
     .cad_bits          (cad_bits),

@@ -5,6 +5,7 @@
 module cmd_vec_in (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
   input  logic          accept_enable,
 
   // Vector stream
@@ -132,10 +133,35 @@ module cmd_vec_in (
   end
 
   // --------------------------------------------------------------------------
+  // Clock gate
+  // --------------------------------------------------------------------------
+
+  // The port registers and the skid buffer stay on clk, because they take
+  // the stream. Everything from the head beat on loads only behind a beat
+  // in the skid buffer, so it runs on unit_clk.
+  logic head_valid;
+  logic gate_en_q;
+  logic unit_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst_q) begin
+      gate_en_q <= 1'b1;
+    end else begin
+      gate_en_q <= port_valid | (skid_fill != 3'd0) | head_valid;
+    end
+  end
+
+  cmd_clock_gate u_unit_gate (
+    .clk     (clk),
+    .en      (gate_en_q),
+    .scan_en (scan_en),
+    .gclk    (unit_clk)
+  );
+
+  // --------------------------------------------------------------------------
   // Head beat
   // --------------------------------------------------------------------------
 
-  logic        head_valid;
   logic [31:0] beat_vector;
   logic [2:0]  beat_channel;
   logic [8:0]  beat_user;
@@ -161,7 +187,7 @@ module cmd_vec_in (
                       || (end_field && beat_channel == skid_channel));
   assign pop       = (skid_fill != 3'd0) && !skid_held;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst_q) begin
       head_valid <= 1'b0;
     end else begin
@@ -169,7 +195,7 @@ module cmd_vec_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (pop) begin
       {beat_last, beat_user, beat_channel, beat_vector} <= skid[skid_read];
       {beat_chan_en, beat_passes, beat_scale, beat_floor} <= skid_config[skid_read];
@@ -238,7 +264,7 @@ module cmd_vec_in (
 
   assign word_now = word_lanes;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst_q) begin
       in_field      <= '0;
       field_enable  <= '0;
@@ -260,7 +286,7 @@ module cmd_vec_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (head_valid && beat_first) begin
       field_number[beat_channel] <= beat_user[8:1];
       passes[beat_channel]       <= beat_passes;
@@ -269,7 +295,7 @@ module cmd_vec_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst_q) begin
       count   <= '0;
       overrun <= '0;
@@ -282,7 +308,7 @@ module cmd_vec_in (
   // A dropped beat may still overwrite its slot. Beats are dropped only by a
   // disabled, ended or full field, and a word's lower slots always come from
   // its own field.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (head_valid && slot != 2'd3) begin
       pack[beat_channel][slot] <= beat_vector;
     end
@@ -292,7 +318,7 @@ module cmd_vec_in (
   // Store write and queue push
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (rst_q) begin
       write_valid <= 1'b0;
       push_valid  <= 1'b0;
@@ -302,7 +328,7 @@ module cmd_vec_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (head_valid) begin
       write_channel <= beat_channel;
       write_address <= count_now[9:2];
@@ -310,7 +336,7 @@ module cmd_vec_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (end_field) begin
       push_channel <= beat_channel;
       push_count   <= room ? count_now + 10'd1 : count_now;
@@ -330,6 +356,7 @@ module cmd_vec_in (
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       assert (!(port_valid && skid_fill == 3'(DEPTH) && !pop));
+      assert (gate_en_q || !(pop || head_valid || write_valid || push_valid));
     end
   end
 

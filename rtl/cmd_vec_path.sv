@@ -25,6 +25,7 @@ module cmd_vec_path #(
   input  logic [15:0]   cfg_fit_floor,
 
   // Fit result
+  output logic          fit_next,
   output logic          fit_valid,
   output logic [2:0]    fit_channel,
   output logic [127:0]  fit_beat0,
@@ -57,6 +58,7 @@ module cmd_vec_path #(
   cmd_vec_in u_vec_in (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .accept_enable  (accept_enable),
     .vec_tvalid     (vec_tvalid),
     .vec_tready     (vec_tready),
@@ -173,6 +175,7 @@ module cmd_vec_path #(
     .solve_singular (solve_singular),
     .solve_params   (solve_params),
     .gate_enable    (gate_enable),
+    .fit_next       (fit_next),
     .fit_valid      (fit_valid),
     .fit_channel    (fit_channel),
     .fit_beat0      (fit_beat0),
@@ -182,7 +185,7 @@ module cmd_vec_path #(
   cmd_vec_read #(
     .LANES (LANES)
   ) u_vec_read (
-    .clk          (clk),
+    .clk          (gclk),
     .rst_n        (rst_n),
     .read_valid   (read_valid),
     .read_channel (read_channel),

@@ -8,6 +8,7 @@ module cmd_window (
   input  logic        scan_en,
 
   // Final entries
+  input  logic        final_next,
   input  logic        final_valid,
   input  logic [2:0]  final_channel,
   input  logic [3:0]  final_region,
@@ -15,12 +16,14 @@ module cmd_window (
   input  logic [31:0] final_comb,
 
   // Field starts
+  input  logic        field_start_next,
   input  logic        field_start_valid,
   input  logic [2:0]  field_start_channel,
   input  logic [7:0]  field_start_number,
   input  logic        field_start_fresh,
 
   // Window stream
+  output logic        score_next,
   output logic        score_valid,
   output logic [2:0]  score_channel,
   output logic [4:0]  score_entry,
@@ -50,16 +53,21 @@ module cmd_window (
   logic       gate_en_q;
   logic       unit_clk;
   logic       w1_valid;
+  logic       w2_valid;
   logic       run_q;
   logic [7:0] pending;
+  logic       r1_valid;
 
   // The run and the pending requests stand in for the read and message issues,
   // so the enable needs no arbiter. The gate opens in a few more cycles.
+  // Finals and field starts are announced a cycle ahead by the units before,
+  // so that every register of the unit can run on unit_clk.
   always_ff @(posedge clk) begin
     if (!window_rst_n_q) begin
       gate_en_q <= 1'b1;
     end else begin
-      gate_en_q <= final_valid | w1_valid | run_q | (|pending);
+      gate_en_q <= final_next | final_valid | w1_valid | w2_valid | field_start_next | field_start_valid
+                 | run_q | (|pending) | r1_valid;
     end
   end
 
@@ -88,7 +96,6 @@ module cmd_window (
 
   logic        w1_region_last;
   logic [2:0]  w1_channel;
-  logic        w2_valid;
   logic [2:0]  w2_channel;
 
   logic        pick;
@@ -102,7 +109,7 @@ module cmd_window (
   logic [63:0] w1_entry;
   logic [7:0]  w1_base_select;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!window_rst_n_q) begin
       w1_valid <= 1'b0;
     end else begin
@@ -111,7 +118,7 @@ module cmd_window (
   end
 
   // One-hot choice of the running sum, empty when the sum restarts
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (final_valid) begin
       w1_channel     <= final_channel;
       w1_region      <= final_region;
@@ -151,7 +158,7 @@ module cmd_window (
   assign low_sp   = {1'b0, base_low[15:0]}  + {1'b0, w1_entry[15:0]};
   assign low_comb = {1'b0, base_low[31:16]} + {1'b0, w1_entry[47:32]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!window_rst_n_q) begin
       w2_valid     <= 1'b0;
       w2_add_valid <= 1'b0;
@@ -205,7 +212,7 @@ module cmd_window (
     assign complete = w2_valid & (w2_channel == 3'(c));
 
     // Field counter, valid count and physical slot
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (!window_rst_n_q) begin
         slot  <= 4'd0;
         phys  <= 4'd0;
@@ -221,7 +228,7 @@ module cmd_window (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (!window_rst_n_q) begin
         number        <= 8'd0;
         newest_number <= 8'd0;
@@ -236,7 +243,7 @@ module cmd_window (
     end
 
     // Global sums restart with each field
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (!window_rst_n_q) begin
         restart_q[c] <= 1'b1;
       end else if (start) begin
@@ -260,7 +267,7 @@ module cmd_window (
     end
 
     // Scoring requests
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (!window_rst_n_q) begin
         score_pending_q[c] <= 1'b0;
         clear_pending_q[c] <= 1'b0;
@@ -314,7 +321,7 @@ module cmd_window (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!window_rst_n_q) begin
       above_q <= 8'h00;
     end else if (pick) begin
@@ -369,7 +376,7 @@ module cmd_window (
 
   assign pick = ~run_q & pick_found;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (pick) begin
       ctx_channel     <= pick_channel;
       ctx_newest_slot <= pick_slot;
@@ -389,7 +396,7 @@ module cmd_window (
                              (read_phys_q == 4'd0) ? read_address_q + 8'd238 : read_address_q - 8'd17;
   assign read_address_next = read_issue ? read_step : read_address_q;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!window_rst_n_q) begin
       run_q <= 1'b0;
     end else if (pick & pick_full) begin
@@ -401,7 +408,7 @@ module cmd_window (
 
   // Between runs the sequencer takes the start of any pick, so that its
   // select is the run flag rather than the arbiter. Only a full pick starts.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!window_rst_n_q) begin
       entry_q        <= 5'd0;
       age_q          <= 4'd0;
@@ -486,7 +493,7 @@ module cmd_window (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (!window_rst_n_q) begin
         ce_q <= 1'b0;
         we_q <= 1'b0;
@@ -496,13 +503,13 @@ module cmd_window (
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (write_next | read_next) begin
         address_q <= address_next;
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge unit_clk) begin
       if (write_next) begin
         take_global_q <= ~final_write;
       end
@@ -512,6 +519,7 @@ module cmd_window (
       if (window_rst_n_q) begin
         assert (!(write_next && we_q));
         assert (!(final_write && global_write));
+        assert (gate_en_q || !(write_next || read_next || ce_q || we_q));
       end
     end
 
@@ -543,13 +551,12 @@ module cmd_window (
   assign read_direct = macro_reading[ctx_channel];
   assign write_hit   = macro_writing[ctx_channel] & (macro_address[ctx_channel] == read_address_q);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (run_q & ~read_direct) begin
       held_word_q <= write_hit ? write_data[ctx_channel] : read_word;
     end
   end
 
-  logic       r1_valid;
   logic       r1_message;
   logic [2:0] r1_channel;
   logic [4:0] r1_entry;
@@ -562,7 +569,7 @@ module cmd_window (
   logic [3:0] r1_newest_slot;
   logic [7:0] r1_number;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!window_rst_n_q) begin
       r1_valid <= 1'b0;
     end else begin
@@ -572,7 +579,7 @@ module cmd_window (
 
   // The stage loads in every cycle of a run or a request, so its enable needs
   // neither the collision nor the arbiter. r1_valid marks the issued words.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (run_q) begin
       r1_message     <= 1'b0;
       r1_channel     <= ctx_channel;
@@ -603,8 +610,9 @@ module cmd_window (
   logic [63:0] r1_word;
 
   assign r1_word = r1_held ? held_word_q : read_word;
+  assign score_next = r1_valid;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     if (!window_rst_n_q) begin
       score_valid <= 1'b0;
     end else begin
@@ -625,6 +633,16 @@ module cmd_window (
       score_field_number <= r1_number;
       score_window_full  <= r1_full;
       score_clear        <= r1_clear;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Gate check
+  // --------------------------------------------------------------------------
+  always_ff @(posedge clk) begin
+    if (window_rst_n_q) begin
+      assert (gate_en_q || !(final_valid || w1_valid || w2_valid || w2_add_valid || field_start_valid || run_q
+                             || pick_found || r1_valid || score_valid));
     end
   end
 
