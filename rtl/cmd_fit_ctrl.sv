@@ -6,9 +6,11 @@ module cmd_fit_ctrl #(
   parameter int LANES = 4
 ) (
   input  logic                   clk,
+  input  logic                   gclk,
   input  logic                   rst_n,
 
   // Ended fields
+  input  logic                   push_next,
   input  logic                   push_valid,
   input  logic [2:0]             push_channel,
   input  logic [9:0]             push_count,
@@ -109,14 +111,14 @@ module cmd_fit_ctrl #(
   assign {head_channel, head_count, head_field, head_overrun, head_passes, head_scale,
           head_floor, head_fresh} = head;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (push_valid) begin
       queue[queue_tail] <= {push_channel, push_count, push_field, push_overrun, push_passes,
                             push_scale, push_floor, push_fresh};
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst_q) begin
       queue_head <= '0;
       queue_tail <= '0;
@@ -187,7 +189,7 @@ module cmd_fit_ctrl #(
   assign pop       = (state == IDLE) && (queue_fill != 4'd0)
                   && !(final_pending && final_channel == head_channel);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst_q) begin
       state       <= IDLE;
       pass_load   <= 1'b0;
@@ -254,7 +256,7 @@ module cmd_fit_ctrl #(
   end
 
   // Fit context
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (pop) begin
       fit_channel_q <= head_channel;
       fit_count     <= head_count;
@@ -276,7 +278,7 @@ module cmd_fit_ctrl #(
   end
 
   // Word walk
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (pop || (state == SOLVE_WAIT && solve_done)) begin
       word      <= '0;
       remaining <= {1'b0, pop ? head_count : fit_count};
@@ -319,7 +321,7 @@ module cmd_fit_ctrl #(
   logic [3:0]        meta3_active;
   logic              meta3_end;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst_q) begin
       meta0_valid <= 1'b0;
       meta1_valid <= 1'b0;
@@ -333,7 +335,7 @@ module cmd_fit_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (issue) begin
       read_channel <= fit_channel_q;
       read_address <= word;
@@ -383,7 +385,7 @@ module cmd_fit_ctrl #(
     end else begin : g_feed_two
       logic second_q;
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge gclk) begin
         if (rst_q) begin
           second_q <= 1'b0;
         end else begin
@@ -404,7 +406,7 @@ module cmd_fit_ctrl #(
   logic [1:0]      lane_row_last;
   logic [1:0][4:0] lane_y;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst_q) begin
       lane_valid <= '0;
       term_valid <= 1'b0;
@@ -414,7 +416,7 @@ module cmd_fit_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (feed_valid) begin
       lane_row_last[0] <= feed_row_last;
       lane_y[0]        <= meta3_y;
@@ -433,7 +435,7 @@ module cmd_fit_ctrl #(
   // Solve requests
   // --------------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (acc_resolve) begin
       solve_channel <= fit_channel_q;
       solve_count   <= fit_count;
@@ -442,7 +444,7 @@ module cmd_fit_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst_q) begin
       final_pending <= 1'b0;
     end else if (acc_resolve && last_pass) begin
@@ -452,7 +454,7 @@ module cmd_fit_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (acc_resolve && last_pass) begin
       final_channel  <= fit_channel_q;
       final_count    <= fit_count;
@@ -474,7 +476,7 @@ module cmd_fit_ctrl #(
   assign result_now = solve_done && final_pending;
   assign fit_next   = result_now;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst_q) begin
       fit_valid <= 1'b0;
     end else begin
@@ -482,7 +484,7 @@ module cmd_fit_ctrl #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (result_now) begin
       fit_channel   <= final_channel;
       fit_beat0     <= {final_field, solve_params[4], solve_params[3], solve_params[2],
@@ -512,9 +514,10 @@ module cmd_fit_ctrl #(
 
   assign fit_hold = queued | reading | pushing;
 
-  // Enable rises with the push, ahead of the first prediction stage
+  // Enable rises with the push, ahead of the first prediction stage. The
+  // ingest announces each push a cycle ahead, so the queue runs on gclk too.
   always_ff @(posedge clk) begin
-    gate_enable <= rst_q || push_valid || (queue_fill != 4'd0) || (state != IDLE)
+    gate_enable <= rst_q || push_next || push_valid || (queue_fill != 4'd0) || (state != IDLE)
                 || acc_resolve || solve_start || final_pending || solve_busy || fit_valid;
   end
 
@@ -527,7 +530,9 @@ module cmd_fit_ctrl #(
       assert (!(push_valid && queued[push_channel]));
       assert (!(push_valid && queue_fill == 4'd8 && !pop));
       assert (!(acc_resolve && (feed_valid || (|lane_valid) || term_valid)));
-      assert (gate_enable || !(meta0_valid || meta1_valid || meta2_valid || meta3_valid));
+      assert (gate_enable || !(push_valid || (queue_fill != 4'd0) || (state != IDLE) || pass_load || acc_resolve
+                               || solve_start || final_pending || fit_valid || meta0_valid || meta1_valid
+                               || meta2_valid || meta3_valid || feed_valid || (|lane_valid) || term_valid));
     end
   end
 

@@ -32,6 +32,7 @@ module cmd_vec_in (
   output logic [127:0]  write_data,
 
   // Ended fields
+  output logic          push_next,
   output logic          push_valid,
   output logic [2:0]    push_channel,
   output logic [9:0]    push_count,
@@ -317,6 +318,8 @@ module cmd_vec_in (
   // --------------------------------------------------------------------------
   // Store write and queue push
   // --------------------------------------------------------------------------
+
+  assign push_next = end_field;
 
   always_ff @(posedge unit_clk) begin
     if (rst_q) begin

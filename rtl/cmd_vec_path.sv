@@ -41,6 +41,7 @@ module cmd_vec_path #(
   logic [2:0]       write_channel;
   logic [7:0]       write_address;
   logic [127:0]     write_data;
+  logic             push_next;
   logic             push_valid;
   logic [2:0]       push_channel;
   logic [9:0]       push_count;
@@ -75,6 +76,7 @@ module cmd_vec_path #(
     .write_channel  (write_channel),
     .write_address  (write_address),
     .write_data     (write_data),
+    .push_next      (push_next),
     .push_valid     (push_valid),
     .push_channel   (push_channel),
     .push_count     (push_count),
@@ -135,7 +137,9 @@ module cmd_vec_path #(
     .LANES (LANES)
   ) u_fit_ctrl (
     .clk            (clk),
+    .gclk           (gclk),
     .rst_n          (rst_n),
+    .push_next      (push_next),
     .push_valid     (push_valid),
     .push_channel   (push_channel),
     .push_count     (push_count),
