@@ -1,0 +1,157 @@
+.. ===========================================================================
+.. idle_gating.rst : clock branch of each register at idle
+.. ===========================================================================
+
+===============================
+Droitwich-CMD idle clock gating
+===============================
+
+1 Design
+========
+
+Every ``clk`` register of the block hangs either on the ungated branch of the
+clock tree or below one of the designed gates (``cmd_clock_gate``) at the
+root, as the implementation plan describes in section 6. With every channel
+idle the designed gates are closed, so the idle standard-cell power is that of
+the trunk, the ungated branch and the cells on it. On the frozen RTL the
+ungated branch carried 845 register bits and 104 synthesis gates with 6,863
+bits behind them, because those registers were written on ``clk`` although
+they hold their state while the block idles.
+
+On this RTL the ungated branch carries only what must run while every channel
+idles:
+
+- the reset stages of the top and of each unit
+- the gate-enable registers
+- the port registers that take the pixel and vector streams, the beat stage
+  of the difference unit, the vector skid buffer and both stream readies
+- the ``clk`` half of the configuration and status crossings
+
+Everything else runs on its unit's gated clock. The result unit and the
+vector ingest (``cmd_vec_in``) have a unit gate of their own, and the fitter
+control and the vector store read stages run on the fitter clock (``gclk``).
+
+2 Gate timing
+=============
+
+A designed gate takes its enable from a register, so the gated clock has an
+edge only when the inputs of that register were true one cycle before. A
+register can therefore move behind the gate when every cycle in which it
+loads, or in which its next state differs from its state, follows a cycle in
+which one of the enable's inputs is true. Each enable register is set while
+its unit's local reset is asserted, so the gated registers see every reset of
+two cycles or more.
+
+A unit cannot see its input valid a cycle early by itself. Each unit that
+feeds another therefore gives the next state of its output valid register as
+a signal of its own, and the receiving unit adds it to its gate enable. The
+table lists these signals.
+
+======================  =====================  ===============  ==============================
+Signal                  From                   To               Next state of
+======================  =====================  ===============  ==============================
+``seg_next``            difference unit        region acc.      ``seg_valid``
+``final_next``          region accumulator     window           ``final_valid``
+``field_start_next``    difference unit        window           ``field_start_valid``
+``score_next``          window                 cadence matcher  ``score_valid``
+``cad_next``            cadence matcher        result unit      ``cad_valid``
+``fit_next``            fitter control         result unit      ``fit_valid``
+``push_next``           vector ingest          fitter control   ``push_valid``
+======================  =====================  ===============  ==============================
+
+Each unit holds a gate check, an assertion on ``clk`` that its enable is high
+in every cycle in which one of its gated registers can load. The bench's
+Verilator build evaluates these assertions in every run, and a failed one
+fails the run.
+
+3 Registers
+===========
+
+The table gives each group of register bits that the frozen RTL clocked on
+the ungated branch, either straight from ``clk`` (direct) or through a
+synthesis gate (behind), with its decision. The counts come from the clock
+branch report of the frozen RTL, and the lines are those of this RTL.
+
+============  ============================================  ======  ======  =================  ====================================================================================
+Unit          Registers                                     Direct  Behind  Decision           Reason (line)
+============  ============================================  ======  ======  =================  ====================================================================================
+top           ``rst_*`` reset stages                        4       0       stays on ``clk``   Reset reaches every gate enable (cmd_top.sv:77)
+top           ``pix_ready_q``                               1       0       stays on ``clk``   Pixel ready at the port (cmd_top.sv:99)
+every unit    Local reset stages and gate enables           13      0       stays on ``clk``   Open the gates and see reset (cmd_diff.sv:133)
+u_diff        ``channel_gate_en_q``                         8       0       stays on ``clk``   Channel gate enables (cmd_diff.sv:151)
+u_diff        ``port_valid``, ``port_*``                    1       61      stays on ``clk``   Loads from the pins (cmd_diff.sv:88, 95)
+u_diff        ``in_valid``, ``in_*``                        1       61      stays on ``clk``   Loads on ``port_valid``, whose cause is at the pins (cmd_diff.sv:104)
+u_diff        ``enable_prev_q``                             8       0       ``unit_clk``       Loads only on ``in_valid`` (cmd_diff.sv:306)
+u_diff        ``p1_valid`` to ``p3_valid``, ``seg_valid``   4       0       ``unit_clk``       Enable adds ``p3_valid`` (cmd_diff.sv:370, 537)
+u_diff        ``start_valid_q``                             9       0       ``unit_clk``       Already in the enable (cmd_diff.sv:566)
+u_region_acc  ``r1_valid``, ``r1_*``                        1       31      ``unit_clk``       Enable adds ``seg_next`` (cmd_region_acc.sv:91, 97)
+u_region_acc  ``r2_valid``, ``w1_valid``, ``final_valid``   3       0       ``unit_clk``       Follow ``r1_valid`` (cmd_region_acc.sv:128, 190)
+u_window      ``w1_valid``, ``w1_*``                        1       79      ``unit_clk``       Enable adds ``final_next`` (cmd_window.sv:116, 125)
+u_window      ``w2_valid``, ``w2_add_valid``                2       0       ``unit_clk``       Follow ``w1_valid`` (cmd_window.sv:166)
+u_window      Field counters, numbers, ``restart_q``        232     0       ``unit_clk``       Enable adds ``field_start_next`` (cmd_window.sv:225, 237, 252)
+u_window      ``score_pending_q``, ``clear_pending_q``      16      0       ``unit_clk``       Enable adds ``w2_valid``, ``field_start_valid`` (cmd_window.sv:276)
+u_window      Arbiter and read sequencer                    42      19      ``unit_clk``       Load on a pick or in a run (cmd_window.sv:328, 381, 403, 413)
+u_window      Macro input registers                         24      64      ``unit_clk``       Follow finals, runs and picks (cmd_window.sv:501, 508, 514)
+u_window      ``held_word_q``, ``r1_*``, ``score_valid``    5       91      ``unit_clk``       Enable adds ``r1_valid`` (cmd_window.sv:556, 576, 619)
+u_cadence     ``c1_valid``, ``c1_*``                        1       92      ``unit_clk``       Enable adds ``score_next`` (cmd_cadence.sv:103, 109)
+u_cadence     ``age_q``, ``t0_valid``, ``post_valid``       12      0       ``unit_clk``       Follow ``c1_valid`` (cmd_cadence.sv:148, 187, 217)
+u_cadence     ``cad_valid``, ``lock_global``, pulses        17      0       ``unit_clk``       Enable adds ``post_valid[6]`` (cmd_cadence.sv:511, 541)
+u_result      Input registers                               2       262     ``unit_clk``       New gate, enable adds ``fit_next``, ``cad_next`` (cmd_result.sv:94, 102)
+u_result      ``cadence_q``                                 0       640     ``unit_clk``       Loads on ``cad_valid_q`` (cmd_result.sv:125)
+u_result      Waiting slots, ``overwritten_pulse``          16      2,048   ``unit_clk``       Load on ``fit_valid_q`` (cmd_result.sv:173, 180, 190)
+u_result      Grant and bus registers                       21      256     ``unit_clk``       Enable has the slots and ``res_tvalid`` (cmd_result.sv:215, 254)
+u_vec_in      ``vec_tready``, ``port_valid``, ``port_*``    2       79      stays on ``clk``   Loads from the pins (cmd_vec_in.sv:70, 76)
+u_vec_in      Skid buffer and its pointers                  7       316     stays on ``clk``   Loads on ``port_valid``, whose cause is at the pins (cmd_vec_in.sv:104, 131)
+u_vec_in      Head beat, channel state, ``pack``            113     1,119   ``unit_clk``       New gate, enable has the skid fill (cmd_vec_in.sv:195, 201, 276, 314)
+u_vec_in      Store write and push stages                   2       188     ``unit_clk``       Load on the head beat (cmd_vec_in.sv:329, 338, 344)
+u_vec_read    Every register                                9       640     ``gclk``           Reads come only while the sequencer is busy (cmd_vec_read.sv:40, 63)
+u_fit_ctrl    Queue, its pointers, ``queued``               18      392     ``gclk``           Enable adds ``push_next`` (cmd_fit_ctrl.sv:116, 134)
+u_fit_ctrl    Sequencer, word walk, coordinates             58      153     ``gclk``           Load while the sequencer is busy (cmd_fit_ctrl.sv:194, 283, 331)
+u_fit_ctrl    Solve requests, final and fit result          2       248     ``gclk``           Enable has ``final_pending`` (cmd_fit_ctrl.sv:451, 483, 490)
+u_cdc         Configuration copy, its handshake             168     0       stays on ``clk``   Loads with the synchronized request (cmd_cdc.sv:184)
+u_cdc         Status half                                   22      24      stays on ``clk``   The status is sent continuously (cmd_cdc.sv:219, 230, 237)
+Total                                                       845     6,863
+============  ============================================  ======  ======  =================  ====================================================================================
+
+The configuration copy is the largest group left on the ungated branch. Its
+load condition is the output of the request synchronizer, so a gate enable
+one cycle ahead would have to come from the synchronizer's first stage or
+cost the crossing a cycle. Both change the crossing's checked structure or
+its timing, so the copy stays on ``clk``.
+
+4 Results
+=========
+
+The table compares the ungated branch of the frozen RTL with that of this
+RTL, both from ``make synth`` and the clock branch report
+(scripts/clock_branches.py, runs/clock_branches/).
+
+=====================================  ===========  ==========
+Ungated ``clk`` branch                 Frozen RTL   This RTL
+=====================================  ===========  ==========
+Register bits, direct                  845          229
+Synthesis gates                        104          8
+Register bits behind those gates       6,863        541
+Designed gates beside it at the root   13           15
+=====================================  ===========  ==========
+
+Over all branches the counts are unchanged (4,596 register bits clocked
+straight from a port or a designed gate, 288 synthesis gates with 17,050
+bits behind them), and synthesis gives 99,727 cells against 99,756. The
+``hclk`` branch is untouched.
+
+The bench (``signoff run --only design,bench``) passes its 12 runs with the
+same fit time as the frozen RTL (17,620 ns), and no gate check fails. With
+``field_start_next`` taken out of the window's enable, the window's gate check
+fails in 9 of the 12 runs.
+
+The mutant run (``signoff run --only design,bench,mutants``) passes with 28
+of 30 mutants caught over all modules and 19 of 20 in control logic. Its
+survivors are the three of the last recorded run: 19 (the fitter's gate
+enable stuck at 1), 21 and 95. Mutant runs leave the assertions out, so an
+enable stuck at 1 shows at no port.
+
+No placed or routed run has been made of this RTL, so its idle ratio has not
+been measured. Timing of the new enables, the clock tree with two more
+branches, the crossings check and the gate-level simulation have not been
+run either.
