@@ -151,7 +151,14 @@ survivors are the three of the last recorded run: 19 (the fitter's gate
 enable stuck at 1), 21 and 95. Mutant runs leave the assertions out, so an
 enable stuck at 1 shows at no port.
 
+On the synthesis netlist of this RTL, the gate-level simulation
+(``signoff run --only gatesim``) passes all 12 runs from three random starts
+and from all ones. Its final-netlist half could not run, because no final
+database exists for this RTL. The four-state reset check
+(scripts/reset_xcheck.py) passes on the same netlist, and ``res_tvalid`` is
+known 5.26 ns after time zero against 4.00 ns on the frozen RTL, because the
+result unit's gate opens one cycle into reset.
+
 No placed or routed run has been made of this RTL, so its idle ratio has not
 been measured. Timing of the new enables, the clock tree with two more
-branches, the crossings check and the gate-level simulation have not been
-run either.
+branches and the crossings check have not been run either.
