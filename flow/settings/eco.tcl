@@ -7,8 +7,12 @@
 # 1,217 cells for 0.5% of the TNS when stopped), then hold in both modes. With the tree nets renamed
 # apart before extraction, the flow read run 19's routed database as sign-off did (setup -39.75 ps,
 # TNS -351.95 ps, hold -8.13 ps, against -39.8 ps, -0.352 ns and -8.1 ps); before, it had read -22.3
-# and -6.45 ps. The margins cover the wires that the ECO routes again. An empty sequence skips setup.
-set eco_setup_margin    20.0
+# and -6.45 ps. An empty sequence skips setup.
+# Repair times the nets that it changes on placement estimates until they are routed again, and on
+# run 20 these read 16 to 25 ps better than the routed wires: the ECO stage's sizing ended at +3.2 ps
+# and sign-off read -21.6 ps, and round 1 at 841.7 ps ended at -22.8 ps and routed at -38.7 ps. The
+# setup margins cover that loss.
+set eco_setup_margin    40.0
 set eco_setup_sequence  "vt_swap,sizeup,swap"
 set eco_setup_tns       100
 set eco_setup_passes    4
@@ -31,7 +35,7 @@ set raise_sequence(vt)     vt_swap
 set raise_sequence(size)   sizeup,swap
 set raise_sequence(buffer) buffer,split
 
-set raise_setup_margin     5.0
+set raise_setup_margin     20.0
 set raise_hold_margin      10.0
 set raise_repair_tns       100
 set raise_passes           4
