@@ -15,14 +15,21 @@ on ``clk`` and the AHB-Lite register file on ``hclk``, which is asynchronous
 to ``clk``. Ports, registers and results are specified in the interface
 specification, and units, clocks and floorplan in the implementation plan.
 
-Neither revision is signed off at this commit. The last sign-off run of the
-base revision (run 17) misses setup at SS by 149.2 ps and hold at FF by
-13.3 ps, and the ECO revision has not been started. Run 17 was routed on an
-earlier die around the same core (324.540 x 206.280 um). The current
-layout, run 19 (commit c4b0d88), is on the outline of section 3, and its
-figures below come from its floorplan, placement and clock tree stages. Each
-measured figure names the run that made it, and the routed figures of each
-revision will replace the tree-stage estimates.
+Neither revision is signed off at this commit. The figures in these notes
+come from run 20, the latest layout of the base revision. It takes the
+frozen RTL of commit 2a4656c through the flow of commit 56d0db0, and it was
+routed, streamed to GDS and taken through sign-off. Its sign-off reads
+SIGNOFF OPEN with 27 checks passed, and only setup at SS is open. Setup
+misses by 21.6 ps on 15 of 45,362 endpoints (TNS -0.108 ns), all of them
+inside the window and the cadence matcher, so no port path is among them.
+Hold is met at every corner in both modes, with +2.9 ps at FF the least. The
+ECO revision has no figures yet.
+
+Each figure names its run and its kind. A routed figure is read on run 20's
+final database with its extracted parasitics. An estimate rests on the SRAM
+macros' timing and power views, which are typical only. A tree-stage figure
+was taken after the clock tree was built, on placement parasitics and before
+repair and routing, and is given only where run 20 has no routed one.
 
 2 Revisions
 ===========
@@ -31,25 +38,34 @@ Both revisions ship. The ECO revision is taken from the routed base database
 by timing ECO rounds alone, so RTL, floorplan, macros, pins, power grid and
 clock tree are the same in both. The rounds may resize cells, swap threshold
 voltage within the 35% SLVT cap, add buffers and make legalizing moves, with
-at most 3% of the base database's instances added or moved (about 3,400 of
-run 17's 114,439 cells). Each round is proved equivalent to the frozen
-netlist (implementation plan, section 11). The table lists what differs for
-the chip.
+at most 3% of the base database's cells added or moved (3,264 of the 108,808
+placed standard cells of run 20). Each round is proved equivalent to the
+frozen netlist (implementation plan, section 11). The table lists what
+differs for the chip.
 
-=============================  ========================  ========================
-Item                           Base revision             ECO revision
-=============================  ========================  ========================
-``clk`` in ``func``            877 ps (1.14 GHz)         841.7 ps (1.188 GHz)
-Port budgets (section 7)       at 877 ps                 at 841.7 ps
-Function and register map      as specified              the same
-Outline, pins, supply pins     sections 3 and 4          the same
-Clock tree                     section 6                 the same, measured again
-Netlist, Liberty, SPEF, GDS    base views                views of their own
-Status                         not signed off (run 17)   not started
-=============================  ========================  ========================
+=============================  ==========================  ==========================
+Item                           Base revision               ECO revision
+=============================  ==========================  ==========================
+``clk`` in ``func``            877 ps (1.14 GHz)           841.7 ps (1.188 GHz)
+Port budgets (section 7)       at 877 ps                   at 841.7 ps
+Function and register map      as specified                the same
+Outline, pins, supply pins     sections 3 and 4            the same
+LEF abstract                   run 20                      the same
+Clock tree                     section 6, run 20           the same cells, latency
+                                                           not yet measured
+Netlist, Liberty, SPEF, GDS    ``make views``, run 20      ``make eco_views``, not
+                                                           yet built
+Port timing and latency        run 20, routed              not yet measured
+IR drop and power              run 20, routed, estimate    not yet measured
+Sign-off                       SIGNOFF OPEN (run 20),      not yet signed off
+                               setup at SS open
+=============================  ==========================  ==========================
 
 The functional constraints select the raised clock when ``CLK_PERIOD`` is set
-to 841.7 in the environment. The LEF abstract is the same for both revisions.
+to 841.7 in the environment, and the ECO revision's SDC view sets it in its
+first lines. The ECO rounds on run 20's final database had given no figures
+at this commit, so the ECO revision's entries in later sections read "not
+yet measured".
 
 3 Outline
 =========
@@ -62,8 +78,8 @@ south margins bring the die as near to 1.6:1 as the grid allows. Both
 margins are whole steps of the grid on which rows, sites and the M1 to M4
 tracks repeat from the die's corner (0.432 um across, 2.16 um up), so that
 the rows and macros stand on the routing tracks. The block has no power
-ring. The table gives the outline of commit 75bf672, as run 19's floorplan
-report shows it.
+ring. The table gives the outline as run 20's floorplan report and sign-off
+read it.
 
 =========================  ==================================================
 Quantity                   Value
@@ -89,39 +105,42 @@ the south-west corner of the die. They mirror with a mirrored instance.
 Pins are placed by interface on three edges, and the north edge has none.
 Pins on the west and east edges are on M4 and pins on the south edge on M5.
 Each interface is held to a window of its edge, as the table shows. The
-windows follow from the macro placement, given here as run 19 placed the
-macros. The pixel window ends 2 um below the region accumulator, which
-stands against the west core edge from y = 82.080 to 115.680 um, and the
-vector window starts 2 um above it. The south window starts 2 um east of the
-easternmost window macro, which ends at x = 283.480 um. The last column
-gives the span that the pins took in run 19.
+windows follow from the macro placement of run 20. The pixel window ends
+2 um below the region accumulator, which stands against the west core edge
+from y = 82.080 to 115.680 um, and the vector window starts 2 um above it.
+The south window starts 2 um east of the easternmost window macro, which
+ends at x = 283.480 um. The last column gives the span of the pin centres in
+run 20's LEF abstract, which is written from the final database.
 
 =====  =====  ======================  ==============================  ==================
-Edge   Layer  Window (um)             Pins                            Run 19 span (um)
+Edge   Layer  Window (um)             Pins                            Run 20 span (um)
 =====  =====  ======================  ==============================  ==================
-West   M4     y 2.000 to 80.080       ``pix_*``                       y 70.860 to 79.788
-West   M4     y 72.080 to 80.080      ``clk``, ``rst_n``              y 79.932 to 80.076
-West   M4     y 117.680 to 199.960    ``vec_*``                       y 117.804 to 124.428
-East   M4     y 2.000 to 199.960      ``res_*``                       y 91.308 to 110.604
+West   M4     y 2.000 to 80.080       ``pix_*`` (63)                  y 70.860 to 79.788
+West   M4     y 72.080 to 80.080      ``clk`` at y 79.932,            y 79.932 to 80.076
+                                      ``rst_n`` at y 80.076
+West   M4     y 117.680 to 199.960    ``vec_*`` (47)                  y 117.804 to 124.428
+East   M4     y 2.000 to 199.960      ``res_*`` (135)                 y 91.308 to 110.604
 South  M5     x 285.480 to 320.812    AHB-Lite ports, ``irq``,        x 285.564 to 300.108
-                                      ``hclk``, ``hresetn``,
-                                      ``scan_en``, ``scan_in``,
-                                      ``scan_out``
+                                      ``hclk`` at x 289.884,
+                                      ``hresetn``, ``scan_en``,
+                                      ``scan_in``, ``scan_out``
+                                      (102)
 =====  =====  ======================  ==============================  ==================
 
 Within its window the pin placer orders the pins to shorten their wires to
 the port registers, so bus bits do not stand in index order. Pins keep at
-least 0.144 um apart and 2 um from each die corner. The chip takes the
-positions from the LEF abstract. Pins are frozen with the base database and
-the ECO leaves them in place.
+least 0.144 um apart and 2 um from each die corner. Each pin is 0.024 um
+wide and reaches 0.084 um in from the die edge. The chip takes the positions
+from the LEF abstract. Pins are frozen with the base database and the ECO
+leaves them in place.
 
 4.2 Supply pins and feed points
 -------------------------------
 
 The grid runs from M1 and M2 follow-pins to a mesh on M8 and M9, and its M9
 straps are the block's ``VDD`` and ``VSS`` pins. The table gives the straps
-from M5 up. On M8 and M9 the straps of the two rails stand in pairs, 1.6 um
-apart.
+from M5 up as they stand in run 20's final database. On M8 and M9 the straps
+of the two rails stand in pairs, 1.6 um apart.
 
 =====  ==========  ==========  =================================
 Layer  Direction   Width (um)  Pitch per rail (um)
@@ -133,9 +152,9 @@ M8     horizontal  1.600       12.0
 M9     vertical    1.600       12.0
 =====  ==========  ==========  =================================
 
-The M9 straps of run 19's placed database are listed below. Each runs the
-height of the core, from y = 2.151 um to 200.160 um on VDD and to 199.809 um
-on VSS.
+The M9 straps of run 20's final database, which the LEF abstract gives as the
+supply pins, are listed below. Each runs the height of the core, from
+y = 2.151 um to 200.160 um on VDD and to 199.809 um on VSS.
 
 =====  ==========================  ======
 Rail   Strap centres (x, um)       Straps
@@ -147,8 +166,8 @@ VSS    5.456 + 12 k, k = 0 to 26   27
 The block takes its supply from the chip's bumps through these straps. The
 chip must give each rail a feed point at a pitch of 50 um in both
 directions, each a 16 um square landing on every M9 strap of its rail that
-lies under it. The IR analysis places the feed points as the table shows,
-with the VSS points offset by half a pitch from the VDD points.
+lies under it. The floorplan IR analysis places the feed points as the
+table shows, with the VSS points offset by half a pitch from the VDD points.
 
 =====  ===========================================  ===========
 Rail   Feed centres (um)                            On this die
@@ -157,24 +176,46 @@ VDD    x = 12.5 + 50 i, y = 12.5 + 50 j             28 (7 x 4)
 VSS    x = 37.5 + 50 i, y = 37.5 + 50 j             24 (6 x 4)
 =====  ===========================================  ===========
 
-The IR figures of section 10 hold for this pattern. A bump grid of another
-pitch or offset is to be analysed again with the block's grid.
+The floorplan IR figures of section 10 hold for this pattern. A bump grid of
+another pitch or offset is to be analysed again with the block's grid.
 
 5 Routing layers
 ================
 
-The block takes all layers from M1 to M7, and the chip must not route over
-it on those layers. M1 carries the cell pins and follow-pins. The router
-uses M2 to M7 for signals and M4 to M7 for the clock tree, and the grid has
-straps on M5, M6 and M7. The macros block M1 to M4 over their area inside
-the block. The specification's top routing layer is M7.
+The block takes every layer from M1 to M7 over the whole die. M1 carries the
+cell pins and follow-pins. The router uses M2 to M7 for signals and M4 to M7
+for the clock tree, and the grid has straps on M5, M6 and M7. The macros
+block M1 to M4 over their area inside the block. The specification's top
+routing layer is M7, and run 20's sign-off found no net above it. The table
+gives run 20's routed wire of the signal and clock nets by layer, as its
+sign-off measured it.
 
-M8 and M9 carry only the grid, and no signal of the block uses them. Between
-one strap pair and the next, 7.2 um of each 12 um pitch is free on both
-layers. No file of the block reserves those tracks for the chip, and no run
-has analysed chip wires over the block, for coupling into its M7 wires or
-for their effect on the bump landings. The LEF abstract is to show M1 to M7
-obstructed over the whole die and the M8 and M9 straps as drawn.
+=====  ===========
+Layer  Wire (mm)
+=====  ===========
+M1     0
+M2     153.4
+M3     227.2
+M4     206.6
+M5     47.5
+M6     134.0
+M7     2.5
+M8     0
+M9     0
+All    771.2
+=====  ===========
+
+M8 and M9 carry only the grid. Between one strap pair and the next, 7.2 um
+of each 12 um pitch is free on both layers. The LEF abstract of run 20 does
+not offer those tracks, however. It obstructs every layer from M1 to M9 over
+the die from y = 0 to 200.160 um, the top of the VDD straps, and leaves only
+the supply pins open on M9. The chip may therefore route nothing over the
+block. The abstract leaves the top 1.800 um of the die (y = 200.160 to
+201.960 um, outside the core) without obstruction, and the chip should treat
+that strip as part of the block too. No run has analysed chip wires over the
+block, for coupling into its M7 wires or for their effect on the bump
+landings, so opening the M8 and M9 tracks would need that analysis and an
+abstract written without the M8 and M9 obstruction.
 
 6 Clocks
 ========
@@ -184,60 +225,88 @@ obstructed over the whole die and the M8 and M9 straps as drawn.
 
 The two clocks enter on different edges. The table gives their periods in
 each mode, the ECO revision's in parentheses, and the sinks of each tree in
-run 19. Their uncertainties are given in the implementation plan, section 4.
+run 20. Their uncertainties are given in the implementation plan, section 4.
 
-========  ======  ===================  =========  ======================================
-Clock     Edge    ``func``             ``shift``  Sinks
-========  ======  ===================  =========  ======================================
-``clk``   West    877 ps (841.7 ps)    10 ns      21,200 registers, 18 macro clock pins
-``hclk``  South   2.0 ns               10 ns      437 registers
-========  ======  ===================  =========  ======================================
+========  ==========================  ===================  =========  =====================
+Clock     Pin                         ``func``             ``shift``  Sinks (run 20)
+========  ==========================  ===================  =========  =====================
+``clk``   West, M4, y = 79.932 um     877 ps (841.7 ps)    10 ns      21,207 registers,
+                                                                      18 macro clock pins
+``hclk``  South, M5, x = 289.884 um   2.0 ns               10 ns      437 registers
+========  ==========================  ===================  =========  =====================
+
+The crossings between ``clk`` and ``hclk`` lie inside the block and need
+nothing from the chip. Run 20's sign-off found 191 crossings, all on listed
+synchronizers and held data.
 
 6.2 Latency
 -----------
 
 The port budgets of section 7 count from the mean clock arrival at the
-registers. To balance, the chip's tree must reach the block's clock
-pin earlier than the chip's registers at the interface by the block's mean
-latency at each corner. The table gives the latency from the tree stage of
-run 19 (commit c4b0d88). Latency counts from an ideal edge at the driving
-cell that the SDC puts on the pin, which adds 12.2 ps at SS in run 19's path
-reports.
+registers. To balance, the chip's tree must reach the block's clock pin
+earlier than the chip's registers at the interface by the block's mean
+latency at each corner. The table gives run 20's routed latency for the base
+revision. The mean is the sign-off's mean arrival at the registers. It
+counts from an ideal edge at the input of the driving cell that the SDC puts
+on the pin, and the next column gives that cell's delay in the sign-off's
+path reports. Where the chip's tree includes its own driver of the pin, the
+block's share is the mean less that delay. The minimum and maximum come from
+the latency reports of the hand-off views, which count from the pin itself
+and take the 5% OCV derates, early for the minimum and late for the maximum.
+The ECO revision's latency is not yet measured.
 
-========  ======  ===========  =========  =========  =========
-Clock     Corner  Median (ps)  Mean (ps)  Min (ps)   Max (ps)
-========  ======  ===========  =========  =========  =========
-``clk``   SS      447.7        447.9      387.7      568.6
-``clk``   FF      248.7        247.7      214.4      328.3
-``hclk``  SS      152.3        162.1      83.9       189.6
-``hclk``  FF      86.6         91.6       40.5       106.0
-========  ======  ===========  =========  =========  =========
+========  ======  =========  ==============  =========  =========
+Clock     Corner  Mean (ps)  Driving cell    Min (ps)   Max (ps)
+                             in mean (ps)
+========  ======  =========  ==============  =========  =========
+``clk``   SS      415.7      11.5            294.5      531.1
+``clk``   TT      325.2      8.0             230.1      423.0
+``clk``   FF      274.3      5.9             193.0      363.5
+``hclk``  SS      131.5      11.3            54.0       155.5
+``hclk``  TT      102.3      7.9             39.7       122.3
+``hclk``  FF      86.5       5.9             31.9       104.0
+========  ======  =========  ==============  =========  =========
 
-These are tree-stage estimates on placement parasitics, with clock wires
-estimated on M5, before repair and routing. The routed figures of each
-revision will replace these tree-stage estimates. No run has measured the
-latency at TT, so it is left out here.
+The Liberty views carry the same tree as minimum and maximum clock-tree-path
+arcs on ``clk`` and ``hclk``, without the derates (on ``clk`` at SS, 310.0
+and 505.8 ps, which are 294.5 / 0.95 and 531.1 / 1.05). Their port arcs
+count from the clock pin and include the block's tree, so the chip's own
+timing with these views needs no separate latency. No report of run 20 gives
+the routed median latency. The tree stage of run 20 gave a median of
+443.8 ps at SS and 244.9 ps at FF for ``clk``.
+
+6.3 Port registers
+------------------
 
 The registers on each interface's port paths sit on leaves of their own. The
-table gives their spread about the clock's mean in the same run. The
 implementation plan (section 6.3) holds the ``clk`` port registers within
-42 ps of the mean at every corner.
+42 ps of the mean at every corner. The table gives the largest distance from
+the mean of each clock's port registers in run 20, routed, as its sign-off
+measured it. The sign-off's own bound is 5% of the period of each clock.
+
+========  ==============  =======  =======  =======  ========
+Clock     Port registers  SS (ps)  TT (ps)  FF (ps)  Bound
+========  ==============  =======  =======  =======  ========
+``clk``   259             34.1     33.3     35.5     43.85 ps
+``hclk``  276             57.2     49.2     44.9     100 ps
+========  ==============  =======  =======  =======  ========
+
+Run 20 has no routed figure for each interface apart. The table below gives
+the spread of each interface's port registers about the clock's mean at the
+tree stage of run 20.
 
 ===============================  =====  =================  =================
 Port registers                   Count  SS from mean (ps)  FF from mean (ps)
 ===============================  =====  =================  =================
-``pix_*``                        63     -18.4 to +3.9      -8.4 to +2.1
-``vec_*``                        47     -22.5 to -4.7      -17.4 to +6.0
-``res_*``                        134    -6.6 to +28.5      +0.6 to +16.2
-``rst_n``                        1      -25.4              -10.9
-``scan_*`` on ``clk``            14     -34.1 to +41.5     -14.6 to +20.2
-AHB-Lite and ``irq``             230    -76.4 to -9.2      -49.9 to -4.5
-``hresetn``                      44     -18.0 to -17.3     -8.8 to -8.5
-``scan_*`` on ``hclk``           2      -78.2 to +25.5     -51.1 to +13.3
+``pix_*``                        63     -21.0 to +11.4     -10.5 to +5.9
+``vec_*``                        47     -19.6 to +1.9      -16.0 to +7.4
+``res_*``                        134    -7.5 to +32.8      +1.8 to +19.9
+``rst_n``                        1      -20.5              -8.4
+``scan_*`` on ``clk``            14     -42.9 to +24.6     -21.3 to +13.2
+AHB-Lite and ``irq``             230    -74.8 to -9.7      -48.6 to -4.6
+``hresetn``                      44     -18.7 to -15.0     -9.2 to -7.2
+``scan_*`` on ``hclk``           2      -76.2 to +22.2     -49.5 to +11.8
 ===============================  =====  =================  =================
-
-The crossings between ``clk`` and ``hclk`` lie inside the block and need
-nothing from the chip.
 
 7 Port timing
 =============
@@ -263,16 +332,45 @@ Reset and scan      ``hresetn``, ``scan_in[7]``,              hclk   50%    1.0 
 
 For an input, the chip's path from its launching register must reach the
 pin within the budget after the mean arrival. For an output, the chip's path
-from the pin to its capturing register, with that register's setup, must fit
-in the budget. The minimum external delay is 0 throughout, so the chip's hold paths
-to and from the pins are counted from the same mean arrival. In ``shift``
-all ports have 4.0 ns in and out, on the same clock as in ``func``.
+from the pin to its capturing register, with that register's setup, must
+fit in the budget. The minimum external delay is 0 throughout, so the chip's
+hold paths to and from the pins are counted from the same mean arrival. In
+``shift`` all ports have 4.0 ns in and out, on the same clock as in
+``func``.
+
+Every port path of run 20 meets these budgets at SS, TT and FF. The table
+gives the least slack that its sign-off found on each interface in ``func``,
+routed, over the three corners. For an input, the figure is the least slack
+among the registers whose worst path starts at that interface's pins,
+because the sign-off lists one path for each endpoint. The least setup slack
+is at SS throughout. The least hold slack is at FF, except on the vector
+inputs, where it is at TT. No port path passes a macro, so none of these
+figures is an estimate. The chip's clock skew against the block's mean
+arrival comes out of these margins, so the pixel and vector inputs leave the
+chip less than 5 ps of hold at TT and FF. The ECO revision's port slack is
+not yet measured.
+
+==================  ===========  ===========  ===========  ===========
+Interface           Input        Input        Output       Output
+                    setup (ps)   hold (ps)    setup (ps)   hold (ps)
+==================  ===========  ===========  ===========  ===========
+Pixel stream        225.3        3.7          267.8        79.9
+Vector stream       49.3         4.5          102.1        119.1
+Result stream       84.1         13.4         167.2        65.6
+Reset and scan,     105.2        13.2         53.3         71.8
+``clk``
+AHB-Lite            137.0        43.6         621.6        29.5
+Reset and scan,     435.1        14.1         825.1        24.8
+``hclk``
+==================  ===========  ===========  ===========  ===========
 
 Every input is registered next to its pin and every output comes from a
 register next to its pin. The exceptions are the AHB-Lite address-phase
 inputs, which pass the address decode before their first register (the
-interface specification, section 2.1), and ``hresetn``, which reaches the
-register file directly (section 8).
+interface specification, section 2.1), ``hwdata``, which passes the write
+decode and the read forwarding of the register file (interface
+specification, section 5.2), and ``hresetn``, which reaches the register
+file directly (section 8).
 
 The block is closed with a ``BUFx2_ASAP7_75t_R`` driving each input, the
 clock pins included, and 10 fF on each output. A weaker chip driver or a
@@ -286,8 +384,9 @@ Both resets are active low and synchronous to their own clocks. Every
 register is reset synchronously, because ASAP7's scan flip-flops have no
 asynchronous reset, so each clock must run for the whole reset. The chip's
 reset controller must assert and release each reset on a rising edge of
-that reset's clock, and the block times both as synchronous inputs (section 7). The
-table gives the minimum lengths from the implementation plan (section 5).
+that reset's clock, and the block times both as synchronous inputs
+(section 7). The table gives the minimum lengths from the implementation
+plan (section 5).
 
 ===========  ========  ==================  ===================================
 Reset        Clock     Minimum length      Reaches
@@ -316,28 +415,37 @@ The bounds on the ready signals and the behaviour of a transfer between the
 clocks across a reset are specified in the interface specification,
 section 7.
 
+In run 20's four-state reset check on the final netlist, both resets were
+held from time zero for exactly their minimum lengths, with the stream and
+bus partners idle and every other input unknown. All eight control outputs
+(``pix_tready``, ``vec_tready``, ``res_tvalid``, ``res_tuser``,
+``res_tlast``, ``hreadyout``, ``hresp`` and ``irq``) were known before the
+resets ended and stayed known over the 400 ``clk`` cycles after. The bench's
+reset runs passed on the RTL and on run 20's final netlist in its sign-off.
+
 9 Scan
 ======
 
 The block has full scan in eight chains. Chains 0 to 6 hold ``clk``
 registers and chain 7 holds ``hclk`` registers, so no chain changes clock
 and no lockup latch is needed. ``scan_in[k]`` feeds chain k and
-``scan_out[k]`` is its last register. The table gives the chains of run 19,
+``scan_out[k]`` is its last register. The table gives the chains of run 20,
 stitched by location after placement and again leaf by leaf after the tree,
-with their members unchanged.
+with their members unchanged, and the polarity from ``scan_in`` to
+``scan_out`` on its final netlist.
 
-=====  ========  =========
-Chain  Clock     Registers
-=====  ========  =========
-0      ``clk``   3,028
-1      ``clk``   3,029
-2      ``clk``   3,028
-3      ``clk``   3,029
-4      ``clk``   3,028
-5      ``clk``   3,029
-6      ``clk``   3,029
-7      ``hclk``  437
-=====  ========  =========
+=====  ========  =========  ==========
+Chain  Clock     Registers  Polarity
+=====  ========  =========  ==========
+0      ``clk``   3,029      inverting
+1      ``clk``   3,030      true
+2      ``clk``   3,029      inverting
+3      ``clk``   3,030      true
+4      ``clk``   3,029      inverting
+5      ``clk``   3,030      true
+6      ``clk``   3,030      true
+7      ``hclk``  437        inverting
+=====  ========  =========  ==========
 
 ``scan_en`` is the only test control. When high, it selects the scan input
 of every flip-flop and opens every clock gate. The ``shift`` mode holds it
@@ -348,21 +456,23 @@ timed as ``func``.
 
 Each scan flip-flop shifts through its inverting output, so the polarity of
 a chain depends on its length and on the inverters in it. Test patterns take
-it from the final netlist, as the shift check does. The shift check of
-run 17 flushed 256 random bits through each chain of the final netlist at
-10 ns, with both resets held high and the other inputs low, and passed. The
-shift has not been checked with a reset asserted.
+it from the final netlist of the revision that they test, as the shift check
+does. The shift check of run 20 flushed 256 random bits through each chain of
+the final netlist at 10 ns, with both resets held high and the other inputs
+low, and passed. The shift has not been checked with a reset asserted. The
+ECO revision's chains keep their members, and their polarity is not yet
+measured.
 
 10 IR drop and power
 ====================
 
 Static IR drop is at most 3% per rail at the typical corner, with each macro
 at its full-rate power (implementation plan, section 9). The analysis takes
-0.7 V, so the limit is 21 mV per rail. It counts from the M9 landings of
-section 4.2, so the chip's drop up to the landings adds to it and must
-come out of the chip's budget. The window macro pairs are spread along the
-south edge so that no 50 um feed cell carries more than about 4 mW. The
-table gives the macro powers that the analysis takes.
+0.7 V, so the limit is 21 mV per rail. It counts from the M9 straps of
+section 4.2, so the chip's drop up to the landings adds to it and must come
+out of the chip's budget. The window macro pairs are spread along the south
+edge so that no 50 um feed cell carries more than about 4 mW. The table
+gives the macro powers that the analyses take.
 
 ========================  =====  ==============  ========
 Macro                     Count  Full rate each  Total
@@ -373,76 +483,96 @@ Macro                     Count  Full rate each  Total
 All macros                17     ..              50.0 mW
 ========================  =====  ==============  ========
 
-The table gives the latest analysis of the floorplan and the latest at
-sign-off. The floorplan analysis of run 18 took the macros alone on that
-run's die (324.540 x 202.838 um), with the grid pitches and feed pattern of
-section 4.2. No floorplan analysis has been made on the outline of section
-3, because run 19 did not include that stage. The sign-off analysis of
-run 15 took the routed block on its outline before the freeze, with the
-standard cells included.
+Run 20 made two analyses, which the table gives. The floorplan analysis took
+the macros alone on the grid, fed at the points of section 4.2. The sign-off
+analysis took the routed block with its standard cells, at 122.8 mW, but
+held every M9 strap at the supply over its whole length, which gives less
+drop than feed points at the bumps would. No analysis of the routed block fed
+at the points of section 4.2 exists. The floorplan analysis leaves VSS 0.54%
+below the 3% with the macros alone. If the limit is to hold from the bumps,
+the chip's path to the VSS landings therefore has less than 0.54%, because
+the standard cells add to the block's own drop.
 
-=====================================  ======================  ==============
-Analysis                               VDD                     VSS
-=====================================  ======================  ==============
-Floorplan, macros at 50 mW (run 18)    9.91 mV (1.42%)         14.20 mV (2.03%)
-Sign-off, 125.0 mW (run 15, estimate)  1.23%                   1.03%
-=====================================  ======================  ==============
+=========================================  ================  ================
+Analysis (run 20)                          VDD               VSS
+=========================================  ================  ================
+Floorplan, macros at 50 mW, feed points    9.97 mV (1.42%)   17.20 mV (2.46%)
+Sign-off, routed, M9 straps as sources,    8.60 mV (1.23%)   8.38 mV (1.20%)
+122.8 mW (estimate)
+=========================================  ================  ================
 
-The figures of the table below are at the typical corner. Those marked as
-estimates rest on the macros' timing and power views, which are typical only.
+The worst sign-off drop on VDD is at the region accumulator's macro (7.6,
+99.0 um), and on VSS at a region driver of the clock tree (124.0, 150.7 um).
+
+The figures of the table below are at the typical corner on run 20's final
+netlist and parasitics. Those marked as estimates rest on the macros' timing
+and power views, which are typical only.
 
 ======================================  ===========  ===========================
-Figure                                  Value        Run
+Figure                                  Value        Source (run 20)
 ======================================  ===========  ===========================
-Standard cells, sustained workload      22.21 mW     run 17, idle check on the
-                                                     final netlist and SPEF
-Standard cells, all channels idle       5.84 mW      run 17, same check
-Block at sign-off (estimate)            125.0 mW     run 15, sign-off power
+Block on the workload (estimate)        122.8 mW     sign-off power, routed
+Standard cells in it                    15.4 mW      sign-off power, routed
+Macros by their typical Liberty         57.4 mW      sign-off power, routed
+Macros at full rate, added              50.0 mW      the specification's figures
+Standard cells, sustained workload      19.01 mW     idle check, routed
+Standard cells, all channels idle       3.92 mW      idle check, routed
+Idle over workload                      20.6%        idle check, routed
 ======================================  ===========  ===========================
 
-Run 15's 125.0 mW is the standard cells' 17.6 mW and the macros' 57.4 mW by
-their typical Liberty, with the macros' 50 mW at full rate added. Both
-standard-cell figures were taken on run 17's tree, which the tree of run 19
-replaces, and they are to be measured again on the routed block.
+The sign-off's standard-cell figure averages the whole workload run
+(112,960 ns), while the idle check takes 32,768 cycles of sustained input
+from it. The idle ratio misses the specification's 15%, and 2.24 mW of the
+idle figure is the tree of the branch that no gate stops. The macros'
+typical Liberty gives 57.4 mW at idle as on the workload, so it does not
+follow activity, and the chip's power budget for the macros is an estimate.
+The ECO revision's IR drop and power are not yet measured.
 
 11 Hand-off views
 =================
 
-Each revision is handed over as the views below, built from its signed-off
-final database by ``make views``. That target is not in the Makefile yet.
-The table gives the target that writes each view today, if any, and its
-state. No view is ready for hand-off, because no revision is signed off and
-no layout on the outline of section 3 has been routed.
+Each revision is handed over as the views below. ``make views`` writes the
+base revision's views into ``build/cmd/views/`` from its final database, and
+``make eco_views`` writes the ECO revision's into ``build/cmd_eco/views/``,
+with ``clk`` at 841.7 ps. ``make views-reports`` and ``make eco_views_reports``
+add the sign-off's timing, IR and power reports, and ``make signoff`` runs
+them for both revisions. The base's views were built from run 20's final
+database, which is not signed off. The ECO revision's views are not yet
+built.
 
-=======================  ======================  ==================================================
-View                     Written today by        State
-=======================  ======================  ==================================================
-GDS                      ``make gds``            Written for run 17, on the die before commit
-                                                 06b91e7
-LEF abstract             none                    To come. Outline, signal and supply pins, M1 to
-                                                 M7 obstructed, M8 and M9 straps
-Liberty at SS, TT, FF    none                    To come. One corner per session, each reading
-                                                 only that corner's libraries, from an SDC without
-                                                 ``set_driving_cell``
-Final netlist            ``make final``          Written, with and without supply pins
-SPEF per corner          ``make final``          One SPEF from the platform's single extraction
-                                                 rule set, read at both corners. One per corner
-                                                 is to come
-SDC per mode             none                    To come. The constraints of ``func`` and
-                                                 ``shift`` read the sign-off tool's procedure for
-                                                 the mean arrival, so a file per mode that stands
-                                                 alone is still to be written
-Timing reports           ``make final``,         Written. Estimates on paths that pass a macro
-                         ``make signoff``
-IR report                ``make ir_floorplan``,  Written
-                         ``make signoff``
-Power report             ``make signoff``,       Written. The block total is an estimate
-                         ``make check-idle``
-=======================  ======================  ==================================================
+=======================  =================================  ====================================
+View                     Files                              State (run 20, base revision)
+=======================  =================================  ====================================
+LEF abstract             ``cmd_top.lef``                    Built. Signal pins on M4 and M5,
+                                                            supply pins on M9, M1 to M9
+                                                            obstructed (section 5)
+Liberty at SS, TT, FF    ``cmd_top_<corner>.lib``           Built. One corner per session, each
+                                                            reading only that corner's
+                                                            libraries, from the ``func`` SDC
+                                                            without ``set_driving_cell``
+Clock latency            ``cmd_top_<corner>_latency.txt``   Built with each Liberty view
+                                                            (section 6.2)
+GDS                      ``cmd_top.gds``                    Built. The SRAM macros' cells are
+                                                            empty, as the kit gives them as
+                                                            abstracts only
+Netlist                  ``cmd_top.v``                      Built, without supply pins
+SPEF                     ``cmd_top.spef``                   Built. One SPEF for every corner,
+                                                            from the platform's single
+                                                            extraction rule set
+SDC per mode             ``cmd_func.sdc``,                  Built. Copies of the constraints,
+                         ``cmd_shift.sdc``                  which read the sign-off tool's
+                                                            procedure for the mean arrival, so
+                                                            they do not stand alone
+Timing report            ``cmd_top_timing.txt``             Built. The flow's final report,
+                                                            setup -21.62 ps and hold +2.87 ps
+Sign-off reports         ``reports/timing``,                Built. Paths through the macros and
+                         ``reports/ir``,                    the power figures are estimates
+                         ``reports/power``
+=======================  =================================  ====================================
 
-The Liberty views are to be written without a driving cell, so that the
-chip's driver is timed once, in the chip's analysis. They will hold only
-port paths, none of which passes a macro, so they do not rest on the macros'
-typical views. The views of the ECO revision will differ from the base
-revision's in the netlist, Liberty, SPEF, GDS and reports, and the LEF
-abstract will be the same.
+The Liberty views are written without a driving cell, so that the chip's
+driver is timed once, in the chip's analysis. They hold only port paths,
+none of which passes a macro, so they do not rest on the macros' typical
+views. The views of the ECO revision will differ from the base revision's in
+the netlist, Liberty, latency, SPEF, GDS and reports, and the LEF abstract
+will be the same.
