@@ -559,10 +559,11 @@ Netlist                  ``cmd_top.v``                      Built, without suppl
 SPEF                     ``cmd_top.spef``                   Built. One SPEF for every corner,
                                                             from the platform's single
                                                             extraction rule set
-SDC per mode             ``cmd_func.sdc``,                  Built. Copies of the constraints,
-                         ``cmd_shift.sdc``                  which read the sign-off tool's
-                                                            procedure for the mean arrival, so
-                                                            they do not stand alone
+SDC per mode             ``cmd_func.sdc``,                  Plain SDC written on the final
+                         ``cmd_shift.sdc``                  database, each port budget referred
+                                                            to the register nearest the mean
+                                                            clock arrival at SS (run 20: tried
+                                                            on ``cmd_func.sdc``, 1,086 lines)
 Timing report            ``cmd_top_timing.txt``             Built. The flow's final report,
                                                             setup -21.62 ps and hold +2.87 ps
 Sign-off reports         ``reports/timing``,                Built. Paths through the macros and

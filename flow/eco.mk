@@ -139,16 +139,9 @@ $(ECO_VIEWS)/cmd_top.spef: $(ECO_STAMPS)/views.sha | $(ECO_BUILD)/6_final.gds
 	@mkdir -p $(ECO_VIEWS)
 	cp $(ECO_BUILD)/6_final.spef $@
 
-# The functional SDC reads clk's period from CLK_PERIOD, so the revision's copy sets it first.
-$(ECO_VIEWS)/cmd_func.sdc: constraints/cmd_func.sdc $(ECO_STAMPS)/views.sha
-	@mkdir -p $(ECO_VIEWS)
-	{ echo "# Written by flow/eco.mk: constraints/cmd_func.sdc with clk at the ECO revision's period"; \
-	  echo "set ::env(CLK_PERIOD) $(shell sed -n 's/^set raise_period *//p' flow/settings/eco.tcl)"; \
-	  cat $<; } > $@
-
-$(ECO_VIEWS)/cmd_shift.sdc: constraints/cmd_shift.sdc $(ECO_STAMPS)/views.sha
-	@mkdir -p $(ECO_VIEWS)
-	cp $< $@
+# The functional SDC reads clk's period from CLK_PERIOD, which the view's session sets.
+$(ECO_VIEWS)/%.sdc: constraints/%.sdc $(ECO_STAMPS)/views.sha | $(ECO_BUILD)/6_final.gds
+	$(call eco_run,eco_views_sdc_$*,VIEW=sdc_$* $(ECO_VIEW_ENV) taskset -c $(CPUS) openroad -no_init -no_splash -exit flow/views.tcl)
 
 $(ECO_VIEWS)/cmd_top_timing.txt: $(ECO_STAMPS)/views.sha | $(ECO_BUILD)/6_final.gds
 	@mkdir -p $(ECO_VIEWS)

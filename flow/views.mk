@@ -35,9 +35,8 @@ $(VIEWS)/cmd_top.spef: $(STAMPS)/views.sha | $(BUILD)/6_final.gds
 	@mkdir -p $(VIEWS)
 	cp $(BUILD)/6_final.spef $@
 
-$(VIEWS)/%.sdc: constraints/%.sdc $(STAMPS)/views.sha
-	@mkdir -p $(VIEWS)
-	cp $< $@
+$(VIEWS)/%.sdc: constraints/%.sdc $(STAMPS)/views.sha | $(BUILD)/6_final.gds
+	$(call run,7_views_sdc_$*,VIEW=sdc_$* $(OPENROAD) flow/views.tcl)
 
 $(VIEWS)/cmd_top_timing.txt: $(STAMPS)/views.sha | $(BUILD)/6_final.gds
 	@mkdir -p $(VIEWS)
