@@ -201,17 +201,25 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sha | $(BUILD)/6_final.odb
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# Both revisions: the base to GDS and its sign-off, own checks and views, then the ECO revision's
-# rounds on the routed base, its GDS, sign-off, own checks and views. Every check runs, so that one
-# failure does not hide the next; a failed ECO round stops only the ECO revision's part.
+# Both revisions: the base to GDS, then its sign-off, own checks and views on cores 8 to 14 while
+# the ECO revision's rounds run on the routed base on cores 0 to 7, then the ECO revision's sign-off,
+# own checks and views. Every check runs, so that one failure does not hide the next; a failed ECO
+# round stops only the ECO revision's part.
+SIGNOFF_CPUS ?= 8-14
+SIGNOFF_JOBS ?= 7
+
 signoff: $(BUILD)/6_final.gds
-	@status=0; start=$$(date +%s); \
-	signoff run signoff/cmd.toml -j $(CORES) || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory views-reports || status=1; \
-	echo "base sign-off, checks and views $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt; \
-	if $(MAKE) --no-print-directory eco_gds; then \
-	  signoff run signoff/cmd_eco.toml -j $(CORES) || status=1; \
+	@mkdir -p $(LOGS); status=0; start=$$(date +%s); \
+	{ base=0; \
+	  taskset -c $(SIGNOFF_CPUS) signoff run signoff/cmd.toml -j $(SIGNOFF_JOBS) > $(LOGS)/signoff_cmd.log 2>&1 || base=1; \
+	  $(MAKE) --no-print-directory own-checks CHECK_CPUS=$(SIGNOFF_CPUS) >> $(LOGS)/signoff_cmd.log 2>&1 || base=1; \
+	  $(MAKE) --no-print-directory views-reports CPUS=$(SIGNOFF_CPUS) >> $(LOGS)/signoff_cmd.log 2>&1 || base=1; \
+	  echo "base sign-off, checks and views $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt; \
+	  exit $$base; } & base_job=$$!; \
+	eco=0; $(MAKE) --no-print-directory eco_gds || eco=1; \
+	wait $$base_job || status=1; tail -3 $(LOGS)/signoff_cmd.log; \
+	if [ $$eco -eq 0 ]; then \
+	  signoff run signoff/cmd_eco.toml -j 14 || status=1; \
 	  $(MAKE) --no-print-directory eco_own_checks || status=1; \
 	  $(MAKE) --no-print-directory eco_views_reports || status=1; \
 	else status=1; fi; \
