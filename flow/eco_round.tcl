@@ -18,8 +18,10 @@ if {abs($period - $raise_period) > 0.01} {
 # Clock tree held
 # ----------------------------------------------------------------------------
 
-# Clock nets, their drivers and their sinks stay as built, so that the tree's cells, places and
-# wires are those of the base.
+# Clock nets and the buffers that drive them stay as built, so that the tree's cells, places and
+# wires are those of the base. Registers and clock gates are kept from resizing by their masters
+# alone: a dont_touch register also holds its data and scan pins, and buffering a net with such a
+# load stops the session (RSZ-3006 on a scan input in round 2 on run 20).
 set clock_nets [sta::find_all_clk_nets]
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} {
@@ -30,10 +32,22 @@ set clock_nets [lsort -unique $clock_nets]
 foreach net $clock_nets {
   $net setDoNotTouch 1
   foreach iterm [$net getITerms] {
-    [$iterm getInst] setDoNotTouch 1
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] && ![$master isSequential]} {
+      [$iterm getInst] setDoNotTouch 1
+    }
   }
 }
-puts "clock nets held: [llength $clock_nets]"
+set sequential 0
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master isSequential]} {
+      set_dont_use [get_lib_cells */[$master getName]]
+      incr sequential
+    }
+  }
+}
+puts "clock nets held: [llength $clock_nets], sequential masters kept from resizing: $sequential"
 
 # ----------------------------------------------------------------------------
 # Parasitics and state before the moves
