@@ -165,10 +165,12 @@ T10    Track grid. The tracks start at the die's corner,    High      Both margi
 T11    ECO count. The plan counted the ECO's 3% on the      Low       3% of the base database's instances         plan, section 11
        first estimate (about 1,440 instances), a third of             (about 3,400 of run 17's 114,439).
        what the base database allows.
-T12    Mutant 19 holds the fitter's clock-gate enable       Medium    Open. With the gate held open, all twelve   ``check-idle`` only;
-       high, so the gated fitter clock runs in every                  bench runs give the same port values in     mutant survives
-       cycle. No port shows it, and the bench may not look            every cycle, so only idle power shows it.
-       inside the block.
+T12    Mutant 19 holds the fitter's clock-gate enable       Medium    Open. With the gate held open, a hash of    ``check-idle`` only;
+       high, so the gated fitter clock runs in every                  every output on every clk and hclk edge     mutant survives
+       cycle. No port shows it, and the bench may observe             equals the real design's in all twelve
+       ports only (sign-off's design check refuses a probe            bench runs, on the frozen RTL and on the
+       or a bind inside the block).                                   idle-gating RTL, so only idle power shows
+                                                                      it.
 T13    The window's same-address forwarding                 Low       The ``enable`` run ends with case           ``enable``
        (``cmd_window.sv`` line 548) is taken only when a              ``window_restart``: twelve fresh starts 37
        channel starts afresh while its tenth field is                 to 48 cycles after a disabled start, two
@@ -190,4 +192,18 @@ T17    The tree-stage repair on placement estimates can     Medium    Setup is r
        stop early (run 20: 1,400 iterations, 2,377                    parasitics (grt.tcl), with a 20 ps margin.
        endpoints left in its margin), and global routing
        then read -243.9 ps.
+T18    Mutant 21 holds bit 30 of window macro 3's write     Low       None needed. With W/4 and H/4 at most ten   argument only; mutant
+       data at 0. The bit is bit 30 of a slot's                       bits each (interface specification,         survives
+       same-parity count.                                             section 5.1), a region's count stays below
+                                                                      2^20 and the global entry's below 2^24, so
+                                                                      the bit is 0 in every legal write.
+                                                                      Sign-off's proof cuts the macro out.
+T19    Mutant 95 drops the reset of the fit accumulator's   Low       None needed. During reset the fitter gate   scratch runs with
+       finish stage. A reset that lands during a fit's                is open and the stage clears within three   short resets; mutant
+       hand-off leaves a stray finish.                                clk edges, so a reset of the specified      survives
+                                                                      eight cycles or more (interface
+                                                                      specification, section 7.1) hides it.
+                                                                      Scratch runs with resets of one or two
+                                                                      cycles fail the bench with a motion
+                                                                      mismatch.
 =====  ===================================================  ========  ==========================================  ======================
