@@ -29,6 +29,14 @@ foreach net [$block getNets] {
   }
 }
 set clock_nets [lsort -unique $clock_nets]
+
+# The database keeps the flags of the round before.
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 foreach net $clock_nets {
   $net setDoNotTouch 1
   foreach iterm [$net getITerms] {
