@@ -50,7 +50,8 @@ check-floorplan:
 
 IDLE_DESIGN   ?= $(BUILD)/3_place.odb
 IDLE_SPEF     ?=
+IDLE_PERIOD   ?= 877.0
 
 check-idle:
 	CHECK_CPUS=$(CHECK_CPUS) $(PYTHON) scripts/idle_power.py $(IDLE_DESIGN) $(if $(IDLE_SPEF),--spef $(IDLE_SPEF)) \
-	  --work $(CHECK_WORK)/idle_power
+	  --period-ps $(IDLE_PERIOD) --work $(CHECK_WORK)/idle_power

@@ -100,7 +100,8 @@ eco_signoff: $(ECO_BUILD)/6_final.gds
 # A recipe line that names $(MAKE) runs even under make -n, so sign-off and the own checks are
 # separate targets: a dry run of either starts no sign-off.
 eco_own_checks: $(ECO_BUILD)/6_final.odb
-	$(MAKE) --no-print-directory own-checks FINAL_DESIGN=$(ECO_BUILD)/6_final.odb FINAL_SPEF=$(ECO_BUILD)/6_final.spef
+	$(MAKE) --no-print-directory own-checks FINAL_DESIGN=$(ECO_BUILD)/6_final.odb FINAL_SPEF=$(ECO_BUILD)/6_final.spef \
+	  IDLE_PERIOD=$(shell sed -n 's/^set raise_period *//p' flow/settings/eco.tcl) CHECK_WORK=$(ECO_BUILD)/checks
 
 # ----------------------------------------------------------------------------
 # Hand-off views of the ECO revision
