@@ -206,4 +206,23 @@ T19    Mutant 95 drops the reset of the fit accumulator's   Low       None neede
                                                                       Scratch runs with resets of one or two
                                                                       cycles fail the bench with a motion
                                                                       mismatch.
+T20    Repair times the nets that it changes on placement   Medium    The base's ECO stage repairs setup to a 40  run 21 ECO stage
+       estimates until they are routed again. On run 20               ps margin, the rounds to 20 ps.
+       these read 16 to 25 ps better than the routed
+       wires: the ECO stage's sizing ended at +3.2 ps and
+       sign-off read -21.6 ps, and round 1 at 841.7 ps
+       ended at -22.8 ps and routed at -38.7 ps.
+T21    A dont_touch register also holds its data and scan   Medium    The rounds hold the clock nets and the      run 20 ECO round 2
+       pins. The rounds held every clock sink so, and                 buffers that drive them, keep registers
+       round 2's buffering stopped on a scan input                    and gates from resizing by dont_use on the
+       (RSZ-3006); the flags stayed in the saved database.            sequential masters, and clear the flags of
+                                                                      the round before.
+T22    Registers that load behind synthesis gates on the    High      Every register that holds its state while   run 21
+       ungated branch feed registers behind unit gates, so            every channel idles is clocked behind its
+       the launch comes 88 to 170 ps after the capture:               unit's gate (idle gating note). The
+       run 20's window sums missed by 21.6 ps at 877 ps               ungated branch keeps 229 bits and 8
+       and the cadence's sums by 38.7 ps at 841.7 ps,                 synthesis gates.
+       beyond what sizing can recover. The ungated branch
+       also held 845 register bits and most of the idle
+       power.
 =====  ===================================================  ========  ==========================================  ======================

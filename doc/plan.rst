@@ -194,25 +194,37 @@ configuration, as the interface document specifies.
 6.1 Clock gating
 ----------------
 
-Clock gating has two levels. Thirteen designed gates (``cmd_clock_gate``,
+Clock gating has two levels. Fifteen designed gates (``cmd_clock_gate``,
 an ASAP7 ICG cell with its test enable on ``scan_en``) each serve a unit's
 datapath or one difference channel, and each takes its enable from a
 register with only an inverter between. Yosys adds 287 synthesis gates on
-``clk`` and one on ``hclk`` for registers that load under an enable. The
-table gives the ``clk`` registers by what clocks them, counted on the
-netlist of the frozen RTL.
+``clk`` and one on ``hclk`` for registers that load under an enable. Every
+register that holds its state while every channel idles is clocked below
+its unit's gate, and each unit that feeds another announces its output
+valid a cycle ahead so that the next unit's gate opens in time (idle gating
+note, section 2). The table gives the ``clk`` registers by what clocks them,
+counted on the synthesized netlist by scripts/clock_branches.py
+(runs/clock_branches/idle_gating.txt).
 
 ========================================  =====  =========  =================
 Branch                                    Gates  Registers  Synthesis gates
 ========================================  =====  =========  =================
-Ungated (runs while every channel idles)  0      845        104 (6,863 regs)
-Fitter (``u_fit_gate``)                   1      3,085      93 (5,051 regs)
-Cadence matcher                           1      3          47 (3,252 regs)
-Difference unit                           1      0          13 (317 regs)
+Ungated (runs while every channel idles)  0      229        8 (541 regs)
+Fitter (``u_fit_gate``)                   1      3,172      120 (6,488 regs)
+Cadence matcher                           1      35         48 (3,345 regs)
+Result unit                               1      39         20 (3,206 regs)
+Vector ingest                             1      115        35 (1,307 regs)
+Difference unit                           1      21         13 (317 regs)
 Difference channels 0 to 7                8      48 each    1 (56 regs) each
-Region accumulator                        1      0          4 (303 regs)
-Window                                    1      0          18 (649 regs)
+Region accumulator                        1      4          5 (334 regs)
+Window                                    1      322        30 (902 regs)
 ========================================  =====  =========  =================
+
+On the frozen RTL of commit 2a4656c the ungated branch held 845 register
+bits and 104 synthesis gates (6,863 registers), among them the cadence's
+and the window's input stages. Those launched from the ungated branch into
+registers below their unit's gate, up to 170 ps after the capture edge
+(design review, T22).
 
 6.2 Tree
 --------
@@ -226,7 +238,7 @@ first placement of the frozen RTL.
 1. A BUFx16f port buffer beside the ``clk`` pin on the west edge, a
    repeater halfway and a BUFx16f root buffer at the core's centre, about
    160 um of wire in all (140 ps to the root's output).
-2. At the centre, side by side on the short root net, the 13 designed gates
+2. At the centre, side by side on the short root net, the 15 designed gates
    (ICGx4) and one BUFx8 that starts the ungated branch. Each drives only a
    BUFx16f branch buffer beside it, so the gate sees one light load and its
    delay stays near the buffer's (gates 35 ps, free driver 38 ps, branch
@@ -288,13 +300,11 @@ have ``ce_in`` low, and only the trunk, the ungated branch and its gate
 level, the enable registers and the control state toggle. The idle
 standard-cell power must stay at or below 15% of the sustained workload's,
 both at the typical corner on the final netlist. In run 17 the ratio was
-26.3% (5.84 mW against 22.21 mW). Of run 15's 5.55 mW at idle, 1.8 mW was
-the delay chains that the tree builder put into the ungated branch and
-2.2 mW the ungated tree itself. The tree above has no delay chains, and its
-ungated branch is one H-tree, its region drivers and 104 synthesis gates'
-clock pins, so about 3 mW of idle power is expected to go. Removing it also
-lowers the workload figure by the same amount, so the ratio needs idle
-power at or below (22.21 - 3) x 0.15 = 2.9 mW.
+26.3% (5.84 mW against 22.21 mW). The tree without delay chains brought it
+to 20.6% in run 20, where the ungated tree (2.24 mW) and its 845 registers
+still made most of the idle power. With those registers below their units'
+gates the tree-stage estimate of run 21 is 11.4% (2.02 mW against
+17.68 mW), against 21.2% for run 20's tree stage.
 
 7 Memories
 ==========

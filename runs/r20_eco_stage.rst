@@ -225,3 +225,61 @@ flops), four-state reset PASS, SLVT 4.05% of 108,808 cells PASS, floorplan PASS,
 ungated branch holding 845 registers and 104 synthesis gates). ``make views`` built the base's LEF,
 Liberty at SS, TT and FF, GDS, netlist, SPEF and SDC, and ``make views-reports`` added sign-off's
 timing, IR and power reports.
+
+10 ECO rounds of the raised clock on run 20
+===========================================
+
+Both rounds of flow/eco.mk ran at 841.7 ps on run 20's final database, on cores 8 to 14 with seven
+threads. Round 1 (Vt swaps, then sizing) ran with the scripts of 56d0db0: a 5 ps setup margin, and
+every clock sink held by dont_touch. Round 2 (buffers, then hold) stopped twice in repair_design::
+
+    [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_vec_path.u_vec_read.pair_word\[438\]$_DFFE_PP_/SI' is dont_touch. Cannot insert a buffer.
+    [ERROR RSZ-3006] Failed to insert buffer before loads for net _026515_
+
+A dont_touch register holds its data and scan pins too, and round 1 had saved the flags in its
+database. Round 2 ran at 72dfee7, which holds only the clock nets and their driving buffers, keeps
+registers and gates from resizing by dont_use on the sequential masters, and clears the flags of
+the round before (design review T21), with the 20 ps margin of e22f146. Round 1 was not run again;
+its stamp was rewritten. The table gives each round's report (build/cmd_eco/reports/eco_N.txt),
+timed by the flow on the routed database of the round.
+
+================================  ============  ============
+Figure                            Round 1       Round 2
+================================  ============  ============
+cells swapped (Vt)                336           0
+cells resized                     2             0
+cells added                       0             567
+cells moved                       2             0
+nets routed again                 1,209         11,089
+added and moved, all rounds       0.00%         0.52%
+SLVT share                        4.36%         4.33%
+router violations                 0             0
+setup SS, WNS before (ps)         -56.9         -38.7
+setup SS, TNS before (ns)         -2.99         -0.83
+setup SS, WNS after (ps)          -38.7         -34.3
+setup SS, TNS after (ns)          -0.83         -1.17
+setup FF, WNS after (ps)          169.2         169.1
+hold SS, WNS after (ps)           16.6          17.0
+hold FF, WNS after (ps)           2.8           2.1
+time: extraction, moves (s)       61, 515       67, 580
+time: route, timing (s)           2,133, 452    2,114, 457
+================================  ============  ============
+
+Round 2's 567 cells are 537 setup buffers (70 of them splitting loads), 2 slew buffers and 28 hold
+buffers. Its buffering stalled at -34.5 ps on the repair's own estimate for 380 iterations, and the
+revision misses at 841.7 ps. The worst path after round 1::
+
+    clk_free_r10_2/Y          391.0   ungated branch, region level
+    _101246_/GCLK             453.1   synthesis gate
+    u_cadence.c1_slot[0]/CLK  494.5   launch
+    ...                              clock to output 103 ps, then 652 ps to the 35-bit sum
+    u_cadence.comb_parity_q[1][34]/CLK  1247.9 - 841.7 = 406.2   capture, cadence unit gate
+    slack                     -38.7
+
+The cadence's input stage ``c1_*`` loads on ``clk`` behind a synthesis gate on the ungated branch,
+and the window sums that it feeds are captured behind the cadence's unit gate, so the launch comes
+88 ps after the capture. The base's worst path at 877 ps has the same form in the window
+(``w1_base_select`` at 523.4 ps, ``sum_low`` at 353.3 ps). Buffers cannot recover skew on
+a path whose logic is already sized, so the rounds were not carried on to the final stage, GDS or
+sign-off on this base, and no equivalence check ran on their databases. Run 21 moves both groups
+behind their unit gates.
