@@ -12,7 +12,7 @@ ECO_ENV      = BUILD_DIR=$(abspath $(ECO_BUILD)) THREADS=$(CORES) TMPDIR=/tmp
 ECO_OPENROAD = $(ECO_ENV) taskset -c $(CPUS) openroad -no_init -no_splash -exit
 ECO_ROUTER   = $(ECO_ENV) taskset -c $(ROUTE_CPUS) openroad -no_init -no_splash -exit
 ECO_INPUTS   = flow/eco.mk flow/eco_common.tcl flow/netnames.tcl flow/settings/eco.tcl flow/settings/route.tcl $(COMMON) $(SDC)
-ECO_SCRIPTS  = flow/eco_round.tcl flow/eco_route.tcl flow/eco_timing.tcl flow/extract.tcl
+ECO_SCRIPTS  = flow/eco_round.tcl flow/eco_route.tcl flow/eco_dr.sh flow/eco_timing.tcl flow/extract.tcl
 
 # ----------------------------------------------------------------------------
 # Rounds and their moves
@@ -73,7 +73,7 @@ $(ECO_BUILD)/eco_0.odb: $(ECO_STAMPS)/base.sha
 define eco_round
 $(call eco_run,eco_$(1)_spef,EXTRACT_FROM=eco_$(shell echo $$(($(1) - 1))) EXTRACT_SPEF=eco_$(1)_before $(ECO_ROUTER) flow/extract.tcl)
 $(call eco_run,eco_$(1)_moves,ECO_ROUND=$(1) ECO_MOVES="$(ECO_MOVES_$(1))" $(ECO_OPENROAD) flow/eco_round.tcl)
-$(call eco_run,eco_$(1)_route,ECO_ROUND=$(1) $(ECO_ROUTER) flow/eco_route.tcl)
+$(call eco_run,eco_$(1)_route,flow/eco_dr.sh $(ECO_LOGS)/eco_$(1)_route_attempt env ECO_ROUND=$(1) $(ECO_ROUTER) flow/eco_route.tcl)
 $(call eco_run,eco_$(1)_timing,ECO_ROUND=$(1) $(ECO_OPENROAD) flow/eco_timing.tcl)
 endef
 

@@ -25,6 +25,40 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "nets without wires: $unrouted"
+
+# ECO_DR_PINS (flow/eco_dr.sh) names pins on which an earlier attempt stopped with DRT-1231, as in
+# the ECO stage (eco_dr.tcl): every signal net of their cells is routed again on an incremental
+# global route, so that the router computes their access.
+set pins [expr {[info exists ::env(ECO_DR_PINS)] ? [regexp -all -inline {\S+} $::env(ECO_DR_PINS)] : {}}]
+if {[llength $pins]} {
+  set block [ord::get_db_block]
+  set_global_routing_layer_adjustment M2-M3 $route_adjust_low
+  set_global_routing_layer_adjustment M4-M7 $route_adjust_high
+  global_route -start_incremental
+  foreach pin $pins {
+    set inst_name [file dirname $pin]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "no cell $inst_name for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"
+          || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr unrouted
+      }
+    }
+  }
+  puts "pins without access in an earlier attempt: [llength $pins], nets without wires now: $unrouted"
+  global_route -end_incremental
+}
+
 if {$unrouted} {
   detailed_route \
     -droute_end_iter $route_end_iteration \
