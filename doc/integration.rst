@@ -16,20 +16,23 @@ to ``clk``. Ports, registers and results are specified in the interface
 specification, and units, clocks and floorplan in the implementation plan.
 
 Neither revision is signed off at this commit. The figures in these notes
-come from run 20, the latest layout of the base revision. It takes the
-frozen RTL of commit 2a4656c through the flow of commit 56d0db0, and it was
-routed, streamed to GDS and taken through sign-off. Its sign-off reads
-SIGNOFF OPEN with 27 checks passed, and only setup at SS is open. Setup
-misses by 21.6 ps on 15 of 45,362 endpoints (TNS -0.108 ns), all of them
-inside the window and the cadence matcher, so no port path is among them.
-Hold is met at every corner in both modes, with +2.9 ps at FF the least. The
-ECO revision has no figures yet.
+come from run 21, the latest layout of the base revision. It takes the RTL
+of commit 3061ea5, in which every register that holds its state while all
+channels idle is clocked below its unit's gate (15 designed gates), through
+the flow of commit 41b9104. The floorplan, die, pins and power grid are
+unchanged from the run before. The run was routed, streamed to GDS and
+taken through sign-off. Its sign-off reads SIGNOFF FAIL with 27 checks
+passed. The one failing check is the clock check, because 5 of the 259
+``clk`` port registers lie more than 5% of the period (43.85 ps) from the
+mean clock arrival at SS (section 6.3). Setup is met at every corner in
+both modes, with +7.3 ps at SS the least, and hold with +3.8 ps at FF the
+least. The ECO revision has no figures yet.
 
-Each figure names its run and its kind. A routed figure is read on run 20's
+Each figure names its run and its kind. A routed figure is read on run 21's
 final database with its extracted parasitics. An estimate rests on the SRAM
 macros' timing and power views, which are typical only. A tree-stage figure
 was taken after the clock tree was built, on placement parasitics and before
-repair and routing, and is given only where run 20 has no routed one.
+repair and routing, and is given only where run 21 has no routed one.
 
 2 Revisions
 ===========
@@ -38,9 +41,9 @@ Both revisions ship. The ECO revision is taken from the routed base database
 by timing ECO rounds alone, so RTL, floorplan, macros, pins, power grid and
 clock tree are the same in both. The rounds may resize cells, swap threshold
 voltage within the 35% SLVT cap, add buffers and make legalizing moves, with
-at most 3% of the base database's cells added or moved (3,264 of the 108,808
-placed standard cells of run 20). Each round is proved equivalent to the
-frozen netlist (implementation plan, section 11). The table lists what
+at most 3% of the base database's cells added or moved (3,250 of the
+108,343 placed standard cells of run 21). Each round is proved equivalent
+to the frozen netlist (implementation plan, section 11). The table lists what
 differs for the chip.
 
 =============================  ==========================  ==========================
@@ -50,22 +53,22 @@ Item                           Base revision               ECO revision
 Port budgets (section 7)       at 877 ps                   at 841.7 ps
 Function and register map      as specified                the same
 Outline, pins, supply pins     sections 3 and 4            the same
-LEF abstract                   run 20                      the same
-Clock tree                     section 6, run 20           the same cells, latency
+LEF abstract                   run 21                      the same
+Clock tree                     section 6, run 21           the same cells, latency
                                                            not yet measured
-Netlist, Liberty, SPEF, GDS    ``make views``, run 20      ``make eco_views``, not
+Netlist, Liberty, SPEF, GDS    ``make views``, run 21      ``make eco_views``, not
                                                            yet built
-Port timing and latency        run 20, routed              not yet measured
-IR drop and power              run 20, routed, estimate    not yet measured
-Sign-off                       SIGNOFF OPEN (run 20),      not yet signed off
-                               setup at SS open
+Port timing and latency        run 21, routed              not yet measured
+IR drop and power              run 21, routed, estimate    not yet measured
+Sign-off                       SIGNOFF FAIL (run 21),      not yet signed off
+                               ``clk`` port skew at SS
 =============================  ==========================  ==========================
 
 The functional constraints select the raised clock when ``CLK_PERIOD`` is set
 to 841.7 in the environment, and the ECO revision's SDC view sets it in its
-first lines. The ECO rounds on run 20's final database had given no figures
-at this commit, so the ECO revision's entries in later sections read "not
-yet measured".
+first lines. The ECO rounds are being run on run 21's final database and
+had given no figures at this commit, so the ECO revision's entries in later
+sections read "not yet measured".
 
 3 Outline
 =========
@@ -78,7 +81,7 @@ south margins bring the die as near to 1.6:1 as the grid allows. Both
 margins are whole steps of the grid on which rows, sites and the M1 to M4
 tracks repeat from the die's corner (0.432 um across, 2.16 um up), so that
 the rows and macros stand on the routing tracks. The block has no power
-ring. The table gives the outline as run 20's floorplan report and sign-off
+ring. The table gives the outline as run 21's floorplan report and sign-off
 read it.
 
 =========================  ==================================================
@@ -105,15 +108,15 @@ the south-west corner of the die. They mirror with a mirrored instance.
 Pins are placed by interface on three edges, and the north edge has none.
 Pins on the west and east edges are on M4 and pins on the south edge on M5.
 Each interface is held to a window of its edge, as the table shows. The
-windows follow from the macro placement of run 20. The pixel window ends
-2 um below the region accumulator, which stands against the west core edge
-from y = 82.080 to 115.680 um, and the vector window starts 2 um above it.
-The south window starts 2 um east of the easternmost window macro, which
-ends at x = 283.480 um. The last column gives the span of the pin centres in
-run 20's LEF abstract, which is written from the final database.
+windows follow from the macro placement in run 21's macro report. The pixel
+window ends 2 um below the region accumulator, which stands against the west
+core edge from y = 82.080 to 115.680 um, and the vector window starts 2 um
+above it. The south window starts 2 um east of the easternmost window macro,
+which ends at x = 283.480 um. The last column gives the span of the pin
+centres in run 21's LEF abstract, which is written from the final database.
 
 =====  =====  ======================  ==============================  ==================
-Edge   Layer  Window (um)             Pins                            Run 20 span (um)
+Edge   Layer  Window (um)             Pins                            Run 21 span (um)
 =====  =====  ======================  ==============================  ==================
 West   M4     y 2.000 to 80.080       ``pix_*`` (63)                  y 70.860 to 79.788
 West   M4     y 72.080 to 80.080      ``clk`` at y 79.932,            y 79.932 to 80.076
@@ -139,7 +142,7 @@ leaves them in place.
 
 The grid runs from M1 and M2 follow-pins to a mesh on M8 and M9, and its M9
 straps are the block's ``VDD`` and ``VSS`` pins. The table gives the straps
-from M5 up as they stand in run 20's final database. On M8 and M9 the straps
+from M5 up as they stand in run 21's final database. On M8 and M9 the straps
 of the two rails stand in pairs, 1.6 um apart.
 
 =====  ==========  ==========  =================================
@@ -152,8 +155,8 @@ M8     horizontal  1.600       12.0
 M9     vertical    1.600       12.0
 =====  ==========  ==========  =================================
 
-The M9 straps of run 20's final database, which the LEF abstract gives as the
-supply pins, are listed below. Each runs the height of the core, from
+The M9 straps of run 21's final database, which its LEF abstract gives as
+the supply pins, are listed below. Each runs the height of the core, from
 y = 2.151 um to 200.160 um on VDD and to 199.809 um on VSS.
 
 =====  ==========================  ======
@@ -186,27 +189,27 @@ The block takes every layer from M1 to M7 over the whole die. M1 carries the
 cell pins and follow-pins. The router uses M2 to M7 for signals and M4 to M7
 for the clock tree, and the grid has straps on M5, M6 and M7. The macros
 block M1 to M4 over their area inside the block. The specification's top
-routing layer is M7, and run 20's sign-off found no net above it. The table
-gives run 20's routed wire of the signal and clock nets by layer, as its
+routing layer is M7, and run 21's sign-off found no net above it. The table
+gives run 21's routed wire of the signal and clock nets by layer, as its
 sign-off measured it.
 
 =====  ===========
 Layer  Wire (mm)
 =====  ===========
 M1     0
-M2     153.4
-M3     227.2
-M4     206.6
-M5     47.5
-M6     134.0
-M7     2.5
+M2     154.6
+M3     227.7
+M4     206.5
+M5     49.1
+M6     136.7
+M7     2.3
 M8     0
 M9     0
-All    771.2
+All    776.7
 =====  ===========
 
 M8 and M9 carry only the grid. Between one strap pair and the next, 7.2 um
-of each 12 um pitch is free on both layers. The LEF abstract of run 20 does
+of each 12 um pitch is free on both layers. The LEF abstract of run 21 does
 not offer those tracks, however. It obstructs every layer from M1 to M9 over
 the die from y = 0 to 200.160 um, the top of the VDD straps, and leaves only
 the supply pins open on M9. The chip may therefore route nothing over the
@@ -225,18 +228,18 @@ abstract written without the M8 and M9 obstruction.
 
 The two clocks enter on different edges. The table gives their periods in
 each mode, the ECO revision's in parentheses, and the sinks of each tree in
-run 20. Their uncertainties are given in the implementation plan, section 4.
+run 21. Their uncertainties are given in the implementation plan, section 4.
 
 ========  ==========================  ===================  =========  =====================
-Clock     Pin                         ``func``             ``shift``  Sinks (run 20)
+Clock     Pin                         ``func``             ``shift``  Sinks (run 21)
 ========  ==========================  ===================  =========  =====================
-``clk``   West, M4, y = 79.932 um     877 ps (841.7 ps)    10 ns      21,207 registers,
+``clk``   West, M4, y = 79.932 um     877 ps (841.7 ps)    10 ns      21,209 registers,
                                                                       18 macro clock pins
 ``hclk``  South, M5, x = 289.884 um   2.0 ns               10 ns      437 registers
 ========  ==========================  ===================  =========  =====================
 
 The crossings between ``clk`` and ``hclk`` lie inside the block and need
-nothing from the chip. Run 20's sign-off found 191 crossings, all on listed
+nothing from the chip. Run 21's sign-off found 191 crossings, all on listed
 synchronizers and held data.
 
 6.2 Latency
@@ -245,7 +248,7 @@ synchronizers and held data.
 The port budgets of section 7 count from the mean clock arrival at the
 registers. To balance, the chip's tree must reach the block's clock pin
 earlier than the chip's registers at the interface by the block's mean
-latency at each corner. The table gives run 20's routed latency for the base
+latency at each corner. The table gives run 21's routed latency for the base
 revision. The mean is the sign-off's mean arrival at the registers. It
 counts from an ideal edge at the input of the driving cell that the SDC puts
 on the pin, and the next column gives that cell's delay in the sign-off's
@@ -259,21 +262,22 @@ The ECO revision's latency is not yet measured.
 Clock     Corner  Mean (ps)  Driving cell    Min (ps)   Max (ps)
                              in mean (ps)
 ========  ======  =========  ==============  =========  =========
-``clk``   SS      415.7      11.5            294.5      531.1
-``clk``   TT      325.2      8.0             230.1      423.0
-``clk``   FF      274.3      5.9             193.0      363.5
-``hclk``  SS      131.5      11.3            54.0       155.5
-``hclk``  TT      102.3      7.9             39.7       122.3
-``hclk``  FF      86.5       5.9             31.9       104.0
+``clk``   SS      414.3      10.6            300.7      523.0
+``clk``   TT      323.8      7.4             234.2      417.2
+``clk``   FF      273.0      5.6             196.2      357.9
+``hclk``  SS      149.9      11.4            56.0       177.3
+``hclk``  TT      119.5      7.9             42.0       142.7
+``hclk``  FF      103.2      5.9             34.4       123.9
 ========  ======  =========  ==============  =========  =========
 
 The Liberty views carry the same tree as minimum and maximum clock-tree-path
-arcs on ``clk`` and ``hclk``, without the derates (on ``clk`` at SS, 310.0
-and 505.8 ps, which are 294.5 / 0.95 and 531.1 / 1.05). Their port arcs
+arcs on ``clk`` and ``hclk``, without the derates (on ``clk`` at SS, 316.5
+and 498.1 ps, which are 300.7 / 0.95 and 523.0 / 1.05). Their port arcs
 count from the clock pin and include the block's tree, so the chip's own
-timing with these views needs no separate latency. No report of run 20 gives
-the routed median latency. The tree stage of run 20 gave a median of
-443.8 ps at SS and 244.9 ps at FF for ``clk``.
+timing with these views needs no separate latency. The median of the
+register arrivals that run 21's sign-off lists is 414.7 ps at SS, 325.9 ps
+at TT and 276.3 ps at FF on ``clk``, and 139.9, 112.4 and 97.6 ps on
+``hclk``.
 
 6.3 Port registers
 ------------------
@@ -281,31 +285,38 @@ the routed median latency. The tree stage of run 20 gave a median of
 The registers on each interface's port paths sit on leaves of their own. The
 implementation plan (section 6.3) holds the ``clk`` port registers within
 42 ps of the mean at every corner. The table gives the largest distance from
-the mean of each clock's port registers in run 20, routed, as its sign-off
+the mean of each clock's port registers in run 21, routed, as its sign-off
 measured it. The sign-off's own bound is 5% of the period of each clock.
 
 ========  ==============  =======  =======  =======  ========
 Clock     Port registers  SS (ps)  TT (ps)  FF (ps)  Bound
 ========  ==============  =======  =======  =======  ========
-``clk``   259             34.1     33.3     35.5     43.85 ps
-``hclk``  276             57.2     49.2     44.9     100 ps
+``clk``   259             53.6     42.8     36.9     43.85 ps
+``hclk``  276             73.3     63.9     58.8     100 ps
 ========  ==============  =======  =======  =======  ========
 
-Run 20 has no routed figure for each interface apart. The table below gives
+At SS the ``clk`` port registers miss the sign-off's bound, and its clock
+check fails. Five of them lie beyond 43.85 ps, the worst being the register
+of ``vec_tready`` at 360.6 ps against the mean of 414.3 ps. At TT they also
+lie beyond the plan's 42 ps, which is 5% of the raised period. The port
+slack of section 7 is timed with the arrival of each register, so it
+already includes this spread.
+
+Run 21 has no routed figure for each interface apart. The table below gives
 the spread of each interface's port registers about the clock's mean at the
-tree stage of run 20.
+tree stage of run 21.
 
 ===============================  =====  =================  =================
 Port registers                   Count  SS from mean (ps)  FF from mean (ps)
 ===============================  =====  =================  =================
-``pix_*``                        63     -21.0 to +11.4     -10.5 to +5.9
-``vec_*``                        47     -19.6 to +1.9      -16.0 to +7.4
-``res_*``                        134    -7.5 to +32.8      +1.8 to +19.9
-``rst_n``                        1      -20.5              -8.4
-``scan_*`` on ``clk``            14     -42.9 to +24.6     -21.3 to +13.2
-AHB-Lite and ``irq``             230    -74.8 to -9.7      -48.6 to -4.6
-``hresetn``                      44     -18.7 to -15.0     -9.2 to -7.2
-``scan_*`` on ``hclk``           2      -76.2 to +22.2     -49.5 to +11.8
+``pix_*``                        63     -26.5 to +3.0      -12.9 to +1.7
+``vec_*``                        47     -29.6 to +9.2      -13.2 to -1.0
+``res_*``                        134    -9.1 to +25.0      -1.9 to +13.6
+``rst_n``                        1      -29.9              -13.7
+``scan_*`` on ``clk``            13     -15.5 to +23.4     -8.2 to +13.3
+AHB-Lite and ``irq``             230    -78.4 to -9.5      -51.2 to -4.5
+``hresetn``                      44     -19.7 to -16.7     -9.8 to -8.1
+``scan_*`` on ``hclk``           2      -78.9 to +24.1     -51.4 to +12.6
 ===============================  =====  =================  =================
 
 7 Port timing
@@ -338,29 +349,29 @@ hold paths to and from the pins are counted from the same mean arrival. In
 ``shift`` all ports have 4.0 ns in and out, on the same clock as in
 ``func``.
 
-Every port path of run 20 meets these budgets at SS, TT and FF. The table
+Every port path of run 21 meets these budgets at SS, TT and FF. The table
 gives the least slack that its sign-off found on each interface in ``func``,
 routed, over the three corners. For an input, the figure is the least slack
 among the registers whose worst path starts at that interface's pins,
 because the sign-off lists one path for each endpoint. The least setup slack
-is at SS throughout. The least hold slack is at FF, except on the vector
-inputs, where it is at TT. No port path passes a macro, so none of these
-figures is an estimate. The chip's clock skew against the block's mean
-arrival comes out of these margins, so the pixel and vector inputs leave the
-chip less than 5 ps of hold at TT and FF. The ECO revision's port slack is
-not yet measured.
+is at SS and the least hold slack at FF throughout. No port path passes a
+macro, so none of these figures is an estimate. The chip's clock skew
+against the block's mean arrival comes out of these margins, so
+``res_tready`` leaves the chip less than 5 ps of hold at FF and the
+``scan_in`` pins on ``clk`` less than 10 ps. The ECO revision's port slack
+is not yet measured.
 
 ==================  ===========  ===========  ===========  ===========
 Interface           Input        Input        Output       Output
                     setup (ps)   hold (ps)    setup (ps)   hold (ps)
 ==================  ===========  ===========  ===========  ===========
-Pixel stream        225.3        3.7          267.8        79.9
-Vector stream       49.3         4.5          102.1        119.1
-Result stream       84.1         13.4         167.2        65.6
-Reset and scan,     105.2        13.2         53.3         71.8
+Pixel stream        189.9        20.3         324.1        52.0
+Vector stream       81.2         22.6         186.6        73.7
+Result stream       107.2        4.7          163.0        70.4
+Reset and scan,     83.3         9.0          72.3         90.0
 ``clk``
-AHB-Lite            137.0        43.6         621.6        29.5
-Reset and scan,     435.1        14.1         825.1        24.8
+AHB-Lite            156.7        44.0         597.2        16.5
+Reset and scan,     443.8        16.1         815.2        23.4
 ``hclk``
 ==================  ===========  ===========  ===========  ===========
 
@@ -415,13 +426,15 @@ The bounds on the ready signals and the behaviour of a transfer between the
 clocks across a reset are specified in the interface specification,
 section 7.
 
-In run 20's four-state reset check on the final netlist, both resets were
+In run 21's four-state reset check on the final netlist, both resets were
 held from time zero for exactly their minimum lengths, with the stream and
 bus partners idle and every other input unknown. All eight control outputs
 (``pix_tready``, ``vec_tready``, ``res_tvalid``, ``res_tuser``,
 ``res_tlast``, ``hreadyout``, ``hresp`` and ``irq``) were known before the
-resets ended and stayed known over the 400 ``clk`` cycles after. The bench's
-reset runs passed on the RTL and on run 20's final netlist in its sign-off.
+resets ended and stayed known over the 400 ``clk`` cycles after. The result
+stream's outputs were the last to become known, 5.26 ns after time zero,
+because the result unit's gate opens one cycle into the reset. The bench's
+reset runs passed on the RTL and on run 21's final netlist in its sign-off.
 
 9 Scan
 ======
@@ -429,19 +442,19 @@ reset runs passed on the RTL and on run 20's final netlist in its sign-off.
 The block has full scan in eight chains. Chains 0 to 6 hold ``clk``
 registers and chain 7 holds ``hclk`` registers, so no chain changes clock
 and no lockup latch is needed. ``scan_in[k]`` feeds chain k and
-``scan_out[k]`` is its last register. The table gives the chains of run 20,
+``scan_out[k]`` is its last register. The table gives the chains of run 21,
 stitched by location after placement and again leaf by leaf after the tree,
-with their members unchanged, and the polarity from ``scan_in`` to
-``scan_out`` on its final netlist.
+with the same length and the same first and last register, and the polarity
+from ``scan_in`` to ``scan_out`` on its final netlist.
 
 =====  ========  =========  ==========
 Chain  Clock     Registers  Polarity
 =====  ========  =========  ==========
 0      ``clk``   3,029      inverting
 1      ``clk``   3,030      true
-2      ``clk``   3,029      inverting
+2      ``clk``   3,030      true
 3      ``clk``   3,030      true
-4      ``clk``   3,029      inverting
+4      ``clk``   3,030      true
 5      ``clk``   3,030      true
 6      ``clk``   3,030      true
 7      ``hclk``  437        inverting
@@ -457,11 +470,11 @@ timed as ``func``.
 Each scan flip-flop shifts through its inverting output, so the polarity of
 a chain depends on its length and on the inverters in it. Test patterns take
 it from the final netlist of the revision that they test, as the shift check
-does. The shift check of run 20 flushed 256 random bits through each chain of
-the final netlist at 10 ns, with both resets held high and the other inputs
-low, and passed. The shift has not been checked with a reset asserted. The
-ECO revision's chains keep their members, and their polarity is not yet
-measured.
+does. The shift check of run 21 flushed 256 random bits through each chain
+of the final netlist (21,646 flip-flops) at 10 ns, with both resets held
+high and the other inputs low, and passed. The shift has not been checked
+with a reset asserted. The ECO revision's chains keep their members, and
+their polarity is not yet measured.
 
 10 IR drop and power
 ====================
@@ -483,50 +496,54 @@ Macro                     Count  Full rate each  Total
 All macros                17     ..              50.0 mW
 ========================  =====  ==============  ========
 
-Run 20 made two analyses, which the table gives. The floorplan analysis took
-the macros alone on the grid, fed at the points of section 4.2. The sign-off
-analysis took the routed block with its standard cells, at 122.8 mW, but
-held every M9 strap at the supply over its whole length, which gives less
-drop than feed points at the bumps would. No analysis of the routed block fed
-at the points of section 4.2 exists. The floorplan analysis leaves VSS 0.54%
-below the 3% with the macros alone. If the limit is to hold from the bumps,
-the chip's path to the VSS landings therefore has less than 0.54%, because
-the standard cells add to the block's own drop.
+Two analyses stand, which the table gives. The floorplan analysis took the
+macros alone on the grid, fed at the points of section 4.2. Run 21 did not
+repeat it, so its figures are run 20's, on the same grid and macro
+placement. The sign-off analysis of run 21 took the routed block with its
+standard cells, at 121.3 mW, but held every M9 strap at the supply over its
+whole length, which gives less drop than feed points at the bumps would. No
+analysis of the routed block fed at the points of section 4.2 exists. The
+floorplan analysis leaves VSS 0.54% below the 3% with the macros alone. If
+the limit is to hold from the bumps, the chip's path to the VSS landings
+therefore has less than 0.54%, because the standard cells add to the
+block's own drop.
 
 =========================================  ================  ================
-Analysis (run 20)                          VDD               VSS
+Analysis                                   VDD               VSS
 =========================================  ================  ================
 Floorplan, macros at 50 mW, feed points    9.97 mV (1.42%)   17.20 mV (2.46%)
-Sign-off, routed, M9 straps as sources,    8.60 mV (1.23%)   8.38 mV (1.20%)
-122.8 mW (estimate)
+(run 20)
+Sign-off, routed, M9 straps as sources,    8.60 mV (1.23%)   8.33 mV (1.19%)
+121.3 mW (run 21, estimate)
 =========================================  ================  ================
 
 The worst sign-off drop on VDD is at the region accumulator's macro (7.6,
-99.0 um), and on VSS at a region driver of the clock tree (124.0, 150.7 um).
+99.0 um), and on VSS at a region driver of the clock tree (124.0, 151.2 um).
 
-The figures of the table below are at the typical corner on run 20's final
+The figures of the table below are at the typical corner on run 21's final
 netlist and parasitics. Those marked as estimates rest on the macros' timing
 and power views, which are typical only.
 
 ======================================  ===========  ===========================
-Figure                                  Value        Source (run 20)
+Figure                                  Value        Source (run 21)
 ======================================  ===========  ===========================
-Block on the workload (estimate)        122.8 mW     sign-off power, routed
-Standard cells in it                    15.4 mW      sign-off power, routed
+Block on the workload (estimate)        121.3 mW     sign-off power, routed
+Standard cells in it                    13.9 mW      sign-off power, routed
 Macros by their typical Liberty         57.4 mW      sign-off power, routed
 Macros at full rate, added              50.0 mW      the specification's figures
-Standard cells, sustained workload      19.01 mW     idle check, routed
-Standard cells, all channels idle       3.92 mW      idle check, routed
-Idle over workload                      20.6%        idle check, routed
+Standard cells, sustained workload      17.60 mW     idle check, routed
+Standard cells, all channels idle       1.96 mW      idle check, routed
+Idle over workload                      11.2%        idle check, routed
 ======================================  ===========  ===========================
 
 The sign-off's standard-cell figure averages the whole workload run
 (112,960 ns), while the idle check takes 32,768 cycles of sustained input
-from it. The idle ratio misses the specification's 15%, and 2.24 mW of the
-idle figure is the tree of the branch that no gate stops. The macros'
-typical Liberty gives 57.4 mW at idle as on the workload, so it does not
-follow activity, and the chip's power budget for the macros is an estimate.
-The ECO revision's IR drop and power are not yet measured.
+from it. The idle ratio meets the specification's 15%. Of the idle figure,
+1.21 mW is the tree of the branch that no gate stops and 0.32 mW its 229
+registers. The macros' typical Liberty gives 57.4 mW at idle as on the
+workload, so it does not follow activity, and the chip's power budget for
+the macros is an estimate. The ECO revision's IR drop and power are not yet
+measured.
 
 11 Hand-off views
 =================
@@ -536,12 +553,11 @@ base revision's views into ``build/cmd/views/`` from its final database, and
 ``make eco_views`` writes the ECO revision's into ``build/cmd_eco/views/``,
 with ``clk`` at 841.7 ps. ``make views-reports`` and ``make eco_views_reports``
 add the sign-off's timing, IR and power reports, and ``make signoff`` runs
-them for both revisions. The base's views were built from run 20's final
-database, which is not signed off. The ECO revision's views are not yet
-built.
+them for both revisions. The base's views were built from run 21's final
+database, which is not signed off. The ECO revision's views are not yet built.
 
 =======================  =================================  ====================================
-View                     Files                              State (run 20, base revision)
+View                     Files                              State (run 21, base revision)
 =======================  =================================  ====================================
 LEF abstract             ``cmd_top.lef``                    Built. Signal pins on M4 and M5,
                                                             supply pins on M9, M1 to M9
@@ -559,17 +575,24 @@ Netlist                  ``cmd_top.v``                      Built, without suppl
 SPEF                     ``cmd_top.spef``                   Built. One SPEF for every corner,
                                                             from the platform's single
                                                             extraction rule set
-SDC per mode             ``cmd_func.sdc``,                  Plain SDC written on the final
-                         ``cmd_shift.sdc``                  database, each port budget referred
-                                                            to the register nearest the mean
-                                                            clock arrival at SS (run 20: tried
-                                                            on ``cmd_func.sdc``, 1,086 lines)
+SDC per mode             ``cmd_func.sdc``,                  Built. Plain SDC written on the
+                         ``cmd_shift.sdc``                  final database, each port budget
+                                                            referred to one register of each
+                                                            clock (1,087 lines each)
 Timing report            ``cmd_top_timing.txt``             Built. The flow's final report,
-                                                            setup -21.62 ps and hold +2.87 ps
-Sign-off reports         ``reports/timing``,                Built. Paths through the macros and
-                         ``reports/ir``,                    the power figures are estimates
-                         ``reports/power``
+                                                            setup +7.33 ps and hold +3.83 ps
+Sign-off reports         ``reports/timing``,                Written by run 21's sign-off, not
+                         ``reports/ir``,                    yet copied into the views. Paths
+                         ``reports/power``                  through the macros and the power
+                                                            figures are estimates
 =======================  =================================  ====================================
+
+In run 21's ``func`` view the reference registers are the ones that
+sign-off takes as nearest the mean at SS. The ``shift`` view refers to
+other registers, whose routed arrival at SS is 33.7 ps (``clk``) and
+13.4 ps (``hclk``) before the mean. The 4.0 ns budgets of ``shift`` absorb
+that, but the chip should take the ``shift`` budgets as counted from the
+mean, as section 7 states.
 
 The Liberty views are written without a driving cell, so that the chip's
 driver is timed once, in the chip's analysis. They hold only port paths,
