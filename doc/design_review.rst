@@ -225,4 +225,12 @@ T22    Registers that load behind synthesis gates on the    High      Every regi
        beyond what sizing can recover. The ungated branch
        also held 845 register bits and most of the idle
        power.
+T23    The ungated branch's port registers arrive early     High      Open. The tree stage must balance the       run 21 sign-off,
+       once routed. Idle gating left the branch 770                   ungated branch's port leaves against        clocks; pending rows
+       registers spread over the die, so its delay is                 routed delays; the ECO revision keeps the
+       mostly wire, which the tree stage estimates on M5.             tree, so it misses too (42.085 ps
+       Routed, run 21's clk port registers came 53.6 ps               allowed).
+       before their mean at SS (43.85 ps allowed), where
+       the tree stage had them within 30 ps. The cause is
+       read from these figures, not traced wire by wire.
 =====  ===================================================  ========  ==========================================  ======================
