@@ -230,7 +230,8 @@ signoff: $(BUILD)/6_final.gds
 # Own checks
 # ----------------------------------------------------------------------------
 
+# views.mk first: eco.mk's view targets expand its corner list when they are read
 include flow/checks.mk
-include flow/eco.mk
 include flow/views.mk
+include flow/eco.mk
 include tb/coverage.mk
