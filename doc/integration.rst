@@ -54,21 +54,24 @@ Port budgets (section 7)       at 877 ps                   at 841.7 ps
 Function and register map      as specified                the same
 Outline, pins, supply pins     sections 3 and 4            the same
 LEF abstract                   run 21                      the same
-Clock tree                     section 6, run 21           the same cells, latency
-                                                           not yet measured
-Netlist, Liberty, SPEF, GDS    ``make views``, run 21      ``make eco_views``, not
-                                                           yet built
-Port timing and latency        run 21, routed              not yet measured
-IR drop and power              run 21, routed, estimate    not yet measured
-Sign-off                       SIGNOFF FAIL (run 21),      not yet signed off
-                               ``clk`` port skew at SS
+Clock tree                     section 6, run 21           the same cells, mean
+                                                           arrival within 0.1 ps
+Netlist, Liberty, SPEF, GDS    ``make views``, run 21      ``make eco_views``, run 21
+                                                           ECO rounds
+IR drop (VDD, VSS)             1.23%, 1.19%                1.27%, 1.24%
+Power at TT (estimate)         121.3 mW                    124.2 mW
+Sign-off                       SIGNOFF FAIL (run 21),      SIGNOFF OPEN (run 21 ECO
+                               ``clk`` port skew at SS     rounds), ``clk`` port skew
+                                                           at SS and TT
 =============================  ==========================  ==========================
 
 The functional constraints select the raised clock when ``CLK_PERIOD`` is set
-to 841.7 in the environment, and the ECO revision's SDC view sets it in its
-first lines. The ECO rounds are being run on run 21's final database and
-had given no figures at this commit, so the ECO revision's entries in later
-sections read "not yet measured".
+to 841.7 in the environment, and the ECO revision's SDC view is written with
+that period. The ECO revision was taken from run 21's final database in two
+rounds (0.07% of its cells added or moved), and its sign-off meets timing at
+841.7 ps (setup +0.1 ps at SS, hold +3.3 ps at FF). Its tree is the base's,
+so the latency and port-register figures below hold for both revisions
+within 0.1 ps. Port slack at 841.7 ps was not tabulated.
 
 3 Outline
 =========
@@ -256,7 +259,8 @@ path reports. Where the chip's tree includes its own driver of the pin, the
 block's share is the mean less that delay. The minimum and maximum come from
 the latency reports of the hand-off views, which count from the pin itself
 and take the 5% OCV derates, early for the minimum and late for the maximum.
-The ECO revision's latency is not yet measured.
+The ECO revision's mean arrival differs from these by less than 0.1 ps
+(sign-off of the ECO revision: 414.3, 323.8 and 273.0 ps at SS, TT and FF).
 
 ========  ======  =========  ==============  =========  =========
 Clock     Corner  Mean (ps)  Driving cell    Min (ps)   Max (ps)
@@ -359,7 +363,7 @@ macro, so none of these figures is an estimate. The chip's clock skew
 against the block's mean arrival comes out of these margins, so
 ``res_tready`` leaves the chip less than 5 ps of hold at FF and the
 ``scan_in`` pins on ``clk`` less than 10 ps. The ECO revision's port slack
-is not yet measured.
+was not tabulated.
 
 ==================  ===========  ===========  ===========  ===========
 Interface           Input        Input        Output       Output
@@ -473,8 +477,8 @@ it from the final netlist of the revision that they test, as the shift check
 does. The shift check of run 21 flushed 256 random bits through each chain
 of the final netlist (21,646 flip-flops) at 10 ns, with both resets held
 high and the other inputs low, and passed. The shift has not been checked
-with a reset asserted. The ECO revision's chains keep their members, and
-their polarity is not yet measured.
+with a reset asserted. The ECO revision's chains keep their members, and its
+shift check passes too; their polarity was not tabulated.
 
 10 IR drop and power
 ====================
@@ -542,8 +546,10 @@ from it. The idle ratio meets the specification's 15%. Of the idle figure,
 1.21 mW is the tree of the branch that no gate stops and 0.32 mW its 229
 registers. The macros' typical Liberty gives 57.4 mW at idle as on the
 workload, so it does not follow activity, and the chip's power budget for
-the macros is an estimate. The ECO revision's IR drop and power are not yet
-measured.
+the macros is an estimate. The ECO revision's sign-off reads 1.27% (8.87 mV)
+on VDD and 1.24% (8.67 mV) on VSS and 124.2 mW on the workload (estimate),
+and its idle check reads 11.1% at 841.7 ps (idle 2.04 mW, workload
+18.35 mW).
 
 11 Hand-off views
 =================
@@ -554,7 +560,8 @@ base revision's views into ``build/cmd/views/`` from its final database, and
 with ``clk`` at 841.7 ps. ``make views-reports`` and ``make eco_views_reports``
 add the sign-off's timing, IR and power reports, and ``make signoff`` runs
 them for both revisions. The base's views were built from run 21's final
-database, which is not signed off. The ECO revision's views are not yet built.
+database, which is not signed off, and the ECO revision's from the final
+database of its second round.
 
 =======================  =================================  ====================================
 View                     Files                              State (run 21, base revision)

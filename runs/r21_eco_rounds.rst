@@ -63,7 +63,42 @@ stage=eco_N --only equiv`` on each round's database (scan_en held at 0, scan out
 The final stage (fill, extraction; 504 s) reads setup +0.09 ps at SS and hold +3.34 ps, and the
 GDS took 21 s.
 
-3 Sign-off
-==========
+3 Sign-off and own checks
+=========================
 
-To be run.
+``signoff run signoff/cmd_eco.toml -j 8 --record`` ran on the final database in 68 min (cores 0 to 7),
+with the ECO revision's two pending rows for the frozen tree's port-register spread::
+
+    SIGNOFF OPEN cmd_eco (not signed off): 28 passed; open: clocks; not applicable: antenna, rebuilt, levels, faults, record
+    fail port_skew/func/SS/clk: 0.053633 ns (at most 0.042085), u_vec_path.u_vec_in.vec_tready$_SDFF_PP0_/CLK at 0.3607, mean 0.4143; 5 of 259 port registers over
+    fail port_skew/func/TT/clk: 0.042784 ns (at most 0.042085), u_vec_path.u_vec_in.vec_tready$_SDFF_PP0_/CLK at 0.281, mean 0.3238; 2 of 259 port registers over
+
+The report shows the ECO database timed at 841.7 ps (``period_ns=0.8417``).
+
+==========================================  ==============================
+Figure (sign-off)                           ECO revision
+==========================================  ==============================
+setup, func, SS, TT, FF (ps)                +0.1, +114.3, +143.2
+hold, SS, TT, FF (ps)                       +18.3, +16.8, +3.3
+frozen logic, tree, pins, ports, outline    0 changes
+disturbance (goal, at most 3%)              0.070%
+fit time, eight channels (at most 20 us)    16.92 us
+IR drop, VDD and VSS                        1.27% (8.87 mV), 1.24% (8.67 mV)
+power on the workload at TT (estimate)      124.2 mW
+clock-pin slew at TT                        51.5 ps
+==========================================  ==============================
+
+Every other check passes, DRC, LVS, routing and the equivalence with the frozen netlist among them.
+``make eco_own_checks`` (cores 8 to 14) passed its five checks: scan shift (8 chains, 21,646 flops),
+four-state reset, SLVT 4.72% of 108,416 standard cells, idle ratio 11.1% at 841.7 ps (idle
+2.04 mW, workload 18.35 mW), floorplan. ``make eco_views`` built the LEF abstract and SDC views
+but no Liberty: eco.mk read the corner list before views.mk set it. 469ebc2 includes views.mk
+first, and the three Liberty views were then built with ``make -j3 eco_views``.
+
+4 Machine time
+==============
+
+``make signoff`` was not run whole. Its parts, run as separate targets on run 21, give about 6 h 20
+min: the base to GDS in 2 h 19 min, then the ECO rounds and GDS in 2 h 8 min (round 2's stopped
+routing attempt included) beside the base's sign-off (76 min at six cores) and own checks, then the
+ECO revision's sign-off (68 min at eight cores), own checks (26 min) and views (about 15 min).

@@ -8,106 +8,104 @@ fits a six-parameter affine motion model to each field's 1,020 block vectors
 in up to four outlier-rejecting passes. It is a flat ASAP7 block with 17 SRAM
 macros, to be signed off at 1.14 GHz and raised to 1.188 GHz by timing ECO.
 
-![Routed block, run 20](runs/img/r20_final.png)
+![Routed block, run 21](runs/img/r21_final.png)
 
-The picture shows the routed block of run 20 after its ECO stage: vector store macros along the
-north edge, window macros along the south edge, registers coloured by unit (solver red, fold
-orange, lanes olive, cadence blue, result light blue, difference unit green) and combinational
-cells light grey.
+The picture shows the routed base revision of run 21: vector store macros along the north edge,
+window macros along the south edge, the register file at the west edge, registers coloured by unit
+(solver red, fold orange, lanes olive, cadence blue, result light blue, difference unit green) and
+combinational cells light grey. The ECO revision's layout differs only in its swapped and added
+cells (runs/img/r21_eco_final.png).
 
-**The block is not signed off, and release 1.0 is not made.** Run 20 takes the frozen RTL
-(2a4656c) with the synthesis that keeps every register (4612f0b) through the flow of 56d0db0 (each stage at the commit that its record names) from an
-empty build folder, now with setup repair on global-route parasitics and a routed ECO stage that
-runs to its end. Its `signoff run --record` reads SIGNOFF OPEN with 27 checks passed and only slack open, on its pending row: setup at SS misses by 21.6 ps. Against run 19, setup at SS went from -39.8 ps on 35 endpoints to -21.6 ps on 15 (TNS -0.352 to -0.108 ns), hold at FF from -8.1 ps to met, the 14 slew pins and the rtl check's seven register bits are closed, and the routed ECO stage runs to its end. The idle ratio is 20.6% against 15%. The ECO revision at 841.7 ps has its rounds,
-views and sign-off configuration written and tried on run 19's database, and has not run on a
-signed-off base.
+**Neither revision is signed off, and release 1.0 is not made.** Run 21 takes the idle-gating RTL
+(3061ea5), which clocks every register that holds its state while every channel idles below its
+unit's gate, through the flow of 41b9104 from an empty build folder. Its `signoff run --record`
+passes every timing item at 877 ps (setup +7.3 ps at SS, hold +3.8 ps at FF) and 27 checks in all,
+and fails one item: the `clk` port registers spread 53.6 ps from their mean at SS, against 43.85 ps
+(on its pending row). Every own check passes on it, the idle ratio at 11.2%. The ECO revision at
+841.7 ps was taken from run 21's routed database in two rounds with 0.07% of its cells added or
+moved. Its sign-off reads SIGNOFF OPEN with 28 checks passed: timing is met at 841.7 ps (setup
++0.1 ps at SS, hold +3.3 ps at FF), and only the same port-register spread is open, on its pending
+rows. Every own check passes on it too. The figures come from run 21: the base built with the flow
+of 41b9104, the ECO rounds with that of 2a824b4 (runs/r21_eco_rounds.rst, section 1).
 
 ## Targets and results
 
-The table compares the specification's targets with the latest figures, from run 20 unless named.
-The block is flat, so its sign-off timing is its flat timing. Runs are listed in runs/runs.rst; the
-record of run 20 is runs/r20_eco_stage.rst, and runs/signoff.csv holds the sign-off figures of the
-last `signoff run --record`. The ECO revision has no figures yet.
+The table compares the specification's targets with the figures of run 21 (base revision) and its
+ECO revision. The block is flat, so its sign-off timing is its flat timing. Runs are listed in
+runs/runs.rst; the records of runs 20 and 21 are runs/r20_eco_stage.rst and
+runs/r21_idle_gating.rst, and runs/signoff.csv holds the figures of the last `signoff run --record`
+of each configuration.
 
-| Target | Specification | Result (base revision) | Source |
-|---|---|---|---|
-| Clock, base revision | 877 ps at SS, 5% OCV | setup WNS -21.6 ps, TNS -0.108 ns, 15 of 45,362 endpoints at SS (worst: u_window.w1_base_select[3] to the window's channel sum sum_low[12]); met at TT and FF and in `shift` | signoff slack |
-| Clock, ECO revision | 841.7 ps | not run on run 20; two rounds (Vt swaps and sizing, then buffers and hold), views and signoff/cmd_eco.toml written; one Vt round on run 19's database moved TNS at 841.7 ps from -2.80 to -0.59 ns and left the worst path at -38.0 ps | trial, run 20 record section 7 |
-| Hold | >= 0 at every corner | met at every corner in both modes (flow on the final database: +2.9 ps at FF, +16.5 ps at SS; run 19: -8.1 ps) | signoff slack |
-| Clock tree latency | median at SS at most 450 ps (aim 350) | 443.8 ps at SS, 244.9 ps at FF at the tree stage; no delay cells (run 17: 740.9 ps, 448 delay buffers) | tree stage report |
-| Clock tree balance | `clk` registers within 40 ps of the median | 19,406 of 21,207 at SS, 21,204 at FF, at the tree stage | tree stage report |
-| Port registers and clock-pin slew | within 5% of the period of the mean; 60 ps at TT | clocks check passes (16 of 16 items) at 877 ps | signoff clocks |
-| Throughput | 1,000 samples per 1,000 cycles | 1,000 | bench, workload run |
-| Fit time, eight channels | <= 20 us | 17.6 us at 877 ps | bench, workload run |
-| Starting utilization | 53% | 52.94% on the netlist at RTL freeze | commit 2a4656c, `make outline` |
-| Outline | 1.6:1, die at most 66,947 um2 | die 322.812 x 201.960 um (65,195 um2, aspect 1.5984, 0.10% from 1.6), core 315.900 x 197.640 um | floorplan report, floorplan check |
-| Routing layers | M1 to M7 | routed on M2 to M7, 0 overflow; 0 router violations after the route (771 mm, 1,176,978 vias) and after the ECO stage | detailed route, ECO stage |
-| Static IR drop | <= 3% per rail | 1.23% VDD (8.6 mV), 1.20% VSS, static, over the M9 pin shapes as ideal sources | signoff ir |
-| Power | macros 3.5, 2.5 and 2.0 mW each at full rate | 122.8 mW on the workload at TT, macros by their typical Liberty and the specification's full-rate figures; estimates, the macros' views being typical only | signoff power |
-| SLVT share | <= 35% | 4.05% of 108,808 standard cells | `make check-vt` |
-| Idle power | <= 15% of full load | 20.6% (idle 3.92 mW, workload 19.01 mW, TT, final netlist and SPEF): miss. The ungated branch's tree (2.24 mW for 192 buffers) and its 845 registers make most of it | `make check-idle` |
-| Size | 96,000 planned (ceiling 1.5 times) | 99,756 synthesized (sign-off counts 99,739); 108,808 final standard cells; 5,211 hold buffers (4,124 from the tree stage, 1,087 from the ECO stage; run 19: 4,548) | final database |
-| Scan | 8 chains, 7 on `clk`, 1 on `hclk` | 21,644 registers on 8 chains, 256 random bits flushed through each on the final netlist | `make check-scan` |
-| Reset, four-state | no unknown control output | 8 of 8 control outputs known after both resets, final netlist | `make check-xreset` |
-| Mutants | 26 of 30 and 14 of 20 caught | pass; survivors 19 (the fitter's clock-gate enable stuck open), 21 and 95 have no legal test | signoff mutants |
-| Coverage | 90% lines and branches | passes (3 of 3 items) | signoff coverage |
-| DRC, LVS | kit deck clean, beyond stock classes | pass (3 of 3 items); LVS pass (7 of 7 items, metal and vias traced to the cells' pins: the kit has no LVS deck) | signoff drc and lvs |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 passed; open: slack (setup at SS, on its pending row). Hold worst +2.9 ps | `signoff run --record` |
+| Target | Specification | Base revision, 877 ps (run 21) | ECO revision, 841.7 ps (run 21 rounds) | Source |
+|---|---|---|---|---|
+| Setup | met at SS with 5% OCV | WNS +7.3 ps at SS (TT +132.8, FF +160.3 ps), TNS 0, `func` and `shift` | WNS +0.1 ps at SS (TT +114.3, FF +143.2 ps), TNS 0, timed at 841.7 ps | signoff slack; ECO rounds' reports |
+| Hold | >= 0 at every corner | +3.8 ps at FF, both modes | +3.3 ps at FF, both modes | signoff slack |
+| Clock tree latency | median at SS at most 450 ps (aim 350) | 444.8 ps at SS, 245.8 ps at FF at the tree stage; routed mean arrival 414.3, 323.8 and 273.0 ps at SS, TT and FF; no delay cells | the same tree | tree stage report, signoff clocks |
+| Clock tree balance | `clk` registers within 40 ps of the median | 19,645 of 21,209 at SS, 21,164 at FF, at the tree stage | the same tree | tree stage report |
+| Port registers | within 5% of the period of their mean | `clk`: 53.6 ps at SS against 43.85 ps, 5 of 259 over (miss, pending); 42.8 ps at TT and 36.9 ps at FF; `hclk` passes | `clk`: 53.6 ps at SS and 42.8 ps at TT against 42.085 ps (miss, pending; the frozen tree); FF and `hclk` pass | signoff clocks |
+| Clock-pin slew | 60 ps at TT | 51.1 ps | the same tree | signoff clocks |
+| Throughput | 1,000 samples per 1,000 cycles | 1,000 | 1,000 | bench, workload run |
+| Fit time, eight channels | <= 20 us | 17.62 us | 16.92 us | bench, workload run |
+| Starting utilization | 53% | 52.94% on the netlist at RTL freeze (2a4656c), core fixed then | the same | `make outline` |
+| Outline | 1.6:1, die at most 66,947 um2 | die 322.812 x 201.960 um (65,195 um2, aspect 1.5984), core 315.900 x 197.640 um | the same | floorplan check |
+| Routing layers | M1 to M7 | M2 to M7, no overflow, no router violation; 777 mm, 1,177,239 vias | no router violation in either round | signoff routing |
+| Static IR drop | <= 3% per rail | 1.23% VDD (8.60 mV), 1.19% VSS (8.33 mV), over the M9 pin shapes as ideal sources | 1.27% VDD (8.87 mV), 1.24% VSS (8.67 mV) | signoff ir |
+| Power | macros 3.5, 2.5 and 2.0 mW each at full rate | 121.3 mW on the workload at TT (estimate: the macros' views are typical only) | 124.2 mW (estimate) | signoff power |
+| SLVT share | <= 35% | 4.18% of 108,343 standard cells | 4.72% | `make check-vt`, ECO round report |
+| Idle power | <= 15% of full load | 11.2% (idle 1.96 mW, workload 17.60 mW, TT, final netlist and SPEF); run 20: 20.6% | 11.1% at 841.7 ps (idle 2.04 mW, workload 18.35 mW) | `make check-idle` |
+| ECO disturbance | added and moved at most 3% of the base's cells | .. | 0.07% (73 added, 3 moved, 5 resized, 592 swapped) | ECO round reports |
+| Size | 96,000 planned (ceiling 1.5 times) | 99,713 synthesized (sign-off counts 99,696); 108,343 placed standard cells; 4,182 hold buffers from the tree stage and 381 cells from the ECO stage | 73 cells added | final database |
+| Scan | 8 chains, 7 on `clk`, 1 on `hclk` | 21,646 registers on 8 chains, 256 random bits flushed through each on the final netlist | the same 8 chains, shift passes | `make check-scan` |
+| Reset, four-state | no unknown control output | 8 of 8 control outputs known after both resets | pass | `make check-xreset` |
+| Equivalence | each round equivalent to the frozen netlist | pass (6 of 6 items) | rounds 1 and 2 pass (6 of 6 items each) | signoff equiv |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; survivors 19, 21 and 95 have no legal test (design review T12, T18, T19) | the same RTL | signoff mutants |
+| Coverage | 90% lines and branches | 99.9% lines, 99.9% branches | the same RTL | signoff coverage |
+| DRC, LVS | kit deck clean, beyond stock classes | pass; LVS traces metal and vias to the cells' pins (the kit has no LVS deck) | pass | signoff drc and lvs |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; failed: clocks (the port-register spread above, put on its pending row after the run) | SIGNOFF OPEN: 28 passed; open: clocks (the port-register spread above, on its pending rows); frozen logic, tree, pins and outline unchanged | `signoff run --record` |
 
 ## Status
 
 Closed:
 
-- Specification (doc/interface.rst), plan with its derivations (doc/plan.rst), integration notes
-  (doc/integration.rst) and the review tables (doc/design_review.rst), with the clock tree's review
-  and the flow findings T14 to T17 of run 20.
+- Specification (doc/interface.rst), plan with its derivations (doc/plan.rst), idle gating note
+  (doc/idle_gating.rst), integration notes of run 21 (doc/integration.rst) and the review tables
+  (doc/design_review.rst, findings T1 to T22 with their runs).
 - Bit-exact Python reference model and its test cases (model/, tests/cases/).
-- Full RTL of every unit with LANES = 2, all 17 macros behind wrappers, frozen at commit 2a4656c.
+- Full RTL of every unit with LANES = 2, all 17 macros behind wrappers. The RTL was frozen at
+  2a4656c and changed once since, for idle gating (22bdea8 and 3061ea5, design review T22); the core
+  and die are those of the freeze.
 - Self-checking testbench from the specification; every finding of the reviews has its run.
 - Constraints for `func` and `shift`, whose crossing bounds follow the `clk` period.
-- The flow from synthesis to GDS driven by make, from an empty build folder; run 20's stage times
-  are in its record (section 8).
-- The outline: core fixed at RTL freeze, die 1.6:1 on the track grid.
-- A clock tree designed from the floorplan (doc/plan.rst, section 6) with no delay cells; each
-  macro's clock level follows its own slack (run 20 record, section 2).
-- The routed ECO stage (`make eco`) runs to its end: extraction in a session of its own, repair on
-  the routed wires, unchanged cells locked, changed nets and their neighbours routed again, and a
-  second routing attempt for pins without access (runs/r20_eco_stage.rst, sections 4 and 6). On run 20 it closed hold (-64.5 ps at FF before it) and the slew pins.
-- `make views` for the base and `make eco_views` for the ECO revision (LEF abstract, a Liberty model
-  per corner in a session of its own, GDS, netlist, SPEF, SDC, timing report; `make signoff` adds
-  sign-off's timing, IR and power reports). The base's views were built from run 20's final database; the ECO revision's are not built.
-- `make signoff` rebuilds the base, signs it off with its own checks and views, then runs the ECO
-  revision's rounds, GDS, sign-off, own checks and views. It has not yet been run whole.
+- The flow from synthesis to GDS driven by make from an empty build folder, 2 h 19 min on eight
+  threads in run 21 (run 20: 3 h 32 min), with the routed ECO stage run to its end.
+- Timing of the base revision at 877 ps: every slack item of sign-off passes on run 21.
+- Idle power: 11.2% on run 21's final netlist (tree stage 11.4%, run 20 21.2% at the same stage).
+- The ECO revision's two rounds on run 21's routed database, each a make target with its record
+  (runs/r21_eco_rounds.rst): setup at 841.7 ps from -28.0 ps to +0.1 ps in the flow, 0.07% of the
+  base's cells added or moved, each round equivalent by sign-off's equiv check.
+- `make views` for the base (built from run 21) and `make eco_views` for the ECO revision: LEF
+  abstract, a Liberty model per corner in a session of its own, GDS, netlist, SPEF, plain SDC per
+  mode written on the final database, timing report, and with `views-reports` sign-off's timing,
+  IR and power reports.
 
 Open:
 
-- Setup at 877 ps: -21.6 ps on 15 endpoints, TNS -0.108 ns (run 20). The ECO stage's sizing left 11 endpoints inside its 20 ps margin,
-  and rerouting 13,284 nets took part of what it had gained; the worst paths are the window's
-  scores and channel sums, launched behind synthesis gates on the ungated branch's loaded H-tree
-  node and captured behind the window's region-level synthesis gates, and the cadence's phase and
-  parity sums.
-- Idle power: 20.6% against 15% (run 20: idle 3.92 mW, workload 19.01 mW). A proposed RTL change (proposals/idle_gating/) moves the registers that hold
-  their state at idle behind the unit gates: on the synthesized netlist the ungated branch goes from
-  845 register bits and 104 synthesis gates to 229 and 8, and the bench and mutants pass on it; it
-  has not been placed, timed or measured, and it would unfreeze the RTL.
-- The ECO revision at 841.7 ps: its two rounds, views and sign-off configuration are written and
-  were tried on run 19's database (one Vt round: TNS -2.80 to -0.59 ns, worst path -38.0 ps
-  unchanged); no round has run on run 20, so it has no sign-off, no views and no release.
-- Release 1.0: not made. `make signoff` (both revisions in one run) has not been run whole, and
-  `signoff run --release` waits for SIGNOFF PASS.
-- Clock tree: synthesis gates at the region level clock their registers early and the ungated
-  branch's last H-tree node is loaded by region-level synthesis gates, which together gave run 20's
-  worst global-route paths 115 ps of skew; the tree-stage repair on placement estimates stopped
-  early in run 20 (design review T17).
-- The ECO stage's routing needed a second attempt for a pin without access (DRT-1231); flow/eco_dr.sh
-  repeats it, and a third such pin would need a third attempt (at most four).
-- Mutant 19 (the fitter's clock-gate enable stuck open) changes no port value in any bench run, and
-  the bench may not look inside the block, so it survives with no legal test; mutants 21 and 95
-  likewise (doc/design_review.rst, finding T12 and the mutant notes).
+- `clk` port-register spread at SS: 53.6 ps against 43.85 ps in run 21 (5 of 259 registers, all on
+  the ungated branch, which idle gating left sparse; they were within 30 ps at the tree stage), and
+  against the raised clock's 42.085 ps at SS and TT in the ECO revision, whose tree is frozen. The
+  fix is a tree stage that balances the ungated branch's port leaves against routed delays, and it
+  needs the base and the ECO revision built again.
+- Release 1.0: not made. Neither configuration reads SIGNOFF PASS, so `signoff run --release` was
+  not run; `make signoff` has not been run whole (its parts ran as separate targets in run 21, and
+  its time is estimated in runs/r21_idle_gating.rst).
+- Mutants 19, 21 and 95 survive with no legal test: 19 shows at no port and the bench may observe
+  ports only, 21's bit is 0 in every legal write, and 95 shows only under a reset shorter than the
+  specified eight cycles (design review T12, T18, T19).
 - The port-rule audit found two inputs that reach logic before a register, both by design: `hwdata`
   into `hrdata` and `hresetn`.
-- The integration notes (doc/integration.rst) give run 19's outline, pins and tree latency; run 20's
-  are in its record and sign-off reports.
+- The floorplan IR analysis was not repeated in run 21; the integration notes give run 20's.
+- The ECO rounds' routing needed a second attempt for a pin without access (DRT-1231) in round 2; it
+  was started by hand with the pin, as flow/eco_dr.sh now does, and the round stamps were rewritten.
 
 ## Layout of the repository
 
@@ -122,7 +120,6 @@ Open:
 | `scripts/` | The project's own checks |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
 | `doc/` | Plan, interface specification, integration notes and design review |
-| `proposals/` | Proposed changes not in the frozen design, as patches with their generator |
 | `runs/` | Run table and records of the runs that decided something |
 
 ## Tools
@@ -142,8 +139,8 @@ commands.
 | `bash .ci/run` | Model tests, bench and mutants, coverage, flow to placement, early sign-off, floorplan check (1,205 s on 15 cores before the coverage step, which runs beside placement) |
 | `make place THREADS=8` | Synthesis, floorplan, power grid, IR check and placement into `build/cmd/` |
 | `make cts`, `make grt` | Clock tree with setup and hold repair, global routing |
-| `make route`, `make eco`, `make final`, `make gds` | Detailed routing on cores 0 to 7 (58 min and 19.1 GB in run 20), the timing ECO on the routed wires (extraction in its own session, slew, setup by sizing and hold repair, the changed nets and their neighbours routed again, a second attempt on DRT-1231), fill, extraction and the layout picture, GDS |
-| `make signoff` | Both revisions: the base to GDS, `signoff`, own checks and views with sign-off's reports, then the ECO revision's rounds, GDS, `signoff`, own checks and views (not yet run whole) |
+| `make route`, `make eco`, `make final`, `make gds` | Detailed routing on cores 0 to 7 (45 min and 19.4 GB in run 21), the timing ECO on the routed wires (extraction in its own session, slew, setup by sizing to a 40 ps margin and hold repair, the changed nets and their neighbours routed again, a second attempt on DRT-1231), fill, extraction and the layout picture, GDS |
+| `make signoff` | Both revisions: the base to GDS, then its `signoff`, own checks and views on cores 8 to 14 beside the ECO revision's rounds and GDS on cores 0 to 7, then the ECO revision's `signoff`, own checks and views (not yet run whole) |
 | `make views`, `make eco_views` | LEF abstract, Liberty at SS, TT and FF (one session each), GDS, netlist, SPEF, SDC and timing report in `build/cmd/views/` and `build/cmd_eco/views/` |
 | `make eco_round_1`, `eco_round_2`, `eco_gds`, `eco_signoff` | The ECO revision's rounds on a copy of the routed base in `build/cmd_eco/`, its GDS and its sign-off with `signoff/cmd_eco.toml` |
 | `make own-checks` | Scan shift, four-state reset, SLVT share, idle ratio and floorplan on the final database |
