@@ -35,7 +35,7 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 19     die on track grid         GDS, sign-off      -39.8        -0.35        -8.1       0         0       17,268
 20     ECO stage to its end      GDS, sign-off      -21.6        -0.11        +2.9       0         0       17,281
 21     idle gating, 41b9104      GDS, sign-off      +7.3         0.00         +3.8       0         0       17,268
-21e    run 21, ECO at 841.7 ps  GDS, sign-off      +0.1         0.00         +3.3       0         0       17,274
+21e    run 21, ECO, 841.7 ps     GDS, sign-off      +0.1         0.00         +3.3       0         0       17,274
 =====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records
