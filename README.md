@@ -58,7 +58,7 @@ of each configuration.
 | Scan | 8 chains, 7 on `clk`, 1 on `hclk` | 21,646 registers on 8 chains, 256 random bits flushed through each on the final netlist | the same 8 chains, shift passes | `make check-scan` |
 | Reset, four-state | no unknown control output | 8 of 8 control outputs known after both resets | pass | `make check-xreset` |
 | Equivalence | each round equivalent to the frozen netlist | pass (6 of 6 items) | rounds 1 and 2 pass (6 of 6 items each) | signoff equiv |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; survivors 19, 21 and 95 have no legal test (design review T12, T18, T19) | the same RTL | signoff mutants |
+| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; survivors 19, 21 and 95 have no legal test (design review T12, T18, T19) | 27 of 30 and 19 of 20 in its own draw | signoff mutants |
 | Coverage | 90% lines and branches | 99.9% lines, 99.9% branches | the same RTL | signoff coverage |
 | DRC, LVS | kit deck clean, beyond stock classes | pass; LVS traces metal and vias to the cells' pins (the kit has no LVS deck) | pass | signoff drc and lvs |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 passed; failed: clocks (the port-register spread above, put on its pending row after the run) | SIGNOFF OPEN: 28 passed; open: clocks (the port-register spread above, on its pending rows); frozen logic, tree, pins and outline unchanged | `signoff run --record` |
@@ -69,7 +69,7 @@ Closed:
 
 - Specification (doc/interface.rst), plan with its derivations (doc/plan.rst), idle gating note
   (doc/idle_gating.rst), integration notes of run 21 (doc/integration.rst) and the review tables
-  (doc/design_review.rst, findings T1 to T22 with their runs).
+  (doc/design_review.rst, findings T1 to T23 with their runs).
 - Bit-exact Python reference model and its test cases (model/, tests/cases/).
 - Full RTL of every unit with LANES = 2, all 17 macros behind wrappers. The RTL was frozen at
   2a4656c and changed once since, for idle gating (22bdea8 and 3061ea5, design review T22); the core
@@ -90,14 +90,15 @@ Closed:
 
 Open:
 
-- `clk` port-register spread at SS: 53.6 ps against 43.85 ps in run 21 (5 of 259 registers, all on
-  the ungated branch, which idle gating left sparse; they were within 30 ps at the tree stage), and
+- `clk` port-register spread at SS: 53.6 ps against 43.85 ps in run 21 (5 of 259 registers, the
+  worst `vec_tready` on the ungated branch, which idle gating left sparse; every `clk` port register
+  was within 30 ps at the tree stage), and
   against the raised clock's 42.085 ps at SS and TT in the ECO revision, whose tree is frozen. The
   fix is a tree stage that balances the ungated branch's port leaves against routed delays, and it
   needs the base and the ECO revision built again.
 - Release 1.0: not made. Neither configuration reads SIGNOFF PASS, so `signoff run --release` was
   not run; `make signoff` has not been run whole (its parts ran as separate targets in run 21, and
-  its time is estimated in runs/r21_idle_gating.rst).
+  its time, about 6 h 20 min, is estimated in runs/r21_eco_rounds.rst, section 4).
 - Mutants 19, 21 and 95 survive with no legal test: 19 shows at no port and the bench may observe
   ports only, 21's bit is 0 in every legal write, and 95 shows only under a reset shorter than the
   specified eight cycles (design review T12, T18, T19).
