@@ -100,7 +100,7 @@ $(STAMPS)/resize.sha: $(STAMPS)/scan.sha flow/resize.tcl flow/image.tcl flow/ima
 	$(stamp)
 $(STAMPS)/congestion.sha: $(STAMPS)/resize.sha flow/congestion.tcl $(COMMON) FORCE
 	$(stamp)
-$(STAMPS)/tree.sha: $(STAMPS)/resize.sha flow/cts.tcl flow/tree_report.tcl flow/scan_order.tcl flow/settings/cts.tcl $(COMMON) FORCE
+$(STAMPS)/tree.sha: $(STAMPS)/resize.sha flow/cts.tcl flow/port_balance.tcl flow/tree_report.tcl flow/scan_order.tcl flow/settings/cts.tcl flow/settings/route.tcl $(COMMON) FORCE
 	$(stamp)
 $(STAMPS)/cts.sha: $(STAMPS)/tree.sha flow/cts_repair.tcl flow/settings/cts.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)

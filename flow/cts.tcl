@@ -548,6 +548,12 @@ connect_supplies
 detailed_placement
 check_placement
 set_propagated_clock [all_clocks]
+
+# clk port registers balanced to the clock's mean on global-route parasitics
+source [file join $flow_dir port_balance.tcl]
+check_placement
+
+# The tree's figures are read on placement estimates, as in earlier runs.
 estimate_parasitics -placement
 
 source [file join $flow_dir tree_report.tcl]

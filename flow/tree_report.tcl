@@ -45,6 +45,13 @@ proc say {line} {
   puts $tree_report $line
 }
 
+# The port balance's own figures, on global-route parasitics
+if {[info exists balance_report]} {
+  foreach line $balance_report {
+    say $line
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Latency at the slow corner (late) and the fast corner (early)
 # ----------------------------------------------------------------------------
@@ -120,7 +127,7 @@ foreach inst [$block getInsts] {
     set level [expr {[string match *.u_icg $name] ? "unit gate" : "synthesis gate"}]
     set pin [get_pins $name/GCLK]
   } elseif {[regexp {^clk_(free|b[0-9]+)_([a-z])} $name -> branch kind]} {
-    set level [dict get {b "branch buffer" h "H-tree" r "region" g "gate level" l "leaf" m "macro leaf"} $kind]
+    set level [dict get {b "branch buffer" h "H-tree" r "region" g "gate level" l "leaf" m "macro leaf" p "port balance"} $kind]
     set pin [get_pins $name/Y]
   } elseif {$name in {clk_port_buffer clk_trunk_repeater clk_root clk_free}} {
     set level $name
@@ -132,7 +139,7 @@ foreach inst [$block getInsts] {
   if {$arrival eq ""} continue
   dict lappend by_level $level $arrival
 }
-foreach level {clk_port_buffer clk_trunk_repeater clk_root clk_free "unit gate" "branch buffer" H-tree region "synthesis gate" "gate level" leaf "macro leaf"} {
+foreach level {clk_port_buffer clk_trunk_repeater clk_root clk_free "unit gate" "branch buffer" H-tree region "synthesis gate" "gate level" "port balance" leaf "macro leaf"} {
   if {![dict exists $by_level $level]} continue
   set values [lsort -real [dict get $by_level $level]]
   say [format "  clk level %-16s %5d cells, SS arrival at the output min %.1f, median %.1f, max %.1f ps" $level \

@@ -51,3 +51,18 @@ set tree_macro_level         {*u_region_acc.u_entries* gate *u_vec_store* gate *
 # the committed SDC without it.
 set cts_setup_margin         50.0
 set cts_hold_margin          15.0
+
+# Port registers of clk (port_balance.tcl): each leaf's registers within the window of the target,
+# which is the clock's mean arrival at SS on global-route parasitics plus the offset (see there), in at
+# most this many rounds of global routing. Moves are sizes from the list below for leaf and gate-level
+# buffers, and at most this many balancing buffers ahead of a leaf. The slew limit at the registers'
+# clock pins is read at SS on placement estimates; sign-off's limit is 60 ps at TT, and run 21's tree
+# stage read 46.7 ps at SS where its routed database had 51.1 ps at TT.
+set tree_port_window         6.0
+set tree_port_offset         8.0
+set tree_port_rounds         3
+set tree_port_balance_depth  2
+set tree_port_balance_buffer BUFx2_ASAP7_75t_R
+set tree_port_slew           45.0
+set tree_port_masters        {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                              BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
