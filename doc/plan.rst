@@ -287,6 +287,20 @@ own, so each interface has its own leaf group at the common depth. At
 841.7 ps they must lie within 5% of the period (42 ps) of the mean at every
 corner.
 
+The common depth alone does not hold them there. Port leaves are lightly
+loaded, and those of the ungated branch hang on a branch spread thinly over
+the die, so their delay is mostly wire, which the M5 estimate does not read
+well: in run 21 they were at most 29.9 ps from the mean on placement
+estimates and 53.6 ps before it at sign-off (design review, T23). The tree
+stage therefore routes the block globally and balances each port leaf at SS
+on the global-route parasitics (flow/port_balance.tcl). Its target is the
+mean plus 8 ps, the average by which those parasitics put the port
+registers later than sign-off did on run 21, and its window 6 ps. A leaf
+outside the window has its gate-level buffer sized, where that clocks port
+leaves only, then its leaf buffer; an early leaf that sizing cannot bring in
+gets up to two balancing buffers ahead of it. These are the only cells of
+the tree outside the levels above, and the run record counts them.
+
 The scan chains are planned by location before the tree and stitched again
 after it, leaf by leaf. A shift step inside one leaf shares its whole clock
 path and meets hold without a buffer. Each chain keeps its members and its
