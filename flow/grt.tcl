@@ -9,6 +9,14 @@ load_checkpoint 4_cts 1
 
 set report_dir $build_dir/reports
 
+# The tree stage's global routes (port_balance.tcl) stay in the database as guides. A net that the
+# global router no longer routes kept them: on run 22 the scan restitching after the port balance left
+# 34 buffers without a load, their single-pin nets kept the tree stage's guides, and the detailed
+# router stopped with DRT-0222. Every guide is cleared before the block is routed again.
+foreach net [[ord::get_db_block] getNets] {
+  $net clearGuides
+}
+
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------

@@ -21,8 +21,8 @@
 # at once and read on fresh global-route parasitics: the timer's own update after a resize lost the
 # resized net's routed wire (on run 21's tree it read vec_tready 16 ps early after a change that made
 # it 18 ps late), while a fresh estimate on the unchanged routes came within 1 ps of routing again.
-# Each round ends with incremental routing of the moved cells. The routes are thrown away, since the
-# later stages route again.
+# Each round ends with incremental routing of the moved cells. The routes are thrown away: the
+# global-route stage clears them and routes again.
 #
 # The target is the clock's mean plus an offset: on run 21, global-route parasitics put the port
 # registers 8.2 ps later against the mean than sign-off's routed figures did on average (from
