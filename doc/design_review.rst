@@ -225,12 +225,24 @@ T22    Registers that load behind synthesis gates on the    High      Every regi
        beyond what sizing can recover. The ungated branch
        also held 845 register bits and most of the idle
        power.
-T23    The ungated branch's port registers arrive early     High      Open. The tree stage must balance the       run 21 sign-off,
-       once routed. Idle gating left the branch 770                   ungated branch's port leaves against        clocks; pending rows
-       registers spread over the die, so its delay is                 routed delays; the ECO revision keeps the
-       mostly wire, which the tree stage estimates on M5.             tree, so it misses too (42.085 ps
-       Routed, run 21's clk port registers came 53.6 ps               allowed).
-       before their mean at SS (43.85 ps allowed), where
-       the tree stage had them within 30 ps. The cause is
-       read from these figures, not traced wire by wire.
+T23    The ungated branch's port registers arrive early     High      Closed for the base. The tree stage routes  run 22 sign-off,
+       once routed. Idle gating left the branch 770                   the block globally and balances each port   timing group (clocks)
+       registers spread over the die, so its delay is                 leaf to the clock's mean plus 8 ps at SS
+       mostly wire, which the tree stage estimates on M5.             on global-route parasitics, by sizing leaf
+       Routed, run 21's clk port registers came 53.6 ps               and gate-level buffers and with balancing
+       before their mean at SS (43.85 ps allowed), where              buffers (flow/port_balance.tcl, 300f8c4).
+       the tree stage had them within 30 ps. Read again on            Run 22: 41.0, 27.8 and 28.1 ps at SS, TT
+       run 21, the ungated branch's port registers came 18            and FF against 43.85 ps; only 2.9 ps to
+       to 32 ps earlier against the mean than estimated,              spare at SS (T24). The ECO revision is not
+       most of it on the wire from the region drivers to              yet taken again from run 22.
+       the gate level.
+T24    The port balance judges a leaf by the port           Medium    Open. Judge every register of a port leaf,  run 22 sign-off,
+       registers that its own trace finds, and sizes                  find the port registers as sign-off does,   timing group (slack,
+       leaves down to BUFx2. In run 22 sign-off counted               start the sizes above BUFx2, and let the    clocks)
+       u_vec_in.write_address[6] as a port register, which            ECO stage read hold at FF in a session of
+       the trace missed and a shared leaf sized down                  its own. Both hold items are on pending
+       brought 41.0 ps after the mean at SS, and an input             rows.
+       path into u_result.res_tuser, whose leaf was sized
+       down, missed hold by 1.5 ps at FF while the flow's
+       final timing read +4.2 ps.
 =====  ===================================================  ========  ==========================================  ======================

@@ -28,6 +28,13 @@ mean clock arrival at SS (section 6.3). Setup is met at every corner in
 both modes, with +7.3 ps at SS the least, and hold with +3.8 ps at FF the
 least. The ECO revision has no figures yet.
 
+Run 22 rebuilt the base revision from run 21's placement with a clock tree
+whose port leaves are balanced at the tree stage. Only sign-off's timing
+group has run on it, so these notes keep run 21's figures and views, and
+give run 22's where they bear on the chip: its ``clk`` port registers pass
+at every corner (section 6.3), and its hold misses by 1.5 ps at FF on the
+input ``res_tready`` (section 7).
+
 Each figure names its run and its kind. A routed figure is read on run 21's
 final database with its extracted parasitics. An estimate rests on the SRAM
 macros' timing and power views, which are typical only. A tree-stage figure
@@ -299,7 +306,13 @@ Clock     Port registers  SS (ps)  TT (ps)  FF (ps)  Bound
 ``hclk``  276             73.3     63.9     58.8     100 ps
 ========  ==============  =======  =======  =======  ========
 
-At SS the ``clk`` port registers miss the sign-off's bound, and its clock
+Run 22's tree balances the port leaves at the tree stage, and its sign-off
+reads 41.0, 27.8 and 28.1 ps at SS, TT and FF for the 259 ``clk`` port
+registers, within the bound at every corner, and 74.8 ps at SS for
+``hclk``. Its worst ``clk`` port register is ``write_address[6]`` of the
+vector port, 41.0 ps after the mean of 411.0 ps at SS.
+
+At SS run 21's ``clk`` port registers miss the sign-off's bound, and its clock
 check fails. Five of them lie beyond 43.85 ps, the worst being the register
 of ``vec_tready`` at 360.6 ps against the mean of 414.3 ps. At TT they also
 lie beyond the plan's 42 ps, which is 5% of the raised period. The port
@@ -363,7 +376,10 @@ macro, so none of these figures is an estimate. The chip's clock skew
 against the block's mean arrival comes out of these margins, so
 ``res_tready`` leaves the chip less than 5 ps of hold at FF and the
 ``scan_in`` pins on ``clk`` less than 10 ps. The ECO revision's port slack
-was not tabulated.
+was not tabulated. In run 22 the ``res_tready`` input misses hold at FF by
+1.5 ps into ``u_result.res_tuser``, whose clock the port balance made later
+(design review, T24); a chip built against run 22 would need that path
+fixed in the block or 1.5 ps more from the chip.
 
 ==================  ===========  ===========  ===========  ===========
 Interface           Input        Input        Output       Output
