@@ -238,11 +238,14 @@ T23    The ungated branch's port registers arrive early     High      Closed for
        the gate level.
 T24    The port balance judges a leaf by the port           Medium    Open. Judge every register of a port leaf,  run 22 sign-off,
        registers that its own trace finds, and sizes                  find the port registers as sign-off does,   timing group (slack,
-       leaves down to BUFx2. In run 22 sign-off counted               start the sizes above BUFx2, and let the    clocks)
-       u_vec_in.write_address[6] as a port register, which            ECO stage read hold at FF in a session of
-       the trace missed and a shared leaf sized down                  its own. Both hold items are on pending
-       brought 41.0 ps after the mean at SS, and an input             rows.
-       path into u_result.res_tuser, whose leaf was sized
+       leaves down to BUFx2. In run 22 sign-off counted               start the sizes above BUFx2, and read the   clocks)
+       u_vec_in.write_address[6] as a port register, which            SDC again after the SPEF in the ECO stage,
+       the trace missed and a shared leaf sized down                  the final report and the rounds, with hold
+       brought 41.0 ps after the mean at SS, and an input             at port inputs read at FF alone. Both hold
+       path into u_result.res_tuser, whose leaf was sized             items are on pending rows.
        down, missed hold by 1.5 ps at FF while the flow's
-       final timing read +4.2 ps.
+       final timing read +4.2 ps. The flow's ECO stage,
+       final report and rounds read the SDC before the
+       SPEF, so every port delay counts from arrivals on
+       placement estimates.
 =====  ===================================================  ========  ==========================================  ======================

@@ -200,9 +200,14 @@ Hold misses by 1.5 ps at FF on one input path, ``res_tready`` into ``u_result.re
 balance had sized that register's gate-level buffer and leaf down (``clk_b11_g235`` BUFx4f,
 ``clk_b11_l233`` BUFx2, from BUFx12f and BUFx6f) to bring it 15 ps later at SS; at FF its clock
 comes at 299.6 ps, late-derated, against 245.5 ps at the reference register from which the input's
-delay counts. The flow's final report, with both corners in one session, read +4.2 ps as the worst
-hold, so neither the ECO stage nor the final timing showed the path. Why the two readings differ
-on it is not yet traced. Both items are on pending rows.
+delay counts. The flow's final report read +4.2 ps as the worst hold, so neither the ECO stage nor
+the final timing showed the path. The cause was read after the run, on its final database: a
+session with only the FF libraries that reads the SPEF before the SDC gives sign-off's -1.52 ps,
+with the input delay counting from 245.5 ps; a session with both corners gives -0.06 ps, counting
+from 247.0 ps. The flow's ECO stage and final report (eco.tcl, fill.tcl, and the rounds'
+eco_common.tcl) read the SDC when they load the database, on placement estimates, and the SPEF only
+after it, so the reference registers and arrivals of every port delay are taken before the routed
+parasitics are in; that and the two corners together hid the miss. Both items are on pending rows.
 
 The own checks on run 22's final database (``make own-checks CHECK_CPUS=8-14``) pass 5 of 5:
 scan shift (8 chains, 21,646 flops), four-state reset (8 of 8 control outputs known), SLVT 4.11% of
@@ -220,7 +225,7 @@ and gave run 20's figures again: VDD 9.97 mV (1.42%) over 28 bumps, VSS 17.20 mV
   find the port registers as sign-off does; weak sizes such as BUFx2 also move a leaf's registers
   apart and differ most between corners, so the size list should start higher.
 - The input hold at the port registers that the balance makes later must be seen by the flow: the
-  ECO stage's hold repair should read the fast corner in a session of its own, or keep a margin on
-  port inputs.
+  ECO stage, the final report and the ECO rounds should read the SDC again once the SPEF is read,
+  and the hold at port inputs at FF with one corner loaded.
 - Then ``signoff run --record`` on the base, the ECO rounds on run 22's base (or its successor) and
   their sign-off, the views, ``make signoff`` whole and the release.
