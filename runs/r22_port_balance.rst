@@ -115,29 +115,31 @@ The stage takes 21 minutes longer, nearly all of it in the fresh estimates of th
 ====================
 
 The global-route repair and the routing are those of run 21's flow but for one change. The first
-detailed route of run 22 stopped at once with DRT-0222 on 19 pins such as ``wire16856/Y``: the scan
+detailed route of run 22 stopped after 514 s with DRT-0222 on five pins such as ``wire16856/Y``: the scan
 restitching, which runs after the port balance, left 34 buffers without a load, and their single-pin
 nets kept the guides of the port balance's global route, since the later global routes leave such
 nets alone. Commit 38ebe77 clears every guide when the global-route stage starts (flow/grt.tcl); the
 stamps of the tree and tree-repair stages were rewritten for the comment that it changed in
 port_balance.tcl, and the run went on from the global-route stage.
 
-==========================================  ==========  ==========
-Figure                                      Run 21      Run 22
-==========================================  ==========  ==========
-hold buffers of the tree stage's repair     4,182       4,173
-global route before its repair, setup (ps)  -134.2      -190.2
-global route, setup (ps)                    -40.0       -80.2
-global route, TNS (ns)                      -0.050      -0.411
-global route, hold at FF (ps)               -17.2       -22.8
-detailed route (s), peak (GB)               2,686, 19.4 2,899, 19.4
-routed before the ECO stage, setup (ps)     -30.8       -23.6
-routed before the ECO stage, hold (ps)      -20.9       -28.4
-ECO stage: cells added, resized, swapped    381, 125    335, 26, 90
-ECO stage routing (s), attempts             1,724, 1    3,731, 3
-final, setup at SS (ps)                     +7.3        +0.9
-final, hold at FF (ps)                      +3.8        +4.2
-==========================================  ==========  ==========
+============================================  ==============  ==============
+Figure                                        Run 21          Run 22
+============================================  ==============  ==============
+hold buffers of the tree stage's repair       4,182           4,173
+global route before its repair, setup (ps)    -134.2          -190.2
+global route, setup (ps)                      -40.0           -80.2
+global route, TNS (ns)                        -0.050          -0.411
+global route, hold at FF (ps)                 -17.2           -22.8
+detailed route (s)                            2,686           2,899
+detailed route, peak (GB)                     19.4            19.4
+routed before the ECO stage, setup (ps)       -30.8           -23.6
+routed before the ECO stage, hold (ps)        -20.9           -28.4
+ECO stage: cells added                        381             335
+ECO stage: cells resized, swapped             125             26, 90
+ECO stage routing (s), attempts               1,724, 1        3,731, 3
+final, flow's report: setup at SS (ps)        +7.3            +0.9
+final, flow's report: hold at FF (ps)         +3.8            +4.2
+============================================  ==============  ==============
 
 The global route read worse than run 21's after its repair. Its worst path runs from
 ``u_window.g_macro[2].take_global_q`` through a buffer of fanout 50 (slew 141 ps) and a NOR2x1 of
