@@ -10,11 +10,13 @@ Run 21's sign-off failed one item, ``port_skew/func/SS/clk``: 53.6 ps against 43
 against the clock's mean of 414.3 ps. The ECO revision, which keeps that tree, missed its 42.085 ps
 at SS (53.6 ps) and TT (42.8 ps) as well (design review, T23).
 
-The clock arrival of every ``clk`` register was read three ways on run 21's databases, each at SS in
-an OpenROAD session with only the SS libraries loaded: on the tree-stage database (4_1_tree.odb)
-with placement estimates, as the tree report reads it; on the same database after a global route of
-the whole block (the global-route stage's layer adjustments) with global-route parasitics; and from
-sign-off's own timing tables (timing/func/SS, routed and extracted). Each figure below is a
+The clock arrival of every ``clk`` register was read three ways at SS on run 21's databases: on the
+tree-stage database (4_1_tree.odb) with placement estimates, as the tree report reads it, in an
+OpenROAD session with only the SS libraries loaded; on the same database after a global route of the
+whole block (the global-route stage's layer adjustments) with global-route parasitics, in a session
+with both corners loaded, as the late arrival; and from sign-off's own timing tables
+(timing/func/SS, routed and extracted). These readings were made with scripts outside the
+repository, which are not committed. Each figure below is a
 register's arrival less the mean of all 21,209 ``clk`` registers in the same reading.
 
 ======================================  =========  ============  =========
