@@ -13,10 +13,12 @@ at SS (53.6 ps) and TT (42.8 ps) as well (design review, T23).
 The clock arrival of every ``clk`` register was read three ways at SS on run 21's databases: on the
 tree-stage database (4_1_tree.odb) with placement estimates, as the tree report reads it, in an
 OpenROAD session with only the SS libraries loaded; on the same database after a global route of the
-whole block (the global-route stage's layer adjustments) with global-route parasitics, in a session
-with both corners loaded, as the late arrival; and from sign-off's own timing tables
-(timing/func/SS, routed and extracted). These readings were made with scripts outside the
-repository, which are not committed. Each figure below is a
+whole block (the global-route stage's layer adjustments) with global-route parasitics; and from
+sign-off's own timing tables (timing/func/SS, routed and extracted). The first two are
+scripts/port_arrivals.tcl (PARASITICS placement and global_route), and scripts/port_compare.py
+compares them with sign-off's; both were run again on run 21's databases after run 22 and gave the
+figures below. The port registers are those that the tree stage's trace of port paths (flow/cts.tcl)
+finds on run 21's final database, listed in a session of its own that is not committed. Each figure below is a
 register's arrival less the mean of all 21,209 ``clk`` registers in the same reading.
 
 ======================================  =========  ============  =========
