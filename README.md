@@ -134,7 +134,7 @@ Open:
 | `tests/cases/` | Stimulus and expected results written by the model |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
-| `scripts/` | The project's own checks |
+| `scripts/` | The project's own checks, and the clock-arrival readings behind run 22's record (`port_arrivals.tcl`, `port_compare.py`) |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
 | `doc/` | Plan, interface specification, integration notes and design review |
 | `runs/` | Run table and records of the runs that decided something |
