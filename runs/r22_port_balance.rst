@@ -210,7 +210,8 @@ delay counts. The flow's final report read +4.2 ps as the worst hold, so neither
 the final timing showed the path. The cause was read after the run, on its final database: a
 session with only the FF libraries that reads the SPEF before the SDC gives sign-off's -1.52 ps,
 with the input delay counting from 245.5 ps; a session with both corners gives -0.06 ps, counting
-from 247.0 ps. The flow's ECO stage and final report (eco.tcl, fill.tcl, and the rounds'
+from 247.0 ps; and the same session read as the flow reads it, the SDC before the SPEF, gives
++20.3 ps, counting from 267.3 ps. The flow's ECO stage and final report (eco.tcl, fill.tcl, and the rounds'
 eco_common.tcl) read the SDC when they load the database, on placement estimates, and the SPEF only
 after it, so the reference registers and arrivals of every port delay are taken before the routed
 parasitics are in; that and the two corners together hid the miss. Both items are on pending rows.
