@@ -117,9 +117,9 @@ $(STAMPS)/eco_mode: FORCE
 	@mkdir -p $(STAMPS)
 	@echo "ECO=$(ECO)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(STAMPS)/eco.sha: $(STAMPS)/route.sha $(STAMPS)/eco_mode flow/eco.tcl flow/eco_dr.tcl flow/eco_dr.sh flow/extract.tcl flow/netnames.tcl flow/settings/eco.tcl flow/settings/route.tcl $(COMMON) $(SDC) FORCE
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha $(STAMPS)/eco_mode flow/eco.tcl flow/routed.tcl flow/eco_dr.tcl flow/eco_dr.sh flow/extract.tcl flow/netnames.tcl flow/settings/eco.tcl flow/settings/route.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
-$(STAMPS)/final.sha: $(STAMPS)/eco.sha flow/fill.tcl flow/netnames.tcl $(COMMON) FORCE
+$(STAMPS)/final.sha: $(STAMPS)/eco.sha flow/fill.tcl flow/routed.tcl flow/netnames.tcl $(COMMON) FORCE
 	$(stamp)
 $(STAMPS)/gds.sha: $(STAMPS)/final.sha flow/gds.py FORCE
 	$(stamp)

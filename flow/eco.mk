@@ -11,7 +11,7 @@ ECO_BASE     = $(BUILD)/6_final.odb
 ECO_ENV      = BUILD_DIR=$(abspath $(ECO_BUILD)) THREADS=$(CORES) TMPDIR=/tmp
 ECO_OPENROAD = $(ECO_ENV) taskset -c $(CPUS) openroad -no_init -no_splash -exit
 ECO_ROUTER   = $(ECO_ENV) taskset -c $(ROUTE_CPUS) openroad -no_init -no_splash -exit
-ECO_INPUTS   = flow/eco.mk flow/eco_common.tcl flow/netnames.tcl flow/settings/eco.tcl flow/settings/route.tcl $(COMMON) $(SDC)
+ECO_INPUTS   = flow/eco.mk flow/eco_common.tcl flow/routed.tcl flow/netnames.tcl flow/settings/eco.tcl flow/settings/route.tcl $(COMMON) $(SDC)
 ECO_SCRIPTS  = flow/eco_round.tcl flow/eco_route.tcl flow/eco_dr.sh flow/eco_timing.tcl flow/extract.tcl
 
 # ----------------------------------------------------------------------------

@@ -8,28 +8,29 @@
 # own without timing views.
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] routed.tcl]
 
 set ::clock_tree_built 1
-# extract.tcl saved the routed database with its nets renamed apart as 5_3_eco_named and wrote its
-# SPEF in a session of its own, since extraction changes the wires that are routed again below.
-load_checkpoint 5_3_eco_named 1
-
 set report_dir $build_dir/reports
-set block [ord::get_db_block]
 set_thread_count $route_threads
 
 # ----------------------------------------------------------------------------
-# Parasitics of the routed wires
+# Parasitics of the routed wires, then the SDC (flow/routed.tcl)
 # ----------------------------------------------------------------------------
 
-set_global_routing_layer_adjustment M2-M3 $route_adjust_low
-set_global_routing_layer_adjustment M4-M7 $route_adjust_high
-global_route -start_incremental
-# Nets that repair makes or changes are estimated from placement until they are routed again.
-estimate_parasitics -placement
-# Read for each corner: read once, the fast corner's hold came out a few ps off sign-off's.
-read_spef -corner slow $build_dir/5_3_routed.spef
-read_spef -corner fast $build_dir/5_3_routed.spef
+# extract.tcl saved the routed database with its nets renamed apart as 5_3_eco_named and wrote its
+# SPEF in a session of its own, since extraction changes the wires that are routed again below.
+load_routed 5_3_eco_named 1 {
+  set_global_routing_layer_adjustment M2-M3 $route_adjust_low
+  set_global_routing_layer_adjustment M4-M7 $route_adjust_high
+  global_route -start_incremental
+  # Nets that repair makes or changes are estimated from placement until they are routed again.
+  estimate_parasitics -placement
+  # Read for each corner: read once, the fast corner's hold came out a few ps off sign-off's.
+  read_spef -corner slow $build_dir/5_3_routed.spef
+  read_spef -corner fast $build_dir/5_3_routed.spef
+}
+set block [ord::get_db_block]
 
 proc eco_summary {} {
   set_case_analysis 0 [get_ports scan_en]

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] routed.tcl]
 
 # The SDC reads the clk period from CLK_PERIOD, and 877 ps without it.
 set ::env(CLK_PERIOD) $raise_period
@@ -14,7 +15,8 @@ set report_dir $build_dir/reports
 # ----------------------------------------------------------------------------
 
 # A database that is routed again is never extracted in its session (extract.tcl), so the rounds
-# read the SPEF that extract.tcl wrote beforehand.
+# read the SPEF that extract.tcl wrote beforehand. Both are run by load_routed before the SDC is read
+# (flow/routed.tcl).
 proc read_routed {name} {
   global build_dir
   read_spef -corner slow $build_dir/$name.spef

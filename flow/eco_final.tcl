@@ -5,18 +5,19 @@
 source [file join [file dirname [info script]] eco_common.tcl]
 source [file join [file dirname [info script]] netnames.tcl]
 
-load_checkpoint eco_$::env(ECO_LAST) 1
+# The final database and its extraction come before the SDC (flow/routed.tcl).
+load_routed eco_$::env(ECO_LAST) 1 {
+  # As in fill.tcl (flow/netnames.tcl). The base's nets are renamed already, so only nets of the
+  # rounds can show here.
+  puts "nets renamed apart from instances: [rename_nets_apart]"
 
-# As in fill.tcl (flow/netnames.tcl). The base's nets are renamed already, so only nets of the rounds
-# can show here.
-puts "nets renamed apart from instances: [rename_nets_apart]"
+  save_checkpoint 6_final
+  write_def $build_dir/6_final.def
+  write_verilog $build_dir/6_final.v
+  write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 
-save_checkpoint 6_final
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
-write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
-
-read_extracted 6_final
+  read_extracted 6_final
+}
 
 proc final_timing {} {
   global raise_period

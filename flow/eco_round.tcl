@@ -6,7 +6,16 @@ source [file join [file dirname [info script]] eco_common.tcl]
 
 set round $::env(ECO_ROUND)
 set moves $::env(ECO_MOVES)
-load_checkpoint eco_[expr {$round - 1}] 1
+# Fillers out and the routed parasitics in before the SDC (flow/routed.tcl)
+load_routed eco_[expr {$round - 1}] 1 {
+  remove_fillers
+  set_global_routing_layer_adjustment M2-M3 $route_adjust_low
+  set_global_routing_layer_adjustment M4-M7 $route_adjust_high
+  global_route -start_incremental
+  # Nets that the moves make or change are estimated from placement until they are routed again.
+  estimate_parasitics -placement
+  read_routed eco_${round}_before
+}
 set block [ord::get_db_block]
 
 set period [get_property [get_clocks clk] period]
@@ -58,16 +67,9 @@ foreach lib [[ord::get_db] getLibs] {
 puts "clock nets held: [llength $clock_nets], sequential masters kept from resizing: $sequential"
 
 # ----------------------------------------------------------------------------
-# Parasitics and state before the moves
+# State before the moves
 # ----------------------------------------------------------------------------
 
-remove_fillers
-set_global_routing_layer_adjustment M2-M3 $route_adjust_low
-set_global_routing_layer_adjustment M4-M7 $route_adjust_high
-global_route -start_incremental
-# Nets that the moves make or change are estimated from placement until they are routed again.
-estimate_parasitics -placement
-read_routed eco_${round}_before
 set slacks_before [corner_slacks]
 
 set cells_before [cell_snapshot]

@@ -5,9 +5,7 @@
 source [file join [file dirname [info script]] eco_common.tcl]
 
 set round $::env(ECO_ROUND)
-load_checkpoint eco_$round 1
-
-read_extracted eco_${round}_after
+load_routed eco_$round 1 {read_extracted eco_${round}_after}
 set slacks_after [corner_slacks]
 
 set slacks_before [dict create]

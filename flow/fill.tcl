@@ -4,31 +4,34 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] netnames.tcl]
+source [file join [file dirname [info script]] routed.tcl]
 
 set ::clock_tree_built 1
-load_checkpoint 5_3_eco 1
-
 set report_dir $build_dir/reports
 
-filler_placement $route_fill_cells
-connect_supplies
-check_supplies
-check_placement -verbose
+# Fill, the final database and its extraction come before the SDC (flow/routed.tcl).
+load_routed 5_3_eco 1 {
+  filler_placement $route_fill_cells
+  connect_supplies
+  check_supplies
+  check_placement -verbose
 
-puts "nets renamed apart from instances: [rename_nets_apart]"
+  puts "nets renamed apart from instances: [rename_nets_apart]"
 
-# The database and DEF are written before extraction, which drops the router's patches.
-save_checkpoint 6_final
-write_def $build_dir/6_final.def
-write_verilog $build_dir/6_final.v
-write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
+  # The database and DEF are written before extraction, which drops the router's patches.
+  save_checkpoint 6_final
+  write_def $build_dir/6_final.def
+  write_verilog $build_dir/6_final.v
+  write_verilog -include_pwr_gnd $build_dir/6_final_pg.v
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/6_final.spef
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build_dir/6_final.spef
 
-read_spef -corner slow $build_dir/6_final.spef
-read_spef -corner fast $build_dir/6_final.spef
+  read_spef -corner slow $build_dir/6_final.spef
+  read_spef -corner fast $build_dir/6_final.spef
+}
+
 # Setup in the functional mode (with the scan enable free, the enable's own paths read -2.8 ns), hold
 # with the scan enable free, which holds both modes' paths.
 proc final_timing {} {
