@@ -236,16 +236,17 @@ T23    The ungated branch's port registers arrive early     High      Closed for
        to 32 ps earlier against the mean than estimated,              spare at SS (T24). The ECO revision is not
        most of it on the wire from the region drivers to              yet taken again from run 22.
        the gate level.
-T24    The port balance judges a leaf by the port           Medium    Open. Judge every register of a port leaf,  run 22 sign-off,
-       registers that its own trace finds, and sizes                  find the port registers as sign-off does,   timing group (slack,
-       leaves down to BUFx2. In run 22 sign-off counted               start the sizes above BUFx2, and read the   clocks)
-       u_vec_in.write_address[6] as a port register, which            SDC again after the SPEF in the ECO stage,
-       the trace missed and a shared leaf sized down                  the final report and the rounds, with hold
-       brought 41.0 ps after the mean at SS, and an input             at port inputs read at FF alone. Both hold
-       path into u_result.res_tuser, whose leaf was sized             items are on pending rows.
-       down, missed hold by 1.5 ps at FF while the flow's
-       final timing read +4.2 ps. The flow's ECO stage,
-       final report and rounds read the SDC before the
-       SPEF, so every port delay counts from arrivals on
-       placement estimates.
+T24    The port balance judges a leaf by the port           Medium    Hold closed: since flow 9a5ac7f the ECO     run 23 sign-off; run
+       registers that its own trace finds, and sizes                  stage, final report and rounds read the     22 sign-off, timing
+       leaves down to BUFx2. In run 22 sign-off counted               routed parasitics before the SDC            group
+       u_vec_in.write_address[6] as a port register, which            (flow/routed.tcl); run 23 signs off with
+       the trace missed and a shared leaf sized down                  hold +4.2 ps at FF and res_tuser at +11.2
+       brought 41.0 ps after the mean at SS, and an input             ps in an FF-only session. Port balance
+       path into u_result.res_tuser, whose leaf was sized             open: the trace runs before the scan
+       down, missed hold by 1.5 ps at FF while the flow's             restitching, and write_address[6] is chain
+       final timing read +4.2 ps. The flow's ECO stage,               0's first register after it; it is to run
+       final report and rounds read the SDC before the                after the restitching, judge every
+       SPEF, so every port delay counted from arrivals on             register of a port leaf and start above
+       placement estimates.                                           BUFx2. Margin at SS 3.1 ps (877 ps), 1.4
+                                                                      ps (841.7 ps).
 =====  ===================================================  ========  ==========================================  ======================

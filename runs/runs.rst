@@ -37,6 +37,7 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 21     idle gating, 41b9104      GDS, sign-off      +7.3         0.00         +3.8       0         0       17,268
 21e    run 21, ECO, 841.7 ps     GDS, sign-off      +0.1         0.00         +3.3       0         0       17,274
 22     port balance, 38ebe77     GDS, timing        +0.9         0.00         -1.5       0         0       ..
+23     run 22 routed, 9a5ac7f    GDS, sign-off      +5.2         0.00         +4.2       0         0       17,266
 =====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records
@@ -62,6 +63,7 @@ The records hold the report lines, the cause and the fix of each run:
 - Run 21: idle gating, the base revision at 877 ps
 - Run 21e: the ECO revision, two rounds at 841.7 ps
 - Run 22: clk port registers balanced at the tree stage
+- Run 23: the ECO stage reads the routed parasitics before the SDC; the base signed off
 
 Run 09 repeats run 08 on the final RTL of this stage (fit settings carried with each vector beat) and
 the scan stitching that gives each chain its own output net. Its scan shift check failed, because the
