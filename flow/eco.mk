@@ -18,18 +18,23 @@ ECO_SCRIPTS  = flow/eco_round.tcl flow/eco_route.tcl flow/eco_dr.sh flow/eco_tim
 # Rounds and their moves
 # ----------------------------------------------------------------------------
 
-# Two rounds, since each round's routing is most of its time: on run 19's database a round of
+# Few rounds, since each round's routing is most of its time: on run 19's database a round of
 # 318 Vt swaps alone took 60 minutes with six threads, 39 of them in the router for the 931 nets of
 # the swapped cells. Moves that keep nets whole come first, then buffers and hold.
 ECO_MOVES_1  = vt size
 ECO_MOVES_2  = buffer hold
-ECO_LAST     = 2
+# On run 23's base, round 2 left u_region_acc.u_entries.u_mem/wdata_in[30] at -1.6 ps at SS once
+# routed: every one of the 20 cells on its path is SLVT after round 1, two of them hold buffers from
+# the base's repair, and round 2's buffering alone ended at -1.0 ps in its session. Round 3 sizes again on round 2's wires.
+ECO_MOVES_3  = vt size
+ECO_LAST     = 3
 
-.PHONY: eco_base eco_round_1 eco_round_2 eco_final eco_gds eco_signoff eco_own_checks
+.PHONY: eco_base eco_round_1 eco_round_2 eco_round_3 eco_final eco_gds eco_signoff eco_own_checks
 
 eco_base:    $(ECO_BUILD)/eco_0.odb
 eco_round_1: $(ECO_BUILD)/eco_1.odb
 eco_round_2: $(ECO_BUILD)/eco_2.odb
+eco_round_3: $(ECO_BUILD)/eco_3.odb
 eco_final:   $(ECO_BUILD)/6_final.odb
 eco_gds:     $(ECO_BUILD)/6_final.gds
 
@@ -54,6 +59,8 @@ $(ECO_STAMPS)/base.sha: FORCE
 $(ECO_STAMPS)/round_1.sha: $(ECO_STAMPS)/base.sha $(ECO_SCRIPTS) $(ECO_INPUTS) FORCE
 	$(stamp)
 $(ECO_STAMPS)/round_2.sha: $(ECO_STAMPS)/round_1.sha $(ECO_SCRIPTS) $(ECO_INPUTS) FORCE
+	$(stamp)
+$(ECO_STAMPS)/round_3.sha: $(ECO_STAMPS)/round_2.sha $(ECO_SCRIPTS) $(ECO_INPUTS) FORCE
 	$(stamp)
 $(ECO_STAMPS)/final.sha: $(ECO_STAMPS)/round_$(ECO_LAST).sha flow/eco_final.tcl $(ECO_INPUTS) FORCE
 	$(stamp)
@@ -82,6 +89,9 @@ $(ECO_BUILD)/eco_1.odb: $(ECO_STAMPS)/round_1.sha | $(ECO_BUILD)/eco_0.odb
 
 $(ECO_BUILD)/eco_2.odb: $(ECO_STAMPS)/round_2.sha | $(ECO_BUILD)/eco_1.odb
 	$(call eco_round,2)
+
+$(ECO_BUILD)/eco_3.odb: $(ECO_STAMPS)/round_3.sha | $(ECO_BUILD)/eco_2.odb
+	$(call eco_round,3)
 
 # ----------------------------------------------------------------------------
 # Final views, GDS and sign-off
