@@ -225,20 +225,21 @@ T22    Registers that load behind synthesis gates on the    High      Every regi
        beyond what sizing can recover. The ungated branch
        also held 845 register bits and most of the idle
        power.
-T23    The ungated branch's port registers arrive early     High      Closed for the base. The tree stage routes  run 22 sign-off,
-       once routed. Idle gating left the branch 770                   the block globally and balances each port   timing group (clocks)
-       registers spread over the die, so its delay is                 leaf to the clock's mean plus 8 ps at SS
-       mostly wire, which the tree stage estimates on M5.             on global-route parasitics, by sizing leaf
-       Routed, run 21's clk port registers came 53.6 ps               and gate-level buffers and with balancing
-       before their mean at SS (43.85 ps allowed), where              buffers (flow/port_balance.tcl, 300f8c4).
-       the tree stage had them within 30 ps. Read again on            Run 22: 41.0, 27.8 and 28.1 ps at SS, TT
-       run 21, the ungated branch's port registers came 18            and FF against 43.85 ps; only 2.9 ps to
-       to 32 ps earlier against the mean than estimated,              spare at SS (T24). The ECO revision is not
-       most of it on the wire from the region drivers to              yet taken again from run 22.
-       the gate level.
-T24    The port balance judges a leaf by the port           Medium    Hold closed: since flow 9a5ac7f the ECO     run 23 sign-off; run
-       registers that its own trace finds, and sizes                  stage, final report and rounds read the     22 sign-off, timing
-       leaves down to BUFx2. In run 22 sign-off counted               routed parasitics before the SDC            group
+T23    The ungated branch's port registers arrive early     High      Closed for both revisions. The tree stage   run 22 sign-off,
+       once routed. Idle gating left the branch 770                   routes the block globally and balances      timing group; run 23
+       registers spread over the die, so its delay is                 each port leaf to the clock's mean plus 8   sign-off, both
+       mostly wire, which the tree stage estimates on M5.             ps at SS on global-route parasitics, by     revisions (clocks)
+       Routed, run 21's clk port registers came 53.6 ps               sizing leaf and gate-level buffers and
+       before their mean at SS (43.85 ps allowed), where              with balancing buffers
+       the tree stage had them within 30 ps. Read again on            (flow/port_balance.tcl, 300f8c4). Run 23
+       run 21, the ungated branch's port registers came 18            (run 22's tree): 40.7, 27.6 and 28.1 ps at
+       to 32 ps earlier against the mean than estimated,              SS, TT and FF against 43.85 ps; its ECO
+       most of it on the wire from the region drivers to              revision 40.7, 27.7 and 28.1 ps against
+       the gate level.                                                42.085 ps; 3.1 and 1.3 ps to spare at SS
+                                                                      (T24).
+T24    The port balance judges a leaf by the port           Medium    Hold closed: since flow 9a5ac7f the ECO     run 23 sign-off, both
+       registers that its own trace finds, and sizes                  stage, final report and rounds read the     revisions; run 22
+       leaves down to BUFx2. In run 22 sign-off counted               routed parasitics before the SDC            sign-off, timing group
        u_vec_in.write_address[6] as a port register, which            (flow/routed.tcl); run 23 signs off with
        the trace missed and a shared leaf sized down                  hold +4.2 ps at FF and res_tuser at +11.2
        brought 41.0 ps after the mean at SS, and an input             ps in an FF-only session. Port balance
@@ -247,6 +248,7 @@ T24    The port balance judges a leaf by the port           Medium    Hold close
        final timing read +4.2 ps. The flow's ECO stage,               0's first register after it; it is to run
        final report and rounds read the SDC before the                after the restitching, judge every
        SPEF, so every port delay counted from arrivals on             register of a port leaf and start above
-       placement estimates.                                           BUFx2. Margin at SS 3.1 ps (877 ps), 1.4
-                                                                      ps (841.7 ps).
+       placement estimates.                                           BUFx2. Margin at SS 3.1 ps at 877 ps, 1.3
+                                                                      ps at 841.7 ps (run 23 and its ECO
+                                                                      revision).
 =====  ===================================================  ========  ==========================================  ======================

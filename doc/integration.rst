@@ -15,25 +15,29 @@ on ``clk`` and the AHB-Lite register file on ``hclk``, which is asynchronous
 to ``clk``. Ports, registers and results are specified in the interface
 specification, and units, clocks and floorplan in the implementation plan.
 
-Neither revision is signed off at this commit. The figures in these notes
-come from run 21, the latest layout of the base revision. It takes the RTL
-of commit 3061ea5, in which every register that holds its state while all
-channels idle is clocked below its unit's gate (15 designed gates), through
-the flow of commit 41b9104. The floorplan, die, pins and power grid are
-unchanged from the run before. The run was routed, streamed to GDS and
-taken through sign-off. Its sign-off reads SIGNOFF FAIL with 27 checks
-passed. The one failing check is the clock check, because 5 of the 259
-``clk`` port registers lie more than 5% of the period (43.85 ps) from the
-mean clock arrival at SS (section 6.3). Setup is met at every corner in
+The base revision is signed off at 877 ps by run 23 (SIGNOFF PASS, 28
+checks); the ECO revision's state is given in section 2. Most figures in
+these notes come from run 21, whose floorplan, die, pins, macros and power
+grid runs 22 and 23 keep; where run 23 gives a figure that bears on the
+chip, it is given beside run 21's. Run 21 takes the RTL of commit 3061ea5,
+which runs 22 and 23 keep, in which every register that holds its state
+while all channels idle is clocked below its unit's gate (15 designed
+gates), through the flow of commit 41b9104. The floorplan, die, pins and
+power grid are unchanged from the run before. The run was routed, streamed
+to GDS and taken through sign-off. Its sign-off reads SIGNOFF FAIL with 27
+checks passed. The one failing check is the clock check, because 5 of the
+259 ``clk`` port registers lie more than 5% of the period (43.85 ps) from
+the mean clock arrival at SS (section 6.3). Setup is met at every corner in
 both modes, with +7.3 ps at SS the least, and hold with +3.8 ps at FF the
-least. The ECO revision has no figures yet.
+least.
 
 Run 22 rebuilt the base revision from run 21's placement with a clock tree
-whose port leaves are balanced at the tree stage. Only sign-off's timing
-group has run on it, so these notes keep run 21's figures and views, and
-give run 22's where they bear on the chip: its ``clk`` port registers pass
-at every corner (section 6.3), and its hold misses by 1.5 ps at FF on the
-input ``res_tready`` (section 7).
+whose port leaves are balanced at the tree stage, and run 23 took run 22's
+routed database through an ECO stage that reads the routed parasitics
+before the constraints. Run 23's sign-off passes every check: setup +5.2 ps
+at SS, hold +4.2 ps at FF, its ``clk`` port registers within the bound at
+every corner (section 6.3), IR drop 1.23% on VDD and 1.19% on VSS, and
+121.3 mW at TT on the workload (estimate).
 
 Each figure names its run and its kind. A routed figure is read on run 21's
 final database with its extracted parasitics. An estimate rests on the SRAM
@@ -48,8 +52,8 @@ Both revisions ship. The ECO revision is taken from the routed base database
 by timing ECO rounds alone, so RTL, floorplan, macros, pins, power grid and
 clock tree are the same in both. The rounds may resize cells, swap threshold
 voltage within the 35% SLVT cap, add buffers and make legalizing moves, with
-at most 3% of the base database's cells added or moved (3,250 of the
-108,343 placed standard cells of run 21). Each round is proved equivalent
+at most 3% of the base database's cells added or moved (3,249 of the
+108,307 placed standard cells of run 23). Each round is proved equivalent
 to the frozen netlist (implementation plan, section 11). The table lists what
 differs for the chip.
 
@@ -60,23 +64,23 @@ Item                           Base revision               ECO revision
 Port budgets (section 7)       at 877 ps                   at 841.7 ps
 Function and register map      as specified                the same
 Outline, pins, supply pins     sections 3 and 4            the same
-LEF abstract                   run 21                      the same
-Clock tree                     section 6, run 21           the same cells, mean
+LEF abstract                   run 23 (``make views``)     ``make eco_views``; pins
+                                                           unchanged (frozen check)
+Clock tree                     section 6, run 23           the same cells, mean
                                                            arrival within 0.1 ps
-Netlist, Liberty, SPEF, GDS    ``make views``, run 21      ``make eco_views``, run 21
+Netlist, Liberty, SPEF, GDS    ``make views``, run 23      ``make eco_views``, run 23
                                                            ECO rounds
-IR drop (VDD, VSS)             1.23%, 1.19%                1.27%, 1.24%
+IR drop (VDD, VSS)             1.23%, 1.19%                1.27%, 1.23%
 Power at TT (estimate)         121.3 mW                    124.2 mW
-Sign-off                       SIGNOFF FAIL (run 21),      SIGNOFF OPEN (run 21 ECO
-                               ``clk`` port skew at SS     rounds), ``clk`` port skew
-                                                           at SS and TT
+Sign-off                       SIGNOFF PASS (run 23)       SIGNOFF PASS (run 23 ECO
+                                                           rounds)
 =============================  ==========================  ==========================
 
 The functional constraints select the raised clock when ``CLK_PERIOD`` is set
 to 841.7 in the environment, and the ECO revision's SDC view is written with
-that period. The ECO revision was taken from run 21's final database in two
-rounds (0.07% of its cells added or moved), and its sign-off meets timing at
-841.7 ps (setup +0.1 ps at SS, hold +3.3 ps at FF). Its tree is the base's,
+that period. The ECO revision was taken from run 23's final database in three
+rounds (0.048% of its cells added or moved), and its sign-off meets timing at
+841.7 ps (setup +3.8 ps at SS, hold +4.1 ps at FF). Its tree is the base's,
 so the latency and port-register figures below hold for both revisions
 within 0.1 ps. Port slack at 841.7 ps was not tabulated.
 
@@ -268,6 +272,21 @@ the latency reports of the hand-off views, which count from the pin itself
 and take the 5% OCV derates, early for the minimum and late for the maximum.
 The ECO revision's mean arrival differs from these by less than 0.1 ps
 (sign-off of the ECO revision: 414.3, 323.8 and 273.0 ps at SS, TT and FF).
+Run 23's tree, routed, gives the second table: the mean from its sign-off,
+the minimum and maximum from the latency reports of its hand-off views
+(``make views`` on run 23). The driving cell's share was read on run 21
+only.
+
+========  ======  =========  =========  =========
+Clock     Corner  Mean (ps)  Min (ps)   Max (ps)
+========  ======  =========  =========  =========
+``clk``   SS      411.0      298.5      513.8
+``clk``   TT      320.0      231.7      408.8
+``clk``   FF      269.1      193.7      351.6
+``hclk``  SS      152.0      56.5       179.4
+``hclk``  TT      121.3      42.3       144.5
+``hclk``  FF      104.8      34.6       125.5
+========  ======  =========  =========  =========
 
 ========  ======  =========  ==============  =========  =========
 Clock     Corner  Mean (ps)  Driving cell    Min (ps)   Max (ps)
@@ -306,11 +325,12 @@ Clock     Port registers  SS (ps)  TT (ps)  FF (ps)  Bound
 ``hclk``  276             73.3     63.9     58.8     100 ps
 ========  ==============  =======  =======  =======  ========
 
-Run 22's tree balances the port leaves at the tree stage, and its sign-off
-reads 41.0, 27.8 and 28.1 ps at SS, TT and FF for the 259 ``clk`` port
-registers, within the bound at every corner, and 74.8 ps at SS for
-``hclk``. Its worst ``clk`` port register is ``write_address[6]`` of the
-vector port, 41.0 ps after the mean of 411.0 ps at SS.
+Run 22's tree balances the port leaves at the tree stage. On it run 23's
+sign-off reads 40.7, 27.6 and 28.1 ps at SS, TT and FF for the 259 ``clk``
+port registers, within the bound at every corner, and 74.8, 65.4 and
+60.2 ps for the 276 ``hclk`` port registers. Its worst ``clk`` port register
+is ``write_address[6]`` of the vector port, 40.7 ps after the mean of
+411.0 ps at SS.
 
 At SS run 21's ``clk`` port registers miss the sign-off's bound, and its clock
 check fails. Five of them lie beyond 43.85 ps, the worst being the register
@@ -376,10 +396,12 @@ macro, so none of these figures is an estimate. The chip's clock skew
 against the block's mean arrival comes out of these margins, so
 ``res_tready`` leaves the chip less than 5 ps of hold at FF and the
 ``scan_in`` pins on ``clk`` less than 10 ps. The ECO revision's port slack
-was not tabulated. In run 22 the ``res_tready`` input misses hold at FF by
-1.5 ps into ``u_result.res_tuser``, whose clock the port balance made later
-(design review, T24); a chip built against run 22 would need that path
-fixed in the block or 1.5 ps more from the chip.
+was not tabulated, nor run 23's. In run 22 the ``res_tready`` input missed
+hold at FF by 1.5 ps into ``u_result.res_tuser``, whose clock the port
+balance made later (design review, T24). Run 23's ECO stage repaired it:
+its sign-off meets hold at every corner, +4.2 ps at FF the least (on a
+register path), and a session with the FF libraries alone read that input
+path at +11.2 ps.
 
 ==================  ===========  ===========  ===========  ===========
 Interface           Input        Input        Output       Output

@@ -22,17 +22,17 @@ cmd_eco,bench_fit_ns,16917
 cmd_eco,bench_idle_end_ns,7030
 cmd_eco,bench_idle_start_ns,294
 cmd_eco,bench_samples_per_kcycle,1000
-cmd_eco,cell_area_um2,17274.3
+cmd_eco,cell_area_um2,17271.1
 cmd_eco,core_area_um2,62434.5
 cmd_eco,die_area_um2,65195.1
-cmd_eco,eco_disturbance_pct,0.0701476
+cmd_eco,eco_disturbance_pct,0.0480117
 cmd_eco,excepted_endpoints,764
 cmd_eco,exceptions,10
-cmd_eco,hold_slack_ns,0.003345
+cmd_eco,hold_slack_ns,0.004128
 cmd_eco,max_delays_ns,1.7187
 cmd_eco,period_ns,0.8417
-cmd_eco,power_mw,124.162
-cmd_eco,setup_slack_ns,9.4e-05
+cmd_eco,power_mw,124.178
+cmd_eco,setup_slack_ns,0.003754
 cmd_eco,synth_cells,99696
 cmd_eco,timed_endpoints,91094
-cmd_eco,wire_length_um,776640
+cmd_eco,wire_length_um,776895
