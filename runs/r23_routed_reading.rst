@@ -111,6 +111,11 @@ no longer leads. The port registers pass at every corner with 3.1 ps to spare at
 SRAM macros' typical-only views and are estimates. Placed standard cells: 108,307; wire 777.0 mm,
 1,176,853 vias.
 
+Endpoints that the raise to 841.7 ps must fix: a session with the SS libraries alone that reads the
+SPEF before the SDC (not a flow stage) read the worst setup at +5.21 ps in ``func``, as sign-off did,
+and 19 endpoints with less than 35 ps of slack at 877 ps. The ECO revision's rounds found 534 under
+their 20 ps margin at 841.7 ps (runs/r23_eco_rounds.rst).
+
 5 What follows
 ==============
 
