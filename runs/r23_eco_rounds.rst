@@ -86,6 +86,8 @@ first. ``signoff run signoff/cmd_eco.toml --record -j 8`` on cores 0 to 7, 60 mi
    SIGNOFF PASS cmd_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The report shows the ECO database timed at 841.7 ps (``period_ns=0.8417``).
+``signoff run signoff/cmd_eco.toml --release -j 8`` afterwards (cores 0 to 7, 56 minutes, its own
+--out) read ``SIGNOFF PASS cmd_eco: 30 passed`` with the record check.
 
 ==========================================  ==============================
 Figure (sign-off)                           ECO revision

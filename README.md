@@ -23,9 +23,10 @@ balances the `clk` port leaves) and through the ECO stage of 9a5ac7f, which read
 parasitics before the SDC; runs/r23_routed_reading.rst holds its record. Every own check passes on
 it. The ECO revision at 841.7 ps (1.188 GHz) is signed off too: three timing ECO rounds on run 23's
 routed database add or move 0.048% of its cells, and `signoff run signoff/cmd_eco.toml --record`
-reads SIGNOFF PASS (29 checks), with its own checks passing (runs/r23_eco_rounds.rst). Release 1.0
-is not made: `make signoff` has not run whole from a clean checkout (section Status). The figures
-below come from run 23, built at commits 9a5ac7f (base) and 5cbb42f (ECO revision).
+reads SIGNOFF PASS (29 checks; 30 with the release bars), with its own checks passing
+(runs/r23_eco_rounds.rst). Release 1.0 is not made: `make signoff` has not run whole from a clean
+checkout (section Status). The figures below come from run 23, built at commits 9a5ac7f (base) and
+5cbb42f (ECO revision).
 
 ## Targets and results
 
@@ -60,7 +61,7 @@ Tree-stage figures are run 22's, whose tree run 23 keeps.
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; survivors 19, 21 and 95 have no legal test (design review T12, T18, T19) | 27 of 30 and 19 of 20 in its own draw | signoff mutants |
 | Coverage | 90% lines and branches | 99.9% lines, 99.9% branches | the same RTL | signoff coverage |
 | DRC, LVS | kit deck clean, beyond stock classes | pass; LVS traces metal and vias to the cells' pins (the kit has no LVS deck) | pass | signoff drc and lvs |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed (`--record`); 29 passed with `--release` | SIGNOFF PASS: 29 passed (`--record`); frozen logic, tree, pins, ports and outline unchanged; `--release` not yet ended (Status) | `signoff run` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed (`--record`); 29 passed with `--release` | SIGNOFF PASS: 29 passed (`--record`); frozen logic, tree, pins, ports and outline unchanged; 30 passed with `--release` | `signoff run` |
 
 ## Status
 
@@ -83,7 +84,7 @@ Closed:
 - The ECO revision at 841.7 ps: three rounds on run 23's routed database, each a make target
   (runs/r23_eco_rounds.rst), setup at 841.7 ps from -30.1 ps to +3.8 ps, 0.048% of the base's cells
   added or moved, each round equivalent by sign-off's equiv check; SIGNOFF PASS with the record (29
-  checks) and its five own checks (idle ratio 11.0%).
+  checks) and with the release bars (30), and its five own checks (idle ratio 11.0%).
 - Floorplan IR: the clean-clone CI run of 300f8c4 repeated it on the floorplan of runs 20 to 23
   (VDD 1.42%, VSS 2.46% against 3%).
 - `make views` and `make eco_views`, built from run 23 and its ECO revision: LEF abstract, a
@@ -98,7 +99,6 @@ Open:
   rounds and GDS 2 h 5 min, ECO sign-off 60 minutes), so its time is estimated at about
   6 h 50 min (base to GDS, then the ECO rounds beside the base's sign-off, then the ECO
   revision's sign-off, own checks and views) against the six hours that closure asks for.
-  The ECO revision's `signoff run --release` had not ended when these figures were committed.
 - The tree stage's port balance (design review T24): its trace of port paths runs before the scan
   chains are restitched by leaf, so the chains' first registers after it are not balanced; the worst
   `clk` port register, `write_address[6]` (chain 0's first), lies 40.7 ps from the mean at SS, 3.1 ps
