@@ -117,7 +117,7 @@ $(STAMPS)/eco_mode: FORCE
 	@mkdir -p $(STAMPS)
 	@echo "ECO=$(ECO)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(STAMPS)/eco.sha: $(STAMPS)/route.sha $(STAMPS)/eco_mode flow/eco.tcl flow/routed.tcl flow/eco_dr.tcl flow/eco_dr.sh flow/extract.tcl flow/netnames.tcl flow/settings/eco.tcl flow/settings/route.tcl $(COMMON) $(SDC) FORCE
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha $(STAMPS)/eco_mode flow/eco.tcl flow/routed.tcl flow/eco_dr.tcl flow/eco_dr.sh flow/settings/eco_dr_pins.txt flow/extract.tcl flow/netnames.tcl flow/settings/eco.tcl flow/settings/route.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(STAMPS)/final.sha: $(STAMPS)/eco.sha flow/fill.tcl flow/routed.tcl flow/netnames.tcl $(COMMON) FORCE
 	$(stamp)
@@ -187,7 +187,7 @@ ifeq ($(ECO),0)
 else
 	$(call run,5_3_eco_spef,EXTRACT_FROM=5_2_route EXTRACT_SAVE=5_3_eco_named EXTRACT_SPEF=5_3_routed $(ROUTER) flow/extract.tcl)
 	$(call run,5_3_eco,$(ROUTER) flow/eco.tcl)
-	$(call run,5_3_eco_dr,flow/eco_dr.sh $(LOGS)/5_3_eco_dr_attempt env $(ROUTER) flow/eco_dr.tcl)
+	$(call run,5_3_eco_dr,flow/eco_dr.sh $(LOGS)/5_3_eco_dr_attempt 5_3_eco env $(ROUTER) flow/eco_dr.tcl)
 endif
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.sha | $(BUILD)/5_3_eco.odb
@@ -202,25 +202,38 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sha | $(BUILD)/6_final.odb
 # ----------------------------------------------------------------------------
 
 # Both revisions: the base to GDS, then its sign-off, own checks and views on cores 8 to 14 while
-# the ECO revision's rounds run on the routed base on cores 0 to 7, then the ECO revision's sign-off,
-# own checks and views. Every check runs, so that one failure does not hide the next; a failed ECO
-# round stops only the ECO revision's part.
-SIGNOFF_CPUS ?= 8-14
-SIGNOFF_JOBS ?= 7
+# the ECO revision's rounds run on the routed base on cores 0 to 7 (make -j2, so that a round's timing
+# runs beside the next round's moves). The ECO revision's own checks and views then run on cores 0
+# to 7 beside the end of the base's part, and its sign-off on every core once the base's part is
+# done. Every check runs, so that one failure does not hide the next; a failed ECO round stops only
+# the ECO revision's part.
+# SIGNOFF_FLAGS gives both runs the release bars, so that the record check compares the rebuilt
+# figures with runs/signoff.csv; `make signoff SIGNOFF_FLAGS=` runs them without.
+SIGNOFF_FLAGS    ?= --release
+SIGNOFF_CPUS     ?= 8-14
+SIGNOFF_JOBS     ?= 7
+ECO_SIGNOFF_JOBS ?= 14
 
 signoff: $(BUILD)/6_final.gds
 	@mkdir -p $(LOGS); status=0; start=$$(date +%s); \
 	{ base=0; \
-	  taskset -c $(SIGNOFF_CPUS) signoff run signoff/cmd.toml -j $(SIGNOFF_JOBS) > $(LOGS)/signoff_cmd.log 2>&1 || base=1; \
+	  taskset -c $(SIGNOFF_CPUS) signoff run signoff/cmd.toml $(SIGNOFF_FLAGS) --out build/signoff/cmd -j $(SIGNOFF_JOBS) > $(LOGS)/signoff_cmd.log 2>&1 || base=1; \
 	  $(MAKE) --no-print-directory own-checks CHECK_CPUS=$(SIGNOFF_CPUS) >> $(LOGS)/signoff_cmd.log 2>&1 || base=1; \
-	  $(MAKE) --no-print-directory views-reports CPUS=$(SIGNOFF_CPUS) >> $(LOGS)/signoff_cmd.log 2>&1 || base=1; \
+	  $(MAKE) --no-print-directory -j2 views-reports CPUS=$(SIGNOFF_CPUS) >> $(LOGS)/signoff_cmd.log 2>&1 || base=1; \
 	  echo "base sign-off, checks and views $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt; \
 	  exit $$base; } & base_job=$$!; \
-	eco=0; $(MAKE) --no-print-directory eco_gds || eco=1; \
+	eco=0; $(MAKE) --no-print-directory -j2 eco_gds eco_timing || eco=1; \
+	echo "ECO rounds and GDS $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt; \
+	if [ $$eco -eq 0 ]; then \
+	  mkdir -p $(ECO_LOGS); \
+	  { checks=0; $(MAKE) --no-print-directory eco_own_checks CHECK_CPUS=$(CPUS) || checks=1; \
+	    $(MAKE) --no-print-directory -j2 eco_views || checks=1; \
+	    exit $$checks; } > $(ECO_LOGS)/signoff_checks.log 2>&1 & eco_checks_job=$$!; \
+	fi; \
 	wait $$base_job || status=1; tail -3 $(LOGS)/signoff_cmd.log; \
 	if [ $$eco -eq 0 ]; then \
-	  signoff run signoff/cmd_eco.toml -j 14 || status=1; \
-	  $(MAKE) --no-print-directory eco_own_checks || status=1; \
+	  signoff run signoff/cmd_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) -j $(ECO_SIGNOFF_JOBS) 2>&1 | tee $(ECO_LOGS)/signoff_cmd_eco.log || status=1; \
+	  wait $$eco_checks_job || status=1; tail -3 $(ECO_LOGS)/signoff_checks.log; \
 	  $(MAKE) --no-print-directory eco_views_reports || status=1; \
 	else status=1; fi; \
 	echo "make signoff after GDS $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt; \

@@ -12,7 +12,7 @@ ECO_ENV      = BUILD_DIR=$(abspath $(ECO_BUILD)) THREADS=$(CORES) TMPDIR=/tmp
 ECO_OPENROAD = $(ECO_ENV) taskset -c $(CPUS) openroad -no_init -no_splash -exit
 ECO_ROUTER   = $(ECO_ENV) taskset -c $(ROUTE_CPUS) openroad -no_init -no_splash -exit
 ECO_INPUTS   = flow/eco.mk flow/eco_common.tcl flow/routed.tcl flow/netnames.tcl flow/settings/eco.tcl flow/settings/route.tcl $(COMMON) $(SDC)
-ECO_SCRIPTS  = flow/eco_round.tcl flow/eco_route.tcl flow/eco_dr.sh flow/eco_timing.tcl flow/extract.tcl
+ECO_SCRIPTS  = flow/eco_round.tcl flow/eco_route.tcl flow/eco_dr.sh flow/settings/eco_dr_pins.txt flow/eco_timing.tcl flow/extract.tcl
 
 # ----------------------------------------------------------------------------
 # Rounds and their moves
@@ -32,9 +32,9 @@ ECO_LAST     = 3
 .PHONY: eco_base eco_round_1 eco_round_2 eco_round_3 eco_final eco_gds eco_signoff eco_own_checks
 
 eco_base:    $(ECO_BUILD)/eco_0.odb
-eco_round_1: $(ECO_BUILD)/eco_1.odb
-eco_round_2: $(ECO_BUILD)/eco_2.odb
-eco_round_3: $(ECO_BUILD)/eco_3.odb
+eco_round_1: $(ECO_BUILD)/eco_1.odb $(ECO_BUILD)/reports/eco_1_timing.txt
+eco_round_2: $(ECO_BUILD)/eco_2.odb $(ECO_BUILD)/reports/eco_2_timing.txt
+eco_round_3: $(ECO_BUILD)/eco_3.odb $(ECO_BUILD)/reports/eco_3_timing.txt
 eco_final:   $(ECO_BUILD)/6_final.odb
 eco_gds:     $(ECO_BUILD)/6_final.gds
 
@@ -75,13 +75,11 @@ $(ECO_BUILD)/eco_0.odb: $(ECO_STAMPS)/base.sha
 	cp $(ECO_BASE) $@
 
 # A round extracts the database of the round before in a session of its own (extract.tcl), makes its
-# moves and routes them globally with timing views loaded, routes in detail without them, then times
-# the routed result.
+# moves and routes them globally with timing views loaded, and routes in detail without them.
 define eco_round
 $(call eco_run,eco_$(1)_spef,EXTRACT_FROM=eco_$(shell echo $$(($(1) - 1))) EXTRACT_SPEF=eco_$(1)_before $(ECO_ROUTER) flow/extract.tcl)
 $(call eco_run,eco_$(1)_moves,ECO_ROUND=$(1) ECO_MOVES="$(ECO_MOVES_$(1))" $(ECO_OPENROAD) flow/eco_round.tcl)
-$(call eco_run,eco_$(1)_route,flow/eco_dr.sh $(ECO_LOGS)/eco_$(1)_route_attempt env ECO_ROUND=$(1) $(ECO_ROUTER) flow/eco_route.tcl)
-$(call eco_run,eco_$(1)_timing,ECO_ROUND=$(1) $(ECO_OPENROAD) flow/eco_timing.tcl)
+$(call eco_run,eco_$(1)_route,flow/eco_dr.sh $(ECO_LOGS)/eco_$(1)_route_attempt eco_$(1) env ECO_ROUND=$(1) $(ECO_ROUTER) flow/eco_route.tcl)
 endef
 
 $(ECO_BUILD)/eco_1.odb: $(ECO_STAMPS)/round_1.sha | $(ECO_BUILD)/eco_0.odb
@@ -92,6 +90,17 @@ $(ECO_BUILD)/eco_2.odb: $(ECO_STAMPS)/round_2.sha | $(ECO_BUILD)/eco_1.odb
 
 $(ECO_BUILD)/eco_3.odb: $(ECO_STAMPS)/round_3.sha | $(ECO_BUILD)/eco_2.odb
 	$(call eco_round,3)
+
+# A round's timing on its routed wires (eco_N_timing.txt, and the before and after slacks in
+# eco_N.txt) is a target of its own, which only the record reads: under make -j2 it runs beside the
+# next round's moves (run 23: 329 to 440 s per round, 19 minutes in all).
+ECO_TIMING = $(foreach round,$(shell seq 1 $(ECO_LAST)),$(ECO_BUILD)/reports/eco_$(round)_timing.txt)
+
+.PHONY: eco_timing
+eco_timing: $(ECO_TIMING)
+
+$(ECO_BUILD)/reports/eco_%_timing.txt: $(ECO_STAMPS)/round_%.sha | $(ECO_BUILD)/eco_%.odb
+	$(call eco_run,eco_$*_timing,ECO_ROUND=$* $(ECO_OPENROAD) flow/eco_timing.tcl)
 
 # ----------------------------------------------------------------------------
 # Final views, GDS and sign-off

@@ -2,13 +2,19 @@
 # ============================================================================
 # eco_dr.sh : detailed routing of the ECO stage, again on DRT-1231
 # ============================================================================
-# Runs the command given (eco_dr.tcl) with its output in LOG. When the router stops with DRT-1231, a
-# pin without an access point, the pins named so far are given to the next attempt in ECO_DR_PINS,
-# at most four attempts. Any other failure, or a DRT-1231 whose pin is already named, stops it.
+# eco_dr.sh LOG ROUTE COMMAND...
+# Runs the command given (eco_dr.tcl or eco_route.tcl) with its output in LOG. The first attempt gets
+# ROUTE's pins from flow/settings/eco_dr_pins.txt in ECO_DR_PINS. When the router stops with
+# DRT-1231, a pin without an access point, the pins named so far are given to the next attempt, at
+# most four attempts. Any other failure, or a DRT-1231 whose pin is already named, stops it.
 set -o pipefail
 log=$1
-shift
-pins=""
+route=$2
+shift 2
+seed_file="$(dirname "$0")/settings/eco_dr_pins.txt"
+[ -f "$seed_file" ] || { echo "eco_dr.sh: no $seed_file"; exit 1; }
+pins=$(awk -v route="$route" '$1 == route { printf " %s", $2 }' "$seed_file")
+[ -n "$pins" ] && echo "eco_dr.sh: $route starts with the listed pins:$pins"
 for attempt in 1 2 3 4; do
     ECO_DR_PINS="$pins" "$@" > "$log.$attempt" 2>&1
     status=$?

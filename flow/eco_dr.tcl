@@ -17,7 +17,8 @@ set_thread_count $route_threads
 # ECO_DR_PINS names pins on which an earlier attempt stopped with DRT-1231 (no access point). On run
 # 20 that was u_cadence.s3_score[3][35]'s D pin, on a net that the stage had not changed: the router's
 # incremental pin access had left it out. Every signal net of those pins' cells is routed again, on
-# guides of an incremental global route, so that the router computes their access.
+# guides of an incremental global route, so that the router computes their access. The first
+# attempt gets the pins that flow/settings/eco_dr_pins.txt lists for this stage.
 # Split on white space, not as a Tcl list, which would drop the names' backslashes.
 set pins [expr {[info exists ::env(ECO_DR_PINS)] ? [regexp -all -inline {\S+} $::env(ECO_DR_PINS)] : {}}]
 if {[llength $pins]} {
@@ -33,7 +34,8 @@ if {[llength $pins]} {
       set inst [$block findInst [string map {\\ {}} $inst_name]]
     }
     if {$inst eq "NULL"} {
-      error "no cell $inst_name for pin $pin"
+      puts "note: no cell $inst_name for listed pin $pin, skipped"
+      continue
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]

@@ -28,7 +28,8 @@ puts "nets without wires: $unrouted"
 
 # ECO_DR_PINS (flow/eco_dr.sh) names pins on which an earlier attempt stopped with DRT-1231, as in
 # the ECO stage (eco_dr.tcl): every signal net of their cells is routed again on an incremental
-# global route, so that the router computes their access.
+# global route, so that the router computes their access. The first attempt gets the pins that
+# flow/settings/eco_dr_pins.txt lists for the round.
 set pins [expr {[info exists ::env(ECO_DR_PINS)] ? [regexp -all -inline {\S+} $::env(ECO_DR_PINS)] : {}}]
 if {[llength $pins]} {
   set block [ord::get_db_block]
@@ -42,7 +43,8 @@ if {[llength $pins]} {
       set inst [$block findInst [string map {\\ {}} $inst_name]]
     }
     if {$inst eq "NULL"} {
-      error "no cell $inst_name for pin $pin"
+      puts "note: no cell $inst_name for listed pin $pin, skipped"
+      continue
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
