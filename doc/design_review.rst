@@ -237,18 +237,23 @@ T23    The ungated branch's port registers arrive early     High      Closed for
        most of it on the wire from the region drivers to              revision 40.7, 27.7 and 28.1 ps against
        the gate level.                                                42.085 ps; 3.1 and 1.3 ps to spare at SS
                                                                       (T24).
-T24    The port balance judges a leaf by the port           Medium    Hold closed: since flow 9a5ac7f the ECO     run 23 sign-off, both
-       registers that its own trace finds, and sizes                  stage, final report and rounds read the     revisions; run 22
-       leaves down to BUFx2. In run 22 sign-off counted               routed parasitics before the SDC            sign-off, timing group
-       u_vec_in.write_address[6] as a port register, which            (flow/routed.tcl); run 23 signs off with
-       the trace missed and a shared leaf sized down                  hold +4.2 ps at FF and res_tuser at +11.2
-       brought 41.0 ps after the mean at SS, and an input             ps in an FF-only session. Port balance
-       path into u_result.res_tuser, whose leaf was sized             open: the trace runs before the scan
-       down, missed hold by 1.5 ps at FF while the flow's             restitching, and write_address[6] is chain
-       final timing read +4.2 ps. The flow's ECO stage,               0's first register after it; it is to run
-       final report and rounds read the SDC before the                after the restitching, judge every
-       SPEF, so every port delay counted from arrivals on             register of a port leaf and start above
-       placement estimates.                                           BUFx2. Margin at SS 3.1 ps at 877 ps, 1.3
-                                                                      ps at 841.7 ps (run 23 and its ECO
-                                                                      revision).
+T24    The port balance sizes leaves down to BUFx2 and      Medium    Hold closed: since flow 9a5ac7f the ECO     runs 23 and 24
+       reads them at the tree stage on global-route                   stage, final report and rounds read the     sign-off, both
+       parasitics, which the later stages move. In run 22             routed parasitics before the SDC            revisions; run 24
+       u_vec_in.write_address[6], chain 0's first                     (flow/routed.tcl); runs 23 and 24 sign off  record, section 6
+       register, traced and balanced to +7.0 ps from the              with hold +4.2 ps at FF. Port balance
+       mean on its BUFx2 leaf, came 41.0 ps after the mean            open: between the tree stage and its
+       at SS at sign-off; and an input path into                      repair the global-route reading of the clk
+       u_result.res_tuser, whose leaf was sized down,                 registers moves by -8.9 to +15.2 ps (1st
+       missed hold by 1.5 ps at FF while the flow's final             to 99th percentile); write_address[6] read
+       report read +4.2 ps. The flow's ECO stage, final               +7.0, +22.3 and +16.3 ps with its leaf
+       report and rounds read the SDC before the SPEF, so             path unchanged, and +40.7 ps at sign-off.
+       every port delay counted from arrivals on placement            flow/eco_ports.tcl sizes port leaves on
+       estimates. The trace also misses a chain's new last            the routed wires; run on run 23's routed
+       register after the scan restitching                            database without saving, it takes the
+       (u_window.g_channel[7].phys[0], nearer the mean                worst port register from +40.1 to +26.8 ps
+       than 27 ps).                                                   at SS by sizing clk_b13_l11 to BUFx12f. It
+                                                                      is not yet in the ECO stage. Margin at SS
+                                                                      3.1 ps at 877 ps, 1.3 ps at 841.7 ps (run
+                                                                      24, release 1.0).
 =====  ===================================================  ========  ==========================================  ======================

@@ -15,8 +15,11 @@ on ``clk`` and the AHB-Lite register file on ``hclk``, which is asynchronous
 to ``clk``. Ports, registers and results are specified in the interface
 specification, and units, clocks and floorplan in the implementation plan.
 
-The base revision is signed off at 877 ps by run 23 (SIGNOFF PASS, 28
-checks); the ECO revision's state is given in section 2. Most figures in
+Release 1.0 hands over both revisions, signed off. Run 24, ``make
+signoff`` on a clean checkout, rebuilt run 23's databases exactly (the same
+final DEF and netlist) and reads SIGNOFF PASS with the release bars for the
+base revision at 877 ps and for the ECO revision at 841.7 ps (section 2).
+Most figures in
 these notes come from run 21, whose floorplan, die, pins, macros and power
 grid runs 22 and 23 keep; where run 23 gives a figure that bears on the
 chip, it is given beside run 21's. Run 21 takes the RTL of commit 3061ea5,
@@ -64,16 +67,16 @@ Item                           Base revision               ECO revision
 Port budgets (section 7)       at 877 ps                   at 841.7 ps
 Function and register map      as specified                the same
 Outline, pins, supply pins     sections 3 and 4            the same
-LEF abstract                   run 23 (``make views``)     ``make eco_views``; pins
+LEF abstract                   run 24 (``make views``)     ``make eco_views``; pins
                                                            unchanged (frozen check)
 Clock tree                     section 6, run 23           the same cells, mean
                                                            arrival within 0.1 ps
-Netlist, Liberty, SPEF, GDS    ``make views``, run 23      ``make eco_views``, run 23
+Netlist, Liberty, SPEF, GDS    ``make views``, run 24      ``make eco_views``, run 24
                                                            ECO rounds
 IR drop (VDD, VSS)             1.23%, 1.19%                1.27%, 1.23%
 Power at TT (estimate)         121.3 mW                    124.2 mW
-Sign-off                       SIGNOFF PASS (run 23)       SIGNOFF PASS (run 23 ECO
-                                                           rounds)
+Sign-off                       SIGNOFF PASS, release bars  SIGNOFF PASS, release bars
+                               (runs 23 and 24)            (runs 23 and 24)
 =============================  ==========================  ==========================
 
 The functional constraints select the raised clock when ``CLK_PERIOD`` is set
@@ -597,12 +600,12 @@ base revision's views into ``build/cmd/views/`` from its final database, and
 ``make eco_views`` writes the ECO revision's into ``build/cmd_eco/views/``,
 with ``clk`` at 841.7 ps. ``make views-reports`` and ``make eco_views_reports``
 add the sign-off's timing, IR and power reports, and ``make signoff`` runs
-them for both revisions. The base's views were built from run 21's final
-database, which is not signed off, and the ECO revision's from the final
-database of its second round.
+them for both revisions. In release 1.0 every view of both revisions was
+built by ``make signoff`` in run 24, from the final databases that its
+sign-off passed.
 
 =======================  =================================  ====================================
-View                     Files                              State (run 21, base revision)
+View                     Files                              State (run 24, both revisions)
 =======================  =================================  ====================================
 LEF abstract             ``cmd_top.lef``                    Built. Signal pins on M4 and M5,
                                                             supply pins on M9, M1 to M9
@@ -623,13 +626,12 @@ SPEF                     ``cmd_top.spef``                   Built. One SPEF for 
 SDC per mode             ``cmd_func.sdc``,                  Built. Plain SDC written on the
                          ``cmd_shift.sdc``                  final database, each port budget
                                                             referred to one register of each
-                                                            clock (1,087 lines each)
-Timing report            ``cmd_top_timing.txt``             Built. The flow's final report,
-                                                            setup +7.33 ps and hold +3.83 ps
-Sign-off reports         ``reports/timing``,                Written by run 21's sign-off, not
-                         ``reports/ir``,                    yet copied into the views. Paths
-                         ``reports/power``                  through the macros and the power
-                                                            figures are estimates
+                                                            clock
+Timing report            ``cmd_top_timing.txt``             Built. The flow's final report
+Sign-off reports         ``reports/timing``,                Copied from run 24's sign-off of
+                         ``reports/ir``,                    each revision. Paths through the
+                         ``reports/power``                  macros and the power figures are
+                                                            estimates
 =======================  =================================  ====================================
 
 In run 21's ``func`` view the reference registers are the ones that

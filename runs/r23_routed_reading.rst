@@ -126,3 +126,10 @@ their 20 ps margin at 841.7 ps (runs/r23_eco_rounds.rst).
   database (read in an OpenROAD session, from the fan-in of its pins), that is, it is chain 0's first
   register. The trace should run after the restitching, and the port balance judge every register
   of a leaf that holds a port register; in run 23 the margin at SS is 3.1 ps at 877 ps and would be 1.4 ps at 841.7 ps.
+
+  Correction, from the readings in run 24's record (section 6): ``write_address[6]`` is chain 0's
+  first register on the placed database as well, the restitching keeps each chain's first register,
+  and the trace finds it. The register that the trace misses is chain 0's new last register
+  (``u_window.g_channel[7].phys[0]``). ``write_address[6]``'s lateness comes from its BUFx2 leaf,
+  which the stages after the tree stage moved from +7.0 ps to +40.7 ps with no cell of its path
+  changed.

@@ -10,33 +10,33 @@ macros, to be signed off at 1.14 GHz and raised to 1.188 GHz by timing ECO.
 
 ![Routed block, run 23](runs/img/r23_final.png)
 
-The picture shows the routed base revision of run 23: vector store macros along the north edge,
+The picture shows the routed base revision of run 23, whose layout run 24 rebuilt unchanged: vector store macros along the north edge,
 window macros along the south edge, the register file at the west edge, registers coloured by unit
 (solver red, fold orange, lanes olive, cadence blue, result light blue, difference unit green) and
 combinational cells light grey. The ECO revision's layout differs only in its swapped and added
 cells (runs/img/r23_eco_final.png).
 
-**The base revision is signed off at 877 ps (1.14 GHz): `signoff run signoff/cmd.toml` reads SIGNOFF
-PASS on run 23, with the record (28 checks passed) and with the release bars (29 passed).** Run 23
-takes the idle-gating RTL (3061ea5) through the flow of 38ebe77 to routing (run 22, whose tree stage
-balances the `clk` port leaves) and through the ECO stage of 9a5ac7f, which reads the routed
-parasitics before the SDC; runs/r23_routed_reading.rst holds its record. Every own check passes on
-it. The ECO revision at 841.7 ps (1.188 GHz) is signed off too: three timing ECO rounds on run 23's
-routed database add or move 0.048% of its cells, and `signoff run signoff/cmd_eco.toml --record`
-reads SIGNOFF PASS (29 checks; 30 with the release bars), with its own checks passing
-(runs/r23_eco_rounds.rst). Release 1.0 is not made: `make signoff` has not run whole from a clean
-checkout (section Status). The figures below come from run 23, built at commits 9a5ac7f (base) and
-5cbb42f (ECO revision).
+**Release 1.0: both revisions are signed off.** `make signoff` on a clean checkout of commit
+ce6f620 (run 24) rebuilt the base revision from RTL to GDS and the ECO revision's three timing ECO
+rounds, ran `signoff` on both with the release bars, the own checks and the views, in 4 h 59 min 48 s on this
+machine (runs/r24_make_signoff.rst). `signoff run signoff/cmd.toml --release` reads **SIGNOFF PASS**
+at 877 ps (1.14 GHz, 29 checks passed), and `signoff run signoff/cmd_eco.toml --release` reads
+**SIGNOFF PASS** at 841.7 ps (1.188 GHz, 30 checks passed); every own check passes on both.
+Run 24 rebuilt run 23's databases exactly, with the same final DEF and netlist for each revision,
+and its sign-off figures equal run 23's, so the figures below hold for both runs. Run 23 took the
+idle-gating RTL (3061ea5) through the flow of 38ebe77 to routing (run 22) and through the ECO stage of
+9a5ac7f; runs/r23_routed_reading.rst and runs/r23_eco_rounds.rst hold the readings behind the
+figures. Release 1.0 is the flow of commit ce6f620, and its figures come from run 24 of that commit.
 
 ## Targets and results
 
-The table compares the specification's targets with the figures of run 23 (base revision) and its
-ECO revision. The block is flat, so its sign-off timing is its flat timing. Runs are listed in
+The table compares the specification's targets with the figures of runs 23 and 24 (base revision)
+and their ECO revision, which agree. The block is flat, so its sign-off timing is its flat timing. Runs are listed in
 runs/runs.rst; the records of run 23 are runs/r23_routed_reading.rst and runs/r23_eco_rounds.rst,
 and runs/signoff.csv holds the figures of the last `signoff run --record` of each configuration.
 Tree-stage figures are run 22's, whose tree run 23 keeps.
 
-| Target | Specification | Base revision, 877 ps (run 23) | ECO revision, 841.7 ps (run 23 rounds) | Source |
+| Target | Specification | Base revision, 877 ps (runs 23 and 24) | ECO revision, 841.7 ps (runs 23 and 24, rounds) | Source |
 |---|---|---|---|---|
 | Setup | met at SS with 5% OCV | WNS +5.2 ps at SS (TT +144.7, FF +176.4 ps), TNS 0, `func`; `shift` +462.0 ps at SS | WNS +3.8 ps at SS (TT +126.4, FF +155.4 ps), TNS 0, timed at 841.7 ps; `shift` +462.0 ps at SS | signoff slack |
 | Hold | >= 0 at every corner | +4.2 ps at FF (SS +23.1, TT +15.2 ps), both modes | +4.1 ps at FF (SS +23.0, TT +14.9 ps), both modes | signoff slack |
@@ -61,7 +61,7 @@ Tree-stage figures are run 22's, whose tree run 23 keeps.
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; survivors 19, 21 and 95 have no legal test (design review T12, T18, T19) | 27 of 30 and 19 of 20 in its own draw | signoff mutants |
 | Coverage | 90% lines and branches | 99.9% lines, 99.9% branches | the same RTL | signoff coverage |
 | DRC, LVS | kit deck clean, beyond stock classes | pass; LVS traces metal and vias to the cells' pins (the kit has no LVS deck) | pass | signoff drc and lvs |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed (`--record`); 29 passed with `--release` | SIGNOFF PASS: 29 passed (`--record`); frozen logic, tree, pins, ports and outline unchanged; 30 passed with `--release` | `signoff run` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed (`--record`, run 23); 29 passed with `--release` (runs 23 and 24) | SIGNOFF PASS: 29 passed (`--record`, run 23); frozen logic, tree, pins, ports and outline unchanged; 30 passed with `--release` (runs 23 and 24) | `signoff run` |
 
 ## Status
 
@@ -76,34 +76,37 @@ Closed:
   and die are those of the freeze.
 - Self-checking testbench from the specification; every finding of the reviews has its run.
 - Constraints for `func` and `shift`, whose crossing bounds follow the `clk` period.
-- The flow from synthesis to GDS driven by make from an empty build folder, 2 h 19 min on eight
-  threads in run 21; 3 h 17 min of stage time in runs 22 and 23 (run 23's ECO stage, fill and GDS
-  took 78 minutes), with the port balance and the ECO stage's routing attempts.
-- The base revision at 877 ps: SIGNOFF PASS on run 23, with and without the release bars, and its
-  five own checks (scan shift, four-state reset, SLVT share, idle ratio 11.1%, floorplan).
+- The flow from synthesis to GDS driven by make from an empty build folder: 2 h 27 min on eight
+  threads in run 24 (2 h 19 min in run 21, 3 h 17 min of stage time in runs 22 and 23 with the ECO
+  stage's three routing attempts, which run 24 replaced by one).
+- Release 1.0: `make signoff` from a clean checkout of ce6f620 (run 24) rebuilt both revisions and
+  signed them off with the release bars in 4 h 59 min 48 s, with every own check and view (section
+  Targets and results).
+- The base revision at 877 ps: SIGNOFF PASS on runs 23 and 24, with and without the release bars,
+  and its five own checks (scan shift, four-state reset, SLVT share, idle ratio 11.1%, floorplan).
 - The ECO revision at 841.7 ps: three rounds on run 23's routed database, each a make target
   (runs/r23_eco_rounds.rst), setup at 841.7 ps from -30.1 ps to +3.8 ps, 0.048% of the base's cells
   added or moved, each round equivalent by sign-off's equiv check; SIGNOFF PASS with the record (29
-  checks) and with the release bars (30), and its five own checks (idle ratio 11.0%).
+  checks) and with the release bars (30, runs 23 and 24), and its five own checks (idle
+  ratio 11.0%).
 - Floorplan IR: the clean-clone CI run of 300f8c4 repeated it on the floorplan of runs 20 to 23
   (VDD 1.42%, VSS 2.46% against 3%).
-- `make views` and `make eco_views`, built from run 23 and its ECO revision: LEF abstract, a
+- `make views` and `make eco_views`, built by `make signoff` in run 24 for both revisions: LEF abstract, a
   Liberty model per corner in a session of its own, GDS, netlist, SPEF, plain SDC per mode written
   on the final database, timing report, and with `views-reports` sign-off's timing, IR and power
   reports.
 
 Open:
 
-- Release 1.0: not made. `make signoff` has not run whole from a clean checkout; its parts ran as
-  separate targets in run 23 (base to GDS 3 h 17 min of stage time, base sign-off 52 minutes, ECO
-  rounds and GDS 2 h 5 min, ECO sign-off 60 minutes), so its time is estimated at about
-  6 h 50 min (base to GDS, then the ECO rounds beside the base's sign-off, then the ECO
-  revision's sign-off, own checks and views) against the six hours that closure asks for.
-- The tree stage's port balance (design review T24): its trace of port paths runs before the scan
-  chains are restitched by leaf, so the chains' first registers after it are not balanced; the worst
-  `clk` port register, `write_address[6]` (chain 0's first), lies 40.7 ps from the mean at SS, 3.1 ps
-  inside the base's bound and 1.3 ps inside the ECO revision's. The balance is also to judge every
-  register of a port leaf and start its sizes above BUFx2.
+- The port registers (design review T24). The worst `clk` port register, `write_address[6]` (chain
+  0's first), lies 40.7 ps from the mean at SS, 3.1 ps inside the base's bound and 1.3 ps inside the
+  ECO revision's. The tree stage's trace does find it; its leaf, sized to BUFx2 by the tree stage's
+  balance, read +7.0 ps there on global-route parasitics and moved to +40.7 ps in the later stages
+  with no cell of its path changed (run 24 record, section 6). flow/eco_ports.tcl sizes port leaves
+  again on the routed wires and, run on run 23's routed database without saving, takes the worst
+  port register to +26.8 ps; it is not yet in the ECO stage, so the release is built without it.
+  The trace misses one register that sign-off counts, chain 0's new last register after the scan
+  restitching, which lies nearer the mean than 27 ps.
 - The flow's own timing reads both corners in one session, where the SDC helper chooses one
   reference register for both; sign-off chooses one per corner. On run 22's final database one input
   path read 1.5 ps apart; the ECO stage's 10 ps hold margin covers it.
@@ -113,7 +116,9 @@ Open:
 - The port-rule audit found two inputs that reach logic before a register, both by design: `hwdata`
   into `hrdata` and `hresetn`.
 - The ECO stage's and the rounds' routing may stop on a pin without access (DRT-1231); flow/eco_dr.sh
-  routes again with those pins' nets, which took three attempts in runs 22 and 23's ECO stage.
+  routes again with those pins' nets, which took three attempts in runs 22 and 23's ECO stage. Run
+  24's first attempts are given the pins of run 23's (flow/settings/eco_dr_pins.txt); a changed
+  design may stop on other pins, and then costs about 20 minutes an attempt again.
 
 ## Layout of the repository
 
@@ -125,7 +130,7 @@ Open:
 | `tests/cases/` | Stimulus and expected results written by the model |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
-| `scripts/` | The project's own checks, and the clock-arrival readings behind run 22's record (`port_arrivals.tcl`, `port_compare.py`) |
+| `scripts/` | The project's own checks, the clock-arrival readings behind run 22's record (`port_arrivals.tcl`, `port_compare.py`) and the port-leaf study of run 24's record (`eco_ports_study.tcl`) |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
 | `doc/` | Plan, interface specification, integration notes and design review |
 | `runs/` | Run table and records of the runs that decided something |
@@ -148,7 +153,7 @@ commands.
 | `make place THREADS=8` | Synthesis, floorplan, power grid, IR check and placement into `build/cmd/` |
 | `make cts`, `make grt` | Clock tree with setup and hold repair, global routing |
 | `make route`, `make eco`, `make final`, `make gds` | Detailed routing on cores 0 to 7 (45 min and 19.4 GB in run 21), the timing ECO on the routed wires (extraction in its own session, slew, setup by sizing to a 40 ps margin and hold repair, the changed nets and their neighbours routed again, a second attempt on DRT-1231), fill, extraction and the layout picture, GDS |
-| `make signoff` | Both revisions: the base to GDS, then its `signoff`, own checks and views on cores 8 to 14 beside the ECO revision's rounds and GDS on cores 0 to 7, then the ECO revision's `signoff`, own checks and views (not yet run whole) |
+| `make signoff` | Both revisions, from an empty build folder on 15 cores: the base to GDS on cores 0 to 7, then its `signoff --release`, own checks and views on cores 8 to 14 beside the ECO revision's rounds and GDS on cores 0 to 7, then the ECO revision's own checks and views and its `signoff --release` (4 h 59 min 48 s in run 24; `SIGNOFF_FLAGS=` runs both sign-offs without the release bars) |
 | `make views`, `make eco_views` | LEF abstract, Liberty at SS, TT and FF (one session each), GDS, netlist, SPEF, SDC and timing report in `build/cmd/views/` and `build/cmd_eco/views/` |
 | `make eco_round_1`, `eco_round_2`, `eco_gds`, `eco_signoff` | The ECO revision's rounds on a copy of the routed base in `build/cmd_eco/`, its GDS and its sign-off with `signoff/cmd_eco.toml` |
 | `make own-checks` | Scan shift, four-state reset, SLVT share, idle ratio and floorplan on the final database |
