@@ -117,7 +117,7 @@ $(STAMPS)/eco_mode: FORCE
 	@mkdir -p $(STAMPS)
 	@echo "ECO=$(ECO)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(STAMPS)/eco.sha: $(STAMPS)/route.sha $(STAMPS)/eco_mode flow/eco.tcl flow/routed.tcl flow/eco_dr.tcl flow/eco_dr.sh flow/settings/eco_dr_pins.txt flow/extract.tcl flow/netnames.tcl flow/settings/eco.tcl flow/settings/route.tcl $(COMMON) $(SDC) FORCE
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha $(STAMPS)/eco_mode flow/eco.tcl flow/eco_ports.sh flow/eco_ports.tcl flow/eco_ports_choose.tcl flow/settings/eco_ports.tcl flow/routed.tcl flow/eco_dr.tcl flow/eco_dr.sh flow/settings/eco_dr_pins.txt flow/extract.tcl flow/netnames.tcl flow/settings/eco.tcl flow/settings/route.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(STAMPS)/final.sha: $(STAMPS)/eco.sha flow/fill.tcl flow/routed.tcl flow/netnames.tcl $(COMMON) FORCE
 	$(stamp)
@@ -186,6 +186,7 @@ ifeq ($(ECO),0)
 	cp $(BUILD)/5_2_route.odb $@
 else
 	$(call run,5_3_eco_spef,EXTRACT_FROM=5_2_route EXTRACT_SAVE=5_3_eco_named EXTRACT_SPEF=5_3_routed $(ROUTER) flow/extract.tcl)
+	$(call run,5_3_eco_ports,$(FLOW_ENV) flow/eco_ports.sh env $(ROUTER))
 	$(call run,5_3_eco,$(ROUTER) flow/eco.tcl)
 	$(call run,5_3_eco_dr,flow/eco_dr.sh $(LOGS)/5_3_eco_dr_attempt 5_3_eco env $(ROUTER) flow/eco_dr.tcl)
 endif

@@ -90,6 +90,33 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# clk port leaves
+# ----------------------------------------------------------------------------
+
+# Sizes chosen on the routed wires, one corner per session (flow/eco_ports.sh), applied after the
+# record above, so that the resized leaves are legalized below with the cells that repair adds and
+# their nets are routed again with the others (design review P3). Each line gives the leaf, its new
+# master and the master that the choice saw, which must still be the leaf's.
+set port_sizes $build_dir/5_3_eco_ports.txt
+if {![file exists $port_sizes]} {
+  error "eco.tcl: no $port_sizes (flow/eco_ports.sh)"
+}
+set port_leaves_resized 0
+set file [open $port_sizes]
+while {[gets $file line] >= 0} {
+  if {[string match "#*" $line] || [string trim $line] eq ""} continue
+  lassign [split $line \t] leaf master start
+  set inst [$block findInst $leaf]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $start} {
+    error "eco.tcl: $port_sizes: $leaf is not a $start in this database"
+  }
+  replace_cell [get_cells $leaf] $master
+  puts "clk port leaf $leaf: $start -> $master"
+  incr port_leaves_resized
+}
+close $file
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -197,6 +224,7 @@ foreach net [$block getNets] {
 }
 
 set summary [open $report_dir/5_3_eco_moves.txt w]
+puts $summary [format "%-24s %8d" "port leaves resized" $port_leaves_resized]
 dict for {item count} $counts {
   puts $summary [format "%-24s %8d" "cells $item" $count]
 }

@@ -1,24 +1,77 @@
 # ============================================================================
-# eco_ports.tcl : clk port leaves balanced again on the routed wires
+# eco_ports.tcl : clk port leaves on the routed wires, one corner per session
 # ============================================================================
 
-# To be sourced by eco.tcl before repair, with the session's routed parasitics loaded; release 1.0
-# (run 24) was built without it, and scripts/eco_ports_study.tcl runs it on a routed database
-# without saving anything. Sign-off holds the registers on port paths within 5% of the
-# period of the mean arrival of every register of the clock, at every corner. The tree stage
-# balances the port leaves on global-route parasitics (port_balance.tcl), but the later stages move
-# them: on run 23, u_vec_path.u_vec_in.write_address[6] (chain 0's first register, on the leaf
-# clk_b13_l11, which the tree stage had sized to BUFx2) read +7.0 ps from the clock's mean at the tree
-# stage, +22.3 ps after the tree stage's repair and +16.3 ps after the global-route stage's, all on
-# global-route parasitics at SS with no cell of its clock path changed or moved, and +40.7 ps at
-# sign-off against a bound of 43.85 ps (42.085 ps for the ECO revision). Read on the routed wires
-# in a session like this one it was +41.2 ps. Here each port leaf whose port registers lie further
-# from the mean than the window is sized again, on the routed wires, among sizes from BUFx4f up, and
-# the ECO stage would route the resized cells' nets again. Design review T24.
+# Sign-off holds the registers on port paths within 5% of the period of the mean arrival of every
+# register of the clock, at every corner, each corner timed in a session of its own. The tree stage
+# balances the port leaves on global-route parasitics (port_balance.tcl), and the later stages move
+# them: in runs 23 and 24, u_vec_path.u_vec_in.write_address[6] (leaf clk_b13_l11, BUFx2) read +7.0 ps
+# from the clock's mean at the tree stage and +40.7 ps at sign-off, against 43.85 ps at 877 ps and
+# 42.085 ps at 841.7 ps, with no cell of its clock path changed. Design review T24; the plan's
+# section on release 1.1.
+#
+# This session reads one corner's libraries, the routed database as the ECO stage reads it
+# (5_3_eco_named), its SPEF and then the SDC, as sign-off does. It writes a file and saves nothing:
+#   PORT_MODE=trial    the distance of each port register from the clock's mean, and for each port
+#                      leaf and each size of eco_port_masters the distances that change and the
+#                      leaf's worst clock-pin slew; flow/eco_ports_choose.tcl chooses from the three
+#                      corners' files
+#   PORT_MODE=confirm  the chosen sizes (5_3_eco_ports.txt) applied, the distances read again
+# Environment: BUILD_DIR, PORT_CORNER (SS, TT or FF), PORT_MODE, PORT_OUT (file written).
+# The ECO stage applies the sizes after it has recorded masters, places and net signatures
+# (flow/eco.tcl), so that the resized leaves are legalized and their nets routed again.
 
-# Registers on port paths, by interface, traced as the tree stage traces them (flow/cts.tcl); the
-# tree stage traces before the scan chains are stitched again by leaf, so it misses a chain's new
-# last register, which is traced here.
+source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] routed.tcl]
+set ::clock_tree_built 1
+set_thread_count $eco_port_threads
+
+foreach name {PORT_CORNER PORT_MODE PORT_OUT} {
+  if {![info exists ::env($name)]} {
+    error "eco_ports.tcl: $name is not set"
+  }
+}
+set corner $::env(PORT_CORNER)
+set mode   $::env(PORT_MODE)
+if {$corner ni {SS TT FF}} {
+  error "eco_ports.tcl: PORT_CORNER is SS, TT or FF, not $corner"
+}
+if {$mode ni {trial confirm}} {
+  error "eco_ports.tcl: PORT_MODE is trial or confirm, not $mode"
+}
+foreach name {5_3_eco_named.odb 5_3_routed.spef} {
+  if {![file exists $build_dir/$name]} {
+    error "eco_ports.tcl: no $build_dir/$name"
+  }
+}
+
+# One corner's libraries, as sign-off loads them for that corner
+proc read_timing {} {
+  global lib_dir macro_names corner
+  foreach vt {RVT LVT SLVT} {
+    foreach file [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+                       OA_${vt}_${corner}_nldm_211120.lib.gz SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+                       SEQ_${vt}_${corner}_nldm_220123.lib] {
+      read_liberty $lib_dir/asap7sc7p5t_$file
+    }
+  }
+  foreach name $macro_names {
+    read_liberty $lib_dir/$name.lib
+  }
+}
+
+load_routed 5_3_eco_named 1 {
+  read_spef $build_dir/5_3_routed.spef
+}
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Port registers and their leaves
+# ----------------------------------------------------------------------------
+
+# Registers on port paths, by interface, traced as the tree stage traces them (flow/cts.tcl), on the
+# routed netlist, so that the chains' last registers after restitching are found too. On run 23's
+# routed netlist this trace found the same 259 as sign-off.
 proc eco_port_registers {block} {
   set interface_of [dict create]
   foreach bterm [$block getBTerms] {
@@ -69,42 +122,32 @@ proc eco_port_registers {block} {
   return $interface_of
 }
 
-# Late arrival at SS of each clk register's clock pin, macros aside
+# Arrival of a register's clock pin at this corner, midway between the early and the late arrival
+# of its rising edge, as sign-off's SDC helper reads a register's latency: on run 24's database the
+# late arrival alone put port_beat[35] at -32.0 ps from the mean at FF, where sign-off read -28.1 ps.
+proc eco_arrival {pin} {
+  return [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
+}
+
+# Arrival of each clk register's clock pin, macros aside
 proc eco_clk_arrivals {} {
   set arrivals [dict create]
   foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
     set inst [[sta::sta_to_db_pin $pin] getInst]
     if {[[$inst getMaster] isBlock]} continue
-    dict set arrivals $inst [get_property $pin arrival_max_rise]
+    dict set arrivals $inst [eco_arrival $pin]
   }
   return $arrivals
 }
 
-# Each port register's signed distance from the clock's mean, and the worst clock-pin slew of a set
-# of registers; the mean is read again each time, since a leaf's size moves it a little
-proc eco_port_distances {ports} {
-  set arrivals [eco_clk_arrivals]
-  set sum 0.0
-  foreach value [dict values $arrivals] {
-    set sum [expr {$sum + $value}]
-  }
-  set mean [expr {$sum / [dict size $arrivals]}]
+# Distances of the port registers from a given mean. A leaf's size moves the mean of some 20,000
+# registers by a few thousandths of a ps, so trials keep the session's mean; confirm reads it again.
+proc eco_port_distances {ports mean} {
   set distances [dict create]
   foreach inst $ports {
-    dict set distances $inst [expr {[dict get $arrivals $inst] - $mean}]
+    dict set distances $inst [expr {[eco_arrival [get_pins [$inst getName]/CLK]] - $mean}]
   }
-  return [list $mean $distances]
-}
-
-proc eco_worst {distances {regs {}}} {
-  set worst 0.0
-  dict for {inst value} $distances {
-    if {[llength $regs] && $inst ni $regs} continue
-    if {abs($value) > abs($worst)} {
-      set worst $value
-    }
-  }
-  return $worst
+  return $distances
 }
 
 proc eco_slew {regs} {
@@ -115,57 +158,101 @@ proc eco_slew {regs} {
   return $slew
 }
 
-set eco_port_report {}
+proc eco_mean {arrivals} {
+  set sum 0.0
+  foreach value [dict values $arrivals] {
+    set sum [expr {$sum + $value}]
+  }
+  return [expr {$sum / [dict size $arrivals]}]
+}
+
 set arrivals [eco_clk_arrivals]
+set interface_of [eco_port_registers $block]
 set ports {}
-dict for {inst interface} [eco_port_registers $block] {
+dict for {inst interface} $interface_of {
   if {[dict exists $arrivals $inst]} {
     lappend ports $inst
   }
 }
-
-# Port leaves with their port registers. Sign-off judges the port registers alone, and on run 23's
-# routed netlist this trace found the same 259 as sign-off did.
+if {![llength $ports]} {
+  error "eco_ports.tcl: no clk port register found"
+}
 set port_leaves [dict create]
 foreach inst $ports {
   set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
   if {$driver eq "NULL"} {
-    error "clk port register [$inst getName] has no clock driver"
+    error "eco_ports.tcl: clk port register [$inst getName] has no clock driver"
   }
   dict lappend port_leaves [$driver getInst] $inst
 }
-lassign [eco_port_distances $ports] mean distances
-set first [eco_worst $distances]
-lappend eco_port_report [format "port leaves: %d clk port registers on %d leaves, clock mean %.1f ps at SS on the routed wires,\
- worst %+.1f ps" [llength $ports] [dict size $port_leaves] $mean $first]
 
-# Leaves outside the window, furthest first, each try every size of the list and keep the one that
-# brings the worst port register of the block, not only their own, nearest the mean: leaves below
-# one gate-level buffer share its delay, which a larger leaf's input makes later for all of them.
-set order [lsort -real -decreasing -index 1 [lmap {leaf regs} $port_leaves {list $leaf [expr {abs([eco_worst $distances $regs])}]}]]
-foreach item $order {
-  lassign $item leaf distance
-  if {$distance <= $eco_port_window} break
-  set regs [dict get $port_leaves $leaf]
-  set start [[$leaf getMaster] getName]
-  set own_before [eco_worst $distances $regs]
-  set best [list $start [eco_worst $distances]]
-  foreach master $eco_port_masters {
-    if {$master eq $start} continue
-    replace_cell [get_cells [$leaf getName]] $master
-    lassign [eco_port_distances $ports] trial_mean trial
-    set worst [eco_worst $trial]
-    if {abs($worst) < abs([lindex $best 1]) - 0.1 && [eco_slew $regs] <= $eco_port_slew} {
-      set best [list $master $worst]
+set out [open $::env(PORT_OUT).tmp w]
+proc emit {args} {
+  puts $::out [join $args \t]
+}
+set mean [eco_mean $arrivals]
+emit corner $corner mode $mode mean [format %.3f $mean] registers [dict size $arrivals] \
+  ports [llength $ports] leaves [dict size $port_leaves]
+set distances [eco_port_distances $ports $mean]
+dict for {leaf regs} $port_leaves {
+  emit leaf [$leaf getName] [[$leaf getMaster] getName] [format %.2f [eco_slew $regs]]
+  foreach inst $regs {
+    emit reg [$inst getName] [$leaf getName] [dict get $interface_of $inst] [format %.3f [dict get $distances $inst]]
+  }
+}
+
+if {$mode eq "trial"} {
+  # Each size on each port leaf, the others as routed: the distances that moved by more than
+  # 0.01 ps (the leaf's own registers and those of leaves that share its driver) and the slew
+  set trials 0
+  dict for {leaf regs} $port_leaves {
+    set start [[$leaf getMaster] getName]
+    foreach master $eco_port_masters {
+      if {$master eq $start} continue
+      replace_cell [get_cells [$leaf getName]] $master
+      set trial [eco_port_distances $ports $mean]
+      set moved {}
+      dict for {inst value} $trial {
+        if {abs($value - [dict get $distances $inst]) > 0.01} {
+          lappend moved "[$inst getName]=[format %.3f $value]"
+        }
+      }
+      emit trial [$leaf getName] $master [format %.2f [eco_slew $regs]] {*}$moved
+      incr trials
+    }
+    replace_cell [get_cells [$leaf getName]] $start
+  }
+  emit end trials $trials
+} else {
+  # The chosen sizes applied, and every distance read again with a new mean
+  set sizes $build_dir/5_3_eco_ports.txt
+  if {![file exists $sizes]} {
+    error "eco_ports.tcl: no $sizes"
+  }
+  set applied 0
+  set file [open $sizes]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign [split $line \t] leaf master
+    set inst [$block findInst $leaf]
+    if {$inst eq "NULL"} {
+      error "eco_ports.tcl: $sizes names $leaf, which is not in the database"
+    }
+    replace_cell [get_cells $leaf] $master
+    incr applied
+  }
+  close $file
+  set mean [eco_mean [eco_clk_arrivals]]
+  set distances [eco_port_distances $ports $mean]
+  emit confirm applied $applied mean [format %.3f $mean]
+  dict for {leaf regs} $port_leaves {
+    emit leaf [$leaf getName] [[$leaf getMaster] getName] [format %.2f [eco_slew $regs]]
+    foreach inst $regs {
+      emit reg [$inst getName] [$leaf getName] [dict get $interface_of $inst] [format %.3f [dict get $distances $inst]]
     }
   }
-  replace_cell [get_cells [$leaf getName]] [lindex $best 0]
-  lassign [eco_port_distances $ports] mean distances
-  lappend eco_port_report [format "  port leaf %-16s %3d port registers: %+6.1f ps at %s, %+6.1f ps at %s; worst of the block %+6.1f ps" \
-    [$leaf getName] [llength $regs] $own_before [string map {_ASAP7_75t {}} $start] [eco_worst $distances $regs] \
-    [string map {_ASAP7_75t {}} [lindex $best 0]] [eco_worst $distances]]
+  emit end confirmed $applied
 }
-lappend eco_port_report [format "port leaves: worst clk port register %+.1f ps before, %+.1f ps after" $first [eco_worst $distances]]
-foreach line $eco_port_report {
-  puts $line
-}
+close $out
+file rename -force $::env(PORT_OUT).tmp $::env(PORT_OUT)
+puts "eco_ports.tcl: $corner $mode written to $::env(PORT_OUT)"

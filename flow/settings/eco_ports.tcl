@@ -1,12 +1,17 @@
 # ============================================================================
-# eco_ports.tcl : port leaves of clk sized again on the routed wires
+# eco_ports.tcl : clk port leaves sized again on the routed wires
 # ============================================================================
 
-# flow/eco_ports.tcl: a clk port leaf whose port registers lie further than the window (ps, at SS,
-# on the routed wires) from the clock's mean tries these sizes, and keeps the one that brings the
-# block's worst port register nearest the mean without a clock-pin slew over the limit (ps, SS). The
-# bound is 5% of the period: 43.85 ps at 877 ps, 42.085 ps at 841.7 ps. On run 23's routed database
-# one leaf lay beyond 27 ps, and four more between 25 and 27 ps.
-set eco_port_window  25.0
-set eco_port_masters {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set eco_port_slew    45.0
+# flow/eco_ports.tcl reads one corner per session and tries each size of the list on each clk port
+# leaf; flow/eco_ports_choose.tcl takes, furthest leaf first, a leaf whose port registers lie
+# further than the window (ps, at any of SS, TT and FF) from the clock's mean, and keeps the size
+# that brings the block's worst port register over the three corners nearest the mean, with no
+# corner's worst made worse and no clock-pin slew over the limit (ps, at any corner). The bound is
+# 5% of the period, 43.85 ps at 877 ps and 42.085 ps at 841.7 ps, and the plan's aim for release
+# 1.1 is 30 ps; the window leaves room for the change of the leaves' wires when they are routed again.
+set eco_port_window   25.0
+set eco_port_masters  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L \
+                       BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set eco_port_slew     45.0
+# Threads of each corner session; the three sessions run side by side on the router's cores
+set eco_port_threads  2
