@@ -301,6 +301,28 @@ leaves only, then its leaf buffer; an early leaf that sizing cannot bring in
 gets up to two balancing buffers ahead of it. These are the only cells of
 the tree outside the levels above, and the run record counts them.
 
+The later stages still move the port leaves: hold buffers change the
+congestion and so the predicted clock wires. In runs 23 and 24
+``u_vec_path.u_vec_in.write_address[6]`` (leaf ``clk_b13_l11``, BUFx2) read
++7.0 ps from the mean at the tree stage and +40.7 ps at sign-off, with no
+cell of its clock path changed. From release 1.1 the base's ECO stage
+balances the port leaves again on the routed wires, before its repair
+(flow/eco_ports.sh). Sessions of one corner each read the routed SPEF and
+then the SDC, and for each port leaf try every buffer size from BUFx2 to
+BUFx16f. A chooser then takes, furthest first, each leaf whose registers lie
+more than 25 ps from the mean at SS, TT or FF. It keeps the size that brings
+the block's worst port register over the three corners nearest the mean,
+with no corner's worst made worse. The ECO stage applies the sizes after it
+has recorded masters, places and net signatures. The resized leaves are then
+legalized and their nets routed again with the stage's other changes.
+
+The tree stage's balance stays as it is, because sizing on the routed wires
+reaches only part of what it corrects. On run 24's routed database, the
+trials moved a port leaf by at most 12.2 ps earlier (BUFx2 to BUFx12f) and
+23.6 ps later (BUFx6f to BUFx2) at SS. Without the tree stage's balance, run
+21's port registers were 53.6 ps from the mean at sign-off, which sizing
+alone cannot bring within 30 ps.
+
 The scan chains are planned by location before the tree and stitched again
 after it, leaf by leaf. A shift step inside one leaf shares its whole clock
 path and meets hold without a buffer. Each chain keeps its members and its
