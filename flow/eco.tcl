@@ -15,15 +15,91 @@ set report_dir $build_dir/reports
 set_thread_count $route_threads
 
 # ----------------------------------------------------------------------------
-# Parasitics of the routed wires, then the SDC (flow/routed.tcl)
+# Cells and net signatures before repair
+# ----------------------------------------------------------------------------
+
+proc footprint {master} {
+  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
+  return $base
+}
+
+# Pins with their cell's footprint and place: a resized cell has new pin shapes, so its nets route
+# again, while a Vt swap keeps them.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set base [footprint [[$inst getMaster] getName]]
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[$inst getOrient],$base"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc eco_record {block} {
+  global signature masters places
+  set signature [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set signature [$net getName] [net_signature $net]
+  }
+  set masters [dict create]
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set places [$inst getName] [$inst getLocation]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# clk port leaves
+# ----------------------------------------------------------------------------
+
+# Sizes chosen on the routed wires, one corner per session (flow/eco_ports.sh), applied after the
+# record, so that the resized leaves are legalized below with the cells that repair adds and their
+# nets are routed again with the others (design review P3). They are applied before the parasitics
+# are estimated and the SPEF is read: applied after them, on run 25's first attempt, repair_design
+# stopped with EST-0104 (inconsistent parasitics state). Each line gives the leaf, its new master and
+# the master that the choice saw, which must still be the leaf's.
+proc eco_apply_port_sizes {block} {
+  global build_dir port_leaves_resized
+  set port_sizes $build_dir/5_3_eco_ports.txt
+  if {![file exists $port_sizes]} {
+    error "eco.tcl: no $port_sizes (flow/eco_ports.sh)"
+  }
+  set port_leaves_resized 0
+  set file [open $port_sizes]
+  while {[gets $file line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign [split $line \t] leaf master start
+    set inst [$block findInst $leaf]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $start} {
+      error "eco.tcl: $port_sizes: $leaf is not a $start in this database"
+    }
+    replace_cell [get_cells $leaf] $master
+    puts "clk port leaf $leaf: $start -> $master"
+    incr port_leaves_resized
+  }
+  close $file
+}
+
+# ----------------------------------------------------------------------------
+# Record, port leaves, parasitics of the routed wires, then the SDC (flow/routed.tcl)
 # ----------------------------------------------------------------------------
 
 # extract.tcl saved the routed database with its nets renamed apart as 5_3_eco_named and wrote its
 # SPEF in a session of its own, since extraction changes the wires that are routed again below.
+
 load_routed 5_3_eco_named 1 {
   set_global_routing_layer_adjustment M2-M3 $route_adjust_low
   set_global_routing_layer_adjustment M4-M7 $route_adjust_high
   global_route -start_incremental
+  # Cells' masters and places and the nets' signatures, then the port leaves' sizes
+  eco_record [ord::get_db_block]
+  eco_apply_port_sizes [ord::get_db_block]
   # Nets that repair makes or changes are estimated from placement until they are routed again.
   estimate_parasitics -placement
   # Read for each corner: read once, the fast corner's hold came out a few ps off sign-off's.
@@ -51,70 +127,6 @@ proc eco_summary {} {
 }
 tee -file $report_dir/5_3_eco_before.txt -quiet eco_summary
 puts [exec cat $report_dir/5_3_eco_before.txt]
-
-# ----------------------------------------------------------------------------
-# Cells and net signatures before repair
-# ----------------------------------------------------------------------------
-
-proc footprint {master} {
-  regsub {_ASAP7_75t_(R|L|SL)$} $master {} base
-  return $base
-}
-
-# Pins with their cell's footprint and place: a resized cell has new pin shapes, so its nets route
-# again, while a Vt swap keeps them.
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    set base [footprint [[$inst getMaster] getName]]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@$x,$y,[$inst getOrient],$base"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-set signature [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  dict set signature [$net getName] [net_signature $net]
-}
-set masters [dict create]
-set places [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set places [$inst getName] [$inst getLocation]
-}
-
-# ----------------------------------------------------------------------------
-# clk port leaves
-# ----------------------------------------------------------------------------
-
-# Sizes chosen on the routed wires, one corner per session (flow/eco_ports.sh), applied after the
-# record above, so that the resized leaves are legalized below with the cells that repair adds and
-# their nets are routed again with the others (design review P3). Each line gives the leaf, its new
-# master and the master that the choice saw, which must still be the leaf's.
-set port_sizes $build_dir/5_3_eco_ports.txt
-if {![file exists $port_sizes]} {
-  error "eco.tcl: no $port_sizes (flow/eco_ports.sh)"
-}
-set port_leaves_resized 0
-set file [open $port_sizes]
-while {[gets $file line] >= 0} {
-  if {[string match "#*" $line] || [string trim $line] eq ""} continue
-  lassign [split $line \t] leaf master start
-  set inst [$block findInst $leaf]
-  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $start} {
-    error "eco.tcl: $port_sizes: $leaf is not a $start in this database"
-  }
-  replace_cell [get_cells $leaf] $master
-  puts "clk port leaf $leaf: $start -> $master"
-  incr port_leaves_resized
-}
-close $file
 
 # ----------------------------------------------------------------------------
 # Repair

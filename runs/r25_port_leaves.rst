@@ -1,0 +1,209 @@
+=====================================================================
+Run 25: clk port leaves balanced on the routed wires (release 1.1, base)
+=====================================================================
+
+1 The change
+============
+
+The plan's section on release 1.1 moves the balance of the ``clk`` port leaves to the routed wires,
+in the base's ECO stage, before its repair (design review T24, P3). Commits 208a00e, 6c627ae and
+the commit of this record add:
+
+- flow/eco_ports.sh, run by the ECO stage's recipe after the routed database is extracted. Three
+  sessions of flow/eco_ports.tcl run side by side, one for each of SS, TT and FF. Each loads that
+  corner's libraries, the routed database (5_3_eco_named), its SPEF and then the SDC, as sign-off
+  does. It traces the port registers on the routed netlist, with the chains' last registers after
+  restitching (259, as sign-off counts), and tries every size from BUFx2 to BUFx16f on each of the
+  40 port leaves. It writes the distances that moved and the clock-pin slew to a file.
+- flow/eco_ports_choose.tcl, run in tclsh on the three files. It takes each leaf whose registers lie
+  more than 25 ps from the mean at any corner, furthest first. For each, it keeps the size that
+  brings the block's worst port register over the three corners nearest the mean, with no corner's
+  worst made worse and no slew over 45 ps. A distance after a choice is predicted as the reading as
+  routed plus each chosen leaf's change from its trial.
+- Three confirm sessions, again one corner each, apply the chosen sizes together and read the
+  distances again. The stage stops if a corner's worst reads more than 0.5 ps worse than as routed.
+- flow/eco.tcl records masters, places and net signatures, then applies the sizes
+  (build/cmd/5_3_eco_ports.txt), then estimates the parasitics and reads the SPEF. The resized
+  leaves are therefore not locked when the stage legalizes, and their nets count as changed and are
+  routed again.
+- Arrivals are read midway between the early and the late arrival of the rising edge, as sign-off's
+  SDC helper reads a register's latency. The late arrival alone put ``port_beat[35]`` at -32.0 ps at
+  FF, where sign-off reads -28.1 ps. Read midway, the session's means are 411.078, 320.061 and
+  269.120 ps against sign-off's 411.0, 320.0 and 269.1 ps (run 24).
+- flow/eco_dr.sh writes the pins given to each route's last attempt (LOG.pins), and
+  scripts/eco_dr_pins.sh writes flow/settings/eco_dr_pins.txt from these files, with a header that
+  names the run.
+- tests/flow/eco_ports_test.sh, a CI step, runs flow/eco_ports.sh with a stand-in for the OpenROAD
+  sessions. A good choice passes and sizes only the far leaf. A confirm reading worse than as
+  routed, a trial file without its end line and a confirm file without its end line each stop it,
+  each for the reason expected.
+
+The tree stage's balance is unchanged. The plan's clocking section gives the reason: on run 24's
+routed database sizing moved a port leaf by at most 12.2 ps earlier and 23.6 ps later at SS, less
+than the tree stage corrects.
+
+2 The run
+=========
+
+Run 25 is a development build. It started from a copy of run 24's base databases up to detailed
+route (5_2_route), whose inputs this change leaves as they were, so that make reran only the ECO
+stage and what follows (``make eco``, then ``make gds``, eight threads on cores 0 to 7).
+
+The first attempt of the stage stopped in flow/eco.tcl with ``[ERROR EST-0104] inconsistent
+parasitics state`` at repair_design. It had applied the sizes after the SPEF had been read. The
+sizes are now applied before the parasitics are estimated and the SPEF is read, still after the
+record. The stage was then rerun from flow/eco.tcl with its recipe's commands, on the trial and
+confirm files of the first attempt, which the change does not touch.
+
+==========================  ==============  ==============
+Stage                       Run 24 (s)      Run 25 (s)
+==========================  ==============  ==============
+5_3_eco_spef                52              52
+5_3_eco_ports               ..              361
+5_3_eco                     499             509
+5_3_eco_dr                  1,497           1,598
+6_final                     433             417
+6_gds                       19              17
+==========================  ==============  ==============
+
+The port sessions took 361 s: three trial sessions of about 3.5 minutes side by side, the choice
+under a second, and three confirm sessions of about 2.5 minutes. Each session peaked at 1.9 GB
+(sampled in a trial run beforehand on the same database).
+
+3 The choice
+============
+
+build/cmd/reports/5_3_eco_ports_choice.txt::
+
+    259 port registers on 40 leaves; window 25.0 ps, slew limit 45.0 ps
+    as routed, SS: worst +39.8 ps
+    as routed, TT: worst +27.0 ps
+    as routed, FF: worst -28.3 ps
+    pass 1: clk_b13_l11  1 port registers, +39.8 ps worst over corners at BUFx2_L, +27.5 ps at BUFx12f_L; block +28.3 ps
+    pass 1: clk_free_l8  2 port registers, +28.3 ps worst over corners at BUFx2_L, +27.1 ps at BUFx16f_L; block +27.5 ps
+    predicted, SS: worst +27.5 ps
+    predicted, TT: worst -24.7 ps
+    predicted, FF: worst -27.1 ps
+    leaves resized: 2
+
+The confirm sessions read the same figures as the prediction, to 0.1 ps, at every corner and for
+every interface. Worst distance from the mean (ps), from build/cmd/reports/5_3_eco_ports.txt. An
+interface is the first port from which the trace reached the register, so chain 0's first register
+``write_address[6]`` stands under ``scan``:
+
+=========  ==========  =============  =============  =============
+Corner     Interface   As routed      Sizes, read    Registers
+=========  ==========  =============  =============  =============
+SS         pix         -9.7           -9.7           63
+SS         res         +22.7          +22.7          134
+SS         rst         -6.6           -6.6           1
+SS         scan        +39.8          +27.5          14
+SS         vec         -21.5          -21.7          47
+TT         pix         -13.2          -13.2          63
+TT         res         +19.7          +19.7          134
+TT         rst         -9.2           -9.2           1
+TT         scan        +27.0          +20.3          14
+TT         vec         -25.2          -24.7          47
+FF         pix         -17.9          -17.9          63
+FF         res         +18.5          +18.5          134
+FF         rst         -11.7          -11.7          1
+FF         scan        +20.8          +20.8          14
+FF         vec         -28.3          -27.1          47
+=========  ==========  =============  =============  =============
+
+The choice report's "worst over corners" figures are absolute values printed with a plus sign
+(flow/eco_ports_choose.tcl formats them with %+); ``clk_free_l8``'s two registers are early, not
+late. That leaf, a BUFx2 with ``port_beat[35]`` and ``port_beat[43]``, reads -21.5 and -21.0 ps at
+SS and -28.3 and -27.8 ps at FF. It is already the smallest size, and BUFx16f brought it to -27.1 ps
+at FF only through its larger input load on the buffer ahead of it. An early leaf needs a balancing
+buffer ahead of it, which the stage does not yet place. Its trials are not monotonic in size
+(BUFx8 -27.7 ps, BUFx6f -31.0 ps at FF).
+
+4 The ECO stage
+===============
+
+build/cmd/reports/5_3_eco_moves.txt, run 24 in brackets::
+
+    port leaves resized             2
+    cells added                   337   (337)
+    cells resized                  28   (26)
+    cells swapped                  90   (90)
+    nets changed                  747   (743)
+    nets beside them             5388   (5365)
+    nets to route                6135   (6108)
+
+The two resized leaves are among the 28 resized cells, and their four nets among the changed ones.
+The placement check after legalization passed. Timing before repair equals run 24's apart from the
+setup TNS (-109.93 against -108.28 ps). The detailed route ran in one attempt of 1,598 s, with the
+three listed pins (section 6), and ended with no violation.
+
+5 Sign-off reading
+==================
+
+``signoff run signoff/cmd.toml --only timing,placement,routing -j 14 --out build/signoff/cmd_timing``
+on run 25's final database. When this record was written (16:38), placement, electrical,
+parasitics, slack, corners, exceptions, constrained, clocks and sdc had passed (clocks 16 of 16,
+slack 36 of 36). The routing check was still running, and its result is not in this record.
+
+Worst slack in the functional mode, read from the sign-off STA's fact files
+(timing/func/*/sta.tsv, lines ``worst``), run 24 in brackets:
+
+======  ====================  ====================
+Corner  Setup (ps)            Hold (ps)
+======  ====================  ====================
+SS      +6.0 (+5.2)           +23.2 (+23.1)
+TT      +143.4 (+144.7)       +15.2 (+15.2)
+FF      +174.9 (+176.4)       +4.1 (+4.2)
+======  ====================  ====================
+
+The clocks check passed, so every ``clk`` port register lies within 43.85 ps of its mean at every
+corner. The worst port register per corner has not been read out of the run's files for this
+record. It comes with the full ``--record`` sign-off of run 25 (section 7).
+
+6 The listed pins
+=================
+
+flow/settings/eco_dr_pins.txt still holds run 23's pins, written by hand in release 1.0. Run 25's ECO
+stage was given its three and stopped on no other. build/cmd/logs/5_3_eco_dr_attempt.pins lists them
+as 'listed'. The file is written again by scripts/eco_dr_pins.sh only when the rounds of the same
+run have routed (section 7). Each listed pin was read with scripts/pin_access.tcl on the database
+that the router got (5_3_eco_grt of run 25; eco_2_grt of run 24 for round 2's pin), and drawn from
+the final GDS with scripts/pin_area.py. The pictures show M1 blue, M2 red, M3 green and the pin's box
+in magenta:
+
+- ``u_diff.g_channel_state[6].height4[0]``'s D (5_3_eco). The cell is an SDFHx1 at (96.606, 59.400),
+  R0. The same master sits in the rows above and below, ``g_channel_state[7].height4[0]`` at the same
+  x and ``g_channel_state[5].height4[0]`` 0.216 um left of it, with eight more SDFHx1 within 1.5 um.
+  The pin box is 0.152 x 0.058 um (runs/img/r25_pin_5_3_eco_height4_D.png).
+- ``u_result.cadence_q[5][0]``'s SI (5_3_eco). SDFHx1 at (263.898, 70.200), R0, between
+  ``cadence_q[4][3]`` below and ``cadence_q[5][3]`` above, both SDFHx1 overlapping it by most of
+  their width, with OA222, OA211 and AND2 cells on both sides (runs/img/r25_pin_5_3_eco_cadence_q_SI.png).
+- ``u_vec_path.u_fit_ctrl.word[6]``'s SI (5_3_eco). SDFHx1 at (128.250, 191.970), MX, between
+  ``word[5]`` below and a row of small cells and hold buffers above. Both port leaves of this area
+  (``clk_b12_l245`` BUFx2 and ``clk_b12_l246`` BUFx8) sit within 1.5 um
+  (runs/img/r25_pin_5_3_eco_word_SI.png).
+- ``u_cadence.sp_delay_q[0][2]``'s SI (eco_2, read on run 24's round 2). SDFHx1 at (116.262, 62.100),
+  R0, between ``sp_delay_q[4][3]`` below and ``sp_delay_q[1][2]`` above, with placement buffers,
+  ``load_slew17453`` (BUFx12f) and the leaf ``clk_b0_l274`` beside it
+  (runs/img/r25_pin_eco_2_sp_delay_SI.png).
+
+All four are the D or SI pin of an SDFHx1. That pin is a short M1 shape in the interior of the
+cell, with its access on V1 to M2 inside the cell's row. Each cell has SDFHx1 neighbours above and
+below, whose pins want the same M2 tracks. In the pictures every M2 track over each pin carries a
+wire, of the pin's own net or of a passing one. The pictures show the final wires, after the
+cells' nets were routed again. No attempt that stopped has been saved, so the wires that blocked the
+access in run 23 have not been read, and the cause above is a reading of the surroundings, not of
+the stopped attempt. No prediction of such pins before routing has been tried (design review P1).
+
+7 Open
+======
+
+- The ECO revision's rounds have not run on run 25's base. Its figures, the pins of its routes and
+  the ECO revision's ``--record`` sign-off come with the next run from this base.
+- ``signoff run signoff/cmd.toml --record`` (all checks) has not run on run 25, so runs/signoff.csv
+  still holds run 23's figures. The release bars would fail the record check on run 25 until it has.
+- ``make signoff`` from a clean checkout of the 1.1 flow has not run.
+- ``clk_free_l8``'s registers are the block's earliest at FF (-27.1 ps after sizing, section 3). A
+  balancing buffer, which the plan allows where sizing is not enough, is not yet in the stage.
+- The choice report prints absolute values with a plus sign (section 3). The fix changes a stamp
+  input of the ECO stage, so it waits for the next change of that stage.

@@ -28,6 +28,22 @@ idle-gating RTL (3061ea5) through the flow of 38ebe77 to routing (run 22) and th
 9a5ac7f; runs/r23_routed_reading.rst and runs/r23_eco_rounds.rst hold the readings behind the
 figures. Release 1.0 is the flow of commit ce6f620, and its figures come from run 24 of that commit.
 
+## Releases
+
+| Release | Flow | Figures | State |
+|---|---|---|---|
+| 1.0 | ce6f620 | d6263f6 (runs 23 and 24) | Both revisions SIGNOFF PASS with `--release`; `make signoff` 4 h 59 min 48 s |
+| 1.1 | in progress | run 25 (base only, development build) | Port leaves balanced on the routed wires in the base's ECO stage; the ECO revision, the `--record` sign-offs and the release run are still to come |
+
+Release 1.1 (issue of the plan's section on release 1.1) so far: the base's ECO stage chooses
+`clk` port leaf sizes in sessions of one corner each and applies them after its record
+(flow/eco_ports.sh). On run 25's development build (runs/r25_port_leaves.rst) the confirm sessions
+read the worst `clk` port register at +27.5, -24.7 and -27.1 ps (SS, TT, FF) against +39.8, +27.0
+and -28.3 ps as routed, by resizing two leaves. The ECO stage routed in one attempt, and
+`signoff --only timing,placement,routing` passed every timing check on run 25's base (setup +6.0 ps
+at SS, hold +4.1 ps at FF); its routing check had not ended when these figures were written. The
+figures in the table below are still release 1.0's.
+
 ## Targets and results
 
 The table compares the specification's targets with the figures of runs 23 and 24 (base revision)
@@ -104,7 +120,10 @@ Open:
   balance, read +7.0 ps there on global-route parasitics and moved to +40.7 ps in the later stages
   with no cell of its path changed (run 24 record, section 6). flow/eco_ports.tcl sizes port leaves
   again on the routed wires and, run on run 23's routed database without saving, takes the worst
-  port register to +26.8 ps; it is not yet in the ECO stage, so the release is built without it.
+  port register to +26.8 ps; release 1.0 is built without it. Release 1.1 puts the routed balance
+  into the base's ECO stage (flow/eco_ports.sh); run 25 reads +27.5 / -24.7 / -27.1 ps at SS, TT
+  and FF in its confirm sessions before routing. Sign-off's own figures for run 25, the ECO
+  revision on that base and the release run are still open.
   The trace misses one register that sign-off counts, chain 0's new last register after the scan
   restitching, which lies nearer the mean than 27 ps.
 - The flow's own timing reads both corners in one session, where the SDC helper chooses one
@@ -130,7 +149,7 @@ Open:
 | `tests/cases/` | Stimulus and expected results written by the model |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
-| `scripts/` | The project's own checks, the clock-arrival readings behind run 22's record (`port_arrivals.tcl`, `port_compare.py`) and the port-leaf study of run 24's record (`eco_ports_study.tcl`) |
+| `scripts/` | The project's own checks, the clock-arrival readings behind run 22's record (`port_arrivals.tcl`, `port_compare.py`), and the DRT-1231 pin readings of run 25's record (`pin_access.tcl`, `pin_area.py`, `eco_dr_pins.sh`); run 24's port-leaf study script was replaced by the ECO stage's sessions (flow/eco_ports.sh) |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
 | `doc/` | Plan, interface specification, integration notes and design review |
 | `runs/` | Run table and records of the runs that decided something |
