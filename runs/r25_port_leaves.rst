@@ -141,9 +141,25 @@ three listed pins (section 6), and ended with no violation.
 ==================
 
 ``signoff run signoff/cmd.toml --only timing,placement,routing -j 14 --out build/signoff/cmd_timing``
-on run 25's final database. When this record was written (16:38), placement, electrical,
-parasitics, slack, corners, exceptions, constrained, clocks and sdc had passed (clocks 16 of 16,
-slack 36 of 36). The routing check was still running, and its result is not in this record.
+on run 25's final database: **SIGNOFF PARTIAL, 10 passed** (placement, electrical, parasitics,
+slack 36 of 36, corners, exceptions, constrained, clocks 16 of 16, sdc, routing 5 of 5); the other
+groups were not run. Port registers from the clocks check (report.json), run 24 in brackets::
+
+    clk  SS 0.02458 ns (at most 0.04385), u_vec_path.g_lane[1].u_fit_lane.a_sum_under[12] at 0.436, mean 0.4114
+    clk  TT 0.023909 ns, u_vec_path.u_vec_in.port_beat[35] at 0.2965, mean 0.3204
+    clk  FF 0.026625 ns, u_vec_path.u_vec_in.port_beat[35] at 0.2428, mean 0.2694
+    hclk SS 0.074755 ns (at most 0.1), TT 0.065331 ns, FF 0.060126 ns
+
+=========  ====================  ====================
+Corner     clk (ps)              hclk (ps)
+=========  ====================  ====================
+SS         24.6 (40.7)           74.8 (74.8)
+TT         23.9 (27.6)           65.3 (65.4)
+FF         26.6 (28.1)           60.1 (60.2)
+=========  ====================  ====================
+
+Every ``clk`` port register lies within 30 ps of its mean at every corner on the base, 19.2 ps
+inside the bound at SS. The worst at SS is now a lane register on a leaf that was not resized.
 
 Worst slack in the functional mode, read from the sign-off STA's fact files
 (timing/func/*/sta.tsv, lines ``worst``), run 24 in brackets:
@@ -156,9 +172,7 @@ TT      +143.4 (+144.7)       +15.2 (+15.2)
 FF      +174.9 (+176.4)       +4.1 (+4.2)
 ======  ====================  ====================
 
-The clocks check passed, so every ``clk`` port register lies within 43.85 ps of its mean at every
-corner. The worst port register per corner has not been read out of the run's files for this
-record. It comes with the full ``--record`` sign-off of run 25 (section 7).
+
 
 6 The listed pins
 =================

@@ -40,8 +40,9 @@ Release 1.1 (issue of the plan's section on release 1.1) so far: the base's ECO 
 (flow/eco_ports.sh). On run 25's development build (runs/r25_port_leaves.rst) the confirm sessions
 read the worst `clk` port register at +27.5, -24.7 and -27.1 ps (SS, TT, FF) against +39.8, +27.0
 and -28.3 ps as routed, by resizing two leaves. The ECO stage routed in one attempt, and
-`signoff --only timing,placement,routing` passed every timing check on run 25's base (setup +6.0 ps
-at SS, hold +4.1 ps at FF); its routing check had not ended when these figures were written. The
+`signoff --only timing,placement,routing` passed its 10 checks on run 25's base (setup +6.0 ps at
+SS, hold +4.1 ps at FF), with the `clk` port registers at 24.6, 23.9 and 26.6 ps from the mean at
+SS, TT and FF (40.7, 27.6 and 28.1 ps in release 1.0) and `hclk` at 74.8 ps at SS. The
 figures in the table below are still release 1.0's.
 
 ## Targets and results
