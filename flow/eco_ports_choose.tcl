@@ -173,7 +173,8 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     }
     set choice($leaf) [lindex $best 0]
     if {[lindex $best 0] ne $kept} {
-      lappend report [format "pass %d: %-16s %2d port registers, %+6.1f ps worst over corners at %s, %+6.1f ps at %s; block %+6.1f ps" \
+      # The three figures are distances without sign: the largest over SS, TT and FF
+      lappend report [format "pass %d: %-16s %2d port registers, %5.1f ps worst over corners at %s, %5.1f ps at %s; block %5.1f ps" \
         $pass $leaf [llength $regs_of($leaf)] $distance [string map {_ASAP7_75t {}} $kept] [lindex $best 2] \
         [string map {_ASAP7_75t {}} [lindex $best 0]] [lindex $best 1]]
     }
