@@ -237,23 +237,61 @@ T23    The ungated branch's port registers arrive early     High      Closed for
        most of it on the wire from the region drivers to              revision 40.7, 27.7 and 28.1 ps against
        the gate level.                                                42.085 ps; 3.1 and 1.3 ps to spare at SS
                                                                       (T24).
-T24    The port balance sizes leaves down to BUFx2 and      Medium    Hold closed: since flow 9a5ac7f the ECO     runs 23 and 24
-       reads them at the tree stage on global-route                   stage, final report and rounds read the     sign-off, both
-       parasitics, which the later stages move. In run 22             routed parasitics before the SDC            revisions; run 24
-       u_vec_in.write_address[6], chain 0's first                     (flow/routed.tcl); runs 23 and 24 sign off  record, section 6
-       register, traced and balanced to +7.0 ps from the              with hold +4.2 ps at FF. Port balance
-       mean on its BUFx2 leaf, came 41.0 ps after the mean            open: between the tree stage and its
-       at SS at sign-off; and an input path into                      repair the global-route reading of the clk
-       u_result.res_tuser, whose leaf was sized down,                 registers moves by -8.9 to +15.2 ps (1st
-       missed hold by 1.5 ps at FF while the flow's final             to 99th percentile); write_address[6] read
-       report read +4.2 ps. The flow's ECO stage, final               +7.0, +22.3 and +16.3 ps with its leaf
-       report and rounds read the SDC before the SPEF, so             path unchanged, and +40.7 ps at sign-off.
-       every port delay counted from arrivals on placement            flow/eco_ports.tcl sizes port leaves on
-       estimates. The trace also misses a chain's new last            the routed wires; run on run 23's routed
-       register after the scan restitching                            database without saving, it takes the
-       (u_window.g_channel[7].phys[0], nearer the mean                worst port register from +40.1 to +26.8 ps
-       than 27 ps).                                                   at SS by sizing clk_b13_l11 to BUFx12f. It
-                                                                      is not yet in the ECO stage. Margin at SS
-                                                                      3.1 ps at 877 ps, 1.3 ps at 841.7 ps (run
-                                                                      24, release 1.0).
+T24    The port balance sizes leaves down to BUFx2 and      Medium    Closed on run 25 for both revisions. Since  run 25 sign-off with
+       reads them at the tree stage on global-route                   flow 9a5ac7f the ECO stage, final report    the record, both
+       parasitics, which the later stages move. In run 22             and rounds read the routed parasitics       revisions; run 25
+       u_vec_in.write_address[6], chain 0's first                     before the SDC (flow/routed.tcl). From      record, sections 3, 8
+       register, traced and balanced to +7.0 ps from the              release 1.1 the base's ECO stage sizes the  and 9
+       mean on its BUFx2 leaf, came 41.0 ps after the mean            clk port leaves again on the routed wires,
+       at SS at sign-off; and an input path into                      one corner per session (flow/eco_ports.sh,
+       u_result.res_tuser, whose leaf was sized down,                 P3), and the rounds keep the tree. Run
+       missed hold by 1.5 ps at FF while the flow's final             25's sign-off reads the worst clk port
+       report read +4.2 ps. The flow's ECO stage, final               register at 24.6, 23.9 and 26.6 ps at SS,
+       report and rounds read the SDC before the SPEF, so             TT and FF on the base (40.7, 27.6 and 28.1
+       every port delay counted from arrivals on placement            ps in release 1.0), and 24.7, 23.9 and
+       estimates. The trace also misses a chain's new last            26.7 ps on the ECO revision: within the 30
+       register after the scan restitching                            ps aim, 17.4 ps inside 42.085 ps at SS.
+       (u_window.g_channel[7].phys[0], nearer the mean                Hold at FF +4.1 and +4.5 ps. The trace now
+       than 27 ps).                                                   finds the chains' last registers after
+                                                                      restitching (259, as sign-off counts). The
+                                                                      1.1 release run has not yet repeated it.
+=====  ===================================================  ========  ==========================================  ======================
+
+
+5 Release 1.1 plan review
+=========================
+
+The plan's section on release 1.1 (port registers balanced on the routed
+wires, and the ECO routes' DRT-1231 pins) was reviewed from the
+requirements, the plan and the records of release 1.0. Three findings held
+and changed the plan. The table gives each with its fix and the run that
+covers it. Run 25 is the development build of release 1.1 (runs 25 and 25e
+in the run table).
+
+=====  ===================================================  ========  ==========================================  ======================
+ID     Failing case                                         Severity  Fix                                         Covered by
+=====  ===================================================  ========  ==========================================  ======================
+P1     A pin without access cannot yet be found before      High      The pin list stays, as a generated file.    run 25: the ECO stage
+       routing. Every stopped attempt of runs 20 to 23                flow/eco_dr.sh writes the pins given to     and rounds 1 to 3
+       had passed the router's own pin-access step and                each route's last attempt, and              each routed in one
+       stopped in its third iteration, on unchanged cells             scripts/eco_dr_pins.sh writes               attempt; the 1.1
+       outside the 1 um reach that the stage routes                   flow/settings/eco_dr_pins.txt from those    release run (open)
+       again, so a pin-access step run alone repeats a                files, naming the run. Each pin is
+       step that did not flag them. Run 23's retries and              diagnosed in run 25's record (section 6).
+       a pin-access step of about 9 minutes before each               A prediction or a full reroute replaces
+       of the four routes would take ``make signoff`` to              the list only once a run shows that it
+       23,269 s, over six hours.                                      works within the budget.
+P2     The first 1.1 release run fails the record check.    Medium    The development build, run 25, is signed    run 25 ``--record``,
+       ``make signoff`` holds each main figure within 2%              off with ``--record`` for both revisions,   both revisions; the
+       of runs/signoff.csv. The ECO revision's                        and runs/signoff.csv is committed before    record check of the
+       disturbance is 52 cells in 108,307, so 2% is about             the release run.                            1.1 release run
+       one cell, and a new base moved it from 76 to 52                                                            (open)
+       cells in release 1.0.
+P3     Leaf sizes set in the corner sessions would escape   Medium    The corner sessions only read arrivals and  run 25 ECO stage
+       the ECO stage's change tracking. The stage records             choose sizes, which they write to a file    (placement check,
+       each cell's master and place and each net's                    (flow/eco_ports.sh). flow/eco.tcl applies   moves report); run 25
+       signature on load, locks the cells that match and              them after its record and before the        sign-off routing and
+       routes again only nets whose signature changed. A              parasitics are read, then legalizes the     clocks checks, both
+       leaf resized before that record stays locked at                resized leaves and routes their nets with   revisions
+       the old cell's origin with the old wires.                      its other changes.
 =====  ===================================================  ========  ==========================================  ======================

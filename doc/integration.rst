@@ -19,7 +19,11 @@ Release 1.0 hands over both revisions, signed off. Run 24, ``make
 signoff`` on a clean checkout, rebuilt run 23's databases exactly (the same
 final DEF and netlist) and reads SIGNOFF PASS with the release bars for the
 base revision at 877 ps and for the ECO revision at 841.7 ps (section 2).
-Most figures in
+Release 1.1 balances the ``clk`` port registers again on the routed wires.
+Its development build, run 25, reads SIGNOFF PASS with the record for both
+revisions, with every ``clk`` port register within 30 ps of its mean at
+every corner (section 6.3); its release run from a clean checkout has not
+run yet, so the views delivered are still release 1.0's. Most figures in
 these notes come from run 21, whose floorplan, die, pins, macros and power
 grid runs 22 and 23 keep; where run 23 gives a figure that bears on the
 chip, it is given beside run 21's. Run 21 takes the RTL of commit 3061ea5,
@@ -73,6 +77,10 @@ Clock tree                     section 6, run 23           the same cells, mean
                                                            arrival within 0.1 ps
 Netlist, Liberty, SPEF, GDS    ``make views``, run 24      ``make eco_views``, run 24
                                                            ECO rounds
+``clk`` port registers, SS,    40.7, 27.6, 28.1 ps         40.7, 27.7, 28.1 ps
+TT, FF (release 1.0)
+``clk`` port registers, SS,    24.6, 23.9, 26.6 ps         24.7, 23.9, 26.7 ps
+TT, FF (run 25, release 1.1)
 IR drop (VDD, VSS)             1.23%, 1.19%                1.27%, 1.23%
 Power at TT (estimate)         121.3 mW                    124.2 mW
 Sign-off                       SIGNOFF PASS, release bars  SIGNOFF PASS, release bars
@@ -334,6 +342,18 @@ port registers, within the bound at every corner, and 74.8, 65.4 and
 60.2 ps for the 276 ``hclk`` port registers. Its worst ``clk`` port register
 is ``write_address[6]`` of the vector port, 40.7 ps after the mean of
 411.0 ps at SS.
+
+Release 1.1 sizes the port leaves again on the routed wires in the base's
+ECO stage (implementation plan, section 6.3). On run 25, its development
+build, sign-off reads the ``clk`` port registers at 24.6, 23.9 and 26.6 ps
+from the mean at SS, TT and FF on the base and 24.7, 23.9 and 26.7 ps on
+the ECO revision, and the ``hclk`` port registers at 74.8, 65.3 and
+60.1 ps. The worst at SS is chain 5's first register
+(``u_fit_lane.a_sum_under[12]`` of lane 1), 24.6 ps after the mean of
+411.4 ps; at TT and FF it is ``port_beat[35]`` of the vector port, before
+the mean. Run 25's hold at FF on the port paths of the ``clk`` interfaces is
+at least 10.8 ps on the base and 13.8 ps on the ECO revision (run 25
+record, section 9).
 
 At SS run 21's ``clk`` port registers miss the sign-off's bound, and its clock
 check fails. Five of them lie beyond 43.85 ps, the worst being the register

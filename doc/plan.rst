@@ -314,7 +314,16 @@ more than 25 ps from the mean at SS, TT or FF. It keeps the size that brings
 the block's worst port register over the three corners nearest the mean,
 with no corner's worst made worse. The ECO stage applies the sizes after it
 has recorded masters, places and net signatures. The resized leaves are then
-legalized and their nets routed again with the stage's other changes.
+legalized and their nets routed again with the stage's other changes. On
+run 25, the development build of release 1.1, the stage resized two leaves
+(``clk_b13_l11`` from BUFx2 to BUFx12f, ``clk_free_l8`` from BUFx2 to
+BUFx16f). Sign-off then read the worst ``clk`` port register at 24.6, 23.9
+and 26.6 ps from the mean at SS, TT and FF on the base, and at 24.7, 23.9
+and 26.7 ps on the ECO revision, whose rounds keep the tree: within the aim
+of 30 ps, and 17.4 ps inside 42 ps at SS. The earliest leaf,
+``clk_free_l8``, started at the smallest size, so sizing reaches it only
+through its load on the buffer ahead of it; a balancing buffer there is not
+yet in the stage.
 
 The tree stage's balance stays as it is, because sizing on the routed wires
 reaches only part of what it corrects. On run 24's routed database, the

@@ -1,6 +1,6 @@
-=====================================================================
-Run 25: clk port leaves balanced on the routed wires (release 1.1, base)
-=====================================================================
+==============================================================================================
+Runs 25 and 25e: clk port leaves balanced on the routed wires (release 1.1, development build)
+==============================================================================================
 
 1 The change
 ============
@@ -111,9 +111,9 @@ FF         scan        +20.8          +20.8          14
 FF         vec         -28.3          -27.1          47
 =========  ==========  =============  =============  =============
 
-The choice report's "worst over corners" figures are absolute values printed with a plus sign
-(flow/eco_ports_choose.tcl formats them with %+); ``clk_free_l8``'s two registers are early, not
-late. That leaf, a BUFx2 with ``port_beat[35]`` and ``port_beat[43]``, reads -21.5 and -21.0 ps at
+The choice report's "worst over corners" figures are absolute values, which run 25's report printed
+with a plus sign; since 95b20e0 flow/eco_ports_choose.tcl prints them without a sign, and gives the
+same sizes on run 25's trial files. ``clk_free_l8``'s two registers are early, not late. That leaf, a BUFx2 with ``port_beat[35]`` and ``port_beat[43]``, reads -21.5 and -21.0 ps at
 SS and -28.3 and -27.8 ps at FF. It is already the smallest size, and BUFx16f brought it to -27.1 ps
 at FF only through its larger input load on the buffer ahead of it. An early leaf needs a balancing
 buffer ahead of it, which the stage does not yet place. Its trials are not monotonic in size
@@ -162,7 +162,7 @@ Every ``clk`` port register lies within 30 ps of its mean at every corner on the
 inside the bound at SS. The worst at SS is now a lane register on a leaf that was not resized.
 
 Worst slack in the functional mode, read from the sign-off STA's fact files
-(timing/func/*/sta.tsv, lines ``worst``), run 24 in brackets:
+(``timing/func/*/sta.tsv``, lines ``worst``), run 24 in brackets:
 
 ======  ====================  ====================
 Corner  Setup (ps)            Hold (ps)
@@ -177,10 +177,12 @@ FF      +174.9 (+176.4)       +4.1 (+4.2)
 6 The listed pins
 =================
 
-flow/settings/eco_dr_pins.txt still holds run 23's pins, written by hand in release 1.0. Run 25's ECO
-stage was given its three and stopped on no other. build/cmd/logs/5_3_eco_dr_attempt.pins lists them
-as 'listed'. The file is written again by scripts/eco_dr_pins.sh only when the rounds of the same
-run have routed (section 7). Each listed pin was read with scripts/pin_access.tcl on the database
+Run 25's routes were given run 23's pins, written by hand in release 1.0. Run 25's ECO stage was
+given its three and stopped on no other. build/cmd/logs/5_3_eco_dr_attempt.pins lists them as
+'listed'. Round 2 was given its one, and rounds 1 and 3 none; no round stopped (section 7).
+scripts/eco_dr_pins.sh then wrote flow/settings/eco_dr_pins.txt from the four routes' pin files
+(830043d): the same four pins in the same order, each marked 'listed', under a header that names
+run 25 and its generator. Each listed pin was read with scripts/pin_access.tcl on the database
 that the router got (5_3_eco_grt of run 25; eco_2_grt of run 24 for round 2's pin), and drawn from
 the final GDS with scripts/pin_area.py. The pictures show M1 blue, M2 red, M3 green and the pin's box
 in magenta:
@@ -209,15 +211,144 @@ cells' nets were routed again. No attempt that stopped has been saved, so the wi
 access in run 23 have not been read, and the cause above is a reading of the surroundings, not of
 the stopped attempt. No prediction of such pins before routing has been tried (design review P1).
 
-7 Open
-======
+7 The ECO revision on run 25's base (run 25e)
+=============================================
 
-- The ECO revision's rounds have not run on run 25's base. Its figures, the pins of its routes and
-  the ECO revision's ``--record`` sign-off come with the next run from this base.
-- ``signoff run signoff/cmd.toml --record`` (all checks) has not run on run 25, so runs/signoff.csv
-  still holds run 23's figures. The release bars would fail the record check on run 25 until it has.
-- ``make signoff`` from a clean checkout of the 1.1 flow has not run.
-- ``clk_free_l8``'s registers are the block's earliest at FF (-27.1 ps after sizing, section 3). A
-  balancing buffer, which the plan allows where sizing is not enough, is not yet in the stage.
-- The choice report prints absolute values with a plus sign (section 3). The fix changes a stamp
-  input of the ECO stage, so it waits for the next change of that stage.
+``make signoff SIGNOFF_FLAGS=--record`` ran on run 25's build folder from commit c43773a, eight
+threads a stage. The base's stamps were unchanged, so make rebuilt nothing of the base. It ran the
+base's sign-off with ``--record``, own checks and views on cores 8 to 14, the ECO revision's three
+rounds from the base's 6_final.odb on cores 0 to 7 beside it, then the ECO revision's own checks,
+views and sign-off with ``--record``. It ended with exit status 0, 10,198 s after the base's GDS
+(9,138 s in run 24; the readings of section 9 ran beside it on cores 10 to 14).
+
+Each round's report (build/cmd_eco/reports/eco_N.txt) and its timing after routing
+(eco_N_timing.txt), setup at SS at 841.7 ps as the flow reads it, run 24e in brackets:
+
+=======  ============  ==================  ==================  =======================  ============  ========
+Round    Kind          Setup before (ps)   Setup routed (ps)   Cells                    Route (s)     Attempts
+=======  ============  ==================  ==================  =======================  ============  ========
+1        Vt and size   -29.3 (-30.1)       -7.7 (-10.0)        672 swapped, 4 resized,  1,347         1
+                                                                4 moved                  (1,298)
+2        hold buffers  -7.7 (-10.0)        -0.2 (-1.6)         44 added                 1,348         1, one
+                                                                                         (1,391)       listed pin
+3        Vt and size   -0.2 (-1.6)         +4.5 (+3.8)         29 swapped               1,336         1
+                                                                                         (1,449)
+=======  ============  ==================  ==================  =======================  ============  ========
+
+Hold at FF after the last round is +4.5 ps in the flow's reading. Round 1's worst routed path is the
+register file's write data (``u_region_acc.u_entries.u_mem/wdata_in[30]``, -7.7 ps), and round 3's
+``u_cadence.s2_d[0][35]`` (+4.5 ps). No route stopped on a pin: rounds 1 and 3 were given none,
+round 2 the one of run 23 (section 6), and each routed in one attempt with no router violation.
+The ECO revision adds 44 cells and moves 4 of the base's: 0.0443% by sign-off's goals check, against
+0.0480% in run 24e.
+The ECO revision's layout picture, which the flow draws as reports/6_final.png, is
+runs/img/r25_eco_final.png.
+
+Each round's database was proved equivalent by ``signoff run signoff/cmd_eco.toml -D stage=eco_N
+--only equiv`` (N = 1, 2, 3, each with its own --out): **equiv 6 of 6 items passed** for each round
+(SIGNOFF PARTIAL, as only that check ran).
+
+8 Sign-off with the record
+==========================
+
+Both runs were ``signoff run ... --record``, so their figures are now runs/signoff.csv, which the
+release bars compare within 2% (design review P2). Verdicts and main figures, from each run's
+report.json, run 24 in brackets:
+
+==========================  ==================================  ==================================
+Item                        Base, 877 ps                        ECO revision, 841.7 ps
+==========================  ==================================  ==================================
+Verdict                     SIGNOFF PASS, 28 passed             SIGNOFF PASS, 29 passed
+Setup SS / TT / FF (ps)     +6.0 / +143.4 / +174.9              +4.5 / +126.0 / +154.4
+                            (+5.2 / +144.7 / +176.4)            (+3.8 / +126.4 / +155.4)
+Hold SS / TT / FF (ps)      +23.2 / +15.2 / +4.1                +22.9 / +15.0 / +4.5
+                            (+23.1 / +15.2 / +4.2)              (+23.0 / +14.9 / +4.1)
+clk port registers (ps)     24.6 / 23.9 / 26.6                  24.7 / 23.9 / 26.7
+                            (40.7 / 27.6 / 28.1)                (40.7 / 27.7 / 28.1)
+hclk port registers (ps)    74.8 / 65.3 / 60.1                  74.8 / 65.3 / 60.1
+Clock-pin slew at TT        59.1 ps                             59.7 ps
+IR drop VDD / VSS           1.23% / 1.19%                       1.27% / 1.23%
+Power at TT (estimate)      121.3 mW                            124.2 mW
+Wire                        777.0 mm, 0 violations              777.0 mm, 0 violations
+ECO disturbance             ..                                  0.0443% (0.0480%)
+Frozen items                ..                                  6 of 6 unchanged
+==========================  ==================================  ==================================
+
+The clocks check's lines::
+
+    cmd      port_skew/func/SS/clk  0.02458 ns (at most 0.04385), u_vec_path.g_lane[1].u_fit_lane.a_sum_under[12]$_DFFE_PP_/CLK at 0.436, mean 0.4114; 0 of 259 port registers over
+    cmd      port_skew/func/TT/clk  0.023909 ns (at most 0.04385), u_vec_path.u_vec_in.port_beat[35]$_DFFE_PP_/CLK at 0.2965, mean 0.3204
+    cmd      port_skew/func/FF/clk  0.026625 ns (at most 0.04385), u_vec_path.u_vec_in.port_beat[35]$_DFFE_PP_/CLK at 0.2428, mean 0.2694
+    cmd_eco  port_skew/func/SS/clk  0.024693 ns (at most 0.042085), u_vec_path.g_lane[1].u_fit_lane.a_sum_under[12]$_DFFE_PP_/CLK at 0.4361, mean 0.4114
+    cmd_eco  port_skew/func/TT/clk  0.023939 ns (at most 0.042085), u_vec_path.u_vec_in.port_beat[35]$_DFFE_PP_/CLK at 0.2965, mean 0.3204
+    cmd_eco  port_skew/func/FF/clk  0.026664 ns (at most 0.042085), u_vec_path.u_vec_in.port_beat[35]$_DFFE_PP_/CLK at 0.2428, mean 0.2694
+    cmd      port_skew/func/SS/hclk 0.074755 ns (at most 0.1), u_regs.hresp$_SDFF_PN0_/CLK at 0.07711, mean 0.1519
+
+Every ``clk`` port register lies within 30 ps of its mean at every corner in both revisions, with
+17.4 ps to spare at 841.7 ps at SS (42.085 - 24.7 ps). ``hclk`` stays within 80 ps. Own checks, from
+the logs of ``make own-checks`` and ``make eco_own_checks``: 5 of 5 pass on each. Scan shift 8
+chains of 21,646 registers, four-state reset 8 of 8 outputs known, SLVT 4.10% (base) and 4.75% (ECO
+revision), idle ratio 11.1% on both (1.95 of 17.62 mW at 877 ps; 2.03 of 18.38 mW at 841.7 ps),
+floorplan check passed.
+
+9 Before and after, by interface
+================================
+
+The clocks check gives the worst port register of each clock only. scripts/port_readings.sh reads
+each final database one corner per session: the distance of every ``clk`` port register from the
+mean, traced and read as the ECO stage's sessions do (section 1), and the worst hold and setup slack
+of each interface's port paths (scripts/port_hold.tcl, SPEF before SDC, ``scan_en`` held at 0). Its
+worst distances equal the clocks check's lines above to 0.1 ps in all twelve cases, and its output
+hold at FF (``hresp``, 15.0 ps) equals the slack check's. It is a reading for this table, not a
+check. It ran on the final databases of runs 24 and 25, both revisions; the figures below are its
+summary files (``readings/cmd/summary.txt`` and ``readings/cmd_eco/summary.txt`` in each run's build
+folder).
+
+Worst distance of a ``clk`` port register from the mean, by interface (ps), release 1.0 (run 24)
+then 1.1 (run 25). An interface is the first port from which the trace reached the register:
+
+=========  =======  =================  =================  =================
+Revision   Corner   scan               vec                res
+=========  =======  =================  =================  =================
+base       SS       +40.7, +24.6       -21.2, -20.6       +22.8, +22.8
+base       TT       +27.6, +21.4       -25.0, -23.9       +19.8, +19.8
+base       FF       +21.7, +21.8       -28.1, -26.6       +18.6, +18.6
+ECO        SS       +40.7, +24.7       -21.1, -20.6       +22.8, +23.1
+ECO        TT       +27.7, +21.3       -24.9, -23.9       +19.8, +20.0
+ECO        FF       +21.9, +21.7       -28.1, -26.7       +18.6, +18.7
+=========  =======  =================  =================  =================
+
+``pix`` (63 registers) and ``rst`` (1) move by 0.1 ps at most: -9.4 / -12.9 / -17.7 ps and -6.3 /
+-9.0 / -11.5 ps at SS / TT / FF in run 24, and the same to 0.1 ps in run 25, in both revisions.
+
+Worst hold at FF on the port paths of the ``clk`` interfaces (ps), inputs and outputs together:
+
+=========  ==================  ==================  =================  =================  =================
+Revision   scan                vec                 res                pix                rst
+=========  ==================  ==================  =================  =================  =================
+base       13.9, 14.0          22.4, 22.0          11.2, 10.8         22.2, 21.9         29.1, 28.8
+ECO        13.9, 13.8          19.7, 19.7          8.5, 18.3          19.6, 19.6         26.9, 27.2
+=========  ==================  ==================  =================  =================  =================
+
+The worst port-path hold at FF is the ``res_tready`` input in three cases (10.8 ps on run 25's
+base) and the scan inputs on run 25's ECO revision (13.8 ps). The block's setup WNS per corner is in
+section 8.
+
+10 Stage times and memory
+=========================
+
+Peak memory is the highest VmHWM of each process, sampled every 5 s from /proc by a script outside
+the repository, and the highest of MemTotal less MemAvailable for the machine. The ECO rounds' routers
+peaked at 19.1, 20.2 and 19.3 GB, sign-off's main process at 19.9 GB (ECO revision) and 16.4 GB
+(base), and sign-off's routing tiles at 9.5 GB. The machine's highest use was 39.5 GB of 47 GB,
+with the readings of section 9 running beside. Times in section 2 and 7.
+
+11 Open
+=======
+
+- ``make signoff`` from a clean checkout of the 1.1 flow has not run. It needs a session of its own
+  (about five hours), and its record check compares with the figures of section 8.
+- ``clk_free_l8``'s registers are the block's earliest at FF (-26.6 ps on the base at sign-off). A
+  balancing buffer, which the plan allows where sizing is not enough, is not in the stage; the aim
+  of 30 ps is met without it.
+- The listed pins were diagnosed on the final wires, not on a stopped attempt (section 6).

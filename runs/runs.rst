@@ -41,7 +41,8 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 23e    run 23, ECO, 841.7 ps     GDS, sign-off      +3.8         0.00         +4.1       0         0       17,271
 24     make signoff, ce6f620     GDS, release       +5.2         0.00         +4.2       0         0       17,266
 24e    run 24, ECO, 841.7 ps     GDS, release       +3.8         0.00         +4.1       0         0       17,271
-25     port leaves, ECO stage    GDS, timing        +6.0         0.00         +4.1       0         0       ..
+25     port leaves, ECO stage    GDS, sign-off      +6.0         0.00         +4.1       0         0       17,267
+25e    run 25, ECO, 841.7 ps     GDS, sign-off      +4.5         0.00         +4.5       0         0       17,271
 =====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records
@@ -70,7 +71,8 @@ The records hold the report lines, the cause and the fix of each run:
 - Run 23: the ECO stage reads the routed parasitics before the SDC; the base signed off
 - Run 23e: the ECO revision, three rounds at 841.7 ps, signed off
 - Runs 24 and 24e: ``make signoff`` from a clean checkout, both revisions, release 1.0
-- Run 25: clk port leaves balanced on the routed wires (release 1.1, base)
+- Runs 25 and 25e: clk port leaves balanced on the routed wires, both revisions signed off with the
+  record (release 1.1, development build)
 
 Run 09 repeats run 08 on the final RTL of this stage (fit settings carried with each vector beat) and
 the scan stitching that gives each chain its own output net. Its scan shift check failed, because the

@@ -4,19 +4,19 @@ cmd,bench_fit_ns,17620
 cmd,bench_idle_end_ns,7319
 cmd,bench_idle_start_ns,303
 cmd,bench_samples_per_kcycle,1000
-cmd,cell_area_um2,17266.4
+cmd,cell_area_um2,17266.8
 cmd,core_area_um2,62434.5
 cmd,die_area_um2,65195.1
 cmd,excepted_endpoints,764
 cmd,exceptions,10
-cmd,hold_slack_ns,0.004215
+cmd,hold_slack_ns,0.004073
 cmd,max_delays_ns,0.877
 cmd,period_ns,0.877
-cmd,power_mw,121.292
-cmd,setup_slack_ns,0.005213
+cmd,power_mw,121.295
+cmd,setup_slack_ns,0.006041
 cmd,synth_cells,99696
 cmd,timed_endpoints,91094
-cmd,wire_length_um,776992
+cmd,wire_length_um,776973
 cmd_eco,bench_cycles,128709
 cmd_eco,bench_fit_ns,16917
 cmd_eco,bench_idle_end_ns,7030
@@ -25,14 +25,14 @@ cmd_eco,bench_samples_per_kcycle,1000
 cmd_eco,cell_area_um2,17271.1
 cmd_eco,core_area_um2,62434.5
 cmd_eco,die_area_um2,65195.1
-cmd_eco,eco_disturbance_pct,0.0480117
+cmd_eco,eco_disturbance_pct,0.0443185
 cmd_eco,excepted_endpoints,764
 cmd_eco,exceptions,10
-cmd_eco,hold_slack_ns,0.004128
+cmd_eco,hold_slack_ns,0.004511
 cmd_eco,max_delays_ns,1.7187
 cmd_eco,period_ns,0.8417
-cmd_eco,power_mw,124.178
-cmd_eco,setup_slack_ns,0.003754
+cmd_eco,power_mw,124.181
+cmd_eco,setup_slack_ns,0.004474
 cmd_eco,synth_cells,99696
 cmd_eco,timed_endpoints,91094
-cmd_eco,wire_length_um,776895
+cmd_eco,wire_length_um,777000

@@ -33,60 +33,65 @@ figures. Release 1.0 is the flow of commit ce6f620, and its figures come from ru
 | Release | Flow | Figures | State |
 |---|---|---|---|
 | 1.0 | ce6f620 | d6263f6 (runs 23 and 24) | Both revisions SIGNOFF PASS with `--release`; `make signoff` 4 h 59 min 48 s |
-| 1.1 | in progress | run 25 (base only, development build) | Port leaves balanced on the routed wires in the base's ECO stage; the ECO revision, the `--record` sign-offs and the release run are still to come |
+| 1.1 | 830043d | run 25 (development build, both revisions, `--record`) | Both revisions SIGNOFF PASS with `--record` on the development build; every `clk` port register within 30 ps of its mean at every corner in both revisions; `make signoff` from a clean checkout is still to run |
 
-Release 1.1 (issue of the plan's section on release 1.1) so far: the base's ECO stage chooses
-`clk` port leaf sizes in sessions of one corner each and applies them after its record
-(flow/eco_ports.sh). On run 25's development build (runs/r25_port_leaves.rst) the confirm sessions
-read the worst `clk` port register at +27.5, -24.7 and -27.1 ps (SS, TT, FF) against +39.8, +27.0
-and -28.3 ps as routed, by resizing two leaves. The ECO stage routed in one attempt, and
-`signoff --only timing,placement,routing` passed its 10 checks on run 25's base (setup +6.0 ps at
-SS, hold +4.1 ps at FF), with the `clk` port registers at 24.6, 23.9 and 26.6 ps from the mean at
-SS, TT and FF (40.7, 27.6 and 28.1 ps in release 1.0) and `hclk` at 74.8 ps at SS. The
-figures in the table below are still release 1.0's.
+Release 1.1 (the plan's section on release 1.1) balances the `clk` port leaves again on the routed
+wires, in the base's ECO stage: sessions of one corner each choose leaf sizes, and the stage applies
+them after its record (flow/eco_ports.sh). Run 25, the development build of 1.1
+(runs/r25_port_leaves.rst), rebuilt the base from run 24's detailed route with it and the ECO
+revision's three rounds on that base. Both revisions read **SIGNOFF PASS** with `--record` (28 and
+29 checks passed), and runs/signoff.csv holds their figures. Sign-off's clocks check reads the worst
+`clk` port register at 24.6, 23.9 and 26.6 ps from the mean at SS, TT and FF on the base and 24.7,
+23.9 and 26.7 ps on the ECO revision, against 40.7, 27.6 and 28.1 ps in release 1.0. The ECO stage
+and each round routed in one attempt. flow/settings/eco_dr_pins.txt is now generated from run 25's
+attempts. `make signoff` from a clean checkout of the 1.1 flow has not run yet, so release 1.1 is
+not yet released. The table below gives run 25's figures, with release 1.0's in brackets where they
+differ.
 
 ## Targets and results
 
-The table compares the specification's targets with the figures of runs 23 and 24 (base revision)
-and their ECO revision, which agree. The block is flat, so its sign-off timing is its flat timing. Runs are listed in
-runs/runs.rst; the records of run 23 are runs/r23_routed_reading.rst and runs/r23_eco_rounds.rst,
-and runs/signoff.csv holds the figures of the last `signoff run --record` of each configuration.
-Tree-stage figures are run 22's, whose tree run 23 keeps.
+The table compares the specification's targets with the figures of run 25, the development build
+of release 1.1 (base revision and its ECO revision, run 25e), with release 1.0's (runs 23 and 24,
+which agree) in brackets where they differ. The block is flat, so its sign-off timing is its flat
+timing. Runs are listed in runs/runs.rst; run 25's record is runs/r25_port_leaves.rst, and
+runs/signoff.csv holds the figures of the last `signoff run --record` of each configuration (run
+25). Tree-stage figures are run 22's, whose tree runs 23 to 25 keep. Release 1.0's own table is in
+this file at commit d6263f6.
 
-| Target | Specification | Base revision, 877 ps (runs 23 and 24) | ECO revision, 841.7 ps (runs 23 and 24, rounds) | Source |
+| Target | Specification | Base revision, 877 ps (run 25) | ECO revision, 841.7 ps (run 25e, rounds) | Source |
 |---|---|---|---|---|
-| Setup | met at SS with 5% OCV | WNS +5.2 ps at SS (TT +144.7, FF +176.4 ps), TNS 0, `func`; `shift` +462.0 ps at SS | WNS +3.8 ps at SS (TT +126.4, FF +155.4 ps), TNS 0, timed at 841.7 ps; `shift` +462.0 ps at SS | signoff slack |
-| Hold | >= 0 at every corner | +4.2 ps at FF (SS +23.1, TT +15.2 ps), both modes | +4.1 ps at FF (SS +23.0, TT +14.9 ps), both modes | signoff slack |
-| Clock tree latency | median at SS at most 450 ps (aim 350) | 445.0 ps at SS, 246.0 ps at FF at the tree stage (run 22); routed mean arrival 411.0, 320.0 and 269.1 ps at SS, TT and FF; no delay cells | the same tree | tree stage report, signoff clocks |
+| Setup | met at SS with 5% OCV | WNS +6.0 ps at SS (TT +143.4, FF +174.9 ps), TNS 0, `func` (1.0: +5.2 ps at SS); `shift` +462.5 ps at SS | WNS +4.5 ps at SS (TT +126.0, FF +154.4 ps), TNS 0, timed at 841.7 ps (1.0: +3.8 ps) | signoff slack |
+| Hold | >= 0 at every corner | +4.1 ps at FF (SS +23.2, TT +15.2 ps), both modes (1.0: +4.2 ps) | +4.5 ps at FF (SS +22.9, TT +15.0 ps), both modes (1.0: +4.1 ps) | signoff slack |
+| Clock tree latency | median at SS at most 450 ps (aim 350) | 445.0 ps at SS, 246.0 ps at FF at the tree stage (run 22); routed mean arrival 411.4, 320.4 and 269.4 ps at SS, TT and FF; no delay cells | the same tree | tree stage report, signoff clocks |
 | Clock tree balance | `clk` registers within 40 ps of the median | 19,646 of 21,209 at SS at the tree stage (run 22) | the same tree | tree stage report |
-| Port registers | within 5% of the period of their mean | `clk` 40.7, 27.6 and 28.1 ps at SS, TT and FF against 43.85 ps; `hclk` 74.8 ps at SS against 100 ps | `clk` 40.7, 27.7 and 28.1 ps against 42.085 ps; `hclk` 74.8 ps at SS | signoff clocks |
-| Clock-pin slew | 60 ps at TT | 58.9 ps | 59.0 ps | signoff clocks |
+| Port registers | within 5% of the period of their mean (aim for 1.1: 30 ps) | `clk` 24.6, 23.9 and 26.6 ps at SS, TT and FF against 43.85 ps (1.0: 40.7, 27.6, 28.1); `hclk` 74.8 ps at SS against 100 ps | `clk` 24.7, 23.9 and 26.7 ps against 42.085 ps (1.0: 40.7, 27.7, 28.1); `hclk` 74.8 ps at SS | signoff clocks |
+| Clock-pin slew | 60 ps at TT | 59.1 ps (1.0: 58.9) | 59.7 ps (1.0: 59.0) | signoff clocks |
 | Throughput | 1,000 samples per 1,000 cycles | 1,000 | 1,000 | bench, workload run |
 | Fit time, eight channels | <= 20 us | 17.62 us | 16.92 us | bench, workload run |
 | Starting utilization | 53% | 52.94% on the netlist at RTL freeze (2a4656c), core fixed then | the same | `make outline` |
 | Outline | 1.6:1, die at most 66,947 um2 | die 322.812 x 201.960 um (65,195 um2, aspect 1.5984), core 315.900 x 197.640 um | the same | floorplan check |
-| Routing layers | M1 to M7 | M2 to M7, no overflow, no router violation; 777.0 mm, 1,176,853 vias | no router violation in any round | signoff routing |
+| Routing layers | M1 to M7 | M2 to M7, no overflow, no router violation; 777.0 mm | no router violation in any round; 777.0 mm | signoff routing |
 | Static IR drop | <= 3% per rail | 1.23% VDD (8.60 mV), 1.19% VSS (8.3 mV), over the M9 pin shapes as ideal sources | 1.27% VDD (8.87 mV), 1.23% VSS (8.64 mV) | signoff ir |
 | Power | macros 3.5, 2.5 and 2.0 mW each at full rate | 121.3 mW on the workload at TT (estimate: the macros' views are typical only) | 124.2 mW (estimate) | signoff power |
-| SLVT share | <= 35% | 4.10% of 108,307 standard cells | 4.73% of 108,355 | `make check-vt` |
-| Idle power | <= 15% of full load | 11.1% (idle 1.95 mW, workload 17.62 mW, TT, final netlist and SPEF) | 11.0% at 841.7 ps (idle 2.03 mW, workload 18.38 mW) | `make check-idle` |
-| ECO disturbance | added and moved at most 3% of the base's cells | .. | 0.048% (48 added, 4 moved; 4 resized and 676 swapped move nothing) | ECO round reports, signoff goals |
-| Size | 96,000 planned (ceiling 1.5 times) | 99,696 synthesized (sign-off's count); 108,307 placed standard cells; 4,173 hold buffers from the tree stage (run 22) and 337 cells added by the ECO stage | 48 cells added | final database |
+| SLVT share | <= 35% | 4.10% of 108,307 standard cells | 4.75% of 108,351 (1.0: 4.73%) | `make check-vt` |
+| Idle power | <= 15% of full load | 11.1% (idle 1.95 mW, workload 17.62 mW, TT, final netlist and SPEF) | 11.1% at 841.7 ps (idle 2.03 mW, workload 18.38 mW) | `make check-idle` |
+| ECO disturbance | added and moved at most 3% of the base's cells | .. | 0.0443% (44 added, 4 moved; 4 resized and 695 swapped move nothing) (1.0: 0.048%) | ECO round reports, signoff goals |
+| Size | 96,000 planned (ceiling 1.5 times) | 99,696 synthesized (sign-off's count); 108,307 placed standard cells; 4,173 hold buffers from the tree stage (run 22) and 337 cells added by the ECO stage, 2 port leaves resized | 44 cells added | final database |
 | Scan | 8 chains, 7 on `clk`, 1 on `hclk` | 21,646 registers on 8 chains, 256 random bits flushed through each on the final netlist | the same 8 chains, shift passes | `make check-scan` |
 | Reset, four-state | no unknown control output | 8 of 8 control outputs known after both resets | pass | `make check-xreset` |
-| Equivalence | each round equivalent to the frozen netlist | pass (6 of 6 items) | rounds 1, 2 and 3 pass (6 of 6 items each) | signoff equiv |
+| Equivalence | each round equivalent to the frozen netlist | pass (6 of 6 items) | the final revision passes (6 of 6 items); rounds 1 to 3 each by `--only equiv` (runs/r25_port_leaves.rst, section 7) | signoff equiv |
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; survivors 19, 21 and 95 have no legal test (design review T12, T18, T19) | 27 of 30 and 19 of 20 in its own draw | signoff mutants |
 | Coverage | 90% lines and branches | 99.9% lines, 99.9% branches | the same RTL | signoff coverage |
 | DRC, LVS | kit deck clean, beyond stock classes | pass; LVS traces metal and vias to the cells' pins (the kit has no LVS deck) | pass | signoff drc and lvs |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed (`--record`, run 23); 29 passed with `--release` (runs 23 and 24) | SIGNOFF PASS: 29 passed (`--record`, run 23); frozen logic, tree, pins, ports and outline unchanged; 30 passed with `--release` (runs 23 and 24) | `signoff run` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed (`--record`, run 25); release 1.0: 29 passed with `--release` (runs 23 and 24) | SIGNOFF PASS: 29 passed (`--record`, run 25); frozen logic, tree, pins, ports and outline unchanged; release 1.0: 30 passed with `--release` | `signoff run` |
 
 ## Status
 
 Closed:
 
 - Specification (doc/interface.rst), plan with its derivations (doc/plan.rst), idle gating note
-  (doc/idle_gating.rst), integration notes (doc/integration.rst, figures of runs 21 and 23) and the
-  review tables (doc/design_review.rst, findings T1 to T24 with their runs).
+  (doc/idle_gating.rst), integration notes (doc/integration.rst, figures of runs 21, 23 and 25) and
+  the review tables (doc/design_review.rst, findings T1 to T24 and P1 to P3 with their runs).
 - Bit-exact Python reference model and its test cases (model/, tests/cases/).
 - Full RTL of every unit with LANES = 2, all 17 macros behind wrappers. The RTL was frozen at
   2a4656c and changed once since, for idle gating (22bdea8 and 3061ea5, design review T22); the core
@@ -106,6 +111,14 @@ Closed:
   added or moved, each round equivalent by sign-off's equiv check; SIGNOFF PASS with the record (29
   checks) and with the release bars (30, runs 23 and 24), and its five own checks (idle
   ratio 11.0%).
+- Port registers (design review T24) on run 25, the development build of 1.1: the base's ECO stage
+  sizes the `clk` port leaves on the routed wires, and sign-off reads every `clk` port register
+  within 30 ps of its mean at every corner in both revisions (worst 26.7 ps, ECO revision at FF;
+  24.7 ps at SS, 17.4 ps inside 42.085 ps). `hclk` stays at 74.8 ps. Both revisions SIGNOFF PASS
+  with `--record` and their five own checks pass (runs/r25_port_leaves.rst, sections 8 and 9).
+- The ECO routes' pin list (design review P1) is generated: scripts/eco_dr_pins.sh wrote
+  flow/settings/eco_dr_pins.txt from run 25's attempts, in which the ECO stage and each round routed
+  in one attempt; each listed pin is diagnosed in run 25's record (section 6).
 - Floorplan IR: the clean-clone CI run of 300f8c4 repeated it on the floorplan of runs 20 to 23
   (VDD 1.42%, VSS 2.46% against 3%).
 - `make views` and `make eco_views`, built by `make signoff` in run 24 for both revisions: LEF abstract, a
@@ -115,18 +128,13 @@ Closed:
 
 Open:
 
-- The port registers (design review T24). The worst `clk` port register, `write_address[6]` (chain
-  0's first), lies 40.7 ps from the mean at SS, 3.1 ps inside the base's bound and 1.3 ps inside the
-  ECO revision's. The tree stage's trace does find it; its leaf, sized to BUFx2 by the tree stage's
-  balance, read +7.0 ps there on global-route parasitics and moved to +40.7 ps in the later stages
-  with no cell of its path changed (run 24 record, section 6). flow/eco_ports.tcl sizes port leaves
-  again on the routed wires and, run on run 23's routed database without saving, takes the worst
-  port register to +26.8 ps; release 1.0 is built without it. Release 1.1 puts the routed balance
-  into the base's ECO stage (flow/eco_ports.sh); run 25 reads +27.5 / -24.7 / -27.1 ps at SS, TT
-  and FF in its confirm sessions before routing. Sign-off's own figures for run 25, the ECO
-  revision on that base and the release run are still open.
-  The trace misses one register that sign-off counts, chain 0's new last register after the scan
-  restitching, which lies nearer the mean than 27 ps.
+- Release 1.1 is not yet released: `make signoff` from a clean checkout of the 1.1 flow, with the
+  release bars compared against run 25's record, has not run (about five hours; design review P1,
+  P2). Its stage times and peak memory are still to be recorded; in run 25, beside other work, the
+  part after the base's GDS took 10,198 s and the machine's peak use was 39.5 GB.
+- `clk_free_l8`, the leaf of `port_beat[35]` and `port_beat[43]`, is the earliest port leaf (-26.6
+  ps at FF at sign-off, run 25). The stage sizes leaves only; a balancing buffer ahead of an early
+  leaf is not in it. The 30 ps aim is met without it.
 - The flow's own timing reads both corners in one session, where the SDC helper chooses one
   reference register for both; sign-off chooses one per corner. On run 22's final database one input
   path read 1.5 ps apart; the ECO stage's 10 ps hold margin covers it.
@@ -136,9 +144,10 @@ Open:
 - The port-rule audit found two inputs that reach logic before a register, both by design: `hwdata`
   into `hrdata` and `hresetn`.
 - The ECO stage's and the rounds' routing may stop on a pin without access (DRT-1231); flow/eco_dr.sh
-  routes again with those pins' nets, which took three attempts in runs 22 and 23's ECO stage. Run
-  24's first attempts are given the pins of run 23's (flow/settings/eco_dr_pins.txt); a changed
-  design may stop on other pins, and then costs about 20 minutes an attempt again.
+  routes again with those pins' nets, which took three attempts in runs 22 and 23's ECO stage. The
+  first attempts are given the pins of the generated list (run 25's); a changed design may stop on
+  other pins, and then costs about 20 minutes an attempt again. No prediction of such pins before
+  routing has been tried.
 
 ## Layout of the repository
 
@@ -150,7 +159,7 @@ Open:
 | `tests/cases/` | Stimulus and expected results written by the model |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
-| `scripts/` | The project's own checks, the clock-arrival readings behind run 22's record (`port_arrivals.tcl`, `port_compare.py`), and the DRT-1231 pin readings of run 25's record (`pin_access.tcl`, `pin_area.py`, `eco_dr_pins.sh`); run 24's port-leaf study script was replaced by the ECO stage's sessions (flow/eco_ports.sh) |
+| `scripts/` | The project's own checks, the clock-arrival readings behind run 22's record (`port_arrivals.tcl`, `port_compare.py`), the DRT-1231 pin readings of run 25's record (`pin_access.tcl`, `pin_area.py`), the generator of the ECO routes' pin list (`eco_dr_pins.sh`), and the port readings by interface of run 25's record (`port_readings.sh`, `port_hold.tcl`); run 24's port-leaf study script was replaced by the ECO stage's sessions (flow/eco_ports.sh) |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
 | `doc/` | Plan, interface specification, integration notes and design review |
 | `runs/` | Run table and records of the runs that decided something |
