@@ -343,7 +343,27 @@ peaked at 19.1, 20.2 and 19.3 GB, sign-off's main process at 19.9 GB (ECO revisi
 (base), and sign-off's routing tiles at 9.5 GB. The machine's highest use was 39.5 GB of 47 GB,
 with the readings of section 9 running beside. Times in section 2 and 7.
 
-11 Open
+11 The committed flow rebuilds run 25's base
+============================================
+
+Run 25's ECO stage ran with the pin list written by hand and the choice report of 208a00e, and part
+of the stage was rerun by hand (section 2). To check that the committed 1.1 flow (830043d) gives the
+same layout, run 25's databases up to detailed route were copied into an empty build folder and
+``make gds THREADS=8`` ran on cores 0 to 7, with the CI run of 95b4bc5 beside it on cores 8 to 14.
+Make reran the ECO stage and what follows, since its stamp inputs had changed. Compared with run 25:
+
+- The sizes file, the three confirm files and the moves report are equal. 5_3_eco_grt.odb and
+  5_3_eco.odb are equal byte for byte.
+- The detailed route ran in one attempt, with the same three listed pins, and its log equals run
+  25's line for line, apart from times and memory.
+- 6_final.def, 6_final.v and the layout picture are equal byte for byte, and the SPEF differs in its
+  date line only.
+
+Times under that load: port sessions 538 s (361 s in run 25), ECO stage 672 s (509 s), detailed
+route 2,106 s (1,598 s), final 548 s (417 s). The port sessions share the router's cores, so the
+release run's times depend on what else runs.
+
+12 Open
 =======
 
 - ``make signoff`` from a clean checkout of the 1.1 flow has not run. It needs a session of its own

@@ -132,6 +132,8 @@ Open:
   release bars compared against run 25's record, has not run (about five hours; design review P1,
   P2). Its stage times and peak memory are still to be recorded; in run 25, beside other work, the
   part after the base's GDS took 10,198 s and the machine's peak use was 39.5 GB.
+  Run 25's ECO stage, rebuilt by make with the committed 1.1 flow from run 25's detailed route,
+  gave the same final DEF and netlist byte for byte (run 25 record, section 11).
 - `clk_free_l8`, the leaf of `port_beat[35]` and `port_beat[43]`, is the earliest port leaf (-26.6
   ps at FF at sign-off, run 25). The stage sizes leaves only; a balancing buffer ahead of an early
   leaf is not in it. The 30 ps aim is met without it.
