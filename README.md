@@ -23,7 +23,7 @@ machine (runs/r24_make_signoff.rst). `signoff run signoff/cmd.toml --release` re
 at 877 ps (1.14 GHz, 29 checks passed), and `signoff run signoff/cmd_eco.toml --release` reads
 **SIGNOFF PASS** at 841.7 ps (1.188 GHz, 30 checks passed); every own check passes on both.
 Run 24 rebuilt run 23's databases exactly, with the same final DEF and netlist for each revision,
-and its sign-off figures equal run 23's, so the figures below hold for both runs. Run 23 took the
+and its sign-off figures equal run 23's, so release 1.0's figures hold for both runs. Run 23 took the
 idle-gating RTL (3061ea5) through the flow of 38ebe77 to routing (run 22) and through the ECO stage of
 9a5ac7f; runs/r23_routed_reading.rst and runs/r23_eco_rounds.rst hold the readings behind the
 figures. Release 1.0 is the flow of commit ce6f620, and its figures come from run 24 of that commit.
@@ -33,9 +33,9 @@ figures. Release 1.0 is the flow of commit ce6f620, and its figures come from ru
 | Release | Flow | Figures | State |
 |---|---|---|---|
 | 1.0 | ce6f620 | d6263f6 (runs 23 and 24) | Both revisions SIGNOFF PASS with `--release`; `make signoff` 4 h 59 min 48 s |
-| 1.1 | 830043d | run 25 (development build, both revisions, `--record`) | Both revisions SIGNOFF PASS with `--record` on the development build; every `clk` port register within 30 ps of its mean at every corner in both revisions; `make signoff` from a clean checkout is still to run |
+| 1.1 | 830043d | 95b4bc5 and 4fefe73 (run 25, development build, both revisions, `--record`) | Both revisions SIGNOFF PASS with `--record` on the development build; every `clk` port register within 30 ps of its mean at every corner in both revisions; `make signoff` from a clean checkout is still to run |
 
-Release 1.1 (the plan's section on release 1.1) balances the `clk` port leaves again on the routed
+Release 1.1 (the implementation plan's section on it) balances the `clk` port leaves again on the routed
 wires, in the base's ECO stage: sessions of one corner each choose leaf sizes, and the stage applies
 them after its record (flow/eco_ports.sh). Run 25, the development build of 1.1
 (runs/r25_port_leaves.rst), rebuilt the base from run 24's detailed route with it and the ECO
