@@ -372,3 +372,6 @@ release run's times depend on what else runs.
   balancing buffer, which the plan allows where sizing is not enough, is not in the stage; the aim
   of 30 ps is met without it.
 - The listed pins were diagnosed on the final wires, not on a stopped attempt (section 6).
+- The clock-pin slew at TT is 59.7 ps on the ECO revision against the limit of 60 ps (59.0 ps in
+  release 1.0), at ``u_window.g_channel[5].sum_low[4]``, the same pin as before; 0.3 ps is left.
+  Its cause in the rounds has not been read.
