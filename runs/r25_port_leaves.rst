@@ -374,4 +374,7 @@ release run's times depend on what else runs.
 - The listed pins were diagnosed on the final wires, not on a stopped attempt (section 6).
 - The clock-pin slew at TT is 59.7 ps on the ECO revision against the limit of 60 ps (59.0 ps in
   release 1.0), at ``u_window.g_channel[5].sum_low[4]``, the same pin as before; 0.3 ps is left.
-  Its cause in the rounds has not been read.
+  Its leaf net ``clk_b14_l31_net`` (BUFx6f, three pins) has the same cells and the same 33
+  resistor segments in both final SPEFs, and its capacitance rose from 13.05 to 13.41 fF, so the
+  change is coupling to wires that the rounds routed again beside it (read from the SPEF and the
+  databases, not traced further).

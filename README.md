@@ -138,8 +138,9 @@ Open:
   ps at FF at sign-off, run 25). The stage sizes leaves only; a balancing buffer ahead of an early
   leaf is not in it. The 30 ps aim is met without it.
 - The clock-pin slew at TT is 59.7 ps on run 25's ECO revision against 60 ps (59.0 ps in release
-  1.0), at `u_window.g_channel[5].sum_low[4]`: 0.3 ps is left, and its cause in the rounds has not
-  been read.
+  1.0), at `u_window.g_channel[5].sum_low[4]`: 0.3 ps is left. Its leaf net keeps its cells and
+  wires, and its capacitance rose from 13.05 to 13.41 fF from wires that the rounds routed again
+  beside it (run 25 record, section 12).
 - The flow's own timing reads both corners in one session, where the SDC helper chooses one
   reference register for both; sign-off chooses one per corner. On run 22's final database one input
   path read 1.5 ps apart; the ECO stage's 10 ps hold margin covers it.
