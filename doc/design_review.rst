@@ -254,7 +254,7 @@ T24    The port balance sizes leaves down to BUFx2 and      Medium    Closed on 
        (u_window.g_channel[7].phys[0], nearer the mean                Hold at FF +4.1 and +4.5 ps. The trace now
        than 27 ps).                                                   finds the chains' last registers after
                                                                       restitching (259, as sign-off counts). The
-                                                                      1.1 release run has not yet repeated it.
+                                                                      1.1 release run, run 26, repeated it.
 =====  ===================================================  ========  ==========================================  ======================
 
 
@@ -271,21 +271,21 @@ in the run table).
 =====  ===================================================  ========  ==========================================  ======================
 ID     Failing case                                         Severity  Fix                                         Covered by
 =====  ===================================================  ========  ==========================================  ======================
-P1     A pin without access cannot yet be found before      High      The pin list stays, as a generated file.    run 25: the ECO stage
-       routing. Every stopped attempt of runs 20 to 23                flow/eco_dr.sh writes the pins given to     and rounds 1 to 3
-       had passed the router's own pin-access step and                each route's last attempt, and              each routed in one
-       stopped in its third iteration, on unchanged cells             scripts/eco_dr_pins.sh writes               attempt; the 1.1
-       outside the 1 um reach that the stage routes                   flow/settings/eco_dr_pins.txt from those    release run (open)
-       again, so a pin-access step run alone repeats a                files, naming the run. Each pin is
+P1     A pin without access cannot yet be found before      High      The pin list stays, as a generated file.    runs 25 and 26: the
+       routing. Every stopped attempt of runs 20 to 23                flow/eco_dr.sh writes the pins given to     ECO stage and rounds
+       had passed the router's own pin-access step and                each route's last attempt, and              1 to 3 each routed in
+       stopped in its third iteration, on unchanged cells             scripts/eco_dr_pins.sh writes               one attempt in both;
+       outside the 1 um reach that the stage routes                   flow/settings/eco_dr_pins.txt from those    run 26 is the 1.1
+       again, so a pin-access step run alone repeats a                files, naming the run. Each pin is          release run
        step that did not flag them. Run 23's retries and              diagnosed in run 25's record (section 6).
        a pin-access step of about 9 minutes before each               A prediction or a full reroute replaces
        of the four routes would take ``make signoff`` to              the list only once a run shows that it
        23,269 s, over six hours.                                      works within the budget.
 P2     The first 1.1 release run fails the record check.    Medium    The development build, run 25, is signed    run 25 ``--record``,
-       ``make signoff`` holds each main figure within 2%              off with ``--record`` for both revisions,   both revisions; the
-       of runs/signoff.csv. The ECO revision's                        and runs/signoff.csv is committed before    record check of the
-       disturbance is 52 cells in 108,307, so 2% is about             the release run.                            1.1 release run
-       one cell, and a new base moved it from 76 to 52                                                            (open)
+       ``make signoff`` holds each main figure within 2%              off with ``--record`` for both revisions,   both revisions; run
+       of runs/signoff.csv. The ECO revision's                        and runs/signoff.csv is committed before    26's record check
+       disturbance is 52 cells in 108,307, so 2% is about             the release run.                            passed, 20 of 20 and
+       one cell, and a new base moved it from 76 to 52                                                            21 of 21
        cells in release 1.0.
 P3     Leaf sizes set in the corner sessions would escape   Medium    The corner sessions only read arrivals and  run 25 ECO stage
        the ECO stage's change tracking. The stage records             choose sizes, which they write to a file    (placement check,

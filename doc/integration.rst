@@ -22,8 +22,10 @@ base revision at 877 ps and for the ECO revision at 841.7 ps (section 2).
 Release 1.1 balances the ``clk`` port registers again on the routed wires.
 Its development build, run 25, reads SIGNOFF PASS with the record for both
 revisions, with every ``clk`` port register within 30 ps of its mean at
-every corner (section 6.3); its release run from a clean checkout has not
-run yet, so the views delivered are still release 1.0's. Most figures in
+every corner (section 6.3). Its release run, run 26, ``make signoff`` on a
+clean checkout, rebuilt run 25's final DEF and netlist of both revisions
+and reads SIGNOFF PASS with the release bars for both, so the views
+delivered are release 1.1's, as run 26 built them. Most figures in
 these notes come from run 21, whose floorplan, die, pins, macros and power
 grid runs 22 and 23 keep; where run 23 gives a figure that bears on the
 chip, it is given beside run 21's. Run 21 takes the RTL of commit 3061ea5,
@@ -71,20 +73,20 @@ Item                           Base revision               ECO revision
 Port budgets (section 7)       at 877 ps                   at 841.7 ps
 Function and register map      as specified                the same
 Outline, pins, supply pins     sections 3 and 4            the same
-LEF abstract                   run 24 (``make views``)     ``make eco_views``; pins
+LEF abstract                   run 26 (``make views``)     ``make eco_views``; pins
                                                            unchanged (frozen check)
 Clock tree                     section 6, run 23           the same cells, mean
                                                            arrival within 0.1 ps
-Netlist, Liberty, SPEF, GDS    ``make views``, run 24      ``make eco_views``, run 24
+Netlist, Liberty, SPEF, GDS    ``make views``, run 26      ``make eco_views``, run 26
                                                            ECO rounds
 ``clk`` port registers, SS,    40.7, 27.6, 28.1 ps         40.7, 27.7, 28.1 ps
 TT, FF (release 1.0)
 ``clk`` port registers, SS,    24.6, 23.9, 26.6 ps         24.7, 23.9, 26.7 ps
-TT, FF (run 25, release 1.1)
+TT, FF (runs 25, 26, 1.1)
 IR drop (VDD, VSS)             1.23%, 1.19%                1.27%, 1.23%
 Power at TT (estimate)         121.3 mW                    124.2 mW
 Sign-off                       SIGNOFF PASS, release bars  SIGNOFF PASS, release bars
-                               (runs 23 and 24)            (runs 23 and 24)
+                               (runs 23, 24 and 26)        (runs 23, 24 and 26)
 =============================  ==========================  ==========================
 
 The functional constraints select the raised clock when ``CLK_PERIOD`` is set
@@ -620,12 +622,13 @@ base revision's views into ``build/cmd/views/`` from its final database, and
 ``make eco_views`` writes the ECO revision's into ``build/cmd_eco/views/``,
 with ``clk`` at 841.7 ps. ``make views-reports`` and ``make eco_views_reports``
 add the sign-off's timing, IR and power reports, and ``make signoff`` runs
-them for both revisions. In release 1.0 every view of both revisions was
-built by ``make signoff`` in run 24, from the final databases that its
-sign-off passed.
+them for both revisions. In release 1.1 every view of both revisions was
+built by ``make signoff`` in run 26, from the final databases that its
+sign-off passed (in release 1.0, in run 24). The base's LEF and SS Liberty
+view of run 26 are equal byte for byte to run 25's.
 
 =======================  =================================  ====================================
-View                     Files                              State (run 24, both revisions)
+View                     Files                              State (run 26, both revisions)
 =======================  =================================  ====================================
 LEF abstract             ``cmd_top.lef``                    Built. Signal pins on M4 and M5,
                                                             supply pins on M9, M1 to M9
@@ -648,7 +651,7 @@ SDC per mode             ``cmd_func.sdc``,                  Built. Plain SDC wri
                                                             referred to one register of each
                                                             clock
 Timing report            ``cmd_top_timing.txt``             Built. The flow's final report
-Sign-off reports         ``reports/timing``,                Copied from run 24's sign-off of
+Sign-off reports         ``reports/timing``,                Copied from run 26's sign-off of
                          ``reports/ir``,                    each revision. Paths through the
                          ``reports/power``                  macros and the power figures are
                                                             estimates
