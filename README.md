@@ -8,57 +8,55 @@ fits a six-parameter affine motion model to each field's 1,020 block vectors
 in up to four outlier-rejecting passes. It is a flat ASAP7 block with 17 SRAM
 macros, to be signed off at 1.14 GHz and raised to 1.188 GHz by timing ECO.
 
-![Routed block, run 23](runs/img/r23_final.png)
+![Routed block, run 25](runs/img/r25_final.png)
 
-The picture shows the routed base revision of run 23, whose layout run 24 rebuilt unchanged: vector store macros along the north edge,
-window macros along the south edge, the register file at the west edge, registers coloured by unit
-(solver red, fold orange, lanes olive, cadence blue, result light blue, difference unit green) and
-combinational cells light grey. The ECO revision's layout differs only in its swapped and added
-cells (runs/img/r23_eco_final.png).
+The picture shows the routed base revision of run 25, whose layout run 26 rebuilt unchanged: vector
+store macros along the north edge, window macros along the south edge, the register file at the
+west edge, registers coloured by unit (solver red, fold orange, lanes olive, cadence blue, result
+light blue, difference unit green) and combinational cells light grey. The ECO revision's layout
+differs only in its swapped and added cells (runs/img/r25_eco_final.png).
 
-**Release 1.0: both revisions are signed off.** `make signoff` on a clean checkout of commit
-ce6f620 (run 24) rebuilt the base revision from RTL to GDS and the ECO revision's three timing ECO
-rounds, ran `signoff` on both with the release bars, the own checks and the views, in 4 h 59 min 48 s on this
-machine (runs/r24_make_signoff.rst). `signoff run signoff/cmd.toml --release` reads **SIGNOFF PASS**
-at 877 ps (1.14 GHz, 29 checks passed), and `signoff run signoff/cmd_eco.toml --release` reads
-**SIGNOFF PASS** at 841.7 ps (1.188 GHz, 30 checks passed); every own check passes on both.
-Run 24 rebuilt run 23's databases exactly, with the same final DEF and netlist for each revision,
-and its sign-off figures equal run 23's, so release 1.0's figures hold for both runs. Run 23 took the
-idle-gating RTL (3061ea5) through the flow of 38ebe77 to routing (run 22) and through the ECO stage of
-9a5ac7f; runs/r23_routed_reading.rst and runs/r23_eco_rounds.rst hold the readings behind the
-figures. Release 1.0 is the flow of commit ce6f620, and its figures come from run 24 of that commit.
+**Release 1.1: both revisions are signed off.** `make signoff` on a clean checkout of commit
+2a45a11, whose flow is that of 830043d (run 26), rebuilt the base revision from RTL to GDS and the
+ECO revision's three timing ECO rounds, and ran `signoff` on both with the release bars, the own
+checks and the views, in 4 h 26 min 47 s on this machine (runs/r26_make_signoff.rst).
+`signoff run signoff/cmd.toml --release` reads **SIGNOFF PASS** at 877 ps (1.14 GHz, 29 checks
+passed), and `signoff run signoff/cmd_eco.toml --release` reads **SIGNOFF PASS** at 841.7 ps
+(1.188 GHz, 30 checks passed); every own check passes on both. The record check compares
+the rebuilt figures with runs/signoff.csv, which run 25, the development build of 1.1, wrote with
+`--record` (runs/r25_port_leaves.rst). Run 26 rebuilt run 25's final DEF and netlist of both
+revisions byte for byte, so the figures below hold for both runs.
+
+Release 1.1 (the implementation plan's section on it) balances the `clk` port leaves again on the
+routed wires, in the base's ECO stage: sessions of one corner each choose leaf sizes, and the stage
+applies them after its record (flow/eco_ports.sh). Sign-off's clocks check reads the worst `clk`
+port register at 24.6, 23.9 and 26.6 ps from the mean at SS, TT and FF on the base and 24.7, 23.9
+and 26.7 ps on the ECO revision, against 40.7, 27.6 and 28.1 ps in release 1.0. The ECO stage and
+each round routed in one attempt, given the pins of flow/settings/eco_dr_pins.txt, a file that
+scripts/eco_dr_pins.sh generated from run 25's attempts.
 
 ## Releases
 
 | Release | Flow | Figures | State |
 |---|---|---|---|
-| 1.0 | ce6f620 | d6263f6 (runs 23 and 24) | Both revisions SIGNOFF PASS with `--release`; `make signoff` 4 h 59 min 48 s |
-| 1.1 | 830043d | 95b4bc5 and 4fefe73 (run 25, development build, both revisions, `--record`) | Both revisions SIGNOFF PASS with `--record` on the development build; every `clk` port register within 30 ps of its mean at every corner in both revisions; `make signoff` from a clean checkout is still to run |
+| 1.0 | ce6f620 | d6263f6 (runs 23 and 24) | Both revisions SIGNOFF PASS with `--release`; `make signoff` 4 h 59 min 48 s (run 24) |
+| 1.1 | 830043d | 95b4bc5 and 4fefe73 (run 25, `--record`), aeddd16 (run 26, `--release`) | Both revisions SIGNOFF PASS with `--release`; every `clk` port register within 30 ps of its mean at every corner in both revisions; `make signoff` 4 h 26 min 47 s, peak memory 39.6 of 47 GB (run 26) |
 
-Release 1.1 (the implementation plan's section on it) balances the `clk` port leaves again on the routed
-wires, in the base's ECO stage: sessions of one corner each choose leaf sizes, and the stage applies
-them after its record (flow/eco_ports.sh). Run 25, the development build of 1.1
-(runs/r25_port_leaves.rst), rebuilt the base from run 24's detailed route with it and the ECO
-revision's three rounds on that base. Both revisions read **SIGNOFF PASS** with `--record` (28 and
-29 checks passed), and runs/signoff.csv holds their figures. Sign-off's clocks check reads the worst
-`clk` port register at 24.6, 23.9 and 26.6 ps from the mean at SS, TT and FF on the base and 24.7,
-23.9 and 26.7 ps on the ECO revision, against 40.7, 27.6 and 28.1 ps in release 1.0. The ECO stage
-and each round routed in one attempt. flow/settings/eco_dr_pins.txt is now generated from run 25's
-attempts. `make signoff` from a clean checkout of the 1.1 flow has not run yet, so release 1.1 is
-not yet released. The table below gives run 25's figures, with release 1.0's in brackets where they
-differ.
+Each released commit builds by `make signoff` from its own checkout. Release 1.0's README, with its
+own table, is this file at commit d6263f6.
 
 ## Targets and results
 
-The table compares the specification's targets with the figures of run 25, the development build
-of release 1.1 (base revision and its ECO revision, run 25e), with release 1.0's (runs 23 and 24,
-which agree) in brackets where they differ. The block is flat, so its sign-off timing is its flat
-timing. Runs are listed in runs/runs.rst; run 25's record is runs/r25_port_leaves.rst, and
+The table compares the specification's targets with the figures of release 1.1: run 25, its
+development build, and run 26, its release run, which rebuilt run 25's layout of both revisions and
+whose sign-off figures pass the record check against run 25's (base revision, and its ECO revision
+as runs 25e and 26e). Release 1.0's figures (runs 23 and 24, which agree) are in brackets where they
+differ. The block is flat, so its sign-off timing is its flat timing. Runs are listed in
+runs/runs.rst; the records are runs/r25_port_leaves.rst and runs/r26_make_signoff.rst, and
 runs/signoff.csv holds the figures of the last `signoff run --record` of each configuration (run
-25). Tree-stage figures are run 22's, whose tree runs 23 to 25 keep. Release 1.0's own table is in
-this file at commit d6263f6.
+25). Tree-stage figures are run 22's, whose tree runs 23 to 26 keep.
 
-| Target | Specification | Base revision, 877 ps (run 25) | ECO revision, 841.7 ps (run 25e, rounds) | Source |
+| Target | Specification | Base revision, 877 ps (runs 25 and 26) | ECO revision, 841.7 ps (runs 25e and 26e, rounds) | Source |
 |---|---|---|---|---|
 | Setup | met at SS with 5% OCV | WNS +6.0 ps at SS (TT +143.4, FF +174.9 ps), TNS 0, `func` (1.0: +5.2 ps at SS); `shift` +462.5 ps at SS | WNS +4.5 ps at SS (TT +126.0, FF +154.4 ps), TNS 0, timed at 841.7 ps (1.0: +3.8 ps) | signoff slack |
 | Hold | >= 0 at every corner | +4.1 ps at FF (SS +23.2, TT +15.2 ps), both modes (1.0: +4.2 ps) | +4.5 ps at FF (SS +22.9, TT +15.0 ps), both modes (1.0: +4.1 ps) | signoff slack |
@@ -83,7 +81,7 @@ this file at commit d6263f6.
 | Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; survivors 19, 21 and 95 have no legal test (design review T12, T18, T19) | 27 of 30 and 19 of 20 in its own draw | signoff mutants |
 | Coverage | 90% lines and branches | 99.9% lines, 99.9% branches | the same RTL | signoff coverage |
 | DRC, LVS | kit deck clean, beyond stock classes | pass; LVS traces metal and vias to the cells' pins (the kit has no LVS deck) | pass | signoff drc and lvs |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 passed (`--record`, run 25); release 1.0: 29 passed with `--release` (runs 23 and 24) | SIGNOFF PASS: 29 passed (`--record`, run 25); frozen logic, tree, pins, ports and outline unchanged; release 1.0: 30 passed with `--release` | `signoff run` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed with `--release` (run 26), 28 with `--record` (run 25); release 1.0: 29 passed with `--release` (runs 23 and 24) | SIGNOFF PASS: 30 passed with `--release` (run 26e), 29 with `--record` (run 25e); frozen logic, tree, pins, ports and outline unchanged; release 1.0: 30 passed with `--release` | `signoff run` |
 
 ## Status
 
@@ -98,42 +96,43 @@ Closed:
   and die are those of the freeze.
 - Self-checking testbench from the specification; every finding of the reviews has its run.
 - Constraints for `func` and `shift`, whose crossing bounds follow the `clk` period.
-- The flow from synthesis to GDS driven by make from an empty build folder: 2 h 27 min on eight
-  threads in run 24 (2 h 19 min in run 21, 3 h 17 min of stage time in runs 22 and 23 with the ECO
+- The flow from synthesis to GDS driven by make from an empty build folder: 2 h 14 min of stage time
+  on eight threads in run 26, with the port sessions, and 2 h 27 min in run 24 (2 h 19 min in run 21, 3 h 17 min of stage time in runs 22 and 23 with the ECO
   stage's three routing attempts, which run 24 replaced by one).
+- Release 1.1: `make signoff` from a clean checkout of 2a45a11, flow 830043d (run 26), rebuilt both
+  revisions and signed them off with the release bars in 4 h 26 min 47 s, peak memory 39.6 of 47 GB, with
+  every own check and view; the record check passed on both against run 25's figures, and the ECO
+  stage and each round routed in one attempt (runs/r26_make_signoff.rst, design review P1, P2).
 - Release 1.0: `make signoff` from a clean checkout of ce6f620 (run 24) rebuilt both revisions and
   signed them off with the release bars in 4 h 59 min 48 s, with every own check and view (section
   Targets and results).
-- The base revision at 877 ps: SIGNOFF PASS on runs 23 and 24, with and without the release bars,
+- The base revision at 877 ps: SIGNOFF PASS on runs 23 to 26, with and without the release bars,
   and its five own checks (scan shift, four-state reset, SLVT share, idle ratio 11.1%, floorplan).
 - The ECO revision at 841.7 ps: three rounds on run 23's routed database, each a make target
   (runs/r23_eco_rounds.rst), setup at 841.7 ps from -30.1 ps to +3.8 ps, 0.048% of the base's cells
   added or moved, each round equivalent by sign-off's equiv check; SIGNOFF PASS with the record (29
   checks) and with the release bars (30, runs 23 and 24), and its five own checks (idle
-  ratio 11.0%).
-- Port registers (design review T24) on run 25, the development build of 1.1: the base's ECO stage
+  ratio 11.0%). On release 1.1's base the rounds take setup at 841.7 ps from -29.3 ps to +4.5 ps
+  with 0.0443% of the base's cells added or moved (runs 25e and 26e).
+- Port registers (design review T24) on runs 25 and 26 of release 1.1: the base's ECO stage
   sizes the `clk` port leaves on the routed wires, and sign-off reads every `clk` port register
   within 30 ps of its mean at every corner in both revisions (worst 26.7 ps, ECO revision at FF;
   24.7 ps at SS, 17.4 ps inside 42.085 ps). `hclk` stays at 74.8 ps. Both revisions SIGNOFF PASS
-  with `--record` and their five own checks pass (runs/r25_port_leaves.rst, sections 8 and 9).
+  with `--record` in run 25 and with `--release` in run 26, and their five own checks pass in both
+  (runs/r25_port_leaves.rst, sections 8 and 9; runs/r26_make_signoff.rst, section 3).
 - The ECO routes' pin list (design review P1) is generated: scripts/eco_dr_pins.sh wrote
   flow/settings/eco_dr_pins.txt from run 25's attempts, in which the ECO stage and each round routed
-  in one attempt; each listed pin is diagnosed in run 25's record (section 6).
+  in one attempt, as they did again in run 26; each listed pin is diagnosed in run 25's record
+  (section 6).
 - Floorplan IR: the clean-clone CI run of 300f8c4 repeated it on the floorplan of runs 20 to 23
   (VDD 1.42%, VSS 2.46% against 3%).
-- `make views` and `make eco_views`, built by `make signoff` in run 24 for both revisions: LEF abstract, a
+- `make views` and `make eco_views`, built by `make signoff` in runs 24 and 26 for both revisions: LEF abstract, a
   Liberty model per corner in a session of its own, GDS, netlist, SPEF, plain SDC per mode written
   on the final database, timing report, and with `views-reports` sign-off's timing, IR and power
   reports.
 
 Open:
 
-- Release 1.1 is not yet released: `make signoff` from a clean checkout of the 1.1 flow, with the
-  release bars compared against run 25's record, has not run (about five hours; design review P1,
-  P2). Its stage times and peak memory are still to be recorded; in run 25, beside other work, the
-  part after the base's GDS took 10,198 s and the machine's peak use was 39.5 GB.
-  Run 25's ECO stage, rebuilt by make with the committed 1.1 flow from run 25's detailed route,
-  gave the same final DEF and netlist byte for byte (run 25 record, section 11).
 - `clk_free_l8`, the leaf of `port_beat[35]` and `port_beat[43]`, is the earliest port leaf (-26.6
   ps at FF at sign-off, run 25). The stage sizes leaves only; a balancing buffer ahead of an early
   leaf is not in it. The 30 ps aim is met without it.
@@ -188,7 +187,7 @@ commands.
 | `make place THREADS=8` | Synthesis, floorplan, power grid, IR check and placement into `build/cmd/` |
 | `make cts`, `make grt` | Clock tree with setup and hold repair, global routing |
 | `make route`, `make eco`, `make final`, `make gds` | Detailed routing on cores 0 to 7 (45 min and 19.4 GB in run 21), the timing ECO on the routed wires (extraction in its own session, slew, setup by sizing to a 40 ps margin and hold repair, the changed nets and their neighbours routed again, a second attempt on DRT-1231), fill, extraction and the layout picture, GDS |
-| `make signoff` | Both revisions, from an empty build folder on 15 cores: the base to GDS on cores 0 to 7, then its `signoff --release`, own checks and views on cores 8 to 14 beside the ECO revision's rounds and GDS on cores 0 to 7, then the ECO revision's own checks and views and its `signoff --release` (4 h 59 min 48 s in run 24; `SIGNOFF_FLAGS=` runs both sign-offs without the release bars) |
+| `make signoff` | Both revisions, from an empty build folder on 15 cores: the base to GDS on cores 0 to 7, then its `signoff --release`, own checks and views on cores 8 to 14 beside the ECO revision's rounds and GDS on cores 0 to 7, then the ECO revision's own checks and views and its `signoff --release` (4 h 26 min 47 s in run 26, 4 h 59 min 48 s in run 24; `SIGNOFF_FLAGS=` runs both sign-offs without the release bars) |
 | `make views`, `make eco_views` | LEF abstract, Liberty at SS, TT and FF (one session each), GDS, netlist, SPEF, SDC and timing report in `build/cmd/views/` and `build/cmd_eco/views/` |
 | `make eco_round_1`, `eco_round_2`, `eco_gds`, `eco_signoff` | The ECO revision's rounds on a copy of the routed base in `build/cmd_eco/`, its GDS and its sign-off with `signoff/cmd_eco.toml` |
 | `make own-checks` | Scan shift, four-state reset, SLVT share, idle ratio and floorplan on the final database |
