@@ -31,9 +31,10 @@ R2     ``hresetn`` alone after an odd number of writes      High      Four-phase
        returns a toggle request to 0. The ``clk`` half                at reset in each half, with unreset held
        sees a new request and loads reset values, which               data.
        disables every channel.
-R3     Dropping the oldest result while its first beat is   Medium    A presented packet always completes. A      ``stall``
-       presented changes TDATA without a handshake or                 newer packet overwrites the channel's
-       leaves a packet without its last beat.                         waiting one and sets the overwritten flag.
+R3     Dropping the oldest result while its first beat is   Medium    A presented packet always completes,        ``stall``
+       presented changes TDATA without a handshake or                 except across ``rst_n``. A newer packet
+       leaves a packet without its last beat.                         overwrites the channel's waiting one and
+                                                                      sets the overwritten flag.
 R4     A channel disabled while its fit is queued has its   High      Configuration latched per channel at the    ``enable``
        clock gated, the fit never ends, and its next                  field's first vector. Queued fits always
        vector holds ``vec_tready`` low for all channels.              finish. Disabled channels' beats are

@@ -480,7 +480,12 @@ alone in any cycle. The sequence at the ports is as follows:
 
 - ``pix_tready`` falls one cycle after ``rst_n`` is first sampled low and
   ``vec_tready`` one cycle later. Both rise four and five cycles after
-  ``rst_n`` is first sampled high. ``res_tvalid`` is low in reset.
+  ``rst_n`` is first sampled high.
+- ``res_tvalid`` is low from four cycles after ``rst_n`` is first sampled
+  low until the reset ends, also within a packet or while ``res_tready`` is
+  low. A packet in progress is then lost, and a consumer that is not reset
+  with ``rst_n`` takes the next beat with ``res_tuser`` high as the start of
+  a packet.
 - After ``rst_n`` ends, the ``clk`` domain requests the configuration from
   the register file. The channels read as disabled and STATUS[8] reads 1
   until it arrives, so no register write is needed after a reset of

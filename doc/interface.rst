@@ -79,7 +79,8 @@ Port               Dir    Width  Function
 All three streams follow the AMBA AXI4-Stream rules. A transfer takes place
 in a cycle in which TVALID and TREADY are both high. The block never lowers
 ``res_tvalid`` and never changes ``res_tdata``, ``res_tid``, ``res_tuser`` or
-``res_tlast`` while ``res_tvalid`` is high and ``res_tready`` is low.
+``res_tlast`` while ``res_tvalid`` is high and ``res_tready`` is low, except
+across ``rst_n`` (section 7.1).
 
 ``pix_tready`` is high in every cycle outside reset. The pixel path never
 stalls. ``vec_tready`` is low only in the hold-off case of section 4.4 and in
@@ -221,9 +222,9 @@ the pattern: (s - P) mod 5 for a 3:2 phase P, and (s - (P - 5)) mod 2 for a
 2:2 phase. Position 0 is the repeated field (3:2) or the second field of a
 frame (2:2), whose comb against the field before it is low. When v < 10 the phase reads 7 and the position 0.
 
-A change of a channel's global lock flag sets IRQ_STATUS.lock for the
-channel. The clearing of a locked channel's states when it is enabled afresh
-is such a change.
+A change of a channel's global lock flag sets IRQ_STATUS.lock for the channel,
+except the clearing by ``rst_n`` (section 5.4). The clearing of a locked
+channel's states when it is enabled afresh is such a change.
 
 4 Vector path
 =============
@@ -240,8 +241,10 @@ Bits       Content
 =========  ===================================================================
 
 ``vec_tuser[0]`` marks the first vector of a field of channel ``vec_tid``, and
-``vec_tuser[8:1]`` then carries the source's field number. ``vec_tlast``
-marks the last vector of a field. A beat may carry both.
+``vec_tuser[8:1]`` then carries the source's field number. ``vec_tuser[8:1]``
+is not read on other beats. ``vec_tlast`` marks the last vector of a field. A
+beat may carry both. Beats of different channels may be interleaved in any
+order.
 
 4.2 Fields
 ----------
@@ -267,10 +270,11 @@ An ended field of an enabled channel is queued for fitting. Fits run one at a
 time in the order in which their fields ended, and a queued fit always
 finishes, whatever the channel enables do meanwhile.
 
-Each channel keeps six parameters, signed 24-bit with 12 fractional bits:
-a0, a1, a2 for vx and b0, b1, b2 for vy. They are zero after reset and after
-the channel is enabled. A fit makes P passes (FIT_CTRL.passes + 1). Pass j
-uses the threshold T_j:
+Each channel keeps six parameters, signed 24-bit with 12 fractional bits: a0,
+a1, a2 for vx and b0, b1, b2 for vy. They are zero after reset, and a field
+that starts afresh (section 5.3) is fitted from zero, even where the fit of
+the channel's previous field finishes after its first vector. A fit makes P
+passes (FIT_CTRL.passes + 1). Pass j uses the threshold T_j:
 
 - T_1 = 65535, so the first pass accepts every vector.
 - T_(j+1) = max(FLOOR, min(65535, floor(R_j * K_fit / (16 * n)))), where R_j
@@ -319,9 +323,10 @@ After the last pass the channel's result packet is formed (section 6).
 
 A field's vectors are written to its channel's vector store while the fit of
 the previous field of the same channel may still read it. When the first
-vector of channel c arrives while a fit of channel c is queued or running,
-``vec_tready`` is held low until that fit has finished its last read. Vectors
-of other channels wait behind it. In normal video this never happens, because
+vector of channel c arrives while a fit of channel c is queued or running, the
+block takes that vector and at most three beats behind it, and ``vec_tready``
+is then low until that fit has finished its last read. Vectors of other
+channels wait behind it. In normal video this never happens, because
 a channel's next field starts more than a millisecond after its last vector.
 
 4.5 Fit time
@@ -370,9 +375,10 @@ reset value is 1920 x 540. A LOCK_CTRL count of 0 acts as 1. ``irq`` is high
 while any bit of IRQ_STATUS AND IRQ_ENABLE is set, one ``hclk`` cycle after
 the bit is set.
 
-STATUS[8] reads 1 from a write to any register from CHAN_EN to FIT_FLOOR
-until the ``clk`` domain holds a copy that includes it, and while a request of
-the ``clk`` domain after its reset (section 7.1) is not yet answered.
+STATUS[8] reads 1 from the data phase of a write to any register from CHAN_EN
+to FIT_FLOOR until the ``clk`` domain holds a copy that includes it, and while
+a request of the ``clk`` domain after its reset (section 7.1) is not yet
+answered.
 
 5.2 AHB-Lite transfers
 ----------------------
@@ -386,7 +392,8 @@ and has no effect.
 A write takes effect at the end of its data phase. A read returns the
 register's value as it stands at the end of its address phase, except that a
 read whose address phase coincides with the data phase of a write to the
-same register returns the written value. So a write followed at once by a
+same register returns the value that the write gives the register (for
+IRQ_STATUS, its value after the clear). So a write followed at once by a
 read of the same register returns the new value. A write to IRQ_STATUS clears
 the bits written as 1. When a status event sets a bit in the same cycle, the
 bit ends set.
@@ -408,16 +415,23 @@ write, its transfer completes and STATUS[8] reads 0 within 7 ``hclk`` cycles
 of the end of the write's data phase, with ``clk`` at its ``func`` period.
 
 A channel that was disabled at its previous field start and is enabled at its
-next one starts afresh: its window, lock states and fit parameters are
-cleared.
+next one starts afresh, as each path sees it at its own field starts. The
+pixel path then clears the channel's window and lock states at its first beat
+of the field, and the vector path clears the channel's fit parameters at its
+first vector of the field, so that the field is fitted from zero
+(section 4.3).
 
 5.4 Status transfer
 -------------------
 
 The ``clk`` domain sends the global lock flags and its pending events (lock
-change, result overwritten) to ``hclk`` by a second four-phase transfer. An
-event is sent once and sets its IRQ_STATUS bit on arrival. Events that occur
-while a transfer is in flight are merged into the next one.
+change, result overwritten) to ``hclk`` by a second four-phase transfer. The
+``clk`` domain repeats this transfer continuously, so STATUS[7:0] follows each
+global lock flag, and an event sets its IRQ_STATUS bit, within 40 ``hclk``
+cycles, also after a reset of either domain alone. ``rst_n`` clears the lock
+flags without a lock event. An event is sent once and sets its IRQ_STATUS bit
+on arrival. Events that occur while a transfer is in flight are merged into
+the next one.
 
 6 Results
 =========
@@ -473,10 +487,11 @@ position, lock and valid bit 0 (bits [127:48] = 0x7777777777777777_0700).
 
 A formed packet waits in the channel's slot until it is presented. Each
 channel has one waiting slot besides the packet on the bus. A packet whose
-first beat has been presented always completes. A new packet for a channel
-whose slot is full replaces the waiting one, sets the overwritten flag in the
-new packet, and sets IRQ_STATUS.overwritten for the channel. Packets of one
-channel leave in field order. The order between channels is free.
+first beat has been presented always completes, except across ``rst_n``
+(section 7.1). A new packet for a channel whose slot is full replaces the
+waiting one, sets the overwritten flag in the new packet, and sets
+IRQ_STATUS.overwritten for the channel. Packets of one channel leave in field
+order. The order between channels is free.
 
 7 Resets
 ========
@@ -487,11 +502,15 @@ channel leave in field order. The order between channels is free.
 ``rst_n`` is synchronous to ``clk`` and lasts at least 8 ``clk`` cycles.
 ``pix_tready`` and ``vec_tready`` are low from at most 2 cycles after the
 first edge that samples ``rst_n`` low until at most 8 cycles after the first
-edge that samples it high, and they fall before any register behind them is
-in reset. Beats taken before they fall are lost with the rest of the data in
-flight. ``res_tvalid`` is low during reset. The reset clears every register of
-the ``clk`` domain, including its configuration copy. Fits, packets and
-window contents are lost, and the window's valid-field counts restart.
+edge that samples it high, and they fall before any register behind them is in
+reset. Beats taken before they fall are lost with the rest of the data in
+flight. ``res_tvalid`` is low from at most 4 cycles after the first edge that
+samples ``rst_n`` low until the reset ends, also within a packet or while
+``res_tready`` is low, and that packet is lost. A consumer that is not reset
+with ``rst_n`` takes the next beat with ``res_tuser`` high as the start of a
+packet. The reset clears every register of the ``clk`` domain, including its
+configuration copy. Fits, packets and window contents are lost, and the
+window's valid-field counts restart.
 
 When ``rst_n`` ends, the ``clk`` domain requests the configuration. The
 register file then sends its current values, so a reset of ``clk`` alone
@@ -510,8 +529,8 @@ cycle after ``hresetn`` ends is taken.
 7.3 Transfers across a reset
 ----------------------------
 
-A reset of one domain alone ends or repeats the transfer in flight between
-the clocks, and never starts one of its own except the request of section
-7.1. A configuration transfer interrupted by ``hresetn`` delivers either the
-values before the reset or nothing. Either reset may be asserted in any cycle
-of a transfer.
+A reset of one domain alone ends or repeats the transfer in flight between the
+clocks, and never starts a configuration transfer of its own except the
+request of section 7.1. A configuration transfer interrupted by ``hresetn``
+delivers either the values before the reset or nothing. Either reset may be
+asserted in any cycle of a transfer.

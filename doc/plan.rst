@@ -184,9 +184,11 @@ covers the synchronizer stages of the ``hclk`` half of each handshake.
 
 A reset of one domain alone returns its half of each handshake to idle.
 Because the transfers are four-phase and the held data has no reset, the
-other half either completes the transfer in flight or sees it withdrawn, and
-never sees a new one. After ``rst_n`` alone the ``clk`` half requests the
-configuration, as the interface document specifies.
+other half either completes the transfer in flight or sees it withdrawn. The
+reset starts no configuration transfer of its own, except that after
+``rst_n`` alone the ``clk`` half requests the configuration, as the interface
+document specifies. The status transfer repeats continuously, so it resumes
+after either reset.
 
 6 Clocking and idle power
 =========================
@@ -244,11 +246,11 @@ first placement of the frozen RTL.
    delay stays near the buffer's (gates 35 ps, free driver 38 ps, branch
    buffers 28 ps).
 3. From each branch buffer an H-tree over a grid of four columns and two
-   rows of regions (79 x 99 um), whose nodes split the columns, then the
-   rows, then the columns. Each node is a BUFx16f at the centre of the
-   regions below it, so every region driver lies 168 um of wire from the
-   centre. Every branch builds the whole H-tree, with a region driver in each
-   region, also where the branch has no registers, so each node drives the
+   rows of regions (79 x 99 um), whose nodes split the columns twice and
+   then the rows. Each node is a BUFx16f at the centre of the regions below
+   it, so every region driver lies 168 um of wire from the centre. Every
+   branch builds the whole H-tree, with a region driver in each region,
+   also where the branch has no registers, so each node drives the
    same two loads and the same wire in every branch (H-tree 85 to 95 ps,
    region drivers 25 to 50 ps).
 4. In each region, a BUFx16f region driver for at most 12 cells of the gate
