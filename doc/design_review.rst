@@ -73,11 +73,12 @@ C2     After a static field the threshold is 0, so a pan    High      The first 
 C3     The two paths count fields on their own, so a reset  Medium    ``pix_tuser`` and ``vec_tuser`` carry the   ``smoke``, ``rst_clk``
        between a field's first pixel and first vector                 source's field number, which the result
        pairs motion of field k with cadence of field k+1.             beats report.
-C4     Region sums and window slots in SRAM survive reset,  Medium    The first line of each region row           ``rst_clk``, ``enable``,
-       so stale sums are added and the matcher can                    overwrites its entry, and a per-channel     ``cadence``
-       lock to an old programme.                                      valid-field count, cleared by reset and
-                                                                      enable, withholds scoring until ten
-                                                                      fields are written.
+C4     Region sums and window slots in SRAM survive reset,  Medium    Each region's first segment in a field      ``rst_clk``, ``enable``,
+       so stale sums are added and the matcher can                    overwrites its entry, a field is complete   ``cadence``
+       lock to an old programme.                                      only when all its regions are final, and a
+                                                                      per-channel valid-field count, cleared by
+                                                                      reset and enable, withholds scoring until
+                                                                      ten fields are written.
 =====  ===================================================  ========  ==========================================  ======================
 
 3 Faults found later

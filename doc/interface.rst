@@ -148,11 +148,11 @@ For each beat inside the raster two flags are formed:
 Within a line, the beats of one region column form a segment. A segment ends
 on its beat with x = (c + 1) * W/4 - 1, or earlier on a beat with
 ``pix_tlast``. At its end the segment's counts of ``sp_hit`` and of
-``comb_hit`` are added into the region entry {channel, region}. On the first
-line of a region row (y = r * H/4) the counts replace the entry instead. On
-the last line of a region row (y = (r + 1) * H/4 - 1) the updated entry is
-final for the field. An entry holds two 32-bit sums: the same-parity count
-``m`` and the comb count ``k``.
+``comb_hit`` are added into the region entry {channel, region}. A region's
+first segment in a field replaces its entry instead. On the last line of a
+region row (y = (r + 1) * H/4 - 1) the updated entry is final for the field.
+An entry holds two 32-bit sums: the same-parity count ``m`` and the comb
+count ``k``.
 
 Updates to the same entry in consecutive cycles are applied in order, so a
 sum never loses a segment.
@@ -162,16 +162,27 @@ sum never loses a segment.
 
 Each enabled channel has a field counter f, counting completed fields from
 0, and a valid-field count v from 0 to 10. A field is complete when its
-region 15 becomes final. The final sums of regions 0 to 15 of a field are
-written into slot s = f mod 10 of the channel's window, together with a
-global entry (index 16) whose ``m`` and ``k`` are the sums over the 16
-regions. On completion f and v advance (v saturates at 10), and the window is
-scored.
+region 15 becomes final after all its other regions have become final in it.
+The final sums of regions 0 to 15 of a field are written into slot
+s = f mod 10 of the channel's window, together with a global entry (index 16)
+whose ``m`` and ``k`` are the sums over the 16 regions. On completion f and v
+advance (v saturates at 10), and the window is scored.
 
 A field that ends early (a new first beat before region 15 is final) is not
 complete. Its slot is overwritten by the next complete field.
 
-Reset, and enabling a channel, clear f, v and the channel's lock states.
+Every complete field is scored once, in the order of the channel's fields,
+with the window as it stood at its completion. Up to five complete fields of
+a channel can wait to be scored, and the waiting fields of a channel are
+scored together. When every line of every field is W samples long, the
+cadence state of a complete field is formed within 6,000 ``clk`` cycles of
+its completing beat. Fields whose lines end early can complete faster than
+they are scored. A channel whose complete fields come less than 256 cycles
+apart while other channels are scored can then have more than five fields
+waiting, and its scores are not defined.
+
+Reset, and a start afresh (section 5.3), clear f, v and the channel's lock
+states.
 
 3.6 Cadence scores
 ------------------

@@ -300,6 +300,8 @@ class PixelChannel:
         self.segment_same = 0
         self.segment_comb = 0
         self.settings = None
+        self.written = set()
+        self.final = set()
 
     def start(self, config, field_number):
         fresh = bool(config.chan_en >> self.channel & 1) and not self.enabled
@@ -311,10 +313,12 @@ class PixelChannel:
         self.y = 0
         self.segment_same = 0
         self.segment_comb = 0
+        self.written = set()
+        self.final = set()
         return fresh
 
     def beat(self, tdata, last):
-        """Returns True when the beat makes region 15 final."""
+        """Returns True when the beat completes the field."""
         width, height, th_sp, th_comb = self.settings
         x, y = self.x, self.y
         if last:
@@ -339,14 +343,20 @@ class PixelChannel:
             return False
 
         region = 4 * row + column
-        if y == row * row_height:
-            self.entries[region] = [self.segment_same, self.segment_comb]
-        else:
+        if region in self.written:
             self.entries[region][0] += self.segment_same
             self.entries[region][1] += self.segment_comb
+        else:
+            self.entries[region] = [self.segment_same, self.segment_comb]
+            self.written.add(region)
         self.segment_same = 0
         self.segment_comb = 0
-        return region == REGIONS - 1 and y == (row + 1) * row_height - 1
+        if y != (row + 1) * row_height - 1:
+            return False
+
+        # region 15 is final last, so the field completes only if every region was final before it
+        self.final.add(region)
+        return region == REGIONS - 1 and len(self.final) == REGIONS
 
 # ----------------------------------------------------------------------------
 # Fit

@@ -41,6 +41,34 @@
 #                 channel is disabled, then ten more fields; writes.mem puts
 #                 the CHAN_EN writes around each disabled start, so the field
 #                 after it starts afresh while the tenth is still scored
+#   region_final  16 x 16, channels 1, 6 and 4: in field 12 the last line of
+#                 region row 0, 1 or 2 ends on x = 7, so two regions never
+#                 become final and the field is not complete
+#   first_segment 16 x 16, channel 3: in field 0 the first line of region
+#                 row 1 ends in column 1, so regions 6 and 7 start the field
+#                 on the next line; film whose slot 0 leads every score
+#   first_segment_later
+#                 the same in later fields and on the first lines of region
+#                 rows 0 and 2, after full fields of the same channel
+#   final_spacing 16 x 16, channel 2, 30 fields of random hit rates back to
+#                 back; from field 1 line 3 ends on x = 12, so regions 2 and
+#                 3 become final in consecutive beats
+#   score_rate_full
+#                 16 x 16, sixteen rounds in which all eight channels
+#                 complete together and then each sends a field alone;
+#                 pixels only
+#   score_rate_short
+#                 channel 2, 120 fields of 136 to 160 beats (lines between
+#                 the first and last of each region row of 1 to 4 beats)
+#   score_rate_short8
+#                 the same with 40 fields on each of eight channels in
+#                 rotation
+#   fit_order     channel 7, three pairs of a 180-vector field with every
+#                 fifth vector far out and a one-vector field on the
+#                 prediction of its first pass; two passes, K_fit 1.0, no floor
+#   fit_fresh     channel 7, three tries of a 180-vector field, a field
+#                 started while disabled and a singular one-vector field that
+#                 starts afresh; vec_writes.mem puts the CHAN_EN writes
 
 import argparse
 import os
@@ -107,13 +135,14 @@ class Scene:
             self.pictures[number] = rows
         return self.pictures[number]
 
-    def beats(self, number, lines=None, extra_samples=0):
-        """Beats of field `number` as (tdata, first, last)."""
+    def beats(self, number, lines=None, extra_samples=0, lengths=None):
+        """Beats of field `number` as (tdata, first, last); lengths[y] cuts line y short."""
         current = self.picture(number)
         previous = self.picture(number - 2)
         opposite = self.picture(number - 1)
         parity = number % 2
         lines = self.height if lines is None else lines
+        lines = len(lengths) if lengths is not None else lines
         result = []
         for line in range(lines):
             source = min(line, self.height - 1)
@@ -121,7 +150,7 @@ class Scene:
                 above_line, below_line = max(source - 1, 0), source
             else:
                 above_line, below_line = source, min(source + 1, self.height - 1)
-            length = self.width + extra_samples
+            length = self.width + extra_samples if lengths is None else lengths[line]
             for x in range(length):
                 column = min(x, self.width - 1)
                 tdata = pixel_tdata(current[source][column], previous[source][column],
@@ -187,10 +216,16 @@ class Case:
         self.pixel_lines = []
         self.vector_lines = []
         self.writes = []
+        self.vector_writes = []
 
     def register_write(self, address, data):
         """A write that the testbench applies before the next pixel beat, once clk holds it."""
         self.writes.append((len(self.pixel_lines), address, data))
+        self.model.write_register(address, data)
+
+    def vector_register_write(self, address, data):
+        """A write that the testbench applies before the next vector beat, once clk holds it."""
+        self.vector_writes.append((len(self.vector_lines), address, data))
         self.model.write_register(address, data)
 
     def pixel(self, channel, tdata, first, field_number, last):
@@ -251,6 +286,9 @@ class Case:
         }
         if self.writes:
             files["writes.mem"] = [f"{index:08x}{address:02x}{data:08x}" for index, address, data in self.writes]
+        if self.vector_writes:
+            files["vec_writes.mem"] = [f"{index:08x}{address:02x}{data:08x}"
+                                       for index, address, data in self.vector_writes]
         for file_name, lines in files.items():
             with open(os.path.join(folder, file_name), "w") as handle:
                 handle.write("\n".join([header] + lines) + "\n")
@@ -778,6 +816,291 @@ def case_window_restart():
     return case
 
 # ----------------------------------------------------------------------------
+# Shaped fields
+# ----------------------------------------------------------------------------
+
+
+def one_vector(case, rng, channel, number):
+    """A field of one vector, first and last on the same beat."""
+    case.vector(channel, rng.randint(-40, 40), rng.randint(-40, 40), rng.randint(1, 255), True, number, True)
+
+
+def send_field(case, channel, beats, number):
+    for tdata, first, last in beats:
+        case.pixel(channel, tdata, first, number, last)
+
+
+def line_lengths(changes):
+    lengths = [16] * 16
+    for line, length in changes.items():
+        lengths[line] = length
+    return lengths
+
+
+def short_middle_lines(rng):
+    """Full first and last lines in each region row, 1 to 4 beats between (136 to 160 beats)."""
+    return [16 if line % 4 in (0, 3) else rng.randint(1, 4) for line in range(16)]
+
+
+def cadence_schedule(rng, fields):
+    """Shift of a scene that cuts and changes its pattern every 12 to 30 fields."""
+    spans = []
+    start = 0
+    while start < fields:
+        kind = rng.choice(("pulldown", "pulldown", "pairs", "video"))
+        spans.append((start, kind, rng.choice((3, 4, 5, 6, 7)), rng.randrange(5)))
+        start += rng.randint(12, 30)
+
+    def shift(number, line):
+        begin, kind, speed, offset = next(span for span in reversed(spans) if span[0] <= max(number, 0))
+        base = 29 * len([span for span in spans if span[0] <= max(number, 0)])
+        if kind == "pulldown":
+            return base + speed * film_frame(number, offset)
+        if kind == "pairs":
+            return base + speed * ((number + offset) // 2)
+        return base + speed * number
+    return shift
+
+# ----------------------------------------------------------------------------
+# region_final
+# ----------------------------------------------------------------------------
+
+FINAL_FIELDS = 17
+FINAL_SHORT  = 12
+
+# channel: the last line of a region row
+FINAL_LINES = {6: 7, 1: 3, 4: 11}
+
+
+def case_region_final():
+    rng = random.Random(0xF1A1)
+    config = Config(chan_en=0xFF, width=16, height=16, cad_enter=0xFFFFFFFF, lock_enter=1, lock_exit=3, passes=1)
+    case = Case("region_final", config)
+    scenes = {channel: Scene(rng, 16, 16, pulldown_shift(5, channel), noise=12) for channel in FINAL_LINES}
+
+    # in field 12 the line ends on x = 7, so two regions of its row never become final
+    for number in range(FINAL_FIELDS):
+        for channel, line in FINAL_LINES.items():
+            changes = {line: 8} if number == FINAL_SHORT else {}
+            send_field(case, channel, scenes[channel].beats(number, lengths=line_lengths(changes)), 0x20 + number)
+        for channel in FINAL_LINES:
+            one_vector(case, rng, channel, 0x20 + number)
+    return case
+
+# ----------------------------------------------------------------------------
+# first_segment and first_segment_later
+# ----------------------------------------------------------------------------
+
+SEGMENT_CHANNEL = 3
+SEGMENT_FIELDS  = 14
+LATER_CHANNEL   = 5
+LATER_FIELDS    = 22
+LATER_SHORT     = {2: 4, 5: 8, 7: 4, 10: 0, 12: 4, 15: 8, 17: 4, 19: 4}
+
+
+def case_first_segment():
+    rng = random.Random(0x5E61)
+    config = Config(chan_en=0xFF, width=16, height=16, cad_enter=0xFFFFFFFF, lock_enter=1, passes=1)
+    case = Case("first_segment", config)
+    scene = Scene(rng, 16, 16, pulldown_shift(5, 2), texture="random", noise=2)
+
+    # The first line of region row 1 in field 0 ends in column 1, so regions
+    # 6 and 7 start the field on a line that adds to their entries. Field 0
+    # repeats its frame, so the 3:2 phase of slot 0 leads every region by a
+    # margin that any sum left in those entries overturns.
+    for number in range(SEGMENT_FIELDS):
+        changes = {4: rng.randint(5, 8)} if number == 0 else {}
+        send_field(case, SEGMENT_CHANNEL, scene.beats(number, lengths=line_lengths(changes)), 0x40 + number)
+        one_vector(case, rng, SEGMENT_CHANNEL, 0x40 + number)
+    return case
+
+
+def case_first_segment_later():
+    rng = random.Random(0x5E62)
+    config = Config(chan_en=0xFF, width=16, height=16, cad_enter=0x1200, cad_exit=0x0E00,
+                    lock_enter=2, lock_exit=2, passes=1)
+    case = Case("first_segment_later", config)
+    scene = Scene(rng, 16, 16, pulldown_shift(5, 3), noise=12, still=lambda line, x: 4 <= line < 8 and x >= 8)
+
+    # short first lines of region rows 0, 1 and 2 in fields after the first
+    for number in range(LATER_FIELDS):
+        changes = {LATER_SHORT[number]: rng.randint(5, 8)} if number in LATER_SHORT else {}
+        send_field(case, LATER_CHANNEL, scene.beats(number, lengths=line_lengths(changes)), 0x60 + number)
+        one_vector(case, rng, LATER_CHANNEL, 0x60 + number)
+    return case
+
+# ----------------------------------------------------------------------------
+# final_spacing
+# ----------------------------------------------------------------------------
+
+SPACING_CHANNEL = 2
+SPACING_FIELDS  = 30
+
+
+def random_field(rng, lengths):
+    """Beats whose hit rates are drawn afresh for each region, so that no two words of the window agree."""
+    rates = [(rng.random(), rng.random()) for _ in range(16)]
+    beats = []
+    for y, length in enumerate(lengths):
+        for x in range(length):
+            sp_rate, comb_rate = rates[4 * (y // 4) + min(x, 15) // 4]
+            tdata = counted_sample(rng, rng.random() < sp_rate, rng.random() < comb_rate)
+            beats.append((tdata, x == 0 and y == 0, x == length - 1))
+    return beats
+
+
+def case_final_spacing():
+    rng = random.Random(0x5FAC)
+    config = Config(chan_en=0xFF, width=16, height=16, cad_enter=0x1200, cad_exit=0x0E00,
+                    lock_enter=3, lock_exit=2, passes=1)
+    case = Case("final_spacing", config)
+
+    # line 3 ends on x = 12, so regions 2 and 3 become final on consecutive beats
+    for number in range(SPACING_FIELDS):
+        changes = {3: 13} if number else {}
+        send_field(case, SPACING_CHANNEL, random_field(rng, line_lengths(changes)), 0x80 + number)
+        one_vector(case, rng, SPACING_CHANNEL, 0x80 + number)
+    return case
+
+# ----------------------------------------------------------------------------
+# score_rate_full, score_rate_short and score_rate_short8
+# ----------------------------------------------------------------------------
+
+RATE_ROUNDS        = 16
+RATE_SHORT_FIELDS  = 120
+RATE_SHORT8_FIELDS = 40
+RATE_SHORT_CHANNEL = 2
+
+
+def rate_config(rng, enter_range, exit_range):
+    return Config(chan_en=0xFF, width=16, height=16, cad_enter=16 * rng.randint(*enter_range),
+                  cad_exit=16 * rng.randint(*exit_range), lock_enter=rng.randint(1, 2),
+                  lock_exit=rng.randint(1, 2), passes=1)
+
+
+def rate_scenes(rng, fields):
+    scenes = {}
+    for channel in range(CHANNELS):
+        still = None
+        if channel % 3 == 1:
+            still = lambda line, x: line >= 12 and x < 8  # noqa: E731
+        scenes[channel] = Scene(rng, 16, 16, cadence_schedule(rng, fields), noise=4, still=still)
+    return scenes
+
+
+def case_score_rate_full():
+    rng = random.Random(0x5C01)
+    case = Case("score_rate_full", rate_config(rng, (100, 500), (0, 400)))
+    scenes = rate_scenes(rng, 2 * RATE_ROUNDS)
+
+    # every round: all eight channels complete within eight cycles, then
+    # each sends its next field alone
+    for round_number in range(RATE_ROUNDS):
+        number = 2 * round_number
+        case.pixels_round_robin({channel: (number, scenes[channel].beats(number)) for channel in range(CHANNELS)})
+        for channel in rng.sample(range(CHANNELS), CHANNELS):
+            send_field(case, channel, scenes[channel].beats(number + 1), number + 1)
+    return case
+
+
+def case_score_rate_short():
+    rng = random.Random(0x5C02)
+    case = Case("score_rate_short", rate_config(rng, (40, 200), (0, 120)))
+    scene = rate_scenes(rng, RATE_SHORT_FIELDS)[RATE_SHORT_CHANNEL]
+    for number in range(RATE_SHORT_FIELDS):
+        send_field(case, RATE_SHORT_CHANNEL, scene.beats(number, lengths=short_middle_lines(rng)), number)
+    return case
+
+
+def case_score_rate_short8():
+    rng = random.Random(0x5C08)
+    case = Case("score_rate_short8", rate_config(rng, (40, 200), (0, 120)))
+    scenes = rate_scenes(rng, RATE_SHORT8_FIELDS)
+    for number in range(RATE_SHORT8_FIELDS):
+        case.pixels_round_robin({channel: (number, scenes[channel].beats(number, lengths=short_middle_lines(rng)))
+                                 for channel in range(CHANNELS)})
+    return case
+
+# ----------------------------------------------------------------------------
+# fit_order and fit_fresh
+# ----------------------------------------------------------------------------
+
+ORDER_CHANNEL = 7
+ORDER_COUNT   = 180
+ORDER_PAIRS   = 3
+
+
+def outlier_field(rng, motion, offset):
+    """Affine vectors with every fifth moved by offset quarter-pel."""
+    vectors = motion_field(rng, ORDER_COUNT, motion, jitter=1, confidence=(64, 255))
+    return [(clamp12(vx + offset), clamp12(vy - offset), conf) if index % 5 == 4 else (vx, vy, conf)
+            for index, (vx, vy, conf) in enumerate(vectors)]
+
+
+def residual(parameters, vector):
+    a0, a1, a2, b0, b1, b2 = parameters
+    (x, y), (vx, vy, _) = block_position(0), vector
+    error = abs(vx * 4096 - (a0 + a1 * x + a2 * y)) + abs(vy * 4096 - (b0 + b1 * x + b2 * y))
+    return min(65535, error >> 12)
+
+
+def order_case(name):
+    rng = random.Random(0xF0D5 if name == "fit_order" else 0xF0D6)
+    config = Config(chan_en=0xFF, width=16, height=16, passes=2, scale=0x10, floor=0)
+    case = Case(name, config)
+    send_field(case, 0, Scene(rng, 16, 16, video_shift(1)).beats(0), 0x70)
+    return case, rng
+
+
+def case_fit_order():
+    case, rng = order_case("fit_order")
+    channel = ORDER_CHANNEL
+    model = case.model.vector[channel]
+
+    # Field B lies on the prediction of A's first pass, away from A's result,
+    # so B's accepted count tells which parameters its first pass used.
+    for pair in range(ORDER_PAIRS):
+        motion = (rng.uniform(-60, 60), rng.uniform(-1, 1), rng.uniform(-2, 2),
+                  rng.uniform(-60, 60), rng.uniform(-1, 1), rng.uniform(-2, 2))
+        field_a = outlier_field(rng, motion, rng.choice((-1, 1)) * rng.randint(700, 1200))
+        number = 2 * pair
+        for index, (vx, vy, conf) in enumerate(field_a):
+            case.vector(channel, vx, vy, conf, index == 0, number, index == len(field_a) - 1)
+        first_pass = case.model.fits[-1].passes[0].parameters
+        result = model.parameters
+        x, y = block_position(0)
+        vx = round((first_pass[0] + first_pass[1] * x + first_pass[2] * y) / 4096)
+        vy = round((first_pass[3] + first_pass[4] * x + first_pass[5] * y) / 4096)
+        assert residual(first_pass, (vx, vy, 0)) <= 3 < residual(result, (vx, vy, 0))
+        case.vector(channel, vx, vy, rng.randint(1, 255), True, number + 1, True)
+        assert case.model.fits[-1].accepted == 1
+    return case
+
+
+def case_fit_fresh():
+    case, rng = order_case("fit_fresh")
+    channel = ORDER_CHANNEL
+    enables = case.config.chan_en
+
+    # disabled at one field start and enabled at the next, while the fit of
+    # the field before still runs; the singular fresh field reports zeros
+    for attempt in range(ORDER_PAIRS):
+        motion = (rng.uniform(-60, 60), rng.uniform(-1, 1), rng.uniform(-2, 2),
+                  rng.uniform(-60, 60), rng.uniform(-1, 1), rng.uniform(-2, 2))
+        field_a = outlier_field(rng, motion, rng.randint(700, 1200))
+        number = 3 * attempt
+        for index, (vx, vy, conf) in enumerate(field_a):
+            case.vector(channel, vx, vy, conf, index == 0, number, index == len(field_a) - 1)
+        assert any(case.model.fits[-1].parameters)
+        case.vector_register_write(REG_CHAN_EN, enables & ~(1 << channel))
+        one_vector(case, rng, channel, number + 1)
+        case.vector_register_write(REG_CHAN_EN, enables)
+        one_vector(case, rng, channel, number + 2)
+        fresh = case.model.fits[-1]
+        assert fresh.singular and fresh.parameters == (0,) * 6 and fresh.field_number == number + 2
+    return case
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
@@ -793,6 +1116,15 @@ CASES = {
     "fit_spread":   case_fit_spread,
     "fit_saturate": case_fit_saturate,
     "window_restart": case_window_restart,
+    "region_final": case_region_final,
+    "first_segment": case_first_segment,
+    "first_segment_later": case_first_segment_later,
+    "final_spacing": case_final_spacing,
+    "score_rate_full": case_score_rate_full,
+    "score_rate_short": case_score_rate_short,
+    "score_rate_short8": case_score_rate_short8,
+    "fit_order": case_fit_order,
+    "fit_fresh": case_fit_fresh,
 }
 
 

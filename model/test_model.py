@@ -50,6 +50,19 @@ def send_pixels(block, channel, samples, number, width, extra_samples=0, lines=N
     return states
 
 
+def send_lines(block, channel, samples, number, lengths):
+    """A 16-line field whose line y has lengths.get(y, 16) beats, the last with pix_tlast."""
+    states = []
+    for y in range(16):
+        length = lengths.get(y, 16)
+        for x in range(length):
+            tuser = (number << 1 | 1) if x == 0 and y == 0 else 0
+            state = block.pixel_beat(channel, pixel_tdata(*samples(x, y)), tuser, x == length - 1)
+            if state is not None:
+                states.append(state)
+    return states
+
+
 def fraction_solve(gram, rhs):
     matrix = [[Fraction(value) for value in row] + [Fraction(rhs[index])] for index, row in enumerate(gram)]
     for column in range(3):
@@ -350,6 +363,69 @@ def test_first_line_replaces_entry():
     assert block.cadence[0].window[0][GLOBAL_ENTRY] == (256, 0)
 
 
+def test_first_segment_of_field_replaces_entry():
+    block = make_block()
+    hit = lambda x, y: (100, 0, 100, 100)  # noqa: E731
+    assert len(send_lines(block, 0, hit, 1, {})) == 1
+
+    # regions 1 to 3 and 6, 7 see their first segment on the line after a short first line
+    states = send_lines(block, 0, hit, 2, {0: 2, 4: 6})
+    assert len(states) == 1
+    window = block.cadence[0].window[1]
+    assert [window[region][0] for region in range(8)] == [14, 12, 12, 12, 16, 14, 12, 12]
+    assert window[GLOBAL_ENTRY] == (256 - 14 - 10, 0)
+
+
+def test_first_segment_on_last_line_is_final():
+    block = make_block()
+    hit = lambda x, y: (100, 0, 100, 100)  # noqa: E731
+    send_lines(block, 0, hit, 1, {})
+    states = send_lines(block, 0, hit, 2, {4: 1, 5: 1, 6: 1})
+    assert len(states) == 1
+    assert [block.cadence[0].window[1][region][0] for region in range(4, 8)] == [7, 4, 4, 4]
+
+
+@pytest.mark.parametrize("line", [3, 7, 11])
+def test_short_last_line_of_region_row_leaves_field_incomplete(line):
+    block = make_block()
+    hit = lambda x, y: (100, 0, 100, 100)  # noqa: E731
+    miss = lambda x, y: (100, 100, 100, 100)  # noqa: E731
+    assert len(send_lines(block, 0, hit, 1, {})) == 1
+
+    # region 15 becomes final, regions 2, 3 of the short row never do
+    assert send_lines(block, 0, miss, 2, {line: 8}) == []
+    channel = block.cadence[0]
+    assert channel.fields == 1 and channel.valid_fields == 1
+    assert channel.window[1][GLOBAL_ENTRY] == (0, 0)
+    assert channel.state.field_number == 1
+
+    states = send_lines(block, 0, miss, 3, {})
+    assert [state.field_number for state in states] == [3]
+    assert channel.fields == 2 and channel.window[1][GLOBAL_ENTRY] == (0, 0)
+    assert channel.window[0][GLOBAL_ENTRY] == (256, 0)
+
+
+def test_finals_tracked_per_channel():
+    block = make_block(chan_en=0x03)
+    hit = lambda x, y: (100, 0, 100, 100)  # noqa: E731
+    short = {7: 8}
+    beats = {}
+    for channel, lengths in ((0, short), (1, {})):
+        beats[channel] = []
+        for y in range(16):
+            length = lengths.get(y, 16)
+            for x in range(length):
+                tuser = (5 << 1 | 1) if x == 0 and y == 0 else 0
+                beats[channel].append((pixel_tdata(*hit(x, y)), tuser, x == length - 1))
+    completed = []
+    for index in range(max(len(beats[0]), len(beats[1]))):
+        for channel in (0, 1):
+            if index < len(beats[channel]):
+                if block.pixel_beat(channel, *beats[channel][index]) is not None:
+                    completed.append(channel)
+    assert completed == [1]
+
+
 def test_early_end_and_out_of_raster_beats():
     block = make_block()
     hit = lambda x, y: (100, 0, 100, 100)  # noqa: E731
@@ -395,12 +471,17 @@ def test_case_replays(name):
     pixels = read_mem(folder, "pix.mem")
     vectors = read_mem(folder, "vec.mem")
     writes = read_mem(folder, "writes.mem") if os.path.exists(os.path.join(folder, "writes.mem")) else []
+    vector_writes = (read_mem(folder, "vec_writes.mem")
+                     if os.path.exists(os.path.join(folder, "vec_writes.mem")) else [])
     for index, line in enumerate(pixels):
         for write in writes:
             if write >> 40 == index:
                 block.write_register(write >> 32 & 0xFF, write & 0xFFFFFFFF)
         block.pixel_beat(line >> 48 & 7, line & (1 << 48) - 1, line >> 51 & 0x1FF, bool(line >> 60 & 1))
-    for line in vectors:
+    for index, line in enumerate(vectors):
+        for write in vector_writes:
+            if write >> 40 == index:
+                block.write_register(write >> 32 & 0xFF, write & 0xFFFFFFFF)
         block.vector_beat(line >> 32 & 7, line & 0xFFFFFFFF, line >> 35 & 0x1FF, bool(line >> 44 & 1))
     fits = [fit.channel << 176 | fit.beat1_low() << 128 | fit.beat0() for fit in block.fits]
     states = [channel << 80 | state.bits() for channel, state in block.cadence_states]
@@ -409,6 +490,7 @@ def test_case_replays(name):
     assert read_mem(folder, "meta.mem") == [len(pixels), len(vectors), len(fits), len(states)]
     assert states and (fits or not vectors)
     assert all(write >> 40 < len(pixels) for write in writes)
+    assert all(write >> 40 < len(vectors) for write in vector_writes)
 
 
 def test_cadence_all_locks_every_channel():

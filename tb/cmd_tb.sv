@@ -29,6 +29,9 @@ module cmd_tb;
   // which take at most 36
   localparam int RESTART_DELAY = 37;
 
+  // clk cycles from a field's completing beat to its cadence state
+  localparam int SCORE_BOUND = 6000;
+
   localparam logic [7:0] A_ID         = 8'h00;
   localparam logic [7:0] A_CHAN_EN    = 8'h04;
   localparam logic [7:0] A_RASTER     = 8'h08;
@@ -214,6 +217,16 @@ module cmd_tb;
     end else begin
       rst_n <= 1'b1;
     end
+  end
+
+  // A run may start every flop and memory from random content, the reset
+  // flops that guard the design's assertions included, so the assertions
+  // are held off until rst_n has been low for the 8 cycles that it needs.
+  initial begin
+    $assertoff;
+    wait (rst_n === 1'b0);
+    repeat (8) @(posedge clk);
+    $asserton;
   end
 
   // reset edges as sampled by the block
@@ -485,6 +498,7 @@ module cmd_tb;
     load_cad(dir);
     load_cfg(dir);
     load_writes(dir);
+    load_vec_writes(dir);
 
     // field groups
     pix_groups = 0;
@@ -593,6 +607,8 @@ module cmd_tb;
   // Register writes inside the streams, each {pixel index, address, data}
   logic [71:0] wr_mem [CFG_MAX];
   int          wr_count;
+  logic [71:0] vwr_mem [CFG_MAX];
+  int          vwr_count;
 
   task automatic load_writes(input string dir);
     foreach (wr_mem[i])
@@ -603,6 +619,18 @@ module cmd_tb;
     $readmemh({dir, "writes.mem"}, wr_mem);
     while (wr_count < CFG_MAX && wr_mem[wr_count] !== '1)
       wr_count++;
+  endtask
+
+  // the same before vector beats
+  task automatic load_vec_writes(input string dir);
+    foreach (vwr_mem[i])
+      vwr_mem[i] = '1;
+    vwr_count = 0;
+    if (!file_exists({dir, "vec_writes.mem"}))
+      return;
+    $readmemh({dir, "vec_writes.mem"}, vwr_mem);
+    while (vwr_count < CFG_MAX && vwr_mem[vwr_count] !== '1)
+      vwr_count++;
   endtask
 
   // ==========================================================================
@@ -629,6 +657,7 @@ module cmd_tb;
   int    fresh_base [8];
   int    exact_limit [8];
   logic  last_lock [8];
+  logic [79:0] last_cadence [8];
   int    valid_from [8];
   int    lock_from [8];
 
@@ -757,7 +786,8 @@ module cmd_tb;
     where = $sformatf("packet %0d of channel %0d", packets[c], c);
     packets[c]++;
     packets_total++;
-    last_lock[c] = beat1[62];
+    last_lock[c]    = beat1[62];
+    last_cadence[c] = beat1[127:48];
 
     // cadence valid and locks no sooner than the window and LOCK_CTRL allow
     for (int r = 0; r < 16; r++)
@@ -1309,6 +1339,11 @@ module cmd_tb;
       "fit_holdoff": run_fit_midfield(case_override == "" ? "fit" : case_override, 1'b0);
       "ahb":         run_ahb();
       "lock_zero":   run_lock_zero(case_override == "" ? "cadence" : case_override);
+      "region_final":  run_paced(case_override == "" ? "region_final" : case_override);
+      "first_segment": run_first_segment(case_override);
+      "final_spacing": run_back_to_back(case_override == "" ? "final_spacing" : case_override);
+      "score_rate":    run_score_rate_all(case_override);
+      "fit_order":     run_fit_order(case_override);
       default:       fail({"unknown test ", test_name});
     endcase
 
@@ -1445,6 +1480,9 @@ module cmd_tb;
       endcase
     end
     fit_time_check();
+    vec_own = 1'b0;
+    reset_both();
+    run_fit_order("");
   endtask
 
   // One pass, another scale and a high floor while the fields of two groups
@@ -1582,6 +1620,14 @@ module cmd_tb;
     run_lock_zero("cadence");
     reset_both();
     run_smoke("global_sums");
+    reset_both();
+    run_paced("region_final");
+    reset_both();
+    run_first_segment("");
+    reset_both();
+    run_back_to_back("final_spacing");
+    reset_both();
+    run_score_rate_all("");
   endtask
 
   task automatic run_midfield(input string name);
@@ -2277,6 +2323,283 @@ module cmd_tb;
     note($sformatf("lock_zero: %0d packets with global lock, %0d cadence states not in the case", locks, changed));
     if (locks == 0 || changed == 0)
       fail("lock_zero: LOCK_CTRL 0x11 gave no lock or no cadence state apart from the case's counts");
+  endtask
+
+  // ==========================================================================
+  // Region finals and first segments
+  // ==========================================================================
+
+  localparam int FILL_SIZE   = 64;
+  localparam int FILL_ROUNDS = 2;
+
+  // Left without an initial value, so that it tells whether the run started
+  // every variable, the design's memories included, from random content.
+  logic [63:0] power_up_word;
+
+  // every beat offered in the cycle after the one before, every packet exact
+  task automatic run_back_to_back(input string name);
+    load_case(name);
+    watchdog_arm(8 * longint'(pix_count + vec_count) + 200000);
+    expect_case();
+    apply_case_config();
+    run_case_once(name, 0, 0, 100);
+    check_irq_overwritten(name);
+    check_lock_status(name);
+  endtask
+
+  // index in cad_list of the channel's newest state once pixel group `group`
+  // has been sent, found by the field numbers; -1 before its first state
+  function automatic int newest_state(input int c, input int group);
+    int newest;
+    newest = -1;
+    for (int j = 0; j < cad_list[c].size(); j++)
+      for (int i = 0; i < pix_group_end[group]; i++)
+        if (pix_mem[i][51] && pix_mem[i][50:48] == c && pix_mem[i][59:52] == cad_mem[cad_list[c][j]][7:0])
+          newest = j;
+    return newest;
+  endfunction
+
+  // Each pixel group goes alone, and its vector group SCORE_BOUND cycles
+  // after its last beat, so every packet must carry exactly the newest
+  // cadence state of its channel. The case's field numbers must not repeat
+  // within a channel.
+  task automatic run_paced(input string name);
+    load_case(name);
+    watchdog_arm(8 * longint'(pix_count + vec_count) + longint'(pix_groups) * (SCORE_BOUND + 20000) + 200000);
+    expect_case();
+    apply_case_config();
+    if (vec_groups != pix_groups) begin
+      fail($sformatf("%s: %0d pixel groups and %0d vector groups, paced runs need one of each per step",
+                     name, pix_groups, vec_groups));
+      return;
+    end
+    result_ready_pct = 100;
+    streams_start(0, 0);
+    pix_limit = 0;
+    vec_limit = 0;
+
+    for (int group = 0; group < pix_groups; group++) begin
+      string  what;
+      longint start;
+      int     delivered;
+      what = $sformatf("%s: pixel group %0d", name, group);
+      pix_limit = pix_group_end[group];
+      wait_pixels(pix_group_end[group], what);
+      repeat (SCORE_BOUND) @(negedge clk);
+      vec_limit = vec_group_end[group];
+      wait_vectors(vec_group_end[group], what);
+
+      start = cycle;
+      do begin
+        @(negedge clk);
+        delivered = 0;
+        for (int c = 0; c < 8; c++)
+          delivered += fit_pointer[c];
+      end while (delivered < fit_group_end[group] && cycle - start < 20000);
+      if (delivered < fit_group_end[group]) begin
+        fail($sformatf("%s: %0d of %0d packets", what, delivered, fit_group_end[group]));
+        return;
+      end
+
+      for (int i = (group == 0 ? 0 : vec_group_end[group - 1]); i < vec_group_end[group]; i++) begin
+        int          c;
+        int          newest;
+        logic [79:0] expected;
+        if (!vec_mem[i][44])
+          continue;
+        c        = vec_mem[i][34:32];
+        newest   = newest_state(c, group);
+        expected = newest < 0 ? CAD_EMPTY : cad_mem[cad_list[c][newest]][79:0];
+        if (last_cadence[c] !== expected)
+          fail($sformatf("%s: packet of channel %0d has cadence %h, newest state %h", what, c, last_cadence[c], expected));
+      end
+    end
+    settle(2000);
+    check_irq_overwritten(name);
+    check_lock_status(name);
+  endtask
+
+  // Random fields of FILL_SIZE square on every channel leave sums of random
+  // content in every region entry and window word, and rst_n then restarts
+  // the block with those memories as they are.
+  task automatic fill_and_reset(input string what);
+    int index;
+    write_register(A_RASTER, FILL_SIZE << 16 | FILL_SIZE);
+    write_register(A_CHAN_EN, 32'hFF);
+    wait_config(what);
+    for (int c = 0; c < 8; c++)
+      chan_on[c] = 1'b1;
+    index = 0;
+    for (int c = 0; c < 8; c++)
+      for (int i = 0; i < FILL_SIZE * FILL_SIZE; i++)
+        pix_mem[index++] = {3'b000, i % FILL_SIZE == FILL_SIZE - 1, 8'($urandom), i == 0, 3'(c), $urandom, 16'($urandom)};
+    pix_count  = index;
+    vec_count  = 0;
+    pix_groups = 0;
+    vec_groups = 0;
+    streams_start(0, 0);
+    wait_pixels(pix_count, what);
+    settle(2000);
+
+    rst_hold = 8;
+    repeat (100) @(negedge clk);
+    wait_config({what, ": configuration request"});
+    ahb_write(A_IRQ_STATUS, 32'h0000_FFFF);
+    expect_restart();
+  endtask
+
+  // The case runs from power-up, whose memory content is random only when
+  // the simulator starts it so, and again after each fill.
+  task automatic run_first_segment(input string name);
+    if (name != "") begin
+      run_paced(name);
+      return;
+    end
+    if (power_up_word === 64'h0)
+      note("first_segment: variables start at zero, so the first pass finds empty memories");
+    else
+      note("first_segment: variables start from random content");
+    run_paced("first_segment");
+    for (int round = 0; round < FILL_ROUNDS; round++) begin
+      fill_and_reset($sformatf("first_segment: fill %0d", round));
+      run_paced("first_segment");
+    end
+    reset_both();
+    run_paced("first_segment_later");
+  endtask
+
+  // ==========================================================================
+  // score_rate
+  // ==========================================================================
+
+  // The case holds pixel fields alone, sent at full rate. After every
+  // stride-th pixel group from first_group on, each channel with fields sends
+  // a one-vector field. SCORE_BOUND cycles after the last pixel a last
+  // one-vector field per channel must carry the channel's newest cadence state.
+  task automatic run_score_rate(input string name, input int first_group, input int stride);
+    bit     active [8];
+    longint start;
+    load_case(name);
+    watchdog_arm(4 * longint'(pix_count) + 400000);
+    expect_case();
+    apply_case_config();
+    if (vec_count != 0) begin
+      fail($sformatf("%s: the case holds %0d vectors, the run sends its own", name, vec_count));
+      return;
+    end
+    for (int c = 0; c < 8; c++) begin
+      active[c]    = cad_list[c].size() > 0;
+      mode[c]      = active[c] ? SENT : NONE;
+      sent_skip[c] = 1'b0;
+      sent_fields[c].delete();
+    end
+    result_ready_pct = 100;
+    streams_start(0, 0);
+
+    for (int group = first_group; group < pix_groups; group += stride) begin
+      string what;
+      what = $sformatf("%s: vector fields after pixel group %0d", name, group);
+      wait_pixels(pix_group_end[group], what);
+      own_clear();
+      for (int c = 0; c < 8; c++)
+        if (active[c])
+          own_field(c, 1);
+      own_send(what);
+    end
+    wait_streams(name, 8 * longint'(pix_count) + 100000);
+
+    repeat (SCORE_BOUND) @(negedge clk);
+    own_clear();
+    for (int c = 0; c < 8; c++)
+      if (active[c])
+        own_field(c, 1);
+    own_send({name, ": vector fields after the last pixel"});
+    vec_own = 1'b0;
+    start = cycle;
+    while (cycle - start < 20000) begin
+      bit waiting;
+      waiting = 1'b0;
+      for (int c = 0; c < 8; c++)
+        waiting |= sent_fields[c].size() > 0;
+      if (!waiting)
+        break;
+      @(negedge clk);
+    end
+    settle(200);
+    check_fields_done(name);
+
+    for (int c = 0; c < 8; c++) begin
+      logic [79:0] newest;
+      if (!active[c])
+        continue;
+      newest = cad_mem[cad_list[c][cad_list[c].size() - 1]][79:0];
+      if (packets[c] == 0)
+        fail($sformatf("%s: no packet of channel %0d", name, c));
+      else if (last_cadence[c] !== newest)
+        fail($sformatf("%s: last packet of channel %0d has cadence %h, %0d cycles after the last pixel; newest state %h",
+                       name, c, last_cadence[c], SCORE_BOUND, newest));
+    end
+    check_lock_status(name);
+  endtask
+
+  task automatic run_score_rate_all(input string name);
+    if (name != "") begin
+      run_score_rate(name, 9, name == "score_rate_full" ? 2 : 10);
+      return;
+    end
+    run_score_rate("score_rate_full", 9, 2);
+    reset_both();
+    run_score_rate("score_rate_short", 9, 10);
+    reset_both();
+    run_score_rate("score_rate_short8", 9, 10);
+  endtask
+
+  // ==========================================================================
+  // fit_order
+  // ==========================================================================
+
+  // Field B follows the last vector of field A on the next cycle and waits in
+  // hold-off; its packet shows which parameters its first pass used.
+  task automatic run_fit_order(input string name);
+    if (name != "") begin
+      run_fit_writes(name);
+      return;
+    end
+    run_fit_writes("fit_order");
+    reset_both();
+    run_fit_writes("fit_fresh");
+  endtask
+
+  // vec_writes.mem puts CHAN_EN writes between vector fields
+  task automatic run_fit_writes(input string name);
+    load_case(name);
+    watchdog_arm(8 * longint'(pix_count + vec_count) + 200000);
+    expect_case();
+    apply_case_config();
+    result_ready_pct = 100;
+    streams_start(0, 0);
+    for (int i = 0; i < vwr_count; i++) begin
+      string       what;
+      int          index;
+      logic [7:0]  addr;
+      logic [31:0] data;
+      index = int'(vwr_mem[i][71:40]);
+      addr  = vwr_mem[i][39:32];
+      data  = vwr_mem[i][31:0];
+      what  = $sformatf("%s: write %0d of 0x%h to 0x%h before vector %0d", name, i, data, addr, index);
+      vec_limit = index;
+      wait_vectors(index, what);
+      write_register(addr, data);
+      wait_config(what);
+      for (int c = 0; c < 8; c++)
+        chan_on[c] = reg_shadow[1][c];
+      @(negedge clk);
+    end
+    vec_limit = vec_count;
+    wait_streams(name, 64 * (pix_count + vec_count) + 100000);
+    wait_packets(name, 60000);
+    settle(2000);
+    check_irq_overwritten(name);
   endtask
 
   // ==========================================================================
