@@ -224,7 +224,7 @@ module cmd_diff (
   logic       y_end;
   logic       beat_inside;
   logic       beat_segment_end;
-  logic       beat_first_line;
+  logic       beat_first_segment;
   logic       beat_last_line;
 
   assign x_next           = cur_x_offset + 10'd1;
@@ -233,7 +233,6 @@ module cmd_diff (
   assign y_end            = (y_next == cur_height4);
   assign beat_inside      = cur_enabled & ~cur_x_outside & ~cur_y_outside;
   assign beat_segment_end = x_end | in_last;
-  assign beat_first_line  = (cur_y_offset == 10'd0);
   assign beat_last_line   = y_end;
 
   // Next position
@@ -282,6 +281,13 @@ module cmd_diff (
     end
   end
 
+  // Regions with a segment in the current field
+  logic [15:0] seen_q [8];
+  logic [3:0]  cur_region;
+
+  assign cur_region         = {cur_row, cur_column};
+  assign beat_first_segment = in_first | ~seen_q[in_channel][cur_region];
+
   // Per-channel update
   for (genvar c = 0; c < 8; c++) begin : g_channel_state
     logic        channel_beat;
@@ -295,6 +301,7 @@ module cmd_diff (
     logic [9:0]  height4;
     logic [11:0] th_sp;
     logic [23:0] th_comb;
+    logic [15:0] seen;
 
     assign channel_beat = in_valid & (in_channel == 3'(c));
 
@@ -335,6 +342,16 @@ module cmd_diff (
       end
     end
 
+    always_ff @(posedge channel_clk[c]) begin
+      if (channel_beat) begin
+        if (in_first) begin
+          seen <= 16'(beat_inside & beat_segment_end);
+        end else if (beat_inside & beat_segment_end) begin
+          seen[cur_region] <= 1'b1;
+        end
+      end
+    end
+
     assign column_q[c]    = column;
     assign x_offset_q[c]  = x_offset;
     assign x_outside_q[c] = x_outside;
@@ -345,6 +362,7 @@ module cmd_diff (
     assign height4_q[c]   = height4;
     assign th_sp_q[c]     = th_sp;
     assign th_comb_q[c]   = th_comb;
+    assign seen_q[c]      = seen;
   end
 
   // --------------------------------------------------------------------------
@@ -354,7 +372,7 @@ module cmd_diff (
   logic               p1_first;
   logic               p1_inside;
   logic               p1_segment_end;
-  logic               p1_first_line;
+  logic               p1_first_segment;
   logic               p1_last_line;
   logic [3:0]         p1_region;
   logic signed [12:0] p1_sp_diff;
@@ -373,18 +391,18 @@ module cmd_diff (
 
   always_ff @(posedge unit_clk) begin
     if (in_valid) begin
-      p1_channel     <= in_channel;
-      p1_first       <= in_first;
-      p1_inside      <= beat_inside;
-      p1_segment_end <= beat_segment_end;
-      p1_first_line  <= beat_first_line;
-      p1_last_line   <= beat_last_line;
-      p1_region      <= {cur_row, cur_column};
-      p1_sp_diff     <= $signed({1'b0, in_cur}) - $signed({1'b0, in_prev});
-      p1_above_diff  <= $signed({1'b0, in_cur}) - $signed({1'b0, in_above});
-      p1_below_diff  <= $signed({1'b0, in_cur}) - $signed({1'b0, in_below});
-      p1_th_sp       <= cur_th_sp;
-      p1_th_comb     <= cur_th_comb;
+      p1_channel       <= in_channel;
+      p1_first         <= in_first;
+      p1_inside        <= beat_inside;
+      p1_segment_end   <= beat_segment_end;
+      p1_first_segment <= beat_first_segment;
+      p1_last_line     <= beat_last_line;
+      p1_region        <= {cur_row, cur_column};
+      p1_sp_diff       <= $signed({1'b0, in_cur}) - $signed({1'b0, in_prev});
+      p1_above_diff    <= $signed({1'b0, in_cur}) - $signed({1'b0, in_above});
+      p1_below_diff    <= $signed({1'b0, in_cur}) - $signed({1'b0, in_below});
+      p1_th_sp         <= cur_th_sp;
+      p1_th_comb       <= cur_th_comb;
     end
   end
 
@@ -409,7 +427,7 @@ module cmd_diff (
   logic               p2_first;
   logic               p2_inside;
   logic               p2_segment_end;
-  logic               p2_first_line;
+  logic               p2_first_segment;
   logic               p2_last_line;
   logic [3:0]         p2_region;
   logic               p2_sp_hit;
@@ -427,17 +445,17 @@ module cmd_diff (
 
   always_ff @(posedge unit_clk) begin
     if (p1_valid) begin
-      p2_channel      <= p1_channel;
-      p2_first        <= p1_first;
-      p2_inside       <= p1_inside;
-      p2_segment_end  <= p1_segment_end;
-      p2_first_line   <= p1_first_line;
-      p2_last_line    <= p1_last_line;
-      p2_region       <= p1_region;
-      p2_sp_hit       <= sp_hit;
-      p2_product_low  <= product_low;
-      p2_product_high <= product_high;
-      p2_th_comb      <= p1_th_comb;
+      p2_channel       <= p1_channel;
+      p2_first         <= p1_first;
+      p2_inside        <= p1_inside;
+      p2_segment_end   <= p1_segment_end;
+      p2_first_segment <= p1_first_segment;
+      p2_last_line     <= p1_last_line;
+      p2_region        <= p1_region;
+      p2_sp_hit        <= sp_hit;
+      p2_product_low   <= product_low;
+      p2_product_high  <= product_high;
+      p2_th_comb       <= p1_th_comb;
     end
   end
 
@@ -457,7 +475,7 @@ module cmd_diff (
   logic       p3_first;
   logic       p3_inside;
   logic       p3_segment_end;
-  logic       p3_first_line;
+  logic       p3_first_segment;
   logic       p3_last_line;
   logic [3:0] p3_region;
   logic       p3_sp_hit;
@@ -473,15 +491,15 @@ module cmd_diff (
 
   always_ff @(posedge unit_clk) begin
     if (p2_valid) begin
-      p3_channel     <= p2_channel;
-      p3_first       <= p2_first;
-      p3_inside      <= p2_inside;
-      p3_segment_end <= p2_segment_end;
-      p3_first_line  <= p2_first_line;
-      p3_last_line   <= p2_last_line;
-      p3_region      <= p2_region;
-      p3_sp_hit      <= p2_sp_hit;
-      p3_comb_hit    <= comb_hit;
+      p3_channel       <= p2_channel;
+      p3_first         <= p2_first;
+      p3_inside        <= p2_inside;
+      p3_segment_end   <= p2_segment_end;
+      p3_first_segment <= p2_first_segment;
+      p3_last_line     <= p2_last_line;
+      p3_region        <= p2_region;
+      p3_sp_hit        <= p2_sp_hit;
+      p3_comb_hit      <= comb_hit;
     end
   end
 
@@ -542,7 +560,7 @@ module cmd_diff (
     if (segment_done) begin
       seg_channel    <= p3_channel;
       seg_region     <= p3_region;
-      seg_first      <= p3_first_line;
+      seg_first      <= p3_first_segment;
       seg_final      <= p3_last_line;
       seg_sp_count   <= sum_sp;
       seg_comb_count <= sum_comb;

@@ -186,8 +186,11 @@ module cmd_fit_ctrl #(
 
   assign last_pass = (fit_pass == fit_passes);
   assign issue     = (state == READ) && (pace == 2'd0) && (start == 3'd0);
+  // A fit of the channel whose last pass is being resolved waits until that
+  // solve has written the parameters, final_pending included a cycle late.
   assign pop       = (state == IDLE) && (queue_fill != 4'd0)
-                  && !(final_pending && final_channel == head_channel);
+                  && !(final_pending && final_channel == head_channel)
+                  && !(acc_resolve && fit_channel_q == head_channel);
 
   always_ff @(posedge gclk) begin
     if (rst_q) begin
@@ -530,6 +533,7 @@ module cmd_fit_ctrl #(
       assert (!(push_valid && queued[push_channel]));
       assert (!(push_valid && queue_fill == 4'd8 && !pop));
       assert (!(acc_resolve && (feed_valid || (|lane_valid) || term_valid)));
+      assert (!(pass_load && final_pending && final_channel == fit_channel_q));
       assert (gate_enable || !(push_valid || (queue_fill != 4'd0) || (state != IDLE) || pass_load || acc_resolve
                                || solve_start || final_pending || fit_valid || meta0_valid || meta1_valid
                                || meta2_valid || meta3_valid || feed_valid || (|lane_valid) || term_valid));

@@ -175,6 +175,10 @@ module cmd_top #(
   logic [31:0] score_sp;
   logic [31:0] score_comb;
   logic        score_first;
+  logic        score_slide;
+  logic [2:0]  score_window;
+  logic        score_token;
+  logic        score_entry_end;
   logic        score_last;
   logic [3:0]  score_newest_slot;
   logic [7:0]  score_field_number;
@@ -259,6 +263,10 @@ module cmd_top #(
     .score_sp            (score_sp),
     .score_comb          (score_comb),
     .score_first         (score_first),
+    .score_slide         (score_slide),
+    .score_window        (score_window),
+    .score_token         (score_token),
+    .score_entry_end     (score_entry_end),
     .score_last          (score_last),
     .score_newest_slot   (score_newest_slot),
     .score_field_number  (score_field_number),
@@ -278,6 +286,10 @@ module cmd_top #(
     .score_sp           (score_sp),
     .score_comb         (score_comb),
     .score_first        (score_first),
+    .score_slide        (score_slide),
+    .score_window       (score_window),
+    .score_token        (score_token),
+    .score_entry_end    (score_entry_end),
     .score_last         (score_last),
     .score_newest_slot  (score_newest_slot),
     .score_field_number (score_field_number),
