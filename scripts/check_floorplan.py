@@ -42,7 +42,7 @@ def settings():
     values = {}
     for path in sorted((ROOT / "flow" / "settings").glob("*.tcl")):
         for line in path.read_text().splitlines():
-            match = re.match(r"set\s+(\w+)\s+(\S+)\s*$", line)
+            match = re.match(r"set\s+(\w+)\s+(\{[^}]*\}|\S+)\s*$", line)
             if match:
                 values[match.group(1)] = match.group(2)
     return values
@@ -92,7 +92,18 @@ def check_outline(netlist_block, placed_block, plan):
         area += microns(netlist_block, master.getWidth()) * microns(netlist_block, master.getHeight())
     utilization = 100 * area / (width * height)
     target = 100 * float(plan["floor_utilization"])
-    check(abs(utilization - target) <= 1.0, f"starting utilization {utilization:.2f} % on the scan-inserted netlist (plan {target:.0f} %)")
+    fixed = re.findall(r"[\d.]+", plan.get("floor_fixed_core", ""))
+    if fixed:
+        # The outline is fixed at RTL freeze, so a later change of the RTL moves the utilization on
+        # the same core. The core must be the fixed one, and the utilization may rise by 2 points.
+        fixed_width, fixed_height = (float(v) for v in fixed)
+        check(abs(width - fixed_width) < 0.001 and abs(height - fixed_height) < 0.001,
+              f"core {width:.3f} x {height:.3f} um is the outline fixed at RTL freeze ({fixed_width:.3f} x {fixed_height:.3f} um)")
+        check(target - 1.0 <= utilization <= target + 2.0,
+              f"starting utilization {utilization:.2f} % on the scan-inserted netlist and the fixed outline "
+              f"(plan {target:.0f} %, at most {target + 2.0:.0f} % after RTL freeze)")
+    else:
+        check(abs(utilization - target) <= 1.0, f"starting utilization {utilization:.2f} % on the scan-inserted netlist (plan {target:.0f} %)")
 
     placed = sum(microns(placed_block, i.getMaster().getWidth()) * microns(placed_block, i.getMaster().getHeight())
                  for i in placed_block.getInsts())
