@@ -413,9 +413,10 @@ proc build_regions {tag level} {
   return $drivers
 }
 
-# Levels of the H-tree split the columns, the rows and the columns in half, and the last split joins
-# the region drivers. A node stands at the centre of the regions below it, so every region driver is
-# the same wire length from the root.
+# Each level of the H-tree halves the side with more regions, the columns on a tie, so 4 x 2 regions
+# are split in columns twice and then in rows, and the last split joins the region drivers. A node
+# stands at the centre of the regions below it, so every region driver is the same wire length from
+# the root.
 proc build_htree {tag input drivers columns rows} {
   global tree_htree_buffer block db counts
   lassign $columns c0 c1

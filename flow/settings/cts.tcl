@@ -19,7 +19,7 @@ set tree_synthesis_gate      ICGx5_ASAP7_75t_L
 set tree_leaf_buffer         BUFx6f_ASAP7_75t_L
 set tree_leaf_buffers        {16 BUFx6f_ASAP7_75t_L 32 BUFx12f_ASAP7_75t_L 1000000 BUFx16f_ASAP7_75t_L}
 
-# H-tree of 4 x 4 regions over the core
+# H-tree of 4 x 2 regions over the core
 set tree_columns             4
 set tree_rows                2
 
