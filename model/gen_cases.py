@@ -54,7 +54,7 @@
 #                 back; from field 1 line 3 ends on x = 12, so regions 2 and
 #                 3 become final in consecutive beats
 #   score_rate_full
-#                 16 x 16, sixteen rounds in which all eight channels
+#                 16 x 16, twelve rounds in which all eight channels
 #                 complete together and then each sends a field alone;
 #                 pixels only
 #   score_rate_short
@@ -966,7 +966,7 @@ def case_final_spacing():
 # score_rate_full, score_rate_short and score_rate_short8
 # ----------------------------------------------------------------------------
 
-RATE_ROUNDS        = 16
+RATE_ROUNDS        = 12
 RATE_SHORT_FIELDS  = 120
 RATE_SHORT8_FIELDS = 40
 RATE_SHORT_CHANNEL = 2

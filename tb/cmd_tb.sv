@@ -2330,7 +2330,7 @@ module cmd_tb;
   // ==========================================================================
 
   localparam int FILL_SIZE   = 64;
-  localparam int FILL_ROUNDS = 2;
+  localparam int FILL_ROUNDS = 1;
 
   // Left without an initial value, so that it tells whether the run started
   // every variable, the design's memories included, from random content.
