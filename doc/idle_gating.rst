@@ -18,8 +18,8 @@ ungated branch carried 845 register bits and 104 synthesis gates with 6,863
 bits behind them, because those registers were written on ``clk`` although
 they hold their state while the block idles.
 
-On this RTL the ungated branch carries only what must run while every channel
-idles:
+On the current RTL the ungated branch carries only what must run while every
+channel idles:
 
 - the reset stages of the top and of each unit
 - the gate-enable registers
@@ -70,7 +70,13 @@ fails the run.
 The table gives each group of register bits that the frozen RTL clocked on
 the ungated branch, either straight from ``clk`` (direct) or through a
 synthesis gate (behind), with its decision. The counts come from the clock
-branch report of the frozen RTL, and the lines are those of this RTL.
+branch report of the frozen RTL. The register names and lines are those of
+the current RTL, so where a register of the frozen RTL is gone, its row names
+the registers that now hold its role. The window's queue counts and heads
+take the place of ``score_pending_q``, and its ``r2_*`` read stage that of
+``held_word_q``. ``age_q`` of the cadence matcher is gone, because the window
+sends each word's position in its entry with the word, and its row names the
+valid bits of the matcher's ``d1`` stage instead.
 
 ============  ============================================  ======  ======  =================  ====================================================================================
 Unit          Registers                                     Direct  Behind  Decision           Reason (line)
@@ -81,21 +87,21 @@ every unit    Local reset stages and gate enables           13      0       stay
 u_diff        ``channel_gate_en_q``                         8       0       stays on ``clk``   Channel gate enables (cmd_diff.sv:151)
 u_diff        ``port_valid``, ``port_*``                    1       61      stays on ``clk``   Loads from the pins (cmd_diff.sv:88, 95)
 u_diff        ``in_valid``, ``in_*``                        1       61      stays on ``clk``   Loads on ``port_valid``, whose cause is at the pins (cmd_diff.sv:104)
-u_diff        ``enable_prev_q``                             8       0       ``unit_clk``       Loads only on ``in_valid`` (cmd_diff.sv:306)
-u_diff        ``p1_valid`` to ``p3_valid``, ``seg_valid``   4       0       ``unit_clk``       Enable adds ``p3_valid`` (cmd_diff.sv:370, 537)
-u_diff        ``start_valid_q``                             9       0       ``unit_clk``       Already in the enable (cmd_diff.sv:566)
+u_diff        ``enable_prev_q``                             8       0       ``unit_clk``       Loads only on ``in_valid`` (cmd_diff.sv:314)
+u_diff        ``p1_valid`` to ``p3_valid``, ``seg_valid``   4       0       ``unit_clk``       Enable adds ``p3_valid`` (cmd_diff.sv:388, 555)
+u_diff        ``start_valid_q``                             9       0       ``unit_clk``       Already in the enable (cmd_diff.sv:584)
 u_region_acc  ``r1_valid``, ``r1_*``                        1       31      ``unit_clk``       Enable adds ``seg_next`` (cmd_region_acc.sv:91, 97)
 u_region_acc  ``r2_valid``, ``w1_valid``, ``final_valid``   3       0       ``unit_clk``       Follow ``r1_valid`` (cmd_region_acc.sv:128, 190)
-u_window      ``w1_valid``, ``w1_*``                        1       79      ``unit_clk``       Enable adds ``final_next`` (cmd_window.sv:116, 125)
-u_window      ``w2_valid``, ``w2_add_valid``                2       0       ``unit_clk``       Follow ``w1_valid`` (cmd_window.sv:166)
-u_window      Field counters, numbers, ``restart_q``        232     0       ``unit_clk``       Enable adds ``field_start_next`` (cmd_window.sv:225, 237, 252)
-u_window      ``score_pending_q``, ``clear_pending_q``      16      0       ``unit_clk``       Enable adds ``w2_valid``, ``field_start_valid`` (cmd_window.sv:276)
-u_window      Arbiter and read sequencer                    42      19      ``unit_clk``       Load on a pick or in a run (cmd_window.sv:328, 381, 403, 413)
-u_window      Macro input registers                         24      64      ``unit_clk``       Follow finals, runs and picks (cmd_window.sv:501, 508, 514)
-u_window      ``held_word_q``, ``r1_*``, ``score_valid``    5       91      ``unit_clk``       Enable adds ``r1_valid`` (cmd_window.sv:556, 576, 619)
-u_cadence     ``c1_valid``, ``c1_*``                        1       92      ``unit_clk``       Enable adds ``score_next`` (cmd_cadence.sv:103, 109)
-u_cadence     ``age_q``, ``t0_valid``, ``post_valid``       12      0       ``unit_clk``       Follow ``c1_valid`` (cmd_cadence.sv:148, 187, 217)
-u_cadence     ``cad_valid``, ``lock_global``, pulses        17      0       ``unit_clk``       Enable adds ``post_valid[6]`` (cmd_cadence.sv:511, 541)
+u_window      ``w1_valid``, ``w1_*``                        1       79      ``unit_clk``       Enable adds ``final_next`` (cmd_window.sv:126, 137)
+u_window      ``w2_valid``, ``w2_add_valid``                2       0       ``unit_clk``       Follow ``w1_valid`` (cmd_window.sv:173)
+u_window      Field counters, numbers, ``restart_q``        232     0       ``unit_clk``       Enable adds ``field_start_next`` (cmd_window.sv:239, 247, 271)
+u_window      Queue counts and heads, ``*_pending_q``       16      0       ``unit_clk``       Enable adds ``w2_valid``, ``field_start_valid`` (cmd_window.sv:304, 332, 337)
+u_window      Arbiter and read sequencer                    42      19      ``unit_clk``       Load on a pick or in a run (cmd_window.sv:415, 486, 512, 520)
+u_window      Macro input registers                         24      64      ``unit_clk``       Follow finals, completions and runs (cmd_window.sv:597, 604, 610)
+u_window      ``r1_*``, ``r2_*``, ``score_valid``           5       91      ``unit_clk``       Enable adds ``r1_valid``, ``r2_valid`` (cmd_window.sv:658, 659, 732)
+u_cadence     ``c1_valid``, ``c1_*``                        1       92      ``unit_clk``       Enable adds ``score_next`` (cmd_cadence.sv:112, 118)
+u_cadence     ``d1_valid``, ``t0_valid``, ``post_valid``    12      0       ``unit_clk``       Follow ``c1_valid`` (cmd_cadence.sv:176, 263, 316)
+u_cadence     ``cad_valid``, ``lock_global``, pulses        17      0       ``unit_clk``       Enable adds ``post_valid[6]`` (cmd_cadence.sv:633, 663)
 u_result      Input registers                               2       262     ``unit_clk``       New gate, enable adds ``fit_next``, ``cad_next`` (cmd_result.sv:94, 102)
 u_result      ``cadence_q``                                 0       640     ``unit_clk``       Loads on ``cad_valid_q`` (cmd_result.sv:125)
 u_result      Waiting slots, ``overwritten_pulse``          16      2,048   ``unit_clk``       Load on ``fit_valid_q`` (cmd_result.sv:173, 180, 190)
@@ -106,8 +112,8 @@ u_vec_in      Head beat, channel state, ``pack``            113     1,119   ``un
 u_vec_in      Store write and push stages                   2       188     ``unit_clk``       Load on the head beat (cmd_vec_in.sv:329, 338, 344)
 u_vec_read    Every register                                9       640     ``gclk``           Reads come only while the sequencer is busy (cmd_vec_read.sv:40, 63)
 u_fit_ctrl    Queue, its pointers, ``queued``               18      392     ``gclk``           Enable adds ``push_next`` (cmd_fit_ctrl.sv:116, 134)
-u_fit_ctrl    Sequencer, word walk, coordinates             58      153     ``gclk``           Load while the sequencer is busy (cmd_fit_ctrl.sv:194, 283, 331)
-u_fit_ctrl    Solve requests, final and fit result          2       248     ``gclk``           Enable has ``final_pending`` (cmd_fit_ctrl.sv:451, 483, 490)
+u_fit_ctrl    Sequencer, word walk, coordinates             58      153     ``gclk``           Load while the sequencer is busy (cmd_fit_ctrl.sv:197, 286, 334)
+u_fit_ctrl    Solve requests, final and fit result          2       248     ``gclk``           Enable has ``final_pending`` (cmd_fit_ctrl.sv:454, 486, 493)
 u_cdc         Configuration copy, its handshake             168     0       stays on ``clk``   Loads with the synchronized request (cmd_cdc.sv:184)
 u_cdc         Status half                                   22      24      stays on ``clk``   The status is sent continuously (cmd_cdc.sv:219, 230, 237)
 Total                                                       845     6,863
@@ -119,26 +125,59 @@ one cycle ahead would have to come from the synchronizer's first stage or
 cost the crossing a cycle. Both change the crossing's checked structure or
 its timing, so the copy stays on ``clk``.
 
+The current RTL also holds the register groups below, which the frozen RTL
+did not have. Each runs below a designed gate, none on the ungated branch.
+
+============  ==================================================  ===================================  ================  ==============================
+Unit          Registers                                           Content                              Clock             Line
+============  ==================================================  ===================================  ================  ==============================
+u_diff        ``seen``                                            Regions with a segment in the        ``channel_clk``   cmd_diff.sv:348
+                                                                  current field, per channel
+u_window      ``final_mask``                                      Regions 0 to 14 final in the         ``unit_clk``      cmd_window.sv:258
+                                                                  current field, per channel
+u_window      ``queue_number_q``                                  Numbers of up to five fields         ``unit_clk``      cmd_window.sv:313
+                                                                  waiting to be scored, per channel
+u_window      ``ctx_count``, ``ctx_numbers``, ``slide_q``,        Batch being read and its window      ``unit_clk``      cmd_window.sv:487, 491, 522
+              ``window_q``
+u_cadence     ``d1_*`` data registers                             Word deltas and token fields         ``unit_clk``      cmd_cadence.sv:186, 278
+u_cadence     ``old_sp_q``, ``old_comb_q``                        Last four words of an entry          ``unit_clk``      cmd_cadence.sv:155, 156
+u_cadence     ``carry_state_q``                                   Lock state for the next window of    ``unit_clk``      cmd_cadence.sv:589
+                                                                  a batch
+u_cadence     ``region_bits_q`` of windows 1 to 4                 Region bits of the later windows     ``unit_clk``      cmd_cadence.sv:623
+                                                                  of a batch
+============  ==================================================  ===================================  ================  ==============================
+
 4 Results
 =========
 
-The table compares the ungated branch of the frozen RTL with that of this
-RTL, both from ``make synth`` and the clock branch report
-(scripts/clock_branches.py, runs/clock_branches/).
+The idle gating was made on the RTL of commit 3061ea5, which run 21 took
+through the flow. The table compares the ungated branch of the frozen RTL,
+of that RTL and of the current RTL, each from the clock branch report of its
+synthesis netlist (scripts/clock_branches.py, runs/clock_branches/). The
+current RTL's column is run 27's synthesis, whose RTL differs from the
+current one only in how the cadence matcher's sums are added.
 
-=====================================  ===========  ==========
-Ungated ``clk`` branch                 Frozen RTL   This RTL
-=====================================  ===========  ==========
-Register bits, direct                  845          229
-Synthesis gates                        104          8
-Register bits behind those gates       6,863        541
-Designed gates beside it at the root   13           15
-=====================================  ===========  ==========
+=====================================  ===========  ===========  ==========
+Ungated ``clk`` branch                 Frozen RTL   3061ea5      Run 27
+=====================================  ===========  ===========  ==========
+Register bits, direct                  845          229          229
+Synthesis gates                        104          8            8
+Register bits behind those gates       6,863        541          541
+Designed gates beside it at the root   13           15           15
+=====================================  ===========  ===========  ==========
 
-Over all branches the counts are unchanged (4,596 register bits clocked
-straight from a port or a designed gate, 288 synthesis gates with 17,050
-bits behind them), and synthesis gives 99,727 cells against 99,756. The
-``hclk`` branch is untouched.
+Over all branches the RTL of 3061ea5 has 4,596 register bits clocked
+straight from a port or a designed gate (frozen RTL 4,594) and the frozen
+RTL's 288 synthesis gates with 17,050 bits behind them, and ``make synth``
+gives 99,727 cells against 99,756. Run 27's synthesis of the current RTL has
+4,615 register bits clocked straight from a port or a designed gate and 422
+synthesis gates with 18,034 bits behind them. Every register that it adds
+to the RTL of 3061ea5 lies below the gate of the window, the cadence
+matcher or a difference channel (section 3). The ``hclk`` branch is the
+same in all three.
+
+The results below were measured on the RTL of 3061ea5, not on the current
+RTL.
 
 The bench (``signoff run --only design,bench``) passes its 12 runs with the
 same fit time as the frozen RTL (17,620 ns), and no gate check fails. With
@@ -151,14 +190,15 @@ survivors are the three of the last recorded run: 19 (the fitter's gate
 enable stuck at 1), 21 and 95. Mutant runs leave the assertions out, so an
 enable stuck at 1 shows at no port.
 
-On the synthesis netlist of this RTL, the gate-level simulation
+On the synthesis netlist of that RTL, the gate-level simulation
 (``signoff run --only gatesim``) passes all 12 runs from three random starts
-and from all ones. Its final-netlist half could not run, because no final
-database exists for this RTL. The four-state reset check
+and from all ones. Its final-netlist half was not run with these results,
+because that RTL had no final database yet. The four-state reset check
 (scripts/reset_xcheck.py) passes on the same netlist, and ``res_tvalid`` is
 known 5.26 ns after time zero against 4.00 ns on the frozen RTL, because the
 result unit's gate opens one cycle into reset.
 
-No placed or routed run has been made of this RTL, so its idle ratio has not
-been measured. Timing of the new enables, the clock tree with two more
-branches and the crossings check have not been run either.
+The placed and routed results of that RTL, among them its idle ratio, the
+timing of the new enables and the clock tree with two more branches, are
+those of run 21 and its record. The crossings check was not run with the
+results of this section.

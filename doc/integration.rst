@@ -506,7 +506,8 @@ bus partners idle and every other input unknown. All eight control outputs
 resets ended and stayed known over the 400 ``clk`` cycles after. The result
 stream's outputs were the last to become known, 5.26 ns after time zero,
 because the result unit's gate opens one cycle into the reset. The bench's
-reset runs passed on the RTL and on run 21's final netlist in its sign-off.
+reset runs passed on the RTL of commit 3061ea5 and on run 21's final netlist
+in its sign-off.
 
 9 Scan
 ======

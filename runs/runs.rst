@@ -45,6 +45,7 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 25e    run 25, ECO, 841.7 ps     GDS, sign-off      +4.5         0.00         +4.5       0         0       17,271
 26     make signoff, 830043d     GDS, release       +6.0         0.00         +4.1       0         0       17,267
 26e    run 26, ECO, 841.7 ps     GDS, release       +4.5         0.00         +4.5       0         0       17,271
+27     issue 30, first RTL       global route       -62.9        -1.16        -9.5       0         ..      ..
 =====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records
@@ -76,6 +77,7 @@ The records hold the report lines, the cause and the fix of each run:
 - Runs 25 and 25e: clk port leaves balanced on the routed wires, both revisions signed off with the
   record (release 1.1, development build)
 - Runs 26 and 26e: ``make signoff`` from a clean checkout, both revisions, release 1.1
+- Run 27: the mended pixel path and fitter of issue 30 to global routing; the cadence sums miss 877 ps
 
 Run 09 repeats run 08 on the final RTL of this stage (fit settings carried with each vector beat) and
 the scan stitching that gives each chain its own output net. Its scan shift check failed, because the

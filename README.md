@@ -35,6 +35,17 @@ and 26.7 ps on the ECO revision, against 40.7, 27.6 and 28.1 ps in release 1.0. 
 each round routed in one attempt, given the pins of flow/settings/eco_dr_pins.txt, a file that
 scripts/eco_dr_pins.sh generated from run 25's attempts.
 
+**Issue 30 is not laid out yet.** The RTL at this commit mends five defects of the pixel path and
+the fitter (b5d9804): a region's first segment in a field replaces its entry, a field completes
+only when all its regions are final, finals of one channel may come in consecutive cycles, every
+complete field is scored with its own window, and a fit of a channel waits for the previous fit's
+last solve. The specification, the model and the bench changed first (69d190e), and every bench
+run passes on the mended RTL. No layout of this RTL has been signed off: run 27 took its first
+version through global routing (no overflow) and found the cadence matcher's new sums 62.9 ps
+short of 877 ps, which the landed RTL answers by splitting those additions (runs/r27_issue30_rtl.rst).
+The figures of the table below are therefore those of release 1.1, whose RTL is that of 3061ea5,
+except where a row names this RTL.
+
 ## Releases
 
 | Release | Flow | Figures | State |
@@ -66,7 +77,7 @@ runs/signoff.csv holds the figures of the last `signoff run --record` of each co
 | Clock-pin slew | 60 ps at TT | 59.1 ps (1.0: 58.9) | 59.7 ps (1.0: 59.0) | signoff clocks |
 | Throughput | 1,000 samples per 1,000 cycles | 1,000 | 1,000 | bench, workload run |
 | Fit time, eight channels | <= 20 us | 17.62 us | 16.92 us | bench, workload run |
-| Starting utilization | 53% | 52.94% on the netlist at RTL freeze (2a4656c), core fixed then | the same | `make outline` |
+| Starting utilization | 53% | 52.94% on the netlist at RTL freeze (2a4656c), core fixed then; 54.30% for this commit's RTL on the same core (not met, see Open) | the same | `make outline` |
 | Outline | 1.6:1, die at most 66,947 um2 | die 322.812 x 201.960 um (65,195 um2, aspect 1.5984), core 315.900 x 197.640 um | the same | floorplan check |
 | Routing layers | M1 to M7 | M2 to M7, no overflow, no router violation; 777.0 mm | no router violation in any round; 777.0 mm | signoff routing |
 | Static IR drop | <= 3% per rail | 1.23% VDD (8.60 mV), 1.19% VSS (8.3 mV), over the M9 pin shapes as ideal sources | 1.27% VDD (8.87 mV), 1.23% VSS (8.64 mV) | signoff ir |
@@ -74,12 +85,12 @@ runs/signoff.csv holds the figures of the last `signoff run --record` of each co
 | SLVT share | <= 35% | 4.10% of 108,307 standard cells | 4.75% of 108,351 (1.0: 4.73%) | `make check-vt` |
 | Idle power | <= 15% of full load | 11.1% (idle 1.95 mW, workload 17.62 mW, TT, final netlist and SPEF) | 11.1% at 841.7 ps (idle 2.03 mW, workload 18.38 mW) | `make check-idle` |
 | ECO disturbance | added and moved at most 3% of the base's cells | .. | 0.0443% (44 added, 4 moved; 4 resized and 695 swapped move nothing) (1.0: 0.048%) | ECO round reports, signoff goals |
-| Size | 96,000 planned (ceiling 1.5 times) | 99,696 synthesized (sign-off's count); 108,307 placed standard cells; 4,173 hold buffers from the tree stage (run 22) and 337 cells added by the ECO stage, 2 port leaves resized | 44 cells added | final database |
+| Size | 96,000 planned (ceiling 1.5 times) | this commit's RTL: 105,085 synthesized cells (`make place`); release 1.1: 99,696 synthesized (sign-off's count); 108,307 placed standard cells; 4,173 hold buffers from the tree stage (run 22) and 337 cells added by the ECO stage, 2 port leaves resized | 44 cells added | final database |
 | Scan | 8 chains, 7 on `clk`, 1 on `hclk` | 21,646 registers on 8 chains, 256 random bits flushed through each on the final netlist | the same 8 chains, shift passes | `make check-scan` |
 | Reset, four-state | no unknown control output | 8 of 8 control outputs known after both resets | pass | `make check-xreset` |
 | Equivalence | each round equivalent to the frozen netlist | pass (6 of 6 items) | the final revision passes (6 of 6 items); rounds 1 to 3 each by `--only equiv` (runs/r25_port_leaves.rst, section 7) | signoff equiv |
-| Mutants | 26 of 30 and 14 of 20 caught | 28 of 30 and 19 of 20; survivors 19, 21 and 95 have no legal test (design review T12, T18, T19) | 27 of 30 and 19 of 20 in its own draw | signoff mutants |
-| Coverage | 90% lines and branches | 99.9% lines, 99.9% branches | the same RTL | signoff coverage |
+| Mutants | 26 of 30 and 14 of 20 caught | this commit's RTL: 28 of 30 and 18 of 20, survivors 19, 21, 95 and 102 (see Open); release 1.1: 28 of 30 and 19 of 20; survivors 19, 21 and 95 have no legal test (design review T12, T18, T19) | 27 of 30 and 19 of 20 in its own draw | signoff mutants |
+| Coverage | 90% lines and branches | this commit's RTL: 99.6% lines, 99.1% branches (`make coverage`); release 1.1: 99.9% lines, 99.9% branches | the same RTL | signoff coverage |
 | DRC, LVS | kit deck clean, beyond stock classes | pass; LVS traces metal and vias to the cells' pins (the kit has no LVS deck) | pass | signoff drc and lvs |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed with `--release` (run 26), 28 with `--record` (run 25); release 1.0: 29 passed with `--release` (runs 23 and 24) | SIGNOFF PASS: 30 passed with `--release` (run 26e), 29 with `--record` (run 25e); frozen logic, tree, pins, ports and outline unchanged; release 1.0: 30 passed with `--release` | `signoff run` |
 
@@ -92,8 +103,13 @@ Closed:
   the review tables (doc/design_review.rst, findings T1 to T24 and P1 to P3 with their runs).
 - Bit-exact Python reference model and its test cases (model/, tests/cases/).
 - Full RTL of every unit with LANES = 2, all 17 macros behind wrappers. The RTL was frozen at
-  2a4656c and changed once since, for idle gating (22bdea8 and 3061ea5, design review T22); the core
-  and die are those of the freeze.
+  2a4656c and changed twice since, for idle gating (22bdea8 and 3061ea5, design review T22) and for
+  the defects of issue 30 (b5d9804); the core and die are those of the freeze.
+- Issue 30's rules in the specification (interface 3.4 and 3.5, with the scoring bound of 6,000
+  `clk` cycles for fields of full lines) and in the model, and its tests in the bench's `cadence`
+  and `fit` runs (region_final, first_segment, final_spacing, score_rate, fit_order), which fail on
+  the RTL of 69d190e at LANES = 2 and 4 and pass on b5d9804.
+- Issue 31's statements in the interface specification, the integration notes and the plan.
 - Self-checking testbench from the specification; every finding of the reviews has its run.
 - Constraints for `func` and `shift`, whose crossing bounds follow the `clk` period.
 - The flow from synthesis to GDS driven by make from an empty build folder: 2 h 14 min of stage time
@@ -132,6 +148,26 @@ Closed:
   reports.
 
 Open:
+
+- Issue 30's layout and sign-off: `make signoff` has not been run on the mended RTL, so neither
+  revision of it is signed off, and the fit time and throughput at both clocks are measured by the
+  bench only. Run 27 (the first mended RTL) reached global routing with setup at -62.9 ps in the
+  cadence sums; the split additions of b5d9804 have not been through placement and timing yet.
+  Scripts that the new layout may not need (flow/settings/eco_dr_pins.txt, generated from run 25)
+  stay in the tree; its pin `u_cadence.sp_delay_q[0][2]` no longer exists and is skipped.
+- Starting utilization is 54.30% on the core fixed at RTL freeze, against the specification's 53%.
+  The floorplan check allows up to 2 points above the plan while the outline is fixed
+  (runs/r27_issue30_rtl.rst, section 4).
+- The scoring bound of interface 3.5 holds for fields of full lines. Fields with lines cut short can
+  complete faster than the window scores them: one channel sending 76-beat fields back to back
+  filled its five waiting places (run 27 record, section 5), and its scores are then not defined.
+  The issue asks for every rate that the pixel stream allows; the window's 15 slots of 17 words in a
+  256-word macro limit the waiting fields to five.
+- Mutant 102 (`slide_phys` at `ctx_base_phys` 14) survives: slides that start from physical slot
+  14 never reach slot 14 again within four slides, so it changes no address, and sign-off's proof
+  did not decide it.
+- The bench's twelve runs took 39 s together on one core beside a placement run, at sign-off's
+  guide of 40 s for all runs, of which the `cadence` run takes 11.5 s.
 
 - `clk_free_l8`, the leaf of `port_beat[35]` and `port_beat[43]`, is the earliest port leaf (-26.6
   ps at FF at sign-off, run 25). The stage sizes leaves only; a balancing buffer ahead of an early
