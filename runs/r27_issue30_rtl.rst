@@ -71,8 +71,11 @@ at bit 18, with both upper halves ahead of the carry, and selects the first
 word's delta after the adder. Both functions were compared with the plain
 sums on 2,000,000 random operand pairs in Verilator (no difference), and every
 bench run passes on the landed RTL. Synthesis of the landed RTL gives 105,085
-cells (31,905.4 um2 with the macros). No layout of it has been run beyond
-``make place``.
+cells (31,905.4 um2 with the macros). ``make place`` on it reads WNS
+-10.3 ps and TNS -0.40 ns at placement repair (run 27: -16.4 ps and
+-0.51 ns), with the window's global sums (``sum_high``) worst and no
+cadence path among the first twenty, and the floorplan check passes at
+54.30%. No layout of it has been run beyond placement.
 
 4 Starting utilization
 ======================
