@@ -46,6 +46,7 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 26     make signoff, 830043d     GDS, release       +6.0         0.00         +4.1       0         0       17,267
 26e    run 26, ECO, 841.7 ps     GDS, release       +4.5         0.00         +4.5       0         0       17,271
 27     issue 30, first RTL       global route       -62.9        -1.16        -9.5       0         ..      ..
+28     make signoff, 6964938     ECO stage          -21.5        -0.06        -5.1       0         0       ..
 =====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records
@@ -78,6 +79,8 @@ The records hold the report lines, the cause and the fix of each run:
   record (release 1.1, development build)
 - Runs 26 and 26e: ``make signoff`` from a clean checkout, both revisions, release 1.1
 - Run 27: the mended pixel path and fitter of issue 30 to global routing; the cadence sums miss 877 ps
+- Run 28: ``make signoff`` on the landed RTL of issue 30, through the ECO stage; the comb parity sums
+  and the difference unit's gate enables miss 877 and 841.7 ps, and the window's rate floor
 
 Run 09 repeats run 08 on the final RTL of this stage (fit settings carried with each vector beat) and
 the scan stitching that gives each chain its own output net. Its scan shift check failed, because the
@@ -89,5 +92,9 @@ run has a record of its own; the picture of run 10 is runs/img/r10_place.png.
 Run 14 is the clean-clone CI run of commit 1eca9a2, the window RTL of bfb7d48 with the synthesis of
 58a51ed: 99,161 synthesized cells (31,011 um2 with the macros), 21,311 flip-flops, core 315.2 x 197.1 um at
 52.98%, and placed timing with ideal clocks as in the table. CI passed all six steps.
+
+Run 28's figures are those of the routed database before its ECO stage, on the extracted wires
+(build/cmd/reports/5_3_eco_before.txt); its ECO stage's repair ended at -18.9 ps in its own
+reckoning. The run was not taken to sign-off in its session (its record, section 1).
 
 Figures that rest on the SRAM macros' views are estimates, since those views are typical only.

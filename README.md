@@ -35,16 +35,19 @@ and 26.7 ps on the ECO revision, against 40.7, 27.6 and 28.1 ps in release 1.0. 
 each round routed in one attempt, given the pins of flow/settings/eco_dr_pins.txt, a file that
 scripts/eco_dr_pins.sh generated from run 25's attempts.
 
-**Issue 30 is not laid out yet.** The RTL at this commit mends five defects of the pixel path and
-the fitter (b5d9804): a region's first segment in a field replaces its entry, a field completes
-only when all its regions are final, finals of one channel may come in consecutive cycles, every
-complete field is scored with its own window, and a fit of a channel waits for the previous fit's
-last solve. The specification, the model and the bench changed first (69d190e), and every bench
-run passes on the mended RTL. No layout of this RTL has been signed off: run 27 took its first
-version through global routing (no overflow) and found the cadence matcher's new sums 62.9 ps
-short of 877 ps, which the landed RTL answers by splitting those additions (runs/r27_issue30_rtl.rst).
-The figures of the table below are therefore those of release 1.1, whose RTL is that of 3061ea5,
-except where a row names this RTL.
+**Issue 30 is not signed off: its first layout misses timing.** The RTL at this commit mends five
+defects of the pixel path and the fitter (b5d9804): a region's first segment in a field replaces its
+entry, a field completes only when all its regions are final, finals of one channel may come in
+consecutive cycles, every complete field is scored with its own window, and a fit of a channel waits
+for the previous fit's last solve. The specification, the model and the bench changed first
+(69d190e), and every bench run passes on the mended RTL. Run 28, `make signoff` with the release
+bars and the record on a clean clone of 6964938, reached the base's ECO stage, on a machine about twice as slow as run 26's. On
+the routed wires the new comb parity sums of the cadence matcher miss 877 ps by 21.5 ps, and with
+the difference unit's new clock-gate enables the raised revision would start some 57 ps short of
+841.7 ps, more than the ECO stage and rounds can repair. Both need an RTL change, not yet written,
+and a new run from synthesis (runs/r28_make_signoff.rst). Neither
+revision of this RTL is signed off. The figures of the table below are therefore those of release
+1.1, whose RTL is that of 3061ea5, except where a row names this RTL or run 28.
 
 ## Releases
 
@@ -71,12 +74,12 @@ runs/signoff.csv holds the figures of the last `signoff run --record` of each co
 |---|---|---|---|---|
 | Setup | met at SS with 5% OCV | WNS +6.0 ps at SS (TT +143.4, FF +174.9 ps), TNS 0, `func` (1.0: +5.2 ps at SS); `shift` +462.5 ps at SS | WNS +4.5 ps at SS (TT +126.0, FF +154.4 ps), TNS 0, timed at 841.7 ps (1.0: +3.8 ps) | signoff slack |
 | Hold | >= 0 at every corner | +4.1 ps at FF (SS +23.2, TT +15.2 ps), both modes (1.0: +4.2 ps) | +4.5 ps at FF (SS +22.9, TT +15.0 ps), both modes (1.0: +4.1 ps) | signoff slack |
-| Clock tree latency | median at SS at most 450 ps (aim 350) | 445.0 ps at SS, 246.0 ps at FF at the tree stage (run 22); routed mean arrival 411.4, 320.4 and 269.4 ps at SS, TT and FF; no delay cells | the same tree | tree stage report, signoff clocks |
+| Clock tree latency | median at SS at most 450 ps (aim 350) | run 28 (this commit's RTL): 446.1 ps at SS, 247.2 ps at FF at the tree stage; release 1.1: 445.0 ps at SS, 246.0 ps at FF at the tree stage (run 22); routed mean arrival 411.4, 320.4 and 269.4 ps at SS, TT and FF; no delay cells | the same tree | tree stage report, signoff clocks |
 | Clock tree balance | `clk` registers within 40 ps of the median | 19,646 of 21,209 at SS at the tree stage (run 22) | the same tree | tree stage report |
 | Port registers | within 5% of the period of their mean (aim for 1.1: 30 ps) | `clk` 24.6, 23.9 and 26.6 ps at SS, TT and FF against 43.85 ps (1.0: 40.7, 27.6, 28.1); `hclk` 74.8 ps at SS against 100 ps | `clk` 24.7, 23.9 and 26.7 ps against 42.085 ps (1.0: 40.7, 27.7, 28.1); `hclk` 74.8 ps at SS | signoff clocks |
 | Clock-pin slew | 60 ps at TT | 59.1 ps (1.0: 58.9) | 59.7 ps (1.0: 59.0) | signoff clocks |
-| Throughput | 1,000 samples per 1,000 cycles | 1,000 | 1,000 | bench, workload run |
-| Fit time, eight channels | <= 20 us | 17.62 us | 16.92 us | bench, workload run |
+| Throughput | 1,000 samples per 1,000 cycles | 1,000; this commit's RTL: 1,000 (run 28, section 2) | 1,000; this commit's RTL: 1,000 | bench, workload run |
+| Fit time, eight channels | <= 20 us | 17.62 us; this commit's RTL: 17.62 us (run 28, section 2) | 16.92 us; this commit's RTL: 16.917 us | bench, workload run |
 | Starting utilization | 53% | 52.94% on the netlist at RTL freeze (2a4656c), core fixed then; 54.30% for this commit's RTL on the same core (not met, see Open) | the same | `make outline` |
 | Outline | 1.6:1, die at most 66,947 um2 | die 322.812 x 201.960 um (65,195 um2, aspect 1.5984), core 315.900 x 197.640 um | the same | floorplan check |
 | Routing layers | M1 to M7 | M2 to M7, no overflow, no router violation; 777.0 mm | no router violation in any round; 777.0 mm | signoff routing |
@@ -149,23 +152,37 @@ Closed:
 
 Open:
 
-- Issue 30's layout and sign-off: `make signoff` has not been run on the mended RTL, so neither
-  revision of it is signed off, and the fit time and throughput at both clocks are measured by the
-  bench only. Run 27 (the first mended RTL) reached global routing with setup at -62.9 ps in the
-  cadence sums; the split additions of b5d9804 have not been through placement and timing yet.
-  Scripts that the new layout may not need (flow/settings/eco_dr_pins.txt, generated from run 25)
-  stay in the tree; its pin `u_cadence.sp_delay_q[0][2]` no longer exists and is skipped.
+- Issue 30's layout and sign-off: run 28 (`make signoff --release --record` on a clean clone of
+  6964938) reached the base's ECO stage and was not taken further (its record, section 1). Setup on the
+  routed wires misses 877 ps by 21.5 ps at `u_cadence.comb_parity_q[0]`, whose split addition
+  synthesis mapped back into one carry chain, and at 841.7 ps by 56.8 ps, with the difference
+  unit's clock-gate enables and `seen` bits next; the ECO stage's moves with buffering added reached
+  -7.5 and -42.9 ps on placement estimates (section 6). Both places need an RTL change, which is not
+  written yet, and a new run from synthesis. The `clk` port registers read up to +33.6 ps from
+  their mean at SS in the ECO stage's sessions, within the specification's 43.85 ps and over
+  release 1.1's aim of 30 ps. Neither revision of the mended RTL is signed off, runs/signoff.csv still
+  holds release 1.1's figures. The bench gives this RTL's fit time and throughput at both clocks
+  (run 28's record, section 2). flow/settings/eco_dr_pins.txt is run 25's list; its pin `u_cadence.sp_delay_q[0][2]` no
+  longer exists and is skipped.
+- Run 28's machine was about twice as slow as that of runs 24 to 26 (its stages took 1.6 to 2.8
+  times run 26's), so its `make signoff` could not end within one session. The machine that
+  replaced it synthesizes 6964938 in 88 s (`make synth`, eight threads), against 142 s in run 28
+  and 80 s in run 26.
 - Starting utilization is 54.30% on the core fixed at RTL freeze, against the specification's 53%.
   The floorplan check allows up to 2 points above the plan while the outline is fixed
   (runs/r27_issue30_rtl.rst, section 4).
-- The scoring bound of interface 3.5 holds for fields of full lines. Fields with lines cut short can
-  complete faster than the window scores them: one channel sending 76-beat fields back to back
-  filled its five waiting places (run 27 record, section 5), and its scores are then not defined.
-  The issue asks for every rate that the pixel stream allows; the window's 15 slots of 17 words in a
-  256-word macro limit the waiting fields to five.
-- Mutant 102 (`slide_phys` at `ctx_base_phys` 14) survives: slides that start from physical slot
-  14 never reach slot 14 again within four slides, so it changes no address, and sign-off's proof
-  did not decide it.
+- The scoring bound of interface 3.5 holds for fields of full lines. The issue asks that every
+  complete field be scored at any rate that the pixel stream allows, and the window cannot follow
+  one channel's fields of 88 beats or fewer sent back to back (the shortest complete field at 16 x
+  16 has 64): the queue then needs a sixth waiting field and interface 3.5 leaves the scores
+  undefined. By the derivation in run 28's record (section 6), the single-port macro of 15 slots
+  cannot follow fields of fewer than 85 beats with any arbiter, and scripts/rate_probe.sh finds the
+  floor between 89 and 100 beats. Any rate needs a larger or second window memory, running sums per
+  entry (about 44 kbit), or a floor in the specification on the length or spacing of complete
+  fields: a choice for the requirements, not made here.
+- Mutant 102 (`slide_phys` at `ctx_base_phys` 14) survives. By the reading in run 28's record
+  (section 2) it changes no address, since `read_phys_q` from 15 takes 0, 1 and 2 in a batch's
+  slides and never reaches 14, so no test can show it; sign-off's proof did not decide it.
 - The bench's twelve runs took 39 s together on one core beside a placement run, at sign-off's
   guide of 40 s for all runs, of which the `cadence` run takes 11.5 s.
 
@@ -200,7 +217,7 @@ Open:
 | `tests/cases/` | Stimulus and expected results written by the model |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
-| `scripts/` | The project's own checks, the clock-arrival readings behind run 22's record (`port_arrivals.tcl`, `port_compare.py`), the DRT-1231 pin readings of run 25's record (`pin_access.tcl`, `pin_area.py`), the generator of the ECO routes' pin list (`eco_dr_pins.sh`), and the port readings by interface of run 25's record (`port_readings.sh`, `port_hold.tcl`); run 24's port-leaf study script was replaced by the ECO stage's sessions (flow/eco_ports.sh) |
+| `scripts/` | The project's own checks, the clock-arrival readings behind run 22's record (`port_arrivals.tcl`, `port_compare.py`), the DRT-1231 pin readings of run 25's record (`pin_access.tcl`, `pin_area.py`), the generator of the ECO routes' pin list (`eco_dr_pins.sh`), and the port readings by interface of run 25's record (`port_readings.sh`, `port_hold.tcl`); the scoring-rate probe of run 28's record (`rate_probe.sh` with `rate_probe.sv` and `rate_cases.py`, a measurement outside the bench and CI); run 24's port-leaf study script was replaced by the ECO stage's sessions (flow/eco_ports.sh) |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
 | `doc/` | Plan, interface specification, integration notes and design review |
 | `runs/` | Run table and records of the runs that decided something |
