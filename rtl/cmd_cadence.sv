@@ -65,6 +65,7 @@ module cmd_cadence (
   logic       c1_valid;
   logic       d1_valid;
   logic       t0_valid;
+  logic       t1_valid;
   logic [6:0] post_valid;
   logic       gate_en_q;
   logic       unit_clk;
@@ -75,7 +76,7 @@ module cmd_cadence (
     if (!cadence_rst_n_q) begin
       gate_en_q <= 1'b1;
     end else begin
-      gate_en_q <= score_next | score_valid | c1_valid | d1_valid | t0_valid | (|post_valid);
+      gate_en_q <= score_next | score_valid | c1_valid | d1_valid | t0_valid | t1_valid | (|post_valid);
     end
   end
 
@@ -191,8 +192,25 @@ module cmd_cadence (
   // --------------------------------------------------------------------------
   // Window sums
   // --------------------------------------------------------------------------
-  // The sums add a signed delta in every cycle of a batch, so each addition
-  // is split at bit 18 with both upper sums formed ahead of the carry.
+  // The sums add a signed delta in every cycle of a batch. Each sum is kept
+  // as a low half of 18 bits, an upper half and the low half's carry, which
+  // the next addition adds into the upper half, so no addition carries
+  // across bit 18 in one cycle. The fold stage adds the carry in.
+  function automatic logic [36:0] carry_save_add(input logic [35:0] a, input logic carry,
+                                                 input logic [35:0] b);
+    logic [18:0] low;
+    logic [17:0] high;
+    low  = {1'b0, a[17:0]} + {1'b0, b[17:0]};
+    high = a[35:18] + b[35:18] + 18'(carry);
+    return {low[18], high, low[17:0]};
+  endfunction
+
+  function automatic logic [35:0] fold(input logic [35:0] a, input logic carry);
+    return {a[35:18] + 18'(carry), a[17:0]};
+  endfunction
+
+  // The 5 L_p of stage 1 add each folded sum to itself shifted, with the
+  // upper sum formed for both carries of the low half.
   function automatic logic [35:0] split_add(input logic [35:0] a, input logic [35:0] b);
     logic [18:0] low;
     logic [17:0] high;
@@ -207,6 +225,10 @@ module cmd_cadence (
   logic [35:0] sum_k_q;
   logic [34:0] comb_parity_q [2];
   logic [32:0] sp_phase_q    [5];
+  logic        sum_m_carry_q;
+  logic        sum_k_carry_q;
+  logic [1:0]  comb_parity_carry_q;
+  logic [4:0]  sp_phase_carry_q;
   logic [35:0] delta_sp;
   logic [35:0] delta_comb;
 
@@ -216,20 +238,33 @@ module cmd_cadence (
   // M, K, L_p and C_q restart with the first word of an entry
   always_ff @(posedge unit_clk) begin
     if (d1_word) begin
-      sum_m_q <= d1_first ? delta_sp   : split_add(sum_m_q, delta_sp);
-      sum_k_q <= d1_first ? delta_comb : split_add(sum_k_q, delta_comb);
+      if (d1_first) begin
+        {sum_m_carry_q, sum_m_q} <= {1'b0, delta_sp};
+        {sum_k_carry_q, sum_k_q} <= {1'b0, delta_comb};
+      end else begin
+        {sum_m_carry_q, sum_m_q} <= carry_save_add(sum_m_q, sum_m_carry_q, delta_sp);
+        {sum_k_carry_q, sum_k_q} <= carry_save_add(sum_k_q, sum_k_carry_q, delta_comb);
+      end
       for (int q = 0; q < 2; q++) begin
+        logic [36:0] comb_next;
+        comb_next = carry_save_add(36'(comb_parity_q[q]), comb_parity_carry_q[q], delta_comb);
         if (d1_first) begin
-          comb_parity_q[q] <= (d1_parity == 1'(q)) ? 35'(delta_comb) : 35'd0;
+          comb_parity_q[q]       <= (d1_parity == 1'(q)) ? 35'(delta_comb) : 35'd0;
+          comb_parity_carry_q[q] <= 1'b0;
         end else if (d1_parity == 1'(q)) begin
-          comb_parity_q[q] <= 35'(split_add(36'(comb_parity_q[q]), delta_comb));
+          comb_parity_q[q]       <= 35'(comb_next);
+          comb_parity_carry_q[q] <= comb_next[36];
         end
       end
       for (int p = 0; p < 5; p++) begin
+        logic [36:0] sp_next;
+        sp_next = carry_save_add(36'(sp_phase_q[p]), sp_phase_carry_q[p], delta_sp);
         if (d1_first) begin
-          sp_phase_q[p] <= (d1_phase_slot == 3'(p)) ? 33'(delta_sp) : 33'd0;
+          sp_phase_q[p]       <= (d1_phase_slot == 3'(p)) ? 33'(delta_sp) : 33'd0;
+          sp_phase_carry_q[p] <= 1'b0;
         end else if (d1_phase_slot == 3'(p)) begin
-          sp_phase_q[p] <= 33'(split_add(36'(sp_phase_q[p]), delta_sp));
+          sp_phase_q[p]       <= 33'(sp_next);
+          sp_phase_carry_q[p] <= sp_next[36];
         end
       end
     end
@@ -258,9 +293,11 @@ module cmd_cadence (
     if (!cadence_rst_n_q) begin
       d1_token <= 1'b0;
       t0_valid <= 1'b0;
+      t1_valid <= 1'b0;
     end else begin
       d1_token <= token;
       t0_valid <= d1_token;
+      t1_valid <= t0_valid;
     end
   end
 
@@ -272,6 +309,14 @@ module cmd_cadence (
   logic       t0_last;
   logic [3:0] t0_newest_slot;
   logic [7:0] t0_number;
+  logic [1:0] t1_kind;
+  logic [2:0] t1_channel;
+  logic [4:0] t1_entry;
+  logic [2:0] t1_window;
+  logic       t1_entry_end;
+  logic       t1_last;
+  logic [3:0] t1_newest_slot;
+  logic [7:0] t1_number;
 
   always_ff @(posedge unit_clk) begin
     if (token) begin
@@ -294,6 +339,16 @@ module cmd_cadence (
       t0_newest_slot <= d1_newest_slot;
       t0_number      <= d1_number;
     end
+    if (t0_valid) begin
+      t1_kind        <= t0_kind;
+      t1_channel     <= t0_channel;
+      t1_entry       <= t0_entry;
+      t1_window      <= t0_window;
+      t1_entry_end   <= t0_entry_end;
+      t1_last        <= t0_last;
+      t1_newest_slot <= t0_newest_slot;
+      t1_number      <= t0_number;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -313,20 +368,20 @@ module cmd_cadence (
     if (!cadence_rst_n_q) begin
       post_valid <= '0;
     end else begin
-      post_valid <= {post_valid[5:0], t0_valid};
+      post_valid <= {post_valid[5:0], t1_valid};
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    if (t0_valid) begin
-      post_kind[0]      <= t0_kind;
-      post_channel[0]   <= t0_channel;
-      post_entry[0]     <= t0_entry;
-      post_window[0]    <= t0_window;
-      post_entry_end[0] <= t0_entry_end;
-      post_last[0]      <= t0_last;
-      post_newest[0]    <= t0_newest_slot;
-      post_number[0]    <= t0_number;
+    if (t1_valid) begin
+      post_kind[0]      <= t1_kind;
+      post_channel[0]   <= t1_channel;
+      post_entry[0]     <= t1_entry;
+      post_window[0]    <= t1_window;
+      post_entry_end[0] <= t1_entry_end;
+      post_last[0]      <= t1_last;
+      post_newest[0]    <= t1_newest_slot;
+      post_number[0]    <= t1_number;
     end
     for (int k = 1; k < 7; k++) begin
       if (post_valid[k-1]) begin
@@ -342,19 +397,43 @@ module cmd_cadence (
     end
   end
 
-  // Thresholds and counts, taken with the first window of a batch, when the
-  // tokens of the batch before have left stage 8
+  // Thresholds and counts, taken with the first window of a scoring. Its ten
+  // words follow the token before it, so that token has reached stage 8 at
+  // least, where it reads the counts before they change (checked below).
+  logic        threshold_take;
   logic [31:0] enter_th_q;
   logic [31:0] exit_th_q;
   logic [3:0]  enter_count_q;
   logic [3:0]  exit_count_q;
 
+  assign threshold_take = token & c1_full & (c1_entry == 5'd0) & (c1_window == 3'd0);
+
   always_ff @(posedge unit_clk) begin
-    if (token & c1_full & (c1_entry == 5'd0) & (c1_window == 3'd0)) begin
+    if (threshold_take) begin
       enter_th_q    <= cfg_cad_enter;
       exit_th_q     <= cfg_cad_exit;
       enter_count_q <= (cfg_lock_enter == 4'd0) ? 4'd1 : cfg_lock_enter;
       exit_count_q  <= (cfg_lock_exit == 4'd0) ? 4'd1 : cfg_lock_exit;
+    end
+  end
+
+  // Fold stage: the sums as they stand after the token's last word, with
+  // each low half's carry added into the upper half
+  logic [35:0] f_m;
+  logic [35:0] f_k;
+  logic [32:0] f_l [5];
+  logic [34:0] f_c [2];
+
+  always_ff @(posedge unit_clk) begin
+    if (t0_valid) begin
+      f_m <= fold(sum_m_q, sum_m_carry_q);
+      f_k <= fold(sum_k_q, sum_k_carry_q);
+      for (int p = 0; p < 5; p++) begin
+        f_l[p] <= 33'(fold(36'(sp_phase_q[p]), sp_phase_carry_q[p]));
+      end
+      for (int q = 0; q < 2; q++) begin
+        f_c[q] <= 35'(fold(36'(comb_parity_q[q]), comb_parity_carry_q[q]));
+      end
     end
   end
 
@@ -365,14 +444,14 @@ module cmd_cadence (
   logic [35:0] s1_c2 [2];
 
   always_ff @(posedge unit_clk) begin
-    if (t0_valid) begin
-      s1_m <= sum_m_q;
-      s1_k <= sum_k_q;
+    if (t1_valid) begin
+      s1_m <= f_m;
+      s1_k <= f_k;
       for (int p = 0; p < 5; p++) begin
-        s1_l5[p] <= split_add({1'b0, sp_phase_q[p], 2'b00}, 36'(sp_phase_q[p]));
+        s1_l5[p] <= split_add({1'b0, f_l[p], 2'b00}, 36'(f_l[p]));
       end
       for (int q = 0; q < 2; q++) begin
-        s1_c2[q] <= {comb_parity_q[q], 1'b0};
+        s1_c2[q] <= {f_c[q], 1'b0};
       end
     end
   end
@@ -689,7 +768,8 @@ module cmd_cadence (
       assert (!(stage8_entry && post_window[6] != 3'd0
                 && (post_channel[6] != post_prev_channel_q || post_entry[6] != post_prev_entry_q
                     || post_window[6] != post_prev_window_q + 3'd1)));
-      assert (gate_en_q || !(score_valid || c1_valid || d1_valid || t0_valid || (|post_valid) || cad_valid
+      assert (!(threshold_take && (d1_token || t0_valid || t1_valid || (|post_valid[5:0]))));
+      assert (gate_en_q || !(score_valid || c1_valid || d1_valid || t0_valid || t1_valid || (|post_valid) || cad_valid
                              || (|lock_change_pulse)));
     end
   end

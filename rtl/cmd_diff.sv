@@ -171,8 +171,8 @@ module cmd_diff (
   logic [1:0]  row_q       [8];
   logic [9:0]  y_offset_q  [8];
   logic        y_outside_q [8];
-  logic [9:0]  width4_q    [8];
-  logic [9:0]  height4_q   [8];
+  logic        x_end_ch    [8];
+  logic        y_end_ch    [8];
   logic [11:0] th_sp_q     [8];
   logic [23:0] th_comb_q   [8];
 
@@ -184,8 +184,8 @@ module cmd_diff (
   logic [1:0]  cur_row;
   logic [9:0]  cur_y_offset;
   logic        cur_y_outside;
-  logic [9:0]  cur_width4;
-  logic [9:0]  cur_height4;
+  logic        cur_x_end;
+  logic        cur_y_end;
   logic [11:0] cur_th_sp;
   logic [23:0] cur_th_comb;
 
@@ -198,8 +198,8 @@ module cmd_diff (
       cur_row       = 2'd0;
       cur_y_offset  = 10'd0;
       cur_y_outside = 1'b0;
-      cur_width4    = cfg_width4;
-      cur_height4   = cfg_height4;
+      cur_x_end     = (cfg_width4 == 10'd1);
+      cur_y_end     = (cfg_height4 == 10'd1);
       cur_th_sp     = cfg_th_sp;
       cur_th_comb   = cfg_th_comb;
     end else begin
@@ -210,14 +210,16 @@ module cmd_diff (
       cur_row       = row_q[in_channel];
       cur_y_offset  = y_offset_q[in_channel];
       cur_y_outside = y_outside_q[in_channel];
-      cur_width4    = width4_q[in_channel];
-      cur_height4   = height4_q[in_channel];
+      cur_x_end     = x_end_ch[in_channel];
+      cur_y_end     = y_end_ch[in_channel];
       cur_th_sp     = th_sp_q[in_channel];
       cur_th_comb   = th_comb_q[in_channel];
     end
   end
 
-  // Beat attributes
+  // Beat attributes. Each channel compares its own offsets with its width
+  // and height (x_end_ch, y_end_ch), so the beat takes one bit of eight for
+  // the end of a region's line and of its last line.
   logic [9:0] x_next;
   logic [9:0] y_next;
   logic       x_end;
@@ -229,8 +231,8 @@ module cmd_diff (
 
   assign x_next           = cur_x_offset + 10'd1;
   assign y_next           = cur_y_offset + 10'd1;
-  assign x_end            = (x_next == cur_width4);
-  assign y_end            = (y_next == cur_height4);
+  assign x_end            = cur_x_end;
+  assign y_end            = cur_y_end;
   assign beat_inside      = cur_enabled & ~cur_x_outside & ~cur_y_outside;
   assign beat_segment_end = x_end | in_last;
   assign beat_last_line   = y_end;
@@ -342,13 +344,15 @@ module cmd_diff (
       end
     end
 
+    // The register loads on every beat of the channel, so that its clock
+    // gate's enable is the beat alone and the segment's end reaches only D.
+    logic [15:0] seen_set;
+
+    assign seen_set = (beat_inside & beat_segment_end) ? (16'd1 << cur_region) : 16'd0;
+
     always_ff @(posedge channel_clk[c]) begin
       if (channel_beat) begin
-        if (in_first) begin
-          seen <= 16'(beat_inside & beat_segment_end);
-        end else if (beat_inside & beat_segment_end) begin
-          seen[cur_region] <= 1'b1;
-        end
+        seen <= in_first ? seen_set : (seen | seen_set);
       end
     end
 
@@ -358,8 +362,8 @@ module cmd_diff (
     assign row_q[c]       = row;
     assign y_offset_q[c]  = y_offset;
     assign y_outside_q[c] = y_outside;
-    assign width4_q[c]    = width4;
-    assign height4_q[c]   = height4;
+    assign x_end_ch[c]    = (x_offset + 10'd1 == width4);
+    assign y_end_ch[c]    = (y_offset + 10'd1 == height4);
     assign th_sp_q[c]     = th_sp;
     assign th_comb_q[c]   = th_comb;
     assign seen_q[c]      = seen;
