@@ -87,9 +87,9 @@ every unit    Local reset stages and gate enables           13      0       stay
 u_diff        ``channel_gate_en_q``                         8       0       stays on ``clk``   Channel gate enables (cmd_diff.sv:151)
 u_diff        ``port_valid``, ``port_*``                    1       61      stays on ``clk``   Loads from the pins (cmd_diff.sv:88, 95)
 u_diff        ``in_valid``, ``in_*``                        1       61      stays on ``clk``   Loads on ``port_valid``, whose cause is at the pins (cmd_diff.sv:104)
-u_diff        ``enable_prev_q``                             8       0       ``unit_clk``       Loads only on ``in_valid`` (cmd_diff.sv:314)
-u_diff        ``p1_valid`` to ``p3_valid``, ``seg_valid``   4       0       ``unit_clk``       Enable adds ``p3_valid`` (cmd_diff.sv:388, 555)
-u_diff        ``start_valid_q``                             9       0       ``unit_clk``       Already in the enable (cmd_diff.sv:584)
+u_diff        ``enable_prev_q``                             8       0       ``unit_clk``       Loads only on ``in_valid`` (cmd_diff.sv:316)
+u_diff        ``p1_valid`` to ``p3_valid``, ``seg_valid``   4       0       ``unit_clk``       Enable adds ``p3_valid`` (cmd_diff.sv:392, 559)
+u_diff        ``start_valid_q``                             9       0       ``unit_clk``       Already in the enable (cmd_diff.sv:588)
 u_region_acc  ``r1_valid``, ``r1_*``                        1       31      ``unit_clk``       Enable adds ``seg_next`` (cmd_region_acc.sv:91, 97)
 u_region_acc  ``r2_valid``, ``w1_valid``, ``final_valid``   3       0       ``unit_clk``       Follow ``r1_valid`` (cmd_region_acc.sv:128, 190)
 u_window      ``w1_valid``, ``w1_*``                        1       79      ``unit_clk``       Enable adds ``final_next`` (cmd_window.sv:126, 137)
@@ -99,9 +99,9 @@ u_window      Queue counts and heads, ``*_pending_q``       16      0       ``un
 u_window      Arbiter and read sequencer                    42      19      ``unit_clk``       Load on a pick or in a run (cmd_window.sv:415, 486, 512, 520)
 u_window      Macro input registers                         24      64      ``unit_clk``       Follow finals, completions and runs (cmd_window.sv:597, 604, 610)
 u_window      ``r1_*``, ``r2_*``, ``score_valid``           5       91      ``unit_clk``       Enable adds ``r1_valid``, ``r2_valid`` (cmd_window.sv:658, 659, 732)
-u_cadence     ``c1_valid``, ``c1_*``                        1       92      ``unit_clk``       Enable adds ``score_next`` (cmd_cadence.sv:112, 118)
-u_cadence     ``d1_valid``, ``t0_valid``, ``post_valid``    12      0       ``unit_clk``       Follow ``c1_valid`` (cmd_cadence.sv:176, 263, 316)
-u_cadence     ``cad_valid``, ``lock_global``, pulses        17      0       ``unit_clk``       Enable adds ``post_valid[6]`` (cmd_cadence.sv:633, 663)
+u_cadence     ``c1_valid``, ``c1_*``                        1       92      ``unit_clk``       Enable adds ``score_next`` (cmd_cadence.sv:113, 119)
+u_cadence     ``d1_valid`` to ``t1_valid``, ``post_valid``  13      0       ``unit_clk``       Follow ``c1_valid`` (cmd_cadence.sv:177, 299, 300, 371)
+u_cadence     ``cad_valid``, ``lock_global``, pulses        17      0       ``unit_clk``       Enable adds ``post_valid[6]`` (cmd_cadence.sv:712, 742)
 u_result      Input registers                               2       262     ``unit_clk``       New gate, enable adds ``fit_next``, ``cad_next`` (cmd_result.sv:94, 102)
 u_result      ``cadence_q``                                 0       640     ``unit_clk``       Loads on ``cad_valid_q`` (cmd_result.sv:125)
 u_result      Waiting slots, ``overwritten_pulse``          16      2,048   ``unit_clk``       Load on ``fit_valid_q`` (cmd_result.sv:173, 180, 190)
@@ -131,7 +131,7 @@ did not have. Each runs below a designed gate, none on the ungated branch.
 ============  ==================================================  ===================================  ================  ==============================
 Unit          Registers                                           Content                              Clock             Line
 ============  ==================================================  ===================================  ================  ==============================
-u_diff        ``seen``                                            Regions with a segment in the        ``channel_clk``   cmd_diff.sv:348
+u_diff        ``seen``                                            Regions with a segment in the        ``channel_clk``   cmd_diff.sv:355
                                                                   current field, per channel
 u_window      ``final_mask``                                      Regions 0 to 14 final in the         ``unit_clk``      cmd_window.sv:258
                                                                   current field, per channel
@@ -139,11 +139,13 @@ u_window      ``queue_number_q``                                  Numbers of up 
                                                                   waiting to be scored, per channel
 u_window      ``ctx_count``, ``ctx_numbers``, ``slide_q``,        Batch being read and its window      ``unit_clk``      cmd_window.sv:487, 491, 522
               ``window_q``
-u_cadence     ``d1_*`` data registers                             Word deltas and token fields         ``unit_clk``      cmd_cadence.sv:186, 278
-u_cadence     ``old_sp_q``, ``old_comb_q``                        Last four words of an entry          ``unit_clk``      cmd_cadence.sv:155, 156
-u_cadence     ``carry_state_q``                                   Lock state for the next window of    ``unit_clk``      cmd_cadence.sv:589
+u_cadence     ``d1_*`` data registers                             Word deltas and token fields         ``unit_clk``      cmd_cadence.sv:187, 323
+u_cadence     ``*_carry_q``, ``f_*``, ``t1_*``                    Carries of the window sums' low      ``unit_clk``      cmd_cadence.sv:242, 343, 429
+                                                                  halves, folded sums, token fields
+u_cadence     ``old_sp_q``, ``old_comb_q``                        Last four words of an entry          ``unit_clk``      cmd_cadence.sv:156, 157
+u_cadence     ``carry_state_q``                                   Lock state for the next window of    ``unit_clk``      cmd_cadence.sv:668
                                                                   a batch
-u_cadence     ``region_bits_q`` of windows 1 to 4                 Region bits of the later windows     ``unit_clk``      cmd_cadence.sv:623
+u_cadence     ``region_bits_q`` of windows 1 to 4                 Region bits of the later windows     ``unit_clk``      cmd_cadence.sv:702
                                                                   of a batch
 ============  ==================================================  ===================================  ================  ==============================
 
@@ -154,11 +156,10 @@ The idle gating was made on the RTL of commit 3061ea5, which run 21 took
 through the flow. The table compares the ungated branch of the frozen RTL,
 of that RTL and of the current RTL, each from the clock branch report of its
 synthesis netlist (scripts/clock_branches.py, runs/clock_branches/). The
-current RTL's column is run 27's synthesis, whose RTL differs from the
-current one only in how the cadence matcher's sums are added.
+current RTL's column is run 29's synthesis.
 
 =====================================  ===========  ===========  ==========
-Ungated ``clk`` branch                 Frozen RTL   3061ea5      Run 27
+Ungated ``clk`` branch                 Frozen RTL   3061ea5      Run 29
 =====================================  ===========  ===========  ==========
 Register bits, direct                  845          229          229
 Synthesis gates                        104          8            8
@@ -169,9 +170,9 @@ Designed gates beside it at the root   13           15           15
 Over all branches the RTL of 3061ea5 has 4,596 register bits clocked
 straight from a port or a designed gate (frozen RTL 4,594) and the frozen
 RTL's 288 synthesis gates with 17,050 bits behind them, and ``make synth``
-gives 99,727 cells against 99,756. Run 27's synthesis of the current RTL has
-4,615 register bits clocked straight from a port or a designed gate and 422
-synthesis gates with 18,034 bits behind them. Every register that it adds
+gives 99,727 cells against 99,756. Run 29's synthesis of the current RTL has
+4,623 register bits clocked straight from a port or a designed gate and 423
+synthesis gates with 18,370 bits behind them. Every register that it adds
 to the RTL of 3061ea5 lies below the gate of the window, the cadence
 matcher or a difference channel (section 3). The ``hclk`` branch is the
 same in all three.

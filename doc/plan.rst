@@ -205,7 +205,7 @@ register that holds its state while every channel idles is clocked below
 its unit's gate, and each unit that feeds another announces its output
 valid a cycle ahead so that the next unit's gate opens in time (idle gating
 note, section 2). The table gives the ``clk`` registers by what clocks them,
-counted on the netlist of run 27's synthesis by scripts/clock_branches.py
+counted on the netlist of run 29's synthesis by scripts/clock_branches.py
 (runs/clock_branches/issue30_rtl.txt).
 
 ========================================  =====  =========  =================
@@ -213,7 +213,7 @@ Branch                                    Gates  Registers  Synthesis gates
 ========================================  =====  =========  =================
 Ungated (runs while every channel idles)  0      229        8 (541 regs)
 Fitter (``u_fit_gate``)                   1      3,172      120 (6,488 regs)
-Cadence matcher                           1      34         116 (3,716 regs)
+Cadence matcher                           1      42         117 (4,052 regs)
 Result unit                               1      39         20 (3,206 regs)
 Vector ingest                             1      115        35 (1,307 regs)
 Difference unit                           1      21         13 (317 regs)
@@ -511,14 +511,16 @@ word and folding the y terms once per block row brought the fitter from
 estimate and still meets the 20 us bound (section 3.2). The re-pipelining
 for 841.7 ps then added carry-save and piecewise adders. The planned size is
 therefore about 100,000 cells at LANES = 2, and the netlist of the frozen RTL
-holds 99,760. The current RTL synthesizes to 105,085 cells (31,905.4 um2
-with the macros), and the RTL of run 27, whose cadence adders were not yet
-split, to 105,035. The growth lies in three units, whose
-flip-flops rise by 1,003 against the frozen RTL (clock branch reports): 505
+holds 99,760. The current RTL synthesizes to 105,881 cells (32,043.9 um2
+with the macros, run 29), of which the cadence matcher's carried and
+folded window sums and their extra pipeline stage make 796 beside the RTL
+of run 28 (105,085 cells). The growth lies in three units, whose
+flip-flops rise by 1,347 against the frozen RTL (clock branch reports): 505
 in the window, mainly the queues of fields waiting to be scored, the final
-masks and the batch read state, 370 in the cadence matcher, mainly the last
-four words of an entry, the region bits of five windows, the word deltas
-and the carry state, and 128 seen bits in the difference unit. The table
+masks and the batch read state, 714 in the cadence matcher, mainly the last
+four words of an entry, the region bits of five windows, the word deltas,
+the folded sums and the carry state, and 128 seen bits in the difference
+unit. The table
 compares the plan's estimate of each unit with the synthesized netlist of
 run 08 (commit c9bbcb1, 97,806 cells), without the macros.
 
