@@ -135,6 +135,10 @@ set abc_libs {}
 foreach lib $cell_libs {
   lappend abc_libs -liberty $lib
 }
+# The units of synth_unit_periods first; the second call maps what is left
+foreach {unit period} $synth_unit_periods {
+  abc -D $period -constr $constraints {*}$abc_libs {*}$dont_use $unit
+}
 abc -D $synth_period_ps -constr $constraints {*}$abc_libs {*}$dont_use
 setundef -zero
 opt_clean -purge

@@ -367,6 +367,8 @@ module cmd_window (
   logic [7:0] pending_above;
   logic [7:0] first_above;
   logic [7:0] first_pending;
+  logic [7:0] choice_next;
+  logic [7:0] choice_q;
   logic       pick_found;
 
   // Messages first, then the channels with the most pending fields, so that
@@ -397,9 +399,23 @@ module cmd_window (
   assign pending_above = eligible & above_q;
   assign first_above   = pending_above & (~pending_above + 8'd1);
   assign first_pending = eligible & (~eligible + 8'd1);
-  assign pick_select   = (pending_above != 8'h00) ? first_above : first_pending;
-  assign pick_found    = (pending != 8'h00);
-  assign pick          = ~run_q & pick_found;
+  assign choice_next   = (pending_above != 8'h00) ? first_above : first_pending;
+
+  // The choice is registered and taken in the next cycle, if its channel is
+  // still pending then, so that the arbitration and the picked channel's
+  // state take a cycle each. It is made only in a cycle with no run and no
+  // pick, so it sees the state that the last batch or message left.
+  always_ff @(posedge unit_clk) begin
+    if (!window_rst_n_q) begin
+      choice_q <= 8'h00;
+    end else begin
+      choice_q <= (run_q | pick) ? 8'h00 : choice_next;
+    end
+  end
+
+  assign pick_select = choice_q & pending;
+  assign pick_found  = (pick_select != 8'h00);
+  assign pick        = ~run_q & pick_found;
 
   always_comb begin
     pick_channel = 3'd0;
@@ -759,7 +775,8 @@ module cmd_window (
   always_ff @(posedge clk) begin
     if (window_rst_n_q) begin
       assert (gate_en_q || !(final_valid || w1_valid || w2_valid || w2_add_valid || field_start_valid || run_q
-                             || pick_found || r1_valid || r2_valid || score_valid));
+                             || pick_found || (choice_q != 8'h00) || r1_valid || r2_valid || score_valid));
+      assert ($onehot0(choice_q));
     end
   end
 
