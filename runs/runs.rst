@@ -47,6 +47,7 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 26e    run 26, ECO, 841.7 ps     GDS, release       +4.5         0.00         +4.5       0         0       17,271
 27     issue 30, first RTL       global route       -62.9        -1.16        -9.5       0         ..      ..
 28     make signoff, 6964938     ECO stage          -21.5        -0.06        -5.1       0         0       ..
+29     timing RTL, e773394       global route       -26.2        -0.65        -33.3      0         ..      ..
 =====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records
@@ -81,6 +82,8 @@ The records hold the report lines, the cause and the fix of each run:
 - Run 27: the mended pixel path and fitter of issue 30 to global routing; the cadence sums miss 877 ps
 - Run 28: ``make signoff`` on the landed RTL of issue 30, through the ECO stage; the comb parity sums
   and the difference unit's gate enables miss 877 and 841.7 ps, and the window's rate floor
+- Run 29: the carried cadence sums and early line ends (e773394) to global routing; the window's pick
+  misses 877 ps, and ABC maps the pixel path's units to the whole period
 
 Run 09 repeats run 08 on the final RTL of this stage (fit settings carried with each vector beat) and
 the scan stitching that gives each chain its own output net. Its scan shift check failed, because the
