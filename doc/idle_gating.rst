@@ -96,9 +96,9 @@ u_window      ``w1_valid``, ``w1_*``                        1       79      ``un
 u_window      ``w2_valid``, ``w2_add_valid``                2       0       ``unit_clk``       Follow ``w1_valid`` (cmd_window.sv:173)
 u_window      Field counters, numbers, ``restart_q``        232     0       ``unit_clk``       Enable adds ``field_start_next`` (cmd_window.sv:239, 247, 271)
 u_window      Queue counts and heads, ``*_pending_q``       16      0       ``unit_clk``       Enable adds ``w2_valid``, ``field_start_valid`` (cmd_window.sv:304, 332, 337)
-u_window      Arbiter and read sequencer                    42      19      ``unit_clk``       Load on a pick or in a run (cmd_window.sv:415, 486, 512, 520)
-u_window      Macro input registers                         24      64      ``unit_clk``       Follow finals, completions and runs (cmd_window.sv:597, 604, 610)
-u_window      ``r1_*``, ``r2_*``, ``score_valid``           5       91      ``unit_clk``       Enable adds ``r1_valid``, ``r2_valid`` (cmd_window.sv:658, 659, 732)
+u_window      Arbiter and read sequencer                    42      19      ``unit_clk``       Load on a pick or in a run (cmd_window.sv:431, 502, 528, 536)
+u_window      Macro input registers                         24      64      ``unit_clk``       Follow finals, completions and runs (cmd_window.sv:613, 620, 626)
+u_window      ``r1_*``, ``r2_*``, ``score_valid``           5       91      ``unit_clk``       Enable adds ``r1_valid``, ``r2_valid`` (cmd_window.sv:674, 675, 748)
 u_cadence     ``c1_valid``, ``c1_*``                        1       92      ``unit_clk``       Enable adds ``score_next`` (cmd_cadence.sv:113, 119)
 u_cadence     ``d1_valid`` to ``t1_valid``, ``post_valid``  13      0       ``unit_clk``       Follow ``c1_valid`` (cmd_cadence.sv:177, 299, 300, 371)
 u_cadence     ``cad_valid``, ``lock_global``, pulses        17      0       ``unit_clk``       Enable adds ``post_valid[6]`` (cmd_cadence.sv:712, 742)
@@ -137,8 +137,9 @@ u_window      ``final_mask``                                      Regions 0 to 1
                                                                   current field, per channel
 u_window      ``queue_number_q``                                  Numbers of up to five fields         ``unit_clk``      cmd_window.sv:313
                                                                   waiting to be scored, per channel
-u_window      ``ctx_count``, ``ctx_numbers``, ``slide_q``,        Batch being read and its window      ``unit_clk``      cmd_window.sv:487, 491, 522
+u_window      ``ctx_count``, ``ctx_numbers``, ``slide_q``,        Batch being read and its window      ``unit_clk``      cmd_window.sv:503, 507, 538
               ``window_q``
+u_window      ``choice_q``                                        The arbiter's choice of channel      ``unit_clk``      cmd_window.sv:412
 u_cadence     ``d1_*`` data registers                             Word deltas and token fields         ``unit_clk``      cmd_cadence.sv:187, 323
 u_cadence     ``*_carry_q``, ``f_*``, ``t1_*``                    Carries of the window sums' low      ``unit_clk``      cmd_cadence.sv:242, 343, 429
                                                                   halves, folded sums, token fields
@@ -156,10 +157,10 @@ The idle gating was made on the RTL of commit 3061ea5, which run 21 took
 through the flow. The table compares the ungated branch of the frozen RTL,
 of that RTL and of the current RTL, each from the clock branch report of its
 synthesis netlist (scripts/clock_branches.py, runs/clock_branches/). The
-current RTL's column is run 29's synthesis.
+current RTL's column is run 30's synthesis.
 
 =====================================  ===========  ===========  ==========
-Ungated ``clk`` branch                 Frozen RTL   3061ea5      Run 29
+Ungated ``clk`` branch                 Frozen RTL   3061ea5      Run 30
 =====================================  ===========  ===========  ==========
 Register bits, direct                  845          229          229
 Synthesis gates                        104          8            8
@@ -170,8 +171,8 @@ Designed gates beside it at the root   13           15           15
 Over all branches the RTL of 3061ea5 has 4,596 register bits clocked
 straight from a port or a designed gate (frozen RTL 4,594) and the frozen
 RTL's 288 synthesis gates with 17,050 bits behind them, and ``make synth``
-gives 99,727 cells against 99,756. Run 29's synthesis of the current RTL has
-4,623 register bits clocked straight from a port or a designed gate and 423
+gives 99,727 cells against 99,756. Run 30's synthesis of the current RTL has
+4,631 register bits clocked straight from a port or a designed gate and 423
 synthesis gates with 18,370 bits behind them. Every register that it adds
 to the RTL of 3061ea5 lies below the gate of the window, the cadence
 matcher or a difference channel (section 3). The ``hclk`` branch is the

@@ -205,7 +205,7 @@ register that holds its state while every channel idles is clocked below
 its unit's gate, and each unit that feeds another announces its output
 valid a cycle ahead so that the next unit's gate opens in time (idle gating
 note, section 2). The table gives the ``clk`` registers by what clocks them,
-counted on the netlist of run 29's synthesis by scripts/clock_branches.py
+counted on the netlist of run 30's synthesis by scripts/clock_branches.py
 (runs/clock_branches/issue30_rtl.txt).
 
 ========================================  =====  =========  =================
@@ -219,7 +219,7 @@ Vector ingest                             1      115        35 (1,307 regs)
 Difference unit                           1      21         13 (317 regs)
 Difference channels 0 to 7                8      48 each    2 (72 regs) each
 Region accumulator                        1      4          5 (334 regs)
-Window                                    1      342        88 (1,387 regs)
+Window                                    1      350        88 (1,387 regs)
 ========================================  =====  =========  =================
 
 On the frozen RTL of commit 2a4656c the ungated branch held 845 register
@@ -511,13 +511,13 @@ word and folding the y terms once per block row brought the fitter from
 estimate and still meets the 20 us bound (section 3.2). The re-pipelining
 for 841.7 ps then added carry-save and piecewise adders. The planned size is
 therefore about 100,000 cells at LANES = 2, and the netlist of the frozen RTL
-holds 99,760. The current RTL synthesizes to 105,881 cells (32,043.9 um2
-with the macros, run 29), of which the cadence matcher's carried and
-folded window sums and their extra pipeline stage make 796 beside the RTL
-of run 28 (105,085 cells). The growth lies in three units, whose
-flip-flops rise by 1,347 against the frozen RTL (clock branch reports): 505
+holds 99,760. The current RTL synthesizes to 105,833 cells (32,044.0 um2
+with the macros, run 30); the RTL of run 28 gave 105,085, and the cadence
+matcher's carried and folded window sums with their extra pipeline stage
+add most of the difference. The growth lies in three units, whose
+flip-flops rise by 1,355 against the frozen RTL (clock branch reports): 513
 in the window, mainly the queues of fields waiting to be scored, the final
-masks and the batch read state, 714 in the cadence matcher, mainly the last
+masks, the batch read state and the arbiter's choice, 714 in the cadence matcher, mainly the last
 four words of an entry, the region bits of five windows, the word deltas,
 the folded sums and the carry state, and 128 seen bits in the difference
 unit. The table
