@@ -48,6 +48,7 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 27     issue 30, first RTL       global route       -62.9        -1.16        -9.5       0         ..      ..
 28     make signoff, 6964938     ECO stage          -21.5        -0.06        -5.1       0         0       ..
 29     timing RTL, e773394       global route       -26.2        -0.65        -33.3      0         ..      ..
+30     make signoff, d4654d6     GDS, sign-off      +13.3        0.00         +5.2       0         0       18,416
 =====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records
@@ -84,6 +85,9 @@ The records hold the report lines, the cause and the fix of each run:
   and the difference unit's gate enables miss 877 and 841.7 ps, and the window's rate floor
 - Run 29: the carried cadence sums and early line ends (e773394) to global routing; the window's pick
   misses 877 ps, and ABC maps the pixel path's units to the whole period
+- Run 30: ``make signoff`` on the retimed RTL (d4654d6) to GDS and the base's sign-off; every check
+  but the clocks check (and the record) passes, and the first register of scan chain 5 sits 48.6 ps
+  from the clock's mean
 
 Run 09 repeats run 08 on the final RTL of this stage (fit settings carried with each vector beat) and
 the scan stitching that gives each chain its own output net. Its scan shift check failed, because the

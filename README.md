@@ -35,19 +35,23 @@ and 26.7 ps on the ECO revision, against 40.7, 27.6 and 28.1 ps in release 1.0. 
 each round routed in one attempt, given the pins of flow/settings/eco_dr_pins.txt, a file that
 scripts/eco_dr_pins.sh generated from run 25's attempts.
 
-**Issue 30 is not signed off: its first layout misses timing.** The RTL at this commit mends five
-defects of the pixel path and the fitter (b5d9804): a region's first segment in a field replaces its
-entry, a field completes only when all its regions are final, finals of one channel may come in
-consecutive cycles, every complete field is scored with its own window, and a fit of a channel waits
-for the previous fit's last solve. The specification, the model and the bench changed first
-(69d190e), and every bench run passes on the mended RTL. Run 28, `make signoff` with the release
-bars and the record on a clean clone of 6964938, reached the base's ECO stage, on a machine about twice as slow as run 26's. On
-the routed wires the new comb parity sums of the cadence matcher miss 877 ps by 21.5 ps, and with
-the difference unit's new clock-gate enables the raised revision would start some 57 ps short of
-841.7 ps, more than the ECO stage and rounds can repair. Both need an RTL change, not yet written,
-and a new run from synthesis (runs/r28_make_signoff.rst). Neither
-revision of this RTL is signed off. The figures of the table below are therefore those of release
-1.1, whose RTL is that of 3061ea5, except where a row names this RTL or run 28.
+**Issue 30 is not signed off yet.** The RTL at this commit mends five defects of the pixel path
+and the fitter (b5d9804): a region's first segment in a field replaces its entry, a field completes
+only when all its regions are final, finals of one channel may come in consecutive cycles, every
+complete field is scored with its own window, and a fit of a channel waits for the previous fit's
+last solve. The specification, the model and the bench changed first (69d190e), and every bench
+run passes on the mended RTL. Runs 28 and 29 found where its layout missed 877 ps: the cadence
+matcher's window sums, the difference unit's line ends and clock-gate enables, and the window's
+pick, all mapped by synthesis to the whole period (runs/r28_make_signoff.rst,
+runs/r29_timing_rtl.rst). e773394 and d4654d6 retime them: carried sums with a fold stage,
+per-channel line ends, a registered arbiter choice, and those units mapped first to a tighter
+delay. Run 30, `make signoff` with the release bars and the record on a clean clone of d4654d6,
+routed the base revision to GDS, and its sign-off, run by hand without the release bars, fails
+only in the clocks check (and the record, which still holds release 1.1's figures): the first
+register of scan chain 5 is clocked 48.6 ps after the clock's mean at SS, against 43.85 ps. The
+ECO revision was not built in that session (runs/r30_make_signoff.rst). Neither revision of this RTL is signed off, so the figures of
+the table below are those of release 1.1, whose RTL is that of 3061ea5, except where a row names
+this RTL or run 30.
 
 ## Releases
 
@@ -74,13 +78,13 @@ runs/signoff.csv holds the figures of the last `signoff run --record` of each co
 |---|---|---|---|---|
 | Setup | met at SS with 5% OCV | WNS +6.0 ps at SS (TT +143.4, FF +174.9 ps), TNS 0, `func` (1.0: +5.2 ps at SS); `shift` +462.5 ps at SS | WNS +4.5 ps at SS (TT +126.0, FF +154.4 ps), TNS 0, timed at 841.7 ps (1.0: +3.8 ps) | signoff slack |
 | Hold | >= 0 at every corner | +4.1 ps at FF (SS +23.2, TT +15.2 ps), both modes (1.0: +4.2 ps) | +4.5 ps at FF (SS +22.9, TT +15.0 ps), both modes (1.0: +4.1 ps) | signoff slack |
-| Clock tree latency | median at SS at most 450 ps (aim 350) | run 28 (this commit's RTL): 446.1 ps at SS, 247.2 ps at FF at the tree stage; release 1.1: 445.0 ps at SS, 246.0 ps at FF at the tree stage (run 22); routed mean arrival 411.4, 320.4 and 269.4 ps at SS, TT and FF; no delay cells | the same tree | tree stage report, signoff clocks |
+| Clock tree latency | median at SS at most 450 ps (aim 350) | run 30 (this commit's RTL): 450.6 ps at SS, 0.6 ps over, and 249.9 ps at FF at the tree stage (see Open); release 1.1: 445.0 ps at SS, 246.0 ps at FF at the tree stage (run 22); routed mean arrival 411.4, 320.4 and 269.4 ps at SS, TT and FF; no delay cells | the same tree | tree stage report, signoff clocks |
 | Clock tree balance | `clk` registers within 40 ps of the median | 19,646 of 21,209 at SS at the tree stage (run 22) | the same tree | tree stage report |
 | Port registers | within 5% of the period of their mean (aim for 1.1: 30 ps) | `clk` 24.6, 23.9 and 26.6 ps at SS, TT and FF against 43.85 ps (1.0: 40.7, 27.6, 28.1); `hclk` 74.8 ps at SS against 100 ps | `clk` 24.7, 23.9 and 26.7 ps against 42.085 ps (1.0: 40.7, 27.7, 28.1); `hclk` 74.8 ps at SS | signoff clocks |
 | Clock-pin slew | 60 ps at TT | 59.1 ps (1.0: 58.9) | 59.7 ps (1.0: 59.0) | signoff clocks |
-| Throughput | 1,000 samples per 1,000 cycles | 1,000; this commit's RTL: 1,000 (run 28, section 2) | 1,000; this commit's RTL: 1,000 | bench, workload run |
-| Fit time, eight channels | <= 20 us | 17.62 us; this commit's RTL: 17.62 us (run 28, section 2) | 16.92 us; this commit's RTL: 16.917 us | bench, workload run |
-| Starting utilization | 53% | 52.94% on the netlist at RTL freeze (2a4656c), core fixed then; 54.30% for this commit's RTL on the same core (not met, see Open) | the same | `make outline` |
+| Throughput | 1,000 samples per 1,000 cycles | 1,000; this commit's RTL: 1,000 (run 30, section 3) | 1,000; this commit's RTL: 1,000 | bench, workload run |
+| Fit time, eight channels | <= 20 us | 17.62 us; this commit's RTL: 17.62 us (run 30, section 3) | 16.92 us; this commit's RTL: 16.917 us (bench of `signoff/cmd_eco.toml`) | bench, workload run |
+| Starting utilization | 53% | 52.94% on the netlist at RTL freeze (2a4656c), core fixed then; 54.57% for this commit's RTL on the same core (run 30; not met, see Open) | the same | `make outline` |
 | Outline | 1.6:1, die at most 66,947 um2 | die 322.812 x 201.960 um (65,195 um2, aspect 1.5984), core 315.900 x 197.640 um | the same | floorplan check |
 | Routing layers | M1 to M7 | M2 to M7, no overflow, no router violation; 777.0 mm | no router violation in any round; 777.0 mm | signoff routing |
 | Static IR drop | <= 3% per rail | 1.23% VDD (8.60 mV), 1.19% VSS (8.3 mV), over the M9 pin shapes as ideal sources | 1.27% VDD (8.87 mV), 1.23% VSS (8.64 mV) | signoff ir |
@@ -107,7 +111,8 @@ Closed:
 - Bit-exact Python reference model and its test cases (model/, tests/cases/).
 - Full RTL of every unit with LANES = 2, all 17 macros behind wrappers. The RTL was frozen at
   2a4656c and changed twice since, for idle gating (22bdea8 and 3061ea5, design review T22) and for
-  the defects of issue 30 (b5d9804); the core and die are those of the freeze.
+  the defects of issue 30 (b5d9804) with their retiming for its layout (e773394, d4654d6); the core
+  and die are those of the freeze.
 - Issue 30's rules in the specification (interface 3.4 and 3.5, with the scoring bound of 6,000
   `clk` cycles for fields of full lines) and in the model, and its tests in the bench's `cadence`
   and `fit` runs (region_final, first_segment, final_spacing, score_rate, fit_order), which fail on
@@ -152,23 +157,23 @@ Closed:
 
 Open:
 
-- Issue 30's layout and sign-off: run 28 (`make signoff --release --record` on a clean clone of
-  6964938) reached the base's ECO stage and was not taken further (its record, section 1). Setup on the
-  routed wires misses 877 ps by 21.5 ps at `u_cadence.comb_parity_q[0]`, whose split addition
-  synthesis mapped back into one carry chain, and at 841.7 ps by 56.8 ps, with the difference
-  unit's clock-gate enables and `seen` bits next; the ECO stage's moves with buffering added reached
-  -7.5 and -42.9 ps on placement estimates (section 6). Both places need an RTL change, which is not
-  written yet, and a new run from synthesis. The `clk` port registers read up to +33.6 ps from
-  their mean at SS in the ECO stage's sessions, within the specification's 43.85 ps and over
-  release 1.1's aim of 30 ps. Neither revision of the mended RTL is signed off, runs/signoff.csv still
-  holds release 1.1's figures. The bench gives this RTL's fit time and throughput at both clocks
-  (run 28's record, section 2). flow/settings/eco_dr_pins.txt is run 25's list; its pin `u_cadence.sp_delay_q[0][2]` no
-  longer exists and is skipped.
-- Run 28's machine was about twice as slow as that of runs 24 to 26 (its stages took 1.6 to 2.8
-  times run 26's), so its `make signoff` could not end within one session. The machine that
-  replaced it synthesizes 6964938 in 88 s (`make synth`, eight threads), against 142 s in run 28
-  and 80 s in run 26.
-- Starting utilization is 54.30% on the core fixed at RTL freeze, against the specification's 53%.
+- Issue 30's layout and sign-off: run 30 routed the base revision (setup +13.3 ps at SS, hold +5.2 ps at FF in
+  sign-off's reading) and its sign-off fails in the clocks check alone, apart from the record: the
+  first register of scan chain 5 is clocked 48.6 ps after the mean (run 30's record, section 7).
+  The ECO stage now chooses such a chain end again on the routed wires (flow/eco_chains.tcl); that
+  flow has not yet been run to sign-off, and the ECO revision of this RTL has not been built. Neither revision of the mended RTL is signed off, and
+  runs/signoff.csv still holds release 1.1's figures. The bench gives this RTL's fit time and
+  throughput at both clocks (run 30's record, section 3). flow/settings/eco_dr_pins.txt is run 25's
+  list; its pin `u_cadence.sp_delay_q[0][2]` no longer exists and is skipped, and run 28's ECO
+  stage stopped on a pin that it does not name (run 28's record, section 5).
+- The `clk` tree's median latency at SS is 450.6 ps at run 30's tree stage, 0.6 ps over the plan's
+  450 ps (run 28: 446.1 ps, release 1.1: 445.0 ps). The tree is that of release 1.1; the registers
+  that issue 30 and its retiming add (22,564 `clk` registers against 21,209) hang on its leaves.
+  The routed arrivals that sign-off reads have not been read for this RTL.
+- Run 28's machine was about twice as slow as that of runs 24 to 26, so its `make signoff` could
+  not end within one session. The machine of runs 29 and 30 takes 1.0 to 1.3 times run 26's stage
+  times (synthesis 98 s against 80 s, the tree stage 1,286 s against 1,201 s).
+- Starting utilization is 54.57% on the core fixed at RTL freeze (run 30), against the specification's 53%.
   The floorplan check allows up to 2 points above the plan while the outline is fixed
   (runs/r27_issue30_rtl.rst, section 4).
 - The scoring bound of interface 3.5 holds for fields of full lines. The issue asks that every
@@ -177,7 +182,7 @@ Open:
   16 has 64): the queue then needs a sixth waiting field and interface 3.5 leaves the scores
   undefined. By the derivation in run 28's record (section 6), the single-port macro of 15 slots
   cannot follow fields of fewer than 85 beats with any arbiter, and scripts/rate_probe.sh finds the
-  floor between 89 and 100 beats. Any rate needs a larger or second window memory, running sums per
+  floor between 89 and 100 beats (on d4654d6's RTL too, run 29's record, section 1). Any rate needs a larger or second window memory, running sums per
   entry (about 44 kbit), or a floor in the specification on the length or spacing of complete
   fields: a choice for the requirements, not made here.
 - Mutant 102 (`slide_phys` at `ctx_base_phys` 14) survives. By the reading in run 28's record
