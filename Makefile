@@ -117,7 +117,7 @@ $(STAMPS)/eco_mode: FORCE
 	@mkdir -p $(STAMPS)
 	@echo "ECO=$(ECO)" > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(STAMPS)/eco.sha: $(STAMPS)/route.sha $(STAMPS)/eco_mode flow/eco.tcl flow/eco_ports.sh flow/eco_ports.tcl flow/eco_ports_choose.tcl flow/settings/eco_ports.tcl flow/routed.tcl flow/eco_dr.tcl flow/eco_dr.sh flow/settings/eco_dr_pins.txt flow/extract.tcl flow/netnames.tcl flow/settings/eco.tcl flow/settings/route.tcl $(COMMON) $(SDC) FORCE
+$(STAMPS)/eco.sha: $(STAMPS)/route.sha $(STAMPS)/eco_mode flow/eco.tcl flow/eco_ports.sh flow/eco_ports.tcl flow/eco_ports_choose.tcl flow/eco_chains.tcl flow/settings/eco_ports.tcl flow/routed.tcl flow/eco_dr.tcl flow/eco_dr.sh flow/settings/eco_dr_pins.txt flow/extract.tcl flow/netnames.tcl flow/settings/eco.tcl flow/settings/route.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 $(STAMPS)/final.sha: $(STAMPS)/eco.sha flow/fill.tcl flow/routed.tcl flow/netnames.tcl $(COMMON) FORCE
 	$(stamp)
@@ -184,6 +184,7 @@ $(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha | $(BUILD)/5_2_route.odb
 ifeq ($(ECO),0)
 	@echo "=== 5_3_eco passed through (ECO=0)"
 	cp $(BUILD)/5_2_route.odb $@
+	cp $(BUILD)/reports/4_1_scan_chains.txt $(BUILD)/reports/5_3_scan_chains.txt
 else
 	$(call run,5_3_eco_spef,EXTRACT_FROM=5_2_route EXTRACT_SAVE=5_3_eco_named EXTRACT_SPEF=5_3_routed $(ROUTER) flow/extract.tcl)
 	$(call run,5_3_eco_ports,$(FLOW_ENV) flow/eco_ports.sh env $(ROUTER))

@@ -30,6 +30,9 @@ check-vt:
 
 FINAL_DESIGN  ?= $(BUILD)/6_final.odb
 FINAL_SPEF    ?= $(BUILD)/6_final.spef
+# The ECO stage may move chain ends (flow/eco_chains.tcl) and writes the routed block's chain table;
+# the ECO revision's rounds keep the base's chains.
+FINAL_CHAINS  ?= $(BUILD)/reports/5_3_scan_chains.txt
 OWN_CHECKS    := check-scan check-xreset check-vt check-idle check-floorplan
 
 .PHONY: own-checks check-idle check-floorplan
@@ -38,7 +41,7 @@ own-checks: $(FINAL_DESIGN)
 	@failed=""; \
 	for check in $(OWN_CHECKS); do \
 	  echo "=== $$check"; \
-	  $(MAKE) --no-print-directory $$check SCAN_DESIGN=$(FINAL_DESIGN) XRESET_DESIGN=$(FINAL_DESIGN) \
+	  $(MAKE) --no-print-directory $$check SCAN_DESIGN=$(FINAL_DESIGN) SCAN_CHAINS=$(FINAL_CHAINS) XRESET_DESIGN=$(FINAL_DESIGN) \
 	    VT_DESIGN=$(FINAL_DESIGN) IDLE_DESIGN=$(FINAL_DESIGN) IDLE_SPEF=$(FINAL_SPEF) || failed="$$failed $$check"; \
 	done; \
 	echo "clock-pin slew: the SDC sets no set_max_transition -clock_path, so sign-off's clocks check alone judges it"; \

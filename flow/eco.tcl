@@ -9,6 +9,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] routed.tcl]
+source [file join [file dirname [info script]] eco_chains.tcl]
 
 set ::clock_tree_built 1
 set report_dir $build_dir/reports
@@ -97,8 +98,10 @@ load_routed 5_3_eco_named 1 {
   set_global_routing_layer_adjustment M2-M3 $route_adjust_low
   set_global_routing_layer_adjustment M4-M7 $route_adjust_high
   global_route -start_incremental
-  # Cells' masters and places and the nets' signatures, then the port leaves' sizes
+  # Cells' masters and places and the nets' signatures, then the scan chain ends and the port
+  # leaves' sizes (flow/eco_ports.sh chose both)
   eco_record [ord::get_db_block]
+  set ::chain_ends_moved [chains_apply [ord::get_db_block] $build_dir/5_3_eco_chains.txt]
   eco_apply_port_sizes [ord::get_db_block]
   # Nets that repair makes or changes are estimated from placement until they are routed again.
   estimate_parasitics -placement
@@ -161,6 +164,10 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+
+# The chain table of the routed block, for the scan shift check (flow/checks.mk)
+chains_write_table $block $report_dir/5_3_scan_chains.txt
+puts [exec cat $report_dir/5_3_scan_chains.txt]
 
 # ----------------------------------------------------------------------------
 # Nets to route again
@@ -236,6 +243,7 @@ foreach net [$block getNets] {
 }
 
 set summary [open $report_dir/5_3_eco_moves.txt w]
+puts $summary [format "%-24s %8d" "scan chain ends moved" $chain_ends_moved]
 puts $summary [format "%-24s %8d" "port leaves resized" $port_leaves_resized]
 dict for {item count} $counts {
   puts $summary [format "%-24s %8d" "cells $item" $count]

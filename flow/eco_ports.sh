@@ -5,8 +5,9 @@
 # eco_ports.sh COMMAND...
 # COMMAND runs an OpenROAD script (env BUILD_DIR=... taskset ... openroad -exit). The trial sessions
 # of flow/eco_ports.tcl run side by side, one for each of SS, TT and FF; flow/eco_ports_choose.tcl
-# chooses the sizes from their three files into $BUILD_DIR/5_3_eco_ports.txt; the confirm sessions
-# read the chosen sizes together, again one corner each. The stage stops if a session fails, or if a
+# chooses the sizes from their three files into $BUILD_DIR/5_3_eco_ports.txt and the scan chain ends
+# to move (flow/eco_chains.tcl) into $BUILD_DIR/5_3_eco_chains.txt; the confirm sessions read the
+# chosen ends and sizes together, again one corner each. The stage stops if a session fails, or if a
 # corner's worst port register reads more than 0.5 ps further from the mean with the sizes than
 # without them. Reports: $BUILD_DIR/reports/5_3_eco_ports*.txt.
 set -o pipefail
@@ -33,17 +34,17 @@ sessions() {
     return $status
 }
 
-rm -f "$BUILD_DIR/5_3_eco_ports.txt" "$reports"/5_3_eco_ports_*.txt
+rm -f "$BUILD_DIR/5_3_eco_ports.txt" "$BUILD_DIR/5_3_eco_chains.txt" "$reports"/5_3_eco_ports_*.txt
 sessions trial "$@" || { echo "eco_ports.sh: a trial session failed"; exit 1; }
 tclsh "$here/eco_ports_choose.tcl" "$here/settings/eco_ports.tcl" \
     "$reports/5_3_eco_ports_trial_SS.txt" "$reports/5_3_eco_ports_trial_TT.txt" "$reports/5_3_eco_ports_trial_FF.txt" \
-    "$BUILD_DIR/5_3_eco_ports.txt" "$reports/5_3_eco_ports_choice.txt" || { echo "eco_ports.sh: the choice failed"; exit 1; }
+    "$BUILD_DIR/5_3_eco_ports.txt" "$reports/5_3_eco_ports_choice.txt" "$BUILD_DIR/5_3_eco_chains.txt" || { echo "eco_ports.sh: the choice failed"; exit 1; }
 sessions confirm "$@" || { echo "eco_ports.sh: a confirm session failed"; exit 1; }
 
 # Worst distance before (the lines before 'confirm') and after, by corner and interface
 summary() {
     local status=0
-    echo "clk port registers, distance from the clock's mean (ps), as routed and with the chosen sizes,"
+    echo "clk port registers, distance from the clock's mean (ps), as routed and with the chosen chain ends and sizes,"
     echo "read one corner per session (flow/eco_ports.tcl, PORT_MODE=confirm)"
     for corner in SS TT FF; do
         file=$reports/5_3_eco_ports_confirm_$corner.txt
@@ -60,7 +61,7 @@ summary() {
                 if (!ended || !after) { print corner ": confirm file incomplete"; exit 2 }
                 for (i in seen) printf "  %s %-12s %+7.1f %+7.1f\n", corner, i, b[i], c[i] | "sort"
                 close("sort")
-                printf "%s worst: %+.1f ps as routed, %+.1f ps with the sizes\n", corner, bw, cw
+                printf "%s worst: %+.1f ps as routed, %+.1f ps with the chain ends and sizes\n", corner, bw, cw
                 if (cw_abs > bw_abs + 0.5) exit 1
             }' "$file" || status=1
     done

@@ -14,15 +14,19 @@
 # (5_3_eco_named), its SPEF and then the SDC, as sign-off does. It writes a file and saves nothing:
 #   PORT_MODE=trial    the distance of each port register from the clock's mean, and for each port
 #                      leaf and each size of eco_port_masters the distances that change and the
-#                      leaf's worst clock-pin slew; flow/eco_ports_choose.tcl chooses from the three
-#                      corners' files
-#   PORT_MODE=confirm  the chosen sizes (5_3_eco_ports.txt) applied, the distances read again
+#                      leaf's worst clock-pin slew, and the distances of the candidates for each
+#                      clk chain's ends (flow/eco_chains.tcl); flow/eco_ports_choose.tcl chooses
+#                      from the three corners' files
+#   PORT_MODE=confirm  the chosen chain ends (5_3_eco_chains.txt) and sizes (5_3_eco_ports.txt)
+#                      applied, the port registers found and their distances read again
 # Environment: BUILD_DIR, PORT_CORNER (SS, TT or FF), PORT_MODE, PORT_OUT (file written).
-# The ECO stage applies the sizes after it has recorded masters, places and net signatures
-# (flow/eco.tcl), so that the resized leaves are legalized and their nets routed again.
+# The ECO stage applies the chain ends and sizes after it has recorded masters, places and net
+# signatures (flow/eco.tcl), so that the resized leaves are legalized and the changed nets routed
+# again.
 
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] routed.tcl]
+source [file join [file dirname [info script]] eco_chains.tcl]
 set ::clock_tree_built 1
 set_thread_count $eco_port_threads
 
@@ -158,6 +162,13 @@ proc eco_slew {regs} {
   return $slew
 }
 
+# A cell's place in um
+proc eco_place {inst} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$inst getLocation] x y
+  return [list [format %.3f [expr {double($x) / $dbu}]] [format %.3f [expr {double($y) / $dbu}]]]
+}
+
 proc eco_mean {arrivals} {
   set sum 0.0
   foreach value [dict values $arrivals] {
@@ -166,25 +177,31 @@ proc eco_mean {arrivals} {
   return [expr {$sum / [dict size $arrivals]}]
 }
 
+# The clk port registers (ports), their interfaces (interface_of) and their leaves (port_leaves)
+proc eco_port_set {block arrivals} {
+  global interface_of ports port_leaves
+  set interface_of [eco_port_registers $block]
+  set ports {}
+  dict for {inst interface} $interface_of {
+    if {[dict exists $arrivals $inst]} {
+      lappend ports $inst
+    }
+  }
+  if {![llength $ports]} {
+    error "eco_ports.tcl: no clk port register found"
+  }
+  set port_leaves [dict create]
+  foreach inst $ports {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "eco_ports.tcl: clk port register [$inst getName] has no clock driver"
+    }
+    dict lappend port_leaves [$driver getInst] $inst
+  }
+}
+
 set arrivals [eco_clk_arrivals]
-set interface_of [eco_port_registers $block]
-set ports {}
-dict for {inst interface} $interface_of {
-  if {[dict exists $arrivals $inst]} {
-    lappend ports $inst
-  }
-}
-if {![llength $ports]} {
-  error "eco_ports.tcl: no clk port register found"
-}
-set port_leaves [dict create]
-foreach inst $ports {
-  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-  if {$driver eq "NULL"} {
-    error "eco_ports.tcl: clk port register [$inst getName] has no clock driver"
-  }
-  dict lappend port_leaves [$driver getInst] $inst
-}
+eco_port_set $block $arrivals
 
 set out [open $::env(PORT_OUT).tmp w]
 proc emit {args} {
@@ -222,9 +239,38 @@ if {$mode eq "trial"} {
     }
     replace_cell [get_cells [$leaf getName]] $start
   }
-  emit end trials $trials
+
+  # The first and last registers of each clk chain, candidates for its ends (flow/eco_chains.tcl):
+  # a chain line with the ends and their places, then a cand line for each candidate with its
+  # distance from the mean and its place. Synchronizer first stages, port registers and registers
+  # on no clk leaf are left out.
+  set candidates 0
+  for {set index 0} {$index < [chains_count]} {incr index} {
+    if {![chains_is_clk $index]} continue
+    lassign [chains_members $block $index] members
+    set first [lindex $members 0]
+    set last [lindex $members end]
+    emit chain $index [$first getName] {*}[eco_place $first] [$last getName] {*}[eco_place $last]
+    set count [llength $members]
+    set reach [expr {min($eco_chain_candidates, ($count - 2) / 2)}]
+    foreach side {start end} range [list [list 1 $reach] [list [expr {$count - 1 - $reach}] [expr {$count - 2}]]] {
+      set picked {}
+      foreach inst [lrange $members {*}$range] {
+        if {[string match *stage1_q* [$inst getName]] || [dict exists $interface_of $inst]
+            || ![dict exists $arrivals $inst]} continue
+        lappend picked $inst
+      }
+      set values [eco_port_distances $picked $mean]
+      foreach inst $picked {
+        emit cand $index $side [$inst getName] [format %.3f [dict get $values $inst]] {*}[eco_place $inst]
+        incr candidates
+      }
+    }
+  }
+  emit end trials $trials candidates $candidates
 } else {
-  # The chosen sizes applied, and every distance read again with a new mean
+  # The chosen chain ends and sizes applied, and every distance read again with a new mean
+  set moved [chains_apply $block $build_dir/5_3_eco_chains.txt]
   set sizes $build_dir/5_3_eco_ports.txt
   if {![file exists $sizes]} {
     error "eco_ports.tcl: no $sizes"
@@ -242,9 +288,11 @@ if {$mode eq "trial"} {
     incr applied
   }
   close $file
-  set mean [eco_mean [eco_clk_arrivals]]
+  set arrivals [eco_clk_arrivals]
+  eco_port_set $block $arrivals
+  set mean [eco_mean $arrivals]
   set distances [eco_port_distances $ports $mean]
-  emit confirm applied $applied mean [format %.3f $mean]
+  emit confirm applied $applied chains $moved mean [format %.3f $mean]
   dict for {leaf regs} $port_leaves {
     emit leaf [$leaf getName] [[$leaf getMaster] getName] [format %.2f [eco_slew $regs]]
     foreach inst $regs {

@@ -1,18 +1,19 @@
 # ============================================================================
 # eco_ports_choose.tcl : clk port leaf sizes chosen from the three corners' trials
 # ============================================================================
-# tclsh flow/eco_ports_choose.tcl SETTINGS SS_TRIALS TT_TRIALS FF_TRIALS SIZES REPORT
+# tclsh flow/eco_ports_choose.tcl SETTINGS SS_TRIALS TT_TRIALS FF_TRIALS SIZES REPORT CHAINS
 # Reads the files that flow/eco_ports.tcl wrote in PORT_MODE=trial, one per corner, and writes
-# SIZES (leaf and master, tab-separated, for the ECO stage) and REPORT. A distance after a choice is
+# SIZES (leaf and master, tab-separated, for the ECO stage), CHAINS (the scan chain ends to move,
+# flow/eco_chains.tcl) and REPORT. A distance after a choice is
 # predicted as the reading as routed plus, for each chosen leaf, the change that its trial read at
 # that corner: the trials change one leaf each, and the leaves act on each other only through the
 # driver that they share, whose load a leaf's size changes a little. The confirm sessions read the
 # chosen sizes together. A file that is missing, ends early or disagrees with another corner's on the
 # leaves stops the stage.
 
-lassign $argv settings_file ss tt ff sizes_file report_file
-if {[llength $argv] != 6} {
-  error "usage: tclsh eco_ports_choose.tcl SETTINGS SS TT FF SIZES REPORT"
+lassign $argv settings_file ss tt ff sizes_file report_file chains_file
+if {[llength $argv] != 7} {
+  error "usage: tclsh eco_ports_choose.tcl SETTINGS SS TT FF SIZES REPORT CHAINS"
 }
 source $settings_file
 set corners {SS TT FF}
@@ -48,6 +49,21 @@ foreach corner $corners file [list $ss $tt $ff] {
         foreach item [lrange $fields 4 end] {
           set at [string last = $item]
           lappend moved($corner,$leaf,$master) [string range $item 0 [expr {$at - 1}]] [string range $item [expr {$at + 1}] end]
+        }
+      }
+      chain {
+        lassign $fields - index first fx fy last lx ly
+        set chain_end($index,start) $first
+        set chain_end($index,end) $last
+        set chain_place($index,start) [list $fx $fy]
+        set chain_place($index,end) [list $lx $ly]
+      }
+      cand {
+        lassign $fields - index side reg distance x y
+        set cand($corner,$reg) $distance
+        set cand_place($reg) [list $x $y]
+        if {$corner eq "SS"} {
+          lappend cands($index,$side) $reg
         }
       }
       end {
@@ -182,10 +198,66 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 }
 
 set after [predict choice]
+
+# Scan chain ends (flow/eco_chains.tcl): an end further than the window from the mean at any corner,
+# with the sizes chosen, is replaced by the candidate of its chain and side nearest to it on the die
+# whose distance lies within eco_chain_window at all three corners.
+set moves {}
+set routed_regs $regs
+foreach key [lsort [array names chain_end]] {
+  lassign [split $key ,] index side
+  set old $chain_end($key)
+  if {![info exists leaf_of($old)]} {
+    error "eco_ports_choose.tcl: the $side of chain $index, $old, is not a clk port register"
+  }
+  set far [worst_of_corners $after [list $old]]
+  if {$far <= $eco_port_window} continue
+  lassign $chain_place($key) ox oy
+  set best ""
+  set candidates [expr {[info exists cands($key)] ? $cands($key) : {}}]
+  foreach reg $candidates {
+    set near 0.0
+    foreach corner $corners {
+      if {![info exists cand($corner,$reg)]} {
+        error "eco_ports_choose.tcl: candidate $reg has no $corner reading"
+      }
+      set near [expr {max($near, abs($cand($corner,$reg)))}]
+    }
+    if {$near > $eco_chain_window} continue
+    lassign $cand_place($reg) x y
+    set span [expr {abs($x - $ox) + abs($y - $oy)}]
+    if {$best eq "" || $span < [lindex $best 1] - 0.001 || ($span <= [lindex $best 1] + 0.001 && $near < [lindex $best 2])} {
+      set best [list $reg $span $near]
+    }
+  }
+  if {$best eq ""} {
+    lappend report [format "chain %s %s: %s %.1f ps worst over corners, no candidate of %d within %.1f ps" \
+      $index $side $old $far [llength $candidates] $eco_chain_window]
+    continue
+  }
+  lassign $best new span near
+  lappend moves [list $index $side $old $new]
+  lappend report [format "chain %s %s: %s, %.1f ps worst over corners, replaced by %s, %.1f ps, %.1f um away (%d candidates)" \
+    $index $side $old $far $new $near $span [llength $candidates]]
+  # The new register takes the old one's place among the port registers.
+  set at [lsearch -exact $regs $old]
+  set regs [lreplace $regs $at $at $new]
+  set interface_of($new) $interface_of($old)
+  foreach corner $corners {
+    dict set after $corner $new $cand($corner,$new)
+  }
+}
+lappend report "chain ends moved: [llength $moves]"
+
 foreach corner $corners {
   lappend report [format "predicted, %s: worst %+.1f ps" $corner [worst $after $corner $regs]]
 }
+# As routed: the port registers that the sessions found; predicted: those after the chain moves
 foreach corner $corners {
+  set routed_by [dict create]
+  foreach reg $routed_regs {
+    dict lappend routed_by $interface_of($reg) $reg
+  }
   set by_interface [dict create]
   foreach reg $regs {
     dict lappend by_interface $interface_of($reg) $reg
@@ -193,7 +265,7 @@ foreach corner $corners {
   foreach interface [lsort [dict keys $by_interface]] {
     set members [dict get $by_interface $interface]
     lappend report [format "  %s %-12s %3d registers: %+6.1f ps as routed, %+6.1f ps predicted" $corner $interface \
-      [llength $members] [worst $before $corner $members] [worst $after $corner $members]]
+      [llength $members] [worst $before $corner [dict get $routed_by $interface]] [worst $after $corner $members]]
   }
 }
 
@@ -207,9 +279,16 @@ foreach leaf $leaves {
   }
 }
 close $out
+set out [open $chains_file.tmp w]
+puts $out "# scan chain ends for the ECO stage (index, side, old, new), written by flow/eco_ports_choose.tcl"
+foreach move $moves {
+  puts $out [join $move \t]
+}
+close $out
 lappend report "leaves resized: $changed"
 set out [open $report_file w]
 puts $out [join $report \n]
 close $out
 file rename -force $sizes_file.tmp $sizes_file
+file rename -force $chains_file.tmp $chains_file
 puts [join $report \n]

@@ -15,3 +15,12 @@ set eco_port_masters  {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BU
 set eco_port_slew     45.0
 # Threads of each corner session; the three sessions run side by side on the router's cores
 set eco_port_threads  2
+
+# Scan chain ends (flow/eco_chains.tcl): a chain's first or last register further than the window
+# from the mean at any corner is replaced by the register nearest to it on the die among the first or
+# last eco_chain_candidates registers of its chain whose distance lies within eco_chain_window (ps)
+# at all three corners. The candidate's clock path is not touched, so the window needs no room for
+# rerouted clock wires; 15 ps leaves 28 ps to the bound at 877 ps and 27 ps at 841.7 ps for the
+# ECO revision's moves.
+set eco_chain_candidates 400
+set eco_chain_window     15.0
