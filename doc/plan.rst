@@ -337,7 +337,21 @@ alone cannot bring within 30 ps.
 The scan chains are planned by location before the tree and stitched again
 after it, leaf by leaf. A shift step inside one leaf shares its whole clock
 path and meets hold without a buffer. Each chain keeps its members and its
-first and last register.
+first and last register there.
+
+A chain's first and last registers are ``clk`` port registers too, and the
+tree stage can bring a late one in only by sizing. In run 30 the first
+register of chain 5 sat on a late gated branch, 48.6 ps after the mean at
+SS at sign-off, and no size of its leaf moved it. The base's ECO stage
+therefore also reads, in the same corner sessions, the first and last 400
+registers of each ``clk`` chain, and replaces a chain end that lies more
+than 25 ps from the mean at any corner by the register of that chain
+nearest to it on the die whose clock lies within 15 ps of the mean at all
+three corners (flow/eco_chains.tcl). The register is moved to the front or
+back of its chain and its old neighbours are joined, so the chain keeps its
+members and length; its clock path is untouched, and only shift paths
+change, which the stage's hold repair reads with the rest. The stage writes
+the routed chain table that the scan shift check reads.
 
 6.4 Idle power
 --------------
