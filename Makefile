@@ -210,7 +210,9 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sha | $(BUILD)/6_final.odb
 # done. Every check runs, so that one failure does not hide the next; a failed ECO round stops only
 # the ECO revision's part.
 # SIGNOFF_FLAGS gives both runs the release bars, so that the record check compares the rebuilt
-# figures with runs/signoff.csv; `make signoff SIGNOFF_FLAGS=` runs them without.
+# figures with runs/signoff.csv; `make signoff SIGNOFF_FLAGS=` runs them without, and
+# `make signoff SIGNOFF_FLAGS=--record` writes the record on a development build. The sign-off tool
+# refuses --record together with --release.
 SIGNOFF_FLAGS    ?= --release
 SIGNOFF_CPUS     ?= 8-14
 SIGNOFF_JOBS     ?= 7

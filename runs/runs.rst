@@ -49,6 +49,7 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 28     make signoff, 6964938     ECO stage          -21.5        -0.06        -5.1       0         0       ..
 29     timing RTL, e773394       global route       -26.2        -0.65        -33.3      0         ..      ..
 30     make signoff, d4654d6     GDS, sign-off      +13.3        0.00         +5.2       0         0       18,416
+31     chain ends, af50f72       GDS, sign-off      +13.7        0.00         +5.1       0         0       18,417
 =====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records
@@ -88,6 +89,8 @@ The records hold the report lines, the cause and the fix of each run:
 - Run 30: ``make signoff`` on the retimed RTL (d4654d6) to GDS and the base's sign-off; every check
   but the clocks check (and the record) passes, and the first register of scan chain 5 sits 48.6 ps
   from the clock's mean
+- Run 31: run 30's layout from the ECO stage with the chain ends chosen again (af50f72); the base
+  signs off with the record, and the ECO revision's first round runs out of memory
 
 Run 09 repeats run 08 on the final RTL of this stage (fit settings carried with each vector beat) and
 the scan stitching that gives each chain its own output net. Its scan shift check failed, because the

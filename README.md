@@ -45,13 +45,17 @@ matcher's window sums, the difference unit's line ends and clock-gate enables, a
 pick, all mapped by synthesis to the whole period (runs/r28_make_signoff.rst,
 runs/r29_timing_rtl.rst). e773394 and d4654d6 retime them: carried sums with a fold stage,
 per-channel line ends, a registered arbiter choice, and those units mapped first to a tighter
-delay. Run 30, `make signoff` with the release bars and the record on a clean clone of d4654d6,
-routed the base revision to GDS, and its sign-off, run by hand without the release bars, fails
-only in the clocks check (and the record, which still holds release 1.1's figures): the first
-register of scan chain 5 is clocked 48.6 ps after the clock's mean at SS, against 43.85 ps. The
-ECO revision was not built in that session (runs/r30_make_signoff.rst). Neither revision of this RTL is signed off, so the figures of
-the table below are those of release 1.1, whose RTL is that of 3061ea5, except where a row names
-this RTL or run 30.
+delay. Run 30 (`make signoff` on a clean clone of d4654d6) routed the base revision to GDS, and its
+sign-off failed only in the clocks check: the first register of scan chain 5 was clocked 48.6 ps
+after the clock's mean at SS, against 43.85 ps (runs/r30_make_signoff.rst). af50f72 lets the ECO
+stage choose such a chain end again on the routed wires (flow/eco_chains.tcl). Run 31 ran the base
+again from the ECO stage on run 30's build, and `signoff run signoff/cmd.toml --record` reads
+**SIGNOFF PASS** at 877 ps (28 checks passed; every `clk` port register within 25.5 ps of its
+mean), with setup +13.7 ps at SS and hold +5.1 ps at FF (runs/r31_chain_ends.rst). That is a
+development build of the base revision only. The ECO revision of this RTL is not built: its first
+round was killed for memory while the base's sign-off ran beside it. No release run has rebuilt
+this RTL from an empty folder with `--release`. The table below gives run 31's figures where a row
+names it, and release 1.1's (RTL of 3061ea5) elsewhere.
 
 ## Releases
 
@@ -71,35 +75,36 @@ whose sign-off figures pass the record check against run 25's (base revision, an
 as runs 25e and 26e). Release 1.0's figures (runs 23 and 24, which agree) are in brackets where they
 differ. The block is flat, so its sign-off timing is its flat timing. Runs are listed in
 runs/runs.rst; the records are runs/r25_port_leaves.rst and runs/r26_make_signoff.rst, and
-runs/signoff.csv holds the figures of the last `signoff run --record` of each configuration (run
-25). Tree-stage figures are run 22's, whose tree runs 23 to 26 keep.
+runs/signoff.csv holds the figures of the last `signoff run --record` of each configuration: run 31
+for `cmd` (this commit's RTL) and run 25 for `cmd_eco` (release 1.1). Where a row names run 31, its
+base figure is that of this commit's RTL (runs/r31_chain_ends.rst). Tree-stage figures are run 22's, whose tree runs 23 to 26 keep.
 
-| Target | Specification | Base revision, 877 ps (runs 25 and 26) | ECO revision, 841.7 ps (runs 25e and 26e, rounds) | Source |
+| Target | Specification | Base revision, 877 ps (runs 25 and 26; run 31 where named) | ECO revision, 841.7 ps (runs 25e and 26e, rounds) | Source |
 |---|---|---|---|---|
-| Setup | met at SS with 5% OCV | WNS +6.0 ps at SS (TT +143.4, FF +174.9 ps), TNS 0, `func` (1.0: +5.2 ps at SS); `shift` +462.5 ps at SS | WNS +4.5 ps at SS (TT +126.0, FF +154.4 ps), TNS 0, timed at 841.7 ps (1.0: +3.8 ps) | signoff slack |
-| Hold | >= 0 at every corner | +4.1 ps at FF (SS +23.2, TT +15.2 ps), both modes (1.0: +4.2 ps) | +4.5 ps at FF (SS +22.9, TT +15.0 ps), both modes (1.0: +4.1 ps) | signoff slack |
+| Setup | met at SS with 5% OCV | this commit's RTL (run 31): WNS +13.7 ps at SS (TT +139.0, FF +167.4 ps), TNS 0, `shift` +461.1 ps; release 1.1: WNS +6.0 ps at SS (TT +143.4, FF +174.9 ps), TNS 0, `func` (1.0: +5.2 ps at SS); `shift` +462.5 ps at SS | WNS +4.5 ps at SS (TT +126.0, FF +154.4 ps), TNS 0, timed at 841.7 ps (1.0: +3.8 ps) | signoff slack |
+| Hold | >= 0 at every corner | run 31: +5.1 ps at FF (SS +18.3, TT +14.6 ps), both modes; release 1.1: +4.1 ps at FF (SS +23.2, TT +15.2 ps), both modes (1.0: +4.2 ps) | +4.5 ps at FF (SS +22.9, TT +15.0 ps), both modes (1.0: +4.1 ps) | signoff slack |
 | Clock tree latency | median at SS at most 450 ps (aim 350) | run 30 (this commit's RTL): 450.6 ps at SS, 0.6 ps over, and 249.9 ps at FF at the tree stage (see Open); release 1.1: 445.0 ps at SS, 246.0 ps at FF at the tree stage (run 22); routed mean arrival 411.4, 320.4 and 269.4 ps at SS, TT and FF; no delay cells | the same tree | tree stage report, signoff clocks |
 | Clock tree balance | `clk` registers within 40 ps of the median | 19,646 of 21,209 at SS at the tree stage (run 22) | the same tree | tree stage report |
-| Port registers | within 5% of the period of their mean (aim for 1.1: 30 ps) | `clk` 24.6, 23.9 and 26.6 ps at SS, TT and FF against 43.85 ps (1.0: 40.7, 27.6, 28.1); `hclk` 74.8 ps at SS against 100 ps | `clk` 24.7, 23.9 and 26.7 ps against 42.085 ps (1.0: 40.7, 27.7, 28.1); `hclk` 74.8 ps at SS | signoff clocks |
-| Clock-pin slew | 60 ps at TT | 59.1 ps (1.0: 58.9) | 59.7 ps (1.0: 59.0) | signoff clocks |
+| Port registers | within 5% of the period of their mean (aim for 1.1: 30 ps) | run 31: `clk` 24.2, 24.9 and 25.5 ps at SS, TT and FF against 43.85 ps (run 30: 48.6 ps at SS, one chain's first register), `hclk` 58.3 ps; release 1.1: `clk` 24.6, 23.9 and 26.6 ps at SS, TT and FF against 43.85 ps (1.0: 40.7, 27.6, 28.1); `hclk` 74.8 ps at SS against 100 ps | `clk` 24.7, 23.9 and 26.7 ps against 42.085 ps (1.0: 40.7, 27.7, 28.1); `hclk` 74.8 ps at SS | signoff clocks |
+| Clock-pin slew | 60 ps at TT | run 31: 41.1 ps; release 1.1: 59.1 ps (1.0: 58.9) | 59.7 ps (1.0: 59.0) | signoff clocks |
 | Throughput | 1,000 samples per 1,000 cycles | 1,000; this commit's RTL: 1,000 (run 30, section 3) | 1,000; this commit's RTL: 1,000 | bench, workload run |
 | Fit time, eight channels | <= 20 us | 17.62 us; this commit's RTL: 17.62 us (run 30, section 3) | 16.92 us; this commit's RTL: 16.917 us (bench of `signoff/cmd_eco.toml`) | bench, workload run |
 | Starting utilization | 53% | 52.94% on the netlist at RTL freeze (2a4656c), core fixed then; 54.57% for this commit's RTL on the same core (run 30; not met, see Open) | the same | `make outline` |
 | Outline | 1.6:1, die at most 66,947 um2 | die 322.812 x 201.960 um (65,195 um2, aspect 1.5984), core 315.900 x 197.640 um | the same | floorplan check |
-| Routing layers | M1 to M7 | M2 to M7, no overflow, no router violation; 777.0 mm | no router violation in any round; 777.0 mm | signoff routing |
-| Static IR drop | <= 3% per rail | 1.23% VDD (8.60 mV), 1.19% VSS (8.3 mV), over the M9 pin shapes as ideal sources | 1.27% VDD (8.87 mV), 1.23% VSS (8.64 mV) | signoff ir |
-| Power | macros 3.5, 2.5 and 2.0 mW each at full rate | 121.3 mW on the workload at TT (estimate: the macros' views are typical only) | 124.2 mW (estimate) | signoff power |
-| SLVT share | <= 35% | 4.10% of 108,307 standard cells | 4.75% of 108,351 (1.0: 4.73%) | `make check-vt` |
+| Routing layers | M1 to M7 | run 31: M2 to M7, no overflow, no router violation, 817.1 mm; release 1.1: 777.0 mm | no router violation in any round; 777.0 mm | signoff routing |
+| Static IR drop | <= 3% per rail | run 31: 1.23% VDD (8.61 mV), 1.00% VSS (7.01 mV); release 1.1: 1.23% VDD (8.60 mV), 1.19% VSS (8.3 mV), over the M9 pin shapes as ideal sources | 1.27% VDD (8.87 mV), 1.23% VSS (8.64 mV) | signoff ir |
+| Power | macros 3.5, 2.5 and 2.0 mW each at full rate | run 31: 121.4 mW; release 1.1: 121.3 mW on the workload at TT (estimate: the macros' views are typical only) | 124.2 mW (estimate) | signoff power |
+| SLVT share | <= 35% | run 31: 4.08% of 115,548 standard cells; release 1.1: 4.10% of 108,307 standard cells | 4.75% of 108,351 (1.0: 4.73%) | `make check-vt` |
 | Idle power | <= 15% of full load | 11.1% (idle 1.95 mW, workload 17.62 mW, TT, final netlist and SPEF) | 11.1% at 841.7 ps (idle 2.03 mW, workload 18.38 mW) | `make check-idle` |
 | ECO disturbance | added and moved at most 3% of the base's cells | .. | 0.0443% (44 added, 4 moved; 4 resized and 695 swapped move nothing) (1.0: 0.048%) | ECO round reports, signoff goals |
-| Size | 96,000 planned (ceiling 1.5 times) | this commit's RTL: 105,085 synthesized cells (`make place`); release 1.1: 99,696 synthesized (sign-off's count); 108,307 placed standard cells; 4,173 hold buffers from the tree stage (run 22) and 337 cells added by the ECO stage, 2 port leaves resized | 44 cells added | final database |
-| Scan | 8 chains, 7 on `clk`, 1 on `hclk` | 21,646 registers on 8 chains, 256 random bits flushed through each on the final netlist | the same 8 chains, shift passes | `make check-scan` |
+| Size | 96,000 planned (ceiling 1.5 times) | this commit's RTL: 105,816 synthesized cells (sign-off's count, run 31); release 1.1: 99,696 synthesized (sign-off's count); 108,307 placed standard cells; 4,173 hold buffers from the tree stage (run 22) and 337 cells added by the ECO stage, 2 port leaves resized | 44 cells added | final database |
+| Scan | 8 chains, 7 on `clk`, 1 on `hclk` | run 31: 23,001 registers on 8 chains, two chains' first registers chosen again in the ECO stage, shift passes on the final netlist; release 1.1: 21,646 registers on 8 chains, 256 random bits flushed through each on the final netlist | the same 8 chains, shift passes | `make check-scan` |
 | Reset, four-state | no unknown control output | 8 of 8 control outputs known after both resets | pass | `make check-xreset` |
 | Equivalence | each round equivalent to the frozen netlist | pass (6 of 6 items) | the final revision passes (6 of 6 items); rounds 1 to 3 each by `--only equiv` (runs/r25_port_leaves.rst, section 7) | signoff equiv |
 | Mutants | 26 of 30 and 14 of 20 caught | this commit's RTL: 28 of 30 and 18 of 20, survivors 19, 21, 95 and 102 (see Open); release 1.1: 28 of 30 and 19 of 20; survivors 19, 21 and 95 have no legal test (design review T12, T18, T19) | 27 of 30 and 19 of 20 in its own draw | signoff mutants |
 | Coverage | 90% lines and branches | this commit's RTL: 99.6% lines, 99.1% branches (`make coverage`); release 1.1: 99.9% lines, 99.9% branches | the same RTL | signoff coverage |
 | DRC, LVS | kit deck clean, beyond stock classes | pass; LVS traces metal and vias to the cells' pins (the kit has no LVS deck) | pass | signoff drc and lvs |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 passed with `--release` (run 26), 28 with `--record` (run 25); release 1.0: 29 passed with `--release` (runs 23 and 24) | SIGNOFF PASS: 30 passed with `--release` (run 26e), 29 with `--record` (run 25e); frozen logic, tree, pins, ports and outline unchanged; release 1.0: 30 passed with `--release` | `signoff run` |
+| Sign-off | SIGNOFF PASS | this commit's RTL: SIGNOFF PASS, 28 passed with `--record` (run 31, development build; not a release); release 1.1: SIGNOFF PASS: 29 passed with `--release` (run 26), 28 with `--record` (run 25); release 1.0: 29 passed with `--release` (runs 23 and 24) | SIGNOFF PASS: 30 passed with `--release` (run 26e), 29 with `--record` (run 25e); frozen logic, tree, pins, ports and outline unchanged; release 1.0: 30 passed with `--release` | `signoff run` |
 
 ## Status
 
@@ -144,6 +149,11 @@ Closed:
   24.7 ps at SS, 17.4 ps inside 42.085 ps). `hclk` stays at 74.8 ps. Both revisions SIGNOFF PASS
   with `--record` in run 25 and with `--release` in run 26, and their five own checks pass in both
   (runs/r25_port_leaves.rst, sections 8 and 9; runs/r26_make_signoff.rst, section 3).
+- Scan chain ends on the routed wires (af50f72, run 31): the base's ECO stage replaces a chain
+  end that lies more than 25 ps from the clock's mean at any corner by the nearest register of its
+  chain within 15 ps at all three, and the own scan check reads the routed chain table. In run 31
+  it moved the first registers of chains 5 and 4, and sign-off's clocks check went from 48.6 ps
+  (run 30, over 43.85 ps) to 24.2 ps at SS.
 - The ECO routes' pin list (design review P1) is generated: scripts/eco_dr_pins.sh wrote
   flow/settings/eco_dr_pins.txt from run 25's attempts, in which the ECO stage and each round routed
   in one attempt, as they did again in run 26; each listed pin is diagnosed in run 25's record
@@ -157,15 +167,24 @@ Closed:
 
 Open:
 
-- Issue 30's layout and sign-off: run 30 routed the base revision (setup +13.3 ps at SS, hold +5.2 ps at FF in
-  sign-off's reading) and its sign-off fails in the clocks check alone, apart from the record: the
-  first register of scan chain 5 is clocked 48.6 ps after the mean (run 30's record, section 7).
-  The ECO stage now chooses such a chain end again on the routed wires (flow/eco_chains.tcl); that
-  flow has not yet been run to sign-off, and the ECO revision of this RTL has not been built. Neither revision of the mended RTL is signed off, and
-  runs/signoff.csv still holds release 1.1's figures. The bench gives this RTL's fit time and
-  throughput at both clocks (run 30's record, section 3). flow/settings/eco_dr_pins.txt is run 25's
-  list; its pin `u_cadence.sp_delay_q[0][2]` no longer exists and is skipped, and run 28's ECO
-  stage stopped on a pin that it does not name (run 28's record, section 5).
+- Issue 30's layout and sign-off. The base revision of this RTL is signed off with `--record` on a
+  development build (run 31: run 30's layout from the ECO stage on, with af50f72's chain ends). Not
+  done yet:
+  - The ECO revision at 841.7 ps: its three rounds on run 31's base, its sign-off with `--record`
+    and its own checks. Run 31's first round was killed by the kernel's out-of-memory handler in
+    its detailed route (21.2 GB resident) while the base's sign-off ran beside it, and was started
+    again alone; runs/signoff.csv's `cmd_eco` rows are still release 1.1's.
+  - A release run: `make signoff` with `--release` on a clean checkout and an empty build folder,
+    for both revisions, against the record.
+  - `make signoff SIGNOFF_FLAGS="--release --record"`, as runs 28 to 31 were started, cannot sign
+    off: the tool refuses the two flags together. The record is written with
+    `SIGNOFF_FLAGS=--record`, and the release run uses the default `--release`.
+  - flow/settings/eco_dr_pins.txt is run 25's list; its pin `u_cadence.sp_delay_q[0][2]` no longer
+    exists and is skipped. Runs 30 and 31 each lost one attempt of the base's ECO route (about
+    3 minutes) on `u_cadence.old_sp_q[0][9]$_DFFE_PP_/SE`, and run 31's first round lost two (about
+    30 minutes) on that pin and `u_cadence.s1_l5[4][32]$_DFFE_PP_/D`. The list is not updated,
+    since that would change the ECO stage's inputs and so run 31's layout.
+  - The bench gives this RTL's fit time and throughput at both clocks (run 30's record, section 3).
 - The `clk` tree's median latency at SS is 450.6 ps at run 30's tree stage, 0.6 ps over the plan's
   450 ps (run 28: 446.1 ps, release 1.1: 445.0 ps). The tree is that of release 1.1; the registers
   that issue 30 and its retiming add (22,564 `clk` registers against 21,209) hang on its leaves.
