@@ -549,6 +549,15 @@ high and the other inputs low, and passed. The shift has not been checked
 with a reset asserted. The ECO revision's chains keep their members, and its
 shift check passes too; their polarity was not tabulated.
 
+From af50f72 on, the base's ECO stage may move a chain's first or last
+register to another register of the same chain after routing, where the
+first one's clock lies too far from the mean (implementation plan, section
+6.3). The chain keeps its members, its length and its polarity (only buffers
+are removed from it), but its order is that of the final netlist, from
+which test patterns take it; the stage writes its chain table
+(reports/5_3_scan_chains.txt in the build folder). In run 31 it moved the
+first registers of chains 4 and 5.
+
 10 IR drop and power
 ====================
 
