@@ -159,4 +159,10 @@ The ECO revision's rounds (``make -j2 eco_gds eco_timing``) were started
 again at 06:37, alone on cores 0 to 7. Round 1's moves took 501 s and its
 route started at 06:46; the state at the end of this session follows.
 
-@ECOSTATE@
+Round 1's route stopped its first two attempts on DRT-1231 at
+``u_cadence.old_sp_q[0][9]$_DFFE_PP_/SE`` and
+``u_cadence.s1_l5[4][32]$_DFFE_PP_/D``, as before, and routed in the third,
+which ended at 07:49; its timing session took 411 s. Round 2's moves took
+463 s and its route was still running when the session's work was landed
+at 08:20, so rounds 2 and 3, the ECO revision's GDS, sign-off, own checks
+and views are not done, and round 1's slack was not read into this record.
