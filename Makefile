@@ -212,8 +212,11 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sha | $(BUILD)/6_final.odb
 # SIGNOFF_FLAGS gives both runs the release bars, so that the record check compares the rebuilt
 # figures with runs/signoff.csv; `make signoff SIGNOFF_FLAGS=` runs them without, and
 # `make signoff SIGNOFF_FLAGS=--record` writes the record on a development build. The sign-off tool
-# refuses --record together with --release.
+# refuses --record together with --release. ECO_SIGNOFF_FLAGS sets the ECO revision's run alone, so
+# that one build can give the base its release run while the ECO revision's record is written
+# (`make signoff ECO_SIGNOFF_FLAGS=--record`), where only the base's record is of the same RTL.
 SIGNOFF_FLAGS    ?= --release
+ECO_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_CPUS     ?= 8-14
 SIGNOFF_JOBS     ?= 7
 ECO_SIGNOFF_JOBS ?= 14
@@ -236,7 +239,7 @@ signoff: $(BUILD)/6_final.gds
 	fi; \
 	wait $$base_job || status=1; tail -3 $(LOGS)/signoff_cmd.log; \
 	if [ $$eco -eq 0 ]; then \
-	  signoff run signoff/cmd_eco.toml $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) -j $(ECO_SIGNOFF_JOBS) 2>&1 | tee $(ECO_LOGS)/signoff_cmd_eco.log || status=1; \
+	  signoff run signoff/cmd_eco.toml $(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT) -j $(ECO_SIGNOFF_JOBS) 2>&1 | tee $(ECO_LOGS)/signoff_cmd_eco.log || status=1; \
 	  wait $$eco_checks_job || status=1; tail -3 $(ECO_LOGS)/signoff_checks.log; \
 	  $(MAKE) --no-print-directory eco_views_reports || status=1; \
 	else status=1; fi; \
