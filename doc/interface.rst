@@ -176,10 +176,7 @@ with the window as it stood at its completion. Up to five complete fields of
 a channel can wait to be scored, and the waiting fields of a channel are
 scored together. When every line of every field is W samples long, the
 cadence state of a complete field is formed within 6,000 ``clk`` cycles of
-its completing beat. Fields whose lines end early can complete faster than
-they are scored. A channel whose complete fields come less than 256 cycles
-apart while other channels are scored can then have more than five fields
-waiting, and its scores are not defined.
+its completing beat.
 
 Reset, and a start afresh (section 5.3), clear f, v and the channel's lock
 states.
