@@ -207,7 +207,7 @@ Read again on run 23's databases (OpenROAD sessions that are not flow stages), t
   registers on the placed database and 535 on the final one, and that register is the difference.
   Sign-off counts 259 ``clk`` port registers, and the trace on the final database finds the same
   259. That register lies nearer the mean than 27 ps at SS: it is not among the eight furthest on
-either side.
+  either side.
 - ``clk_b13_l11`` drives eight registers, and the balance had sized it to BUFx2 (L). With
   scripts/port_arrivals.tcl on global-route parasitics at SS, ``write_address[6]`` read +7.0 ps from
   the clock's mean on the tree-stage database, +22.3 ps after the tree stage's repair (4_cts.odb) and

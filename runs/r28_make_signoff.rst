@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. r28_make_signoff.rst : run 28, make signoff on the RTL of issue 30
+.. r28_make_signoff.rst : run 28, make signoff on the mended RTL of b5d9804
 .. ===========================================================================
 
 ==============================================================
-Run 28: ``make signoff`` on the mended RTL of issue 30, part 1
+Run 28: ``make signoff`` on the mended RTL of b5d9804, part 1
 ==============================================================
 
 1 Run
@@ -250,7 +250,7 @@ Neither change has been written or run.
 7 Scoring rate: what the window's memory allows
 ===============================================
 
-Issue 30 asks that every complete field be scored at any rate that the pixel
+The specification asks that every complete field be scored at any rate that the pixel
 stream allows. This section derives, from the specification and the plan's
 memories, the rate that the window can follow. The derivation was worked from
 rtl/cmd_window.sv by hand; the probe below checks its boundary, and no proof
@@ -302,7 +302,7 @@ lies between 89 and 100 beats, above the derived 85.
 
 Fields of full lines (256 beats at 16 x 16) lie far above the floor; they are
 the case that interface 3.5's bound of 6,000 cycles covers. Every rate that
-the pixel stream allows therefore needs a change beyond the issue's mends: a
+the pixel stream allows therefore needs a change beyond b5d9804's mends: a
 window memory with more slots or a second port, running sums of M, L_p, K and
 C_q for each entry (nine sums of up to 36 bits for 136 entries, about 44 kbit
 kept across fields), so that a field costs the reads of its own slot only, or
@@ -320,7 +320,7 @@ fields. The choice belongs to the requirements; the RTL implements interface
 - The RTL changes of section 6 are not written. Any RTL change reruns the
   flow from synthesis, about nine hours of ``make signoff`` on this machine.
 - The window's rate floor (section 7) is a limit of the plan's memories that
-  the mends of issue 30 do not remove.
+  the mends of b5d9804 do not remove.
 - The ``clk`` port registers read up to +33.6 ps from their mean at SS in the
   ECO stage's sessions, over release 1.1's aim of 30 ps (section 5).
 - The stage's first routing attempt stopped on a pin that run 25's list does

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. r29_timing_rtl.rst : run 29, the timing changes of issue 30's RTL
+.. r29_timing_rtl.rst : run 29, the timing changes of the mended RTL
 .. ===========================================================================
 
 ===============================================================
@@ -146,7 +146,7 @@ Unit                              ABC delay (ps)   ABC area (um2)
 ================================  ===============  ==============
 
 The fitter's units, pipelined for 841.7 ps, come out under 722 ps and meet
-it; the four units of the pixel path that issue 30 changed use the whole
+it; the four units of the pixel path that b5d9804 changed use the whole
 period in ABC's reckoning, so ABC was free to map their adders as ripple
 chains.
 

@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. r30_make_signoff.rst : run 30, make signoff on the retimed RTL of issue 30
+.. r30_make_signoff.rst : run 30, make signoff on the retimed mended RTL
 .. ===========================================================================
 
 ==========================================================
-Run 30: ``make signoff`` on the retimed RTL of issue 30
+Run 30: ``make signoff`` on the retimed mended RTL
 ==========================================================
 
 1 Run

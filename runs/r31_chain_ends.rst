@@ -128,7 +128,7 @@ failed on the first register of chain 5, passes all 16 items. The figures
 are written to runs/signoff.csv for ``cmd``; the ``cmd_eco`` rows there are
 still release 1.1's.
 
-This is the base revision of issue 30's RTL signed off at 877 ps, with the
+This is the base revision of the mended RTL signed off at 877 ps, with the
 record, on a development build. It is not a release: the ECO revision is
 not built, and no run has rebuilt this layout from an empty folder with
 ``--release``.

@@ -45,7 +45,7 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 25e    run 25, ECO, 841.7 ps     GDS, sign-off      +4.5         0.00         +4.5       0         0       17,271
 26     make signoff, 830043d     GDS, release       +6.0         0.00         +4.1       0         0       17,267
 26e    run 26, ECO, 841.7 ps     GDS, release       +4.5         0.00         +4.5       0         0       17,271
-27     issue 30, first RTL       global route       -62.9        -1.16        -9.5       0         ..      ..
+27     b5d9804, mended RTL       global route       -62.9        -1.16        -9.5       0         ..      ..
 28     make signoff, 6964938     ECO stage          -21.5        -0.06        -5.1       0         0       ..
 29     timing RTL, e773394       global route       -26.2        -0.65        -33.3      0         ..      ..
 30     make signoff, d4654d6     GDS, sign-off      +13.3        0.00         +5.2       0         0       18,416
@@ -81,8 +81,8 @@ The records hold the report lines, the cause and the fix of each run:
 - Runs 25 and 25e: clk port leaves balanced on the routed wires, both revisions signed off with the
   record (release 1.1, development build)
 - Runs 26 and 26e: ``make signoff`` from a clean checkout, both revisions, release 1.1
-- Run 27: the mended pixel path and fitter of issue 30 to global routing; the cadence sums miss 877 ps
-- Run 28: ``make signoff`` on the landed RTL of issue 30, through the ECO stage; the comb parity sums
+- Run 27: the mended pixel path and fitter (b5d9804) to global routing; the cadence sums miss 877 ps
+- Run 28: ``make signoff`` on the mended RTL of b5d9804, through the ECO stage; the comb parity sums
   and the difference unit's gate enables miss 877 and 841.7 ps, and the window's rate floor
 - Run 29: the carried cadence sums and early line ends (e773394) to global routing; the window's pick
   misses 877 ps, and ABC maps the pixel path's units to the whole period

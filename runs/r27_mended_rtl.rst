@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. r27_issue30_rtl.rst : run 27, the mended pixel path to global route
+.. r27_mended_rtl.rst : run 27, the mended pixel path to global route
 .. ===========================================================================
 
 ===================================================
@@ -9,7 +9,7 @@ Run 27: the mended pixel path and fitter to routing
 1 Run
 =====
 
-Run 27 is ``make signoff`` on a clean clone of the RTL of issue 30 as it stood
+Run 27 is ``make signoff`` on a clean clone of the mended RTL of b5d9804 as it stood
 in its first integration (window batches, cadence slides, final masks, first
 segments and the fitter's pop), started on an empty build folder and stopped
 at the start of detailed routing. It decided two things: the new cadence sums
@@ -113,4 +113,4 @@ allows for fields with short lines.
 =========
 
 Detailed routing, the ECO stage, the timing ECO rounds of the raised
-revision, sign-off and the own checks were not run on either RTL of issue 30.
+revision, sign-off and the own checks were not run on either mended RTL.

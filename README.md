@@ -194,7 +194,7 @@ Open:
   times (synthesis 98 s against 80 s, the tree stage 1,286 s against 1,201 s).
 - Starting utilization is 54.57% on the core fixed at RTL freeze (run 30), against the specification's 53%.
   The floorplan check allows up to 2 points above the plan while the outline is fixed
-  (runs/r27_issue30_rtl.rst, section 4).
+  (runs/r27_mended_rtl.rst, section 4).
 - The scoring bound of interface 3.5 holds for fields of full lines. The issue asks that every
   complete field be scored at any rate that the pixel stream allows, and the window cannot follow
   one channel's fields of 88 beats or fewer sent back to back (the shortest complete field at 16 x
