@@ -29,6 +29,8 @@
 #             at most five fields a batch
 #   oldest    the channel of the oldest waiting field, at most five a batch
 #   round     round robin over channels with waiting fields, at most five
+#   full      a channel with five waiting fields first (the oldest such),
+#             otherwise the channel of the oldest waiting field, at most five
 # For each it prints the most complete fields of one channel not yet scored
 # (waiting and in the batch being read), the slots that they need (nine older
 # slots, those fields and the field being written) and the longest time from
@@ -97,6 +99,11 @@ def round_robin(queues, candidates, last):
     return after(candidates, last)
 
 
+def full_first(queues, candidates, last):
+    full = [c for c in candidates if len(queues[c]) >= BATCH_CAP]
+    return min(full or candidates, key=lambda c: queues[c][0])
+
+
 def simulate(events, policy, overhead):
     queues = {c: [] for c in range(CHANNELS)}
     in_batch = {c: 0 for c in range(CHANNELS)}
@@ -149,7 +156,7 @@ def main():
     print(f"batch cost 17 x (9 + n) + {arguments.overhead} cycles, at most {BATCH_CAP} fields a batch, "
           f"{FIELD_BEATS}-beat fields")
     print(f"{'policy':8s} {'pattern':9s} {'unscored':>8s} {'slots':>5s} {'latency':>8s}")
-    for name, policy in [("most", most), ("oldest", oldest), ("round", round_robin)]:
+    for name, policy in [("most", most), ("oldest", oldest), ("round", round_robin), ("full", full_first)]:
         worst = (0, 0)
         for pattern, events in patterns:
             unscored, longest = simulate(events, policy, arguments.overhead)

@@ -195,15 +195,29 @@ Open:
 - Starting utilization is 54.57% on the core fixed at RTL freeze (run 30), against the specification's 53%.
   The floorplan check allows up to 2 points above the plan while the outline is fixed
   (runs/r27_mended_rtl.rst, section 4).
-- The scoring bound of interface 3.5 holds for fields of full lines. The issue asks that every
-  complete field be scored at any rate that the pixel stream allows, and the window cannot follow
-  one channel's fields of 88 beats or fewer sent back to back (the shortest complete field at 16 x
-  16 has 64): the queue then needs a sixth waiting field and interface 3.5 leaves the scores
-  undefined. By the derivation in run 28's record (section 6), the single-port macro of 15 slots
-  cannot follow fields of fewer than 85 beats with any arbiter, and scripts/rate_probe.sh finds the
-  floor between 89 and 100 beats (on d4654d6's RTL too, run 29's record, section 1). Any rate needs a larger or second window memory, running sums per
-  entry (about 44 kbit), or a floor in the specification on the length or spacing of complete
-  fields: a choice for the requirements, not made here.
+- **Not mended: short-line fields of one channel lose scorings.** Interface 3.5 requires every
+  complete field to be scored once with the window as it stood at its completion, and the 16 x 16
+  raster with lines that end after one beat is legal input. The window does this only for fields of
+  about 100 beats or more. One channel's complete fields of 88 beats or fewer sent back to back (the
+  shortest at 16 x 16 has 64) need a sixth waiting field: the window's assertion "Six pending fields
+  would need a sixteenth slot" fires, and with it off the cadence fields match no correct sequence
+  of scorings. scripts/rate_probe.sh finds that floor between 89 and 100 beats (runs 28 and 29).
+  Interface 3.5 states the 6,000-cycle bound for fields of full lines only; no bound is stated for
+  the others, since the RTL has none. No mend has been written; the study is in run 32's record
+  (section 5):
+  - Each channel's macro holds 15 slots of 17 words, and a batch of n fields costs the matcher
+    17 x (9 + n) cycles. scripts/rate_schedule.py, a field-level model of that cost that leaves out
+    the write collisions, needs 17 slots for one channel's 64-beat fields under the RTL's order, 21
+    for eight channels in random runs of 64-beat fields, and 30 under an oldest-first order, which
+    bounds the wait (1,922 cycles on its patterns). With eight channels the model needs more than 15
+    slots up to fields of between 100 and 128 beats, so the RTL's floor for interleaved channels is
+    likely above the single channel's. That was not measured on the RTL.
+  - Counts fit in 20 bits at the largest raster (W and H at most 4,092), so a field's 16 regions
+    pack into 10 words of the same macro (11 with the global entry): 23 to 25 slots. With an order
+    that takes a channel with five waiting fields first and otherwise the oldest field, the model
+    needed 22 slots and at most 2,322 cycles on its patterns. That is a candidate, not a mend: the
+    patterns are no worst case, no bound has been derived, and it changes the window's write and
+    read paths, and so the layout.
 - Mutant 102 (`slide_phys` at `ctx_base_phys` 14) survives. By the reading in run 28's record
   (section 2) it changes no address, since `read_phys_q` from 15 takes 0, 1 and 2 in a batch's
   slides and never reaches 14, so no test can show it; sign-off's proof did not decide it.
