@@ -35,27 +35,22 @@ and 26.7 ps on the ECO revision, against 40.7, 27.6 and 28.1 ps in release 1.0. 
 each round routed in one attempt, given the pins of flow/settings/eco_dr_pins.txt, a file that
 scripts/eco_dr_pins.sh generated from run 25's attempts.
 
-**Issue 30 is not signed off yet.** The RTL at this commit mends five defects of the pixel path
-and the fitter (b5d9804): a region's first segment in a field replaces its entry, a field completes
-only when all its regions are final, finals of one channel may come in consecutive cycles, every
-complete field is scored with its own window, and a fit of a channel waits for the previous fit's
-last solve. The specification, the model and the bench changed first (69d190e), and every bench
-run passes on the mended RTL. Runs 28 and 29 found where its layout missed 877 ps: the cadence
-matcher's window sums, the difference unit's line ends and clock-gate enables, and the window's
-pick, all mapped by synthesis to the whole period (runs/r28_make_signoff.rst,
-runs/r29_timing_rtl.rst). e773394 and d4654d6 retime them: carried sums with a fold stage,
-per-channel line ends, a registered arbiter choice, and those units mapped first to a tighter
-delay. Run 30 (`make signoff` on a clean clone of d4654d6) routed the base revision to GDS, and its
-sign-off failed only in the clocks check: the first register of scan chain 5 was clocked 48.6 ps
-after the clock's mean at SS, against 43.85 ps (runs/r30_make_signoff.rst). af50f72 lets the ECO
-stage choose such a chain end again on the routed wires (flow/eco_chains.tcl). Run 31 ran the base
-again from the ECO stage on run 30's build, and `signoff run signoff/cmd.toml --record` reads
-**SIGNOFF PASS** at 877 ps (28 checks passed; every `clk` port register within 25.5 ps of its
-mean), with setup +13.7 ps at SS and hold +5.1 ps at FF (runs/r31_chain_ends.rst). That is a
-development build of the base revision only. The ECO revision of this RTL is not built: its first
-round was killed for memory while the base's sign-off ran beside it. No release run has rebuilt
-this RTL from an empty folder with `--release`. The table below gives run 31's figures where a row
-names it, and release 1.1's (RTL of 3061ea5) elsewhere.
+**The mended RTL is not released.** The RTL at this commit mends four defects of the pixel path
+and the fitter (b5d9804, retimed for layout by e773394 and d4654d6): a region's first segment in a
+field replaces its entry, a field completes only when all its regions are final, finals of one
+channel may come in consecutive cycles, and a fit of a channel waits for the previous fit's last
+solve. The bench's runs region_final, first_segment, final_spacing, score_rate and fit_order fail
+on the RTL of 69d190e and pass on this RTL. A fifth defect is not mended: one channel's complete
+fields of short lines can come faster than the window scores them (see Open). The last finished,
+signed-off layout is release 1.1 (2a45a11, RTL of 3061ea5), which has all five. Of this RTL, the
+base revision reads SIGNOFF PASS with `--record` at 877 ps on a development build (run 31, flow of
+af50f72: 28 checks; setup +13.7 ps at SS, hold +5.1 ps at FF; runs/r31_chain_ends.rst). Run 32,
+`make signoff` on a clean clone of 1d6117e with an empty build folder, rebuilt run 31's base
+layout to GDS stage for stage (the same final timing, 817,149 um of wire and the same pictures),
+but on this session's machine it took 4 h 57 min to GDS, and neither revision's sign-off ended
+in the session (runs/r32_make_signoff.rst). The ECO revision of
+this RTL has no sign-off, and no release run has signed off this RTL. The table below gives run
+31's figures where a row names it, and release 1.1's (RTL of 3061ea5) elsewhere.
 
 ## Releases
 
@@ -116,13 +111,16 @@ Closed:
 - Bit-exact Python reference model and its test cases (model/, tests/cases/).
 - Full RTL of every unit with LANES = 2, all 17 macros behind wrappers. The RTL was frozen at
   2a4656c and changed twice since, for idle gating (22bdea8 and 3061ea5, design review T22) and for
-  the defects of issue 30 (b5d9804) with their retiming for its layout (e773394, d4654d6); the core
+  the pixel path's and fitter's defects (b5d9804) with their retiming for layout (e773394, d4654d6); the core
   and die are those of the freeze.
-- Issue 30's rules in the specification (interface 3.4 and 3.5, with the scoring bound of 6,000
-  `clk` cycles for fields of full lines) and in the model, and its tests in the bench's `cadence`
+- The rules that b5d9804 mends, in the specification (interface 3.4, 3.5 and 4.3, with the scoring
+  bound of 6,000 `clk` cycles for fields of full lines) and in the model, and their tests in the bench's `cadence`
   and `fit` runs (region_final, first_segment, final_spacing, score_rate, fit_order), which fail on
   the RTL of 69d190e at LANES = 2 and 4 and pass on b5d9804.
-- Issue 31's statements in the interface specification, the integration notes and the plan.
+- The interface specification's statements on read forwarding, STATUS[8], the repeated status
+  transfer, interleaved vectors, starting afresh, the fit parameters, the vector hold-off and
+  `res_tvalid` across `rst_n` (interface 2.2, 4.1, 4.3, 4.4, 5.1 to 5.4, 6.2, 7.1 and 7.3), with the
+  integration notes and the plan's H-tree (6.2).
 - Self-checking testbench from the specification; every finding of the reviews has its run.
 - Constraints for `func` and `shift`, whose crossing bounds follow the `clk` period.
 - The flow from synthesis to GDS driven by make from an empty build folder: 2 h 14 min of stage time
@@ -167,31 +165,32 @@ Closed:
 
 Open:
 
-- Issue 30's layout and sign-off. The base revision of this RTL is signed off with `--record` on a
-  development build (run 31: run 30's layout from the ECO stage on, with af50f72's chain ends). Not
-  done yet:
-  - The ECO revision at 841.7 ps: its three rounds on run 31's base, its sign-off with `--record`
-    and its own checks. Run 31's first round was killed by the kernel's out-of-memory handler in
-    its detailed route (21.2 GB resident) while the base's sign-off ran beside it, and was started
-    again alone; runs/signoff.csv's `cmd_eco` rows are still release 1.1's.
-  - A release run: `make signoff` with `--release` on a clean checkout and an empty build folder,
-    for both revisions, against the record.
+- Layout and sign-off of this RTL. Not done yet:
+  - The base revision's release run. Run 32 (`make signoff` from an empty folder on 1d6117e)
+    reached GDS with run 31's layout; its sign-off with `--release` against run 31's record, its
+    views and two of its own checks (idle ratio, floorplan) are not done; scan shift, four-state
+    reset and SLVT share (4.08%) pass on it.
+  - The ECO revision at 841.7 ps: its three rounds, its sign-off with `--record` (runs/signoff.csv's
+    `cmd_eco` rows are still release 1.1's), its own checks and views, and then its release run.
+    `make signoff ECO_SIGNOFF_FLAGS=--record` gives the base its release run and the ECO revision
+    its first record from one build.
+  - On the machine of run 32, which took 1.5 to 2.5 times run 26's stage times (the tree stage
+    2,199 s against 1,201 s, detailed route 4,815 s against 1,954 s), `make signoff` from an empty
+    folder takes longer than one session (runs/r32_make_signoff.rst, section 4); run 28's machine
+    was as slow. Its build folder is kept under /var/cache, and the stages are compared by
+    content, so a clone of the same commit goes on from the last stage that ended.
   - `make signoff SIGNOFF_FLAGS="--release --record"`, as runs 28 to 31 were started, cannot sign
-    off: the tool refuses the two flags together. The record is written with
-    `SIGNOFF_FLAGS=--record`, and the release run uses the default `--release`.
+    off: the tool refuses the two flags together.
   - flow/settings/eco_dr_pins.txt is run 25's list; its pin `u_cadence.sp_delay_q[0][2]` no longer
-    exists and is skipped. Runs 30 and 31 each lost one attempt of the base's ECO route (about
-    3 minutes) on `u_cadence.old_sp_q[0][9]$_DFFE_PP_/SE`, and run 31's first round lost two (about
-    30 minutes) on that pin and `u_cadence.s1_l5[4][32]$_DFFE_PP_/D`. The list is not updated,
-    since that would change the ECO stage's inputs and so run 31's layout.
-  - The bench gives this RTL's fit time and throughput at both clocks (run 30's record, section 3).
-- The `clk` tree's median latency at SS is 450.6 ps at run 30's tree stage, 0.6 ps over the plan's
-  450 ps (run 28: 446.1 ps, release 1.1: 445.0 ps). The tree is that of release 1.1; the registers
-  that issue 30 and its retiming add (22,564 `clk` registers against 21,209) hang on its leaves.
+    exists and is skipped. Runs 30, 31 and 32 each lost one attempt of the base's ECO route on
+    `u_cadence.old_sp_q[0][9]$_DFFE_PP_/SE` (about 3 minutes in runs 30 and 31, 20 in run 32), and
+    run 31's first round lost two (about 30 minutes) on that pin and
+    `u_cadence.s1_l5[4][32]$_DFFE_PP_/D`. The list is not updated, since that would change the ECO
+    stage's inputs and so run 31's layout, whose record the release run compares with.
+- The `clk` tree's median latency at SS is 450.6 ps at the tree stage of runs 30 and 32, 0.6 ps
+  over the plan's 450 ps (release 1.1: 445.0 ps). The tree is that of release 1.1; the registers
+  that b5d9804 and its retiming add (22,564 `clk` registers against 21,209) hang on its leaves.
   The routed arrivals that sign-off reads have not been read for this RTL.
-- Run 28's machine was about twice as slow as that of runs 24 to 26, so its `make signoff` could
-  not end within one session. The machine of runs 29 and 30 takes 1.0 to 1.3 times run 26's stage
-  times (synthesis 98 s against 80 s, the tree stage 1,286 s against 1,201 s).
 - Starting utilization is 54.57% on the core fixed at RTL freeze (run 30), against the specification's 53%.
   The floorplan check allows up to 2 points above the plan while the outline is fixed
   (runs/r27_mended_rtl.rst, section 4).
@@ -204,7 +203,7 @@ Open:
   of scorings. scripts/rate_probe.sh finds that floor between 89 and 100 beats (runs 28 and 29).
   Interface 3.5 states the 6,000-cycle bound for fields of full lines only; no bound is stated for
   the others, since the RTL has none. No mend has been written; the study is in run 32's record
-  (section 5):
+  (section 6):
   - Each channel's macro holds 15 slots of 17 words, and a batch of n fields costs the matcher
     17 x (9 + n) cycles. scripts/rate_schedule.py, a field-level model of that cost that leaves out
     the write collisions, needs 17 slots for one channel's 64-beat fields under the RTL's order, 21
@@ -278,7 +277,7 @@ commands.
 | `make place THREADS=8` | Synthesis, floorplan, power grid, IR check and placement into `build/cmd/` |
 | `make cts`, `make grt` | Clock tree with setup and hold repair, global routing |
 | `make route`, `make eco`, `make final`, `make gds` | Detailed routing on cores 0 to 7 (45 min and 19.4 GB in run 21), the timing ECO on the routed wires (extraction in its own session, slew, setup by sizing to a 40 ps margin and hold repair, the changed nets and their neighbours routed again, a second attempt on DRT-1231), fill, extraction and the layout picture, GDS |
-| `make signoff` | Both revisions, from an empty build folder on 15 cores: the base to GDS on cores 0 to 7, then its `signoff --release`, own checks and views on cores 8 to 14 beside the ECO revision's rounds and GDS on cores 0 to 7, then the ECO revision's own checks and views and its `signoff --release` (4 h 26 min 47 s in run 26, 4 h 59 min 48 s in run 24; `SIGNOFF_FLAGS=` runs both sign-offs without the release bars) |
+| `make signoff` | Both revisions, from an empty build folder on 15 cores: the base to GDS on cores 0 to 7, then its `signoff --release`, own checks and views on cores 8 to 14 beside the ECO revision's rounds and GDS on cores 0 to 7, then the ECO revision's own checks and views and its `signoff --release` (4 h 26 min 47 s in run 26, 4 h 59 min 48 s in run 24; more than one session on run 32's machine; `SIGNOFF_FLAGS=` runs both sign-offs without the release bars, `ECO_SIGNOFF_FLAGS` sets the ECO revision's alone) |
 | `make views`, `make eco_views` | LEF abstract, Liberty at SS, TT and FF (one session each), GDS, netlist, SPEF, SDC and timing report in `build/cmd/views/` and `build/cmd_eco/views/` |
 | `make eco_round_1`, `eco_round_2`, `eco_gds`, `eco_signoff` | The ECO revision's rounds on a copy of the routed base in `build/cmd_eco/`, its GDS and its sign-off with `signoff/cmd_eco.toml` |
 | `make own-checks` | Scan shift, four-state reset, SLVT share, idle ratio and floorplan on the final database |
