@@ -6,14 +6,34 @@
 # A measurement, not a check: it prints figures and passes nothing.
 #
 # A field-level model of the window's scoring, not of the RTL's cycles. Each
-# complete field of a channel waits until a batch takes it. The matcher takes
-# one entry of one slot a cycle, so a batch of n fields of one channel, which
-# reads the 17 entries of its oldest field's ten slots and of one more slot for
-# each later field, lasts 17 x (9 + n) cycles, plus OVERHEAD cycles for the
-# pick and the read pipeline. Window writes are taken to cost no read cycle,
-# and batches follow each other without a gap, so the model's figures are the
-# least that a window of this batch cost needs; the RTL's write collisions
-# only lengthen batches.
+# complete field of a channel waits until a batch takes it, and batches follow
+# each other without a gap. The window scheme (--scheme) sets a batch's length
+# and the slots that one channel's macro holds:
+#   rtl       the RTL (rtl/cmd_window.sv): 17 words a field, 15 slots. The
+#             matcher takes one entry of one slot a cycle, so a batch of n
+#             fields, which reads the 17 entries of its oldest field's ten
+#             slots and of one more slot for each later field, lasts
+#             17 x (9 + n) cycles. At most five fields a batch. A channel
+#             needs nine older slots, its fields not yet scored and the slot
+#             being written.
+#   packed    a candidate: a field's 16 regions in 10 words (two 20-bit counts
+#             each), the global entry formed from the regions, 25 slots. The
+#             batch is read field by field into sums of all 16 regions: the
+#             ten fields of the oldest field's window (100 words), then for
+#             each later field its own words and those of the field ten older
+#             (20 words), then 17 cycles to pass the last window's entries to
+#             the scores: 100 + 20 x (n - 1) + 17 cycles. Slots as for rtl.
+#   swap      a candidate: packed, and the 16 regions' window sums of each
+#             channel (38 words) kept in its macro between batches, swapped
+#             with the matcher's at each batch (the old channel's written back
+#             on its own port while the new one's are read on another):
+#             38 + 20 x n + 17 cycles, 21 slots. The field ten older is read to
+#             take it out of the sums, so a channel needs ten older slots.
+# Each batch lasts OVERHEAD cycles more (--overhead) for the pick and the read
+# pipeline. With --writes, a field of the channel being read that completes
+# during its batch lengthens the batch by that field's word writes (17 or 10);
+# without it, writes cost no read cycle, so the figures are the least that
+# such a window needs.
 #
 # The pixel stream gives one beat a cycle. Every complete field at the 16 x 16
 # raster has at least 64 beats (interface 3.2 and 3.4: the last line of each
@@ -22,29 +42,50 @@
 #   genlock   eight channels interleaved beat by beat
 #   random    eight channels, random runs of 1 to 200 beats of one channel
 #             (seeds 0 to 7)
+# and with --adversarial:
+#   switch    eight channels one field each in turn (60 rounds), then one
+#             channel alone for 60 fields, three times over
+#   lonelyH   seven channels one field each in turn, then the eighth channel
+#             for H fields (H = 4, 8, 12, 16), 200 times over
 # Every field has BEATS beats (--beats, default 64).
 # The policies:
-#   most      the RTL's order (rtl/cmd_window.sv): the channel with the most
-#             waiting fields first (counted up to five), round robin on a tie,
-#             at most five fields a batch
-#   oldest    the channel of the oldest waiting field, at most five a batch
-#   round     round robin over channels with waiting fields, at most five
+#   most      the RTL's order: the channel with the most waiting fields first
+#             (counted up to the batch cap), round robin on a tie
+#   oldest    the channel of the oldest waiting field
+#   round     round robin over channels with waiting fields
 #   full      a channel with five waiting fields first (the oldest such),
-#             otherwise the channel of the oldest waiting field, at most five
-# For each it prints the most complete fields of one channel not yet scored
-# (waiting and in the batch being read), the slots that they need (nine older
-# slots, those fields and the field being written) and the longest time from
-# a field's completion to the end of its batch.
+#             otherwise the channel of the oldest waiting field
+#   alternate picks by most and by oldest in turn
+# A batch takes all waiting fields of its channel up to the cap: five for rtl,
+# the free slots for the others. For each it prints the most complete fields
+# of one channel not yet scored (waiting and in the batch being read), the
+# slots that they need and the longest time from a field's completion to the
+# end of its batch.
 #
-# Usage: scripts/rate_schedule.py [--overhead CYCLES] [--beats BEATS]
+# Usage: scripts/rate_schedule.py [--scheme rtl|packed|swap] [--overhead CYCLES]
+#                                 [--beats BEATS] [--writes] [--adversarial]
 
 import argparse
 import random
 import sys
 
 CHANNELS = 8
-BATCH_CAP = 5
 FIELD_BEATS = 64
+
+# words a field, slots of one macro, older slots a channel needs, batch cap
+SCHEMES = {
+    "rtl":    dict(words=17, slots=15, older=9, cap=5),
+    "packed": dict(words=10, slots=25, older=9, cap=None),
+    "swap":   dict(words=10, slots=21, older=10, cap=None),
+}
+
+
+def batch_cycles(scheme, count):
+    if scheme == "rtl":
+        return 17 * (9 + count)
+    if scheme == "packed":
+        return 100 + 20 * (count - 1) + 17
+    return 38 + 20 * count + 17
 
 
 def single(fields=400):
@@ -78,6 +119,33 @@ def random_runs(seed, cycles=200000):
     return events
 
 
+def runs_of_fields(runs):
+    """Completions of whole fields sent back to back: runs of (channel, fields)."""
+    events = []
+    cycle = 0
+    for channel, fields in runs:
+        for _ in range(fields):
+            cycle += FIELD_BEATS
+            events.append((cycle, channel))
+    return events
+
+
+def switch():
+    runs = []
+    for _ in range(3):
+        runs += [(channel, 1) for _ in range(60) for channel in range(CHANNELS)]
+        runs.append((CHANNELS - 1, 60))
+    return runs_of_fields(runs)
+
+
+def lonely(heavy):
+    runs = []
+    for _ in range(200):
+        runs += [(channel, 1) for channel in range(CHANNELS - 1)]
+        runs.append((CHANNELS - 1, heavy))
+    return runs_of_fields(runs)
+
+
 def after(candidates, last):
     for step in range(1, CHANNELS + 1):
         channel = (last + step) % CHANNELS
@@ -86,40 +154,55 @@ def after(candidates, last):
     raise ValueError("no candidate")
 
 
-def most(queues, candidates, last):
-    level = max(min(len(queues[c]), BATCH_CAP) for c in candidates)
-    return after([c for c in candidates if min(len(queues[c]), BATCH_CAP) == level], last)
+def most(queues, candidates, last, cap, state):
+    limit = cap or 1 << 30
+    level = max(min(len(queues[c]), limit) for c in candidates)
+    return after([c for c in candidates if min(len(queues[c]), limit) == level], last)
 
 
-def oldest(queues, candidates, last):
+def oldest(queues, candidates, last, cap, state):
     return min(candidates, key=lambda c: queues[c][0])
 
 
-def round_robin(queues, candidates, last):
+def round_robin(queues, candidates, last, cap, state):
     return after(candidates, last)
 
 
-def full_first(queues, candidates, last):
-    full = [c for c in candidates if len(queues[c]) >= BATCH_CAP]
+def full_first(queues, candidates, last, cap, state):
+    full = [c for c in candidates if len(queues[c]) >= 5]
     return min(full or candidates, key=lambda c: queues[c][0])
 
 
-def simulate(events, policy, overhead):
+def alternate(queues, candidates, last, cap, state):
+    state["turn"] = not state.get("turn", False)
+    if state["turn"]:
+        return most(queues, candidates, last, cap, state)
+    return oldest(queues, candidates, last, cap, state)
+
+
+def simulate(events, policy, scheme, overhead, writes):
+    setting = SCHEMES[scheme]
+    cap = setting["cap"] or setting["slots"] - setting["older"] - 1
     queues = {c: [] for c in range(CHANNELS)}
     in_batch = {c: 0 for c in range(CHANNELS)}
+    state = {}
     most_unscored = 0
     longest = 0
     index = 0
     now = 0
     last = CHANNELS - 1
 
-    def admit(until):
+    def admit(until, reading=None):
         nonlocal index, most_unscored
+        stolen = 0
         while index < len(events) and events[index][0] <= until:
             cycle, channel = events[index]
             queues[channel].append(cycle)
             index += 1
             most_unscored = max(most_unscored, len(queues[channel]) + in_batch[channel])
+            if writes and channel == reading:
+                stolen += setting["words"]
+        return stolen
 
     while True:
         admit(now)
@@ -129,40 +212,58 @@ def simulate(events, policy, overhead):
                 return most_unscored, longest
             now = events[index][0]
             continue
-        channel = policy(queues, candidates, last)
-        count = min(BATCH_CAP, len(queues[channel]))
-        done = now + 17 * (9 + count) + overhead
-        for completed in queues[channel][:count]:
-            longest = max(longest, done - completed)
+        channel = policy(queues, candidates, last, setting["cap"], state)
+        count = min(cap, len(queues[channel]))
+        done = now + batch_cycles(scheme, count) + overhead
+        taken = queues[channel][:count]
         queues[channel] = queues[channel][count:]
         in_batch[channel] = count
         last = channel
-        admit(done)
+        while True:
+            stolen = admit(done, channel)
+            if not stolen:
+                break
+            now, done = done, done + stolen
+        for completed in taken:
+            longest = max(longest, done - completed)
         in_batch[channel] = 0
         now = done
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("--scheme", choices=sorted(SCHEMES), default="rtl", help="window scheme")
     parser.add_argument("--overhead", type=int, default=4, help="cycles of a batch beyond its reads")
     parser.add_argument("--beats", type=int, default=64, help="beats of every field (64 or more)")
+    parser.add_argument("--writes", action="store_true", help="writes of the channel being read lengthen its batch")
+    parser.add_argument("--adversarial", action="store_true", help="add the switch and lonely patterns")
     arguments = parser.parse_args()
     if arguments.beats < 64:
         parser.error("a complete field at 16 x 16 has at least 64 beats")
     global FIELD_BEATS
     FIELD_BEATS = arguments.beats
+    scheme = arguments.scheme
+    setting = SCHEMES[scheme]
     patterns = [("single", single()), ("genlock", genlock())]
     patterns += [(f"random{seed}", random_runs(seed)) for seed in range(8)]
-    print(f"batch cost 17 x (9 + n) + {arguments.overhead} cycles, at most {BATCH_CAP} fields a batch, "
-          f"{FIELD_BEATS}-beat fields")
-    print(f"{'policy':8s} {'pattern':9s} {'unscored':>8s} {'slots':>5s} {'latency':>8s}")
-    for name, policy in [("most", most), ("oldest", oldest), ("round", round_robin), ("full", full_first)]:
+    if arguments.adversarial:
+        patterns += [("switch", switch())] + [(f"lonely{h}", lonely(h)) for h in (4, 8, 12, 16)]
+    cost = {"rtl": "17 x (9 + n)", "packed": "100 + 20 x (n - 1) + 17", "swap": "38 + 20 x n + 17"}[scheme]
+    cap = setting["cap"] or setting["slots"] - setting["older"] - 1
+    print(f"scheme {scheme}: batch cost {cost} + {arguments.overhead} cycles, at most {cap} fields a batch, "
+          f"{setting['slots']} slots, {FIELD_BEATS}-beat fields, writes "
+          f"{'lengthen batches' if arguments.writes else 'cost no cycle'}")
+    print(f"{'policy':9s} {'pattern':9s} {'unscored':>8s} {'slots':>5s} {'latency':>8s}")
+    policies = [("most", most), ("oldest", oldest), ("round", round_robin), ("full", full_first)]
+    if scheme != "rtl":
+        policies.append(("alternate", alternate))
+    for name, policy in policies:
         worst = (0, 0)
         for pattern, events in patterns:
-            unscored, longest = simulate(events, policy, arguments.overhead)
+            unscored, longest = simulate(events, policy, scheme, arguments.overhead, arguments.writes)
             worst = (max(worst[0], unscored), max(worst[1], longest))
-            print(f"{name:8s} {pattern:9s} {unscored:8d} {9 + unscored + 1:5d} {longest:8d}")
-        print(f"{name:8s} {'worst':9s} {worst[0]:8d} {9 + worst[0] + 1:5d} {worst[1]:8d}")
+            print(f"{name:9s} {pattern:9s} {unscored:8d} {setting['older'] + unscored + 1:5d} {longest:8d}")
+        print(f"{name:9s} {'worst':9s} {worst[0]:8d} {setting['older'] + worst[0] + 1:5d} {worst[1]:8d}")
     return 0
 
 
