@@ -47,7 +47,13 @@
 #             channel alone for 60 fields, three times over
 #   lonelyH   seven channels one field each in turn, then the eighth channel
 #             for H fields (H = 4, 8, 12, 16), 200 times over
-# Every field has BEATS beats (--beats, default 64).
+# Every field has BEATS beats (--beats, default 64). With --search STEPS, the
+# model instead searches, from seeds 0 to 3, for a pattern of phases (a set of
+# channels sending a number of fields each in turn, for a number of rounds)
+# that leaves the most fields of one channel unscored: each step changes,
+# adds or drops a phase and keeps the change unless it does worse for the
+# adversary (fewer unscored fields, then a shorter wait). A search finds bad
+# patterns; it does not bound the worst.
 # The policies:
 #   most      the RTL's order: the channel with the most waiting fields first
 #             (counted up to the batch cap), round robin on a tie
@@ -64,6 +70,7 @@
 #
 # Usage: scripts/rate_schedule.py [--scheme rtl|packed|swap] [--overhead CYCLES]
 #                                 [--beats BEATS] [--writes] [--adversarial]
+#                                 [--policy ORDER] [--search STEPS]
 
 import argparse
 import random
@@ -230,6 +237,44 @@ def simulate(events, policy, scheme, overhead, writes):
         now = done
 
 
+def phases_to_runs(phases):
+    runs = []
+    for channels, rounds, fields in phases:
+        for _ in range(rounds):
+            runs += [(channel, fields) for channel in channels]
+    return runs
+
+
+def random_phase(rng):
+    size = rng.choice([1, 1, 2, 3, 7, 8])
+    channels = rng.sample(range(CHANNELS), size)
+    return (channels, rng.randint(1, 40), rng.choice([1, 1, 2, 3, 5, 10, 30]))
+
+
+def search(policy, scheme, overhead, writes, steps, seed):
+    """Local search over patterns of phases, each phase a set of channels
+    sending FIELDS fields each in turn for ROUNDS rounds; returns the worst
+    (unscored, latency, phases) found."""
+    rng = random.Random(seed)
+    best_phases = [random_phase(rng) for _ in range(6)]
+    best = simulate(runs_of_fields(phases_to_runs(best_phases) * 2), policy, scheme, overhead, writes)
+    for _ in range(steps):
+        phases = list(best_phases)
+        move = rng.random()
+        if move < 0.3 and len(phases) < 16:
+            phases.insert(rng.randrange(len(phases) + 1), random_phase(rng))
+        elif move < 0.45 and len(phases) > 1:
+            del phases[rng.randrange(len(phases))]
+        else:
+            index = rng.randrange(len(phases))
+            channels, rounds, fields = phases[index]
+            phases[index] = (channels, max(1, rounds + rng.randint(-8, 8)), max(1, fields + rng.randint(-3, 3)))
+        result = simulate(runs_of_fields(phases_to_runs(phases) * 2), policy, scheme, overhead, writes)
+        if result >= best:
+            best, best_phases = result, phases
+    return best[0], best[1], best_phases
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--scheme", choices=sorted(SCHEMES), default="rtl", help="window scheme")
@@ -237,6 +282,9 @@ def main():
     parser.add_argument("--beats", type=int, default=64, help="beats of every field (64 or more)")
     parser.add_argument("--writes", action="store_true", help="writes of the channel being read lengthen its batch")
     parser.add_argument("--adversarial", action="store_true", help="add the switch and lonely patterns")
+    parser.add_argument("--policy", help="only this order")
+    parser.add_argument("--search", type=int, default=0, metavar="STEPS",
+                        help="search STEPS patterns of phases for each order (seeds 0 to 3) instead")
     arguments = parser.parse_args()
     if arguments.beats < 64:
         parser.error("a complete field at 16 x 16 has at least 64 beats")
@@ -257,6 +305,19 @@ def main():
     policies = [("most", most), ("oldest", oldest), ("round", round_robin), ("full", full_first)]
     if scheme != "rtl":
         policies.append(("alternate", alternate))
+    if arguments.policy:
+        policies = [(name, policy) for name, policy in policies if name == arguments.policy]
+        if not policies:
+            parser.error(f"no order {arguments.policy} for scheme {scheme}")
+    if arguments.search:
+        for name, policy in policies:
+            for seed in range(4):
+                unscored, longest, phases = search(policy, scheme, arguments.overhead, arguments.writes,
+                                                   arguments.search, seed)
+                shape = " ".join(f"{len(c)}ch x{r} x{f}" for c, r, f in phases)
+                print(f"{name:9s} {'search' + str(seed):9s} {unscored:8d} {setting['older'] + unscored + 1:5d} "
+                      f"{longest:8d}  {shape}")
+        return 0
     for name, policy in policies:
         worst = (0, 0)
         for pattern, events in patterns:
