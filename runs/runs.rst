@@ -51,6 +51,7 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 30     make signoff, d4654d6     GDS, sign-off      +13.3        0.00         +5.2       0         0       18,416
 31     chain ends, af50f72       GDS, sign-off      +13.7        0.00         +5.1       0         0       18,417
 32     make signoff, 1d6117e     GDS                +13.7        0.00         +5.1       0         0       ..
+33     make signoff, be3c64b     GDS                +13.7        0.00         +5.1       0         0       ..
 =====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records
@@ -94,6 +95,9 @@ The records hold the report lines, the cause and the fix of each run:
   signs off with the record, and the ECO revision's first round runs out of memory
 - Run 32: ``make signoff`` from an empty folder on 1d6117e repeats run 31's base to GDS on a machine
   1.5 to 2.5 times slower, so no sign-off ends in the session; the scoring-rate model
+- Run 33: ``make signoff`` from an empty folder on be3c64b, since run 32's folder was not kept,
+  repeats run 31's base to GDS again, and no sign-off ends in the session; window schemes in the
+  scoring-rate model
 
 Run 09 repeats run 08 on the final RTL of this stage (fit settings carried with each vector beat) and
 the scan stitching that gives each chain its own output net. Its scan shift check failed, because the

@@ -46,10 +46,13 @@ signed-off layout is release 1.1 (2a45a11, RTL of 3061ea5), which has all five. 
 base revision reads SIGNOFF PASS with `--record` at 877 ps on a development build (run 31, flow of
 af50f72: 28 checks; setup +13.7 ps at SS, hold +5.1 ps at FF; runs/r31_chain_ends.rst). Run 32,
 `make signoff` on a clean clone of 1d6117e with an empty build folder, rebuilt run 31's base
-layout to GDS stage for stage (the same final timing, 817,149 um of wire and the same pictures),
-but on this session's machine it took 4 h 57 min to GDS, and neither revision's sign-off ended
-in the session (runs/r32_make_signoff.rst). The ECO revision of
-this RTL has no sign-off, and no release run has signed off this RTL. The table below gives run
+layout to GDS stage for stage (the same final timing, 817,149 um of wire and the same pictures)
+in 4 h 57 min, and neither revision's sign-off ended in its session (runs/r32_make_signoff.rst).
+Its build folder was not on the next session's machine, so run 33 started `make signoff` on a
+clean clone of be3c64b from an empty folder again; it repeated run 32 stage for stage and reached
+GDS in 5 h 26 min with the same final timing and pictures, and neither revision's sign-off had
+ended when the work was landed (runs/r33_make_signoff.rst). The ECO revision of this RTL has
+no sign-off, and no release run has signed off this RTL. The table below gives run
 31's figures where a row names it, and release 1.1's (RTL of 3061ea5) elsewhere.
 
 ## Releases
@@ -166,28 +169,31 @@ Closed:
 Open:
 
 - Layout and sign-off of this RTL. Not done yet:
-  - The base revision's release run. Run 32 (`make signoff` from an empty folder on 1d6117e)
-    reached GDS with run 31's layout; its sign-off with `--release` against run 31's record, its
-    views and two of its own checks (idle ratio, floorplan) are not done; scan shift, four-state
-    reset and SLVT share (4.08%) pass on it.
+  - The base revision's release run. Runs 32 and 33 (`make signoff` from an empty folder on
+    1d6117e and be3c64b, the same RTL and flow) each rebuilt run 31's layout, run 32 to GDS and
+    run 33 to GDS as well; the base's sign-off with `--release` against run 31's record, its views
+    and its idle-ratio check are not done; scan shift, four-state reset and SLVT share (4.08%) pass
+    on the final databases of runs 32 and 33, and the floorplan check on run 33's.
   - The ECO revision at 841.7 ps: its three rounds, its sign-off with `--record` (runs/signoff.csv's
     `cmd_eco` rows are still release 1.1's), its own checks and views, and then its release run.
     `make signoff ECO_SIGNOFF_FLAGS=--record` gives the base its release run and the ECO revision
     its first record from one build.
-  - On the machine of run 32, which took 1.5 to 2.5 times run 26's stage times (the tree stage
-    2,199 s against 1,201 s, detailed route 4,815 s against 1,954 s), `make signoff` from an empty
-    folder takes longer than one session (runs/r32_make_signoff.rst, section 4); run 28's machine
-    was as slow. Its build folder is kept under /var/cache, and the stages are compared by
-    content, so a clone of the same commit goes on from the last stage that ended.
+  - On the machines of runs 32 and 33, which took up to 2.5 and 2.8 times run 26's stage times
+    (the tree stage 2,199 and 2,393 s against 1,201 s, detailed route 4,815 and 5,471 s against
+    1,954 s), `make signoff` from an empty folder takes longer than one session
+    (runs/r32_make_signoff.rst, section 4; runs/r33_make_signoff.rst, section 3); run 28's machine
+    was as slow. The build folder is kept under /var/cache, and the stages are compared by
+    content, so a clone of the same RTL and flow goes on from the last stage that ended where the
+    next session's machine still has the folder; run 32's was not there for run 33.
   - `make signoff SIGNOFF_FLAGS="--release --record"`, as runs 28 to 31 were started, cannot sign
     off: the tool refuses the two flags together.
   - flow/settings/eco_dr_pins.txt is run 25's list; its pin `u_cadence.sp_delay_q[0][2]` no longer
-    exists and is skipped. Runs 30, 31 and 32 each lost one attempt of the base's ECO route on
-    `u_cadence.old_sp_q[0][9]$_DFFE_PP_/SE` (about 3 minutes in runs 30 and 31, 20 in run 32), and
-    run 31's first round lost two (about 30 minutes) on that pin and
+    exists and is skipped. Runs 30 to 33 each lost one attempt of the base's ECO route on
+    `u_cadence.old_sp_q[0][9]$_DFFE_PP_/SE` (about 3 minutes in runs 30 and 31, 20 in run 32 and
+    28 in run 33), and run 31's first round lost two (about 30 minutes) on that pin and
     `u_cadence.s1_l5[4][32]$_DFFE_PP_/D`. The list is not updated, since that would change the ECO
     stage's inputs and so run 31's layout, whose record the release run compares with.
-- The `clk` tree's median latency at SS is 450.6 ps at the tree stage of runs 30 and 32, 0.6 ps
+- The `clk` tree's median latency at SS is 450.6 ps at the tree stage of runs 30, 32 and 33, 0.6 ps
   over the plan's 450 ps (release 1.1: 445.0 ps). The tree is that of release 1.1; the registers
   that b5d9804 and its retiming add (22,564 `clk` registers against 21,209) hang on its leaves.
   The routed arrivals that sign-off reads have not been read for this RTL.
@@ -202,21 +208,26 @@ Open:
   would need a sixteenth slot" fires, and with it off the cadence fields match no correct sequence
   of scorings. scripts/rate_probe.sh finds that floor between 89 and 100 beats (runs 28 and 29).
   Interface 3.5 states the 6,000-cycle bound for fields of full lines only; no bound is stated for
-  the others, since the RTL has none. No mend has been written; the study is in run 32's record
-  (section 6):
+  the others, since the RTL has none. No mend has been written. The studies are in run 32's record
+  (section 6) and run 33's (section 5), with scripts/rate_schedule.py, a field-level model of the
+  batch cost:
   - Each channel's macro holds 15 slots of 17 words, and a batch of n fields costs the matcher
-    17 x (9 + n) cycles. scripts/rate_schedule.py, a field-level model of that cost that leaves out
-    the write collisions, needs 17 slots for one channel's 64-beat fields under the RTL's order, 21
-    for eight channels in random runs of 64-beat fields, and 30 under an oldest-first order, which
-    bounds the wait (1,922 cycles on its patterns). With eight channels the model needs more than 15
-    slots up to fields of between 100 and 128 beats, so the RTL's floor for interleaved channels is
-    likely above the single channel's. That was not measured on the RTL.
+    17 x (9 + n) cycles. Leaving out the write collisions, the model needs 17 slots for one
+    channel's 64-beat fields under the RTL's order, 21 for eight channels in random runs of 64-beat
+    fields, and 30 under an oldest-first order, which bounds the wait (1,922 cycles on its
+    patterns). With eight channels it needs more than 15 slots up to fields of between 100 and 128
+    beats, so the RTL's floor for interleaved channels is likely above the single channel's. That
+    was not measured on the RTL.
   - Counts fit in 20 bits at the largest raster (W and H at most 4,092), so a field's 16 regions
-    pack into 10 words of the same macro (11 with the global entry): 23 to 25 slots. With an order
-    that takes a channel with five waiting fields first and otherwise the oldest field, the model
-    needed 22 slots and at most 2,322 cycles on its patterns. That is a candidate, not a mend: the
-    patterns are no worst case, no bound has been derived, and it changes the window's write and
-    read paths, and so the layout.
+    pack into 10 words of the same macro: 25 slots, with a batch read field by field into the sums
+    of all 16 regions at once (`packed`), or 21 slots with each channel's sums kept in its macro
+    between batches (`swap`). With the writes charged, orders that serve by age alone overflow both
+    on a pattern where eight channels send in turn and then one alone (34 and 26 slots). Orders
+    that mix size and age stayed within them on the fixed patterns, but a search over patterns
+    brought the worse of two such orders to 24 of 25 slots (`packed`) and 21 of 21 (`swap`).
+    These are candidates, not mends: no bound has been derived for any scheme and order, the sums
+    of 16 regions at once are 2,416 register bits in a block already over its planned
+    utilization, and they change the window's write and read paths, and so the layout.
 - Mutant 102 (`slide_phys` at `ctx_base_phys` 14) survives. By the reading in run 28's record
   (section 2) it changes no address, since `read_phys_q` from 15 takes 0, 1 and 2 in a batch's
   slides and never reaches 14, so no test can show it; sign-off's proof did not decide it.
@@ -277,7 +288,7 @@ commands.
 | `make place THREADS=8` | Synthesis, floorplan, power grid, IR check and placement into `build/cmd/` |
 | `make cts`, `make grt` | Clock tree with setup and hold repair, global routing |
 | `make route`, `make eco`, `make final`, `make gds` | Detailed routing on cores 0 to 7 (45 min and 19.4 GB in run 21), the timing ECO on the routed wires (extraction in its own session, slew, setup by sizing to a 40 ps margin and hold repair, the changed nets and their neighbours routed again, a second attempt on DRT-1231), fill, extraction and the layout picture, GDS |
-| `make signoff` | Both revisions, from an empty build folder on 15 cores: the base to GDS on cores 0 to 7, then its `signoff --release`, own checks and views on cores 8 to 14 beside the ECO revision's rounds and GDS on cores 0 to 7, then the ECO revision's own checks and views and its `signoff --release` (4 h 26 min 47 s in run 26, 4 h 59 min 48 s in run 24; more than one session on run 32's machine; `SIGNOFF_FLAGS=` runs both sign-offs without the release bars, `ECO_SIGNOFF_FLAGS` sets the ECO revision's alone) |
+| `make signoff` | Both revisions, from an empty build folder on 15 cores: the base to GDS on cores 0 to 7, then its `signoff --release`, own checks and views on cores 8 to 14 beside the ECO revision's rounds and GDS on cores 0 to 7, then the ECO revision's own checks and views and its `signoff --release` (4 h 26 min 47 s in run 26, 4 h 59 min 48 s in run 24; more than one session on the machines of runs 32 and 33; `SIGNOFF_FLAGS=` runs both sign-offs without the release bars, `ECO_SIGNOFF_FLAGS` sets the ECO revision's alone) |
 | `make views`, `make eco_views` | LEF abstract, Liberty at SS, TT and FF (one session each), GDS, netlist, SPEF, SDC and timing report in `build/cmd/views/` and `build/cmd_eco/views/` |
 | `make eco_round_1`, `eco_round_2`, `eco_gds`, `eco_signoff` | The ECO revision's rounds on a copy of the routed base in `build/cmd_eco/`, its GDS and its sign-off with `signoff/cmd_eco.toml` |
 | `make own-checks` | Scan shift, four-state reset, SLVT share, idle ratio and floorplan on the final database |
