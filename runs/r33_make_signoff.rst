@@ -103,7 +103,7 @@ folder of their own (/var/cache/droitwich-cmd/r33_checks)::
   PASS: 0 of the floorplan and scan checks failed
 
 The idle-power check was still building its simulator of the final netlist
-(about 17 minutes in) when the work was landed, so it has no result for
+(about 25 minutes in) when the work was landed, so it has no result for
 this RTL's layout; it passed on run 31's final database (idle ratio
 11.2%), which this one repeats.
 
