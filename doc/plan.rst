@@ -482,7 +482,10 @@ The raise to 1.188 GHz is taken by timing ECO rounds on the routed base
 database: resizing, Vt swaps within the cap, buffering and legalizing moves,
 with at most 3% of the base database's instances added or moved over all
 rounds (about 3,400 of run 17's 114,439 cells). Resizes and Vt swaps of the
-same footprint move nothing. RTL, floorplan, macros, pins, power grid and
+same footprint move nothing. Registers keep their masters through repair; the
+rounds' registers move swaps those at the ends of the paths under the margin
+to their SLVT twins, whose footprint and pin shapes are the same, so that no
+wire changes, and a hold move follows it in the same round. RTL, floorplan, macros, pins, power grid and
 clock tree stay frozen, and each round is proved equivalent to the frozen
 netlist.
 

@@ -22,10 +22,12 @@ ECO_SCRIPTS  = flow/eco_round.tcl flow/eco_route.tcl flow/eco_dr.sh flow/setting
 # 318 Vt swaps alone took 60 minutes with six threads, 39 of them in the router for the 931 nets of
 # the swapped cells. Moves that keep nets whole come first, then buffers and hold.
 ECO_MOVES_1  = vt size
-ECO_MOVES_2  = buffer hold
-# On run 23's base, round 2 left u_region_acc.u_entries.u_mem/wdata_in[30] at -1.6 ps at SS once
-# routed: every one of the 20 cells on its path is SLVT after round 1, two of them hold buffers from
-# the base's repair, and round 2's buffering alone ended at -1.0 ps in its session. Round 3 sizes again on round 2's wires.
+# Round 2 first swaps the registers at the ends of the paths under the margin on round 1's routed
+# wires to SLVT (flow/eco_round.tcl), then buffers, and its hold move repairs the hold that the
+# swapped registers' faster clock-to-output takes.
+ECO_MOVES_2  = registers buffer hold
+# A round times the nets that its moves change on placement estimates, which read better than the
+# wires that the round then routes, so round 3 swaps and sizes again on round 2's routed wires.
 ECO_MOVES_3  = vt size
 ECO_LAST     = 3
 

@@ -6,15 +6,35 @@ source [file join [file dirname [info script]] eco_common.tcl]
 
 set round $::env(ECO_ROUND)
 set moves $::env(ECO_MOVES)
-# Fillers out and the routed parasitics in before the SDC (flow/routed.tcl)
-load_routed eco_[expr {$round - 1}] 1 {
-  remove_fillers
+
+# The registers move swaps registers to their SLVT twins on the routed wires of the round before, so
+# it comes first, ahead of the incremental global route, which would route a swapped register's nets
+# again, its clock net among them; a hold move follows it in the same round (below).
+set registers_first [expr {[lindex $moves 0] eq "registers"}]
+if {"registers" in [lrange $moves 1 end]} {
+  error "the registers move must be the first of its round, not in '$moves'"
+}
+if {$registers_first && "hold" ni $moves} {
+  error "a round with the registers move needs a hold move after it, not '$moves'"
+}
+proc start_incremental {} {
+  global route_adjust_low route_adjust_high round
   set_global_routing_layer_adjustment M2-M3 $route_adjust_low
   set_global_routing_layer_adjustment M4-M7 $route_adjust_high
   global_route -start_incremental
   # Nets that the moves make or change are estimated from placement until they are routed again.
   estimate_parasitics -placement
   read_routed eco_${round}_before
+}
+
+# Fillers out and the routed parasitics in before the SDC (flow/routed.tcl)
+load_routed eco_[expr {$round - 1}] 1 {
+  remove_fillers
+  if {$::registers_first} {
+    read_routed eco_${::round}_before
+  } else {
+    start_incremental
+  }
 }
 set block [ord::get_db_block]
 
@@ -80,6 +100,60 @@ set base_cells [read_snapshot $build_dir/eco_base_cells.txt]
 set signatures [net_signatures]
 
 # ----------------------------------------------------------------------------
+# Registers to SLVT
+# ----------------------------------------------------------------------------
+
+# Every combinational cell on the raised clock's worst paths through u_cadence.s2_d is SLVT and
+# sized in the base already, so the vt and size moves leave those paths as they are, and the
+# launching register's clock-to-output and the capturing register's setup time are what is left.
+# The registers move swaps each RVT or LVT register that starts or ends a setup path under the margin
+# in the functional mode at SS to its SLVT twin. The twins have the same footprint and pin shapes
+# (the platform's LEFs differ only in the threshold-voltage layers), so every wire stays, and the
+# choice is timed on the routed parasitics alone. Their faster clock-to-output takes hold slack from
+# the paths that they start, which the round's hold move repairs.
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set registers_swapped 0
+if {$registers_first} {
+  set unrouted_before [unrouted_nets]
+  set swaps [dict create]
+  set_case_analysis 0 [get_ports scan_en]
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100000 \
+                  -endpoint_path_count 1 -slack_max $raise_setup_margin] {
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq ""} continue
+      if {![regexp {^((SDF|DFF)[A-Za-z0-9]+_ASAP7_75t)_(R|L)$} [get_property $cell ref_name] -> base]} continue
+      dict set swaps [get_full_name $cell] ${base}_SL
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set file [open $report_dir/eco_${round}_registers.txt w]
+  dict for {name master} $swaps {
+    set cell [get_cells $name]
+    puts $file [list $name [get_property $cell ref_name] $master]
+    replace_cell $cell $master
+  }
+  close $file
+  set registers_swapped [dict size $swaps]
+  set unrouted_after [unrouted_nets]
+  if {$unrouted_after != $unrouted_before} {
+    error "register swaps left [expr {$unrouted_after - $unrouted_before}] more nets without wires"
+  }
+  puts "registers swapped to SLVT: $registers_swapped, each with its wires"
+  start_incremental
+}
+
+# ----------------------------------------------------------------------------
 # Moves
 # ----------------------------------------------------------------------------
 
@@ -89,6 +163,9 @@ set signatures [net_signatures]
 # journal twice and aborts (seen on the base's 4_cts database with one pass and 50 iterations).
 foreach move $moves {
   switch -- $move {
+    registers {
+      # made above, before the incremental global route
+    }
     vt {
       set_case_analysis 0 [get_ports scan_en]
       repair_timing -setup -setup_margin $raise_setup_margin -sequence $raise_sequence(vt) -phases LEGACY \
@@ -211,6 +288,7 @@ foreach net [$block getNets] {
 }
 puts $summary [format "%-28s %10d" "nets rerouted (changed pins)" $rerouted]
 puts $summary [format "%-28s %10d" "nets to route (no wires)" $unrouted]
+puts $summary [format "%-28s %10d" "registers swapped to SLVT" $registers_swapped]
 puts $summary [format "%-28s %10.2f %%" "SLVT share" $slvt_pct]
 puts $summary [format "%-28s %10.2f %% of %d base cells" "added and moved" $disturbance [dict size $base_cells]]
 close $summary

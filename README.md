@@ -16,44 +16,47 @@ west edge, registers coloured by unit (solver red, fold orange, lanes olive, cad
 light blue, difference unit green) and combinational cells light grey. The ECO revision's layout
 differs only in its swapped and added cells (runs/img/r25_eco_final.png).
 
-**Release 1.1: both revisions are signed off.** `make signoff` on a clean checkout of commit
-2a45a11, whose flow is that of 830043d (run 26), rebuilt the base revision from RTL to GDS and the
-ECO revision's three timing ECO rounds, and ran `signoff` on both with the release bars, the own
-checks and the views, in 4 h 26 min 47 s on this machine (runs/r26_make_signoff.rst).
-`signoff run signoff/cmd.toml --release` reads **SIGNOFF PASS** at 877 ps (1.14 GHz, 29 checks
-passed), and `signoff run signoff/cmd_eco.toml --release` reads **SIGNOFF PASS** at 841.7 ps
-(1.188 GHz, 30 checks passed); every own check passes on both. The record check compares
-the rebuilt figures with runs/signoff.csv, which run 25, the development build of 1.1, wrote with
-`--record` (runs/r25_port_leaves.rst). Run 26 rebuilt run 25's final DEF and netlist of both
-revisions byte for byte, so the figures below hold for both runs.
+## State at this commit
 
-Release 1.1 (the implementation plan's section on it) balances the `clk` port leaves again on the
-routed wires, in the base's ECO stage: sessions of one corner each choose leaf sizes, and the stage
-applies them after its record (flow/eco_ports.sh). Sign-off's clocks check reads the worst `clk`
-port register at 24.6, 23.9 and 26.6 ps from the mean at SS, TT and FF on the base and 24.7, 23.9
-and 26.7 ps on the ECO revision, against 40.7, 27.6 and 28.1 ps in release 1.0. The ECO stage and
-each round routed in one attempt, given the pins of flow/settings/eco_dr_pins.txt, a file that
-scripts/eco_dr_pins.sh generated from run 25's attempts.
+- **Signed off:** release 1.1 (commit 2a45a11, RTL of 3061ea5). `make signoff` on its clean
+  checkout reads SIGNOFF PASS with `--release` for both revisions, the base at 877 ps (1.14 GHz,
+  29 checks) and the ECO revision at 841.7 ps (1.188 GHz, 30 checks), with every own check
+  (run 26, runs/r26_make_signoff.rst). Its RTL has the five defects below.
+- **RTL:** this commit mends four defects of the pixel path and the fitter (b5d9804, retimed for
+  layout by e773394 and d4654d6): a region's first segment in a field replaces its entry, a field
+  completes only when all its regions are final, finals of one channel may come in consecutive
+  cycles, and a fit of a channel waits for the previous fit's last solve. The bench's runs
+  region_final, first_segment, final_spacing, score_rate and fit_order fail on the RTL of 69d190e
+  and pass on this RTL. The fifth, short-line fields that come faster than the window scores them,
+  is not mended (see Open).
+- **Base revision of this RTL, 877 ps:** SIGNOFF PASS with `--record` on a development build (run
+  31, 28 checks; setup +13.7 ps at SS, hold +5.1 ps at FF; runs/r31_chain_ends.rst). `make signoff`
+  from an empty build folder rebuilds that layout stage for stage (runs 32, 33 and 34: the same
+  final timing, 817,149 um of wire and the same pictures). No project run has ended its sign-off
+  with `--release`.
+- **ECO revision of this RTL, 841.7 ps: not signed off.** No project run has built its rounds.
+  `make signoff` on a clean checkout of 11e0828, whose RTL this commit keeps, fails its sign-off
+  on four items, listed in signoff/pending with their figures:
+  - setup at SS: -6.9 ps at `u_cadence.s2_d[1][34]` from `u_cadence.s1_m[1]`, 4 of 48,213
+    endpoints, -22.1 ps in all;
+  - the record check: runs/signoff.csv's `cmd_eco` rows are release 1.1's, so the synthesized
+    cells (105,816 for this RTL against 99,696 recorded), the timed endpoints (96,784 against 91,094)
+    and the cell area (18,422 um2 against 17,271 um2) lie more than 2% from them.
+- **The ECO rounds at this commit** add a first move to round 2, `registers`: on round 1's routed
+  wires it swaps the RVT and LVT registers at the ends of setup paths under the 20 ps margin to
+  their SLVT twins, which have the same footprint and pin shapes, so no wire changes, and round
+  2's hold move repairs the hold that this takes. Every combinational cell of the missing path is
+  SLVT in the base already, so the other moves leave it; on run 34's tree-stage database the swaps
+  took it from +12.7 to +42.3 ps at 841.7 ps in the flow's placement estimates. On a copy of run
+  34's routed database the move swapped 516 registers with every wire kept, and sign-off's frozen
+  check passed with the tree unchanged (runs/r34_register_swaps.rst). The rounds have not run on
+  the base with it, so the setup item is not shown met.
+- **`make signoff` at this commit** therefore ends in SIGNOFF FAIL for the ECO revision. The
+  rounds on the base, a `--record` run of the ECO revision and its own checks, and then a release
+  run, are the open work.
 
-**The mended RTL is not released.** The RTL at this commit mends four defects of the pixel path
-and the fitter (b5d9804, retimed for layout by e773394 and d4654d6): a region's first segment in a
-field replaces its entry, a field completes only when all its regions are final, finals of one
-channel may come in consecutive cycles, and a fit of a channel waits for the previous fit's last
-solve. The bench's runs region_final, first_segment, final_spacing, score_rate and fit_order fail
-on the RTL of 69d190e and pass on this RTL. A fifth defect is not mended: one channel's complete
-fields of short lines can come faster than the window scores them (see Open). The last finished,
-signed-off layout is release 1.1 (2a45a11, RTL of 3061ea5), which has all five. Of this RTL, the
-base revision reads SIGNOFF PASS with `--record` at 877 ps on a development build (run 31, flow of
-af50f72: 28 checks; setup +13.7 ps at SS, hold +5.1 ps at FF; runs/r31_chain_ends.rst). Run 32,
-`make signoff` on a clean clone of 1d6117e with an empty build folder, rebuilt run 31's base
-layout to GDS stage for stage (the same final timing, 817,149 um of wire and the same pictures)
-in 4 h 57 min, and neither revision's sign-off ended in its session (runs/r32_make_signoff.rst).
-Its build folder was not on the next session's machine, so run 33 started `make signoff` on a
-clean clone of be3c64b from an empty folder again; it repeated run 32 stage for stage and reached
-GDS in 5 h 26 min with the same final timing and pictures, and neither revision's sign-off had
-ended when the work was landed (runs/r33_make_signoff.rst). The ECO revision of this RTL has
-no sign-off, and no release run has signed off this RTL. The table below gives run
-31's figures where a row names it, and release 1.1's (RTL of 3061ea5) elsewhere.
+The table below gives run 31's figures where a row names it, and release 1.1's (RTL of 3061ea5)
+elsewhere.
 
 ## Releases
 
@@ -79,7 +82,7 @@ base figure is that of this commit's RTL (runs/r31_chain_ends.rst). Tree-stage f
 
 | Target | Specification | Base revision, 877 ps (runs 25 and 26; run 31 where named) | ECO revision, 841.7 ps (runs 25e and 26e, rounds) | Source |
 |---|---|---|---|---|
-| Setup | met at SS with 5% OCV | this commit's RTL (run 31): WNS +13.7 ps at SS (TT +139.0, FF +167.4 ps), TNS 0, `shift` +461.1 ps; release 1.1: WNS +6.0 ps at SS (TT +143.4, FF +174.9 ps), TNS 0, `func` (1.0: +5.2 ps at SS); `shift` +462.5 ps at SS | WNS +4.5 ps at SS (TT +126.0, FF +154.4 ps), TNS 0, timed at 841.7 ps (1.0: +3.8 ps) | signoff slack |
+| Setup | met at SS with 5% OCV | this commit's RTL (run 31): WNS +13.7 ps at SS (TT +139.0, FF +167.4 ps), TNS 0, `shift` +461.1 ps; release 1.1: WNS +6.0 ps at SS (TT +143.4, FF +174.9 ps), TNS 0, `func` (1.0: +5.2 ps at SS); `shift` +462.5 ps at SS | this commit's RTL: not met, -6.9 ps at SS on 4 endpoints by `make signoff` on 11e0828 (signoff/pending); release 1.1: WNS +4.5 ps at SS (TT +126.0, FF +154.4 ps), TNS 0, timed at 841.7 ps (1.0: +3.8 ps) | signoff slack |
 | Hold | >= 0 at every corner | run 31: +5.1 ps at FF (SS +18.3, TT +14.6 ps), both modes; release 1.1: +4.1 ps at FF (SS +23.2, TT +15.2 ps), both modes (1.0: +4.2 ps) | +4.5 ps at FF (SS +22.9, TT +15.0 ps), both modes (1.0: +4.1 ps) | signoff slack |
 | Clock tree latency | median at SS at most 450 ps (aim 350) | run 30 (this commit's RTL): 450.6 ps at SS, 0.6 ps over, and 249.9 ps at FF at the tree stage (see Open); release 1.1: 445.0 ps at SS, 246.0 ps at FF at the tree stage (run 22); routed mean arrival 411.4, 320.4 and 269.4 ps at SS, TT and FF; no delay cells | the same tree | tree stage report, signoff clocks |
 | Clock tree balance | `clk` registers within 40 ps of the median | 19,646 of 21,209 at SS at the tree stage (run 22) | the same tree | tree stage report |
@@ -102,7 +105,7 @@ base figure is that of this commit's RTL (runs/r31_chain_ends.rst). Tree-stage f
 | Mutants | 26 of 30 and 14 of 20 caught | this commit's RTL: 28 of 30 and 18 of 20, survivors 19, 21, 95 and 102 (see Open); release 1.1: 28 of 30 and 19 of 20; survivors 19, 21 and 95 have no legal test (design review T12, T18, T19) | 27 of 30 and 19 of 20 in its own draw | signoff mutants |
 | Coverage | 90% lines and branches | this commit's RTL: 99.6% lines, 99.1% branches (`make coverage`); release 1.1: 99.9% lines, 99.9% branches | the same RTL | signoff coverage |
 | DRC, LVS | kit deck clean, beyond stock classes | pass; LVS traces metal and vias to the cells' pins (the kit has no LVS deck) | pass | signoff drc and lvs |
-| Sign-off | SIGNOFF PASS | this commit's RTL: SIGNOFF PASS, 28 passed with `--record` (run 31, development build; not a release); release 1.1: SIGNOFF PASS: 29 passed with `--release` (run 26), 28 with `--record` (run 25); release 1.0: 29 passed with `--release` (runs 23 and 24) | SIGNOFF PASS: 30 passed with `--release` (run 26e), 29 with `--record` (run 25e); frozen logic, tree, pins, ports and outline unchanged; release 1.0: 30 passed with `--release` | `signoff run` |
+| Sign-off | SIGNOFF PASS | this commit's RTL: SIGNOFF PASS, 28 passed with `--record` (run 31, development build; not a release); release 1.1: SIGNOFF PASS: 29 passed with `--release` (run 26), 28 with `--record` (run 25); release 1.0: 29 passed with `--release` (runs 23 and 24) | this commit's RTL: not signed off, SIGNOFF FAIL on the four items of signoff/pending; release 1.1: SIGNOFF PASS: 30 passed with `--release` (run 26e), 29 with `--record` (run 25e); frozen logic, tree, pins, ports and outline unchanged; release 1.0: 30 passed with `--release` | `signoff run` |
 
 ## Status
 
@@ -168,31 +171,28 @@ Closed:
 
 Open:
 
-- Layout and sign-off of this RTL. Not done yet:
-  - The base revision's release run. Runs 32 and 33 (`make signoff` from an empty folder on
-    1d6117e and be3c64b, the same RTL and flow) each rebuilt run 31's layout, run 32 to GDS and
-    run 33 to GDS as well; the base's sign-off with `--release` against run 31's record, its views
-    and its idle-ratio check are not done; scan shift, four-state reset and SLVT share (4.08%) pass
-    on the final databases of runs 32 and 33, and the floorplan check on run 33's.
-  - The ECO revision at 841.7 ps: its three rounds, its sign-off with `--record` (runs/signoff.csv's
-    `cmd_eco` rows are still release 1.1's), its own checks and views, and then its release run.
+- Layout and sign-off of this RTL (see State at this commit). Not done:
+  - The ECO revision at 841.7 ps: its three rounds on this RTL's base, with round 2's registers
+    move, and whether they close the setup miss at SS that `make signoff` reads on 11e0828's rounds
+    (signoff/pending); its sign-off with `--record` to replace runs/signoff.csv's `cmd_eco` rows,
+    its own checks and views, and its release run.
     `make signoff ECO_SIGNOFF_FLAGS=--record` gives the base its release run and the ECO revision
-    its first record from one build.
-  - On the machines of runs 32 and 33, which took up to 2.5 and 2.8 times run 26's stage times
-    (the tree stage 2,199 and 2,393 s against 1,201 s, detailed route 4,815 and 5,471 s against
-    1,954 s), `make signoff` from an empty folder takes longer than one session
-    (runs/r32_make_signoff.rst, section 4; runs/r33_make_signoff.rst, section 3); run 28's machine
-    was as slow. The build folder is kept under /var/cache, and the stages are compared by
-    content, so a clone of the same RTL and flow goes on from the last stage that ended where the
-    next session's machine still has the folder; run 32's was not there for run 33.
-  - `make signoff SIGNOFF_FLAGS="--release --record"`, as runs 28 to 31 were started, cannot sign
-    off: the tool refuses the two flags together.
+    its record from one build.
+  - The base revision's release run, its views and its idle-ratio check. Scan shift, four-state
+    reset and SLVT share (4.08%) pass on the final databases of runs 32 and 33, and the floorplan
+    check on run 33's.
+  - On machines that take up to 2.8 times run 26's stage times (runs 28, 32, 33 and 34), `make
+    signoff` from an empty build folder takes longer than one session: the base alone takes 5 to
+    5.5 hours to GDS and the ECO rounds about three more. Stages are compared by content, so a
+    clone of the same RTL and flow goes on from the last stage that ended in a build folder kept
+    under /var/cache.
+  - The sign-off tool refuses `--release` together with `--record`, so the two are separate runs.
   - flow/settings/eco_dr_pins.txt is run 25's list; its pin `u_cadence.sp_delay_q[0][2]` no longer
-    exists and is skipped. Runs 30 to 33 each lost one attempt of the base's ECO route on
-    `u_cadence.old_sp_q[0][9]$_DFFE_PP_/SE` (about 3 minutes in runs 30 and 31, 20 in run 32 and
-    28 in run 33), and run 31's first round lost two (about 30 minutes) on that pin and
-    `u_cadence.s1_l5[4][32]$_DFFE_PP_/D`. The list is not updated, since that would change the ECO
-    stage's inputs and so run 31's layout, whose record the release run compares with.
+    exists and is skipped. On this RTL the base's ECO route loses one attempt on
+    `u_cadence.old_sp_q[0][9]$_DFFE_PP_/SE` (3 to 28 minutes in runs 30 to 33), and run 31's first
+    round lost two on that pin and `u_cadence.s1_l5[4][32]$_DFFE_PP_/D`. The list is kept as it
+    is, since a new list changes the ECO stage's inputs and so the layout that run 31's record
+    describes.
 - The `clk` tree's median latency at SS is 450.6 ps at the tree stage of runs 30, 32 and 33, 0.6 ps
   over the plan's 450 ps (release 1.1: 445.0 ps). The tree is that of release 1.1; the registers
   that b5d9804 and its retiming add (22,564 `clk` registers against 21,209) hang on its leaves.
@@ -265,7 +265,7 @@ Open:
 | `tests/cases/` | Stimulus and expected results written by the model |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their settings |
-| `scripts/` | The project's own checks, the clock-arrival readings behind run 22's record (`port_arrivals.tcl`, `port_compare.py`), the DRT-1231 pin readings of run 25's record (`pin_access.tcl`, `pin_area.py`), the generator of the ECO routes' pin list (`eco_dr_pins.sh`), and the port readings by interface of run 25's record (`port_readings.sh`, `port_hold.tcl`); the scoring-rate probe of run 28's record (`rate_probe.sh` with `rate_probe.sv` and `rate_cases.py`, a measurement outside the bench and CI); run 24's port-leaf study script was replaced by the ECO stage's sessions (flow/eco_ports.sh) |
+| `scripts/` | The project's own checks, the clock-arrival readings behind run 22's record (`port_arrivals.tcl`, `port_compare.py`), the DRT-1231 pin readings of run 25's record (`pin_access.tcl`, `pin_area.py`), the generator of the ECO routes' pin list (`eco_dr_pins.sh`), and the port readings by interface of run 25's record (`port_readings.sh`, `port_hold.tcl`); the scoring-rate probe of run 28's record (`rate_probe.sh` with `rate_probe.sv` and `rate_cases.py`, a measurement outside the bench and CI); the raised-clock reading of run 34's record (`raise_probe.tcl`, a reading outside the flow that saves no database); run 24's port-leaf study script was replaced by the ECO stage's sessions (flow/eco_ports.sh) |
 | `signoff/` | Sign-off configuration and the specification's locked limits |
 | `doc/` | Plan, interface specification, integration notes and design review |
 | `runs/` | Run table and records of the runs that decided something |
@@ -290,7 +290,7 @@ commands.
 | `make route`, `make eco`, `make final`, `make gds` | Detailed routing on cores 0 to 7 (45 min and 19.4 GB in run 21), the timing ECO on the routed wires (extraction in its own session, slew, setup by sizing to a 40 ps margin and hold repair, the changed nets and their neighbours routed again, a second attempt on DRT-1231), fill, extraction and the layout picture, GDS |
 | `make signoff` | Both revisions, from an empty build folder on 15 cores: the base to GDS on cores 0 to 7, then its `signoff --release`, own checks and views on cores 8 to 14 beside the ECO revision's rounds and GDS on cores 0 to 7, then the ECO revision's own checks and views and its `signoff --release` (4 h 26 min 47 s in run 26, 4 h 59 min 48 s in run 24; more than one session on the machines of runs 32 and 33; `SIGNOFF_FLAGS=` runs both sign-offs without the release bars, `ECO_SIGNOFF_FLAGS` sets the ECO revision's alone) |
 | `make views`, `make eco_views` | LEF abstract, Liberty at SS, TT and FF (one session each), GDS, netlist, SPEF, SDC and timing report in `build/cmd/views/` and `build/cmd_eco/views/` |
-| `make eco_round_1`, `eco_round_2`, `eco_gds`, `eco_signoff` | The ECO revision's rounds on a copy of the routed base in `build/cmd_eco/`, its GDS and its sign-off with `signoff/cmd_eco.toml` |
+| `make eco_round_1`, `eco_round_2`, `eco_round_3`, `eco_gds`, `eco_signoff` | The ECO revision's rounds on a copy of the routed base in `build/cmd_eco/` (1: Vt swaps and sizing; 2: registers to SLVT, buffers and hold; 3: Vt swaps and sizing on round 2's wires), its GDS and its sign-off with `signoff/cmd_eco.toml` |
 | `make own-checks` | Scan shift, four-state reset, SLVT share, idle ratio and floorplan on the final database |
 | `make coverage` | Line and branch coverage of the RTL by the bench |
 | `make check-scan`, `check-xreset`, `check-vt`, `check-idle` | The own checks on the placed database |
