@@ -52,6 +52,7 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 31     chain ends, af50f72       GDS, sign-off      +13.7        0.00         +5.1       0         0       18,417
 32     make signoff, 1d6117e     GDS                +13.7        0.00         +5.1       0         0       ..
 33     make signoff, be3c64b     GDS                +13.7        0.00         +5.1       0         0       ..
+34     make gds, 11e0828         GDS, ECO round 1   +13.7        0.00         +5.1       0         0       ..
 =====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records
@@ -98,6 +99,9 @@ The records hold the report lines, the cause and the fix of each run:
 - Run 33: ``make signoff`` from an empty folder on be3c64b, since run 32's folder was not kept,
   repeats run 31's base to GDS again, and no sign-off ends in the session; window schemes in the
   scoring-rate model
+- Run 34: ``make gds`` from an empty folder on 11e0828 repeats run 31's base; the raised clock's
+  worst path (``u_cadence.s1_m`` to ``s2_d``) is SLVT throughout in the base, and round 2 of the ECO
+  rounds gains a move that swaps the registers at the ends of such paths to SLVT
 
 Run 09 repeats run 08 on the final RTL of this stage (fit settings carried with each vector beat) and
 the scan stitching that gives each chain its own output net. Its scan shift check failed, because the

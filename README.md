@@ -46,8 +46,10 @@ differs only in its swapped and added cells (runs/img/r25_eco_final.png).
   wires it swaps the RVT and LVT registers at the ends of setup paths under the 20 ps margin to
   their SLVT twins, which have the same footprint and pin shapes, so no wire changes, and round
   2's hold move repairs the hold that this takes. Every combinational cell of the missing path is
-  SLVT in the base already, so the other moves leave it; on run 34's tree-stage database the swaps
-  took it from +12.7 to +42.3 ps at 841.7 ps in the flow's placement estimates. On a copy of run
+  SLVT in the base already, so the other moves leave it: on run 34's final base it reads -8.6 ps
+  at 841.7 ps in the flow's timing, and round 1 left the `s2_d` paths at -4.4 ps in its session.
+  On run 34's tree-stage database the swaps took that path from +12.7 to +42.3 ps at 841.7 ps in
+  the flow's placement estimates. On a copy of run
   34's routed database the move swapped 516 registers with every wire kept, and sign-off's frozen
   check passed with the tree unchanged (runs/r34_register_swaps.rst). The rounds have not run on
   the base with it, so the setup item is not shown met.
