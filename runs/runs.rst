@@ -53,6 +53,8 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 32     make signoff, 1d6117e     GDS                +13.7        0.00         +5.1       0         0       ..
 33     make signoff, be3c64b     GDS                +13.7        0.00         +5.1       0         0       ..
 34     make gds, 11e0828         GDS, ECO round 1   +13.7        0.00         +5.1       0         0       ..
+35     run 34's base, 97ce06b    GDS, release       +13.7        0.00         +5.1       0         0       18,417
+35e    run 35, ECO, 841.7 ps     GDS, release       +20.1        0.00         +6.7       0         0       18,419
 =====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records
@@ -102,6 +104,10 @@ The records hold the report lines, the cause and the fix of each run:
 - Run 34: ``make gds`` from an empty folder on 11e0828 repeats run 31's base; the raised clock's
   worst path (``u_cadence.s1_m`` to ``s2_d``) is SLVT throughout in the base, and round 2 of the ECO
   rounds gains a move that swaps the registers at the ends of such paths to SLVT
+- Run 35: ``make signoff ECO_SIGNOFF_FLAGS=--record`` on run 34's build folder at 97ce06b; the base
+  signs off with ``--release``, the ECO rounds with round 2's registers move meet setup at SS at
+  841.7 ps (+20.1 ps), and the ECO revision's record is written; with it both revisions sign off with
+  ``--release`` on that build
 
 Run 09 repeats run 08 on the final RTL of this stage (fit settings carried with each vector beat) and
 the scan stitching that gives each chain its own output net. Its scan shift check failed, because the

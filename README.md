@@ -18,9 +18,9 @@ differs only in its swapped and added cells (runs/img/r25_eco_final.png).
 
 ## State at this commit
 
-- **Signed off:** release 1.1 (commit 2a45a11, RTL of 3061ea5). `make signoff` on its clean
-  checkout reads SIGNOFF PASS with `--release` for both revisions, the base at 877 ps (1.14 GHz,
-  29 checks) and the ECO revision at 841.7 ps (1.188 GHz, 30 checks), with every own check
+- **Signed off as a release:** release 1.1 (commit 2a45a11, RTL of 3061ea5). `make signoff` on its
+  clean checkout reads SIGNOFF PASS with `--release` for both revisions, the base at 877 ps (1.14
+  GHz, 29 checks) and the ECO revision at 841.7 ps (1.188 GHz, 30 checks), with every own check
   (run 26, runs/r26_make_signoff.rst). Its RTL has the five defects below.
 - **RTL:** this commit mends four defects of the pixel path and the fitter (b5d9804, retimed for
   layout by e773394 and d4654d6): a region's first segment in a field replaces its entry, a field
@@ -29,36 +29,24 @@ differs only in its swapped and added cells (runs/img/r25_eco_final.png).
   region_final, first_segment, final_spacing, score_rate and fit_order fail on the RTL of 69d190e
   and pass on this RTL. The fifth, short-line fields that come faster than the window scores them,
   is not mended (see Open).
-- **Base revision of this RTL, 877 ps:** SIGNOFF PASS with `--record` on a development build (run
-  31, 28 checks; setup +13.7 ps at SS, hold +5.1 ps at FF; runs/r31_chain_ends.rst). `make signoff`
-  from an empty build folder rebuilds that layout stage for stage (runs 32, 33 and 34: the same
-  final timing, 817,149 um of wire and the same pictures). No project run has ended its sign-off
-  with `--release`.
-- **ECO revision of this RTL, 841.7 ps: not signed off.** No project run has built its rounds.
-  `make signoff` on a clean checkout of 11e0828, whose RTL this commit keeps, fails its sign-off
-  on four items, listed in signoff/pending with their figures:
-  - setup at SS: -6.9 ps at `u_cadence.s2_d[1][34]` from `u_cadence.s1_m[1]`, 4 of 48,213
-    endpoints, -22.1 ps in all;
-  - the record check: runs/signoff.csv's `cmd_eco` rows are release 1.1's, so the synthesized
-    cells (105,816 for this RTL against 99,696 recorded), the timed endpoints (96,784 against 91,094)
-    and the cell area (18,422 um2 against 17,271 um2) lie more than 2% from them.
-- **The ECO rounds at this commit** add a first move to round 2, `registers`: on round 1's routed
-  wires it swaps the RVT and LVT registers at the ends of setup paths under the 20 ps margin to
-  their SLVT twins, which have the same footprint and pin shapes, so no wire changes, and round
-  2's hold move repairs the hold that this takes. Every combinational cell of the missing path is
-  SLVT in the base already, so the other moves leave it: on run 34's final base it reads -8.6 ps
-  at 841.7 ps in the flow's timing, and round 1 left the `s2_d` paths at -4.4 ps in its session.
-  On run 34's tree-stage database the swaps took that path from +12.7 to +42.3 ps at 841.7 ps in
-  the flow's placement estimates. On a copy of run
-  34's routed database the move swapped 516 registers with every wire kept, and sign-off's frozen
-  check passed with the tree unchanged (runs/r34_register_swaps.rst). The rounds have not run on
-  the base with it, so the setup item is not shown met.
-- **`make signoff` at this commit** therefore ends in SIGNOFF FAIL for the ECO revision. The
-  rounds on the base, a `--record` run of the ECO revision and its own checks, and then a release
-  run, are the open work.
+- **Both revisions of this RTL on run 35's build** (runs/r35_eco_rounds.rst): the base built from
+  an empty folder at 11e0828 (run 34), whose RTL and base flow this commit keeps, and the ECO
+  rounds, both sign-offs and the own checks at 97ce06b and 1b84930, on one build folder.
+  - Base, 877 ps: SIGNOFF PASS with `--release`, 29 checks; setup +13.7 ps at SS, hold +5.1 ps at
+    FF; own checks 5 of 5 pass.
+  - ECO revision, 841.7 ps: SIGNOFF PASS with `--release`, 30 checks; setup +20.1 ps at SS, hold
+    +6.7 ps at FF, 0.0199% of the base's cells added or moved; own checks 5 of 5 pass (the
+    idle-ratio check at its second attempt, see Open). Round 2's registers move, which swapped 43
+    registers to SLVT on round 1's routed wires, closed the setup miss that `make signoff` read
+    on 11e0828 (-6.9 ps at `u_cadence.s2_d[1][34]`). runs/signoff.csv's `cmd_eco` rows are this
+    revision's `--record` figures (run 35).
+  - signoff/pending is empty.
+- **Not yet a release:** `make signoff` on a clean checkout of one commit has not been run to its
+  end on this RTL. From an empty build folder it takes more than one session on this machine (the
+  base 4.5 hours to GDS, the rounds 3.1 hours, each sign-off about an hour).
 
-The table below gives run 31's figures where a row names it, and release 1.1's (RTL of 3061ea5)
-elsewhere.
+The table below gives run 35's figures for this RTL where a row names it, and release 1.1's (RTL
+of 3061ea5) elsewhere.
 
 ## Releases
 
@@ -79,35 +67,36 @@ as runs 25e and 26e). Release 1.0's figures (runs 23 and 24, which agree) are in
 differ. The block is flat, so its sign-off timing is its flat timing. Runs are listed in
 runs/runs.rst; the records are runs/r25_port_leaves.rst and runs/r26_make_signoff.rst, and
 runs/signoff.csv holds the figures of the last `signoff run --record` of each configuration: run 31
-for `cmd` (this commit's RTL) and run 25 for `cmd_eco` (release 1.1). Where a row names run 31, its
-base figure is that of this commit's RTL (runs/r31_chain_ends.rst). Tree-stage figures are run 22's, whose tree runs 23 to 26 keep.
+for `cmd` and run 35 for `cmd_eco`, both of this commit's RTL. Where a row names run 31 or run 35,
+its figure is that of this commit's RTL (runs/r31_chain_ends.rst, runs/r35_eco_rounds.rst); run 35's
+base sign-off repeats run 31's figures. Tree-stage figures are run 22's, whose tree runs 23 to 26 keep, where a row names no other run. Tree-stage figures are run 22's, whose tree runs 23 to 26 keep.
 
-| Target | Specification | Base revision, 877 ps (runs 25 and 26; run 31 where named) | ECO revision, 841.7 ps (runs 25e and 26e, rounds) | Source |
+| Target | Specification | Base revision, 877 ps (runs 25 and 26; runs 31 and 35 where named) | ECO revision, 841.7 ps (runs 25e and 26e; run 35 where named) | Source |
 |---|---|---|---|---|
-| Setup | met at SS with 5% OCV | this commit's RTL (run 31): WNS +13.7 ps at SS (TT +139.0, FF +167.4 ps), TNS 0, `shift` +461.1 ps; release 1.1: WNS +6.0 ps at SS (TT +143.4, FF +174.9 ps), TNS 0, `func` (1.0: +5.2 ps at SS); `shift` +462.5 ps at SS | this commit's RTL: not met, -6.9 ps at SS on 4 endpoints by `make signoff` on 11e0828 (signoff/pending); release 1.1: WNS +4.5 ps at SS (TT +126.0, FF +154.4 ps), TNS 0, timed at 841.7 ps (1.0: +3.8 ps) | signoff slack |
-| Hold | >= 0 at every corner | run 31: +5.1 ps at FF (SS +18.3, TT +14.6 ps), both modes; release 1.1: +4.1 ps at FF (SS +23.2, TT +15.2 ps), both modes (1.0: +4.2 ps) | +4.5 ps at FF (SS +22.9, TT +15.0 ps), both modes (1.0: +4.1 ps) | signoff slack |
-| Clock tree latency | median at SS at most 450 ps (aim 350) | run 30 (this commit's RTL): 450.6 ps at SS, 0.6 ps over, and 249.9 ps at FF at the tree stage (see Open); release 1.1: 445.0 ps at SS, 246.0 ps at FF at the tree stage (run 22); routed mean arrival 411.4, 320.4 and 269.4 ps at SS, TT and FF; no delay cells | the same tree | tree stage report, signoff clocks |
+| Setup | met at SS with 5% OCV | this commit's RTL (run 31): WNS +13.7 ps at SS (TT +139.0, FF +167.4 ps), TNS 0, `shift` +461.1 ps; release 1.1: WNS +6.0 ps at SS (TT +143.4, FF +174.9 ps), TNS 0, `func` (1.0: +5.2 ps at SS); `shift` +462.5 ps at SS | run 35: WNS +20.1 ps at SS (TT +121.2, FF +151.0 ps), TNS 0, `shift` +461.1 ps at SS; release 1.1: WNS +4.5 ps at SS (TT +126.0, FF +154.4 ps), TNS 0, timed at 841.7 ps (1.0: +3.8 ps) | signoff slack |
+| Hold | >= 0 at every corner | run 31: +5.1 ps at FF (SS +18.3, TT +14.6 ps), both modes; release 1.1: +4.1 ps at FF (SS +23.2, TT +15.2 ps), both modes (1.0: +4.2 ps) | run 35: +6.7 ps at FF (SS +18.3, TT +14.6 ps), both modes; release 1.1: +4.5 ps at FF (SS +22.9, TT +15.0 ps), both modes (1.0: +4.1 ps) | signoff slack |
+| Clock tree latency | median at SS at most 450 ps (aim 350) | run 30 (this commit's RTL): 450.6 ps at SS, 0.6 ps over, and 249.9 ps at FF at the tree stage (see Open); release 1.1: 445.0 ps at SS, 246.0 ps at FF at the tree stage (run 22); routed mean arrival at SS, TT and FF 424.2, 332.6 and 281.3 ps (run 35), 411.4, 320.4 and 269.4 ps (release 1.1); no delay cells | the same tree; routed mean arrival 423.7, 332.1 and 280.9 ps (run 35) | tree stage report, signoff clocks |
 | Clock tree balance | `clk` registers within 40 ps of the median | 19,646 of 21,209 at SS at the tree stage (run 22) | the same tree | tree stage report |
-| Port registers | within 5% of the period of their mean (aim for 1.1: 30 ps) | run 31: `clk` 24.2, 24.9 and 25.5 ps at SS, TT and FF against 43.85 ps (run 30: 48.6 ps at SS, one chain's first register), `hclk` 58.3 ps; release 1.1: `clk` 24.6, 23.9 and 26.6 ps at SS, TT and FF against 43.85 ps (1.0: 40.7, 27.6, 28.1); `hclk` 74.8 ps at SS against 100 ps | `clk` 24.7, 23.9 and 26.7 ps against 42.085 ps (1.0: 40.7, 27.7, 28.1); `hclk` 74.8 ps at SS | signoff clocks |
-| Clock-pin slew | 60 ps at TT | run 31: 41.1 ps; release 1.1: 59.1 ps (1.0: 58.9) | 59.7 ps (1.0: 59.0) | signoff clocks |
+| Port registers | within 5% of the period of their mean (aim for 1.1: 30 ps) | run 31: `clk` 24.2, 24.9 and 25.5 ps at SS, TT and FF against 43.85 ps (run 30: 48.6 ps at SS, one chain's first register), `hclk` 58.3 ps; release 1.1: `clk` 24.6, 23.9 and 26.6 ps at SS, TT and FF against 43.85 ps (1.0: 40.7, 27.6, 28.1); `hclk` 74.8 ps at SS against 100 ps | run 35: `clk` 24.4, 24.9 and 25.5 ps at SS, TT and FF against 42.085 ps, `hclk` 58.3 ps; release 1.1: `clk` 24.7, 23.9 and 26.7 ps (1.0: 40.7, 27.7, 28.1); `hclk` 74.8 ps at SS | signoff clocks |
+| Clock-pin slew | 60 ps at TT | run 31: 41.1 ps; release 1.1: 59.1 ps (1.0: 58.9) | run 35: 40.8 ps; release 1.1: 59.7 ps (1.0: 59.0) | signoff clocks |
 | Throughput | 1,000 samples per 1,000 cycles | 1,000; this commit's RTL: 1,000 (run 30, section 3) | 1,000; this commit's RTL: 1,000 | bench, workload run |
 | Fit time, eight channels | <= 20 us | 17.62 us; this commit's RTL: 17.62 us (run 30, section 3) | 16.92 us; this commit's RTL: 16.917 us (bench of `signoff/cmd_eco.toml`) | bench, workload run |
 | Starting utilization | 53% | 52.94% on the netlist at RTL freeze (2a4656c), core fixed then; 54.57% for this commit's RTL on the same core (run 30; not met, see Open) | the same | `make outline` |
 | Outline | 1.6:1, die at most 66,947 um2 | die 322.812 x 201.960 um (65,195 um2, aspect 1.5984), core 315.900 x 197.640 um | the same | floorplan check |
-| Routing layers | M1 to M7 | run 31: M2 to M7, no overflow, no router violation, 817.1 mm; release 1.1: 777.0 mm | no router violation in any round; 777.0 mm | signoff routing |
-| Static IR drop | <= 3% per rail | run 31: 1.23% VDD (8.61 mV), 1.00% VSS (7.01 mV); release 1.1: 1.23% VDD (8.60 mV), 1.19% VSS (8.3 mV), over the M9 pin shapes as ideal sources | 1.27% VDD (8.87 mV), 1.23% VSS (8.64 mV) | signoff ir |
-| Power | macros 3.5, 2.5 and 2.0 mW each at full rate | run 31: 121.4 mW; release 1.1: 121.3 mW on the workload at TT (estimate: the macros' views are typical only) | 124.2 mW (estimate) | signoff power |
-| SLVT share | <= 35% | run 31: 4.08% of 115,548 standard cells; release 1.1: 4.10% of 108,307 standard cells | 4.75% of 108,351 (1.0: 4.73%) | `make check-vt` |
-| Idle power | <= 15% of full load | 11.1% (idle 1.95 mW, workload 17.62 mW, TT, final netlist and SPEF) | 11.1% at 841.7 ps (idle 2.03 mW, workload 18.38 mW) | `make check-idle` |
-| ECO disturbance | added and moved at most 3% of the base's cells | .. | 0.0443% (44 added, 4 moved; 4 resized and 695 swapped move nothing) (1.0: 0.048%) | ECO round reports, signoff goals |
-| Size | 96,000 planned (ceiling 1.5 times) | this commit's RTL: 105,816 synthesized cells (sign-off's count, run 31); release 1.1: 99,696 synthesized (sign-off's count); 108,307 placed standard cells; 4,173 hold buffers from the tree stage (run 22) and 337 cells added by the ECO stage, 2 port leaves resized | 44 cells added | final database |
+| Routing layers | M1 to M7 | run 31: M2 to M7, no overflow, no router violation, 817.1 mm; release 1.1: 777.0 mm | no router violation in any round; run 35: 817.1 mm; release 1.1: 777.0 mm | signoff routing |
+| Static IR drop | <= 3% per rail | run 31: 1.23% VDD (8.61 mV), 1.00% VSS (7.01 mV); release 1.1: 1.23% VDD (8.60 mV), 1.19% VSS (8.3 mV), over the M9 pin shapes as ideal sources | run 35: 1.27% VDD (8.87 mV), 1.03% VSS (7.22 mV); release 1.1: 1.27% VDD (8.87 mV), 1.23% VSS (8.64 mV) | signoff ir |
+| Power | macros 3.5, 2.5 and 2.0 mW each at full rate | run 31: 121.4 mW; release 1.1: 121.3 mW on the workload at TT (estimate: the macros' views are typical only) | run 35: 124.3 mW; release 1.1: 124.2 mW (estimates) | signoff power |
+| SLVT share | <= 35% | run 31: 4.08% of 115,548 standard cells; release 1.1: 4.10% of 108,307 standard cells | run 35: 4.72% of 115,565; release 1.1: 4.75% of 108,351 (1.0: 4.73%) | `make check-vt` |
+| Idle power | <= 15% of full load | run 35: 11.2% (idle 1.99 mW, workload 17.80 mW, TT, final netlist and SPEF); release 1.1: 11.1% (idle 1.95 mW, workload 17.62 mW) | run 35: 11.1% at 841.7 ps (idle 2.06 mW, workload 18.57 mW; second attempt, see runs/r35_eco_rounds.rst); release 1.1: 11.1% at 841.7 ps (idle 2.03 mW, workload 18.38 mW) | `make check-idle` |
+| ECO disturbance | added and moved at most 3% of the base's cells | .. | run 35: 0.0199% (17 added, 6 moved; 10 resized and 741 swapped, 43 of them registers, move nothing); release 1.1: 0.0443% (1.0: 0.048%) | ECO round reports, signoff goals |
+| Size | 96,000 planned (ceiling 1.5 times) | this commit's RTL: 105,816 synthesized cells (sign-off's count, run 31); release 1.1: 99,696 synthesized (sign-off's count); 108,307 placed standard cells; 4,173 hold buffers from the tree stage (run 22) and 337 cells added by the ECO stage, 2 port leaves resized | run 35: 17 cells added; release 1.1: 44 | final database |
 | Scan | 8 chains, 7 on `clk`, 1 on `hclk` | run 31: 23,001 registers on 8 chains, two chains' first registers chosen again in the ECO stage, shift passes on the final netlist; release 1.1: 21,646 registers on 8 chains, 256 random bits flushed through each on the final netlist | the same 8 chains, shift passes | `make check-scan` |
 | Reset, four-state | no unknown control output | 8 of 8 control outputs known after both resets | pass | `make check-xreset` |
-| Equivalence | each round equivalent to the frozen netlist | pass (6 of 6 items) | the final revision passes (6 of 6 items); rounds 1 to 3 each by `--only equiv` (runs/r25_port_leaves.rst, section 7) | signoff equiv |
-| Mutants | 26 of 30 and 14 of 20 caught | this commit's RTL: 28 of 30 and 18 of 20, survivors 19, 21, 95 and 102 (see Open); release 1.1: 28 of 30 and 19 of 20; survivors 19, 21 and 95 have no legal test (design review T12, T18, T19) | 27 of 30 and 19 of 20 in its own draw | signoff mutants |
+| Equivalence | each round equivalent to the frozen netlist | pass (6 of 6 items) | run 35: the final revision passes (6 of 6 items), frozen logic, tree, pins, ports and outline unchanged; release 1.1: also rounds 1 to 3 each by `--only equiv` (runs/r25_port_leaves.rst, section 7), which run 35 did not run | signoff equiv |
+| Mutants | 26 of 30 and 14 of 20 caught | this commit's RTL: 28 of 30 and 18 of 20, survivors 19, 21, 95 and 102 (see Open); release 1.1: 28 of 30 and 19 of 20; survivors 19, 21 and 95 have no legal test (design review T12, T18, T19) | run 35: 27 of 30 and 18 of 20 in its own draw, survivors 15, 19, 21, 95 and 102 (see Open); release 1.1: 27 of 30 and 19 of 20 | signoff mutants |
 | Coverage | 90% lines and branches | this commit's RTL: 99.6% lines, 99.1% branches (`make coverage`); release 1.1: 99.9% lines, 99.9% branches | the same RTL | signoff coverage |
 | DRC, LVS | kit deck clean, beyond stock classes | pass; LVS traces metal and vias to the cells' pins (the kit has no LVS deck) | pass | signoff drc and lvs |
-| Sign-off | SIGNOFF PASS | this commit's RTL: SIGNOFF PASS, 28 passed with `--record` (run 31, development build; not a release); release 1.1: SIGNOFF PASS: 29 passed with `--release` (run 26), 28 with `--record` (run 25); release 1.0: 29 passed with `--release` (runs 23 and 24) | this commit's RTL: not signed off, SIGNOFF FAIL on the four items of signoff/pending; release 1.1: SIGNOFF PASS: 30 passed with `--release` (run 26e), 29 with `--record` (run 25e); frozen logic, tree, pins, ports and outline unchanged; release 1.0: 30 passed with `--release` | `signoff run` |
+| Sign-off | SIGNOFF PASS | this commit's RTL: SIGNOFF PASS, 29 passed with `--release` (run 35) and 28 with `--record` (run 31), on builds that continued from earlier stages (not a release); release 1.1: SIGNOFF PASS: 29 passed with `--release` (run 26), 28 with `--record` (run 25); release 1.0: 29 passed with `--release` (runs 23 and 24) | this commit's RTL: SIGNOFF PASS, 30 passed with `--release` (run 35, on the record of its own `--record` run, which failed only on the four stale rows of signoff/pending; not a release); release 1.1: SIGNOFF PASS: 30 passed with `--release` (run 26e), 29 with `--record` (run 25e); frozen logic, tree, pins, ports and outline unchanged; release 1.0: 30 passed with `--release` | `signoff run` |
 
 ## Status
 
@@ -160,6 +149,12 @@ Closed:
   chain within 15 ps at all three, and the own scan check reads the routed chain table. In run 31
   it moved the first registers of chains 5 and 4, and sign-off's clocks check went from 48.6 ps
   (run 30, over 43.85 ps) to 24.2 ps at SS.
+- The ECO revision of this RTL at 841.7 ps (run 35, runs/r35_eco_rounds.rst): round 2's
+  registers move swapped 43 registers at the ends of paths under the margin to SLVT on round 1's
+  routed wires, and the three rounds took setup at SS from -21.6 ps on the routed base to +20.1 ps
+  in the flow's reading and sign-off's, hold at FF +6.7 ps, with 0.0199% of the base's cells added
+  or moved and the SLVT share at 4.72%. Its `--record` run renewed runs/signoff.csv's `cmd_eco`
+  rows.
 - The ECO routes' pin list (design review P1) is generated: scripts/eco_dr_pins.sh wrote
   flow/settings/eco_dr_pins.txt from run 25's attempts, in which the ECO stage and each round routed
   in one attempt, as they did again in run 26; each listed pin is diagnosed in run 25's record
@@ -173,32 +168,34 @@ Closed:
 
 Open:
 
-- Layout and sign-off of this RTL (see State at this commit). Not done:
-  - The ECO revision at 841.7 ps: its three rounds on this RTL's base, with round 2's registers
-    move, and whether they close the setup miss at SS that `make signoff` reads on 11e0828's rounds
-    (signoff/pending); its sign-off with `--record` to replace runs/signoff.csv's `cmd_eco` rows,
-    its own checks and views, and its release run.
-    `make signoff ECO_SIGNOFF_FLAGS=--record` gives the base its release run and the ECO revision
-    its record from one build.
-  - The base revision's release run, its views and its idle-ratio check. Scan shift, four-state
-    reset and SLVT share (4.08%) pass on the final databases of runs 32 and 33, and the floorplan
-    check on run 33's.
-  - On machines that take up to 2.8 times run 26's stage times (runs 28, 32, 33 and 34), `make
-    signoff` from an empty build folder takes longer than one session: the base alone takes 5 to
-    5.5 hours to GDS and the ECO rounds about three more. Stages are compared by content, so a
-    clone of the same RTL and flow goes on from the last stage that ended in a build folder kept
-    under /var/cache.
+- Release of this RTL (see State at this commit). Not done:
+  - `make signoff` on a clean checkout of one commit to its end, with `--release` for both
+    revisions. On machines that take up to 2.8 times run 26's stage times (runs 28 and 32 to 35)
+    it takes longer than one session from an empty build folder: the base about 4.5 hours to GDS,
+    the ECO rounds and GDS 3.1 hours (run 35), each sign-off about an hour. Stages are compared by
+    content, so a clone of the same RTL and flow goes on from the last stage that ended in a build
+    folder kept under /var/cache.
+  - The ECO rounds one at a time by `signoff run --only equiv` (done for release 1.1, not for run
+    35's rounds); sign-off's equiv and frozen checks pass on the final ECO revision.
   - The sign-off tool refuses `--release` together with `--record`, so the two are separate runs.
   - flow/settings/eco_dr_pins.txt is run 25's list; its pin `u_cadence.sp_delay_q[0][2]` no longer
     exists and is skipped. On this RTL the base's ECO route loses one attempt on
-    `u_cadence.old_sp_q[0][9]$_DFFE_PP_/SE` (3 to 28 minutes in runs 30 to 33), and run 31's first
-    round lost two on that pin and `u_cadence.s1_l5[4][32]$_DFFE_PP_/D`. The list is kept as it
-    is, since a new list changes the ECO stage's inputs and so the layout that run 31's record
-    describes.
-- The `clk` tree's median latency at SS is 450.6 ps at the tree stage of runs 30, 32 and 33, 0.6 ps
-  over the plan's 450 ps (release 1.1: 445.0 ps). The tree is that of release 1.1; the registers
+    `u_cadence.old_sp_q[0][9]$_DFFE_PP_/SE` (3 to 28 minutes in runs 30 to 34), and round 1 lost
+    two on that pin and `u_cadence.s1_l5[4][32]$_DFFE_PP_/D` in runs 31 and 35 (about 50 minutes
+    in run 35). The list is kept as it is, since a new list changes the ECO stage's inputs and so
+    the layout that runs 31 and 35 describe.
+- The idle-ratio check's simulator build (Verilator) took 3,532 s for the base and 4,140 s for the
+  ECO revision in run 35, each beside other runs, against scripts/idle_power.py's time-out of
+  3,600 s: the ECO revision's check failed on that time-out inside `make signoff` and passed when
+  run again on the completed build. `make signoff` on this machine may fail it the same way.
+- Mutant 15 of the ECO revision's draw in run 35 (`u_cdc.config_ack_q` stuck at 0 in the
+  assignment `config_ack_q <= 1'b0` of rtl/cmd_cdc.sv, where the configuration request has fallen)
+  survives; it is not among the mutants that sign-off proved equivalent. No test for it has been written, and it has not
+  been shown to change any port.
+- The `clk` tree's median latency at SS is 450.6 ps at the tree stage of runs 30 and 32 to 34, 0.6
+  ps over the plan's 450 ps (release 1.1: 445.0 ps). The tree is that of release 1.1; the registers
   that b5d9804 and its retiming add (22,564 `clk` registers against 21,209) hang on its leaves.
-  The routed arrivals that sign-off reads have not been read for this RTL.
+  Sign-off reads the routed mean arrival at SS at 424.2 ps on run 35's base.
 - Starting utilization is 54.57% on the core fixed at RTL freeze (run 30), against the specification's 53%.
   The floorplan check allows up to 2 points above the plan while the outline is fixed
   (runs/r27_mended_rtl.rst, section 4).
@@ -290,7 +287,7 @@ commands.
 | `make place THREADS=8` | Synthesis, floorplan, power grid, IR check and placement into `build/cmd/` |
 | `make cts`, `make grt` | Clock tree with setup and hold repair, global routing |
 | `make route`, `make eco`, `make final`, `make gds` | Detailed routing on cores 0 to 7 (45 min and 19.4 GB in run 21), the timing ECO on the routed wires (extraction in its own session, slew, setup by sizing to a 40 ps margin and hold repair, the changed nets and their neighbours routed again, a second attempt on DRT-1231), fill, extraction and the layout picture, GDS |
-| `make signoff` | Both revisions, from an empty build folder on 15 cores: the base to GDS on cores 0 to 7, then its `signoff --release`, own checks and views on cores 8 to 14 beside the ECO revision's rounds and GDS on cores 0 to 7, then the ECO revision's own checks and views and its `signoff --release` (4 h 26 min 47 s in run 26, 4 h 59 min 48 s in run 24; more than one session on the machines of runs 32 and 33; `SIGNOFF_FLAGS=` runs both sign-offs without the release bars, `ECO_SIGNOFF_FLAGS` sets the ECO revision's alone) |
+| `make signoff` | Both revisions, from an empty build folder on 15 cores: the base to GDS on cores 0 to 7, then its `signoff --release`, own checks and views on cores 8 to 14 beside the ECO revision's rounds and GDS on cores 0 to 7, then the ECO revision's own checks and views and its `signoff --release` (4 h 26 min 47 s in run 26, 4 h 59 min 48 s in run 24; more than one session on the machines of runs 32 to 35, where run 35, going on from run 34's base GDS, took 3 h 8 min for the ECO rounds and GDS and 2 h 39 min beside them for the base's sign-off, checks and views; `SIGNOFF_FLAGS=` runs both sign-offs without the release bars, `ECO_SIGNOFF_FLAGS` sets the ECO revision's alone) |
 | `make views`, `make eco_views` | LEF abstract, Liberty at SS, TT and FF (one session each), GDS, netlist, SPEF, SDC and timing report in `build/cmd/views/` and `build/cmd_eco/views/` |
 | `make eco_round_1`, `eco_round_2`, `eco_round_3`, `eco_gds`, `eco_signoff` | The ECO revision's rounds on a copy of the routed base in `build/cmd_eco/` (1: Vt swaps and sizing; 2: registers to SLVT, buffers and hold; 3: Vt swaps and sizing on round 2's wires), its GDS and its sign-off with `signoff/cmd_eco.toml` |
 | `make own-checks` | Scan shift, four-state reset, SLVT share, idle ratio and floorplan on the final database |
