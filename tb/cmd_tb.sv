@@ -2740,6 +2740,7 @@ module cmd_tb;
       fail($sformatf("ahb: STATUS reads %h one cycle after a configuration write", op_rdata[2]));
     wait_config("ahb: TH_COMB write");
     config_latency_check();
+    config_ratio_check();
 
     // overwrite events on two channels
     expect_own();
@@ -2835,6 +2836,57 @@ module cmd_tb;
                        latency, CONFIG_LATENCY));
     end
     note($sformatf("ahb: configuration latency %0d to %0d hclk cycles over 200 lone writes", lowest, highest));
+  endtask
+
+  // The four-phase transfer at an exact clock ratio: clk runs at 1.000 ns, so
+  // that hclk's period is exactly two clk cycles and the hclk synchronizer
+  // samples a clk-domain signal at one fixed phase. An acknowledge held from
+  // the request's arrival until its fall is seen at any phase; one that is
+  // not held (for instance one that toggles every clk cycle while the
+  // request is high) can be missed at every sample, and the transfer never
+  // completes. Interface 5.3 bounds the latency only at the func period, so
+  // the bound here is that each transfer completes within 24 hclk cycles.
+  // clk returns to its period afterwards.
+  task automatic config_ratio_check();
+    real saved_period;
+    real saved_high;
+    int  latency;
+    int  highest;
+    saved_period = clk_period;
+    saved_high   = clk_high;
+    @(negedge clk);
+    clk_period = 1.000;
+    clk_high   = 0.500;
+    repeat (8) @(negedge clk);
+    highest = -1;
+    for (int i = 0; i < 16; i++) begin
+      repeat ($urandom_range(0, 3)) @(negedge clk);
+      repeat ($urandom_range(10, 14)) @(negedge hclk);
+      op_clear();
+      op_add(1'b1, A_FIT_FLOOR, reg_shadow[9]);
+      for (int k = 0; k < 24; k++)
+        op_add(1'b0, A_STATUS, 32'h0);
+      op_run();
+      latency = -1;
+      for (int k = 1; k <= 24; k++) begin
+        if (op_rdata[k][8] === 1'b0) begin
+          latency = k - 1;
+          break;
+        end
+      end
+      if (latency < 0) begin
+        fail($sformatf("ahb: with clk at 1.000 ns, the transfer of lone write %0d had not completed after 24 hclk cycles", i));
+        wait_config("ahb: transfer at 1.000 ns", 64);
+        break;
+      end
+      if (latency > highest)
+        highest = latency;
+    end
+    note($sformatf("ahb: with clk at 1.000 ns, configuration latency up to %0d hclk cycles over 16 lone writes", highest));
+    @(negedge clk);
+    clk_period = saved_period;
+    clk_high   = saved_high;
+    repeat (8) @(negedge clk);
   endtask
 
   // ==========================================================================
