@@ -205,10 +205,10 @@ $(BUILD)/6_final.gds: $(STAMPS)/gds.sha | $(BUILD)/6_final.odb
 
 # Both revisions: the base to GDS, then its sign-off, own checks and views on cores 8 to 14 while
 # the ECO revision's rounds run on the routed base on cores 0 to 7 (make -j2, so that a round's timing
-# runs beside the next round's moves). The ECO revision's own checks and views then run on cores 0
-# to 7 beside the end of the base's part, and its sign-off on every core once the base's part is
-# done. Every check runs, so that one failure does not hide the next; a failed ECO round stops only
-# the ECO revision's part.
+# runs beside the next round's moves). Sign-off's equiv check of each round's database, then the ECO
+# revision's own checks and views, run on cores 0 to 7 beside the end of the base's part, and the
+# ECO revision's sign-off on every core once the base's part is done. Every check runs, so that one
+# failure does not hide the next; a failed ECO round stops only the ECO revision's part.
 # SIGNOFF_FLAGS gives both runs the release bars, so that the record check compares the rebuilt
 # figures with runs/signoff.csv; `make signoff SIGNOFF_FLAGS=` runs them without, and
 # `make signoff SIGNOFF_FLAGS=--record` writes the record on a development build. The sign-off tool
@@ -233,7 +233,8 @@ signoff: $(BUILD)/6_final.gds
 	echo "ECO rounds and GDS $$(( $$(date +%s) - start )) s" | tee -a $(LOGS)/times.txt; \
 	if [ $$eco -eq 0 ]; then \
 	  mkdir -p $(ECO_LOGS); \
-	  { checks=0; $(MAKE) --no-print-directory eco_own_checks CHECK_CPUS=$(CPUS) || checks=1; \
+	  { checks=0; $(MAKE) --no-print-directory eco_rounds_equiv || checks=1; \
+	    $(MAKE) --no-print-directory eco_own_checks CHECK_CPUS=$(CPUS) || checks=1; \
 	    $(MAKE) --no-print-directory -j2 eco_views || checks=1; \
 	    exit $$checks; } > $(ECO_LOGS)/signoff_checks.log 2>&1 & eco_checks_job=$$!; \
 	fi; \

@@ -104,6 +104,20 @@ eco_timing: $(ECO_TIMING)
 $(ECO_BUILD)/reports/eco_%_timing.txt: $(ECO_STAMPS)/round_%.sha | $(ECO_BUILD)/eco_%.odb
 	$(call eco_run,eco_$*_timing,ECO_ROUND=$* $(ECO_OPENROAD) flow/eco_timing.tcl)
 
+# Each round's database is proved equal to the base's synthesis by sign-off's equiv check, run on
+# that database alone (-D stage=eco_N) in a folder of its own.
+.PHONY: eco_rounds_equiv
+eco_rounds_equiv: $(ECO_BUILD)/eco_$(ECO_LAST).odb
+	@mkdir -p $(ECO_LOGS); failed=""; \
+	for round in $$(seq 1 $(ECO_LAST)); do \
+	  log=$(ECO_LOGS)/eco_$${round}_equiv.log; \
+	  if taskset -c $(CPUS) signoff run signoff/cmd_eco.toml --only equiv -D stage=eco_$$round \
+	       --out build/signoff/cmd_eco_round_$$round -j $(CORES) > $$log 2>&1 && grep -qE "^PASS +equiv" $$log; \
+	  then :; else failed="$$failed $$round"; fi; \
+	  grep -E "^[A-Z]+ +equiv" $$log | sed "s/^/round $$round: /" || echo "round $$round: no equiv verdict"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "rounds not proved equivalent:$$failed"; exit 1; fi
+
 # ----------------------------------------------------------------------------
 # Final views, GDS and sign-off
 # ----------------------------------------------------------------------------

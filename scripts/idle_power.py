@@ -1150,7 +1150,10 @@ def main():
     parser.add_argument("--breakdown-tolerance", type=float, default=0.5,
                         help="largest difference between the sum of the groups and the report's total, percent")
     parser.add_argument("--top", type=int, default=10, help="instances listed for each group of the idle run")
-    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each tool run")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds for each simulation and power run")
+    # The simulator build of the final netlist took 3,532 s alone and 4,140 s beside a sign-off run
+    # (run 35), so it has a time-out of its own.
+    parser.add_argument("--build-timeout", type=int, default=10800, help="seconds for the simulator build")
     arguments = parser.parse_args()
 
     global CHECK
@@ -1189,7 +1192,7 @@ def main():
             fail(f"{netlist_path.name}: no port {port}")
     models, used, cells = cell_models(work, netlist)
     instance_groups, physical, trace = group_instances(netlist, cells)
-    binary, build = build_simulator(work, netlist_path, models, arguments.timeout)
+    binary, build = build_simulator(work, netlist_path, models, arguments.build_timeout)
 
     # Bench verdicts and window dumps
     # The workload window is cut into one part per CPU, each dumped by its own run, to share out the VCD parsing.
