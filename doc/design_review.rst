@@ -278,11 +278,12 @@ P1     A pin without access cannot yet be found before      High      The pin li
        had passed the router's own pin-access step and                each route's last attempt, and              1 to 3 each routed in
        stopped in its third iteration, on unchanged cells             scripts/eco_dr_pins.sh writes               one attempt in both;
        outside the 1 um reach that the stage routes                   flow/settings/eco_dr_pins.txt from those    run 26 is the 1.1
-       again, so a pin-access step run alone repeats a                files, naming the run. Each pin is          release run
-       step that did not flag them. Run 23's retries and              diagnosed in run 25's record (section 6).
-       a pin-access step of about 9 minutes before each               A prediction or a full reroute replaces
-       of the four routes would take ``make signoff`` to              the list only once a run shows that it
-       23,269 s, over six hours.                                      works within the budget.
+       again, so a pin-access step run alone repeats a                files, naming the runs. Run 25's pins       release run
+       step that did not flag them. Run 23's retries and              are diagnosed in its record (section 6),
+       a pin-access step of about 9 minutes before each               runs 34 and 35's in section 1 of run 35's
+       of the four routes would take ``make signoff`` to              record. A prediction or a full reroute
+       23,269 s, over six hours.                                      replaces the list only once a run shows
+                                                                      that it works within the budget.
 P2     The first 1.1 release run fails the record check.    Medium    The development build, run 25, is signed    run 25 ``--record``,
        ``make signoff`` holds each main figure within 2%              off with ``--record`` for both revisions,   both revisions; run
        of runs/signoff.csv. The ECO revision's                        and runs/signoff.csv is committed before    26's record check

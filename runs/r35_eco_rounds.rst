@@ -183,3 +183,19 @@ base's is byte for byte runs/img/r31_final.png.
   round 1 stopped on; flow/settings/eco_dr_pins.txt does not list them.
 - The rounds were not checked one at a time by ``--only equiv``.
 - Mutant 15 of the ECO revision's draw survives without a test.
+
+5 After the run
+===============
+
+With the target that ff8a516 adds, ``make eco_rounds_equiv`` ran sign-off's
+equiv check on each round's database of this build (``signoff run signoff/cmd_eco.toml --only
+equiv -D stage=eco_N``)::
+
+    round 1: PASS  equiv        6 of 6 items passed, 102 s
+    round 2: PASS  equiv        6 of 6 items passed, 109 s
+    round 3: PASS  equiv        6 of 6 items passed, 109 s
+
+At the same commit the bench's ``ahb`` run transfers the configuration with
+``clk`` at 1.000 ns as well, and ``signoff run signoff/cmd_eco.toml --only
+mutants`` catches mutant 15 with it (28 of 30 and 18 of 20, survivors 19,
+21, 95 and 102).

@@ -55,6 +55,8 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 34     make gds, 11e0828         GDS, ECO round 1   +13.7        0.00         +5.1       0         0       ..
 35     run 34's base, 97ce06b    GDS, release       +13.7        0.00         +5.1       0         0       18,417
 35e    run 35, ECO, 841.7 ps     GDS, release       +20.1        0.00         +6.7       0         0       18,419
+36     make signoff (1)          ECO stage, lost    ..           ..           ..         0         0       ..
+37     make signoff, 1b4ad9d     in progress        ..           ..           ..         ..        ..      ..
 =====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records
@@ -108,6 +110,15 @@ The records hold the report lines, the cause and the fix of each run:
   signs off with ``--release``, the ECO rounds with round 2's registers move meet setup at SS at
   841.7 ps (+20.1 ps), and the ECO revision's record is written; with it both revisions sign off with
   ``--release`` on that build
+- Run 36: ``make signoff`` from an empty folder on a clean clone of the layout inputs that 1b4ad9d
+  commits (1), the release run of this RTL; its stages to detailed routing repeated run 34's byte
+  for byte (the tree, clock-tree and global route reports and the routed database), and its build
+  folder was lost with its machine during the base's ECO stage, so it has no record
+- Run 37: ``make signoff`` from an empty folder on a clean clone of 1b4ad9d, run 36 again; it goes
+  on in its folder at the same commit where a session ends before it
+
+(1) Run 36's clone held the same layout inputs, bench and flow as 1b4ad9d before they were
+committed as eaa9696, ff8a516 and 1b4ad9d.
 
 Run 09 repeats run 08 on the final RTL of this stage (fit settings carried with each vector beat) and
 the scan stitching that gives each chain its own output net. Its scan shift check failed, because the

@@ -43,7 +43,17 @@ differs only in its swapped and added cells (runs/img/r25_eco_final.png).
   - signoff/pending is empty.
 - **Not yet a release:** `make signoff` on a clean checkout of one commit has not been run to its
   end on this RTL. From an empty build folder it takes more than one session on this machine (the
-  base 4.5 hours to GDS, the rounds 3.1 hours, each sign-off about an hour).
+  base 4.5 hours to GDS, the rounds 3.1 hours, each sign-off about an hour). Run 37 is that run on a
+  clean clone of 1b4ad9d, started from an empty build folder and to be continued on that folder at
+  the same commit (runs/runs.rst). Run 36, the same run on the same layout inputs, repeated run 34's
+  stages to detailed routing byte for byte (tree, clock-tree and global-route reports, routed
+  database; the `clk` tree's median at SS again 450.6 ps), and its build folder was lost with its
+  machine during the base's ECO stage.
+- **Since run 35** (eaa9696 to 1b4ad9d, on top of the layout inputs that runs 31, 34 and 35
+  built): `make signoff` proves each ECO round's database equivalent by sign-off's equiv check, the
+  idle-ratio check's simulator build has a time-out of its own, the ECO routes' pin list is run 34
+  and 35's, and the bench's `ahb` run catches mutant 15. The base's layout inputs other than the pin
+  list are unchanged.
 
 The table below gives run 35's figures for this RTL where a row names it, and release 1.1's (RTL
 of 3061ea5) elsewhere.
@@ -92,8 +102,8 @@ base sign-off repeats run 31's figures. Tree-stage figures are run 22's, whose t
 | Size | 96,000 planned (ceiling 1.5 times) | this commit's RTL: 105,816 synthesized cells (sign-off's count, run 31); release 1.1: 99,696 synthesized (sign-off's count); 108,307 placed standard cells; 4,173 hold buffers from the tree stage (run 22) and 337 cells added by the ECO stage, 2 port leaves resized | run 35: 17 cells added; release 1.1: 44 | final database |
 | Scan | 8 chains, 7 on `clk`, 1 on `hclk` | run 31: 23,001 registers on 8 chains, two chains' first registers chosen again in the ECO stage, shift passes on the final netlist; release 1.1: 21,646 registers on 8 chains, 256 random bits flushed through each on the final netlist | the same 8 chains, shift passes | `make check-scan` |
 | Reset, four-state | no unknown control output | 8 of 8 control outputs known after both resets | pass | `make check-xreset` |
-| Equivalence | each round equivalent to the frozen netlist | pass (6 of 6 items) | run 35: the final revision passes (6 of 6 items), frozen logic, tree, pins, ports and outline unchanged; release 1.1: also rounds 1 to 3 each by `--only equiv` (runs/r25_port_leaves.rst, section 7), which run 35 did not run | signoff equiv |
-| Mutants | 26 of 30 and 14 of 20 caught | this commit's RTL: 28 of 30 and 18 of 20, survivors 19, 21, 95 and 102 (see Open); release 1.1: 28 of 30 and 19 of 20; survivors 19, 21 and 95 have no legal test (design review T12, T18, T19) | run 35: 27 of 30 and 18 of 20 in its own draw, survivors 15, 19, 21, 95 and 102 (see Open); release 1.1: 27 of 30 and 19 of 20 | signoff mutants |
+| Equivalence | each round equivalent to the frozen netlist | pass (6 of 6 items) | run 35: the final revision passes (6 of 6 items), frozen logic, tree, pins, ports and outline unchanged, and rounds 1 to 3 each pass (6 of 6 items, `make eco_rounds_equiv` of ff8a516 on run 35's build); release 1.1: also rounds 1 to 3 each (runs/r25_port_leaves.rst, section 7) | signoff equiv |
+| Mutants | 26 of 30 and 14 of 20 caught | this commit's RTL: 28 of 30 and 18 of 20, survivors 19, 21, 95 and 102 (see Open); release 1.1: 28 of 30 and 19 of 20; survivors 19, 21 and 95 have no legal test (design review T12, T18, T19) | 28 of 30 and 18 of 20 in its own draw, survivors 19, 21, 95 and 102 (`--only mutants` on the files of eaa9696 before they were committed; run 35's draw at 1b84930 read 27 of 30 with survivor 15, which the `ahb` run now catches); release 1.1: 27 of 30 and 19 of 20 | signoff mutants |
 | Coverage | 90% lines and branches | this commit's RTL: 99.6% lines, 99.1% branches (`make coverage`); release 1.1: 99.9% lines, 99.9% branches | the same RTL | signoff coverage |
 | DRC, LVS | kit deck clean, beyond stock classes | pass; LVS traces metal and vias to the cells' pins (the kit has no LVS deck) | pass | signoff drc and lvs |
 | Sign-off | SIGNOFF PASS | this commit's RTL: SIGNOFF PASS, 29 passed with `--release` (run 35) and 28 with `--record` (run 31), on builds that continued from earlier stages (not a release); release 1.1: SIGNOFF PASS: 29 passed with `--release` (run 26), 28 with `--record` (run 25); release 1.0: 29 passed with `--release` (runs 23 and 24) | this commit's RTL: SIGNOFF PASS, 30 passed with `--release` (run 35, on the record of its own `--record` run, which failed only on the four stale rows of signoff/pending; not a release); release 1.1: SIGNOFF PASS: 30 passed with `--release` (run 26e), 29 with `--record` (run 25e); frozen logic, tree, pins, ports and outline unchanged; release 1.0: 30 passed with `--release` | `signoff run` |
@@ -156,9 +166,16 @@ Closed:
   or moved and the SLVT share at 4.72%. Its `--record` run renewed runs/signoff.csv's `cmd_eco`
   rows.
 - The ECO routes' pin list (design review P1) is generated: scripts/eco_dr_pins.sh wrote
-  flow/settings/eco_dr_pins.txt from run 25's attempts, in which the ECO stage and each round routed
-  in one attempt, as they did again in run 26; each listed pin is diagnosed in run 25's record
-  (section 6).
+  flow/settings/eco_dr_pins.txt from the attempts of runs 34 (the base's ECO stage) and 35 (the
+  rounds), committed in 1b4ad9d, so that those routes take in their first attempt the pins on which they
+  stopped (`u_cadence.old_sp_q[0][9]$_DFFE_PP_/SE` and `u_cadence.s1_l5[4][32]$_DFFE_PP_/D`). Run
+  25's list, in which the ECO stage and each round routed in one attempt in runs 25 and 26, is
+  diagnosed in run 25's record (section 6).
+- Mutant 15 (`u_cdc.config_ack_q` not held while the configuration request is high) is caught by
+  the `ahb` run since eaa9696: the configuration is also transferred with `clk` at 1.000 ns, so that
+  `hclk` samples the acknowledge at one fixed phase. On that change the transfer of the first lone
+  write never completes at 841.7 ps, where the 7-cycle latency check reads 5 to 7 cycles; on the RTL
+  the latency is at most 6 cycles.
 - Floorplan IR: the clean-clone CI run of 300f8c4 repeated it on the floorplan of runs 20 to 23
   (VDD 1.42%, VSS 2.46% against 3%).
 - `make views` and `make eco_views`, built by `make signoff` in runs 24 and 26 for both revisions: LEF abstract, a
@@ -175,23 +192,14 @@ Open:
     the ECO rounds and GDS 3.1 hours (run 35), each sign-off about an hour. Stages are compared by
     content, so a clone of the same RTL and flow goes on from the last stage that ended in a build
     folder kept under /var/cache.
-  - The ECO rounds one at a time by `signoff run --only equiv` (done for release 1.1, not for run
-    35's rounds); sign-off's equiv and frozen checks pass on the final ECO revision.
   - The sign-off tool refuses `--release` together with `--record`, so the two are separate runs.
-  - flow/settings/eco_dr_pins.txt is run 25's list; its pin `u_cadence.sp_delay_q[0][2]` no longer
-    exists and is skipped. On this RTL the base's ECO route loses one attempt on
-    `u_cadence.old_sp_q[0][9]$_DFFE_PP_/SE` (3 to 28 minutes in runs 30 to 34), and round 1 lost
-    two on that pin and `u_cadence.s1_l5[4][32]$_DFFE_PP_/D` in runs 31 and 35 (about 50 minutes
-    in run 35). The list is kept as it is, since a new list changes the ECO stage's inputs and so
-    the layout that runs 31 and 35 describe.
+  - The pin list of 1b4ad9d is expected to give run 37 the routes of runs 34 and 35 in one
+    attempt each, since each attempt starts from the same database with the same pins; no run has
+    yet shown it.
 - The idle-ratio check's simulator build (Verilator) took 3,532 s for the base and 4,140 s for the
-  ECO revision in run 35, each beside other runs, against scripts/idle_power.py's time-out of
-  3,600 s: the ECO revision's check failed on that time-out inside `make signoff` and passed when
-  run again on the completed build. `make signoff` on this machine may fail it the same way.
-- Mutant 15 of the ECO revision's draw in run 35 (`u_cdc.config_ack_q` stuck at 0 in the
-  assignment `config_ack_q <= 1'b0` of rtl/cmd_cdc.sv, where the configuration request has fallen)
-  survives; it is not among the mutants that sign-off proved equivalent. No test for it has been written, and it has not
-  been shown to change any port.
+  ECO revision in run 35, each beside other runs, and the ECO revision's check failed on the
+  script's time-out of 3,600 s inside `make signoff`. Since ff8a516 the build has a time-out of its
+  own, 10,800 s; no `make signoff` has run with it yet.
 - The `clk` tree's median latency at SS is 450.6 ps at the tree stage of runs 30 and 32 to 34, 0.6
   ps over the plan's 450 ps (release 1.1: 445.0 ps). The tree is that of release 1.1; the registers
   that b5d9804 and its retiming add (22,564 `clk` registers against 21,209) hang on its leaves.
@@ -250,8 +258,8 @@ Open:
   into `hrdata` and `hresetn`.
 - The ECO stage's and the rounds' routing may stop on a pin without access (DRT-1231); flow/eco_dr.sh
   routes again with those pins' nets, which took three attempts in runs 22 and 23's ECO stage. The
-  first attempts are given the pins of the generated list (run 25's); a changed design may stop on
-  other pins, and then costs about 20 minutes an attempt again. No prediction of such pins before
+  first attempts are given the pins of the generated list (runs 34 and 35's); a changed design may
+  stop on other pins, and then costs about 20 minutes an attempt again. No prediction of such pins before
   routing has been tried.
 
 ## Layout of the repository
@@ -287,9 +295,10 @@ commands.
 | `make place THREADS=8` | Synthesis, floorplan, power grid, IR check and placement into `build/cmd/` |
 | `make cts`, `make grt` | Clock tree with setup and hold repair, global routing |
 | `make route`, `make eco`, `make final`, `make gds` | Detailed routing on cores 0 to 7 (45 min and 19.4 GB in run 21), the timing ECO on the routed wires (extraction in its own session, slew, setup by sizing to a 40 ps margin and hold repair, the changed nets and their neighbours routed again, a second attempt on DRT-1231), fill, extraction and the layout picture, GDS |
-| `make signoff` | Both revisions, from an empty build folder on 15 cores: the base to GDS on cores 0 to 7, then its `signoff --release`, own checks and views on cores 8 to 14 beside the ECO revision's rounds and GDS on cores 0 to 7, then the ECO revision's own checks and views and its `signoff --release` (4 h 26 min 47 s in run 26, 4 h 59 min 48 s in run 24; more than one session on the machines of runs 32 to 35, where run 35, going on from run 34's base GDS, took 3 h 8 min for the ECO rounds and GDS and 2 h 39 min beside them for the base's sign-off, checks and views; `SIGNOFF_FLAGS=` runs both sign-offs without the release bars, `ECO_SIGNOFF_FLAGS` sets the ECO revision's alone) |
+| `make signoff` | Both revisions, from an empty build folder on 15 cores: the base to GDS on cores 0 to 7, then its `signoff --release`, own checks and views on cores 8 to 14 beside the ECO revision's rounds and GDS on cores 0 to 7, then sign-off's equiv check of each ECO round's database, the ECO revision's own checks and views, and its `signoff --release` (4 h 26 min 47 s in run 26, 4 h 59 min 48 s in run 24; more than one session on the machines of runs 32 to 35, where run 35, going on from run 34's base GDS, took 3 h 8 min for the ECO rounds and GDS and 2 h 39 min beside them for the base's sign-off, checks and views; `SIGNOFF_FLAGS=` runs both sign-offs without the release bars, `ECO_SIGNOFF_FLAGS` sets the ECO revision's alone) |
 | `make views`, `make eco_views` | LEF abstract, Liberty at SS, TT and FF (one session each), GDS, netlist, SPEF, SDC and timing report in `build/cmd/views/` and `build/cmd_eco/views/` |
 | `make eco_round_1`, `eco_round_2`, `eco_round_3`, `eco_gds`, `eco_signoff` | The ECO revision's rounds on a copy of the routed base in `build/cmd_eco/` (1: Vt swaps and sizing; 2: registers to SLVT, buffers and hold; 3: Vt swaps and sizing on round 2's wires), its GDS and its sign-off with `signoff/cmd_eco.toml` |
+| `make eco_rounds_equiv` | Sign-off's equiv check on each round's database (`signoff run signoff/cmd_eco.toml --only equiv -D stage=eco_N`, about 2 minutes a round) |
 | `make own-checks` | Scan shift, four-state reset, SLVT share, idle ratio and floorplan on the final database |
 | `make coverage` | Line and branch coverage of the RTL by the bench |
 | `make check-scan`, `check-xreset`, `check-vt`, `check-idle` | The own checks on the placed database |
