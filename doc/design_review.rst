@@ -298,3 +298,45 @@ P3     Leaf sizes set in the corner sessions would escape   Medium    The corner
        leaf resized before that record stays locked at                resized leaves and routes their nets with   revisions
        the old cell's origin with the old wires.                      its other changes.
 =====  ===================================================  ========  ==========================================  ======================
+
+6 Window review
+===============
+
+The plan's window section (section 7.1: eight macros shared by entry, a
+scoring queue over all channels and eight read lanes) was reviewed from the
+requirements, the plan and the interface before its layout, with the cases
+worked through a cycle-level model of the sequencer. One finding
+changed the design, six changed the documents, and the bound of 400
+cycles held in every case (worst case about 273 cycles).
+
+=====  ===================================================  ========  ==========================================  ======================
+ID     Failing case                                         Severity  Fix                                         Covered by
+=====  ===================================================  ========  ==========================================  ======================
+W1     Eight channels complete together and channel 0's     High      A start afresh clears f and v at once and   ``enable``
+       scoring is eighth in the queue. Channel 0 starts               the lock states after the scorings of the   (``window_restart``,
+       afresh 20 cycles later. Clearing its lock states               channel's earlier fields: a clear entry     ``window_restart8``)
+       then gets ahead of the queued scoring, which loses             follows them in the queue. The physical
+       two lock events; a scoring dropped instead is never            slots run on through a start afresh, so
+       scored, and one that reads the physical slots                  the queued scorings read their own
+       after they restart at 0 takes the new field's                  windows (interface 3.5 and 5.3).
+       counts.
+W2     Eight channels at x = 3 on a region row's last       Medium    The plan counts at most 12 + T/4 finals,    plan section 7.1
+       line, then x = 4 with ``pix_tlast``: 16 finals in              two per channel from segments cut to one
+       16 cycles, against the plan's 8 + T/4.                         beat, and restates the figures (259, 269,
+                                                                      283 cycles).
+W3     A scoring with 14 finals in its window takes 63      Medium    The bound is derived as one sum from the    plan section 7.1
+       cycles to its cadence state, against the plan's                queue's wait to the cadence state.
+       55.
+W4     The queue formula gives 9.38 at T = 0, since it      Low       The formula takes max and floor, so at      plan section 7.1
+       uses a negative count of free cycles.                          most eight scorings wait or run.
+W5     A scoring runs up to 400 cycles after completion,    Low       Interface 5.3 states that the cadence       interface 5.3
+       so a CAD_ENTER copy in mid-field reaches the                   settings are those of the copy when each
+       scoring of the field before it, against "applies               scoring runs.
+       from the channel's next field".
+W6     A packet formed while its channel's newest field is  Low       Interface 6.1 names the newest field        interface 6.1
+       still queued pairs that field's number with the                whose cadence state is formed.
+       state before it.
+W7     The requirements give one 256x64 per channel; the    Low       Section 7.1 states that the eight macros    plan section 7.1
+       plan shares the eight macros by entry without                  are the requirements' eight, shared by
+       saying so.                                                     entry so that a scoring reads all eight.
+=====  ===================================================  ========  ==========================================  ======================

@@ -171,12 +171,12 @@ advance (v saturates at 10), and the window is scored.
 A field that ends early (a new first beat before region 15 is final) is not
 complete. Its slot is overwritten by the next complete field.
 
-Every complete field is scored once, in the order of the channel's fields,
-with the window as it stood at its completion. Up to five complete fields of
-a channel can wait to be scored, and the waiting fields of a channel are
-scored together. When every line of every field is W samples long, the
-cadence state of a complete field is formed within 6,000 ``clk`` cycles of
-its completing beat.
+Every complete field is scored once, with the window as it stood at its
+completion. Fields are scored one at a time in the order in which they
+complete, over all channels, so a channel's fields are scored in order. The
+cadence state of every complete field is formed within 400 ``clk`` cycles of
+its completing beat, at any field length and interleaving that sections 3.1
+to 3.4 allow.
 
 Reset, and a start afresh (section 5.3), clear f, v and the channel's lock
 states.
@@ -415,8 +415,10 @@ when no transfer is in flight, and otherwise marks one to follow. The
 transfer is a four-phase request and acknowledge. Each unit takes the copy
 at its own field boundaries: the pixel path at a channel's first beat of a
 field, the vector path at a channel's first vector of a field, and the
-cadence thresholds and counts at each scoring. A change in mid-field
-therefore applies from each channel's next field.
+cadence thresholds and counts when each scoring runs, which is at most 400
+``clk`` cycles after its field completes (section 3.5). A change in
+mid-field therefore applies from each channel's next field in the two
+paths, and to every scoring that runs after the copy.
 
 When no transfer has been in flight for the 8 ``hclk`` cycles before a
 write, its transfer completes and STATUS[8] reads 0 within 7 ``hclk`` cycles
@@ -424,10 +426,11 @@ of the end of the write's data phase, with ``clk`` at its ``func`` period.
 
 A channel that was disabled at its previous field start and is enabled at its
 next one starts afresh, as each path sees it at its own field starts. The
-pixel path then clears the channel's window and lock states at its first beat
-of the field, and the vector path clears the channel's fit parameters at its
-first vector of the field, so that the field is fitted from zero
-(section 4.3).
+pixel path then clears the channel's f and v at its first beat of the field,
+and its lock states after the scorings of its earlier complete fields, which
+still run with the windows of their completion (section 3.5). The vector
+path clears the channel's fit parameters at its first vector of the field,
+so that the field is fitted from zero (section 4.3).
 
 5.4 Status transfer
 -------------------
@@ -476,19 +479,20 @@ Bits       Content
 [45]       Singular: some pass of the fit had D = 0
 [46]       Overrun: the field had more than 1020 vectors
 [47]       Overwritten: an earlier packet of this channel was lost
-[55:48]    Cadence field number, from ``pix_tuser[8:1]`` of the channel's
-           newest complete field
+[55:48]    Cadence field number, from ``pix_tuser[8:1]`` of the newest of
+           the channel's complete fields whose cadence state is formed
 [58:56]    Global phase (7 when v < 10)
 [61:59]    Global position
 [62]       Global lock
-[63]       Cadence valid (v = 10 at the newest field)
+[63]       Cadence valid (v = 10 at that field)
 [127:64]   Region r at bits [64 + 4r + 3 : 64 + 4r]: {lock, phase}
 =========  ===================================================================
 
 The cadence fields hold the channel's newest cadence state when the packet is
-formed. Until the channel's first complete field after reset or enable they
-read as a state with v < 10 and field number 0: every phase 7, every
-position, lock and valid bit 0 (bits [127:48] = 0x7777777777777777_0700).
+formed. Until the state of the channel's first complete field after reset or
+enable is formed, they read as a state with v < 10 and field number 0: every
+phase 7, every position, lock and valid bit 0 (bits [127:48] =
+0x7777777777777777_0700).
 
 6.2 Order and overwrite
 -----------------------

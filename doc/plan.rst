@@ -33,7 +33,8 @@ Module                 Function
                        segment counts
 ``cmd_region_acc``     Region sums in one ``fakeregfile_128x64``, with
                        same-entry forwarding
-``cmd_window``         Ten-field window, one ``fakeram_256x64`` per channel
+``cmd_window``         Ten-field window in eight ``fakeram_256x64``, scoring
+                       queue and read lanes
 ``cmd_cadence``        Phase scores and lock, globally and per region
 ``cmd_vec_in``         Vector port register, packing, field control
 ``cmd_vec_store``      One ``fakeram_256x128`` per channel
@@ -386,6 +387,73 @@ edge. M1 to M4 are blocked over the macros. The kit's behavioural models are
 not used, because the fakeram model ORs each write into the old word and
 reads X while ``ce_in`` is low, and the fakeregfile model has the wrong
 ports. The project's models are written from the Liberty pin lists.
+
+7.1 Window
+----------
+
+The eight window macros are the requirements' one 256x64 per channel, but
+each holds two region entries of every channel rather than one channel's
+window, so that a scoring reads all eight at once. Macro m holds region
+entries m and m + 8 of every channel in 16 physical slots each, at address
+{channel, entry bit 3, slot}, and a final is written into the slot of its
+channel's current field. The global entry is not stored, because its window
+sums are the sums of the 16 regions' window sums.
+
+A completion queues a scoring, and scorings run one at a time in the order of
+completion over all channels. A scoring reads the ten slots of every region
+entry, newest first. Lane m of the read sequencer reads entries m and m + 8
+from macro m, one cycle behind lane m - 1, and sums each entry's ten counts
+into its five L_p and two C_q, so that the lanes hand their entries to the
+cadence matcher one a cycle, in index order. The global entry follows region
+15. The counts of a region fit in 20 bits, because a field has at most one
+sample at each position and a region holds at most 1,023 x 1,023 positions,
+so the lanes add 20-bit counts (an assertion in the window checks every
+final). A final written in a cycle holds every lane's read for that cycle.
+
+A start afresh clears f and v at once, and the lock states after the
+scorings of the channel's earlier fields. The physical slots run on through
+it, so those scorings still read their own windows. Where the channel has
+fields in the queue, a clear entry follows them; otherwise the clear waits
+only for the channel's scoring or message in flight. A clear that follows
+another clear of the channel with no field between them changes nothing and
+is dropped. Fields with v < 10 and clears pass through one message register
+and reach the cadence matcher in a cycle in which no lane hands over an
+entry.
+
+The bound of interface 3.5 follows from three limits of the pixel port, which
+carries one beat a cycle. Over an interval of T cycles:
+
+- At most 8 + T/64 fields complete. A complete field has at least 64 beats
+  (the last line of each region row reaches region column 3), all after its
+  channel's previous completion, and each channel may have begun one field
+  before the interval.
+- At most 12 + T/4 finals are written. A final needs four beats of its
+  channel that no other final uses (the first beats of the region row's four
+  lines for column 0, the samples of its column on the row's last line
+  otherwise), except that a column cut short by ``pix_tlast`` can end after
+  one beat, which lets a channel end two segments in its first two beats.
+  At least 0.75 T - 12 cycles are therefore free of finals.
+- The sequencer takes 21 free cycles for a scoring, and the last lane's last
+  read follows the scoring's start by 28 free cycles.
+
+Over a busy time of T cycles at most 8 + T/64 fields arrive and at least
+floor(max(0, 0.75 T - 12) / 21) scorings start, so at most eight scorings
+wait or run at any time, and at most seven are ahead of a field. A field with
+v < 10 and a clear leave the queue faster than a scoring, and a clear enters
+the queue only behind a field of its channel, so the queue holds at most 16
+entries, which is its size. A field's reads therefore end within
+(7 x 21 + 7 + 28 + 12) / 0.75 = 259 cycles of its arrival at the window,
+where the 7 cycles are clears leaving the queue. Its cadence state follows 14
+cycles after the last read, and the completing beat reaches the window about
+10 cycles after it leaves the port, so the cadence state follows the
+completing beat by at most 283 cycles. Interface 3.5 states 400.
+
+A sixth unread field of one channel would need its oldest unread field to
+wait 5 x 64 = 320 cycles after completion, against 269 at most, so at most
+five fields of a channel are unread at one time. Six fit in its 16 physical
+slots beside the nine older slots that the oldest one reads and the slot
+being written. The window asserts the queue's size and the six unread
+fields.
 
 8 Floorplan
 ===========
