@@ -41,6 +41,14 @@
 #                 channel is disabled, then ten more fields; writes.mem puts
 #                 the CHAN_EN writes around each disabled start, so the field
 #                 after it starts afresh while the tenth is still scored
+#   window_restart8
+#                 the same on eight channels interleaved beat by beat, ten
+#                 tries of 76-beat fields in which channel 6 completes last
+#                 of the eight, so its tenth scoring waits behind the other
+#                 seven; the writes toggle only channel 6's enable. Channel
+#                 6's counts put each tenth score within 35 of CAD_ENTER,
+#                 locked in eight tries, and the first region row of the
+#                 oldest field is empty and full in turns
 #   region_final  16 x 16, channels 1, 6 and 4: in field 12 the last line of
 #                 region row 0, 1 or 2 ends on x = 7, so two regions never
 #                 become final and the field is not complete
@@ -63,6 +71,15 @@
 #   score_rate_short8
 #                 the same with 40 fields on each of eight channels in
 #                 rotation
+#   score_rate_min
+#                 channel 7 alone, 150 fields of 76 beats back to back, in
+#                 which only the last line of each region row is 16 beats
+#                 long and every other line one beat; random TH_SP and TH_COMB
+#   score_rate_min8
+#                 eight channels, 45 to 57 fields each of 64 to 100 beats:
+#                 12 fields interleaved beat by beat, three rounds of one
+#                 field each in turn and 12 of one channel alone, then runs
+#                 of 1 to 200 beats of one channel at a time
 #   fit_order     channel 7, three pairs of a 180-vector field with every
 #                 fifth vector far out and a one-vector field on the
 #                 prediction of its first pass; two passes, K_fit 1.0, no floor
@@ -239,11 +256,12 @@ class Case:
         self.vector_lines.append(int(last) << 44 | tuser << 35 | channel << 32 | tdata)
         self.model.vector_beat(channel, tdata, tuser, last)
 
-    def pixels_round_robin(self, streams):
+    def pixels_round_robin(self, streams, order=None):
         """streams: {channel: (field_number, beats)}, one sample per channel in turn."""
         length = max(len(beats) for _, beats in streams.values())
         for index in range(length):
-            for channel, (number, beats) in sorted(streams.items()):
+            for channel in order or sorted(streams):
+                number, beats = streams[channel]
                 if index < len(beats):
                     tdata, first, last = beats[index]
                     self.pixel(channel, tdata, first, number, last)
@@ -780,11 +798,20 @@ def case_fit_saturate():
     return case
 
 # ----------------------------------------------------------------------------
-# window_restart
+# window_restart and window_restart8
 # ----------------------------------------------------------------------------
 
 RESTART_CHANNEL = 6
 RESTART_TRIES   = 12
+
+RESTART8_TRIES    = 10
+RESTART8_SEED     = 0x5E68
+RESTART8_ENTER    = 1600
+RESTART8_EXIT     = 0x600
+RESTART8_MARGIN   = 7
+RESTART8_CLEAR    = 320
+RESTART8_REPEAT   = 0.05
+RESTART8_UNLOCKED = (3, 7)
 
 
 def case_window_restart():
@@ -813,6 +840,119 @@ def case_window_restart():
         case.register_write(REG_CHAN_EN, 1 << channel)
     for _ in range(10):
         complete_field()
+    return case
+
+
+def case_window_restart8():
+    rng = random.Random(RESTART8_SEED)
+    restart = RESTART_CHANNEL
+    enables = 0xFF
+    level = RESTART8_ENTER // 5
+
+    # LOCK_CTRL enter count 1, because channel 6 is scored once in each try
+    config = Config(chan_en=enables, width=16, height=16, cad_enter=RESTART8_ENTER, cad_exit=RESTART8_EXIT,
+                    lock_enter=1, lock_exit=2, passes=1)
+    case = Case("window_restart8", config)
+    scenes = rate_scenes(rng, 11 * RESTART8_TRIES + 10)
+    lengths = [16 if line % 4 == 3 else 1 for line in range(16)]
+    numbers = [0] * CHANNELS
+    others = [channel for channel in range(CHANNELS) if channel != restart]
+
+    places = [[] for _ in range(16)]
+    for y, length in enumerate(lengths):
+        for x in range(length):
+            places[4 * (y // 4) + x // 4].append((x, y))
+    capacity = [len(spots) for spots in places]
+
+    def hits(rate):
+        return [sum(rng.random() < rate for _ in range(count)) for count in capacity]
+
+    def scores(fields):
+        same = [sum(sp) for sp, _ in fields]
+        comb = [sum(k) for _, k in fields]
+        return ([5 * (sum(same) - 5 * (same[p] + same[p + 5])) for p in range(5)]
+                + [8 * (sum(comb) - 2 * sum(comb[q::2])) for q in range(2)])
+
+    # Channel 6's ten fields of a try as (sp, comb) counts per region. The
+    # repeats of a 3:2 phase get few same-parity hits, and the newest field
+    # sets the phase's score within 35 of CAD_ENTER, above it when locked.
+    # Every other score stays RESTART8_CLEAR below.
+    def window(full_row, locked):
+        phase = 2 if full_row and locked else 0
+        while True:
+            fields = []
+            for slot in range(10):
+                rate = RESTART8_REPEAT if slot % 5 == phase else rng.uniform(0.2, 1.0)
+                fields.append((hits(rate), hits(rng.uniform(0.0, 0.6))))
+            oldest = fields[0][0]
+            if phase == 0:
+                oldest[:] = [0] * 16
+            if full_row:
+                oldest[:4] = capacity[:4]
+
+            fields[9] = ([0] * 16, fields[9][1])
+            if locked:
+                target = level + rng.randint(0, RESTART8_MARGIN - 1)
+            else:
+                target = level - rng.randint(1, RESTART8_MARGIN)
+            newest = target - scores(fields)[phase] // 5
+            if not 0 <= newest <= sum(capacity):
+                continue
+            fields[9] = (spread_counts(rng, newest, capacity), fields[9][1])
+            rest = [score for p, score in enumerate(scores(fields)) if p != phase]
+            if max(rest) <= RESTART8_ENTER - RESTART8_CLEAR:
+                return fields
+
+    def counted_beats(counts):
+        sp, comb = counts
+        flags = {}
+        for region, spots in enumerate(places):
+            sp_spots = set(rng.sample(spots, sp[region]))
+            comb_spots = set(rng.sample(spots, comb[region]))
+            for spot in spots:
+                flags[spot] = (spot in sp_spots, spot in comb_spots)
+        return [(counted_sample(rng, *flags[(x, y)]), x == 0 and y == 0, x == length - 1)
+                for y, length in enumerate(lengths) for x in range(length)]
+
+    def next_fields(counts):
+        streams = {}
+        for channel in range(CHANNELS):
+            number = numbers[channel]
+            numbers[channel] += 1
+            if channel == restart:
+                beats = counted_beats(counts)
+            else:
+                beats = scenes[channel].beats(number, lengths=lengths)
+            streams[channel] = (number, beats)
+        return streams
+
+    def send_fields(windows):
+        for field, counts in enumerate(windows):
+            case.pixels_round_robin(next_fields(counts), order=[restart] + others if field == 0 else None)
+
+    # CHAN_EN drops channel 6 before the last beats of the tenth fields, in
+    # which channel 6 goes last, so that its scoring waits behind the other
+    # seven. It leads the first field of the next try, so that its fresh
+    # start follows the disabled one as soon as the enable is applied.
+    #
+    # A field that starts afresh writes its first region row first. That row
+    # of the oldest field is empty in even tries and full in odd ones, so
+    # the next try's row read in its place would turn each tenth lock off
+    # and each miss on. The unlocked tries must therefore be odd.
+    for attempt in range(RESTART8_TRIES):
+        windows = window(attempt % 2 == 1, attempt not in RESTART8_UNLOCKED)
+        send_fields(windows[:9])
+        streams = next_fields(windows[9])
+        case.pixels_round_robin({channel: (number, beats[:-1]) for channel, (number, beats) in streams.items()})
+        case.register_write(REG_CHAN_EN, enables & ~(1 << restart))
+        case.pixels_round_robin({channel: (number, beats[-1:]) for channel, (number, beats) in streams.items()},
+                                order=others + [restart])
+        case.pixel(restart, rng.getrandbits(48), True, numbers[restart], True)
+        numbers[restart] += 1
+        case.register_write(REG_CHAN_EN, enables)
+
+    # unlocked, so that the last try's lock events stand alone
+    send_fields(window(False, False))
     return case
 
 # ----------------------------------------------------------------------------
@@ -963,13 +1103,19 @@ def case_final_spacing():
     return case
 
 # ----------------------------------------------------------------------------
-# score_rate_full, score_rate_short and score_rate_short8
+# score_rate cases
 # ----------------------------------------------------------------------------
 
 RATE_ROUNDS        = 12
 RATE_SHORT_FIELDS  = 120
 RATE_SHORT8_FIELDS = 40
 RATE_SHORT_CHANNEL = 2
+RATE_MIN_FIELDS    = 150
+RATE_MIN_CHANNEL   = 7
+RATE_MIN8_SPREAD   = 12
+RATE_MIN8_ROUNDS   = 3
+RATE_MIN8_ALONE    = 12
+RATE_MIN8_RUNS     = 30
 
 
 def rate_config(rng, enter_range, exit_range):
@@ -1019,6 +1165,75 @@ def case_score_rate_short8():
     for number in range(RATE_SHORT8_FIELDS):
         case.pixels_round_robin({channel: (number, scenes[channel].beats(number, lengths=short_middle_lines(rng)))
                                  for channel in range(CHANNELS)})
+    return case
+
+
+def minimum_lines(rng, beats, last_length=13):
+    """Lines of a field of `beats` beats: the last line of each region row
+    last_length to 16 beats, so that region column 3 gets a segment, and the
+    other lines 1 to 4 beats."""
+    lengths = [last_length if line % 4 == 3 else 1 for line in range(16)]
+    while sum(lengths) < beats:
+        line = rng.randrange(16)
+        if lengths[line] < (16 if line % 4 == 3 else 4):
+            lengths[line] += 1
+    return lengths
+
+
+def case_score_rate_min():
+    rng = random.Random(0x5C1F)
+    config = rate_config(rng, (100, 500), (0, 400))
+    config.th_sp = rng.randint(0, 30)
+    config.th_comb = rng.randint(0, 3000)
+    case = Case("score_rate_min", config)
+    scene = rate_scenes(rng, RATE_MIN_FIELDS)[RATE_MIN_CHANNEL]
+    lengths = minimum_lines(rng, 76, last_length=16)
+    for number in range(RATE_MIN_FIELDS):
+        send_field(case, RATE_MIN_CHANNEL, scene.beats(number, lengths=lengths), number)
+    return case
+
+
+def case_score_rate_min8():
+    rng = random.Random(0x5C18)
+    case = Case("score_rate_min8", rate_config(rng, (40, 200), (0, 120)))
+    alone = rng.sample(range(CHANNELS), RATE_MIN8_ROUNDS)
+    fields = RATE_MIN8_SPREAD + RATE_MIN8_ROUNDS * (1 + RATE_MIN8_ALONE) + RATE_MIN8_RUNS
+    scenes = rate_scenes(rng, fields)
+    numbers = [0] * CHANNELS
+
+    def next_field(channel, beats=64):
+        number = numbers[channel]
+        numbers[channel] += 1
+        return number, scenes[channel].beats(number, lengths=minimum_lines(rng, beats))
+
+    # all eight channels interleaved beat by beat
+    for _ in range(RATE_MIN8_SPREAD):
+        case.pixels_round_robin({channel: next_field(channel) for channel in range(CHANNELS)})
+
+    # a field of each channel in turn, then one channel alone
+    for channel in alone:
+        for other in rng.sample(range(CHANNELS), CHANNELS):
+            number, beats = next_field(other)
+            send_field(case, other, beats, number)
+        for _ in range(RATE_MIN8_ALONE):
+            number, beats = next_field(channel)
+            send_field(case, channel, beats, number)
+
+    # runs of 1 to 200 beats of one channel at a time
+    queues = {}
+    for channel in range(CHANNELS):
+        queues[channel] = []
+        for _ in range(RATE_MIN8_RUNS):
+            number, beats = next_field(channel, rng.randint(64, 100))
+            queues[channel] += [(number, beat) for beat in beats]
+    while queues:
+        channel = rng.choice(sorted(queues))
+        run = rng.randint(1, 200)
+        for number, (tdata, first, last) in queues[channel][:run]:
+            case.pixel(channel, tdata, first, number, last)
+        del queues[channel][:run]
+        if not queues[channel]:
+            del queues[channel]
     return case
 
 # ----------------------------------------------------------------------------
@@ -1116,6 +1331,7 @@ CASES = {
     "fit_spread":   case_fit_spread,
     "fit_saturate": case_fit_saturate,
     "window_restart": case_window_restart,
+    "window_restart8": case_window_restart8,
     "region_final": case_region_final,
     "first_segment": case_first_segment,
     "first_segment_later": case_first_segment_later,
@@ -1123,6 +1339,8 @@ CASES = {
     "score_rate_full": case_score_rate_full,
     "score_rate_short": case_score_rate_short,
     "score_rate_short8": case_score_rate_short8,
+    "score_rate_min": case_score_rate_min,
+    "score_rate_min8": case_score_rate_min8,
     "fit_order": case_fit_order,
     "fit_fresh": case_fit_fresh,
 }

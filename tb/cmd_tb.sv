@@ -29,8 +29,9 @@ module cmd_tb;
   // which take at most 36
   localparam int RESTART_DELAY = 37;
 
-  // clk cycles from a field's completing beat to its cadence state
-  localparam int SCORE_BOUND = 6000;
+  // clk cycles from a field's completing beat to its cadence state, for
+  // fields of any legal length at any rate
+  localparam int SCORE_BOUND = 400;
 
   localparam logic [7:0] A_ID         = 8'h00;
   localparam logic [7:0] A_CHAN_EN    = 8'h04;
@@ -660,6 +661,8 @@ module cmd_tb;
   logic [79:0] last_cadence [8];
   int    valid_from [8];
   int    lock_from [8];
+  int    lock_done [8];
+  logic  lock_flag [8];
 
   typedef struct packed {
     logic [7:0] number;
@@ -685,6 +688,8 @@ module cmd_tb;
       last_lock[c]   = 1'b0;
       valid_from[c]  = -1;
       lock_from[c]   = -1;
+      lock_done[c]   = 0;
+      lock_flag[c]   = 1'b0;
       sent_fields[c].delete();
       sent_skip[c]   = 1'b0;
     end
@@ -1274,7 +1279,21 @@ module cmd_tb;
       fail($sformatf("%s: IRQ_STATUS.overwritten %h, but packets were lost on channels %h", what, value[15:8], expected));
   endtask
 
-  // global lock flags and lock-change events against the packets
+  // Changes of the global lock flag over cad.mem entries first to last - 1
+  // of channel c, starting from flag, which returns the last one
+  function automatic bit lock_changes(input int c, input int first, input int last, inout logic flag);
+    bit changed;
+    changed = 1'b0;
+    for (int j = first; j < last; j++) begin
+      if (cad_mem[cad_list[c][j]][14] !== flag)
+        changed = 1'b1;
+      flag = cad_mem[cad_list[c][j]][14];
+    end
+    return changed;
+  endfunction
+
+  // Global lock flags and lock-change events against the packets. Entries
+  // before lock_done were checked against an IRQ_STATUS that was cleared.
   task automatic check_lock_status(input string what);
     logic [31:0] value;
     logic [7:0]  locks;
@@ -1282,13 +1301,9 @@ module cmd_tb;
     changes = 0;
     for (int c = 0; c < 8; c++) begin
       logic previous;
-      previous = 1'b0;
-      locks[c] = last_lock[c];
-      for (int j = 0; j < cad_list[c].size(); j++) begin
-        if (cad_mem[cad_list[c][j]][14] !== previous)
-          changes[c] = 1'b1;
-        previous = cad_mem[cad_list[c][j]][14];
-      end
+      previous   = lock_flag[c];
+      locks[c]   = last_lock[c];
+      changes[c] = lock_changes(c, lock_done[c], cad_list[c].size(), previous);
       if (cad_list[c].size() > 0 && cad_mem[cad_list[c][cad_list[c].size() - 1]][14] !== last_lock[c])
         note($sformatf("%s: channel %0d last packet shows lock %b, the newest cadence state %b",
                        what, c, last_lock[c], cad_mem[cad_list[c][cad_list[c].size() - 1]][14]));
@@ -2069,6 +2084,10 @@ module cmd_tb;
   endtask
 
   task automatic run_enable_all(input string name);
+    if (name == "window_restart" || name == "window_restart8") begin
+      run_window_restart(name);
+      return;
+    end
     if (name != "") begin
       run_enable(name);
       return;
@@ -2078,30 +2097,128 @@ module cmd_tb;
     run_relock("cadence_all");
     reset_both();
     run_window_restart("window_restart");
+    reset_both();
+    run_window_restart("window_restart8");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Lock events between pauses of the pixel stream
+  // --------------------------------------------------------------------------
+  // The pixel stream is walked from the last pause, with the CHAN_EN writes
+  // of writes.mem. A field gives its cad.mem entry when the next start of
+  // its channel is sent or the stream ends, so a pause must fall inside
+  // fields that are not yet complete. A start afresh clears the lock flag
+  // after the entries of the fields before it.
+
+  int         walk_beat;
+  int         walk_write;
+  logic [7:0] walk_enables;
+  bit         walk_open [8];
+  bit         walk_enabled [8];
+  logic [7:0] walk_number [8];
+
+  task automatic walk_restart();
+    walk_beat    = 0;
+    walk_write   = 0;
+    walk_enables = case_chan_en;
+    for (int k = 0; k < 8; k++) begin
+      walk_open[k]    = 1'b0;
+      walk_enabled[k] = 1'b0;
+    end
+  endtask
+
+  // the entry of the open field of channel k, if it completed
+  function automatic bit walk_close(input int k);
+    bit changed;
+    changed = 1'b0;
+    if (walk_open[k] && lock_done[k] < cad_list[k].size()
+        && cad_mem[cad_list[k][lock_done[k]]][7:0] == walk_number[k]) begin
+      changed = lock_changes(k, lock_done[k], lock_done[k] + 1, lock_flag[k]);
+      lock_done[k]++;
+    end
+    walk_open[k] = 1'b0;
+    return changed;
+  endfunction
+
+  // The stream must be held at beat pause. Once every field before it has
+  // been scored and its events sent, IRQ_STATUS.lock must hold exactly the
+  // channels whose lock flag changed since the last check, and is cleared.
+  task automatic check_lock_events(input string what, input int pause);
+    logic [31:0] value;
+    logic [7:0]  changes;
+    changes = 8'h00;
+    for (int i = walk_beat; i < pause; i++) begin
+      int k;
+      while (walk_write < wr_count && int'(wr_mem[walk_write][71:40]) <= i) begin
+        if (wr_mem[walk_write][39:32] == A_CHAN_EN)
+          walk_enables = wr_mem[walk_write][7:0];
+        walk_write++;
+      end
+      if (!pix_mem[i][51])
+        continue;
+      k = int'(pix_mem[i][50:48]);
+      if (walk_close(k))
+        changes[k] = 1'b1;
+      if (walk_enables[k] && !walk_enabled[k]) begin
+        if (lock_flag[k] === 1'b1)
+          changes[k] = 1'b1;
+        lock_flag[k] = 1'b0;
+      end
+      walk_enabled[k] = walk_enables[k];
+      walk_open[k]    = walk_enables[k];
+      walk_number[k]  = pix_mem[i][59:52];
+    end
+    if (pause >= pix_count)
+      for (int k = 0; k < 8; k++)
+        if (walk_close(k))
+          changes[k] = 1'b1;
+    walk_beat = pause;
+
+    while (cycle - pix_last_cycle < SCORE_BOUND)
+      @(negedge clk);
+    repeat (40) @(negedge hclk);
+    ahb_read(A_IRQ_STATUS, value);
+    for (int k = 0; k < 8; k++)
+      if (value[k] !== changes[k])
+        fail($sformatf("%s: IRQ_STATUS.lock of channel %0d reads %b, the cadence states and starts afresh give %b",
+                       what, k, value[k], changes[k]));
+    ahb_write(A_IRQ_STATUS, 32'h0000_00FF);
   endtask
 
   // The case gives one channel tries of ten complete fields and one disabled
-  // field start. CHAN_EN falls before the tenth field ends and rises after
-  // the disabled start, so the next field starts afresh while the tenth is
-  // scored and rewrites the slots that the scoring still reads. The fresh
-  // start follows the disabled one by RESTART_DELAY cycles, one more in each
-  // try, so that in some try a final lands on the address that the scoring
-  // waits to read.
+  // field start, alone or among other enabled channels. CHAN_EN falls before
+  // the tenth field ends and rises after the disabled start, so the next
+  // field starts afresh while the tenth is scored, or still queued behind
+  // the scorings of the other channels, and rewrites the slots that the
+  // scoring still reads. The fresh start follows the disabled one by
+  // RESTART_DELAY cycles, one more in each try, so that in some try a final
+  // lands on the address that the scoring waits to read. IRQ_STATUS.lock is
+  // checked and cleared before each disable and after the stream, because a
+  // tenth scoring that read a rewritten slot can leave the final state and
+  // the events of the whole case as they should be.
   task automatic run_window_restart(input string name);
-    int     c;
-    int     tries;
-    longint taken;
+    int         c;
+    int         tries;
+    longint     taken;
+    logic [7:0] toggled;
     load_case(name);
     watchdog_arm(8 * longint'(pix_count) + 200000);
     expect_case();
     apply_case_config();
+    walk_restart();
+
+    // the restarting channel is the one whose enable the writes toggle
+    toggled = 8'h00;
+    for (int i = 0; i < wr_count; i++)
+      if (wr_mem[i][39:32] == A_CHAN_EN)
+        toggled |= wr_mem[i][7:0] ^ case_chan_en;
     c = -1;
     for (int k = 0; k < 8; k++)
-      if (case_chan_en == 8'(1 << k))
+      if (toggled == 8'(1 << k) && case_chan_en[k])
         c = k;
     if (c < 0 || vec_count != 0 || wr_count == 0) begin
-      fail($sformatf("window restart: case %s needs one channel, no vectors and writes.mem (%0d writes)",
-                     name, wr_count));
+      fail($sformatf("window restart: case %s needs no vectors and writes that toggle one enabled channel (toggled %h)",
+                     name, toggled));
       return;
     end
     result_ready_pct = 100;
@@ -2121,12 +2238,21 @@ module cmd_tb;
       @(negedge clk);
       pix_limit = index;
       wait_pixels(index, what);
+
+      // lock events of the try before this one
+      if (addr == A_CHAN_EN && !data[c]) begin
+        if (tries == 0)
+          check_lock_events({name, ": fields before the first try"}, index);
+        else
+          check_lock_events($sformatf("%s: try %0d", name, tries - 1), index);
+      end
+
       taken = cycle;
       write_register(addr, data);
       wait_config(what);
       for (int k = 0; k < 8; k++)
         chan_on[k] = reg_shadow[1][k];
-      if (addr == A_CHAN_EN && data != 32'h0) begin
+      if (addr == A_CHAN_EN && data[c]) begin
         if (cycle - taken > RESTART_DELAY + tries)
           note($sformatf("%s: enable took %0d cycles, past the fresh start of the try", what, cycle - taken));
         while (cycle - taken < RESTART_DELAY + tries)
@@ -2138,26 +2264,37 @@ module cmd_tb;
     pix_limit = pix_count;
     wait_streams(name, 64 * pix_count + 100000);
     settle(2000);
+    check_lock_events($sformatf("%s: try %0d and the fields after it", name, tries - 1), pix_count);
 
-    // a packet of the channel carries the last window's scoring
-    mode[c]        = SENT;
-    cad_loose[c]   = 0;
-    cad_pointer[c] = cad_list[c].size() - 1;
-    sent_skip[c]   = 1'b0;
-    sent_fields[c].delete();
+    // a packet of each enabled channel carries its last window's scoring
     own_clear();
-    own_field(c, 60);
-    own_send({name, ": vector field after the case"});
+    for (int k = 0; k < 8; k++) begin
+      if (!case_chan_en[k])
+        continue;
+      mode[k]        = SENT;
+      cad_loose[k]   = 0;
+      cad_pointer[k] = cad_list[k].size() - 1;
+      sent_skip[k]   = 1'b0;
+      sent_fields[k].delete();
+      own_field(k, 60);
+    end
+    own_send({name, ": vector fields after the case"});
     vec_own = 1'b0;
     repeat (20000) begin
-      if (packets[c] > 0)
+      int waiting;
+      waiting = 0;
+      for (int k = 0; k < 8; k++)
+        if (case_chan_en[k] && packets[k] == 0)
+          waiting++;
+      if (waiting == 0)
         break;
       @(negedge clk);
     end
     settle(2000);
     check_fields_done(name);
-    if (packets[c] != 1)
-      fail($sformatf("window restart: %0d packets of channel %0d, expected one", packets[c], c));
+    for (int k = 0; k < 8; k++)
+      if (case_chan_en[k] && packets[k] != 1)
+        fail($sformatf("window restart: %0d packets of channel %0d, expected one", packets[k], k));
     check_lock_status(name);
   endtask
 
@@ -2472,13 +2609,22 @@ module cmd_tb;
   // score_rate
   // ==========================================================================
 
+  function automatic bit group_has_channel(input int group, input int c);
+    for (int i = (group == 0 ? 0 : pix_group_end[group - 1]); i < pix_group_end[group]; i++)
+      if (pix_mem[i][50:48] == c)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   // The case holds pixel fields alone, sent at full rate. After every
-  // stride-th pixel group from first_group on, each channel with fields sends
-  // a one-vector field. SCORE_BOUND cycles after the last pixel a last
+  // stride-th pixel group from first_group on, each channel with beats in the
+  // group sends a one-vector field. bound cycles after the last pixel a last
   // one-vector field per channel must carry the channel's newest cadence state.
-  task automatic run_score_rate(input string name, input int first_group, input int stride);
+  task automatic run_score_rate(input string name, input int first_group, input int stride, input int bound);
     bit     active [8];
+    int     group;
     longint start;
+    longint delay;
     load_case(name);
     watchdog_arm(4 * longint'(pix_count) + 400000);
     expect_case();
@@ -2496,19 +2642,37 @@ module cmd_tb;
     result_ready_pct = 100;
     streams_start(0, 0);
 
-    for (int group = first_group; group < pix_groups; group += stride) begin
+    group = first_group;
+    while (group < pix_groups) begin
       string what;
+      int    next;
       what = $sformatf("%s: vector fields after pixel group %0d", name, group);
       wait_pixels(pix_group_end[group], what);
       own_clear();
       for (int c = 0; c < 8; c++)
-        if (active[c])
+        if (active[c] && group_has_channel(group, c))
           own_field(c, 1);
       own_send(what);
+
+      // Fields shorter than a fit outrun the vector path. The next vector
+      // fields then follow the newest complete group, and none follow the
+      // last pixel, so that the last ones can leave at the bound.
+      next = group + stride;
+      if (pix_done - 1 > next) begin
+        if (pix_done == pix_groups)
+          break;
+        next = pix_done - 1;
+      end
+      group = next;
     end
     wait_streams(name, 8 * longint'(pix_count) + 100000);
 
-    repeat (SCORE_BOUND) @(negedge clk);
+    while (cycle - pix_last_cycle < bound)
+      @(negedge clk);
+    delay = cycle - pix_last_cycle;
+    if (delay > bound)
+      fail($sformatf("%s: the last vector fields leave %0d cycles after the last pixel, past the bound of %0d",
+                     name, delay, bound));
     own_clear();
     for (int c = 0; c < 8; c++)
       if (active[c])
@@ -2537,21 +2701,31 @@ module cmd_tb;
         fail($sformatf("%s: no packet of channel %0d", name, c));
       else if (last_cadence[c] !== newest)
         fail($sformatf("%s: last packet of channel %0d has cadence %h, %0d cycles after the last pixel; newest state %h",
-                       name, c, last_cadence[c], SCORE_BOUND, newest));
+                       name, c, last_cadence[c], delay, newest));
     end
     check_lock_status(name);
   endtask
 
+  task automatic run_score_rate_one(input string name);
+    case (name)
+      "score_rate_full":                   run_score_rate(name, 9, 2, SCORE_BOUND);
+      "score_rate_min", "score_rate_min8": run_score_rate(name, 0, 1, SCORE_BOUND);
+      default:                             run_score_rate(name, 9, 10, SCORE_BOUND);
+    endcase
+  endtask
+
   task automatic run_score_rate_all(input string name);
+    string names [$];
     if (name != "") begin
-      run_score_rate(name, 9, name == "score_rate_full" ? 2 : 10);
+      run_score_rate_one(name);
       return;
     end
-    run_score_rate("score_rate_full", 9, 2);
-    reset_both();
-    run_score_rate("score_rate_short", 9, 10);
-    reset_both();
-    run_score_rate("score_rate_short8", 9, 10);
+    names = '{"score_rate_full", "score_rate_short", "score_rate_short8", "score_rate_min", "score_rate_min8"};
+    foreach (names[i]) begin
+      if (i > 0)
+        reset_both();
+      run_score_rate_one(names[i]);
+    end
   endtask
 
   // ==========================================================================
