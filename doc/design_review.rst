@@ -323,7 +323,7 @@ W1     Eight channels complete together and channel 0's     High      A start af
 W2     Eight channels at x = 3 on a region row's last       Medium    The plan counts at most 12 + T/4 finals,    plan section 7.1
        line, then x = 4 with ``pix_tlast``: 16 finals in              two per channel from segments cut to one
        16 cycles, against the plan's 8 + T/4.                         beat, and restates the figures (259, 269,
-                                                                      283 cycles).
+                                                                      284 cycles).
 W3     A scoring with 14 finals in its window takes 63      Medium    The bound is derived as one sum from the    plan section 7.1
        cycles to its cadence state, against the plan's                queue's wait to the cadence state.
        55.

@@ -72,11 +72,11 @@ the ungated branch, either straight from ``clk`` (direct) or through a
 synthesis gate (behind), with its decision. The counts come from the clock
 branch report of the frozen RTL. The register names and lines are those of
 the current RTL, so where a register of the frozen RTL is gone, its row names
-the registers that now hold its role. The window's queue counts and heads
-take the place of ``score_pending_q``, and its ``r2_*`` read stage that of
-``held_word_q``. ``age_q`` of the cadence matcher is gone, because the window
-sends each word's position in its entry with the word, and its row names the
-valid bits of the matcher's ``d1`` stage instead.
+the registers that now hold its role. The window's scoring queue takes the
+place of ``score_pending_q``, and its lane read stages that of
+``held_word_q``. The cadence matcher's word stages are gone, because the
+window hands over each entry's window sums, and their rows name the
+matcher's token stages instead.
 
 ============  ============================================  ======  ======  =================  ====================================================================================
 Unit          Registers                                     Direct  Behind  Decision           Reason (line)
@@ -92,16 +92,16 @@ u_diff        ``p1_valid`` to ``p3_valid``, ``seg_valid``   4       0       ``un
 u_diff        ``start_valid_q``                             9       0       ``unit_clk``       Already in the enable (cmd_diff.sv:588)
 u_region_acc  ``r1_valid``, ``r1_*``                        1       31      ``unit_clk``       Enable adds ``seg_next`` (cmd_region_acc.sv:91, 97)
 u_region_acc  ``r2_valid``, ``w1_valid``, ``final_valid``   3       0       ``unit_clk``       Follow ``r1_valid`` (cmd_region_acc.sv:128, 190)
-u_window      ``w1_valid``, ``w1_*``                        1       79      ``unit_clk``       Enable adds ``final_next`` (cmd_window.sv:126, 137)
-u_window      ``w2_valid``, ``w2_add_valid``                2       0       ``unit_clk``       Follow ``w1_valid`` (cmd_window.sv:173)
-u_window      Field counters, numbers, ``restart_q``        232     0       ``unit_clk``       Enable adds ``field_start_next`` (cmd_window.sv:239, 247, 271)
-u_window      Queue counts and heads, ``*_pending_q``       16      0       ``unit_clk``       Enable adds ``w2_valid``, ``field_start_valid`` (cmd_window.sv:304, 332, 337)
-u_window      Arbiter and read sequencer                    42      19      ``unit_clk``       Load on a pick or in a run (cmd_window.sv:431, 502, 528, 536)
-u_window      Macro input registers                         24      64      ``unit_clk``       Follow finals, completions and runs (cmd_window.sv:613, 620, 626)
-u_window      ``r1_*``, ``r2_*``, ``score_valid``           5       91      ``unit_clk``       Enable adds ``r1_valid``, ``r2_valid`` (cmd_window.sv:674, 675, 748)
-u_cadence     ``c1_valid``, ``c1_*``                        1       92      ``unit_clk``       Enable adds ``score_next`` (cmd_cadence.sv:113, 119)
-u_cadence     ``d1_valid`` to ``t1_valid``, ``post_valid``  13      0       ``unit_clk``       Follow ``c1_valid`` (cmd_cadence.sv:177, 299, 300, 371)
-u_cadence     ``cad_valid``, ``lock_global``, pulses        17      0       ``unit_clk``       Enable adds ``post_valid[6]`` (cmd_cadence.sv:712, 742)
+u_window      ``w1_valid``, ``w1_*``                        1       79      ``unit_clk``       Enable adds ``final_next`` (cmd_window.sv:93, 99)
+u_window      Queue pointers and count                      2       0       ``unit_clk``       Follow ``w1_valid`` (cmd_window.sv:245)
+u_window      Field counters, numbers, physical slots       232     0       ``unit_clk``       Enable adds ``field_start_next`` (cmd_window.sv:134, 147, 155)
+u_window      ``queued_q``, ``clear_*_q``                   16      0       ``unit_clk``       Enable adds ``w1_valid``, ``field_start_valid`` (cmd_window.sv:278, 373)
+u_window      Read sequencer and lane controls              42      19      ``unit_clk``       Load while a scoring runs (cmd_window.sv:384, 408, 443, 452)
+u_window      Macro input registers                         24      64      ``unit_clk``       Follow finals and lane reads (cmd_window.sv:489, 499)
+u_window      Lane tags, ``entry_valid``, ``entry_*``       5       91      ``unit_clk``       Enable has the lane tags (cmd_window.sv:543, 692, 700)
+u_cadence     ``in_valid``, ``in_*``                        1       92      ``unit_clk``       Enable adds ``entry_next`` (cmd_cadence.sv:98, 106)
+u_cadence     ``post_valid``                                13      0       ``unit_clk``       Follow ``in_valid`` (cmd_cadence.sv:133)
+u_cadence     ``cad_valid``, ``lock_global``, pulses        17      0       ``unit_clk``       Enable adds ``post_valid[6]`` (cmd_cadence.sv:456, 485)
 u_result      Input registers                               2       262     ``unit_clk``       New gate, enable adds ``fit_next``, ``cad_next`` (cmd_result.sv:94, 102)
 u_result      ``cadence_q``                                 0       640     ``unit_clk``       Loads on ``cad_valid_q`` (cmd_result.sv:125)
 u_result      Waiting slots, ``overwritten_pulse``          16      2,048   ``unit_clk``       Load on ``fit_valid_q`` (cmd_result.sv:173, 180, 190)
@@ -133,21 +133,16 @@ Unit          Registers                                           Content       
 ============  ==================================================  ===================================  ================  ==============================
 u_diff        ``seen``                                            Regions with a segment in the        ``channel_clk``   cmd_diff.sv:355
                                                                   current field, per channel
-u_window      ``final_mask``                                      Regions 0 to 14 final in the         ``unit_clk``      cmd_window.sv:258
+u_window      ``final_mask``                                      Regions 0 to 14 final in the         ``unit_clk``      cmd_window.sv:162
                                                                   current field, per channel
-u_window      ``queue_number_q``                                  Numbers of up to five fields         ``unit_clk``      cmd_window.sv:313
-                                                                  waiting to be scored, per channel
-u_window      ``ctx_count``, ``ctx_numbers``, ``slide_q``,        Batch being read and its window      ``unit_clk``      cmd_window.sv:503, 507, 538
-              ``window_q``
-u_window      ``choice_q``                                        The arbiter's choice of channel      ``unit_clk``      cmd_window.sv:412
-u_cadence     ``d1_*`` data registers                             Word deltas and token fields         ``unit_clk``      cmd_cadence.sv:187, 323
-u_cadence     ``*_carry_q``, ``f_*``, ``t1_*``                    Carries of the window sums' low      ``unit_clk``      cmd_cadence.sv:242, 343, 429
-                                                                  halves, folded sums, token fields
-u_cadence     ``old_sp_q``, ``old_comb_q``                        Last four words of an entry          ``unit_clk``      cmd_cadence.sv:156, 157
-u_cadence     ``carry_state_q``                                   Lock state for the next window of    ``unit_clk``      cmd_cadence.sv:668
-                                                                  a batch
-u_cadence     ``region_bits_q`` of windows 1 to 4                 Region bits of the later windows     ``unit_clk``      cmd_cadence.sv:702
-                                                                  of a batch
+u_window      ``queue_*_q``                                       Sixteen queued completions and       ``unit_clk``      cmd_window.sv:257
+                                                                  clears
+u_window      ``job_*_q``, ``unread_q``                           The two latest scorings, unread      ``unit_clk``      cmd_window.sv:397, 408, 762
+                                                                  fields per channel
+u_window      ``lane_phase_q``, ``lane_parity_q``                 Each lane's L and C sums             ``unit_clk``      cmd_window.sv:574
+u_window      ``global_*_q``, ``message_*_q``                     Global entry's sums, message         ``unit_clk``      cmd_window.sv:655, 666, 676
+                                                                  register
+u_cadence     ``*_th_q[1]``, ``*_count_q[1]``                     Second set of thresholds and counts  ``unit_clk``      cmd_cadence.sv:188
 ============  ==================================================  ===================================  ================  ==============================
 
 4 Results

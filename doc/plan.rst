@@ -200,27 +200,27 @@ after either reset.
 Clock gating has two levels. Fifteen designed gates (``cmd_clock_gate``,
 an ASAP7 ICG cell with its test enable on ``scan_en``) each serve a unit's
 datapath or one difference channel, and each takes its enable from a
-register with only an inverter between. Yosys adds 421 synthesis gates on
+register with only an inverter between. Yosys adds 337 synthesis gates on
 ``clk`` and one on ``hclk`` for registers that load under an enable. Every
 register that holds its state while every channel idles is clocked below
 its unit's gate, and each unit that feeds another announces its output
 valid a cycle ahead so that the next unit's gate opens in time (idle gating
 note, section 2). The table gives the ``clk`` registers by what clocks them,
-counted on the netlist of run 30's synthesis by scripts/clock_branches.py
-(runs/clock_branches/issue30_rtl.txt).
+counted by scripts/clock_branches.py on the synthesis netlist of the current
+RTL (runs/clock_branches/window_rtl.txt).
 
 ========================================  =====  =========  =================
 Branch                                    Gates  Registers  Synthesis gates
 ========================================  =====  =========  =================
 Ungated (runs while every channel idles)  0      229        8 (541 regs)
 Fitter (``u_fit_gate``)                   1      3,172      120 (6,488 regs)
-Cadence matcher                           1      42         117 (4,052 regs)
+Cadence matcher                           1      30         40 (2,853 regs)
 Result unit                               1      39         20 (3,206 regs)
 Vector ingest                             1      115        35 (1,307 regs)
 Difference unit                           1      21         13 (317 regs)
 Difference channels 0 to 7                8      48 each    2 (72 regs) each
 Region accumulator                        1      4          5 (334 regs)
-Window                                    1      350        88 (1,387 regs)
+Window                                    1      423        80 (2,288 regs)
 ========================================  =====  =========  =================
 
 On the frozen RTL of commit 2a4656c the ungated branch held 845 register
@@ -443,10 +443,10 @@ v < 10 and a clear leave the queue faster than a scoring, and a clear enters
 the queue only behind a field of its channel, so the queue holds at most 16
 entries, which is its size. A field's reads therefore end within
 (7 x 21 + 7 + 28 + 12) / 0.75 = 259 cycles of its arrival at the window,
-where the 7 cycles are clears leaving the queue. Its cadence state follows 14
+where the 7 cycles are clears leaving the queue. Its cadence state follows 15
 cycles after the last read, and the completing beat reaches the window about
 10 cycles after it leaves the port, so the cadence state follows the
-completing beat by at most 283 cycles. Interface 3.5 states 400.
+completing beat by at most 284 cycles. Interface 3.5 states 400.
 
 A sixth unread field of one channel would need its oldest unread field to
 wait 5 x 64 = 320 cycles after completion, against 269 at most, so at most
@@ -596,16 +596,13 @@ word and folding the y terms once per block row brought the fitter from
 estimate and still meets the 20 us bound (section 3.2). The re-pipelining
 for 841.7 ps then added carry-save and piecewise adders. The planned size is
 therefore about 100,000 cells at LANES = 2, and the netlist of the frozen RTL
-holds 99,760. The current RTL synthesizes to 105,833 cells (32,044.0 um2
-with the macros, run 30); the RTL of run 28 gave 105,085, and the cadence
-matcher's carried and folded window sums with their extra pipeline stage
-add most of the difference. The growth lies in three units, whose
-flip-flops rise by 1,355 against the frozen RTL (clock branch reports): 513
-in the window, mainly the queues of fields waiting to be scored, the final
-masks, the batch read state and the arbiter's choice, 714 in the cadence matcher, mainly the last
-four words of an entry, the region bits of five windows, the word deltas,
-the folded sums and the carry state, and 128 seen bits in the difference
-unit. The table
+holds 99,760. The current RTL synthesizes to 105,695 cells (31,907.0 um2
+with the macros, run 38). The window and the cadence matcher hold 5,594
+register bits against 3,907 in the frozen RTL
+(clock branch reports): the eight read lanes' L and C sums (1,208 bits), the
+scoring queue of 16 places, the lanes' controls and tags, the message
+register and the global sums in the window, and the lock rings, the input
+register and the scoring pipeline in the matcher. The table
 compares the plan's estimate of each unit with the synthesized netlist of
 run 08 (commit c9bbcb1, 97,806 cells), without the macros.
 

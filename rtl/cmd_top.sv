@@ -167,23 +167,17 @@ module cmd_top #(
   logic [31:0] final_sp;
   logic [31:0] final_comb;
 
-  logic        score_next;
-  logic        score_valid;
-  logic [2:0]  score_channel;
-  logic [4:0]  score_entry;
-  logic [3:0]  score_slot;
-  logic [31:0] score_sp;
-  logic [31:0] score_comb;
-  logic        score_first;
-  logic        score_slide;
-  logic [2:0]  score_window;
-  logic        score_token;
-  logic        score_entry_end;
-  logic        score_last;
-  logic [3:0]  score_newest_slot;
-  logic [7:0]  score_field_number;
-  logic        score_window_full;
-  logic        score_clear;
+  logic        entry_next;
+  logic        entry_valid;
+  logic [2:0]  entry_channel;
+  logic [4:0]  entry_index;
+  logic [1:0]  entry_kind;
+  logic        entry_last;
+  logic        entry_set;
+  logic [3:0]  entry_newest_slot;
+  logic [7:0]  entry_field_number;
+  logic [24:0] entry_phase_sum  [5];
+  logic [26:0] entry_parity_sum [2];
 
   logic        cad_next;
   logic        cad_valid;
@@ -255,46 +249,34 @@ module cmd_top #(
     .field_start_channel (field_start_channel),
     .field_start_number  (field_start_number),
     .field_start_fresh   (field_start_fresh),
-    .score_next          (score_next),
-    .score_valid         (score_valid),
-    .score_channel       (score_channel),
-    .score_entry         (score_entry),
-    .score_slot          (score_slot),
-    .score_sp            (score_sp),
-    .score_comb          (score_comb),
-    .score_first         (score_first),
-    .score_slide         (score_slide),
-    .score_window        (score_window),
-    .score_token         (score_token),
-    .score_entry_end     (score_entry_end),
-    .score_last          (score_last),
-    .score_newest_slot   (score_newest_slot),
-    .score_field_number  (score_field_number),
-    .score_window_full   (score_window_full),
-    .score_clear         (score_clear)
+    .entry_next          (entry_next),
+    .entry_valid         (entry_valid),
+    .entry_channel       (entry_channel),
+    .entry_index         (entry_index),
+    .entry_kind          (entry_kind),
+    .entry_last          (entry_last),
+    .entry_set           (entry_set),
+    .entry_newest_slot   (entry_newest_slot),
+    .entry_field_number  (entry_field_number),
+    .entry_phase_sum     (entry_phase_sum),
+    .entry_parity_sum    (entry_parity_sum)
   );
 
   cmd_cadence u_cadence (
     .clk                (clk),
     .rst_n              (rst_cadence_q),
     .scan_en            (scan_en),
-    .score_next         (score_next),
-    .score_valid        (score_valid),
-    .score_channel      (score_channel),
-    .score_entry        (score_entry),
-    .score_slot         (score_slot),
-    .score_sp           (score_sp),
-    .score_comb         (score_comb),
-    .score_first        (score_first),
-    .score_slide        (score_slide),
-    .score_window       (score_window),
-    .score_token        (score_token),
-    .score_entry_end    (score_entry_end),
-    .score_last         (score_last),
-    .score_newest_slot  (score_newest_slot),
-    .score_field_number (score_field_number),
-    .score_window_full  (score_window_full),
-    .score_clear        (score_clear),
+    .entry_next         (entry_next),
+    .entry_valid        (entry_valid),
+    .entry_channel      (entry_channel),
+    .entry_index        (entry_index),
+    .entry_kind         (entry_kind),
+    .entry_last         (entry_last),
+    .entry_set          (entry_set),
+    .entry_newest_slot  (entry_newest_slot),
+    .entry_field_number (entry_field_number),
+    .entry_phase_sum    (entry_phase_sum),
+    .entry_parity_sum   (entry_parity_sum),
     .cfg_cad_enter      (cfg_cad_enter),
     .cfg_cad_exit       (cfg_cad_exit),
     .cfg_lock_enter     (cfg_lock_enter),

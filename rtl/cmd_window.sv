@@ -3,44 +3,45 @@
 // ============================================================================
 
 module cmd_window (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
 
   // Final entries
-  input  logic        final_next,
-  input  logic        final_valid,
-  input  logic [2:0]  final_channel,
-  input  logic [3:0]  final_region,
-  input  logic [31:0] final_sp,
-  input  logic [31:0] final_comb,
+  input  logic         final_next,
+  input  logic         final_valid,
+  input  logic [2:0]   final_channel,
+  input  logic [3:0]   final_region,
+  input  logic [31:0]  final_sp,
+  input  logic [31:0]  final_comb,
 
   // Field starts
-  input  logic        field_start_next,
-  input  logic        field_start_valid,
-  input  logic [2:0]  field_start_channel,
-  input  logic [7:0]  field_start_number,
-  input  logic        field_start_fresh,
+  input  logic         field_start_next,
+  input  logic         field_start_valid,
+  input  logic [2:0]   field_start_channel,
+  input  logic [7:0]   field_start_number,
+  input  logic         field_start_fresh,
 
-  // Window stream
-  output logic        score_next,
-  output logic        score_valid,
-  output logic [2:0]  score_channel,
-  output logic [4:0]  score_entry,
-  output logic [3:0]  score_slot,
-  output logic [31:0] score_sp,
-  output logic [31:0] score_comb,
-  output logic        score_first,
-  output logic        score_slide,
-  output logic [2:0]  score_window,
-  output logic        score_token,
-  output logic        score_entry_end,
-  output logic        score_last,
-  output logic [3:0]  score_newest_slot,
-  output logic [7:0]  score_field_number,
-  output logic        score_window_full,
-  output logic        score_clear
+  // Entry stream
+  output logic         entry_next,
+  output logic         entry_valid,
+  output logic [2:0]   entry_channel,
+  output logic [4:0]   entry_index,
+  output logic [1:0]   entry_kind,
+  output logic         entry_last,
+  output logic         entry_set,
+  output logic [3:0]   entry_newest_slot,
+  output logic [7:0]   entry_field_number,
+  output logic [24:0]  entry_phase_sum  [5],
+  output logic [26:0]  entry_parity_sum [2]
 );
+
+  localparam logic [1:0] KIND_ENTRY = 2'd0;
+  localparam logic [1:0] KIND_SHORT = 2'd1;
+  localparam logic [1:0] KIND_CLEAR = 2'd2;
+
+  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_BITS  = 4;
 
   // --------------------------------------------------------------------------
   // Local reset
@@ -57,11 +58,7 @@ module cmd_window (
   logic       gate_en_q;
   logic       unit_clk;
   logic       w1_valid;
-  logic       w2_valid;
-  logic       run_q;
-  logic [7:0] pending;
-  logic       r1_valid;
-  logic       r2_valid;
+  logic       busy;
 
   // Finals and field starts are announced a cycle ahead by the units before,
   // so that every register of the unit can run on unit_clk.
@@ -69,8 +66,7 @@ module cmd_window (
     if (!window_rst_n_q) begin
       gate_en_q <= 1'b1;
     end else begin
-      gate_en_q <= final_next | final_valid | w1_valid | w2_valid | field_start_next | field_start_valid
-                 | run_q | (|pending) | r1_valid | r2_valid;
+      gate_en_q <= final_next | final_valid | w1_valid | field_start_next | field_start_valid | busy;
     end
   end
 
@@ -82,41 +78,12 @@ module cmd_window (
   );
 
   // --------------------------------------------------------------------------
-  // Channel state
+  // Final entry
   // --------------------------------------------------------------------------
-  logic [7:0]  restart_q;
-  logic [7:0]  restart_next;
-  logic [7:0]  regions_final;
-  logic [7:0]  fresh_start;
-  logic [7:0]  clear_pending_q;
-  logic [7:0]  short_pending_q;
-  logic [63:0] global_q        [8];
-  logic [3:0]  slot_q          [8];
-  logic [3:0]  phys_q          [8];
-  logic [7:0]  short_number_q  [8];
-  logic [2:0]  queue_count_q   [8];
-  logic [2:0]  queue_head_q    [8];
-  logic [7:0]  queue_number_q  [8][5];
-  logic [7:0]  slot_base       [8];
-
-  logic        w1_region_last;
   logic [2:0]  w1_channel;
-  logic [2:0]  w2_channel;
-
-  logic        pick;
-  logic [7:0]  pick_select;
-  logic [2:0]  pick_channel;
-  logic        batch_done;
-
-  logic [2:0]  ctx_channel;
-  logic [2:0]  ctx_count;
-
-  // --------------------------------------------------------------------------
-  // Stage 1: final entry
-  // --------------------------------------------------------------------------
   logic [3:0]  w1_region;
   logic [63:0] w1_entry;
-  logic [7:0]  w1_base_select;
+  logic [7:0]  regions_final;
   logic        w1_complete;
 
   always_ff @(posedge unit_clk) begin
@@ -127,118 +94,59 @@ module cmd_window (
     end
   end
 
-  // One-hot choice of the running sum, empty when the sum restarts. The
-  // restart flag is taken as it stands after this cycle, so that a final in
-  // the stage now is counted by a final of the same channel one cycle behind.
   always_ff @(posedge unit_clk) begin
     if (final_valid) begin
-      w1_channel     <= final_channel;
-      w1_region      <= final_region;
-      w1_entry       <= {final_comb, final_sp};
-      w1_base_select <= (8'h01 << final_channel) & ~restart_next;
+      w1_channel <= final_channel;
+      w1_region  <= final_region;
+      w1_entry   <= {final_comb, final_sp};
     end
   end
 
-  assign w1_region_last = (w1_region == 4'd15);
-  assign w1_complete    = w1_valid & w1_region_last & regions_final[w1_channel];
+  assign w1_complete = w1_valid & (w1_region == 4'd15) & regions_final[w1_channel];
 
   // --------------------------------------------------------------------------
-  // Stage 2: global sums, low halves
+  // Channel state
   // --------------------------------------------------------------------------
-  logic [31:0] base_low;
-  logic [16:0] low_sp;
-  logic [16:0] low_comb;
-  logic        w2_add_valid;
-  logic [7:0]  w2_base_select;
-  logic [31:0] w2_entry_high;
-  logic [1:0]  w2_carry;
+  logic [7:0] fresh_start;
+  logic [7:0] complete;
 
-  // A final one cycle behind another of its channel reads the low halves
-  // written by it, and the high halves a cycle later, so the halves stay paired.
-  always_comb begin
-    base_low = '0;
-    for (int c = 0; c < 8; c++) begin
-      base_low = base_low | ({global_q[c][47:32], global_q[c][15:0]} & {32{w1_base_select[c]}});
-    end
-  end
+  logic [3:0] slot_q   [8];
+  logic [3:0] phys_q   [8];
+  logic [3:0] count_q  [8];
+  logic [7:0] number_q [8];
 
-  assign low_sp   = {1'b0, base_low[15:0]}  + {1'b0, w1_entry[15:0]};
-  assign low_comb = {1'b0, base_low[31:16]} + {1'b0, w1_entry[47:32]};
-
-  always_ff @(posedge unit_clk) begin
-    if (!window_rst_n_q) begin
-      w2_valid     <= 1'b0;
-      w2_add_valid <= 1'b0;
-    end else begin
-      w2_valid     <= w1_complete;
-      w2_add_valid <= w1_valid;
-    end
-  end
-
-  always_ff @(posedge unit_clk) begin
-    if (w1_valid) begin
-      w2_channel     <= w1_channel;
-      w2_base_select <= w1_base_select;
-      w2_entry_high  <= {w1_entry[63:48], w1_entry[31:16]};
-      w2_carry       <= {low_comb[16], low_sp[16]};
-    end
-  end
-
-  // --------------------------------------------------------------------------
-  // Stage 3: global sums, high halves
-  // --------------------------------------------------------------------------
-  logic [31:0] base_high;
-  logic [15:0] high_sp;
-  logic [15:0] high_comb;
-
-  always_comb begin
-    base_high = '0;
-    for (int c = 0; c < 8; c++) begin
-      base_high = base_high | ({global_q[c][63:48], global_q[c][31:16]} & {32{w2_base_select[c]}});
-    end
-  end
-
-  assign high_sp   = base_high[15:0]  + w2_entry_high[15:0]  + 16'(w2_carry[0]);
-  assign high_comb = base_high[31:16] + w2_entry_high[31:16] + 16'(w2_carry[1]);
-
-  // --------------------------------------------------------------------------
-  // Completion and channel updates
-  // --------------------------------------------------------------------------
   for (genvar c = 0; c < 8; c++) begin : g_channel
     logic        start;
-    logic        complete;
-    logic        push;
-    logic        pop;
     logic [3:0]  slot;
     logic [3:0]  phys;
     logic [3:0]  count;
     logic [7:0]  number;
     logic [14:0] final_mask;
-    logic [31:0] sum_low;
-    logic [31:0] sum_high;
-    logic [2:0]  queue_count;
-    logic [2:0]  queue_head;
-    logic [3:0]  push_index;
-    logic [3:0]  pop_head;
 
     assign start          = field_start_valid & (field_start_channel == 3'(c));
     assign fresh_start[c] = start & field_start_fresh;
-    assign complete       = w2_valid & (w2_channel == 3'(c));
+    assign complete[c]    = w1_complete & (w1_channel == 3'(c)) & ~fresh_start[c];
 
-    // Field counter, valid count and physical slot
+    // Field counter and valid count. The physical slot runs on through a
+    // start afresh, so that the scorings of earlier fields still find theirs.
     always_ff @(posedge unit_clk) begin
       if (!window_rst_n_q) begin
         slot  <= 4'd0;
-        phys  <= 4'd0;
         count <= 4'd0;
       end else if (fresh_start[c]) begin
         slot  <= 4'd0;
-        phys  <= 4'd0;
         count <= 4'd0;
-      end else if (complete) begin
+      end else if (complete[c]) begin
         slot  <= (slot == 4'd9) ? 4'd0 : slot + 4'd1;
-        phys  <= (phys == 4'd14) ? 4'd0 : phys + 4'd1;
         count <= (count == 4'd10) ? 4'd10 : count + 4'd1;
+      end
+    end
+
+    always_ff @(posedge unit_clk) begin
+      if (!window_rst_n_q) begin
+        phys <= 4'd0;
+      end else begin
+        phys <= phys + 4'(complete[c]);
       end
     end
 
@@ -261,312 +169,291 @@ module cmd_window (
 
     assign regions_final[c] = &final_mask;
 
-    // Global sums restart with each field
-    assign restart_next[c] = start | (restart_q[c] & ~(w1_valid & (w1_channel == 3'(c))));
+    assign slot_q[c]   = slot;
+    assign phys_q[c]   = phys;
+    assign count_q[c]  = count;
+    assign number_q[c] = number;
+  end
 
-    always_ff @(posedge unit_clk) begin
-      if (!window_rst_n_q) begin
-        restart_q[c] <= 1'b1;
-      end else begin
-        restart_q[c] <= restart_next[c];
-      end
+  // Counts of a region fit in 20 bits, since a field has at most one sample at
+  // each position and a region is at most 1,023 x 1,023 samples. A field start
+  // follows the finals of the field before it.
+  always_ff @(posedge clk) begin
+    if (window_rst_n_q) begin
+      assert (!(final_valid && (final_sp[31:20] != 12'd0 || final_comb[31:20] != 12'd0)));
+      assert (!(w1_complete && fresh_start[w1_channel]));
     end
-
-    // Running sums, {comb, sp} in 16-bit halves
-    always_ff @(posedge unit_clk) begin
-      if (w1_valid & (w1_channel == 3'(c))) begin
-        sum_low <= {low_comb[15:0], low_sp[15:0]};
-      end
-    end
-
-    always_ff @(posedge unit_clk) begin
-      if (w2_add_valid & (w2_channel == 3'(c))) begin
-        sum_high <= {high_comb, high_sp};
-      end
-    end
-
-    // Scoring queue: the field numbers of complete fields with v = 10 that
-    // are not yet scored, those of the batch being read included. A field
-    // with v < 10 leaves only its number for a short state.
-    assign push       = complete & (count >= 4'd9);
-    assign pop        = batch_done & (ctx_channel == 3'(c));
-    assign push_index = 4'(queue_head) + 4'(queue_count);
-    assign pop_head   = 4'(queue_head) + 4'(ctx_count);
-
-    always_ff @(posedge unit_clk) begin
-      if (!window_rst_n_q) begin
-        queue_count <= 3'd0;
-        queue_head  <= 3'd0;
-      end else if (fresh_start[c]) begin
-        queue_count <= 3'd0;
-        queue_head  <= 3'd0;
-      end else begin
-        queue_count <= queue_count + 3'(push) - (pop ? ctx_count : 3'd0);
-        if (pop) begin
-          queue_head <= 3'((pop_head >= 4'd5) ? pop_head - 4'd5 : pop_head);
-        end
-      end
-    end
-
-    always_ff @(posedge unit_clk) begin
-      if (push) begin
-        queue_number_q[c][3'((push_index >= 4'd5) ? push_index - 4'd5 : push_index)] <= number;
-      end
-    end
-
-    always_ff @(posedge unit_clk) begin
-      if (complete & ~push) begin
-        short_number_q[c] <= number;
-      end
-    end
-
-    // Scoring requests
-    always_ff @(posedge unit_clk) begin
-      if (!window_rst_n_q) begin
-        short_pending_q[c] <= 1'b0;
-        clear_pending_q[c] <= 1'b0;
-      end else begin
-        if (fresh_start[c]) begin
-          short_pending_q[c] <= 1'b0;
-        end else if (complete & ~push) begin
-          short_pending_q[c] <= 1'b1;
-        end else if (pick & pick_select[c] & ~clear_pending_q[c]) begin
-          short_pending_q[c] <= 1'b0;
-        end
-        if (fresh_start[c]) begin
-          clear_pending_q[c] <= 1'b1;
-        end else if (pick & pick_select[c]) begin
-          clear_pending_q[c] <= 1'b0;
-        end
-      end
-    end
-
-    // Six pending fields would need a sixteenth slot
-    always_ff @(posedge clk) begin
-      if (window_rst_n_q) begin
-        assert (!(push && queue_count == 3'd5 && !pop));
-      end
-    end
-
-    assign slot_q[c]        = slot;
-    assign phys_q[c]        = phys;
-    assign queue_count_q[c] = queue_count;
-    assign queue_head_q[c]  = queue_head;
-    assign global_q[c]      = {sum_high[31:16], sum_low[31:16], sum_high[15:0], sum_low[15:0]};
-    assign slot_base[c]     = {phys, 4'd0} + 8'(phys);
-    assign pending[c]       = ~fresh_start[c] & (clear_pending_q[c] | short_pending_q[c] | (queue_count != 3'd0));
   end
 
   // --------------------------------------------------------------------------
-  // Scoring arbiter
+  // Scoring queue
   // --------------------------------------------------------------------------
-  logic [7:0] above_q;
-  logic [7:0] message;
-  logic [7:0] queued   [5];
-  logic [7:0] eligible;
-  logic [7:0] pending_above;
-  logic [7:0] first_above;
-  logic [7:0] first_pending;
-  logic [7:0] choice_next;
-  logic [7:0] choice_q;
-  logic       pick_found;
+  // Every completion is queued, over all channels in the order of completion.
+  // A start afresh clears the channel's lock states after the scorings of its
+  // earlier fields: where the channel has fields in the queue, a clear entry
+  // follows them, and otherwise the clear waits only for the channel's
+  // scoring or message in flight. A clear right after another clear of the
+  // same channel, with no field between, changes nothing and is dropped.
+  localparam logic [1:0] QUEUE_FULL  = 2'd0;
+  localparam logic [1:0] QUEUE_SHORT = 2'd1;
+  localparam logic [1:0] QUEUE_CLEAR = 2'd2;
 
-  // Messages first, then the channels with the most pending fields, so that
-  // no channel needs a sixteenth slot while others are scored
+  logic [1:0]            queue_kind_q   [QUEUE_DEPTH];
+  logic [2:0]            queue_channel_q[QUEUE_DEPTH];
+  logic [3:0]            queue_phys_q   [QUEUE_DEPTH];
+  logic [3:0]            queue_slot_q   [QUEUE_DEPTH];
+  logic [7:0]            queue_number_q [QUEUE_DEPTH];
+  logic [QUEUE_BITS-1:0] queue_head_q;
+  logic [QUEUE_BITS-1:0] queue_tail_q;
+  logic [QUEUE_BITS:0]   queue_count_q;
+  logic [3:0]            queued_q       [8];
+  logic [7:0]            clear_last_q;
+  logic [7:0]            clear_push_q;
+  logic [7:0]            clear_wait_q;
+  logic                  push;
+  logic                  push_clear;
+  logic                  pop;
+  logic [2:0]            push_channel;
+  logic [2:0]            clear_push_channel;
+  logic                  head_valid;
+  logic [1:0]            head_kind;
+  logic [2:0]            head_channel;
+  logic [7:0]            fresh_clear;
+
   always_comb begin
+    push_channel = 3'd0;
     for (int c = 0; c < 8; c++) begin
-      message[c] = ~fresh_start[c] & (clear_pending_q[c] | (short_pending_q[c] & (queue_count_q[c] == 3'd0)));
-      for (int k = 0; k < 5; k++) begin
-        queued[k][c] = ~fresh_start[c] & (queue_count_q[c] > 3'(k));
-      end
+      push_channel = push_channel | (3'(c) & {3{complete[c]}});
     end
-    if (message != 8'h00) begin
-      eligible = message;
-    end else if (queued[4] != 8'h00) begin
-      eligible = queued[4];
-    end else if (queued[3] != 8'h00) begin
-      eligible = queued[3];
-    end else if (queued[2] != 8'h00) begin
-      eligible = queued[2];
-    end else if (queued[1] != 8'h00) begin
-      eligible = queued[1];
-    end else begin
-      eligible = queued[0];
+    clear_push_channel = 3'd0;
+    for (int c = 7; c >= 0; c--) begin
+      if (clear_push_q[c]) begin
+        clear_push_channel = 3'(c);
+      end
     end
   end
 
-  // Round robin from the channel after the last one served
-  assign pending_above = eligible & above_q;
-  assign first_above   = pending_above & (~pending_above + 8'd1);
-  assign first_pending = eligible & (~eligible + 8'd1);
-  assign choice_next   = (pending_above != 8'h00) ? first_above : first_pending;
+  // A completion goes in first; a clear waits for a cycle without one
+  assign push_clear   = ~(|complete) & (clear_push_q != 8'h00);
+  assign push         = (|complete) | push_clear;
+  assign head_valid   = (queue_count_q != '0);
+  assign head_kind    = queue_kind_q[queue_head_q];
+  assign head_channel = queue_channel_q[queue_head_q];
 
-  // The choice is registered and taken in the next cycle, if its channel is
-  // still pending then, so that the arbitration and the picked channel's
-  // state take a cycle each. It is made only in a cycle with no run and no
-  // pick, so it sees the state that the last batch or message left.
   always_ff @(posedge unit_clk) begin
     if (!window_rst_n_q) begin
-      choice_q <= 8'h00;
+      queue_head_q  <= '0;
+      queue_tail_q  <= '0;
+      queue_count_q <= '0;
     end else begin
-      choice_q <= (run_q | pick) ? 8'h00 : choice_next;
-    end
-  end
-
-  assign pick_select = choice_q & pending;
-  assign pick_found  = (pick_select != 8'h00);
-  assign pick        = ~run_q & pick_found;
-
-  always_comb begin
-    pick_channel = 3'd0;
-    for (int c = 0; c < 8; c++) begin
-      pick_channel = pick_channel | (3'(c) & {3{pick_select[c]}});
+      queue_head_q  <= queue_head_q + QUEUE_BITS'(pop);
+      queue_tail_q  <= queue_tail_q + QUEUE_BITS'(push);
+      queue_count_q <= queue_count_q + (QUEUE_BITS + 1)'(push) - (QUEUE_BITS + 1)'(pop);
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    if (!window_rst_n_q) begin
-      above_q <= 8'h00;
-    end else if (pick) begin
-      above_q <= 8'hFE << pick_channel;
+    if (push_clear) begin
+      queue_kind_q[queue_tail_q]    <= QUEUE_CLEAR;
+      queue_channel_q[queue_tail_q] <= clear_push_channel;
+    end else if (push) begin
+      queue_kind_q[queue_tail_q]    <= (count_q[push_channel] >= 4'd9) ? QUEUE_FULL : QUEUE_SHORT;
+      queue_channel_q[queue_tail_q] <= push_channel;
+      queue_phys_q[queue_tail_q]    <= phys_q[push_channel];
+      queue_slot_q[queue_tail_q]    <= slot_q[push_channel];
+      queue_number_q[queue_tail_q]  <= number_q[push_channel];
     end
   end
 
-  // Picked channel's state
-  logic       pick_clear;
-  logic       pick_batch;
-  logic [2:0] pick_count;
-  logic [2:0] pick_head;
-  logic [3:0] pick_slot;
-  logic [3:0] pick_phys;
-  logic [7:0] pick_short_number;
-  logic [7:0] pick_numbers [5];
+  for (genvar c = 0; c < 8; c++) begin : g_clear
+    logic pushed;
+    logic popped;
 
-  always_comb begin
-    pick_count        = 3'd0;
-    pick_head         = 3'd0;
-    pick_slot         = 4'd0;
-    pick_phys         = 4'd0;
-    pick_short_number = 8'd0;
-    for (int k = 0; k < 5; k++) begin
-      pick_numbers[k] = 8'd0;
-    end
-    for (int c = 0; c < 8; c++) begin
-      pick_count        = pick_count        | (queue_count_q[c]  & {3{pick_select[c]}});
-      pick_head         = pick_head         | (queue_head_q[c]   & {3{pick_select[c]}});
-      pick_slot         = pick_slot         | (slot_q[c]         & {4{pick_select[c]}});
-      pick_phys         = pick_phys         | (phys_q[c]         & {4{pick_select[c]}});
-      pick_short_number = pick_short_number | (short_number_q[c] & {8{pick_select[c]}});
-      for (int k = 0; k < 5; k++) begin
-        pick_numbers[k] = pick_numbers[k] | (queue_number_q[c][k] & {8{pick_select[c]}});
+    assign pushed         = (complete[c]) | (push_clear & (clear_push_channel == 3'(c)));
+    assign popped         = pop & (head_channel == 3'(c));
+    assign fresh_clear[c] = fresh_start[c] & ~clear_last_q[c];
+
+    always_ff @(posedge unit_clk) begin
+      if (!window_rst_n_q) begin
+        queued_q[c]     <= 4'd0;
+        clear_last_q[c] <= 1'b1;
+        clear_push_q[c] <= 1'b0;
+      end else begin
+        queued_q[c] <= queued_q[c] + 4'(pushed) - 4'(popped);
+        if (complete[c]) begin
+          clear_last_q[c] <= 1'b0;
+        end else if (fresh_start[c]) begin
+          clear_last_q[c] <= 1'b1;
+        end
+        if (fresh_clear[c] & (queued_q[c] != 4'd0)) begin
+          clear_push_q[c] <= 1'b1;
+        end else if (push_clear & (clear_push_channel == 3'(c))) begin
+          clear_push_q[c] <= 1'b0;
+        end
       end
     end
   end
 
-  assign pick_clear = |(pick_select & clear_pending_q);
-  assign pick_batch = ~pick_clear & (pick_count != 3'd0);
+  always_ff @(posedge clk) begin
+    if (window_rst_n_q) begin
+      assert (!(push && !pop && queue_count_q == (QUEUE_BITS + 1)'(QUEUE_DEPTH)));
+      assert (!(pop && queue_count_q == '0));
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Read sequencer
   // --------------------------------------------------------------------------
-  // A batch scores every pending field of the channel. Each entry reads the
-  // ten slots of the oldest pending field, newest first, and then one slot
-  // for each later field, whose window differs from the one before by that
-  // slot and the one ten fields older.
-  logic [3:0] ctx_base_slot;
-  logic [3:0] ctx_base_phys;
-  logic [7:0] ctx_numbers [5];
+  // A scoring reads the ten slots of each region entry, newest first. Lane m
+  // reads entries m and m + 8 from macro m, one cycle behind lane m - 1, so
+  // that the lanes finish their entries in turn. A final written in a cycle
+  // holds every lane's read back by that cycle.
+  logic       shift;
+  logic       job_active_q;
+  logic [3:0] job_phys_q;
+  logic       job_set_q;
+  logic       job_half_q;
+  logic [3:0] job_age_q;
+  logic       job_start;
+  logic       job_end;
+  logic [1:0] job_busy_q;
+  logic [7:0] job_busy;
+  logic       message_q;
+  logic [1:0] message_kind_q;
+  logic [2:0] message_channel_q;
+  logic [7:0] message_number_q;
+  logic       message_emit;
+  logic       clear_pop;
+  logic       clear_take;
+  logic       short_take;
+  logic [7:0] clear_ready;
+  logic [2:0] clear_channel;
+  logic       global_emit;
+  logic       global_set_q;
 
-  logic [4:0] entry_q;
-  logic [3:0] age_q;
-  logic       slide_q;
-  logic [2:0] window_q;
-  logic [3:0] read_slot_q;
-  logic [3:0] read_phys_q;
-  logic [7:0] read_address_q;
-  logic [7:0] row_address_q;
-  logic       collide;
-  logic       read_issue;
-  logic       message_issue;
-  logic       entry_end;
-  logic [3:0] base_slot_next;
-  logic [3:0] base_phys_next;
-  logic [3:0] slide_phys;
-  logic [7:0] slide_address;
+  // The channel, newest slot and number of the two latest scorings, by the
+  // set bit that alternates with each scoring. A scoring is busy until its
+  // global entry is out.
+  logic [2:0] job_channel_q [2];
+  logic [3:0] job_slot_q    [2];
+  logic [7:0] job_number_q  [2];
 
-  assign base_slot_next = (pick_slot >= 4'(pick_count)) ? pick_slot - 4'(pick_count) : pick_slot + 4'd10 - 4'(pick_count);
-  assign base_phys_next = (pick_phys >= 4'(pick_count)) ? pick_phys - 4'(pick_count) : pick_phys + 4'd15 - 4'(pick_count);
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      job_busy[c] = (job_busy_q[0] & (job_channel_q[0] == 3'(c))) | (job_busy_q[1] & (job_channel_q[1] == 3'(c)));
+    end
+  end
 
-  always_ff @(posedge unit_clk) begin
-    if (pick) begin
-      ctx_channel   <= pick_channel;
-      ctx_count     <= pick_count;
-      ctx_base_slot <= base_slot_next;
-      ctx_base_phys <= base_phys_next;
-      for (int k = 0; k < 5; k++) begin
-        ctx_numbers[k] <= pick_numbers[3'((4'(pick_head) + 4'(k) >= 4'd5) ? 4'(pick_head) + 4'(k) - 4'd5
-                                                                           : 4'(pick_head) + 4'(k))];
+  assign shift     = ~final_valid;
+  assign job_start = shift & ~job_active_q & head_valid & (head_kind == QUEUE_FULL) & ~clear_wait_q[head_channel];
+  assign job_end   = shift & job_active_q & job_half_q & (job_age_q == 4'd9);
+
+  // Messages: a field that was short of ten at the head of the queue, then a
+  // clear whose channel has nothing in flight
+  always_comb begin
+    for (int c = 0; c < 8; c++) begin
+      clear_ready[c] = clear_wait_q[c] & ~job_busy[c] & ~(message_q & (message_channel_q == 3'(c)));
+    end
+    clear_channel = 3'd0;
+    for (int c = 7; c >= 0; c--) begin
+      if (clear_ready[c]) begin
+        clear_channel = 3'(c);
       end
     end
   end
 
-  // Window writes take the port and the read waits
-  assign collide       = (final_valid & (final_channel == ctx_channel)) | (w2_valid & (w2_channel == ctx_channel));
-  assign read_issue    = run_q & ~collide;
-  assign entry_end     = slide_q ? (window_q == ctx_count - 3'd1) : ((age_q == 4'd9) & (ctx_count == 3'd1));
-  assign batch_done    = read_issue & entry_end & (entry_q == 5'd16);
-  assign message_issue = pick & ~pick_batch;
-
-  // First slide slot, one newer than the oldest field's newest slot
-  assign slide_phys    = (ctx_base_phys == 4'd14) ? 4'd0 : ctx_base_phys + 4'd1;
-  assign slide_address = (ctx_base_phys == 4'd14) ? row_address_q - 8'd238 : row_address_q + 8'd17;
+  assign clear_pop  = head_valid & (head_kind == QUEUE_CLEAR);
+  assign short_take = ~message_q & head_valid & (head_kind == QUEUE_SHORT) & ~clear_wait_q[head_channel];
+  assign clear_take = ~message_q & ~short_take & (clear_ready != 8'h00);
+  assign pop        = job_start | clear_pop | short_take;
 
   always_ff @(posedge unit_clk) begin
-    if (!window_rst_n_q) begin
-      run_q <= 1'b0;
-    end else if (pick & pick_batch) begin
-      run_q <= 1'b1;
-    end else if (batch_done | fresh_start[ctx_channel]) begin
-      run_q <= 1'b0;
+    for (int c = 0; c < 8; c++) begin
+      if (!window_rst_n_q) begin
+        clear_wait_q[c] <= 1'b0;
+      end else if ((fresh_clear[c] & (queued_q[c] == 4'd0)) | (clear_pop & (head_channel == 3'(c)))) begin
+        clear_wait_q[c] <= 1'b1;
+      end else if (clear_take & (clear_channel == 3'(c))) begin
+        clear_wait_q[c] <= 1'b0;
+      end
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    if (pick) begin
-      entry_q        <= 5'd0;
-      age_q          <= 4'd0;
-      slide_q        <= 1'b0;
-      window_q       <= 3'd0;
-      read_slot_q    <= base_slot_next;
-      read_phys_q    <= base_phys_next;
-      read_address_q <= {base_phys_next, 4'd0} + 8'(base_phys_next);
-      row_address_q  <= {base_phys_next, 4'd0} + 8'(base_phys_next);
-    end else if (read_issue) begin
-      if (entry_end) begin
-        entry_q        <= entry_q + 5'd1;
-        age_q          <= 4'd0;
-        slide_q        <= 1'b0;
-        window_q       <= 3'd0;
-        read_slot_q    <= ctx_base_slot;
-        read_phys_q    <= ctx_base_phys;
-        read_address_q <= row_address_q + 8'd1;
-        row_address_q  <= row_address_q + 8'd1;
-      end else if (!slide_q && age_q == 4'd9) begin
-        slide_q        <= 1'b1;
-        window_q       <= 3'd1;
-        read_slot_q    <= (ctx_base_slot == 4'd9) ? 4'd0 : ctx_base_slot + 4'd1;
-        read_phys_q    <= slide_phys;
-        read_address_q <= slide_address;
-      end else if (!slide_q) begin
-        age_q          <= age_q + 4'd1;
-        read_slot_q    <= (read_slot_q == 4'd0) ? 4'd9 : read_slot_q - 4'd1;
-        read_phys_q    <= (read_phys_q == 4'd0) ? 4'd14 : read_phys_q - 4'd1;
-        read_address_q <= (read_phys_q == 4'd0) ? read_address_q + 8'd238 : read_address_q - 8'd17;
+    if (!window_rst_n_q) begin
+      job_active_q <= 1'b0;
+      job_set_q    <= 1'b0;
+    end else if (job_start) begin
+      job_active_q <= 1'b1;
+      job_set_q    <= ~job_set_q;
+    end else if (job_end) begin
+      job_active_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (!window_rst_n_q) begin
+        job_busy_q[k] <= 1'b0;
+      end else if (job_start & (job_set_q != 1'(k))) begin
+        job_busy_q[k] <= 1'b1;
+      end else if (global_emit & (global_set_q == 1'(k))) begin
+        job_busy_q[k] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (job_start) begin
+      job_channel_q[~job_set_q] <= head_channel;
+      job_slot_q[~job_set_q]    <= queue_slot_q[queue_head_q];
+      job_number_q[~job_set_q]  <= queue_number_q[queue_head_q];
+      job_phys_q                <= queue_phys_q[queue_head_q];
+      job_half_q                <= 1'b0;
+      job_age_q                 <= 4'd0;
+    end else if (shift & job_active_q) begin
+      if (job_age_q == 4'd9) begin
+        job_half_q <= 1'b1;
+        job_age_q  <= 4'd0;
       end else begin
-        window_q       <= window_q + 3'd1;
-        read_slot_q    <= (read_slot_q == 4'd9) ? 4'd0 : read_slot_q + 4'd1;
-        read_phys_q    <= (read_phys_q == 4'd14) ? 4'd0 : read_phys_q + 4'd1;
-        read_address_q <= (read_phys_q == 4'd14) ? read_address_q - 8'd238 : read_address_q + 8'd17;
+        job_age_q <= job_age_q + 4'd1;
+      end
+    end
+  end
+
+  // Lane controls: control_q[m] is the read that lane m issues in this cycle
+  // unless a final holds it back
+  typedef struct packed {
+    logic       valid;
+    logic       half;
+    logic [3:0] age;
+    logic [3:0] phys;
+    logic       set;
+  } lane_control_t;
+
+  lane_control_t control_q [8];
+  lane_control_t control_next;
+
+  assign control_next = '{valid: job_active_q, half: job_half_q, age: job_age_q, phys: job_phys_q - job_age_q,
+                          set: job_set_q};
+
+  always_ff @(posedge unit_clk) begin
+    for (int m = 0; m < 8; m++) begin
+      if (!window_rst_n_q) begin
+        control_q[m].valid <= 1'b0;
+      end else if (shift) begin
+        control_q[m].valid <= (m == 0) ? control_next.valid : control_q[m-1].valid;
+      end
+    end
+  end
+
+  always_ff @(posedge unit_clk) begin
+    if (shift) begin
+      {control_q[0].half, control_q[0].age, control_q[0].phys, control_q[0].set}
+        <= {control_next.half, control_next.age, control_next.phys, control_next.set};
+      for (int m = 1; m < 8; m++) begin
+        {control_q[m].half, control_q[m].age, control_q[m].phys, control_q[m].set}
+          <= {control_q[m-1].half, control_q[m-1].age, control_q[m-1].phys, control_q[m-1].set};
       end
     end
   end
@@ -574,34 +461,26 @@ module cmd_window (
   // --------------------------------------------------------------------------
   // Window macros
   // --------------------------------------------------------------------------
+  // Macro m holds entries m and m + 8 of every channel, 16 physical slots
+  // each: address {channel, entry[3], slot}.
   logic [63:0] read_data [8];
 
-  // Every macro input is registered, so a port operation is chosen a cycle
-  // ahead. A write of the channel being read holds the read back a cycle.
-  for (genvar c = 0; c < 8; c++) begin : g_macro
+  for (genvar m = 0; m < 8; m++) begin : g_macro
     logic        final_write;
-    logic        global_write;
-    logic        run_read;
-    logic        write_next;
+    logic        lane_read;
     logic [7:0]  address_next;
     logic        ce_q;
     logic        we_q;
-    logic        take_global_q;
     logic [7:0]  address_q;
-    logic [63:0] write_data;
 
-    assign final_write  = final_valid & (final_channel == 3'(c));
-    assign global_write = w2_valid & (w2_channel == 3'(c));
-    assign run_read     = read_issue & (ctx_channel == 3'(c));
-    assign write_next   = final_write | global_write;
+    assign final_write = final_valid & (final_region[2:0] == 3'(m));
+    assign lane_read   = shift & control_q[m].valid;
 
     always_comb begin
       if (final_write) begin
-        address_next = slot_base[c] + 8'(final_region);
-      end else if (global_write) begin
-        address_next = slot_base[c] + 8'd16;
+        address_next = {final_channel, final_region[3], phys_q[final_channel]};
       end else begin
-        address_next = read_address_q;
+        address_next = {job_channel_q[control_q[m].set], control_q[m].half, control_q[m].phys};
       end
     end
 
@@ -610,173 +489,294 @@ module cmd_window (
         ce_q <= 1'b0;
         we_q <= 1'b0;
       end else begin
-        ce_q <= write_next | run_read;
-        we_q <= write_next;
+        ce_q <= final_write | lane_read;
+        we_q <= final_write;
       end
     end
 
     always_ff @(posedge unit_clk) begin
-      if (write_next | run_read) begin
+      if (final_write | lane_read) begin
         address_q <= address_next;
       end
     end
-
-    always_ff @(posedge unit_clk) begin
-      if (write_next) begin
-        take_global_q <= ~final_write;
-      end
-    end
-
-    // A completion's global write comes two cycles after its region 15 final,
-    // and the next field's first final at least three cycles after that.
-    always_ff @(posedge clk) begin
-      if (window_rst_n_q) begin
-        assert (!(final_write && global_write));
-        assert (!(run_read && write_next));
-        assert (gate_en_q || !(write_next || run_read || ce_q || we_q));
-      end
-    end
-
-    assign write_data = take_global_q ? global_q[c] : w1_entry;
 
     cmd_sram_256x64 u_slots (
       .clk   (clk),
       .ce    (ce_q),
       .we    (we_q),
       .addr  (address_q),
-      .wdata (write_data),
-      .rdata (read_data[c])
+      .wdata (w1_entry),
+      .rdata (read_data[m])
     );
   end
 
   // --------------------------------------------------------------------------
-  // Read pipeline
+  // Lane sums
   // --------------------------------------------------------------------------
-  // r1 is the cycle of the macro read, r2 the cycle its word is out.
-  logic       r1_message;
-  logic [2:0] r1_channel;
-  logic [4:0] r1_entry;
-  logic [3:0] r1_slot;
-  logic       r1_first;
-  logic       r1_slide;
-  logic [2:0] r1_window;
-  logic       r1_token;
-  logic       r1_entry_end;
-  logic       r1_clear;
-  logic [3:0] r1_newest_slot;
-  logic [7:0] r1_number;
+  // r1 is the cycle of the macro read, r2 the cycle its word is out. Read a
+  // (newest first) of an entry is slot j = s - a, so reads a and a + 5 fall in
+  // one L_p and every other read in one C_q. Each lane keeps its L sums in a
+  // ring of five and its C sums in a ring of two: the first reads load, the
+  // later ones add to the oldest element, so that after ten reads element k
+  // holds reads k and k + 5 (L) or every other read from k (C).
+  typedef struct packed {
+    logic       valid;
+    logic       half;
+    logic [3:0] age;
+    logic       set;
+  } lane_tag_t;
+
+  lane_tag_t   r1_tag [8];
+  lane_tag_t   r2_tag [8];
+  logic [7:0]  lane_done_q;
+  logic [7:0]  lane_done_half_q;
+  logic [7:0]  lane_done_set_q;
+  logic [20:0] lane_phase_q  [8][5];
+  logic [22:0] lane_parity_q [8][2];
+
+  for (genvar m = 0; m < 8; m++) begin : g_lane
+    logic [19:0] sp;
+    logic [19:0] comb;
+
+    always_ff @(posedge unit_clk) begin
+      if (!window_rst_n_q) begin
+        r1_tag[m].valid <= 1'b0;
+        r2_tag[m].valid <= 1'b0;
+        lane_done_q[m]  <= 1'b0;
+      end else begin
+        r1_tag[m].valid <= shift & control_q[m].valid;
+        r2_tag[m].valid <= r1_tag[m].valid;
+        lane_done_q[m]  <= r2_tag[m].valid & (r2_tag[m].age == 4'd9);
+      end
+    end
+
+    always_ff @(posedge unit_clk) begin
+      if (shift & control_q[m].valid) begin
+        {r1_tag[m].half, r1_tag[m].age, r1_tag[m].set} <= {control_q[m].half, control_q[m].age, control_q[m].set};
+      end
+      if (r1_tag[m].valid) begin
+        {r2_tag[m].half, r2_tag[m].age, r2_tag[m].set} <= {r1_tag[m].half, r1_tag[m].age, r1_tag[m].set};
+      end
+      if (r2_tag[m].valid & (r2_tag[m].age == 4'd9)) begin
+        lane_done_half_q[m] <= r2_tag[m].half;
+        lane_done_set_q[m]  <= r2_tag[m].set;
+      end
+    end
+
+    assign sp   = read_data[m][19:0];
+    assign comb = read_data[m][51:32];
+
+    always_ff @(posedge unit_clk) begin
+      if (r2_tag[m].valid) begin
+        for (int k = 0; k < 4; k++) begin
+          lane_phase_q[m][k] <= lane_phase_q[m][k+1];
+        end
+        lane_phase_q[m][4] <= ((r2_tag[m].age >= 4'd5) ? lane_phase_q[m][0] : 21'd0) + 21'(sp);
+        lane_parity_q[m][0] <= lane_parity_q[m][1];
+        lane_parity_q[m][1] <= ((r2_tag[m].age >= 4'd2) ? lane_parity_q[m][0] : 23'd0) + 23'(comb);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Entry stream
+  // --------------------------------------------------------------------------
+  // At most one lane finishes an entry in a cycle. Its ring elements are put
+  // in phase order by the scoring's newest slot s: L_p is element (s - p)
+  // mod 5 and C_q element (s + q) mod 2. The global entry's sums are the sums
+  // of the 16 regions' and follow region 15. Messages take a cycle in which
+  // neither is due.
+  logic        lane_any;
+  logic [2:0]  lane_select;
+  logic        lane_half;
+  logic        lane_set;
+  logic [4:0]  lane_entry;
+  logic [3:0]  lane_slot;
+  logic [2:0]  lane_rotate;
+  logic [20:0] lane_ring   [5];
+  logic [22:0] lane_pair   [2];
+  logic [20:0] lane_phase  [5];
+  logic [22:0] lane_parity [2];
+  logic        global_due_q;
+  logic [24:0] global_phase_q  [5];
+  logic [26:0] global_parity_q [2];
+
+  assign lane_any = |lane_done_q;
+
+  always_comb begin
+    lane_select = 3'd0;
+    for (int m = 0; m < 8; m++) begin
+      if (lane_done_q[m]) begin
+        lane_select = 3'(m);
+      end
+    end
+  end
+
+  assign lane_half   = lane_done_half_q[lane_select];
+  assign lane_set    = lane_done_set_q[lane_select];
+  assign lane_entry  = {1'b0, lane_half, lane_select};
+  assign lane_slot   = job_slot_q[lane_set];
+  assign lane_rotate = (lane_slot >= 4'd5) ? 3'(lane_slot - 4'd5) : 3'(lane_slot);
+
+  always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      lane_ring[k] = lane_phase_q[lane_select][k];
+    end
+    for (int k = 0; k < 2; k++) begin
+      lane_pair[k] = lane_parity_q[lane_select][k];
+    end
+    for (int p = 0; p < 5; p++) begin
+      lane_phase[p] = lane_ring[(5 + 32'(lane_rotate) - p) % 5];
+    end
+    lane_parity[0] = lane_pair[lane_slot[0]];
+    lane_parity[1] = lane_pair[~lane_slot[0]];
+  end
+
+  assign message_emit = message_q & ~lane_any & ~global_due_q;
+
+  // The global sums add each region entry from the output register, a cycle
+  // after it leaves, and go out in the cycle after region 15's
+  logic region_out;
+
+  assign region_out = entry_valid & (entry_kind == KIND_ENTRY) & ~entry_last;
 
   always_ff @(posedge unit_clk) begin
     if (!window_rst_n_q) begin
-      r1_valid <= 1'b0;
-      r2_valid <= 1'b0;
+      global_due_q <= 1'b0;
     end else begin
-      r1_valid <= read_issue | message_issue;
-      r2_valid <= r1_valid;
+      global_due_q <= region_out & (entry_index == 5'd15);
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    if (run_q) begin
-      r1_message     <= 1'b0;
-      r1_channel     <= ctx_channel;
-      r1_entry       <= entry_q;
-      r1_slot        <= read_slot_q;
-      r1_first       <= ~slide_q & (age_q == 4'd0);
-      r1_slide       <= slide_q;
-      r1_window      <= window_q;
-      r1_token       <= slide_q | (age_q == 4'd9);
-      r1_entry_end   <= entry_end;
-      r1_clear       <= 1'b0;
-      r1_newest_slot <= slide_q ? read_slot_q : ctx_base_slot;
-      r1_number      <= ctx_numbers[window_q];
-    end else if (pick_found) begin
-      r1_message     <= 1'b1;
-      r1_channel     <= pick_channel;
-      r1_entry       <= 5'd0;
-      r1_slot        <= 4'd0;
-      r1_first       <= 1'b1;
-      r1_slide       <= 1'b0;
-      r1_window      <= 3'd0;
-      r1_token       <= 1'b1;
-      r1_entry_end   <= 1'b1;
-      r1_clear       <= pick_clear;
-      r1_newest_slot <= 4'd0;
-      r1_number      <= pick_clear ? 8'd0 : pick_short_number;
+    if (region_out) begin
+      global_set_q <= entry_set;
+      for (int p = 0; p < 5; p++) begin
+        global_phase_q[p] <= ((entry_index == 5'd0) ? 25'd0 : global_phase_q[p]) + entry_phase_sum[p];
+      end
+      for (int q = 0; q < 2; q++) begin
+        global_parity_q[q] <= ((entry_index == 5'd0) ? 27'd0 : global_parity_q[q]) + entry_parity_sum[q];
+      end
     end
   end
 
-  logic       r2_message;
-  logic [2:0] r2_channel;
-  logic [4:0] r2_entry;
-  logic [3:0] r2_slot;
-  logic       r2_first;
-  logic       r2_slide;
-  logic [2:0] r2_window;
-  logic       r2_token;
-  logic       r2_entry_end;
-  logic       r2_clear;
-  logic [3:0] r2_newest_slot;
-  logic [7:0] r2_number;
+  // Message register
+  always_ff @(posedge unit_clk) begin
+    if (!window_rst_n_q) begin
+      message_q <= 1'b0;
+    end else if (clear_take | short_take) begin
+      message_q <= 1'b1;
+    end else if (message_emit) begin
+      message_q <= 1'b0;
+    end
+  end
 
   always_ff @(posedge unit_clk) begin
-    if (r1_valid) begin
-      r2_message     <= r1_message;
-      r2_channel     <= r1_channel;
-      r2_entry       <= r1_entry;
-      r2_slot        <= r1_slot;
-      r2_first       <= r1_first;
-      r2_slide       <= r1_slide;
-      r2_window      <= r1_window;
-      r2_token       <= r1_token;
-      r2_entry_end   <= r1_entry_end;
-      r2_clear       <= r1_clear;
-      r2_newest_slot <= r1_newest_slot;
-      r2_number      <= r1_number;
+    if (clear_take) begin
+      message_kind_q    <= KIND_CLEAR;
+      message_channel_q <= clear_channel;
+      message_number_q  <= 8'd0;
+    end else if (short_take) begin
+      message_kind_q    <= KIND_SHORT;
+      message_channel_q <= head_channel;
+      message_number_q  <= queue_number_q[queue_head_q];
     end
   end
 
-  logic [63:0] r2_word;
-
-  assign r2_word    = read_data[r2_channel];
-  assign score_next = r2_valid;
+  // Outputs
+  assign global_emit = global_due_q;
+  assign entry_next  = lane_any | global_emit | message_emit;
 
   always_ff @(posedge unit_clk) begin
     if (!window_rst_n_q) begin
-      score_valid <= 1'b0;
+      entry_valid <= 1'b0;
     end else begin
-      score_valid <= r2_valid;
+      entry_valid <= entry_next;
     end
   end
 
   always_ff @(posedge unit_clk) begin
-    if (r2_valid) begin
-      score_channel      <= r2_channel;
-      score_entry        <= r2_entry;
-      score_slot         <= r2_slot;
-      score_sp           <= r2_message ? 32'd0 : r2_word[31:0];
-      score_comb         <= r2_message ? 32'd0 : r2_word[63:32];
-      score_first        <= r2_first;
-      score_slide        <= r2_slide;
-      score_window       <= r2_window;
-      score_token        <= r2_token;
-      score_entry_end    <= r2_entry_end;
-      score_last         <= r2_token & (r2_message | (r2_entry == 5'd16));
-      score_newest_slot  <= r2_newest_slot;
-      score_field_number <= r2_number;
-      score_window_full  <= ~r2_message;
-      score_clear        <= r2_clear;
+    if (lane_any) begin
+      entry_channel      <= job_channel_q[lane_set];
+      entry_index        <= lane_entry;
+      entry_kind         <= KIND_ENTRY;
+      entry_last         <= 1'b0;
+      entry_set          <= lane_set;
+      entry_newest_slot  <= lane_slot;
+      entry_field_number <= job_number_q[lane_set];
+      for (int p = 0; p < 5; p++) begin
+        entry_phase_sum[p] <= 25'(lane_phase[p]);
+      end
+      for (int q = 0; q < 2; q++) begin
+        entry_parity_sum[q] <= 27'(lane_parity[q]);
+      end
+    end else if (global_emit) begin
+      entry_channel      <= job_channel_q[global_set_q];
+      entry_index        <= 5'd16;
+      entry_kind         <= KIND_ENTRY;
+      entry_last         <= 1'b1;
+      entry_set          <= global_set_q;
+      entry_newest_slot  <= job_slot_q[global_set_q];
+      entry_field_number <= job_number_q[global_set_q];
+      entry_phase_sum    <= global_phase_q;
+      entry_parity_sum   <= global_parity_q;
+    end else if (message_emit) begin
+      entry_channel      <= message_channel_q;
+      entry_index        <= 5'd0;
+      entry_kind         <= message_kind_q;
+      entry_last         <= 1'b1;
+      entry_set          <= 1'b0;
+      entry_newest_slot  <= 4'd0;
+      entry_field_number <= message_number_q;
     end
   end
 
   // --------------------------------------------------------------------------
-  // Gate check
+  // Activity and checks
   // --------------------------------------------------------------------------
+  logic lanes_busy;
+
+  always_comb begin
+    lanes_busy = 1'b0;
+    for (int m = 0; m < 8; m++) begin
+      lanes_busy = lanes_busy | control_q[m].valid | r1_tag[m].valid | r2_tag[m].valid | lane_done_q[m];
+    end
+  end
+
+  assign busy = job_active_q | (queue_count_q != '0) | message_q | (clear_push_q != 8'h00) | (clear_wait_q != 8'h00)
+              | (job_busy_q != 2'b00) | lanes_busy | global_due_q | entry_valid;
+
+  // A physical slot is written again only once no queued or running scoring
+  // of its channel reads it: at most six fields of a channel wait from the
+  // oldest one not yet read to the newest
+  logic [2:0] unread_q [8];
+
+  for (genvar c = 0; c < 8; c++) begin : g_unread
+    logic read_done;
+
+    assign read_done = shift & control_q[7].valid & (control_q[7].age == 4'd9) & control_q[7].half
+                     & (job_channel_q[control_q[7].set] == 3'(c));
+
+    always_ff @(posedge unit_clk) begin
+      if (!window_rst_n_q) begin
+        unread_q[c] <= 3'd0;
+      end else begin
+        unread_q[c] <= unread_q[c] + 3'(complete[c] & (count_q[c] >= 4'd9)) - 3'(read_done);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (window_rst_n_q) begin
+        assert (unread_q[c] <= 3'd6);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (window_rst_n_q) begin
-      assert (gate_en_q || !(final_valid || w1_valid || w2_valid || w2_add_valid || field_start_valid || run_q
-                             || pick_found || (choice_q != 8'h00) || r1_valid || r2_valid || score_valid));
-      assert ($onehot0(choice_q));
+      assert (gate_en_q || !(final_valid || w1_valid || busy));
+      assert ($onehot0(lane_done_q));
+      assert (!(lane_any && global_due_q));
     end
   end
 
