@@ -56,7 +56,10 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 35     run 34's base, 97ce06b    GDS, release       +13.7        0.00         +5.1       0         0       18,417
 35e    run 35, ECO, 841.7 ps     GDS, release       +20.1        0.00         +6.7       0         0       18,419
 36     make signoff (1)          ECO stage, lost    ..           ..           ..         0         0       ..
-37     make signoff, 1b4ad9d     in progress        ..           ..           ..         ..        ..      ..
+37     make signoff, 1b4ad9d     GDS, release       +13.7        0.00         +5.1       0         0       18,417
+37e    run 37, ECO, 841.7 ps     GDS, release       +20.1        0.00         +6.7       0         0       18,419
+38     window RTL, 3 threads     global route       -9.0         -0.01        +3.7       0         ..      ..
+39     make signoff, 82ca534     detailed route     ..           ..           ..         0         ..      ..
 =====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records
@@ -114,8 +117,14 @@ The records hold the report lines, the cause and the fix of each run:
   commits (1), the release run of this RTL; its stages to detailed routing repeated run 34's byte
   for byte (the tree, clock-tree and global route reports and the routed database), and its build
   folder was lost with its machine during the base's ECO stage, so it has no record
-- Run 37: ``make signoff`` from an empty folder on a clean clone of 1b4ad9d, run 36 again; it goes
-  on in its folder at the same commit where a session ends before it
+- Run 37: ``make signoff`` from an empty folder on a clean clone of 1b4ad9d, run 36 again, to its
+  end in one session: both revisions sign off with ``--release`` with every own check, and the
+  figures repeat runs 31 and 35; release 1.2
+- Run 38: the RTL of the reworked window (every complete field scored at any rate) to global routing
+  on three threads, in three versions: the global sums and the cadence matcher's stage 1 each needed
+  a register; the third version is 82ca534's RTL
+- Run 39: ``make signoff`` from an empty folder on a clean clone of 82ca534, the layout of the
+  reworked window; it goes on in its folder at the same commit where a session ends before it
 
 (1) Run 36's clone held the same layout inputs, bench and flow as 1b4ad9d before they were
 committed as eaa9696, ff8a516 and 1b4ad9d.
