@@ -207,6 +207,10 @@ Open:
 - Starting utilization is 54.57% for release 1.2 (run 30) and 54.32% for this commit's RTL (run 38)
   on the core fixed at RTL freeze, against the specification's 53%. The floorplan check allows up to
   2 points above the plan while the outline is fixed (runs/r27_mended_rtl.rst, section 4).
+- The single-channel case window_restart keeps LOCK_CTRL's reset enter count of 5, so its channel
+  never locks and a window that restarted its physical slots at a start afresh would still pass it;
+  window_restart8 fails on such a window in all ten tries (checked on a copy of the RTL, not a
+  committed change).
 - Mutant 102 of release 1.2's RTL (`slide_phys` at `ctx_base_phys` 14) survives there. By the
   reading in run 28's record (section 2) it changes no address, so no test can show it; sign-off's
   proof did not decide it. This commit's window has no such logic.
