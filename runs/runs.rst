@@ -59,7 +59,7 @@ Run    Build                     Stage reached      WNS (ps)     TNS (ns)     Ho
 37     make signoff, 1b4ad9d     GDS, release       +13.7        0.00         +5.1       0         0       18,417
 37e    run 37, ECO, 841.7 ps     GDS, release       +20.1        0.00         +6.7       0         0       18,419
 38     window RTL, 3 threads     global route       -9.0         -0.01        +3.7       0         ..      ..
-39     make signoff, 82ca534     detailed route     ..           ..           ..         0         ..      ..
+39     make signoff, 82ca534     GDS, base          -196.5       ..           +2.6       0         ..      ..
 =====  ========================  =================  ===========  ===========  =========  ========  ======  ==========
 
 2 Records
@@ -124,7 +124,9 @@ The records hold the report lines, the cause and the fix of each run:
   on three threads, in three versions: the global sums and the cadence matcher's stage 1 each needed
   a register; the third version is 82ca534's RTL
 - Run 39: ``make signoff`` from an empty folder on a clean clone of 82ca534, the layout of the
-  reworked window; it goes on in its folder at the same commit where a session ends before it
+  reworked window; setup +1.6 ps at SS on the routed base before the ECO stage, -196.5 ps at
+  ``scan_out[1]`` and -159.3 ps at ``u_window.queue_count_q[4]`` on the final database after the
+  stage moved four scan chain ends; it goes on in its folder at the same commit
 
 (1) Run 36's clone held the same layout inputs, bench and flow as 1b4ad9d before they were
 committed as eaa9696, ff8a516 and 1b4ad9d.

@@ -41,8 +41,12 @@ differs only in its swapped and added cells (runs/img/r25_eco_final.png).
   setup -9.0 ps and hold +3.7 ps at global routing with no overflow (release 1.2: -2.5 ps and 54.57%
   at the same stage; runs/r38_window_rework.rst). Run 39 is `make signoff` on a clean clone of
   82ca534 from an empty build folder, started in the session of this commit and to be continued in
-  its folder at the same commit. It had reached detailed routing of the base when this commit was
-  made, and its stages to global routing repeat run 38's figures at eight threads.
+  its folder at the same commit. Its stages to global routing repeat run 38's figures at eight
+  threads. Its routed base read setup +1.6 ps at SS before the ECO stage (release 1.2: -14.1 ps),
+  but its final database reads -196.5 ps at SS on `scan_out[1]` and -159.3 ps on
+  `u_window.queue_count_q[4]`, after the ECO stage had moved four scan chain ends (chains 0 and 1
+  now end on window registers). This is not yet diagnosed; the base's sign-off was running when
+  this commit was made.
 - signoff/pending is empty.
 
 The table below gives release 1.2's figures (run 37, which repeats runs 31 and 35 on the same RTL
@@ -187,7 +191,7 @@ Closed:
 Open:
 
 - **This commit's RTL is not laid out.** Run 39, `make signoff` on a clean clone of 82ca534 from an
-  empty build folder, had reached detailed routing of the base when this commit was made and goes on in its folder at
+  empty build folder, had built the base's GDS (setup -196.5 ps at SS after the ECO stage, not yet diagnosed) when this commit was made and goes on in its folder at
   the same commit. Until it signs off both revisions with `--release`, release 1.2 is the last
   signed-off layout, and its RTL keeps the window's limit: one channel's complete fields of fewer
   than about 100 beats, sent back to back, lose scorings (the shortest legal field at 16 x 16 has 64
